@@ -190,9 +190,10 @@ The CRC-8 uses the generator x^8 + x^3 + x^2 + 1 and the CRC-5 the generator
 x^5 + x + 1, both over the bits in transmission order (JC1 bit 7 first, ``Cn``
 bit 9 first) from an all-zero start, with no final inversion. ``Cm`` is the
 number of client bytes in the slot's multiframe (0 to 15,232). ``Cn`` is the
-client's phase in bits, the count of client bits modulo 1,024 that the
-sender's clock carried beyond ``8 Cm`` so far; the receive side passes it on
-in the packet header and the transmit side sends its own.
+sender's residual phase, the part of a client byte in units of 1/1,024 byte
+that its rate had carried beyond the whole bytes sent so far. The receive side
+passes it on in the packet header; the transmit side sends the phase of its
+justification filter.
 
 On receive, a ``Cm`` whose CRC-8 fails, or that is above 15,232, is not taken:
 the slot keeps its previous ``Cm`` and the path's ``RX_JC_ERRORS`` counter
@@ -341,13 +342,17 @@ sequence number minus the expected one, as a signed 16-bit number:
 The expected sequence number is one above the last packet written. A
 resynchronization clears the buffer, counts one in ``TX_RESYNCS`` and enters
 the prefill state with the packet written as the first. The buffer also
-resynchronizes (to sync) when the mapper finds it empty in the run state.
+resynchronizes, to the sync state, when the mapper needs a word and finds it
+empty in the centre or run state. In the sync and prefill states nothing is
+read.
 
 In the centre state the buffer is read at the line rate and the bytes are
-discarded. The fill just before each accepted packet is recorded, and at the
-end of the state the read point moves by the difference between the middle of
-the recorded range and 56 words, so that the observed variation is centred in
-the buffer. Data then starts at the new read point. As a result, a fabric
+discarded. The fill (words written less words read) in the cycle that each
+accepted packet's header is taken is recorded as ``Fmin`` and ``Fmax`` over
+the state. At its end the read point moves forward by
+``floor((Fmin + Fmax) / 2) - 56`` words (back, where that is negative), so
+that the observed variation is centred in the buffer, and client data starts
+at the new read point. As a result, a fabric
 delay that varies by up to 10 us peak to peak, whose extremes occur within the
 32 packets of the centre state, passes without loss. A wider variation, or one
 that first appears later, ends in a resynchronization.
@@ -368,9 +373,11 @@ apply; the JC bytes of that multiframe announce ``Cm`` for the next, and data
 Deprovisioning works the other way round: the JC bytes of the next multiframe
 announce ``Cm`` = 0 and the slot is empty from the multiframe after.
 
-While a path's buffer is not in the run state its ``Cm`` is ``TX_CM_NOMINAL``.
-In the run state the justification filter sets ``Cm`` and ``Cn`` for each
-multiframe from the buffer fill, within ``TX_CM_NOMINAL`` +/- 64.
+While a path's buffer is not in the run state its ``Cm`` is ``TX_CM_NOMINAL``
+and its ``Cn`` is 0. In the run state the justification filter sets ``Cm`` and
+``Cn`` for each multiframe from the buffer fill, always within
+``TX_CM_NOMINAL`` +/- 64. The filter is given in the *Tukums-ODUSAR
+specification*, section Justification filter.
 
 ``otn_tx`` never lacks a word in a valid cycle; ``TX_UNDERRUNS`` counts the
 cycles in which it did, and must read 0.

@@ -145,6 +145,33 @@ multiframe boundary: receive at the boundary that the start rule of the
 generator, whose JC bytes then announce the path's first ``Cm``. So the slot
 data and the JC bytes sent always agree.
 
+Justification filter
+--------------------
+
+The filter keeps each transmit path's buffer near its centre of 56 words. It
+runs once a multiframe for each path in the run state, at the first word of
+the frame generator's multiframe ``N``, and gives ``Cm`` and ``Cn`` for
+multiframe ``N+1``, which the JC bytes in multiframe ``N`` carry. With ``F``
+the fill in words at that moment (words written less words read, staging not
+counted) and ``C`` = ``TX_CM_NOMINAL``:
+
+.. code-block:: text
+
+   e    = F - 56                                   signed
+   acc  = clamp(acc + e, -32768, 32767)            integrator
+   R    = 1024 C + 256 e + acc                     rate in 1/1024 byte
+   R    = clamp(R, 1024 (C - 64), 1024 (C + 64))
+   s    = phase + (R mod 1024)
+   Cm   = floor(R / 1024) + floor(s / 1024)        then at most C + 64
+   phase = s mod 1024
+   Cn   = phase
+
+On entering the run state ``acc`` and ``phase`` are 0. The proportional gain
+of 1/4 byte per word and the integral gain of 1/1,024 byte per word and
+multiframe give a second-order loop with a natural period of about 800
+multiframes (78 ms) and a damping factor of 1, which tracks a clock offset of
+up to 2,000 ppm. Outside the run state ``Cm`` is ``C`` and ``Cn`` is 0.
+
 Resets and crossings
 --------------------
 
