@@ -1,0 +1,307 @@
+// ODU2 receive line: eight GMP-mapped client streams with their JC bytes, and line faults on request
+module odu2_source (
+  input  logic         clk,
+  output logic [127:0] data,
+  output logic         valid,
+  output logic         fp
+);
+  import odusar_model_pkg::*;
+  import odusar_tb_pkg::*;
+
+  // Faults, each applied once in the frame or multiframe it names
+  typedef enum int {
+    MISSING_FP,
+    EXTRA_FP,
+    SHORT_ROW,
+    LONG_ROW,
+    CM_CRC,
+    CN_CRC,
+    BOTH_CRC,
+    CM_RANGE
+  } fault_kind_e;
+
+  typedef struct {
+    fault_kind_e kind;
+    longint      at;
+    int          row;
+    int          word;
+    int          slot;
+  } line_fault_t;
+
+  // Control from the tests
+  bit          enable = 0;
+  int          mfas_start = 0;
+  int          pause_cycles = 0;
+  bit          gaps = 0;
+  int          rate[SLOTS];
+  line_fault_t faults[$];
+
+  // Line position
+  longint frame = 0;
+  int     row = 0;
+  int     cycle = 0;
+  int     word = 0;
+  int     row_words = 239;
+  longint line_words = 0;
+  longint multiframe = 0;
+  bit     started = 0;
+
+  // Per slot GMP state
+  int     cm_now[SLOTS];
+  int     cn_now[SLOTS];
+  int     cm_next[SLOTS];
+  int     cn_next[SLOTS];
+  int     phase[SLOTS];
+  longint index[SLOTS];
+  bit     hold_next[SLOTS];
+  logic [47:0] jc_sent[SLOTS];
+
+  initial begin
+    for (int s = 0; s < SLOTS; s++) begin
+      rate[s] = 1024 * NOMINAL_CM;
+      cm_now[s] = NOMINAL_CM;
+      cn_now[s] = 0;
+      cm_next[s] = NOMINAL_CM;
+      cn_next[s] = 0;
+      phase[s] = 0;
+      index[s] = 0;
+      hold_next[s] = 0;
+    end
+    data = '0;
+    valid = 0;
+    fp = 0;
+  end
+
+  function automatic int mfas_of(input longint number);
+    return int'((number + longint'(mfas_start)) % 256);
+  endfunction
+
+  // Faults scheduled for this position, removed when used
+  function automatic bit take_fault(input fault_kind_e kind, input longint at, input int at_row, input int at_word,
+                                    input int at_slot);
+    for (int i = 0; i < faults.size(); i++) begin
+      if (faults[i].kind == kind && faults[i].at == at && (faults[i].row < 0 || faults[i].row == at_row)
+          && (faults[i].word < 0 || faults[i].word == at_word) && (faults[i].slot < 0 || faults[i].slot == at_slot)) begin
+        faults.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit jc_fault_due(input longint number, input int slot);
+    for (int i = 0; i < faults.size(); i++) begin
+      if (faults[i].kind inside {CM_CRC, CN_CRC, BOTH_CRC, CM_RANGE} && faults[i].at == number && faults[i].slot == slot)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void line_fault_seen();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (source_log[s].size() > 0) source_log[s][source_log[s].size() - 1].clean = 0;
+    end
+    disturb($realtime, $realtime);
+  endfunction
+
+  // Multiframe start: the Cm announced last multiframe takes effect and the
+  // next one is chosen, held where a JC fault will hide it from the receiver
+  function automatic void start_multiframe();
+    source_mf_t record;
+    rate_step_t step;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (started) begin
+        cm_now[s] = cm_next[s];
+        cn_now[s] = cn_next[s];
+      end
+      hold_next[s] = jc_fault_due(multiframe, s);
+      if (hold_next[s]) begin
+        cm_next[s] = cm_now[s];
+        cn_next[s] = cn_now[s];
+      end else begin
+        step = rate_step(phase[s], rate[s], PSERVER);
+        cm_next[s] = step.cm;
+        cn_next[s] = step.cn;
+        phase[s] = step.phase;
+      end
+      record.number = multiframe;
+      record.start = $realtime;
+      record.start_word = line_words;
+      record.first = index[s];
+      record.cm = cm_now[s];
+      record.cn = cn_now[s];
+      record.clean = started;
+      record.next_jc_good = 1;
+      source_log[s].push_back(record);
+      while (source_log[s].size() > 64) void'(source_log[s].pop_front());
+    end
+    started = 1;
+  endfunction
+
+  function automatic logic [127:0] overhead_word(input int frame_in_mf);
+    logic [127:0] word_data;
+    int slot;
+    logic [47:0] jc;
+    int last;
+    word_data = '0;
+    slot = frame_in_mf;
+    jc = jc_encode(cm_next[slot], cn_next[slot]);
+    last = source_log[slot].size() - 1;
+    if (row == 0) begin
+      if (take_fault(CM_RANGE, multiframe, -1, -1, slot)) begin
+        jc = jc_encode(PSERVER + 68, cn_next[slot]);
+        rx_jc_errors[slot]++;
+        source_log[slot][last].next_jc_good = 0;
+      end else if (take_fault(CM_CRC, multiframe, -1, -1, slot)) begin
+        jc[31:24] = jc[31:24] ^ 8'h01;
+        rx_jc_errors[slot]++;
+        source_log[slot][last].next_jc_good = 0;
+      end else if (take_fault(CN_CRC, multiframe, -1, -1, slot)) begin
+        jc[7:0] = jc[7:0] ^ 8'h08;
+        rx_jc_errors[slot]++;
+      end else if (take_fault(BOTH_CRC, multiframe, -1, -1, slot)) begin
+        jc[31:24] = jc[31:24] ^ 8'h40;
+        jc[7:0] = jc[7:0] ^ 8'h80;
+        rx_jc_errors[slot]++;
+        source_log[slot][last].next_jc_good = 0;
+      end
+      jc_sent[slot] = jc;
+    end
+    jc = jc_sent[slot];
+    case (row)
+      0: begin
+        word_data[127:80] = 48'hF6F6F6282828;
+        word_data[79:72] = 8'(mfas_of(frame));
+        word_data[15:8] = jc[23:16];
+        word_data[7:0] = jc[47:40];
+      end
+      1: begin
+        word_data[15:8] = jc[15:8];
+        word_data[7:0] = jc[39:32];
+      end
+      2: begin
+        word_data[15:8] = jc[7:0];
+        word_data[7:0] = jc[31:24];
+      end
+      default: ;
+    endcase
+    return word_data;
+  endfunction
+
+  function automatic logic [127:0] payload_word(input int frame_in_mf, input int column);
+    logic [127:0] word_data;
+    int slot;
+    int j;
+    word_data = '0;
+    for (int b = 0; b < 16; b++) begin
+      slot = b % 8;
+      j = gmp_byte_number(frame_in_mf, row, column, b);
+      if (gmp_is_data(j, cm_now[slot])) begin
+        word_data[127 - 8 * b -: 8] = client_byte(slot, index[slot]);
+        index[slot]++;
+      end
+    end
+    return word_data;
+  endfunction
+
+  // Valid gaps inside rows, made up from the FEC gap so a row still takes 255 cycles
+  function automatic bit gap_here();
+    if (!gaps) return 0;
+    case (row)
+      0: return cycle == 1;
+      1: return cycle == 120 || cycle == 121;
+      2: return cycle == 0;
+      default: return word == 238 && cycle == 238;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!enable) begin
+      valid <= 0;
+      fp <= 0;
+      data <= '0;
+    end else if (pause_cycles > 0) begin
+      if (pause_cycles == 1) begin
+        for (int s = 0; s < SLOTS; s++) source_log[s][source_log[s].size() - 1].clean = 0;
+      end
+      pause_cycles <= pause_cycles - 1;
+      valid <= 0;
+      fp <= 0;
+    end else begin
+      int frame_in_mf;
+      logic [127:0] word_data;
+      bit emit;
+      bit pulse;
+      frame_in_mf = mfas_of(frame) % 8;
+      if (row == 0 && cycle == 0) begin
+        row_words = 239;
+      end
+      if (cycle == 0) begin
+        row_words = 239;
+        if (take_fault(SHORT_ROW, frame, row, -1, -1)) begin
+          row_words = 238;
+          line_fault_seen();
+        end else if (take_fault(LONG_ROW, frame, row, -1, -1)) begin
+          row_words = 240;
+          line_fault_seen();
+        end
+      end
+      emit = (word < row_words) && !gap_here();
+      pulse = 0;
+      word_data = '0;
+      if (emit) begin
+        if (word == 0) begin
+          if (row == 0 && frame_in_mf == 0) start_multiframe();
+          word_data = overhead_word(frame_in_mf);
+          pulse = (row == 0);
+          if (pulse && take_fault(MISSING_FP, frame, -1, -1, -1)) begin
+            pulse = 0;
+            line_fault_seen();
+          end
+        end else if (word < 239) begin
+          word_data = payload_word(frame_in_mf, word);
+          if (take_fault(EXTRA_FP, frame, row, word, -1)) begin
+            pulse = 1;
+            line_fault_seen();
+          end
+        end
+        if (word == 237 && row_words == 238) begin
+          // The row ends one word short: the last word's bytes are spent unsent
+          void'(payload_word(frame_in_mf, 238));
+        end
+        word <= word + 1;
+        line_words <= line_words + 1;
+      end
+      valid <= emit;
+      fp <= pulse;
+      data <= word_data;
+      if (cycle == 254) begin
+        cycle <= 0;
+        word <= 0;
+        if (row == 3) begin
+          row <= 0;
+          frame <= frame + 1;
+          if (mfas_of(frame + 1) % 8 == 0) multiframe <= multiframe + 1;
+        end else begin
+          row <= row + 1;
+        end
+      end else begin
+        cycle <= cycle + 1;
+      end
+    end
+  end
+
+  // Test helpers
+
+  task automatic schedule(input fault_kind_e kind, input longint at, input int at_row, input int at_word,
+                          input int at_slot);
+    line_fault_t item;
+    item.kind = kind;
+    item.at = at;
+    item.row = at_row;
+    item.word = at_word;
+    item.slot = at_slot;
+    faults.push_back(item);
+  endtask
+
+endmodule

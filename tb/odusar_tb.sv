@@ -1,0 +1,668 @@
+// Top-level testbench of odusar
+module odusar_tb;
+  import odusar_model_pkg::*;
+  import odusar_tb_pkg::*;
+
+  // Register map
+  localparam logic [11:0] ID              = 12'h000;
+  localparam logic [11:0] CONFIG          = 12'h004;
+  localparam logic [11:0] PROV_RX         = 12'h010;
+  localparam logic [11:0] PROV_TX         = 12'h014;
+  localparam logic [11:0] TX_CM_NOMINAL   = 12'h018;
+  localparam logic [11:0] APPLY           = 12'h01C;
+  localparam logic [11:0] LINE_STATUS     = 12'h040;
+  localparam logic [11:0] RX_FRAME_ERRORS = 12'h044;
+  localparam logic [11:0] TX_MALFORMED    = 12'h048;
+  localparam logic [11:0] TX_UNDERRUNS    = 12'h04C;
+  localparam logic [11:0] TX_DISCARDED    = 12'h050;
+  localparam logic [11:0] PATH_STATUS     = 12'h100;
+  localparam logic [11:0] RX_PACKETS      = 12'h104;
+  localparam logic [11:0] RX_DROPPED      = 12'h108;
+  localparam logic [11:0] RX_JC_ERRORS    = 12'h10C;
+  localparam logic [11:0] TX_PACKETS      = 12'h110;
+  localparam logic [11:0] TX_LOST         = 12'h114;
+  localparam logic [11:0] TX_LATE         = 12'h118;
+  localparam logic [11:0] TX_RESYNCS      = 12'h11C;
+
+  localparam real FRAME_NS = 1020.0 * 11.95;
+  localparam real MULTIFRAME_NS = 8.0 * FRAME_NS;
+  localparam real TX_PERIOD_NS = 11.9503;
+  localparam real APB_PERIOD_NS = 19.99;
+
+  function automatic logic [11:0] path_register(input logic [11:0] base, input int path);
+    return base + 12'(32 * path);
+  endfunction
+
+  // Clocks, each on its own phase
+
+  real core_period = 10.0;
+  logic core_clk = 0;
+  logic otn_rx_clk = 0;
+  logic otn_tx_clk = 0;
+  logic apb_clk = 0;
+  longint core_cycles = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #2.3;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #5.1;
+    forever #(11.95 / 2.0) otn_rx_clk = ~otn_rx_clk;
+  end
+
+  // The transmit line runs 25 ppm slow, so its edges are placed from the
+  // start time to keep the period exact on the 1 ps grid
+  initial begin
+    real edge_time;
+    edge_time = 1.7;
+    forever begin
+      #(edge_time - $realtime);
+      otn_tx_clk = ~otn_tx_clk;
+      edge_time += TX_PERIOD_NS / 2.0;
+    end
+  end
+
+  initial begin
+    #7.9;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  always @(posedge core_clk) core_cycles++;
+
+  // Resets and the block
+
+  logic core_rst_n = 0;
+  logic otn_rx_rst_n = 0;
+  logic otn_tx_rst_n = 0;
+  logic apb_presetn = 0;
+
+  logic [127:0] otn_rx_data;
+  logic         otn_rx_valid;
+  logic         otn_rx_fp;
+  logic [127:0] otn_tx_data;
+  logic         otn_tx_valid;
+  logic         otn_tx_fp;
+  logic [127:0] fab_tx_data;
+  logic         fab_tx_valid;
+  logic         fab_tx_ready;
+  logic         fab_tx_sop;
+  logic         fab_tx_eop;
+  logic [4:0]   fab_tx_bytes;
+  logic [127:0] fab_rx_data;
+  logic         fab_rx_valid;
+  logic         fab_rx_ready;
+  logic         fab_rx_sop;
+  logic         fab_rx_eop;
+  logic [4:0]   fab_rx_bytes;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [15:0]  scan_out;
+
+  odusar dut (
+    .otn_rx_clk   (otn_rx_clk),
+    .otn_rx_rst_n (otn_rx_rst_n),
+    .otn_rx_data  (otn_rx_data),
+    .otn_rx_valid (otn_rx_valid),
+    .otn_rx_fp    (otn_rx_fp),
+    .otn_tx_clk   (otn_tx_clk),
+    .otn_tx_rst_n (otn_tx_rst_n),
+    .otn_tx_data  (otn_tx_data),
+    .otn_tx_valid (otn_tx_valid),
+    .otn_tx_fp    (otn_tx_fp),
+    .fab_tx_data  (fab_tx_data),
+    .fab_tx_valid (fab_tx_valid),
+    .fab_tx_ready (fab_tx_ready),
+    .fab_tx_sop   (fab_tx_sop),
+    .fab_tx_eop   (fab_tx_eop),
+    .fab_tx_bytes (fab_tx_bytes),
+    .fab_rx_data  (fab_rx_data),
+    .fab_rx_valid (fab_rx_valid),
+    .fab_rx_ready (fab_rx_ready),
+    .fab_rx_sop   (fab_rx_sop),
+    .fab_rx_eop   (fab_rx_eop),
+    .fab_rx_bytes (fab_rx_bytes),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_clk      (apb_clk),
+    .apb_presetn  (apb_presetn),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (16'h0000),
+    .scan_out     (scan_out)
+  );
+
+  odu2_source u_source (
+    .clk   (otn_rx_clk),
+    .data  (otn_rx_data),
+    .valid (otn_rx_valid),
+    .fp    (otn_rx_fp)
+  );
+
+  odu2_monitor u_monitor (
+    .clk   (otn_tx_clk),
+    .data  (otn_tx_data),
+    .valid (otn_tx_valid),
+    .fp    (otn_tx_fp)
+  );
+
+  fabric_model u_fabric (
+    .clk      (core_clk),
+    .tx_data  (fab_tx_data),
+    .tx_valid (fab_tx_valid),
+    .tx_ready (fab_tx_ready),
+    .tx_sop   (fab_tx_sop),
+    .tx_eop   (fab_tx_eop),
+    .tx_bytes (fab_tx_bytes),
+    .rx_data  (fab_rx_data),
+    .rx_valid (fab_rx_valid),
+    .rx_ready (fab_rx_ready),
+    .rx_sop   (fab_rx_sop),
+    .rx_eop   (fab_rx_eop),
+    .rx_bytes (fab_rx_bytes)
+  );
+
+  apb_master u_apb (
+    .clk     (apb_clk),
+    .paddr   (apb_paddr),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // Outputs while their domain is in reset, and known once it is out
+
+  bit  tx_line_in_reset = 1;
+  bit  apb_in_reset = 1;
+  real apb_release_time = 0.0;
+  bit  outputs_settled = 0;
+
+  always @(posedge otn_tx_clk) begin
+    if (tx_line_in_reset && (otn_tx_valid !== 1'b0 || otn_tx_fp !== 1'b0)) begin
+      fail("otn_tx_valid or otn_tx_fp high while the transmit line is in reset");
+    end
+    if (outputs_settled && !tx_line_in_reset && !core_in_reset && (^{otn_tx_valid, otn_tx_fp} === 1'bx)) begin
+      fail("otn_tx_valid or otn_tx_fp unknown after reset");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_in_reset && fab_rx_ready !== 1'b0) fail("fab_rx_ready high while the core is in reset");
+    if (outputs_settled && !core_in_reset && (^{fab_tx_valid, fab_rx_ready} === 1'bx)) begin
+      fail("fab_tx_valid or fab_rx_ready unknown after reset");
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_in_reset && apb_pready !== 1'b0) fail("apb_pready high while the APB logic is in reset");
+    if (outputs_settled && !apb_in_reset && $realtime > apb_release_time + 3.0 * APB_PERIOD_NS
+        && ^{apb_pready, apb_pslverr} === 1'bx) begin
+      fail("apb_pready or apb_pslverr unknown after reset");
+    end
+  end
+
+  // Watchdog
+
+  real watchdog_us = 3000.0;
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0.0f us", watchdog_us));
+    $finish;
+  end
+
+  // APB helpers
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    u_apb.write_ok(address, value);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    u_apb.read_ok(address, value);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                 input string name);
+    logic [31:0] value;
+    u_apb.read_ok(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %08x where %08x was due", name, value & mask, expected & mask));
+    end
+  endtask
+
+  task automatic expect_range(input logic [11:0] address, input longint low, input longint high, input string name);
+    logic [31:0] value;
+    u_apb.read_ok(address, value);
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("%s reads %0d where %0d to %0d was due", name, value, low, high));
+    end
+  endtask
+
+  // Provisioning: registers, apply, and the bench's expectations of both directions
+
+  logic [PATHS-1:0] prov_rx_register = '0;
+  logic [PATHS-1:0] prov_tx_register = '0;
+  int applies_since_reset = 0;
+
+  task automatic wait_apply_done(output real done);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(APPLY, value);
+      polls++;
+    end while (value[0] && polls < 200);
+    if (value[0]) fail("APPLY stays busy");
+    done = $realtime;
+  endtask
+
+  task automatic apply(input logic [PATHS-1:0] rx, input logic [PATHS-1:0] tx);
+    real sent;
+    real done;
+    bit error;
+    write_register(PROV_RX, 32'(rx));
+    write_register(PROV_TX, 32'(tx));
+    write_register(TX_CM_NOMINAL, 32'(tx_nominal));
+    for (int p = 0; p < PATHS; p++) begin
+      if (tx[p] != tx_prov_core[p]) tx_prov_unsure[p] = 1;
+    end
+    sent = $realtime;
+    u_apb.write(APPLY, 32'h1, error);
+    if (error) fail("APPLY write ended with PSLVERR");
+    applies_since_reset++;
+    wait_apply_done(done);
+    note_apply(rx, tx, sent, done);
+  endtask
+
+  function automatic void note_apply(input logic [PATHS-1:0] rx, input logic [PATHS-1:0] tx, input real sent,
+                                     input real done);
+    prov_rx_register = rx;
+    prov_tx_register = tx;
+    for (int p = 0; p < PATHS; p++) begin
+      if (rx[p] && !rx_prov[p]) begin
+        rx_prov[p] = 1;
+        rx_gate_lo[p] = sent;
+        rx_gate_hi[p] = done;
+      end else if (!rx[p] && rx_prov[p]) begin
+        rx_prov[p] = 0;
+        rx_stop_kind[p] = 1;
+        rx_stop_after[p] = done;
+        rx_restart_allowed[p] = 1;
+      end
+      if (tx[p] != tx_prov_core[p]) begin
+        tx_change(p, sent, done, tx[p]);
+        tx_prov_core[p] = tx[p];
+        far_model[p] = jb_reset();
+        if (!tx[p]) tx_allow_realign(p, 0, 0);
+      end
+      tx_prov_unsure[p] = 0;
+    end
+  endfunction
+
+  // Source timing: the first multiframe boundary of the receive line at a chosen time
+
+  task automatic start_source(input real boundary);
+    int frames_ahead;
+    real start;
+    frames_ahead = 0;
+    while (frames_ahead < 7 && boundary - real'(frames_ahead + 1) * FRAME_NS > $realtime + 100.0) frames_ahead++;
+    start = boundary - real'(frames_ahead) * FRAME_NS;
+    if (start > $realtime) #(start - $realtime);
+    u_source.mfas_start = (8 - frames_ahead) % 8;
+    u_source.enable = 1;
+  endtask
+
+  // Transmit line boundary ahead, from the monitor's frames
+  task automatic next_tx_boundary(output real boundary);
+    wait (u_monitor.frames > 0);
+    boundary = u_monitor.frame_time + real'(8 - u_monitor.mfas % 8) * FRAME_NS * TX_PERIOD_NS / 11.95;
+  endtask
+
+  // Provision both directions so that the transmit slot carries data before
+  // the first packet reaches the jitter buffer
+  task automatic provision_both(input logic [PATHS-1:0] paths, output real rx_boundary);
+    real tx_boundary;
+    next_tx_boundary(tx_boundary);
+    apply(paths, paths);
+    rx_boundary = tx_boundary - 5000.0;
+    if (rx_boundary < $realtime + 1500.0) rx_boundary = $realtime + 1500.0;
+    start_source(rx_boundary);
+  endtask
+
+  task automatic wait_rx_running(input logic [PATHS-1:0] paths, input real limit_us);
+    real limit;
+    bit all;
+    limit = $realtime + limit_us * 1000.0;
+    do begin
+      @(posedge core_clk);
+      all = 1;
+      for (int p = 0; p < PATHS; p++) if (paths[p] && (!rx_running[p] || rx_packets[p] < 1)) all = 0;
+    end while (!all && $realtime < limit);
+    if (!all) fail($sformatf("receive paths %08b did not start within %0.0f us", paths, limit_us));
+  endtask
+
+  task automatic wait_tx_data(input logic [PATHS-1:0] paths, input real limit_us);
+    real limit;
+    bit all;
+    limit = $realtime + limit_us * 1000.0;
+    do begin
+      @(posedge otn_tx_clk);
+      all = 1;
+      for (int p = 0; p < PATHS; p++) if (paths[p] && u_monitor.mode[p] != 1) all = 0;
+    end while (!all && $realtime < limit);
+    if (!all) fail($sformatf("transmit paths %08b sent no client data within %0.0f us", paths, limit_us));
+  endtask
+
+  task automatic wait_tx_multiframes(input int count);
+    longint target;
+    target = u_monitor.multiframes + count;
+    wait (u_monitor.multiframes >= target);
+  endtask
+
+  // Counters against the bench's own counts
+
+  task automatic check_counters(input logic [PATHS-1:0] paths, input int rx_slack, input int tx_slack);
+    logic [31:0] value;
+    int seen;
+    expect_register(TX_UNDERRUNS, 0, 32'hFFFFFFFF, "TX_UNDERRUNS");
+    expect_register(TX_MALFORMED, exp_tx_malformed, 32'hFFFFFFFF, "TX_MALFORMED");
+    expect_range(TX_DISCARDED, exp_tx_discarded, exp_tx_discarded + exp_tx_either, "TX_DISCARDED");
+    for (int p = 0; p < PATHS; p++) begin
+      if (!paths[p]) continue;
+      seen = rx_packets[p];
+      read_register(path_register(RX_PACKETS, p), value);
+      if (int'(value) < seen - rx_slack || int'(value) > rx_packets[p] + rx_slack) begin
+        fail($sformatf("path %0d: RX_PACKETS %0d, the fabric took %0d", p, value, seen));
+      end
+      expect_register(path_register(RX_DROPPED, p), rx_gaps[p], 32'hFFFFFFFF, $sformatf("path %0d RX_DROPPED", p));
+      expect_register(path_register(RX_JC_ERRORS, p), rx_jc_errors[p], 32'hFFFFFFFF,
+                      $sformatf("path %0d RX_JC_ERRORS", p));
+      seen = exp_tx_packets[p];
+      read_register(path_register(TX_PACKETS, p), value);
+      if (int'(value) < seen - tx_slack || int'(value) > exp_tx_packets[p] + tx_slack) begin
+        fail($sformatf("path %0d: TX_PACKETS %0d, the bench wrote %0d", p, value, seen));
+      end
+      expect_register(path_register(TX_LOST, p), exp_tx_lost[p], 32'hFFFFFFFF, $sformatf("path %0d TX_LOST", p));
+      expect_register(path_register(TX_LATE, p), exp_tx_late[p], 32'hFFFFFFFF, $sformatf("path %0d TX_LATE", p));
+      expect_range(path_register(TX_RESYNCS, p), exp_tx_resyncs[p], exp_tx_resyncs[p] + tx_resync_extra[p],
+                   $sformatf("path %0d TX_RESYNCS", p));
+    end
+  endtask
+
+  task automatic check_path_status(input int path, input bit rx_on, input bit tx_run);
+    logic [31:0] value;
+    read_register(path_register(PATH_STATUS, path), value);
+    if (value[15] !== rx_on) fail($sformatf("path %0d: PATH_STATUS receive running %b", path, value[15]));
+    if (rx_on && (int'(value[13:0]) < NOMINAL_CM - 1 || int'(value[13:0]) > NOMINAL_CM + 1)) begin
+      fail($sformatf("path %0d: PATH_STATUS receive Cm %0d", path, value[13:0]));
+    end
+    if (tx_run) begin
+      if (value[31:30] !== 2'd3 || value[14] !== 1'b1) begin
+        fail($sformatf("path %0d: PATH_STATUS transmit state %0d run %b", path, value[31:30], value[14]));
+      end
+      if (int'(value[29:16]) < tx_nominal - CM_SWING || int'(value[29:16]) > tx_nominal + CM_SWING) begin
+        fail($sformatf("path %0d: PATH_STATUS transmit Cm %0d", path, value[29:16]));
+      end
+    end
+  endtask
+
+  // Throughput over the whole multiframes measured, summed over paths, in the slower direction
+  task automatic report_throughput(input logic [PATHS-1:0] paths);
+    real receive;
+    real transmit;
+    receive = 0.0;
+    transmit = 0.0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (!paths[p]) continue;
+      receive += rx_rate_mbps(p, $realtime);
+      if (tx_span_ns[p] > 0.0) transmit += tx_bytes[p] * 8.0 / tx_span_ns[p] * 1000.0;
+    end
+    $display("bench: receive %0.1f Mb/s, transmit %0.1f Mb/s", receive, transmit);
+    $display("FIGURE throughput_mbps %0d", int'(receive < transmit ? receive : transmit));
+    if ((receive < transmit ? receive : transmit) < 9950.0 && paths == '1) begin
+      fail("throughput below 9950 Mb/s at 8 paths");
+    end
+  endtask
+
+  // Resets
+
+  task automatic reset_all();
+    core_rst_n = 0;
+    otn_rx_rst_n = 0;
+    otn_tx_rst_n = 0;
+    apb_presetn = 0;
+    core_in_reset = 1;
+    tx_line_in_reset = 1;
+    apb_in_reset = 1;
+    #500.0;
+    otn_rx_rst_n = 1;
+    otn_tx_rst_n = 1;
+    tx_line_in_reset = 0;
+    #13.3;
+    apb_presetn = 1;
+    apb_in_reset = 0;
+    apb_release_time = $realtime;
+    #7.1;
+    core_rst_n = 1;
+    core_in_reset = 0;
+    core_release_time = $realtime;
+    outputs_settled = 1;
+    wait_core_ready();
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(APPLY, value);
+      polls++;
+    end while (!value[1] && polls < 100);
+    if (!value[1]) fail("APPLY never shows the core ready");
+  endtask
+
+  // End of a run
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycles);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    real rx_boundary;
+    u_fabric.loopback = 1;
+    u_fabric.jitter_ns = 400;
+    for (int p = 0; p < PATHS; p++) begin
+      u_source.rate[p] = 1024 * NOMINAL_CM + 150 * (p - 3);
+      u_fabric.delay_ns[p] = 1500.0 + 100.0 * p;
+    end
+    provision_both('1, rx_boundary);
+    wait_rx_running('1, 220.0);
+    wait_tx_data('1, 120.0);
+
+    // Measure over whole multiframes of both lines from here
+    wait_tx_multiframes(1);
+    tx_measure_from = $realtime - 1.0;
+    rx_measure_from = $realtime;
+    wait_tx_multiframes(2);
+    #1000.0;
+    report_throughput('1);
+    for (int p = 0; p < PATHS; p++) check_path_status(p, 1, 1);
+    check_counters('1, 1, 1);
+    expect_register(RX_FRAME_ERRORS, 0, 32'hFFFFFFFF, "RX_FRAME_ERRORS");
+    expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS");
+  endtask
+
+  task automatic test_idle();
+    u_fabric.loopback = 1;
+    start_source($realtime + 1000.0);
+    wait_tx_multiframes(2);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (u_monitor.announced[s] != 0) fail($sformatf("slot %0d announces Cm %0d with no path provisioned", s + 1,
+                                                      u_monitor.announced[s]));
+    end
+    if (u_fabric.captured != 0) fail("fab_tx sent packets with no path provisioned");
+    check_counters('1, 0, 0);
+    expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS");
+    expect_register(RX_FRAME_ERRORS, 0, 32'hFFFFFFFF, "RX_FRAME_ERRORS");
+  endtask
+
+  function automatic bit mapped(input logic [11:0] address);
+    if (address inside {ID, CONFIG, PROV_RX, PROV_TX, TX_CM_NOMINAL, APPLY}) return 1;
+    if (address inside {LINE_STATUS, RX_FRAME_ERRORS, TX_MALFORMED, TX_UNDERRUNS, TX_DISCARDED}) return 1;
+    if (address >= 12'h100 && address < 12'h100 + 12'(32 * PATHS)) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit core_side(input logic [11:0] address);
+    return address >= 12'h040;
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] value;
+    bit error;
+    real sent;
+    real done;
+    start_source($realtime + 500.0);
+
+    // Reset values
+    expect_register(ID, 32'h4F445530, 32'hFFFFFFFF, "ID");
+    expect_register(CONFIG, PATHS, 32'hFFFFFFFF, "CONFIG");
+    expect_register(PROV_RX, 0, 32'hFFFFFFFF, "PROV_RX");
+    expect_register(PROV_TX, 0, 32'hFFFFFFFF, "PROV_TX");
+    expect_register(TX_CM_NOMINAL, NOMINAL_CM, 32'hFFFFFFFF, "TX_CM_NOMINAL");
+    expect_register(APPLY, 32'h2, 32'hFFFFFFFF, "APPLY");
+
+    // Read and write, unused bits read 0
+    write_register(PROV_RX, 32'hFFFFFFFF);
+    expect_register(PROV_RX, 32'h000000FF, 32'hFFFFFFFF, "PROV_RX all ones");
+    write_register(PROV_TX, 32'hFFFFFFFF);
+    expect_register(PROV_TX, 32'h000000FF, 32'hFFFFFFFF, "PROV_TX all ones");
+    write_register(TX_CM_NOMINAL, 32'hFFFFFFFF);
+    expect_register(TX_CM_NOMINAL, 32'h00003FFF, 32'hFFFFFFFF, "TX_CM_NOMINAL all ones");
+    write_register(PROV_RX, 32'h0000005A);
+    expect_register(PROV_RX, 32'h0000005A, 32'hFFFFFFFF, "PROV_RX");
+    write_register(PROV_TX, 32'h000000A5);
+    expect_register(PROV_TX, 32'h000000A5, 32'hFFFFFFFF, "PROV_TX");
+
+    // Written but not applied: the core keeps its defaults
+    write_register(PROV_RX, 32'h0);
+    write_register(PROV_TX, 32'h1);
+    write_register(TX_CM_NOMINAL, 32'd15100);
+
+    // Every word address: mapped ones answer, the rest end with PSLVERR
+    for (int a = 0; a < 4096; a += 4) begin
+      u_apb.read(12'(a), value, error);
+      if (error == mapped(12'(a))) begin
+        fail($sformatf("read of %03x: PSLVERR %b", a, error));
+      end
+      if (!error && core_side(12'(a)) && u_apb.last_waits > 16) begin
+        fail($sformatf("read of %03x took %0d wait cycles", a, u_apb.last_waits));
+      end
+      if (!error && core_side(12'(a)) && a != LINE_STATUS && a < 12'h100 && value != 0) begin
+        fail($sformatf("counter %03x reads %0d with no traffic", a, value));
+      end
+    end
+
+    // Writes to read-only and unmapped addresses, misaligned accesses
+    for (int a = 0; a < 4096; a += 4) begin
+      if (a inside {PROV_RX, PROV_TX, TX_CM_NOMINAL, APPLY}) continue;
+      if (!mapped(12'(a)) && (a % 64) != 8) continue;
+      u_apb.write(12'(a), 32'hFFFFFFFF, error);
+      if (!error) fail($sformatf("write to %03x did not end with PSLVERR", a));
+    end
+    expect_register(ID, 32'h4F445530, 32'hFFFFFFFF, "ID after writes");
+    expect_register(CONFIG, PATHS, 32'hFFFFFFFF, "CONFIG after writes");
+    for (int a = 0; a < 32; a++) begin
+      if (a % 4 == 0) continue;
+      u_apb.write(12'(a), 32'hFFFFFFFF, error);
+      if (!error) fail($sformatf("misaligned write to %03x did not end with PSLVERR", a));
+      u_apb.read(12'(a), value, error);
+      if (!error) fail($sformatf("misaligned read of %03x did not end with PSLVERR", a));
+    end
+    u_apb.read(12'h041, value, error);
+    if (!error) fail("misaligned read of 041 did not end with PSLVERR");
+    expect_register(PROV_RX, 32'h0, 32'hFFFFFFFF, "PROV_RX after misaligned writes");
+    expect_register(PROV_TX, 32'h1, 32'hFFFFFFFF, "PROV_TX after misaligned writes");
+    expect_register(TX_CM_NOMINAL, 15100, 32'hFFFFFFFF, "TX_CM_NOMINAL after misaligned writes");
+
+    // Apply, busy, and an apply while busy
+    write_register(APPLY, 32'h0);
+    expect_register(APPLY, 32'h2, 32'hFFFFFFFF, "APPLY after writing 0");
+    tx_nominal = 15100;
+    sent = $realtime;
+    write_register(APPLY, 32'h1);
+    u_apb.read(APPLY, value, error);
+    if (error || value[0] !== 1'b1) fail($sformatf("APPLY reads %08x just after an apply", value));
+    wait_apply_done(done);
+    note_apply('0, 8'h01, sent, done);
+    sent = $realtime;
+    write_register(APPLY, 32'h1);
+    u_apb.write(APPLY, 32'h1, error);
+    if (!error) fail("APPLY while busy did not end with PSLVERR");
+    write_register(PROV_TX, 32'h3);
+    wait_apply_done(done);
+    note_apply('0, 8'h01, sent, done);
+    expect_register(APPLY, 32'h2, 32'hFFFFFFFF, "APPLY when done");
+    expect_register(PROV_TX, 32'h3, 32'hFFFFFFFF, "PROV_TX after the refused apply");
+
+    // The slot of path 0 starts at the next boundary with the applied Cm;
+    // path 1 stays empty
+    wait_tx_multiframes(2);
+    if (u_monitor.announced[0] != 15100) fail($sformatf("path 0 announces Cm %0d after the apply",
+                                                        u_monitor.announced[0]));
+    if (u_monitor.announced[1] != 0) fail("path 1 announces a Cm from a refused apply");
+    read_register(path_register(PATH_STATUS, 0), value);
+    if (int'(value[29:16]) != 15100 || value[31:30] != 2'd0) begin
+      fail($sformatf("path 0: PATH_STATUS %08x, transmit Cm 15100 in the sync state was due", value));
+    end
+    expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS");
+  endtask
+
+  // Run selection
+
+  initial begin
+    string test;
+    if ($value$plusargs("fault=%s", fault_name)) $display("bench: fault %s armed", fault_name);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    $display("bench: test %s", test);
+    for (int p = 0; p < PATHS; p++) begin
+      far_model[p] = jb_reset();
+      rx_stop_after[p] = -1.0;
+    end
+    reset_all();
+    case (test)
+      "workload": test_workload();
+      "idle": test_idle();
+      "registers": test_registers();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
