@@ -1,0 +1,28 @@
+# Tool command lines for the Makefile
+
+THREADS ?= 4
+
+# Synthesis: gatesyn runs tools/synth.tcl with the settings in ODUSAR_* variables
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) --run-record $(BUILD)/synth/run.json $(SYNTH_SCRIPT)
+
+# Lint: gatesyn's rules for hand-written RTL, with the kit's cells and the SRAM models as trusted files
+LINT_RUN = $(SYNTH) lint --rules chip --threads $(THREADS)
+LINT_OURS = $(CELL_DIR)/verilog/sky130_fd_sc_hd__blackbox.v $(SRAM_MODELS)
+
+# Place and route: laypnr takes OpenROAD's command line and Tcl
+PNR = laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation: poppy compiles and runs in one call, four-state
+SIM = poppy
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+
+# Equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
+EQUIV = eqcheck
+EQUIV_RUN = tools/equiv.sh
+EQUIV_WALL_S = 3600
+
+# Versions, for tools/README.rst
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
