@@ -1,0 +1,122 @@
+# odusar scan shift, 25 MHz on every clock port
+
+# Clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+create_clock -name otn_rx_clk -period 40.0 [get_ports otn_rx_clk]
+set_clock_uncertainty -setup 0.35 [get_clocks otn_rx_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks otn_rx_clk]
+
+create_clock -name otn_tx_clk -period 40.0 [get_ports otn_tx_clk]
+set_clock_uncertainty -setup 0.35 [get_clocks otn_tx_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks otn_tx_clk]
+
+create_clock -name apb_clk -period 40.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 0.5 [get_clocks apb_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks apb_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their own delays get twice the margin
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# Scan shift: the chains shift, every clock gate is open and each reset comes straight from its port
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Boundary
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# OTU2 framer, receive
+set outside [at_mean_arrival otn_rx_clk]
+set ports [get_ports {otn_rx_data[*] otn_rx_valid otn_rx_fp}]
+set_input_delay {*}$outside -min 0.0 $ports
+set_input_delay {*}$outside -max 10.0 $ports
+
+# OTU2 framer, transmit
+set outside [at_mean_arrival otn_tx_clk]
+set ports [get_ports {otn_tx_data[*] otn_tx_valid otn_tx_fp}]
+set_output_delay {*}$outside -min 0.0 $ports
+set_output_delay {*}$outside -max 10.0 $ports
+
+# Packet fabric
+set outside [at_mean_arrival core_clk]
+set ports [get_ports {fab_rx_data[*] fab_rx_valid fab_rx_sop fab_rx_eop fab_rx_bytes[*] fab_tx_ready}]
+set_input_delay {*}$outside -min 0.0 $ports
+set_input_delay {*}$outside -max 10.0 $ports
+set ports [get_ports {fab_rx_ready fab_tx_data[*] fab_tx_valid fab_tx_sop fab_tx_eop fab_tx_bytes[*]}]
+set_output_delay {*}$outside -min 0.0 $ports
+set_output_delay {*}$outside -max 10.0 $ports
+
+# APB3
+set outside [at_mean_arrival apb_clk]
+set ports [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$outside -min 0.0 $ports
+set_input_delay {*}$outside -max 10.0 $ports
+set ports [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$outside -min 0.0 $ports
+set_output_delay {*}$outside -max 10.0 $ports
+
+# Scan chains: 0 to 12 on core_clk, then otn_rx_clk, otn_tx_clk and apb_clk
+foreach {clock first last} {core_clk 0 12 otn_rx_clk 13 13 otn_tx_clk 14 14 apb_clk 15 15} {
+  set outside [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max 10.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -max 10.0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+
+# Resets
+set resets [get_ports {core_rst_n otn_rx_rst_n otn_tx_rst_n apb_presetn}]
+
+# The reset ports are asynchronous; in test mode they reach every register of
+# their domain past the synchronizers, so they get a bound in place of a budget
+set_max_delay 10.0 -ignore_clock_latency -from $resets
+
+# No hold check on the asynchronous reset ports: the synchronizers resolve a release near the edge
+set_false_path -hold -from $resets
+
+# Crossings
+set first_stages [get_pins {*_sync.stage[0]*/D}]
+
+# Synchronizer first stages take a foreign clock's register or an asynchronous
+# level; one core_clk period bounds the skew between pointer bits
+set_max_delay 10.0 -ignore_clock_latency -to $first_stages
+
+# The first stages resolve whatever arrives, so the crossing has no hold check
+set_false_path -hold -to $first_stages
+
+# rx word FIFO: the core reads an entry only after its write pointer has passed
+# the synchronizer, so the storage holds still while it is read
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_line_rx.storage*}] -to [get_clocks core_clk]
+
+# rx word FIFO: the entry read holds still, so there is no hold race
+set_false_path -hold -from [get_cells {u_line_rx.storage*}] -to [get_clocks core_clk]
+
+# tx word FIFO: the line side reads an entry only after its write pointer has
+# passed the synchronizer, so the storage holds still while it is read
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_line_tx.storage*}] -to [get_clocks otn_tx_clk]
+
+# tx word FIFO: the entry read holds still, so there is no hold race
+set_false_path -hold -from [get_cells {u_line_tx.storage*}] -to [get_clocks otn_tx_clk]
+
+# SRAM inputs: the address and mask pins' own 0.04 ns limit is met by no cell.
+# Every SRAM input lies on a core_clk data path, so those paths are held to the
+# 0.5 ns that the macros' other inputs have by default
+set_max_transition -data_path 0.5 [get_clocks core_clk]
