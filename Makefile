@@ -1,0 +1,175 @@
+# odusar: synthesis, layout, the bench and sign-off
+#
+# Every stage writes its checkpoint under build/odusar/STAGE/ and keeps
+# inputs.sha, a hash of the content of all that it reads (scripts, settings,
+# constraints, views and the checkpoint it starts from) and of its command
+# line. A stage is redone when that hash changes, never for a file's date, so
+# `make` rebuilds every result from committed files.
+#
+# Layout steps are OpenROAD scripts flow/STEP.tcl, run by the router with
+# -exit. Each reads its input checkpoint and writes its output from these
+# environment variables:
+#   ODUSAR_BUILD  build/odusar
+#   IN            the checkpoint it starts from: build/odusar/synth/odusar.v
+#                 for the floorplan, else build/odusar/PREVIOUS/odusar.odb
+#   OUT           build/odusar/STEP/odusar.odb, with odusar.def and odusar.v
+#                 written beside it
+#   ODUSAR_VIEWS  build/odusar/views, the SRAMs' run-time Liberty and LEF
+#   ODUSAR_SDC    constraints/func.sdc
+#   ODUSAR_THREADS
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := odusar
+BUILD := build/$(DESIGN)
+THREADS ?= 4
+
+# Kit
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Design, from design.json
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+BENCH_ARGS := $(call design,d["bench"]["plusargs"])
+MODEL_FILES := $(call design,[d["model"]])
+SRAM_MODELS := $(SRAMS:%=tb/macros/%.v)
+SDC := constraints/func.sdc
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+
+include tools/tools.mk
+
+.PHONY: all synth views lint bench equiv early model signoff ci clean FORCE
+all: final
+
+# Inputs' hash: kept only if it changed, so that its date marks a change of content
+define inputs_hash
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SRAM run-time views: Liberty without the 0.04 ns limit on the address and
+# mask pins, which no cell meets, and LEF with a gate area on every input pin,
+# so that the router protects the nets into them from antenna faults
+VIEWS := $(BUILD)/views
+SRAM_LIBS := $(SRAMS:%=$(VIEWS)/%.lib)
+SRAM_LEFS := $(SRAMS:%=$(VIEWS)/%.lef)
+
+views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_INPUTS = $(RTL) $(SYNTH_SCRIPT) $(SDC) $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+  $(PLATFORM_DIR)/config.mk
+SYNTH_ENV = ODUSAR_TOP=$(DESIGN) ODUSAR_OUT=$(SYNTH_DIR) ODUSAR_THREADS=$(THREADS) \
+  ODUSAR_RTL="$(RTL)" ODUSAR_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+  ODUSAR_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" ODUSAR_SDC=$(SDC) ODUSAR_SDC_DIR=/opt/signoff
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE | $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call inputs_hash,$(SYNTH_INPUTS),$(SYNTH_RUN) $(SYNTH_ENV))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/log.txt
+
+# Layout steps, each from the checkpoint of the one before
+LAYOUT_STEPS := floorplan scan_swap pdn place cts route final
+step_scripts = $(wildcard flow/$(1).tcl $(addprefix flow/,$(shell grep -ho '[A-Za-z0-9_]*\.tcl' flow/$(1).tcl 2>/dev/null)))
+
+define layout_step
+$(1)_in := $(2)
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+.PHONY: $(1)
+
+$(BUILD)/$(1)/inputs.sha: FORCE | $(2) $(SRAM_LIBS) $(SRAM_LEFS)
+	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(PNR_RUN) $(THREADS))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	@test -f flow/$(1).tcl || { echo "$(1): not built yet, flow/$(1).tcl is missing"; exit 1; }
+	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) \
+	  $$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
+endef
+
+previous := $(NETLIST)
+$(foreach step,$(LAYOUT_STEPS),$(eval $(call layout_step,$(step),$(previous)))$(eval previous := $(BUILD)/$(step)/$(DESIGN).odb))
+
+# Lint
+lint:
+	$(LINT_RUN) $(addprefix --ours ,$(LINT_OURS)) --empty-blackboxes --top $(DESIGN) $(RTL)
+
+# Bench: the simulator's runs of the testbench on the RTL
+BENCH_SOURCES = $(MODEL_FILES) $(RTL) $(SRAM_MODELS) $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
+  $(BENCH_FILES)
+BENCH_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(BENCH_ARGS)))
+SEED ?= 1
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	for test in $(BENCH_TESTS); do \
+	  $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_SOURCES) --top $(BENCH_TOP) --seed $(SEED) +test=$$test \
+	    2>&1 | tee $(BUILD)/bench/$$test.log || exit 1; \
+	done
+
+# Equivalence of the synthesized netlist and the RTL
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_ENV = ODUSAR_TOP=$(DESIGN) ODUSAR_RTL="$(RTL)" ODUSAR_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+  ODUSAR_NETLIST=$(EQUIV_NETLIST) ODUSAR_STAGES=$(SYNTH_DIR)/stages ODUSAR_OUT=$(BUILD)/equiv \
+  ODUSAR_THREADS=$(THREADS) ODUSAR_WALL_S=$(EQUIV_WALL_S)
+
+equiv: $(EQUIV_NETLIST)
+	$(EQUIV_ENV) $(EQUIV_RUN)
+
+# The layout steps up to the first whose script is missing
+ready_steps = $(if $(1),$(if $(wildcard flow/$(firstword $(1)).tcl),$(firstword $(1)) $(call ready_steps,$(wordlist 2,99,$(1)))))
+READY_STEPS := $(call ready_steps,$(LAYOUT_STEPS))
+LAST_STEP := $(lastword synth $(READY_STEPS))
+
+# Early sign-off of the constraints, on the placed design, or as far as the layout goes, or the netlist
+EARLY_STEP := $(lastword $(filter floorplan scan_swap pdn place,$(READY_STEPS)))
+EARLY_DB ?= $(if $(EARLY_STEP),$(BUILD)/$(EARLY_STEP)/$(DESIGN).def,$(NETLIST))
+
+early: $(EARLY_DB)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_DB) --out build/signoff-early
+
+$(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
+
+model:
+	$(MAKE) -C model
+
+# Sign-off of the final layout
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+# CI: the bench's checks, the flow as far as its scripts go, early sign-off and equivalence
+ci:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench
+	$(MAKE) $(LAST_STEP)
+	$(MAKE) early
+	$(MAKE) equiv
+
+clean:
+	rm -rf $(BUILD) build/signoff-early
