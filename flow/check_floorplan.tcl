@@ -1,0 +1,353 @@
+# Floorplan and scan check of a placed design against the flow's settings
+source [file dirname [info script]]/settings.tcl
+
+read_db $::env(IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+proc fail {message} {
+  puts "FAIL: $message"
+  incr ::failures
+}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Macros and their halos
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_area 0
+set halo_area 0
+set keep_outs {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+  set halo_area [expr {$halo_area + double([$box getDX] + 2 * $halo) * ([$box getDY] + 2 * $halo) - double([$box getDX]) * [$box getDY]}]
+  lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [$inst getName]]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "[$inst getName] lies outside the core"
+  }
+}
+
+# Utilization: standard cells over the core that macros and halos leave
+set cell_area 0.0
+set intruders 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+  foreach keep_out $keep_outs {
+    lassign $keep_out x1 y1 x2 y2 name
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "[$inst getName] lies in the halo of $name"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "$intruders cells lie in macro halos in all"
+}
+set core_area [expr {double([$core getDX]) * [$core getDY]}]
+set utilization [expr {$cell_area / ($core_area - $macro_area - $halo_area)}]
+puts [format "utilization: %.1f%% of %.3f mm2 left by macros and halos (target %.0f%%, placed limit %.0f%%)" \
+  [expr {100 * $utilization}] [expr {($core_area - $macro_area - $halo_area) / $dbu / $dbu / 1e6}] \
+  [expr {100 * $target_utilization}] [expr {100 * $placed_utilization_limit}]]
+if {$utilization < $target_utilization - 0.01 || $utilization > $placed_utilization_limit} {
+  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * ($target_utilization - 0.01)}] [expr {100 * $placed_utilization_limit}]]
+}
+set die_area [expr {double([$die getDX]) * [$die getDY] / $dbu / $dbu}]
+puts [format "die: %.1f x %.1f um, %.3f mm2, height/width %.2f" [um [$die getDX]] [um [$die getDY]] \
+  [expr {$die_area / 1e6}] [expr {double([$core getDY]) / [$core getDX]}]]
+if {$die_area > $die_area_limit} {
+  fail "die area over [expr {$die_area_limit / 1e6}] mm2"
+}
+
+# Soft blockages at the channel mouths: two a channel, four channels a row
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+if {$soft < 2 * ($lanes * 4)} {
+  fail "$soft soft blockages, expected [expr {2 * $lanes * 4}] at the channel mouths"
+}
+
+# SRAM rows: lane r in row r from the south, bank 0, bank 1, assembly buffer west to east
+proc index_of {name word} {
+  if {[regexp "${word}\[^0-9\]{0,3}(\[0-9\]+)" $name -> index]} {
+    return $index
+  }
+  return -1
+}
+set by_row {}
+foreach inst $macros {
+  dict lappend by_row [index_of [$inst getName] lane] $inst
+}
+set previous_top [$core yMin]
+for {set r 0} {$r < $lanes} {incr r} {
+  if {![dict exists $by_row $r]} {
+    fail "no macros of lane $r"
+    continue
+  }
+  set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $by_row $r]]
+  set expected [list "$jitter_macro 0" "$jitter_macro 1" "$assembly_macro -1"]
+  set west [$core xMin]
+  foreach inst $row want $expected {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {"$master [index_of [$inst getName] bank]" ne $want} {
+      fail "row $r holds [$inst getName] where $want belongs"
+    }
+    if {[$inst getOrient] ne [lindex $row_orientation $r]} {
+      fail "[$inst getName] is [$inst getOrient], row $r wants [lindex $row_orientation $r]"
+    }
+    set gap [um [expr {[$box xMin] - $west}]]
+    set need [expr {$west == [$core xMin] ? $edge_channel_width : $channel_width}]
+    if {$gap < $need - 0.01} {
+      fail [format "channel west of %s is %.1f um, under %.0f" [$inst getName] $gap $need]
+    }
+    set offset [expr {fmod([um [$box yMax]] - $macro_top_offset + 1e-6, $gcell_pitch)}]
+    if {$offset > 0.01 && $offset < $gcell_pitch - 0.01} {
+      fail [format "top edge of %s at %.2f um is off the gcell grid by %.2f" [$inst getName] [um [$box yMax]] $offset]
+    }
+    if {[$box yMin] < $previous_top} {
+      fail "[$inst getName] overlaps the row below"
+    }
+    set west [$box xMax]
+  }
+  if {[um [expr {[$core xMax] - $west}]] < $edge_channel_width - 0.01} {
+    fail "east channel of row $r is under $edge_channel_width um"
+  }
+  set previous_top [tcl::mathfunc::max {*}[lmap inst $row {[$inst getBBox] yMax}]]
+  dict set row_span $r [list [tcl::mathfunc::min {*}[lmap inst $row {[$inst getBBox] yMin}]] $previous_top]
+}
+
+# Pin sides
+proc side_of {bterm} {
+  set box [$bterm getBBox]
+  set die [$::block getDieArea]
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  if {[$box yMin] <= [$die yMin]} { return bottom }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  return inside
+}
+set sides {
+  otn_* left
+  fab_* right
+  core_clk right
+  core_rst_n right
+  apb_* top
+  scan_* bottom
+  test_mode bottom
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set want ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set want $side
+      break
+    }
+  }
+  set have [side_of $bterm]
+  if {$want ne $have} {
+    fail "pin $name is on the $have side, not $want"
+  }
+  if {[regexp {^fab_(rx|tx)_data\[([0-9]+)\]$} $name -> direction bit]} {
+    lassign [dict get $row_span [expr {$bit / 32}]] low high
+    set y [[$bterm getBBox] yMin]
+    if {$y < $low || $y > $high} {
+      fail "pin $name at y [um $y] lies outside row [expr {$bit / 32}]"
+    }
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[lsearch -exact [list $pin_layer_horizontal $pin_layer_vertical] $layer] < 0} {
+        fail "pin $name is on $layer"
+      }
+    }
+  }
+}
+
+# Routing layers: signals up to met4, supply wires on the rails, met4 and met5
+set limits [open [file dirname [file dirname [info script]]]/signoff/$design.limits.toml]
+set text [read $limits]
+close $limits
+regexp {top_layer\s*=\s*"([^"]+)"} $text -> top_layer
+if {[lindex [split $signal_layers -] end] ne $top_layer} {
+  fail "signal layers $signal_layers do not end at the limits' $top_layer"
+}
+foreach net [list $power_net $ground_net] {
+  set pins_on_met5 0
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "met5"} {
+          incr pins_on_met5
+        }
+      }
+    }
+  }
+  if {$pins_on_met5 == 0} {
+    fail "$net has no block pin on met5"
+  }
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [$shape getWireShapeType] ne "DRCFILL" && [[$shape getTechLayer] getName] ni {met1 met4 met5}} {
+        fail "$net has a strap on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# Scan chains: one domain each, within the length limit, never ending on a first stage
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin {CLK A} {
+          set input [[$iterm getInst] findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+set scan_masters [dict values $scan_twins]
+
+# Next scan data pin, or the scan output, behind a net and any buffers that repair put on it
+proc next_in_chain {net out_name} {
+  set front [list $net]
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+    set further {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $out_name} {
+          return out
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCD" && [lsearch -exact $::scan_masters $master] >= 0} {
+          return $iterm
+        }
+        if {[regexp {__(buf|clkbuf|dlygate)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $further
+  }
+  return ""
+}
+set chained {}
+dict for {port indices} $scan_chains {
+  foreach index $indices {
+    set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+    set length 0
+    set last ""
+    while {$net ne "NULL"} {
+      lassign [next_in_chain $net "$scan_out_port\[$index\]"] next
+      if {$next eq "out"} {
+        break
+      }
+      if {$next eq ""} {
+        fail "chain $index breaks after $length flops"
+        break
+      }
+      set inst [$next getInst]
+      set domain [clock_port [[$inst findITerm CLK] getNet]]
+      if {$domain ne $port} {
+        fail "chain $index ($port) holds [$inst getName] on $domain"
+      }
+      if {[dict exists $chained [$inst getName]]} {
+        fail "[$inst getName] stands in two chains"
+        break
+      }
+      dict set chained [$inst getName] $index
+      set last $inst
+      incr length
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {$length > $scan_chain_limit} {
+      fail "chain $index holds $length flops, over $scan_chain_limit"
+    }
+    if {$last ne ""} {
+      set source_net [[$last findITerm D] getNet]
+      set first [regexp -- $sync_first_pattern [$last getName]]
+      if {$source_net ne "NULL"} {
+        foreach iterm [$source_net getITerms] {
+          if {[$iterm isOutputSignal] && [lsearch -exact $scan_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+            if {[clock_port [[[$iterm getInst] findITerm CLK] getNet]] ne $port} {
+              set first 1
+            }
+          }
+        }
+      }
+      if {$first} {
+        fail "chain $index ends on [$last getName], the first stage of a synchronizer"
+      }
+    }
+    puts "chain $index: $port, $length flops"
+  }
+}
+set unchained 0
+foreach inst $cells {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0 && ![dict exists $chained [$inst getName]]} {
+    incr unchained
+  }
+}
+if {$unchained > 0} {
+  fail "$unchained scan flops are in no chain"
+}
+
+# Scan enable through a buffer tree
+set enable_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
+if {$enable_loads > $scan_enable_fanout_limit} {
+  fail "$scan_enable_port drives $enable_loads pins without a buffer tree"
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"

@@ -1,0 +1,149 @@
+# Placement: timing-driven global placement, scan stitching, repair, legal placement, reports
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+# The SRAM views ask 0.04 ns at every address and mask pin, which no cell meets at ss.
+# Placement reads a copy without that limit; the constraints bound those pins instead.
+file mkdir $macro_view_dir
+set libs [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib]
+foreach macro [list $jitter_macro $assembly_macro] {
+  set copy $macro_view_dir/${macro}_TT_1p8V_25C.lib
+  set source [open $sram_dir/lib/${macro}_TT_1p8V_25C.lib]
+  set text [read $source]
+  close $source
+  regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $text {} text
+  set sink [open $copy w]
+  puts -nonewline $sink $text
+  close $sink
+  lappend libs $copy
+}
+
+read_db $::env(IN)
+foreach lib $libs {
+  read_liberty $lib
+}
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_timing_derate -early [expr {1 - $ocv_derate}]
+set_timing_derate -late [expr {1 + $ocv_derate}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Global placement at the slow corner
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Scan chains follow the first placement
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+
+# Scan enable tree, then slew, load and fanout repair
+repair_design -case_ports
+set scan_enable_loads [llength [[[[ord::get_db_block] findBTerm $scan_enable_port] getNet] getITerms]]
+puts "scan enable: $scan_enable_loads loads on the port net"
+
+# Legal placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+check_placement
+global_connect
+
+write_db $::env(OUT)
+write_def [file rootname $::env(OUT)].def
+
+# Timing at ss with OCV and the constraints' uncertainty
+set report_dir [file rootname $::env(OUT)]_reports
+file mkdir $report_dir
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  report_checks -path_delay max -path_group $name -group_path_count 10 \
+    -fields {fanout capacitance slew} -digits 3 > $report_dir/setup_$name.rpt
+  report_checks -path_delay max -path_group $name -format end -group_path_count 1
+}
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/hold.rpt
+report_failing_paths -format tsv -max_count 200 -file $report_dir/failing_paths.tsv
+
+# Congestion at placement
+global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+check_routability -allow_congestion -report_file $report_dir/crowded.rpt
+
+# Track budget of a cut through the middle of each SRAM row
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set net_boxes {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend ys [$box yMin]
+  }
+  if {[llength $ys] > 1} {
+    lappend net_boxes [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  }
+}
+set core [$block getCoreArea]
+set rows_seen {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows_seen [$box yMax] $box
+  }
+}
+set budget [open $report_dir/cut_budget.rpt w]
+foreach {key boxes} $rows_seen {
+  set y [expr {round([tcl::mathfunc::min {*}[lmap b $boxes {expr {([$b yMin] + [$b yMax]) / 2}}]])}]
+  set xs [lsort -integer -index 0 [lmap b $boxes {list [$b xMin] [$b xMax]}]]
+  set gaps [list [$core xMin]]
+  foreach pair $xs {
+    lappend gaps {*}$pair
+  }
+  lappend gaps [$core xMax]
+  set channel 0
+  set tracks 0
+  foreach {west east} $gaps {
+    set channel [expr {$channel + $east - $west}]
+    foreach layer_name {met2 met4} {
+      set pitch [[$tech findLayer $layer_name] getPitchX]
+      set tracks [expr {$tracks + ($east - $west) / $pitch}]
+    }
+    foreach wire [concat [[$block findNet $power_net] getSWires] [[$block findNet $ground_net] getSWires]] {
+      foreach swire_box [$wire getWires] {
+        if {[$swire_box isVia] || [[$swire_box getTechLayer] getName] ne "met4"} {
+          continue
+        }
+        if {[$swire_box yMin] <= $y && [$swire_box yMax] >= $y && [$swire_box xMin] >= $west && [$swire_box xMax] <= $east} {
+          set tracks [expr {$tracks - int(ceil(double([$swire_box getDX]) / [[$tech findLayer met4] getPitchX])) - 1}]
+        }
+      }
+    }
+  }
+  set crossing 0
+  foreach span $net_boxes {
+    if {[lindex $span 0] < $y && [lindex $span 1] > $y} {
+      incr crossing
+    }
+  }
+  puts $budget [format "cut at y %.1f um: %.0f um of channel, %d vertical tracks after straps, %d nets cross" \
+    [expr {double($y) / $dbu}] [expr {double($channel) / $dbu}] $tracks $crossing]
+}
+close $budget
+set budget [open $report_dir/cut_budget.rpt]
+puts [read $budget]
+close $budget

@@ -1,0 +1,111 @@
+# Layout settings for odusar, by stage
+
+# Platform
+set design odusar
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set build_dir $::env(ODUSAR_BUILD)
+set threads 8
+
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set jitter_macro sky130_sram_2kbyte_1rw1r_32x512_8
+set assembly_macro sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lefs [list $sram_dir/lef/$jitter_macro.lef $sram_dir/lef/$assembly_macro.lef]
+
+# Floorplan: outline
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set core_margin 10.0
+set target_utilization 0.55
+set target_aspect 1.3
+set die_area_limit 7.0e6
+
+# Floorplan: SRAM rows, one per lane from south to north
+set lanes 4
+set row_orientation {R0 MX R0 MX}
+set macro_halo 10.0
+set channel_width 60.0
+set edge_channel_width 60.0
+
+# Share of the height left by the rows: south, lane 0/1, centre, lane 2/3, north
+set band_share {0.15 0.19 0.32 0.19 0.15}
+
+# Global routing gcells are 6.9 um; SRAM top edges 0.8 um above a gcell line route best
+set gcell_pitch 6.9
+set macro_top_offset 0.8
+
+# Rows narrower than this beside a macro get no tap
+set min_tapped_row 14.0
+
+# Soft blockages reach this far into each channel from both of its ends
+set channel_mouth_depth 40.0
+
+# Floorplan: taps and pins
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_corner_avoidance 20.0
+
+# Scan twins of the plain flops; each pair adds 6.26 um2
+set scan_twins {
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+}
+set scan_enable_port scan_en
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+set macro_grid_halo 2.0
+
+# Placement
+set signal_layers met1-met4
+set clock_layers met3-met4
+set slow_libs [list \
+  $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $sram_dir/lib/${jitter_macro}_TT_1p8V_25C.lib \
+  $sram_dir/lib/${assembly_macro}_TT_1p8V_25C.lib]
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+}
+set macro_view_dir $build_dir/views
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "[file dirname [file dirname [info script]]]/constraints/func.sdc"}]
+set place_density 0.62
+set placed_utilization_limit 0.65
+set ocv_derate 0.05
+
+# Scan chains by clock port, at most this many flops each
+set scan_chains {
+  core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12}
+  otn_rx_clk {13}
+  otn_tx_clk {14}
+  apb_clk {15}
+}
+set scan_chain_limit 2000
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_fanout_limit 40
+
+# Synchronizer first stages, by name, beside the structural test in the stitch
+set sync_first_pattern {(\.stage\\?\[0\\?\]|\.first$)}
+
+# Global route at placement
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+
+# Layout picture
+set picture_width 600
