@@ -247,3 +247,4 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v

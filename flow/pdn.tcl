@@ -32,3 +32,4 @@ check_power_grid -net $ground_net -floorplanning
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v

@@ -2,31 +2,13 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
-# The SRAM views ask 0.04 ns at every address and mask pin, which no cell meets at ss.
-# Placement reads a copy without that limit; the constraints bound those pins instead.
-file mkdir $macro_view_dir
-set libs [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib]
-foreach macro [list $jitter_macro $assembly_macro] {
-  set copy $macro_view_dir/${macro}_TT_1p8V_25C.lib
-  set source [open $sram_dir/lib/${macro}_TT_1p8V_25C.lib]
-  set text [read $source]
-  close $source
-  regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $text {} text
-  set sink [open $copy w]
-  puts -nonewline $sink $text
-  close $sink
-  lappend libs $copy
-}
-
 read_db $::env(IN)
-foreach lib $libs {
+foreach lib $slow_libs {
   read_liberty $lib
 }
-read_sdc $sdc_file
+read_sdc $::env(ODUSAR_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_timing_derate -early [expr {1 - $ocv_derate}]
-set_timing_derate -late [expr {1 + $ocv_derate}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
@@ -54,8 +36,9 @@ global_connect
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v
 
-# Timing at ss with OCV and the constraints' uncertainty
+# Timing at ss, with the constraints' derates and uncertainty
 set report_dir [file rootname $::env(OUT)]_reports
 file mkdir $report_dir
 estimate_parasitics -placement

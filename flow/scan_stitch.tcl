@@ -152,6 +152,35 @@ dict for {port indices} $scan_chains {
   }
 }
 
+# Free place on the south edge, two tracks clear of every other pin there
+set pin_pitch [[[[ord::get_db] getTech] findLayer $pin_layer_vertical] getPitchX]
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [[$block getDieArea] yMin] && ![string match "$scan_in_port*" [$bterm getName]] && ![string match "$scan_out_port*" [$bterm getName]]} {
+    lappend south_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+proc free_south_x {x} {
+  set step 0
+  while 1 {
+    foreach candidate [list [expr {$x + $step * $::pin_pitch}] [expr {$x - $step * $::pin_pitch}]] {
+      set clear 1
+      foreach other $::south_pins {
+        if {abs($candidate - $other) < 2 * $::pin_pitch} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend ::south_pins $candidate
+        return $candidate
+      }
+    }
+    incr step
+  }
+}
+
 # Wire the chains, from scan_in through SCD and Q to scan_out
 set dead_nets {}
 dict for {index order} $chains {
@@ -177,9 +206,13 @@ dict for {index order} $chains {
     }
     incr position
   }
+  # The tie net that held the port low may carry the port's name and other loads
   set old [$out_port getNet]
   if {$old ne "NULL"} {
     $out_port disconnect
+    if {[$old getName] eq [$out_port getName]} {
+      $old rename "${scan_out_port}_${index}_tie"
+    }
     lappend dead_nets $old
   }
   $out_port connect $previous
@@ -187,7 +220,7 @@ dict for {index order} $chains {
 
   # Scan pins move to the chain's ends on the south edge
   foreach {port inst} [list $in_port [lindex $order 0] $out_port [lindex $order end]] {
-    set x [expr {double([lindex [centre $inst] 0]) / $dbu}]
+    set x [expr {double([free_south_x [lindex [centre $inst] 0]]) / $dbu}]
     place_pin -pin_name [$port getName] -layer $pin_layer_vertical -location [list $x 0] \
       -force_to_die_boundary
   }

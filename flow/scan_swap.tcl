@@ -60,3 +60,4 @@ if {[llength $plain] > 0} {
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v

@@ -4,15 +4,14 @@
 set design odusar
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set build_dir $::env(ODUSAR_BUILD)
-set threads 8
+set view_dir $::env(ODUSAR_VIEWS)
+set threads [expr {[info exists ::env(ODUSAR_THREADS)] ? $::env(ODUSAR_THREADS) : 8}]
 
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set jitter_macro sky130_sram_2kbyte_1rw1r_32x512_8
 set assembly_macro sky130_sram_1kbyte_1rw1r_32x256_8
-set macro_lefs [list $sram_dir/lef/$jitter_macro.lef $sram_dir/lef/$assembly_macro.lef]
+set macro_lefs [list $view_dir/$jitter_macro.lef $view_dir/$assembly_macro.lef]
 
 # Floorplan: outline
 set site unithd
@@ -77,17 +76,14 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set slow_libs [list \
   $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
-  $sram_dir/lib/${jitter_macro}_TT_1p8V_25C.lib \
-  $sram_dir/lib/${assembly_macro}_TT_1p8V_25C.lib]
+  $view_dir/$jitter_macro.lib \
+  $view_dir/$assembly_macro.lib]
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
 }
-set macro_view_dir $build_dir/views
-set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "[file dirname [file dirname [info script]]]/constraints/func.sdc"}]
 set place_density 0.62
 set placed_utilization_limit 0.65
-set ocv_derate 0.05
 
 # Scan chains by clock port, at most this many flops each
 set scan_chains {
