@@ -31,7 +31,8 @@ module fabric_model (
     BAD_PATH,
     SHORT,
     LONG,
-    BAD_BYTES
+    BAD_BYTES,
+    SKIP
   } action_e;
 
   typedef struct {
@@ -85,6 +86,7 @@ module fabric_model (
   fabric_word_t   stalled_word;
   longint         cycle = 0;
   longint         captured = 0;
+  longint         burst_start = -1000;
 
   // Sender state
   record_t current;
@@ -228,11 +230,14 @@ module fabric_model (
     action_t item;
     bit start;
     start = generate_start[path];
-    for (int i = 0; i < actions.size(); i++) begin
+    for (int i = actions.size() - 1; i >= 0; i--) begin
       if (actions[i].path == path && actions[i].count == generate_count[path] && actions[i].action == START) begin
         start = 1;
         actions.delete(i);
-        break;
+      end else if (actions[i].path == path && actions[i].count == generate_count[path] && actions[i].action == SKIP) begin
+        generate_sequence[path] += 16'(actions[i].argument);
+        generate_index[path] += 256 * actions[i].argument;
+        actions.delete(i);
       end
     end
     record.words = '0;
@@ -265,9 +270,13 @@ module fabric_model (
     stalled_word = word;
     if (tx_valid === 1'b1 && tx_ready === 1'b1) take_word(word);
 
+    // Ready modes: 1 low for ready_low_cycles in every ready_period, 2 low,
+    // 3 low for ready_low_cycles from the first word of a burst, at most once a ready_period
+    if (tx_valid === 1'b1 && tx_sop === 1'b1 && cycle - burst_start >= ready_period) burst_start = cycle;
     case (ready_mode)
       1: tx_ready <= #1 ((cycle % ready_period) >= ready_low_cycles);
       2: tx_ready <= #1 0;
+      3: tx_ready <= #1 (cycle - burst_start >= ready_low_cycles);
       default: tx_ready <= #1 1;
     endcase
   end
@@ -369,7 +378,7 @@ module fabric_model (
         far_end_delivered(current.words, current.length);
       end
     end
-    if (core_in_reset) begin
+    if (core_in_reset && sending && send_index > 0) begin
       sending = 0;
     end
 

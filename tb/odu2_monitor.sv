@@ -35,6 +35,8 @@ module odu2_monitor (
   bit next_known[SLOTS];
   int cm_next[SLOTS];
   int announced[SLOTS];
+  bit announced_ever[SLOTS];
+  longint ais_bytes[PATHS];
 
   // Filter tracking
   filter_state_t filter[PATHS];
@@ -70,6 +72,7 @@ module odu2_monitor (
       matched_words[p] = 0;
       client_bytes[p] = 0;
       mismatches[p] = 0;
+      ais_bytes[p] = 0;
       filter_known[p] = 1;
       filter[p].acc = 0;
       filter[p].phase = 0;
@@ -84,6 +87,7 @@ module odu2_monitor (
       cm_now[s] = 0;
       cm_next[s] = 0;
       announced[s] = -1;
+      announced_ever[s] = 0;
     end
   end
 
@@ -175,6 +179,7 @@ module odu2_monitor (
       search_any_offset[path] = search_any_offset[path] | tx_realign_any_offset[path];
     end
     if (value == 8'hFF) begin
+      ais_bytes[path]++;
       collect[path].delete();
       return;
     end
@@ -268,6 +273,7 @@ module odu2_monitor (
     next_known[slot] = 1;
     cm_next[slot] = int'(fields.cm);
     announced[slot] = int'(fields.cm);
+    if (fields.cm != 0) announced_ever[slot] = 1;
     if (slot >= PATHS) begin
       if (fields.cm != 0) fail($sformatf("slot %0d beyond the paths announces Cm %0d", slot + 1, fields.cm));
       return;

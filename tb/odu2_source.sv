@@ -45,6 +45,9 @@ module odu2_source (
   longint line_words = 0;
   longint multiframe = 0;
   bit     started = 0;
+  bit     pausing = 0;
+  real    pause_from = 0.0;
+  real    pulse_time = 0.0;
 
   // Per slot GMP state
   int     cm_now[SLOTS];
@@ -97,11 +100,14 @@ module odu2_source (
     return 0;
   endfunction
 
-  function automatic void line_fault_seen();
+  localparam real FRAME_NS = 1020.0 * 11.95;
+
+  // frames_sure and frames_late: how long the receiver is, and may be, out of frame
+  function automatic void line_fault_seen(input real frames_sure, input real frames_late);
     for (int s = 0; s < SLOTS; s++) begin
       if (source_log[s].size() > 0) source_log[s][source_log[s].size() - 1].clean = 0;
     end
-    disturb($realtime, $realtime);
+    disturb($realtime, $realtime + frames_sure * FRAME_NS, $realtime + frames_late * FRAME_NS);
   endfunction
 
   // Multiframe start: the Cm announced last multiframe takes effect and the
@@ -130,7 +136,7 @@ module odu2_source (
       record.first = index[s];
       record.cm = cm_now[s];
       record.cn = cn_now[s];
-      record.clean = started;
+      record.clean = 1;
       record.next_jc_good = 1;
       source_log[s].push_back(record);
       while (source_log[s].size() > 64) void'(source_log[s].pop_front());
@@ -217,16 +223,24 @@ module odu2_source (
 
   always @(posedge clk) begin
     if (!enable) begin
-      valid <= 0;
-      fp <= 0;
-      data <= '0;
+      valid <= #1 0;
+      fp <= #1 0;
+      data <= #1 '0;
     end else if (pause_cycles > 0) begin
+      if (!pausing) begin
+        pausing = 1;
+        pause_from = $realtime;
+      end
       if (pause_cycles == 1) begin
-        for (int s = 0; s < SLOTS; s++) source_log[s][source_log[s].size() - 1].clean = 0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (source_log[s].size() > 0) source_log[s][source_log[s].size() - 1].clean = 0;
+        end
+        disturb(pause_from, $realtime);
+        pausing = 0;
       end
       pause_cycles <= pause_cycles - 1;
-      valid <= 0;
-      fp <= 0;
+      valid <= #1 0;
+      fp <= #1 0;
     end else begin
       int frame_in_mf;
       logic [127:0] word_data;
@@ -240,10 +254,10 @@ module odu2_source (
         row_words = 239;
         if (take_fault(SHORT_ROW, frame, row, -1, -1)) begin
           row_words = 238;
-          line_fault_seen();
+          line_fault_seen(1.0, 2.0);
         end else if (take_fault(LONG_ROW, frame, row, -1, -1)) begin
           row_words = 240;
-          line_fault_seen();
+          line_fault_seen(1.0, 2.0);
         end
       end
       emit = (word < row_words) && !gap_here();
@@ -256,13 +270,13 @@ module odu2_source (
           pulse = (row == 0);
           if (pulse && take_fault(MISSING_FP, frame, -1, -1, -1)) begin
             pulse = 0;
-            line_fault_seen();
+            line_fault_seen(0.0, 0.0);
           end
         end else if (word < 239) begin
           word_data = payload_word(frame_in_mf, word);
           if (take_fault(EXTRA_FP, frame, row, word, -1)) begin
             pulse = 1;
-            line_fault_seen();
+            line_fault_seen(0.0, 1.0);
           end
         end
         if (word == 237 && row_words == 238) begin
@@ -272,9 +286,10 @@ module odu2_source (
         word <= word + 1;
         line_words <= line_words + 1;
       end
-      valid <= emit;
-      fp <= pulse;
-      data <= word_data;
+      valid <= #1 emit;
+      fp <= #1 pulse;
+      data <= #1 word_data;
+      if (pulse) pulse_time = $realtime;
       if (cycle == 254) begin
         cycle <= 0;
         word <= 0;

@@ -644,6 +644,631 @@ module odusar_tb;
     expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS");
   endtask
 
+  // Resets and what the bench expects of each
+
+  bit apb_reset_waiting = 0;
+
+  task automatic pulse_core_reset(input real length);
+    real start;
+    start = $realtime;
+    core_rst_n = 0;
+    core_in_reset = 1;
+    last_core_reset = start;
+    for (int p = 0; p < PATHS; p++) begin
+      if (rx_running[p] || rx_prov[p]) begin
+        rx_restart_allowed[p] = 1;
+        rx_stop_kind[p] = 2;
+        rx_stop_after[p] = start;
+      end
+      rx_packets[p] = 0;
+      rx_gaps[p] = 0;
+      rx_jc_errors[p] = 0;
+      if (tx_prov_core[p]) tx_change(p, start, start, 0);
+      tx_prov_core[p] = 0;
+      tx_prov_unsure[p] = prov_tx_register[p];
+      far_model[p] = jb_reset();
+      exp_tx_packets[p] = 0;
+      exp_tx_lost[p] = 0;
+      exp_tx_late[p] = 0;
+      exp_tx_resyncs[p] = 0;
+      tx_resync_extra[p] = 0;
+    end
+    exp_tx_malformed = 0;
+    exp_tx_discarded = 0;
+    exp_tx_either = 0;
+    frame_errors_low = 0;
+    frame_errors_high = 0;
+    rx_last_word = -1;
+    u_monitor.forget();
+    u_monitor.relock_allowed = 1;
+    u_monitor.restart_paths(0, 1);
+    #(length);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    core_release_time = $realtime;
+    disturb(start, $realtime + 100.0);
+    for (int p = 0; p < PATHS; p++) begin
+      if (rx_prov[p]) begin
+        rx_gate_lo[p] = $realtime;
+        rx_gate_hi[p] = $realtime + 10000.0;
+      end
+      if (prov_tx_register[p]) tx_change(p, $realtime, $realtime + 10000.0, 1);
+    end
+    fork
+      begin
+        #10000.0;
+        for (int p = 0; p < PATHS; p++) begin
+          tx_prov_core[p] = prov_tx_register[p];
+          tx_prov_unsure[p] = 0;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic pulse_apb_reset(input real length);
+    real start;
+    start = $realtime;
+    apb_presetn = 0;
+    apb_in_reset = 1;
+    for (int p = 0; p < PATHS; p++) begin
+      if (rx_prov[p]) begin
+        rx_prov[p] = 0;
+        rx_stop_kind[p] = 1;
+        rx_stop_after[p] = start + length + 2000.0;
+        rx_restart_allowed[p] = 1;
+      end
+      if (tx_prov_core[p]) begin
+        tx_change(p, start, start + length + 2000.0, 0);
+        tx_allow_realign(p, 0, 0);
+      end
+      tx_prov_core[p] = 0;
+    end
+    prov_rx_register = '0;
+    prov_tx_register = '0;
+    tx_nominal = NOMINAL_CM;
+    applies_since_reset = 0;
+    #(length);
+    apb_presetn = 1;
+    apb_release_time = $realtime;
+    fork
+      begin
+        repeat (2) @(posedge apb_clk);
+        apb_in_reset = 0;
+      end
+    join_none
+  endtask
+
+  task automatic pulse_rx_reset(input real length);
+    real start;
+    start = $realtime;
+    otn_rx_rst_n = 0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (rx_running[p]) begin
+        rx_restart_allowed[p] = 1;
+        rx_stop_kind[p] = 2;
+        rx_stop_after[p] = start;
+      end
+    end
+    #(length);
+    otn_rx_rst_n = 1;
+    disturb(start, $realtime + 3.0 * 11.95);
+    frame_errors_high++;
+  endtask
+
+  task automatic pulse_tx_reset(input real length);
+    otn_tx_rst_n = 0;
+    tx_line_in_reset = 1;
+    u_monitor.relock_allowed = 1;
+    u_monitor.pulse_first = 1;
+    u_monitor.restart_paths(1, 0);
+    #(length);
+    otn_tx_rst_n = 1;
+    tx_line_in_reset = 0;
+  endtask
+
+  int frame_errors_low = 0;
+  int frame_errors_high = 0;
+
+  task automatic wait_restart(input logic [PATHS-1:0] paths, input int starts[PATHS], input real limit_us);
+    real limit;
+    bit all;
+    limit = $realtime + limit_us * 1000.0;
+    do begin
+      @(posedge core_clk);
+      all = 1;
+      for (int p = 0; p < PATHS; p++) if (paths[p] && rx_starts[p] <= starts[p]) all = 0;
+    end while (!all && $realtime < limit);
+    if (!all) fail($sformatf("receive paths %08b did not start again within %0.0f us", paths, limit_us));
+  endtask
+
+  task automatic expect_frame_errors();
+    expect_range(RX_FRAME_ERRORS, frame_errors_low, frame_errors_high, "RX_FRAME_ERRORS");
+  endtask
+
+  // Wait for both lines to pass a multiframe boundary
+  task automatic wait_boundaries();
+    longint tx_target;
+    int rx_target;
+    tx_target = u_monitor.multiframes + 1;
+    rx_target = source_log[0].size() + 1;
+    wait (u_monitor.multiframes >= tx_target && source_log[0].size() >= rx_target);
+    #(2.0 * FRAME_NS);
+  endtask
+
+  task automatic test_resets();
+    real rx_boundary;
+    real edge_time;
+    int starts[PATHS];
+    logic [31:0] value;
+    bit error;
+    u_fabric.loopback = 1;
+    for (int p = 0; p < PATHS; p++) u_fabric.delay_ns[p] = 1200.0;
+    provision_both(8'h03, rx_boundary);
+    wait_rx_running(8'h03, 220.0);
+    wait_tx_data(8'h03, 120.0);
+
+    // Transmit line reset: valid low until word 0 of row 1, then the frames and data go on
+    pulse_tx_reset(200.0);
+    u_apb.read(ID, value, error);
+    if (error || value != 32'h4F445530) fail("ID read in the first cycle after the transmit line reset");
+    #(2.5 * FRAME_NS);
+    u_monitor.relock_allowed = 0;
+    if (!u_monitor.locked) fail("otn_tx did not send frames again after the transmit line reset");
+
+    // Core reset: ports closed, counters cleared, provisioning sent again, traffic back
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    fork
+      pulse_core_reset(400.0);
+      begin
+        #100.0;
+        u_apb.read(path_register(RX_PACKETS, 0), value, error);
+        if (!error || u_apb.last_waits > 1) fail("core register read during a core reset did not end at once with PSLVERR");
+        u_apb.read(APPLY, value, error);
+        if (error || value[1] !== 1'b0) fail($sformatf("APPLY reads %08x during a core reset", value));
+        u_fabric.send_record(far_packet(0, 16'd7, 1), PACKET_WORDS, 0);
+      end
+    join
+    u_apb.read(path_register(RX_PACKETS, 0), value, error);
+    if (!error && value > 1) fail($sformatf("RX_PACKETS reads %0d just after the core reset", value));
+    wait_core_ready();
+    expect_register(PROV_RX, 32'h3, 32'hFFFFFFFF, "PROV_RX after the core reset");
+    expect_register(PROV_TX, 32'h3, 32'hFFFFFFFF, "PROV_TX after the core reset");
+    #(3.0 * FRAME_NS);
+    u_monitor.relock_allowed = 0;
+    wait_restart(8'h03, starts, 220.0);
+    for (int p = 0; p < 2; p++) begin
+      tx_resync_extra[p] += 1;
+      tx_allow_realign(p, far_total(p), 0);
+    end
+
+    // Receive line reset, released so that the next frame pulse falls in the
+    // first otn_rx_clk cycle after it, where it must be ignored
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    @(posedge otn_rx_fp);
+    edge_time = $realtime - 1.0 + 1021.0 * 11.95;
+    #(edge_time - 5.0 - 200.0 - $realtime);
+    pulse_rx_reset(200.0);
+    u_apb.read(LINE_STATUS, value, error);
+    if (error || value[0] !== 1'b0) fail($sformatf("LINE_STATUS %08x in the first cycle after the receive reset", value));
+    #4000.0;
+    expect_register(LINE_STATUS, 0, 32'h1, "LINE_STATUS with the first frame pulse after the reset ignored");
+    #(FRAME_NS);
+    expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS one frame after the receive reset");
+    for (int p = 0; p < 2; p++) begin
+      tx_resync_extra[p] += 1;
+      tx_allow_realign(p, 0, 0);
+    end
+    wait_restart(8'h03, starts, 220.0);
+
+    // APB reset after an odd number of applies, then after an even number
+    for (int round = 0; round < 2; round++) begin
+      if (applies_since_reset % 2 != (round == 0 ? 1 : 0)) fail("bench: apply count out of step");
+      fork
+        pulse_apb_reset(400.0);
+        begin
+          #405.0;
+          u_apb.read(ID, value, error);
+          if (error || value != 32'h4F445530) begin
+            fail($sformatf("ID read in the first cycle after the APB reset: %08x after %0d waits", value,
+                           u_apb.last_waits));
+          end
+        end
+      join
+      expect_register(PROV_RX, 0, 32'hFFFFFFFF, "PROV_RX after the APB reset");
+      expect_register(PROV_TX, 0, 32'hFFFFFFFF, "PROV_TX after the APB reset");
+      expect_register(TX_CM_NOMINAL, NOMINAL_CM, 32'hFFFFFFFF, "TX_CM_NOMINAL after the APB reset");
+      wait_core_ready();
+      wait_boundaries();
+      for (int p = 0; p < 2; p++) begin
+        if (u_monitor.announced[p] != 0) fail($sformatf("path %0d still announced after the APB reset", p));
+        check_path_status(p, 0, 0);
+      end
+      for (int p = 0; p < 2; p++) tx_resync_extra[p] += 1;
+      apply(8'h03, 8'h03);
+      if (round == 0) begin
+        apply(8'h03, 8'h03);
+        wait_tx_multiframes(2);
+        for (int p = 0; p < 2; p++) begin
+          if (u_monitor.announced[p] == 0) fail($sformatf("path %0d not announced after provisioning again", p));
+        end
+      end
+    end
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    wait_restart(8'h03, starts, 220.0);
+    wait_tx_data(8'h03, 120.0);
+    #5000.0;
+    check_counters(8'h03, 1, 1);
+    expect_frame_errors();
+  endtask
+
+  // A well-formed far-end packet for the bench's own use
+  function automatic fabric_record_t far_packet(input int path, input logic [15:0] number, input bit start);
+    fabric_record_t record;
+    record = '0;
+    record[0] = fabric_word(header_build(start, path, int'(number), NOMINAL_CM, 0), 1, 0, 16);
+    for (int w = 1; w <= 16; w++) begin
+      record[w] = fabric_word(client_word(40 + path, 256 * longint'(number) + 16 * (w - 1)), 0, w == 16, 16);
+    end
+    return record;
+  endfunction
+
+  task automatic test_reset_cycles();
+    real rx_boundary;
+    real base;
+    int starts[PATHS];
+    logic [31:0] value;
+    bit error;
+    u_fabric.loopback = 1;
+    for (int p = 0; p < PATHS; p++) u_fabric.delay_ns[p] = 1200.0;
+    provision_both(8'h03, rx_boundary);
+    wait_rx_running(8'h03, 220.0);
+    wait_tx_data(8'h03, 120.0);
+    for (int p = 0; p < 2; p++) begin
+      tx_resync_extra[p] = 100;
+      tx_allow_realign(p, 0, 0);
+    end
+
+    // Receive line resets over the phases of the rx word FIFO's transfers
+    for (int step = 0; step < 17; step++) begin
+      @(posedge otn_rx_clk);
+      #(0.7 * step);
+      pulse_rx_reset(200.0);
+      #2500.0;
+    end
+    #(1.5 * FRAME_NS);
+    expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS after the receive reset sweep");
+    read_register(RX_FRAME_ERRORS, value);
+    #(2.0 * FRAME_NS);
+    expect_register(RX_FRAME_ERRORS, value, 32'hFFFFFFFF, "RX_FRAME_ERRORS two frames after the sweep");
+
+    // Transmit line resets over the phases of the tx word FIFO
+    for (int step = 0; step < 8; step++) begin
+      @(posedge otn_tx_clk);
+      #(1.45 * step);
+      pulse_tx_reset(200.0);
+      #(1.1 * FRAME_NS);
+      if (!u_monitor.locked) fail("otn_tx did not lock again after a transmit line reset");
+    end
+    u_monitor.relock_allowed = 0;
+
+    // Core resets over the phases of both FIFOs and of a snapshot read in flight
+    for (int step = 0; step < 8; step++) begin
+      fork
+        begin
+          u_apb.read(RX_FRAME_ERRORS, value, error);
+          if (!error && value > 32'd100) fail($sformatf("RX_FRAME_ERRORS read across a core reset gave %0d", value));
+        end
+        begin
+          @(posedge core_clk);
+          #(30.0 + 7.3 * step);
+          pulse_core_reset(400.0);
+        end
+      join
+      wait_core_ready();
+      expect_register(RX_FRAME_ERRORS, 0, 32'hFFFFFFFF, "RX_FRAME_ERRORS after a core reset");
+      expect_register(PROV_TX, 32'h3, 32'hFFFFFFFF, "PROV_TX after a core reset");
+      #3000.0;
+    end
+
+    // APB resets over the phases of an apply in flight; the apply provisions
+    // paths 2 and 3, which must not appear once the reset is over
+    for (int step = 0; step < 10; step++) begin
+      write_register(PROV_TX, 32'hC);
+      base = $realtime;
+      u_apb.write(APPLY, 32'h1, error);
+      #(3.3 * step);
+      for (int p = 2; p < 4; p++) tx_change(p, base, $realtime + 400.0 + 3000.0, 0);
+      pulse_apb_reset(400.0);
+      wait (!apb_in_reset);
+      wait_core_ready();
+      #2000.0;
+    end
+
+    // Written but never applied after the last APB reset
+    write_register(PROV_TX, 32'h4);
+
+    // All four resets together
+    for (int step = 0; step < 6; step++) begin
+      @(posedge core_clk);
+      #(1.7 * step);
+      fork
+        pulse_core_reset(400.0);
+        pulse_apb_reset(400.0);
+        pulse_rx_reset(200.0);
+        pulse_tx_reset(200.0);
+      join
+      #4000.0;
+    end
+    wait_core_ready();
+    #(3.0 * FRAME_NS);
+    u_monitor.relock_allowed = 0;
+    wait_tx_multiframes(2);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (u_monitor.announced[s] != 0) fail($sformatf("slot %0d announced after the reset sweeps", s + 1));
+    end
+
+    // Traffic after the sweeps
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    apply(8'h03, 8'h03);
+    wait_restart(8'h03, starts, 220.0);
+    wait_tx_data(8'h03, 120.0);
+    expect_register(TX_UNDERRUNS, 0, 32'hFFFFFFFF, "TX_UNDERRUNS");
+  endtask
+
+  // Transmit line boundary after its frame 7, for an apply just before it
+  task automatic wait_tx_frame_seven(output real boundary);
+    wait (u_monitor.frames > 0);
+    while (u_monitor.mfas % 8 != 7) @(u_monitor.frames);
+    boundary = u_monitor.frame_time + FRAME_NS * TX_PERIOD_NS / 11.95;
+  endtask
+
+  // First whole multiframe of the source once it runs
+  function automatic longint first_source_multiframe();
+    return u_source.multiframe + ((u_source.mfas_start % 8 == 0) ? 0 : 1);
+  endfunction
+
+  task automatic wait_source_multiframe(input longint number, input real offset);
+    int last;
+    do begin
+      @(posedge otn_rx_clk);
+      last = source_log[0].size() - 1;
+    end while (last < 0 || source_log[0][last].number < number);
+    if (source_log[0][last].start + offset > $realtime) #(source_log[0][last].start + offset - $realtime);
+  endtask
+
+  task automatic test_provisioning();
+    real boundary;
+    longint first;
+    int starts[PATHS];
+    u_fabric.loopback = 1;
+    for (int p = 0; p < PATHS; p++) u_fabric.delay_ns[p] = 1500.0;
+
+    // With no receive frames: path 6 transmits for one multiframe and stops
+    wait_tx_frame_seven(boundary);
+    apply(8'h07, 8'h47);
+    #(boundary + 2000.0 - $realtime);
+    apply(8'h07, 8'h07);
+
+    // Frames arrive; slot 1's first Cm fails its CRC-8, so path 1 starts a multiframe after paths 0 and 2
+    start_source($realtime + 1500.0);
+    first = first_source_multiframe();
+    u_source.schedule(u_source.CM_CRC, first, -1, -1, 1);
+
+    // Paths 3 and 4 added together just before the next boundary
+    wait_source_multiframe(first, MULTIFRAME_NS - 3000.0);
+    apply(8'h1F, 8'h1F);
+    wait_rx_running(8'h05, 30.0);
+
+    // Path 0 removed while one of its packets crawls in on fab_rx and while
+    // fab_tx is slowed across the boundary where its receive side stops
+    u_fabric.slow_path[0] = 1;
+    wait (u_fabric.sending && u_fabric.send_path == 0 && u_fabric.send_index >= 3);
+    u_fabric.ready_mode = 1;
+    u_fabric.ready_low_cycles = 50;
+    apply(8'h1E, 8'h1E);
+    wait_source_multiframe(first + 2, 5000.0);
+    u_fabric.ready_mode = 0;
+    u_fabric.slow_path[0] = 0;
+    wait_rx_running(8'h1A, 30.0);
+
+    // Paths 1 and 2 removed together, 5 added for receive and 7 for transmit
+    wait_source_multiframe(first + 2, MULTIFRAME_NS - 3000.0);
+    apply(8'h38, 8'h98);
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    wait_restart(8'h20, starts, 220.0);
+    #(2.0 * FRAME_NS);
+
+    if (!u_monitor.announced_ever[6] || u_monitor.ais_bytes[6] == 0) begin
+      fail("path 6 did not transmit with no receive frames");
+    end
+    for (int p = 0; p < PATHS; p++) begin
+      check_path_status(p, p inside {3, 4, 5}, 0);
+      if ((u_monitor.announced[p] != 0) != (p inside {3, 4, 7})) begin
+        fail($sformatf("path %0d announces Cm %0d at the end", p, u_monitor.announced[p]));
+      end
+    end
+    check_counters('1, 1, 1);
+  endtask
+
+  task automatic test_fabric_errors();
+    real boundary;
+    real start;
+    wait_tx_frame_seven(boundary);
+    apply('0, 8'h7F);
+    start = boundary + 92000.0;
+    for (int p = 0; p < PATHS; p++) begin
+      u_fabric.delay_ns[p] = (p == 5) ? 6000.0 : 2000.0;
+      u_fabric.start_generator(p, p == 4 ? 16'd65490 : 16'(100 * p), start + 200.0 * p);
+    end
+
+    // Lost, duplicate, reordered and late packets on path 0
+    u_fabric.add_action(0, 40, u_fabric.DROP, 0);
+    for (int k = 46; k <= 48; k++) u_fabric.add_action(0, k, u_fabric.DROP, 0);
+    u_fabric.add_action(0, 52, u_fabric.DUPLICATE, 0);
+    u_fabric.add_action(0, 56, u_fabric.HOLD, 1);
+    u_fabric.add_action(0, 62, u_fabric.HOLD, 2);
+
+    // Gaps of 4 and 20 sequence numbers, and four late packets in a row
+    u_fabric.add_action(1, 44, u_fabric.SKIP, 4);
+    u_fabric.add_action(2, 44, u_fabric.SKIP, 20);
+    u_fabric.add_action(3, 44, u_fabric.REPLAY_OLD, 4);
+
+    // Sequence wrap through 65535 with 65535 lost, then a late packet
+    u_fabric.add_action(4, 45, u_fabric.DROP, 0);
+    u_fabric.add_action(4, 50, u_fabric.HOLD, 1);
+
+    // Far-end restart in prefill; later a loss while the buffer sits above its start level
+    u_fabric.add_action(5, 2, u_fabric.START, 0);
+    u_fabric.profile_count[5] = '{0.0, 48.0, 49.0};
+    u_fabric.profile_delay[5] = '{6000.0, 6000.0, 2000.0};
+    u_fabric.add_action(5, 56, u_fabric.DROP, 0);
+
+    // Malformed packets in place of path 6's
+    u_fabric.add_action(6, 40, u_fabric.NO_SOP, 0);
+    u_fabric.add_action(6, 44, u_fabric.BAD_FORMAT, 0);
+    u_fabric.add_action(6, 48, u_fabric.BAD_PATH, 0);
+    u_fabric.add_action(6, 52, u_fabric.SHORT, 0);
+    u_fabric.add_action(6, 56, u_fabric.LONG, 0);
+    u_fabric.add_action(6, 60, u_fabric.BAD_BYTES, 0);
+
+    wait_tx_data(8'h7F, 200.0);
+    #(start + 72.0 * u_fabric.generate_period + 8000.0 - $realtime);
+    for (int p = 0; p < PATHS; p++) begin
+      if (p inside {0, 4, 5, 6} && u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
+    end
+    if (u_monitor.ais_bytes[0] == 0) fail("path 0 sent no ODU-AIS for its lost packets");
+    check_counters(8'h7F, 0, 1);
+  endtask
+
+  task automatic test_line_errors();
+    longint first;
+    longint frame;
+    int starts[PATHS];
+    apply('1, '0);
+    start_source($realtime + 1500.0);
+    first = first_source_multiframe();
+    u_source.gaps = 1;
+
+    // JC faults: in the multiframe that decides the start, then on running paths
+    u_source.schedule(u_source.CM_CRC, first, -1, -1, 2);
+    u_source.schedule(u_source.CN_CRC, first, -1, -1, 3);
+    u_source.schedule(u_source.CM_RANGE, first + 1, -1, -1, 4);
+    u_source.schedule(u_source.CM_CRC, first + 1, -1, -1, 5);
+    u_source.schedule(u_source.BOTH_CRC, first + 1, -1, -1, 6);
+    u_source.schedule(u_source.CN_CRC, first + 1, -1, -1, 7);
+    wait_rx_running(8'hFB, 220.0);
+    wait_rx_running(8'h04, 110.0);
+    wait_source_multiframe(first + 2, 2.5 * FRAME_NS);
+    u_source.gaps = 0;
+
+    // Loss of frame five ways
+    frame = u_source.frame + 1;
+    u_source.schedule(u_source.MISSING_FP, frame, -1, -1, -1);
+    u_source.schedule(u_source.EXTRA_FP, frame + 2, 1, 100, -1);
+    u_source.schedule(u_source.SHORT_ROW, frame + 4, 1, -1, -1);
+    u_source.schedule(u_source.LONG_ROW, frame + 6, 2, -1, -1);
+    for (int p = 0; p < PATHS; p++) begin
+      rx_restart_allowed[p] = 1;
+    end
+    wait (u_source.frame == frame);
+    for (int p = 0; p < PATHS; p++) begin
+      rx_stop_kind[p] = 2;
+      rx_stop_after[p] = $realtime;
+    end
+    #4000.0;
+    expect_register(LINE_STATUS, 0, 32'h1, "LINE_STATUS after a missing frame pulse");
+    wait (u_source.frame == frame + 1);
+    #4000.0;
+    expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS one frame after a missing frame pulse");
+    wait (u_source.frame == frame + 2);
+    #(FRAME_NS * 0.5);
+    expect_register(LINE_STATUS, 0, 32'h1, "LINE_STATUS after a frame pulse out of place");
+    wait (u_source.frame == frame + 9);
+    u_source.pause_cycles = 1300;
+    #(1300.0 * 11.95 + 1000.0);
+    frame_errors_low = 5;
+    frame_errors_high = 5;
+    expect_frame_errors();
+
+    // Every path starts again by the start rule
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    wait_restart('1, starts, 230.0);
+    #(2.0 * FRAME_NS);
+    check_counters('1, 1, 0);
+    expect_frame_errors();
+  endtask
+
+  task automatic test_backpressure();
+    real rx_boundary;
+    int dropped;
+    u_fabric.loopback = 1;
+    for (int p = 0; p < PATHS; p++) begin
+      u_source.rate[p] = 1024 * NOMINAL_CM;
+      u_fabric.delay_ns[p] = 1000.0;
+    end
+    provision_both('1, rx_boundary);
+    wait_rx_running('1, 220.0);
+
+    // At the stated tolerance: 0.25 us low from the first word of each burst, once in 1.63 us
+    u_fabric.ready_low_cycles = 25;
+    u_fabric.ready_period = 163;
+    u_fabric.ready_mode = 3;
+    #(30.0 * u_fabric.generate_period);
+    u_fabric.ready_mode = 0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (rx_gaps[p] != 0) fail($sformatf("path %0d dropped packets within the stated tolerance", p));
+    end
+
+    // Beyond it: 3 us low, packets dropped, filled with ODU-AIS at the far end
+    wait_tx_data('1, 120.0);
+    for (int p = 0; p < PATHS; p++) rx_drops_allowed[p] = 3;
+    u_fabric.ready_mode = 2;
+    #3000.0;
+    u_fabric.ready_mode = 0;
+    #30000.0;
+    dropped = 0;
+    for (int p = 0; p < PATHS; p++) dropped += rx_gaps[p];
+    if (dropped == 0) fail("no packet dropped with fab_tx_ready low for 3 us");
+    for (int p = 0; p < PATHS; p++) begin
+      if (rx_gaps[p] > 0 && u_monitor.ais_bytes[p] == 0) fail($sformatf("path %0d sent no ODU-AIS for its drops", p));
+    end
+    check_counters('1, 1, 1);
+  endtask
+
+  task automatic test_delay_variation();
+    real boundary;
+    real start;
+    wait_tx_frame_seven(boundary);
+    apply('0, 8'h0F);
+    start = boundary + 85000.0;
+
+    // 10 us peak to peak with both extremes in the centre state, then again in
+    // the run state; paths 2 and 3 then go 4 us beyond either extreme
+    for (int p = 0; p < 4; p++) begin
+      u_fabric.profile_count[p] = '{0.0, 6.0, 14.0, 22.0, 30.0, 40.0, 48.0, 56.0, 64.0};
+      u_fabric.profile_delay[p] = '{10000.0, 10000.0, 15000.0, 5000.0, 10000.0, 10000.0, 15000.0, 5000.0, 10000.0};
+      u_fabric.start_generator(p, 16'(1000 * p), start + 250.0 * p);
+    end
+    u_fabric.profile_delay[2] = '{10000.0, 10000.0, 15000.0, 5000.0, 10000.0, 10000.0, 19000.0, 10000.0, 10000.0};
+    u_fabric.profile_delay[3] = '{10000.0, 10000.0, 15000.0, 5000.0, 10000.0, 10000.0, 1000.0, 10000.0, 10000.0};
+    wait_tx_data(8'h0F, 200.0);
+    #(start + 40.0 * u_fabric.generate_period - $realtime);
+    for (int p = 2; p < 4; p++) begin
+      tx_resync_extra[p] = 2;
+      tx_allow_realign(p, u_monitor.position[p], 0);
+    end
+    #(start + 70.0 * u_fabric.generate_period + 10000.0 - $realtime);
+    for (int p = 0; p < 2; p++) begin
+      if (u_monitor.mode[p] != 1 || u_monitor.mismatches[p] != 0) fail($sformatf("path %0d lost client data", p));
+    end
+    for (int p = 2; p < 4; p++) begin
+      logic [31:0] value;
+      read_register(path_register(TX_RESYNCS, p), value);
+      if (value == 0) fail($sformatf("path %0d did not resynchronize beyond the stated variation", p));
+    end
+    check_counters(8'h0F, 0, 1);
+  endtask
+
   // Run selection
 
   initial begin
@@ -660,6 +1285,13 @@ module odusar_tb;
       "workload": test_workload();
       "idle": test_idle();
       "registers": test_registers();
+      "resets": test_resets();
+      "reset_cycles": test_reset_cycles();
+      "provisioning": test_provisioning();
+      "fabric_errors": test_fabric_errors();
+      "line_errors": test_line_errors();
+      "backpressure": test_backpressure();
+      "delay_variation": test_delay_variation();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();

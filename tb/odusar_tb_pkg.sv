@@ -77,30 +77,23 @@ package odusar_tb_pkg;
 
   source_mf_t source_log[SLOTS][$];
 
-  // Line disturbances (faults and resets) during which the receive side is
-  // out of frame
+  // Line disturbances (faults and resets): the receive side is out of frame
+  // from the start to the sure end, and may stay so up to the late end
   real disturb_from[$];
   real disturb_to[$];
+  real disturb_late[$];
 
-  function automatic void disturb(input real from, input real to);
+  function automatic void disturb(input real from, input real to, input real late = -1.0);
     disturb_from.push_back(from);
     disturb_to.push_back(to);
+    disturb_late.push_back(late > to ? late : to);
   endfunction
 
-  function automatic bit disturbed(input real from, input real to);
+  function automatic bit disturbed(input real from, input real to, input bit late);
     for (int i = 0; i < disturb_from.size(); i++) begin
-      if (disturb_from[i] < to && disturb_to[i] >= from) return 1;
+      if (disturb_from[i] < to && (late ? disturb_late[i] : disturb_to[i]) >= from) return 1;
     end
     return 0;
-  endfunction
-
-  function automatic real disturb_end_before(input real time_limit);
-    real latest;
-    latest = -1.0e9;
-    for (int i = 0; i < disturb_from.size(); i++) begin
-      if (disturb_from[i] < time_limit && disturb_to[i] > latest) latest = disturb_to[i];
-    end
-    return latest;
   endfunction
 
   function automatic int mf_holding(input int slot, input longint index);
@@ -161,19 +154,19 @@ package odusar_tb_pkg;
   int     rx_last_path = -1;
   int     rx_jc_errors[PATHS];
 
-  function automatic bit mf_eligible(input int slot, input int k, input real after);
+  function automatic bit mf_eligible(input int slot, input int k, input real after, input bit late);
     source_mf_t record;
     if (k < 1 || k >= source_log[slot].size()) return 0;
     record = source_log[slot][k - 1];
     if (record.start < after) return 0;
     if (!record.clean || !record.next_jc_good) return 0;
-    if (disturbed(record.start, source_log[slot][k].start)) return 0;
+    if (disturbed(record.start, source_log[slot][k].start, late)) return 0;
     return 1;
   endfunction
 
-  function automatic int first_eligible(input int slot, input real after);
+  function automatic int first_eligible(input int slot, input real after, input bit late);
     for (int k = 1; k < source_log[slot].size(); k++) begin
-      if (mf_eligible(slot, k, after)) return k;
+      if (mf_eligible(slot, k, after, late)) return k;
     end
     return source_log[slot].size();
   endfunction
@@ -197,8 +190,8 @@ package odusar_tb_pkg;
     end
     gate_lo = rx_gate_lo[path] - 500.0;
     gate_hi = rx_gate_hi[path];
-    earliest = first_eligible(path, gate_lo);
-    latest = first_eligible(path, gate_hi);
+    earliest = first_eligible(path, gate_lo, 0);
+    latest = first_eligible(path, gate_hi, 1);
     if (found < earliest || found > latest) begin
       fail($sformatf("path %0d: receive started at multiframe %0d, the start rule gives %0d to %0d",
                      path, source_log[path][found].number,
