@@ -34,12 +34,31 @@
   ],
   "bench": {
     "top": "odusar_tb",
-    "files": ["tb/odusar_tb.sv"],
+    "files": [
+      "model/odusar_model_pkg.sv",
+      "tb/odusar_tb_pkg.sv",
+      "tb/odu2_source.sv",
+      "tb/odu2_monitor.sv",
+      "tb/fabric_model.sv",
+      "tb/apb_master.sv",
+      "tb/odusar_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=registers",
+      "+test=provisioning",
+      "+test=resets",
+      "+test=reset_cycles",
+      "+test=fabric_errors",
+      "+test=line_errors",
+      "+test=backpressure",
+      "+test=delay_variation"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/odusar_model_pkg.sv",

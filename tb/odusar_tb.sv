@@ -646,7 +646,8 @@ module odusar_tb;
 
   // Resets and what the bench expects of each
 
-  bit apb_reset_waiting = 0;
+  int frame_errors_low = 0;
+  int frame_errors_high = 0;
 
   task automatic pulse_core_reset(input real length);
     real start;
@@ -765,9 +766,6 @@ module odusar_tb;
     otn_tx_rst_n = 1;
     tx_line_in_reset = 0;
   endtask
-
-  int frame_errors_low = 0;
-  int frame_errors_high = 0;
 
   task automatic wait_restart(input logic [PATHS-1:0] paths, input int starts[PATHS], input real limit_us);
     real limit;
