@@ -10,9 +10,6 @@ read_sdc $::env(ODUSAR_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer share} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $share
-}
 
 # Global placement at the slow corner
 global_placement -timing_driven -density $place_density
@@ -55,7 +52,10 @@ foreach clock [all_clocks] {
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/hold.rpt
 report_failing_paths -format tsv -max_count 200 -file $report_dir/failing_paths.tsv
 
-# Congestion at placement
+# Congestion at placement, with adjustments that the placer must not see, or it swells its cells
+foreach {layer share} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 check_routability -allow_congestion -report_file $report_dir/crowded.rpt
 
@@ -82,16 +82,26 @@ foreach net [$block getNets] {
   }
 }
 set core [$block getCoreArea]
-set rows_seen {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    dict lappend rows_seen [$box yMax] $box
+    lappend macro_boxes [list [expr {([$box yMin] + [$box yMax]) / 2}] $box]
   }
+}
+set rows_seen {}
+set row -1
+set row_centre -1e12
+foreach entry [lsort -integer -index 0 $macro_boxes] {
+  if {[lindex $entry 0] - $row_centre > 100 * $dbu} {
+    incr row
+    set row_centre [lindex $entry 0]
+  }
+  dict lappend rows_seen $row [lindex $entry 1]
 }
 set budget [open $report_dir/cut_budget.rpt w]
 foreach {key boxes} $rows_seen {
-  set y [expr {round([tcl::mathfunc::min {*}[lmap b $boxes {expr {([$b yMin] + [$b yMax]) / 2}}]])}]
+  set y [expr {([tcl::mathfunc::max {*}[lmap b $boxes {$b yMin}]] + [tcl::mathfunc::min {*}[lmap b $boxes {$b yMax}]]) / 2}]
   set xs [lsort -integer -index 0 [lmap b $boxes {list [$b xMin] [$b xMax]}]]
   set gaps [list [$core xMin]]
   foreach pair $xs {

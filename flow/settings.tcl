@@ -49,14 +49,19 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_corner_avoidance 20.0
 
-# Scan twins of the plain flops; each pair adds 6.26 um2
-set scan_twins {
-  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
-  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
-  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
-  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
-  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
-  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+# Scan twins of the plain flops; each pair differs by 6.26 um2
+set scan_twins {}
+foreach {plain twin drives} {
+  dfrtp sdfrtp {1 2 4}
+  dfxtp sdfxtp {1 2 4}
+  dfstp sdfstp {1 2 4}
+  dfrbp sdfrbp {1 2}
+  dfxbp sdfxbp {1 2}
+  edfxtp sedfxtp {1}
+} {
+  foreach drive $drives {
+    dict set scan_twins sky130_fd_sc_hd__${plain}_$drive sky130_fd_sc_hd__${twin}_$drive
+  }
 }
 set scan_enable_port scan_en
 
