@@ -116,6 +116,26 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_line_tx.storage*}] 
 # tx word FIFO: the entry read holds still, so there is no hold race
 set_false_path -hold -from [get_cells {u_line_tx.storage*}] -to [get_clocks otn_tx_clk]
 
+# Provisioning apply: the send copy holds still from before its request toggle
+# passes the synchronizer until the acknowledge returns
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_apb_regs.send_*}] -to [get_clocks core_clk]
+
+# Provisioning apply: the send copy holds still while the core takes it, so there is no hold race
+set_false_path -hold -from [get_cells {u_apb_regs.send_*}] -to [get_clocks core_clk]
+
+# Core register read: the address is held from before its request toggle until the access ends
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_apb_regs.read_addr_hold*}] -to [get_clocks core_clk]
+
+# Core register read: the held address does not move while the core takes it, so there is no hold race
+set_false_path -hold -from [get_cells {u_apb_regs.read_addr_hold*}] -to [get_clocks core_clk]
+
+# Core register read: the holding register is loaded before the acknowledge
+# toggle and holds still until the next request
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks apb_clk]
+
+# Core register read: the holding register holds still while the APB side takes it, so there is no hold race
+set_false_path -hold -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks apb_clk]
+
 # SRAM inputs: the address and mask pins' own 0.04 ns limit is met by no cell.
 # Every SRAM input lies on a core_clk data path, so those paths are held to the
 # 0.5 ns that the macros' other inputs have by default
