@@ -28,3 +28,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM views give the address and mask pins a 0.04 ns slew limit that no sky130hd cell meets at ss; the flow uses run-time views without it, and the constraints hold these pins to 0.5 ns, the default of the macros' other inputs"
