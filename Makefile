@@ -44,7 +44,6 @@ RTL := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_ARGS := $(call design,d["bench"]["plusargs"])
-MODEL_FILES := $(call design,[d["model"]])
 SRAM_MODELS := $(SRAMS:%=tb/macros/%.v)
 SDC := constraints/func.sdc
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
@@ -122,7 +121,7 @@ lint:
 	$(LINT_RUN) $(addprefix --ours ,$(LINT_OURS)) --empty-blackboxes --top $(DESIGN) $(RTL)
 
 # Bench: the simulator's runs of the testbench on the RTL
-BENCH_SOURCES = $(MODEL_FILES) $(RTL) $(SRAM_MODELS) $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
+BENCH_SOURCES = $(RTL) $(SRAM_MODELS) $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
   $(BENCH_FILES)
 BENCH_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(BENCH_ARGS)))
 SEED ?= 1
