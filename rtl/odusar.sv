@@ -288,6 +288,7 @@ module odusar #(
   );
 
   status #(.PATHS(PATHS)) u_status (
+    .clk_free        (clk_free),
     .clk             (clk_status),
     .rst_n           (rst_n),
     .rx_in_frame     (rx_in_frame),

@@ -1,0 +1,136 @@
+// Event counters, path status and the snapshot read for the APB side
+//
+// Line counters run on the ungated clock because their events also come while
+// no path is provisioned. Per-path counters run on the status region's gate,
+// which is on while any unit that can raise their events is clocked. A read
+// takes the addressed value in the cycle of the request, so an event of that
+// cycle shows in the next read.
+module status #(
+  parameter int PATHS = 8
+) (
+  input  logic                   clk_free,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   rx_in_frame,
+  input  logic                   rx_frame_error,
+  input  logic [PATHS-1:0]       rx_jc_error,
+  input  logic [PATHS-1:0]       rx_running,
+  input  logic [PATHS-1:0][13:0] rx_cm,
+  input  logic [PATHS-1:0]       pkt_sent,
+  input  logic [PATHS-1:0]       pkt_dropped,
+  input  logic [PATHS-1:0]       pkt_accepted,
+  input  logic [PATHS-1:0]       pkt_lost,
+  input  logic [PATHS-1:0]       pkt_late,
+  input  logic [PATHS-1:0]       path_resync,
+  input  logic                   pkt_malformed,
+  input  logic                   pkt_discarded,
+  input  logic [PATHS-1:0]       tx_running,
+  input  logic [PATHS-1:0][1:0]  tx_state,
+  input  logic [PATHS-1:0][13:0] tx_cm,
+  input  logic                   tx_underrun,
+  input  logic                   read_strobe,
+  input  logic [11:0]            read_addr,
+  output logic                   read_done,
+  output logic [31:0]            read_data,
+  output logic                   read_error
+);
+
+  localparam int LINE_COUNTERS = 4;
+  localparam int PATH_COUNTERS = 7;
+
+  logic [LINE_COUNTERS-1:0]        line_event;
+  logic [31:0]                     line_count [LINE_COUNTERS];
+  logic [PATH_COUNTERS-1:0]        path_event [PATHS];
+  logic [31:0]                     path_count [PATHS][PATH_COUNTERS];
+  logic [31:0]                     path_word [PATHS][PATH_COUNTERS+1];
+
+  logic                            line_select;
+  logic                            path_select;
+  logic [2:0]                      path_index;
+  logic [2:0]                      word_index;
+  logic [31:0]                     line_value;
+  logic [31:0]                     path_value;
+  logic                            read_take;
+
+  // Line counters: RX_FRAME_ERRORS, TX_MALFORMED, TX_UNDERRUNS, TX_DISCARDED
+  assign line_event = {pkt_discarded, tx_underrun, pkt_malformed, rx_frame_error};
+
+  for (genvar c = 0; c < LINE_COUNTERS; c++) begin : g_line_count
+    always_ff @(posedge clk_free or negedge rst_n) begin
+      if (!rst_n) begin
+        line_count[c] <= '0;
+      end else if (line_event[c]) begin
+        line_count[c] <= line_count[c] + 32'd1;
+      end
+    end
+  end
+
+  // Path counters: RX_PACKETS, RX_DROPPED, RX_JC_ERRORS, TX_PACKETS, TX_LOST, TX_LATE, TX_RESYNCS
+  for (genvar p = 0; p < PATHS; p++) begin : g_path
+    assign path_event[p] = {path_resync[p], pkt_late[p], pkt_lost[p], pkt_accepted[p],
+                            rx_jc_error[p], pkt_dropped[p], pkt_sent[p]};
+
+    for (genvar c = 0; c < PATH_COUNTERS; c++) begin : g_count
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          path_count[p][c] <= '0;
+        end else if (path_event[p][c]) begin
+          path_count[p][c] <= path_count[p][c] + 32'd1;
+        end
+      end
+
+      assign path_word[p][c+1] = path_count[p][c];
+    end
+
+    assign path_word[p][0] = {tx_state[p], tx_cm[p], rx_running[p], tx_running[p], rx_cm[p]};
+  end
+
+  // Address decode
+  assign path_index = read_addr[7:5];
+  assign word_index = read_addr[4:2];
+  assign line_select = read_addr[11:8] == 4'h0
+                     && read_addr[7:0] >= 8'h40
+                     && read_addr[7:0] <= 8'h50
+                     && read_addr[1:0] == 2'd0;
+  assign path_select = read_addr[11:8] == 4'h1
+                     && 32'(path_index) < PATHS
+                     && read_addr[1:0] == 2'd0;
+
+  always_comb begin
+    case (read_addr[4:2])
+      3'd0:    line_value = {31'd0, rx_in_frame};
+      3'd1:    line_value = line_count[0];
+      3'd2:    line_value = line_count[1];
+      3'd3:    line_value = line_count[2];
+      3'd4:    line_value = line_count[3];
+      default: line_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    path_value = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (path_index == 3'(p)) begin
+        path_value = path_word[p][word_index];
+      end
+    end
+  end
+
+  // Snapshot response, one cycle for each request
+  assign read_take = read_strobe & ~read_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+      read_error <= 1'b0;
+      read_data <= '0;
+    end else begin
+      read_done <= read_take;
+      if (read_take) begin
+        read_error <= ~(line_select | path_select);
+        read_data <= line_select ? line_value : path_value;
+      end
+    end
+  end
+
+endmodule
