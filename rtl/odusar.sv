@@ -94,9 +94,7 @@ module odusar #(
   // Demapper to packetizer
   logic [PATHS-1:0]         client_word_valid;
   logic [PATHS-1:0][127:0]  client_word_data;
-  logic [PATHS-1:0]         client_word_ready;
-  logic [PATHS-1:0]         client_start;
-  logic [PATHS-1:0]         client_stop;
+  logic [PATHS-1:0]         client_running;
   logic [PATHS-1:0][13:0]   client_cm;
   logic [PATHS-1:0][9:0]    client_cn;
 
@@ -196,11 +194,9 @@ module odusar #(
     .data_enable     (rx_data_enable),
     .client_valid    (client_word_valid),
     .client_data     (client_word_data),
-    .client_ready    (client_word_ready),
-    .client_start    (client_start),
-    .client_stop     (client_stop),
     .client_cm       (client_cm),
     .client_cn       (client_cn),
+    .client_running  (client_running),
     .clock_request   (demap_clock_request),
     .path_request    (demap_path_request),
     .in_frame        (rx_in_frame),
@@ -217,11 +213,9 @@ module odusar #(
     .rst_n           (rst_n),
     .client_valid    (client_word_valid),
     .client_data     (client_word_data),
-    .client_ready    (client_word_ready),
-    .client_start    (client_start),
-    .client_stop     (client_stop),
     .client_cm       (client_cm),
     .client_cn       (client_cn),
+    .client_running  (client_running),
     .fab_tx_data     (fab_tx_data),
     .fab_tx_valid    (fab_tx_valid),
     .fab_tx_ready    (fab_tx_ready),
