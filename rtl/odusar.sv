@@ -228,39 +228,125 @@ module odusar #(
     .pkt_dropped     (pkt_dropped)
   );
 
-  depacketizer_mapper_link #(.PATHS(PATHS)) u_transmit (
-    .clk_free             (clk_free),
-    .clk_depack           (clk_depack),
-    .clk_map              (clk_map),
-    .clk_path             (clk_path),
-    .rst_n                (rst_n),
-    .prov_tx              (prov_tx),
-    .cm_nominal           (cm_nominal),
-    .fab_rx_data          (fab_rx_data),
-    .fab_rx_valid         (fab_rx_valid),
-    .fab_rx_ready         (fab_rx_ready),
-    .fab_rx_sop           (fab_rx_sop),
-    .fab_rx_eop           (fab_rx_eop),
-    .fab_rx_bytes         (fab_rx_bytes),
-    .tx_word_write        (tx_word_write),
-    .tx_word_data         (tx_word_data),
-    .tx_word_fp           (tx_word_fp),
-    .tx_word_ovh          (tx_word_ovh),
-    .tx_fifo_free         (tx_fifo_free),
-    .tx_line_down         (tx_line_down),
-    .depack_clock_request (depack_clock_request),
-    .map_clock_request    (map_clock_request),
-    .depack_path_request  (depack_path_request),
-    .map_path_request     (map_path_request),
-    .pkt_accepted         (pkt_accepted),
-    .pkt_lost             (pkt_lost),
-    .pkt_late             (pkt_late),
-    .path_resync          (path_resync),
-    .pkt_malformed        (pkt_malformed),
-    .pkt_discarded        (pkt_discarded),
-    .running              (tx_running),
-    .state                (tx_state),
-    .cm_in_force          (tx_cm)
+  // Transmit path: depacketizer, jitter buffer, justification filter, mapper
+  logic               jb_write_en;
+  logic [2:0]         jb_write_path;
+  logic [6:0]         jb_write_word;
+  logic [127:0]       jb_write_data;
+  logic               jb_read_en;
+  logic [2:0]         jb_read_path;
+  logic [6:0]         jb_read_word;
+  logic [127:0]       jb_read_data;
+  logic [PATHS-1:0][1:0]  jb_state;
+  logic [PATHS-1:0][8:0]  jb_write_pointer;
+  logic [PATHS-1:0][8:0]  jb_read_pointer;
+  logic [PATHS-1:0]   jb_read_load;
+  logic [PATHS-1:0]   jb_read_move;
+  logic [8:0]         jb_read_value;
+  logic [PATHS-1:0]   jb_underflow;
+  logic [PATHS-1:0][8:0]  jb_header_fill;
+  logic               filter_start;
+  logic               filter_busy;
+  logic [PATHS-1:0][13:0] filter_cm;
+  logic [PATHS-1:0][9:0]  filter_cn;
+  logic [PATHS-1:0]   filter_valid;
+
+  depacketizer #(.PATHS(PATHS)) u_depacketizer (
+    .clk_free        (clk_free),
+    .clk_unit        (clk_depack),
+    .clk_path        (clk_path),
+    .rst_n           (rst_n),
+    .prov_tx         (prov_tx),
+    .fab_rx_data     (fab_rx_data),
+    .fab_rx_valid    (fab_rx_valid),
+    .fab_rx_ready    (fab_rx_ready),
+    .fab_rx_sop      (fab_rx_sop),
+    .fab_rx_eop      (fab_rx_eop),
+    .fab_rx_bytes    (fab_rx_bytes),
+    .jb_write_en     (jb_write_en),
+    .jb_write_path   (jb_write_path),
+    .jb_write_word   (jb_write_word),
+    .jb_write_data   (jb_write_data),
+    .buffer_state    (jb_state),
+    .write_pointer   (jb_write_pointer),
+    .read_load       (jb_read_load),
+    .read_move       (jb_read_move),
+    .read_value      (jb_read_value),
+    .read_pointer    (jb_read_pointer),
+    .underflow       (jb_underflow),
+    .header_fill     (jb_header_fill),
+    .pkt_accepted    (pkt_accepted),
+    .pkt_lost        (pkt_lost),
+    .pkt_late        (pkt_late),
+    .path_resync     (path_resync),
+    .pkt_malformed   (pkt_malformed),
+    .pkt_discarded   (pkt_discarded),
+    .running         (tx_running),
+    .state           (tx_state),
+    .clock_request   (depack_clock_request),
+    .path_request    (depack_path_request)
+  );
+
+  jitter_buffer u_jitter_buffer (
+    .write_clk       (clk_depack),
+    .read_clk        (clk_map),
+    .rst_n           (rst_n),
+    .write_en        (jb_write_en),
+    .write_path      (jb_write_path),
+    .write_word      (jb_write_word),
+    .write_data      (jb_write_data),
+    .read_en         (jb_read_en),
+    .read_path       (jb_read_path),
+    .read_word       (jb_read_word),
+    .read_data       (jb_read_data)
+  );
+
+  justification #(.PATHS(PATHS)) u_justification (
+    .clk_unit        (clk_map),
+    .clk_path        (clk_path),
+    .rst_n           (rst_n),
+    .start           (filter_start),
+    .cm_nominal      (cm_nominal),
+    .run             (tx_running),
+    .fill            (jb_header_fill),
+    .cm              (filter_cm),
+    .cn              (filter_cn),
+    .valid           (filter_valid),
+    .busy            (filter_busy)
+  );
+
+  gmp_mapper #(.PATHS(PATHS)) u_gmp_mapper (
+    .clk_free        (clk_free),
+    .clk_unit        (clk_map),
+    .clk_path        (clk_path),
+    .rst_n           (rst_n),
+    .prov_tx         (prov_tx),
+    .cm_nominal      (cm_nominal),
+    .tx_word_write   (tx_word_write),
+    .tx_word_data    (tx_word_data),
+    .tx_word_fp      (tx_word_fp),
+    .tx_word_ovh     (tx_word_ovh),
+    .tx_fifo_free    (tx_fifo_free),
+    .tx_line_down    (tx_line_down),
+    .jb_read_en      (jb_read_en),
+    .jb_read_path    (jb_read_path),
+    .jb_read_word    (jb_read_word),
+    .jb_read_data    (jb_read_data),
+    .buffer_state    (jb_state),
+    .write_pointer   (jb_write_pointer),
+    .read_load       (jb_read_load),
+    .read_move       (jb_read_move),
+    .read_value      (jb_read_value),
+    .read_pointer    (jb_read_pointer),
+    .underflow       (jb_underflow),
+    .filter_start    (filter_start),
+    .filter_cm       (filter_cm),
+    .filter_cn       (filter_cn),
+    .filter_valid    (filter_valid),
+    .filter_busy     (filter_busy),
+    .cm_in_force     (tx_cm),
+    .clock_request   (map_clock_request),
+    .path_request    (map_path_request)
   );
 
   line_tx u_line_tx (
