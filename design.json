@@ -9,8 +9,10 @@
     "rtl/lib/sram_256x32.sv",
     "rtl/clock_control.sv",
     "rtl/line_rx.sv",
+    "rtl/assembly_buffer.sv",
     "rtl/gmp_demapper.sv",
     "rtl/packetizer.sv",
+    "rtl/jitter_buffer.sv",
     "rtl/depacketizer.sv",
     "rtl/justification.sv",
     "rtl/gmp_mapper.sv",
@@ -21,16 +23,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "otn_rx_clk", "period_ns": 11.95, "target_ns": 11.95},
-    {"port": "otn_tx_clk", "period_ns": 11.95, "target_ns": 11.95},
-    {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "otn_rx_clk",
+      "period_ns": 11.95,
+      "target_ns": 11.95
+    },
+    {
+      "port": "otn_tx_clk",
+      "period_ns": 11.95,
+      "target_ns": 11.95
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "otn_rx_rst_n", "active": "low", "sync": false},
-    {"port": "otn_tx_rst_n", "active": "low", "sync": false},
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "otn_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "otn_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "odusar_tb",
@@ -62,9 +96,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/odusar_model_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
