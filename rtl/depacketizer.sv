@@ -402,7 +402,53 @@ module depacketizer
     end
   end
 
-  // Values that the packet's end writes, one cycle after the decision
+  // Values that the packet's end writes, ready three cycles after the
+  // decision: the path's centre record, then its new extremes, then the rest
+  logic         m_ready;
+  logic [4:0]   m_centre_count;
+  logic [8:0]   m_fill_min;
+  logic [8:0]   m_fill_max;
+  logic         n_ready;
+  logic [8:0]   n_fill_min;
+  logic [8:0]   n_fill_max;
+
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      m_ready <= 1'b0;
+      m_centre_count <= '0;
+      m_fill_min <= '0;
+      m_fill_max <= '0;
+    end else begin
+      m_ready <= c_ready;
+      if (c_ready) begin
+        m_centre_count <= '0;
+        m_fill_min <= '0;
+        m_fill_max <= '0;
+        for (int p = 0; p < PATHS; p++) begin
+          if (c_path == 3'(p)) begin
+            m_centre_count <= path_centre_count[p];
+            m_fill_min <= path_fill_min[p];
+            m_fill_max <= path_fill_max[p];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      n_ready <= 1'b0;
+      n_fill_min <= '0;
+      n_fill_max <= '0;
+    end else begin
+      n_ready <= m_ready;
+      if (m_ready) begin
+        n_fill_min <= (signed'(c_fill) < signed'(m_fill_min)) ? c_fill : m_fill_min;
+        n_fill_max <= (signed'(c_fill) > signed'(m_fill_max)) ? c_fill : m_fill_max;
+      end
+    end
+  end
+
   logic [1:0]   k_state;
   logic [15:0]  k_expected;
   logic [4:0]   k_slot;
@@ -413,32 +459,11 @@ module depacketizer
   logic         k_first;
   logic         k_move;
   logic [8:0]   k_move_words;
-  logic [8:0]   fill_min_seen;
-  logic [8:0]   fill_max_seen;
   logic [8:0]   fill_middle;
   logic [8:0]   prefill_words;
 
-  logic [4:0]   packet_centre_count;
-  logic [8:0]   packet_fill_min;
-  logic [8:0]   packet_fill_max;
-
-  always_comb begin
-    packet_centre_count = '0;
-    packet_fill_min = '0;
-    packet_fill_max = '0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (c_path == 3'(p)) begin
-        packet_centre_count = path_centre_count[p];
-        packet_fill_min = path_fill_min[p];
-        packet_fill_max = path_fill_max[p];
-      end
-    end
-  end
-
-  assign fill_min_seen = (signed'(c_fill) < signed'(packet_fill_min)) ? c_fill : packet_fill_min;
-  assign fill_max_seen = (signed'(c_fill) > signed'(packet_fill_max)) ? c_fill : packet_fill_max;
-  assign fill_middle = {fill_min_seen[8], fill_min_seen[8:1]} + {fill_max_seen[8], fill_max_seen[8:1]}
-                     + 9'(fill_min_seen[0] & fill_max_seen[0]);
+  assign fill_middle = {n_fill_min[8], n_fill_min[8:1]} + {n_fill_max[8], n_fill_max[8:1]}
+                     + 9'(n_fill_min[0] & n_fill_max[0]);
   assign prefill_words = c_fill + {3'b000, c_lost, 4'd0} + 9'(PACKET_WORDS);
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
@@ -453,16 +478,16 @@ module depacketizer
       k_first <= 1'b0;
       k_move <= 1'b0;
       k_move_words <= '0;
-    end else if (c_ready) begin
+    end else if (n_ready) begin
       k_expected <= c_sequence + 16'd1;
       k_slot <= c_slot + 5'd1;
       k_late <= (c_action == ACT_LATE) ? (c_late + 2'd1) : 2'd0;
       k_first <= (c_action == ACT_FIRST) || (c_action == ACT_RESYNC);
       k_move <= 1'b0;
       k_move_words <= fill_middle - 9'(JB_CENTRE_WORDS);
-      k_centre_count <= packet_centre_count + 5'd1;
-      k_fill_min <= fill_min_seen;
-      k_fill_max <= fill_max_seen;
+      k_centre_count <= m_centre_count + 5'd1;
+      k_fill_min <= n_fill_min;
+      k_fill_max <= n_fill_max;
       if ((c_action == ACT_FIRST) || (c_action == ACT_RESYNC)) begin
         k_state <= PREFILL;
       end else if (c_state == PREFILL) begin
@@ -471,7 +496,7 @@ module depacketizer
         k_fill_min <= 9'h0FF;
         k_fill_max <= 9'h100;
       end else if (c_state == CENTRE) begin
-        if (packet_centre_count == 5'(JB_CENTRE_PACKETS - 1)) begin
+        if (m_centre_count == 5'(JB_CENTRE_PACKETS - 1)) begin
           k_state <= RUN;
           k_move <= 1'b1;
         end else begin
@@ -662,7 +687,7 @@ module depacketizer
       clock_request <= 1'b0;
       path_request <= '0;
     end else begin
-      clock_request <= (in_packet && packet_accept) || a_header || a_payload || b_header || c_ready
+      clock_request <= (in_packet && packet_accept) || a_header || a_payload || b_header || c_ready || m_ready || n_ready
                     || filling || (|pkt_accepted) || (|pkt_late) || (|pkt_lost) || (|path_resync);
       for (int p = 0; p < PATHS; p++) begin
         path_request[p] <= (state[p] != SYNC);

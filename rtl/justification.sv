@@ -1,6 +1,6 @@
 // Justification filter: Cm and Cn of each transmit path for the next multiframe
 // A start pulse from the frame generator walks the paths one per cycle down a
-// five-stage pipeline that steps the proportional-integral filter on the
+// seven-stage pipeline that steps the proportional-integral filter on the
 // path's fill. Each path keeps its integrator, phase and result in its own
 // registers, cleared whenever the path is outside the run state.
 module justification
@@ -103,43 +103,34 @@ module justification
     end
   end
 
-  // Stage 2: integrator and the proportional part of the rate
+  // Stage 2: integrator sum and the proportional part of the rate
   logic               s2_valid;
   logic [2:0]         s2_path;
-  logic signed [15:0] s2_acc;
+  logic signed [16:0] s2_acc_sum;
   logic signed [26:0] s2_rate_part;
   logic [9:0]         s2_phase;
-  logic signed [16:0] acc_sum;
-
-  assign acc_sum = 17'(s1_acc) + 17'(s1_error);
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_path <= '0;
-      s2_acc <= '0;
+      s2_acc_sum <= '0;
       s2_rate_part <= '0;
       s2_phase <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_path <= s1_path;
       s2_phase <= s1_phase;
-      if (acc_sum > 17'(ACC_MAX)) begin
-        s2_acc <= ACC_MAX;
-      end else if (acc_sum < 17'(ACC_MIN)) begin
-        s2_acc <= ACC_MIN;
-      end else begin
-        s2_acc <= acc_sum[15:0];
-      end
+      s2_acc_sum <= 17'(s1_acc) + 17'(s1_error);
       s2_rate_part <= rate_base + (27'(s1_error) <<< 8);
     end
   end
 
-  // Stage 3: rate in 1/1024 byte
+  // Stage 3: integrator held to 16 bits
   logic               s3_valid;
   logic [2:0]         s3_path;
   logic signed [15:0] s3_acc;
-  logic signed [26:0] s3_rate;
+  logic signed [26:0] s3_rate_part;
   logic [9:0]         s3_phase;
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
@@ -147,22 +138,28 @@ module justification
       s3_valid <= 1'b0;
       s3_path <= '0;
       s3_acc <= '0;
-      s3_rate <= '0;
+      s3_rate_part <= '0;
       s3_phase <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_path <= s2_path;
-      s3_acc <= s2_acc;
       s3_phase <= s2_phase;
-      s3_rate <= s2_rate_part + 27'(s2_acc);
+      s3_rate_part <= s2_rate_part;
+      if (s2_acc_sum > 17'(ACC_MAX)) begin
+        s3_acc <= ACC_MAX;
+      end else if (s2_acc_sum < 17'(ACC_MIN)) begin
+        s3_acc <= ACC_MIN;
+      end else begin
+        s3_acc <= s2_acc_sum[15:0];
+      end
     end
   end
 
-  // Stage 4: rate clamped to C +/- 64 bytes
+  // Stage 4: rate in 1/1024 byte
   logic               s4_valid;
   logic [2:0]         s4_path;
   logic signed [15:0] s4_acc;
-  logic [25:0]        s4_rate;
+  logic signed [26:0] s4_rate;
   logic [9:0]         s4_phase;
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
@@ -177,49 +174,93 @@ module justification
       s4_path <= s3_path;
       s4_acc <= s3_acc;
       s4_phase <= s3_phase;
-      if (s3_rate > rate_high) begin
-        s4_rate <= rate_high[25:0];
-      end else if (s3_rate < rate_low) begin
-        s4_rate <= rate_low[25:0];
-      end else begin
-        s4_rate <= s3_rate[25:0];
-      end
+      s4_rate <= s3_rate_part + 27'(s3_acc);
     end
   end
 
-  // Stage 5: whole bytes and the carried phase
+  // Stage 5: rate clamped to C +/- 64 bytes
   logic               s5_valid;
   logic [2:0]         s5_path;
   logic signed [15:0] s5_acc;
-  logic [13:0]        s5_cm;
+  logic [25:0]        s5_rate;
   logic [9:0]         s5_phase;
-  logic [10:0]        phase_sum;
-  logic [16:0]        cm_sum;
-
-  assign phase_sum = {1'b0, s4_phase} + {1'b0, s4_rate[9:0]};
-  assign cm_sum = {1'b0, s4_rate[25:10]} + 17'(phase_sum[10]);
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
       s5_path <= '0;
       s5_acc <= '0;
-      s5_cm <= '0;
+      s5_rate <= '0;
       s5_phase <= '0;
     end else begin
       s5_valid <= s4_valid;
       s5_path <= s4_path;
       s5_acc <= s4_acc;
-      s5_phase <= phase_sum[9:0];
-      if (cm_sum > 17'(cm_cap)) begin
-        s5_cm <= cm_cap[13:0];
+      s5_phase <= s4_phase;
+      if (s4_rate > rate_high) begin
+        s5_rate <= rate_high[25:0];
+      end else if (s4_rate < rate_low) begin
+        s5_rate <= rate_low[25:0];
       end else begin
-        s5_cm <= cm_sum[13:0];
+        s5_rate <= s4_rate[25:0];
       end
     end
   end
 
-  assign busy = issuing || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid;
+  // Stage 6: phase carried into whole bytes
+  logic               s6_valid;
+  logic [2:0]         s6_path;
+  logic signed [15:0] s6_acc;
+  logic [15:0]        s6_bytes;
+  logic [10:0]        s6_phase_sum;
+
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+      s6_path <= '0;
+      s6_acc <= '0;
+      s6_bytes <= '0;
+      s6_phase_sum <= '0;
+    end else begin
+      s6_valid <= s5_valid;
+      s6_path <= s5_path;
+      s6_acc <= s5_acc;
+      s6_bytes <= s5_rate[25:10];
+      s6_phase_sum <= {1'b0, s5_phase} + {1'b0, s5_rate[9:0]};
+    end
+  end
+
+  // Stage 7: Cm, at most C + 64
+  logic               s7_valid;
+  logic [2:0]         s7_path;
+  logic signed [15:0] s7_acc;
+  logic [13:0]        s7_cm;
+  logic [9:0]         s7_phase;
+  logic [16:0]        cm_sum;
+
+  assign cm_sum = {1'b0, s6_bytes} + 17'(s6_phase_sum[10]);
+
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      s7_valid <= 1'b0;
+      s7_path <= '0;
+      s7_acc <= '0;
+      s7_cm <= '0;
+      s7_phase <= '0;
+    end else begin
+      s7_valid <= s6_valid;
+      s7_path <= s6_path;
+      s7_acc <= s6_acc;
+      s7_phase <= s6_phase_sum[9:0];
+      if (cm_sum > 17'(cm_cap)) begin
+        s7_cm <= cm_cap[13:0];
+      end else begin
+        s7_cm <= cm_sum[13:0];
+      end
+    end
+  end
+
+  assign busy = issuing || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid || s7_valid;
 
   // Per-path state and result
   for (genvar p = 0; p < PATHS; p++) begin : g_path
@@ -238,10 +279,10 @@ module justification
         acc <= '0;
         phase <= '0;
         result_valid <= 1'b0;
-      end else if (s5_valid && (s5_path == 3'(p))) begin
-        acc <= s5_acc;
-        phase <= s5_phase;
-        result_cm <= s5_cm;
+      end else if (s7_valid && (s7_path == 3'(p))) begin
+        acc <= s7_acc;
+        phase <= s7_phase;
+        result_cm <= s7_cm;
         result_valid <= 1'b1;
       end
     end
