@@ -26,6 +26,10 @@ set_design_rules -same_polarity
 
 read_rtl -top $top $::env(ODUSAR_RTL)
 
+# Port budgets count from the mean clock arrival at the registers, not from the
+# clock port, so no tree depth is credited to inputs or charged to outputs
+set_layout_estimate -figures {latency 0}
+
 read_sdc -read_dir $::env(ODUSAR_SDC_DIR) $::env(ODUSAR_SDC)
 
 # The clock gate wrappers' cells stay, also those whose enable is constant
