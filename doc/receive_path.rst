@@ -201,13 +201,14 @@ Path ``p`` owns words ``32p`` to ``32p+31`` of the assembly buffer: address
 Write port
 ~~~~~~~~~~
 
-Port 0 of the buffer takes one 128-bit word a cycle. A one-hot slot register
-gives the port to each path in turn. A path's word is written in its own slot
+Port 0 of the buffer takes one 128-bit word a cycle. A slot counter gives the
+port to each path in turn. A path's word is written in its own slot
 cycle, or the cycle it arrives if that is its slot, so it waits at most
 ``PATHS`` - 1 cycles. That fits inside the 8 cycles for which the demapper
 holds the word, so there is no back-pressure into the demapper and no client
-word buffer in the packetizer. The slot register drives the data
-multiplexer directly, which keeps the late client words off the select.
+word buffer in the packetizer. The slot counter alone selects the
+data multiplexer, so the word pulses, which come late in the cycle, only
+decide the write enable.
 
 Completion queue
 ~~~~~~~~~~~~~~~~
@@ -429,20 +430,21 @@ layout, ``PATHS`` = 8):
    * - unit
      - cells
      - flip-flops
-     - slack at 10 ns
-     - latest path
+     - latest path at 10 ns
+     - spare time built for speed
    * - ``gmp_demapper``
      - 12,409
      - 4,409
-     - 0.07 ns
-     - accumulator loop
+     - accumulator loop, met
+     - 2.5 ns
    * - ``packetizer`` with the buffer
-     - 7,476 (4 macros)
-     - 2,534
-     - 0.08 ns
-     - completion queue read pointer
+     - 7,991 (4 macros)
+     - 2,518
+     - sequence number increment, met
+     - 3.7 ns
 
-Synthesis spends the spare time on area, so both slacks are small by design.
-Built for 8 ns, both units still meet by the estimate, the demapper with the
-accumulator loop as its latest path. The macro paths rest on the typical
-Liberty only and are estimates.
+Synthesis spends the spare time on area, so the slack at 10 ns is close to
+zero by design. Built for 8 ns, both units still meet by the estimate, the
+demapper with the accumulator loop as its latest path. The path from
+``fab_tx_ready`` has 0.9 ns to spare with ideal clocks. The macro paths rest
+on the typical Liberty only and are estimates.

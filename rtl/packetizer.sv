@@ -72,16 +72,17 @@ module packetizer
   logic [PATHS-1:0][1:0][FIELD_BITS-1:0] header_fields;
   logic [PATHS-1:0]                     pending;
   logic [PATHS-1:0][WORD_BITS:0]        pending_address;
-  logic [PATHS-1:0]                     slot_q;
   logic [PATH_BITS-1:0]                 slot_index_q;
+  logic [PATHS-1:0]                     slot;
 
-  // Per-path packet counting
+  // Per-path packet counting. Registers behind the gates reset to 0: a two-state
+  // simulator sees no reset edge at time zero and no clock reaches them in reset.
   for (genvar p = 0; p < PATHS; p++) begin : g_path
     logic [WORD_BITS-1:0]   word_index_q;
     logic                   write_half_q;
     logic                   dropping_q;
     logic [SEQ_BITS-1:0]    sequence_q;
-    logic                   first_packet_q;
+    logic                   later_packet_q;
     logic                   dropped_q;
     logic [FIELD_BITS-1:0]  header_q [2];
     logic                   first_word;
@@ -103,7 +104,7 @@ module packetizer
         write_half_q <= 1'b0;
         dropping_q <= 1'b0;
         sequence_q <= '0;
-        first_packet_q <= 1'b1;
+        later_packet_q <= 1'b0;
         dropped_q <= 1'b0;
         header_q[0] <= '0;
         header_q[1] <= '0;
@@ -111,7 +112,7 @@ module packetizer
         word_index_q <= '0;
         dropping_q <= 1'b0;
         sequence_q <= '0;
-        first_packet_q <= 1'b1;
+        later_packet_q <= 1'b0;
         dropped_q <= 1'b0;
       end else begin
         dropped_q <= client_valid[p] && last_word && dropping_q;
@@ -120,12 +121,12 @@ module packetizer
           if (first_word) begin
             dropping_q <= half_busy;
             if (!half_busy) begin
-              header_q[write_half_q] <= {first_packet_q, sequence_q, client_cm[p], client_cn[p]};
+              header_q[write_half_q] <= {!later_packet_q, sequence_q, client_cm[p], client_cn[p]};
             end
           end
           if (last_word) begin
             sequence_q <= sequence_q + 1'b1;
-            first_packet_q <= 1'b0;
+            later_packet_q <= 1'b1;
             if (!dropping_q) begin
               write_half_q <= !write_half_q;
             end
@@ -161,7 +162,7 @@ module packetizer
         if (release_packet[p]) begin
           read_half_q <= !read_half_q;
         end
-        pending_q <= (pending_q || accept_word[p]) && !slot_q[p];
+        pending_q <= (pending_q || accept_word[p]) && !slot[p];
         if (accept_word[p]) begin
           pending_address_q <= word_address[p];
         end
@@ -188,25 +189,24 @@ module packetizer
     slot_address = '0;
     slot_data = '0;
     for (int p = 0; p < PATHS; p++) begin
+      slot[p] = slot_index_q == PATH_BITS'(p);
       write_request[p] = pending[p] || accept_word[p];
-      if (slot_q[p]) begin
+      if (slot[p]) begin
         slot_address = pending[p] ? pending_address[p] : word_address[p];
         slot_data = client_data[p];
       end
     end
   end
 
-  assign write_grant = |(slot_q & write_request);
+  assign write_grant = |(slot & write_request);
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
-      slot_q <= PATHS'(1);
       slot_index_q <= '0;
       write_en_q <= 1'b0;
       write_address_q <= '0;
       write_data_q <= '0;
     end else begin
-      slot_q <= {slot_q[PATHS-2:0], slot_q[PATHS-1]};
       slot_index_q <= (slot_index_q == PATH_BITS'(PATHS - 1)) ? '0 : slot_index_q + 1'b1;
       write_en_q <= write_grant;
       if (write_grant) begin
@@ -403,8 +403,8 @@ module packetizer
 
   // Egress FIFO; its depth covers the four cycles from issue to the output register
   logic [ENTRY_BITS-1:0]  fifo_q [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0]  fifo_write_q;
-  logic [FIFO_DEPTH-1:0]  fifo_read_q;
+  logic [2:0]             fifo_write_q;
+  logic [2:0]             fifo_read_q;
   logic [2:0]             fifo_count_q;
   logic [2:0]             fifo_count_next;
   logic                   fifo_filled_q;
@@ -419,7 +419,7 @@ module packetizer
   always_comb begin
     fifo_head = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (fifo_read_q[i]) begin
+      if (fifo_read_q == 3'(i)) begin
         fifo_head = fifo_q[i];
       end
     end
@@ -430,21 +430,21 @@ module packetizer
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo_q[i] <= '0;
       end
-      fifo_write_q <= FIFO_DEPTH'(1);
-      fifo_read_q <= FIFO_DEPTH'(1);
+      fifo_write_q <= '0;
+      fifo_read_q <= '0;
       fifo_count_q <= '0;
       fifo_filled_q <= 1'b0;
     end else begin
       if (lane_valid_q) begin
         for (int i = 0; i < FIFO_DEPTH; i++) begin
-          if (fifo_write_q[i]) begin
+          if (fifo_write_q == 3'(i)) begin
             fifo_q[i] <= fifo_entry;
           end
         end
-        fifo_write_q <= {fifo_write_q[FIFO_DEPTH-2:0], fifo_write_q[FIFO_DEPTH-1]};
+        fifo_write_q <= (fifo_write_q == 3'(FIFO_DEPTH - 1)) ? '0 : fifo_write_q + 3'd1;
       end
       if (pop) begin
-        fifo_read_q <= {fifo_read_q[FIFO_DEPTH-2:0], fifo_read_q[FIFO_DEPTH-1]};
+        fifo_read_q <= (fifo_read_q == 3'(FIFO_DEPTH - 1)) ? '0 : fifo_read_q + 3'd1;
       end
       fifo_count_q <= fifo_count_next;
       fifo_filled_q <= fifo_count_next != 3'd0;
