@@ -354,7 +354,7 @@ module depacketizer
     end else if (distance_late) begin
       decision = (b_late == 2'(JB_LATE_LIMIT - 1)) ? ACT_RESYNC : ACT_LATE;
     end else if (distance_gap) begin
-      decision = b_fits_gap[b_distance[1:0]] ? ACT_GAP : ACT_RESYNC;
+      decision = ((b_state != PREFILL) && b_fits_gap[b_distance[1:0]]) ? ACT_GAP : ACT_RESYNC;
     end else begin
       decision = ACT_RESYNC;
     end
