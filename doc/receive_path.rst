@@ -189,7 +189,7 @@ The path part on ``clk_path[p]`` counts client words 0 to 15. At word 0 it
 decides the packet's fate (see Overrun below) and, for a packet that is kept,
 stores the header fields in the register of its half: the start bit (first
 packet since the path started), the 16-bit sequence number, and the word's
-``Cm`` and ``Cn``. At word 15 the sequence number advances whether the packet
+``Cm`` and ``Cn``. After word 15 the sequence number advances whether the packet
 was kept or dropped, and a kept packet sets its half's unsent flag, enters
 the completion queue and moves the path to its other half. A stop clears the
 count, the sequence number and the start bit, but not the halves or the
@@ -438,13 +438,13 @@ layout, ``PATHS`` = 8):
      - accumulator loop, met
      - 2.5 ns
    * - ``packetizer`` with the buffer
-     - 7,991 (4 macros)
-     - 2,518
-     - sequence number increment, met
+     - 8,076 (4 macros)
+     - 2,534
+     - completion queue read pointer, met
      - 3.7 ns
 
 Synthesis spends the spare time on area, so the slack at 10 ns is close to
 zero by design. Built for 8 ns, both units still meet by the estimate, the
 demapper with the accumulator loop as its latest path. The path from
-``fab_tx_ready`` has 0.9 ns to spare with ideal clocks. The macro paths rest
+``fab_tx_ready`` has 0.7 ns to spare with ideal clocks. The macro paths rest
 on the typical Liberty only and are estimates.

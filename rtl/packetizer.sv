@@ -82,6 +82,8 @@ module packetizer
     logic                   write_half_q;
     logic                   dropping_q;
     logic [SEQ_BITS-1:0]    sequence_q;
+    logic                   advance_q;
+    logic                   closing_q;
     logic                   later_packet_q;
     logic                   dropped_q;
     logic [FIELD_BITS-1:0]  header_q [2];
@@ -95,7 +97,7 @@ module packetizer
     assign half_busy = unsent[p][write_half_q];
     assign drop_word = first_word ? half_busy : dropping_q;
     assign accept_word[p] = client_valid[p] && !drop_word;
-    assign complete[p] = client_valid[p] && last_word && !dropping_q;
+    assign complete[p] = client_valid[p] && closing_q;
     assign word_address[p] = {write_half_q, word_index_q};
 
     always_ff @(posedge clk_path[p] or negedge rst_n) begin
@@ -104,6 +106,8 @@ module packetizer
         write_half_q <= 1'b0;
         dropping_q <= 1'b0;
         sequence_q <= '0;
+        advance_q <= 1'b0;
+        closing_q <= 1'b0;
         later_packet_q <= 1'b0;
         dropped_q <= 1'b0;
         header_q[0] <= '0;
@@ -112,12 +116,23 @@ module packetizer
         word_index_q <= '0;
         dropping_q <= 1'b0;
         sequence_q <= '0;
+        advance_q <= 1'b0;
+        closing_q <= 1'b0;
         later_packet_q <= 1'b0;
         dropped_q <= 1'b0;
       end else begin
         dropped_q <= client_valid[p] && last_word && dropping_q;
+
+        // The next packet's first word is 8 cycles away, so the count steps a cycle late.
+        // The completion is flagged a word ahead, which keeps the queue's bypass short.
+        advance_q <= client_valid[p] && last_word;
+        if (advance_q) begin
+          sequence_q <= sequence_q + 1'b1;
+        end
+
         if (client_valid[p]) begin
           word_index_q <= word_index_q + 1'b1;
+          closing_q <= (word_index_q == WORD_BITS'(PACKET_WORDS - 2)) && !dropping_q;
           if (first_word) begin
             dropping_q <= half_busy;
             if (!half_busy) begin
@@ -125,7 +140,6 @@ module packetizer
             end
           end
           if (last_word) begin
-            sequence_q <= sequence_q + 1'b1;
             later_packet_q <= 1'b1;
             if (!dropping_q) begin
               write_half_q <= !write_half_q;
