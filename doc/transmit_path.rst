@@ -328,8 +328,10 @@ other two words and the head hold at least 32 bytes, 16 transmit words,
 while the next read arrives at most 13 cycles later (8 to the path's slot, 5
 to the staging), so the head cannot run short in the run state.
 
-A flush empties the staging and drops the path's reads in flight: on leaving
-the centre and run states, and at every read point load or move.
+A flush empties the staging and drops the path's reads in flight. It comes
+on leaving the centre and run states, and one cycle after a read point load
+or move, which changes the pointer in its own cycle. The path sends ODU-AIS
+in that cycle, so no stale byte reaches the slot.
 
 Read path
 ~~~~~~~~~

@@ -125,6 +125,8 @@ module depacketizer
   logic       in_packet;
   logic       skipping;
   logic [4:0] word_count;
+  logic       last_due;
+  logic       still_provisioned;
   logic [2:0] packet_path;
   logic       packet_accept;
   logic       header_ok;
@@ -141,12 +143,12 @@ module depacketizer
   assign header_ok = port_sop && port_whole && !port_eop
                   && (port_data[HDR_FORMAT_MSB -: 8] == PACKET_FORMAT)
                   && (port_data[HDR_PATH_MSB -: 8] < 8'(PATHS));
-  assign bad_word = !port_whole || (port_eop != (word_count == 5'd16));
+  assign bad_word = !port_whole || (port_eop != last_due);
 
   assign ev_header = consume && header_ok;
   assign ev_payload = consume && !port_sop && in_packet && !bad_word;
   assign ev_end = ev_payload && port_eop;
-  assign end_accepted = packet_accept && prov_any[packet_path];
+  assign end_accepted = packet_accept && still_provisioned;
 
   always_comb begin
     malformed_events = '0;
@@ -166,6 +168,7 @@ module depacketizer
       in_packet <= 1'b0;
       skipping <= 1'b0;
       word_count <= '0;
+      last_due <= 1'b0;
       packet_path <= '0;
       packet_accept <= 1'b0;
     end else if (consume) begin
@@ -173,15 +176,26 @@ module depacketizer
         in_packet <= header_ok;
         skipping <= !header_ok;
         word_count <= 5'd1;
+        last_due <= 1'b0;
         packet_path <= header_path;
         packet_accept <= prov_any[header_path];
       end else if (in_packet) begin
         in_packet <= !bad_word && !port_eop;
         skipping <= bad_word;
         word_count <= word_count + 5'd1;
+        last_due <= (word_count == 5'd15);
       end else begin
         skipping <= 1'b1;
       end
+    end
+  end
+
+  // The path's provisioning, one cycle late, for the check at the packet's end
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      still_provisioned <= 1'b0;
+    end else begin
+      still_provisioned <= prov_any[packet_path];
     end
   end
 

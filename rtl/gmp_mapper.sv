@@ -452,7 +452,12 @@ module gmp_mapper
     logic [4:0]    position_second;
 
     assign reading = buffer_state[p][1];
-    assign flush[p] = !reading || read_load[p] || read_move[p];
+    // A read point command loads the pointer at once but flushes the staging a
+    // cycle later, which keeps the depacketizer's packet end off the staging's
+    // load enables; the stale head goes out as ODU-AIS in that cycle.
+    logic          moved_point;
+
+    assign flush[p] = !reading || moved_point;
     assign shift = position[4];
 
     assign needed = 2'(decision[1]) + 2'(decision[0]);
@@ -544,8 +549,10 @@ module gmp_mapper
         low <= 1'b0;
         hold_empty <= 1'b0;
         empty_pulse <= 1'b0;
+        moved_point <= 1'b0;
         rptr <= '0;
       end else begin
+        moved_point <= read_load[p] || read_move[p];
         want <= reading && !flush[p] && (!stage_valid[2] || shift);
         positive <= (fill != 9'd0) && !fill[8];
         far_below <= (signed'(fill) <= -9'sd64);
@@ -580,7 +587,7 @@ module gmp_mapper
     logic [7:0] first_data;
     logic [7:0] second_data;
 
-    assign send_data = (buffer_state[p] == 2'd3) && head_ready;
+    assign send_data = (buffer_state[p] == 2'd3) && head_ready && !moved_point;
     assign first_data = send_data ? head[0] : 8'hFF;
     assign second_data = send_data ? (decision[1] ? head[1] : head[0]) : 8'hFF;
     assign slot_first[p] = (active_force[p] && decision[1]) ? first_data : 8'h00;
