@@ -260,18 +260,23 @@ path first. A packet's words leave in order, and ``fab_tx_valid`` may be low
 between them. Once ``fab_tx_valid`` is high it stays high, with the word
 unchanged, until ``fab_tx_ready`` is high.
 
-Each path has two packet buffers. When a path completes a packet while its
-other buffer has not been sent completely, the new packet is dropped: its
-sequence number is spent (the far end fills it with ODU-AIS) and
-``RX_DROPPED`` counts it. With all ``PATHS`` = 8 paths completing on the same
+Each path has two packet buffers, used in turn, so a packet needs the buffer
+of the packet before the previous one. When its first 16 client bytes are
+complete while egress has not yet read all of that earlier packet, the new
+packet is dropped: its sequence number is spent (the far end fills it with
+ODU-AIS) and ``RX_DROPPED`` counts it. With all ``PATHS`` = 8 paths completing on the same
 word early in a row, the fabric may hold ``fab_tx_ready`` low for up to
 0.25 us in every 1.63 us without a drop.
 
 A receive path starts at the first multiframe boundary for which the whole
-previous multiframe was received after the path was provisioned, and the JC
-bytes of its slot in that multiframe gave a ``Cm`` with a good CRC-8. Client
+previous multiframe was received whole after the path was provisioned, and
+the JC bytes of its slot in that multiframe gave a ``Cm`` with a good CRC-8.
+Whole means eight frames with consecutive MFAS, every row holding 238 payload
+words, in frame throughout. Client
 byte 0 of the first packet (start bit set, sequence 0) is the first data byte
-of that multiframe. A receive path that is deprovisioned stops at the next
+of that multiframe. Only sequence 0 carries the start bit; if that packet is
+dropped for a full buffer, no packet of the run carries it. A receive path
+that is deprovisioned stops at the next
 multiframe boundary: the packet it was filling is discarded, and completed
 packets are still sent. On loss of frame every running path stops in the same
 way and starts again by the same rule.
@@ -279,8 +284,11 @@ way and starts again by the same rule.
 The receive side is in frame while word 0 of every row comes after 0 or 238
 payload words and ``otn_rx_fp`` is high on every fourth one. It is out of
 frame from the first word that breaks this, or after 1,300 core cycles with no
-frame pulse, and ``RX_FRAME_ERRORS`` counts one. It is in frame again at the
-next frame pulse.
+frame pulse, and ``RX_FRAME_ERRORS`` counts one (a receive line reset counts
+too). It is in frame again at the next frame pulse after the word that broke
+the rule. Packets completed inside a row of the wrong length, before the loss
+of frame is seen at the next overhead word, are sent with their bytes
+shifted.
 
 From the fabric (fab_rx)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,7 +469,7 @@ the next apply. The core uses all three values of one apply together.
      - counter
    * - 0x100 + 0x20 ``p``
      - ``PATH_STATUS``
-     - bits 13:0 receive ``Cm`` in force, 29:16 transmit ``Cm`` in force, 31:30 transmit state, bit 15 receive running, bit 14 transmit in the run state
+     - bits 13:0 receive ``Cm`` in force (0 while the receive path is not running), 29:16 transmit ``Cm`` in force, 31:30 transmit state, bit 15 receive running, bit 14 transmit in the run state
    * - 0x104 + 0x20 ``p``
      - ``RX_PACKETS``
      - packets sent to the fabric
@@ -470,7 +478,7 @@ the next apply. The core uses all three values of one apply together.
      - packets dropped for a full packet buffer
    * - 0x10C + 0x20 ``p``
      - ``RX_JC_ERRORS``
-     - frames whose JC bytes for the slot failed a CRC
+     - frames whose JC bytes for the slot failed a CRC or gave a ``Cm`` above 15,232, counted while the path is provisioned for receive or running
    * - 0x110 + 0x20 ``p``
      - ``TX_PACKETS``
      - packets written to the buffer
