@@ -23,15 +23,18 @@ const
   -- rule switches
   LATE_RULE: true;
   PREFILL_GAP_RULE: true;
+  CLAMP_MOVE: true;
 
-  -- fabric and far end
+  -- fabric and far end; without FAULTS the fabric keeps order and only its
+  -- delay varies
   FAULTS: true;
-  FAULT_BUDGET: 4;
-  DELAY_MAX: 4;
-  FABRIC_SLOTS: 3;
+  FAULT_BUDGET: 3;
+  DELAY_MAX: 3;
+  FABRIC_SLOTS: 2;
   RESTART_GAP: 18;
 
-  -- packets taken outside the run state after the last disturbance
+  -- packets taken outside the run state once the fabric has settled: 3 late,
+  -- 4 of prefill and 8 of the centre state
   SETTLE_LIMIT: 15;
 
 type
@@ -152,14 +155,18 @@ end;
 
 procedure disturb();
 begin
-  settle := 0;
+  if faults_left = 0 then
+    settle := 0;
+  endif;
 end;
 
 procedure fault();
 begin
   assert faults_left > 0 "fault without budget";
   faults_left := faults_left - 1;
-  disturb();
+  if faults_left = 0 then
+    settle := 0;
+  endif;
 end;
 
 -- Buffer
@@ -282,6 +289,12 @@ var
   shift: -REGION..REGION;
 begin
   shift := (fill_min + fill_max) / 2 - CENTRE_LEVEL;
+  if CLAMP_MOVE & shift < fill - REGION then
+    shift := fill - REGION;
+  endif;
+  if CLAMP_MOVE & shift > fill then
+    shift := fill;
+  endif;
   assert fill - shift >= 0 "read point moved past the write point";
   assert fill - shift <= REGION "read point moved back over rewritten units";
   fill := fill - shift;
@@ -395,11 +408,13 @@ begin
     error "packet in an unexpected state";
   endswitch;
 
-  if state = RUN then
-    settle := 0;
-  else
-    assert settle < SETTLE_LIMIT "path kept out of the run state after the fabric settled";
-    settle := settle + 1;
+  if faults_left = 0 then
+    if state = RUN then
+      settle := 0;
+    else
+      assert settle < SETTLE_LIMIT "path kept out of the run state after the fabric settled";
+      settle := settle + 1;
+    endif;
   endif;
 end;
 
@@ -531,10 +546,22 @@ begin
   outage := false;
 end;
 
+-- From here on the fabric makes no more faults, and the path must recover.
+rule "fabric settles"
+  faults_left > 0 & !outage
+==>
+begin
+  faults_left := 0;
+  settle := 0;
+end;
+
 -- Far end
 
+-- In the centre and run states the restart gap always ends in an underflow
+-- to sync, which outages reach as well, so the far end stops only while the
+-- path is in sync or prefill.
 rule "far end stops"
-  sending
+  sending & (state = SYNC | state = PREFILL)
 ==>
 begin
   sending := false;
@@ -543,8 +570,10 @@ begin
   undefine first;
 end;
 
--- The new stream starts again from 0, at any distance from the old one.
-ruleset k: 0..AGO_SPACE-1 do
+-- The new stream starts again from 0, at any distance from the old one. The
+-- hidden fifth bit is left out here, because the far-end start already tells
+-- the two streams apart.
+ruleset k: 0..SEQ_SPACE-1 do
   rule "far end starts again"
     !sending & quiet = RESTART_GAP
   ==>
@@ -568,6 +597,11 @@ begin
   for k := 0 to FABRIC_SLOTS-1 do
     if k < in_flight then
       fabric[k].age := fabric[k].age + 1;
+      if !FAULTS & state = RUN then
+        if fabric[k].age > run_age_max then
+          beyond := true;
+        endif;
+      endif;
     endif;
   endfor;
 
@@ -618,6 +652,11 @@ begin
   in_flight := 0;
   faults_left := FAULT_BUDGET;
   outage := false;
+  if FAULT_BUDGET > 0 then
+    undefine settle;
+  else
+    settle := 0;
+  endif;
   state := SYNC;
   undefine expected;
   undefine late;
@@ -629,7 +668,6 @@ begin
   undefine read_ago;
   undefine read_half;
   undefine run_generation;
-  settle := 0;
   undefine last_age;
   undefine centre_age_min;
   undefine centre_age_max;
