@@ -2,8 +2,9 @@
 //
 // Every enable is decoded one cycle ahead and registered on the ungated
 // clock, and the register drives its gate by wire only. The status gate
-// stays on one cycle after the last other gate goes off, because a unit's
-// last event pulse is taken by status on the edge after it.
+// follows the other enable registers one cycle late, so that status still
+// registers a unit's last event pulse on the edge after the unit's own, and
+// counts it on the next.
 module clock_control #(
   parameter int PATHS = 8
 ) (
@@ -42,6 +43,7 @@ module clock_control #(
   logic             depack_enable;
   logic             map_enable;
   logic             status_enable;
+  logic             unit_enable;
 
   assign clk_free = core_clk;
 
@@ -60,17 +62,8 @@ module clock_control #(
   assign depack_enable_next = (|prov_tx) | depack_clock_request;
   assign map_enable_next    = (|prov_tx) | map_clock_request;
 
-  assign status_enable_next = (|path_enable_next)
-                            | demap_enable_next
-                            | pack_enable_next
-                            | depack_enable_next
-                            | map_enable_next
-                            | (|path_enable)
-                            | demap_enable
-                            | pack_enable
-                            | depack_enable
-                            | map_enable
-                            | status_clock_request;
+  assign unit_enable = (|path_enable) | demap_enable | pack_enable | depack_enable | map_enable;
+  assign status_enable_next = unit_enable | status_clock_request;
 
   // Enable registers
   always_ff @(posedge core_clk or negedge rst_n) begin

@@ -41,6 +41,7 @@ module line_rx (
   logic                    port_valid;
   logic                    port_fp;
   logic [7:0]              row_word;
+  logic                    row_start;
   logic                    row_aligned;
   logic                    overhead;
   logic                    data_enable_sync;
@@ -123,8 +124,8 @@ module line_rx (
     end
   end
 
-  // Row word counter, aligned by the first frame pulse
-  assign overhead = port_fp | (row_word == 8'd0);
+  // Row word counter, aligned by the first frame pulse; row_start marks a count of 0
+  assign overhead = port_fp | row_start;
 
   always_ff @(posedge otn_rx_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
@@ -137,13 +138,17 @@ module line_rx (
   always_ff @(posedge otn_rx_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       row_word <= 8'd0;
+      row_start <= 1'b1;
     end else if (port_valid) begin
       if (port_fp) begin
         row_word <= 8'd1;
+        row_start <= 1'b0;
       end else if (row_word == 8'(ROW_WORDS - 1)) begin
         row_word <= 8'd0;
+        row_start <= 1'b1;
       end else begin
         row_word <= row_word + 8'd1;
+        row_start <= 1'b0;
       end
     end
   end

@@ -32,8 +32,8 @@ module line_tx (
   localparam int POINTER_BITS = INDEX_BITS + 1;
   localparam int ENTRY_BITS   = 130;
 
-  // Words queued before a frame starts: the refill loop takes at most 10 reads
-  localparam int START_WORDS  = 12;
+  // Words queued before a frame starts: the refill loop takes at most 11 reads
+  localparam int START_WORDS  = 13;
 
   typedef enum logic [1:0] {
     HUNT,
@@ -50,7 +50,8 @@ module line_tx (
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray_sync;
   logic [POINTER_BITS-1:0] read_pointer_sync;
-  logic [POINTER_BITS-1:0] fill_next;
+  logic [POINTER_BITS-1:0] free_now;
+  logic [POINTER_BITS-1:0] free_after_write;
   logic                    fifo_full;
   logic                    write_enable;
   logic [ENTRY_BITS-1:0]   storage [DEPTH];
@@ -73,13 +74,18 @@ module line_tx (
   logic                    head_fp;
   logic                    head_ovh;
   line_state_t             state;
+  line_state_t             state_next;
   logic [7:0]              slot;
+  logic [7:0]              slot_next;
   logic [1:0]              row;
+  logic [1:0]              row_next;
   logic                    slot_valid;
   logic                    slot_fp;
   logic                    slot_ovh;
   logic                    slot_match;
-  logic                    read_enable;
+  logic                    head_valid;
+  logic                    head_pop;
+  logic                    head_load;
   logic                    underrun_toggle;
 
   // Core side state
@@ -119,7 +125,7 @@ module line_tx (
   assign fifo_full = write_gray == {~read_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
                                     read_gray_sync[POINTER_BITS-3:0]};
   assign write_enable = core_run & word_write & ~fifo_full;
-  assign write_pointer_next = write_pointer + POINTER_BITS'(write_enable);
+  assign write_pointer_next = write_pointer + POINTER_BITS'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +134,7 @@ module line_tx (
     end else if (!core_run) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else begin
+    end else if (write_enable) begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
@@ -145,15 +151,18 @@ module line_tx (
     assign read_pointer_sync[i] = ^read_gray_sync[POINTER_BITS-1:i];
   end
 
-  assign fill_next = write_pointer_next - read_pointer_sync;
+  assign free_now = 5'(DEPTH) - (write_pointer - read_pointer_sync);
+  assign free_after_write = free_now - 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_free <= '0;
     end else if (!core_run) begin
       fifo_free <= '0;
+    end else if (write_enable) begin
+      fifo_free <= free_after_write;
     end else begin
-      fifo_free <= 5'(DEPTH) - fill_next;
+      fifo_free <= free_now;
     end
   end
 
@@ -200,7 +209,7 @@ module line_tx (
 
   assign line_run = line_up & core_up_sync;
 
-  // Queue level for a frame start
+  // Queue level for a frame start, the head register included
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_binary
     assign write_pointer_sync[i] = ^write_gray_sync[POINTER_BITS-1:i];
   end
@@ -209,46 +218,87 @@ module line_tx (
     if (!line_rst_n) begin
       start_level <= 1'b0;
     end else begin
-      start_level <= (write_pointer_sync - read_pointer) >= POINTER_BITS'(START_WORDS);
+      start_level <= (write_pointer_sync - read_pointer) >= POINTER_BITS'(START_WORDS - 1);
     end
   end
 
-  // Head of the FIFO, valid where the synchronized write pointer shows it written
-  assign fifo_empty = write_gray_sync == read_gray;
-  assign head = storage[read_pointer[INDEX_BITS-1:0]];
+  // Slot timing; the slot flags are registered with the slot count
   assign head_fp = head[129];
   assign head_ovh = head[128];
-
-  // Slot timing
-  assign slot_valid = slot < 8'(ROW_WORDS);
-  assign slot_ovh = slot == 8'd0;
-  assign slot_fp = slot_ovh & (row == 2'd0);
   assign slot_match = (head_fp == slot_fp) & (head_ovh == slot_ovh);
 
   always_comb begin
-    read_enable = 1'b0;
-    if (line_run && !fifo_empty) begin
+    head_pop = 1'b0;
+    if (head_valid) begin
       case (state)
-        HUNT:    read_enable = ~head_fp;
-        SEND:    read_enable = slot_valid & (slot_match | ~head_fp);
-        default: read_enable = 1'b0;
+        HUNT:    head_pop = ~head_fp;
+        SEND:    head_pop = slot_valid & (slot_match | ~head_fp);
+        default: head_pop = 1'b0;
       endcase
     end
   end
 
-  assign read_pointer_next = read_pointer + POINTER_BITS'(read_enable);
+  // Show-ahead head register, loaded only where the synchronized write pointer shows the entry written
+  assign fifo_empty = write_gray_sync == read_gray;
+  assign head_load = ~fifo_empty & (~head_valid | head_pop);
+  assign read_pointer_next = read_pointer + POINTER_BITS'(1);
 
   always_ff @(posedge otn_tx_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       read_pointer <= '0;
       read_gray <= '0;
+      head_valid <= 1'b0;
     end else if (!line_run) begin
       read_pointer <= '0;
       read_gray <= '0;
-    end else begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
       read_pointer <= read_pointer_next;
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      head_valid <= 1'b1;
+    end else if (head_pop) begin
+      head_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge otn_tx_clk) begin
+    if (line_run && head_load) begin
+      head <= storage[read_pointer[INDEX_BITS-1:0]];
+    end
+  end
+
+  // Line state
+  always_comb begin
+    state_next = state;
+    slot_next = slot;
+    row_next = row;
+    case (state)
+      HUNT: begin
+        if (head_valid && head_fp) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (start_level) begin
+          state_next = SEND;
+          slot_next = 8'd0;
+          row_next = 2'd0;
+        end
+      end
+      SEND: begin
+        if (slot_valid && head_valid && !slot_match) begin
+          state_next = HUNT;
+        end else if (slot == 8'(LINE_ROW_CYCLES - 1)) begin
+          slot_next = 8'd0;
+          row_next = row + 2'd1;
+        end else begin
+          slot_next = slot + 8'd1;
+        end
+      end
+      default: begin
+        state_next = HUNT;
+      end
+    endcase
   end
 
   always_ff @(posedge otn_tx_clk or negedge line_rst_n) begin
@@ -256,48 +306,33 @@ module line_tx (
       state <= HUNT;
       slot <= 8'd0;
       row <= 2'd0;
+      slot_valid <= 1'b1;
+      slot_ovh <= 1'b1;
+      slot_fp <= 1'b1;
     end else if (!line_run) begin
       state <= HUNT;
       slot <= 8'd0;
       row <= 2'd0;
+      slot_valid <= 1'b1;
+      slot_ovh <= 1'b1;
+      slot_fp <= 1'b1;
     end else begin
-      case (state)
-        HUNT: begin
-          if (!fifo_empty && head_fp) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (start_level) begin
-            state <= SEND;
-            slot <= 8'd0;
-            row <= 2'd0;
-          end
-        end
-        SEND: begin
-          if (slot_valid && !fifo_empty && !slot_match) begin
-            state <= HUNT;
-          end else if (slot == 8'(LINE_ROW_CYCLES - 1)) begin
-            slot <= 8'd0;
-            row <= row + 2'd1;
-          end else begin
-            slot <= slot + 8'd1;
-          end
-        end
-        default: begin
-          state <= HUNT;
-        end
-      endcase
+      state <= state_next;
+      slot <= slot_next;
+      row <= row_next;
+      slot_valid <= slot_next < 8'(ROW_WORDS);
+      slot_ovh <= slot_next == 8'd0;
+      slot_fp <= (slot_next == 8'd0) && (row_next == 2'd0);
     end
   end
 
-  // Underrun: an empty FIFO in a valid slot sends a zero word
+  // Underrun: no word for a valid slot sends a zero word
   always_ff @(posedge otn_tx_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       underrun_toggle <= 1'b0;
     end else if (!line_run) begin
       underrun_toggle <= 1'b0;
-    end else if (state == SEND && slot_valid && fifo_empty) begin
+    end else if (state == SEND && slot_valid && !head_valid) begin
       underrun_toggle <= ~underrun_toggle;
     end
   end
@@ -308,8 +343,8 @@ module line_tx (
       otn_tx_data <= '0;
       otn_tx_valid <= 1'b0;
       otn_tx_fp <= 1'b0;
-    end else if (line_run && state == SEND && slot_valid && (fifo_empty || slot_match)) begin
-      otn_tx_data <= fifo_empty ? 128'd0 : head[127:0];
+    end else if (line_run && state == SEND && slot_valid && (!head_valid || slot_match)) begin
+      otn_tx_data <= head_valid ? head[127:0] : 128'd0;
       otn_tx_valid <= 1'b1;
       otn_tx_fp <= slot_fp;
     end else begin

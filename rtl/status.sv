@@ -2,9 +2,11 @@
 //
 // Line counters run on the ungated clock because their events also come while
 // no path is provisioned. Per-path counters run on the status region's gate,
-// which is on while any unit that can raise their events is clocked. A read
-// takes the addressed value in the cycle of the request, so an event of that
-// cycle shows in the next read.
+// which follows the units' gates one cycle late, so a unit's last event is
+// still registered and counted. Each counter is two
+// 16-bit halves with a registered carry between them, so a read takes the
+// low halves in the cycle of the request and the high halves, carry included,
+// one status edge later.
 module status #(
   parameter int PATHS = 8
 ) (
@@ -38,10 +40,16 @@ module status #(
   localparam int LINE_COUNTERS = 4;
   localparam int PATH_COUNTERS = 7;
 
+  logic [LINE_COUNTERS-1:0]        line_event_in;
   logic [LINE_COUNTERS-1:0]        line_event;
-  logic [31:0]                     line_count [LINE_COUNTERS];
+  logic [15:0]                     line_low [LINE_COUNTERS];
+  logic [15:0]                     line_high [LINE_COUNTERS];
+  logic [LINE_COUNTERS-1:0]        line_carry;
+  logic [PATH_COUNTERS-1:0]        path_event_in [PATHS];
   logic [PATH_COUNTERS-1:0]        path_event [PATHS];
-  logic [31:0]                     path_count [PATHS][PATH_COUNTERS];
+  logic [15:0]                     path_low [PATHS][PATH_COUNTERS];
+  logic [15:0]                     path_high [PATHS][PATH_COUNTERS];
+  logic [PATH_COUNTERS-1:0]        path_carry [PATHS];
   logic [31:0]                     path_word [PATHS][PATH_COUNTERS+1];
 
   logic                            line_select;
@@ -50,36 +58,71 @@ module status #(
   logic [2:0]                      word_index;
   logic [31:0]                     line_value;
   logic [31:0]                     path_value;
+  logic [31:0]                     value;
   logic                            read_take;
+  logic                            read_second;
+  logic [15:0]                     read_low;
 
   // Line counters: RX_FRAME_ERRORS, TX_MALFORMED, TX_UNDERRUNS, TX_DISCARDED
-  assign line_event = {pkt_discarded, tx_underrun, pkt_malformed, rx_frame_error};
+  assign line_event_in = {pkt_discarded, tx_underrun, pkt_malformed, rx_frame_error};
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      line_event <= '0;
+    end else begin
+      line_event <= line_event_in;
+    end
+  end
 
   for (genvar c = 0; c < LINE_COUNTERS; c++) begin : g_line_count
     always_ff @(posedge clk_free or negedge rst_n) begin
       if (!rst_n) begin
-        line_count[c] <= '0;
-      end else if (line_event[c]) begin
-        line_count[c] <= line_count[c] + 32'd1;
+        line_low[c] <= '0;
+        line_high[c] <= '0;
+        line_carry[c] <= 1'b0;
+      end else begin
+        if (line_event[c]) begin
+          line_low[c] <= line_low[c] + 16'd1;
+        end
+        line_carry[c] <= line_event[c] & (&line_low[c]);
+        if (line_carry[c]) begin
+          line_high[c] <= line_high[c] + 16'd1;
+        end
       end
     end
   end
 
   // Path counters: RX_PACKETS, RX_DROPPED, RX_JC_ERRORS, TX_PACKETS, TX_LOST, TX_LATE, TX_RESYNCS
   for (genvar p = 0; p < PATHS; p++) begin : g_path
-    assign path_event[p] = {path_resync[p], pkt_late[p], pkt_lost[p], pkt_accepted[p],
-                            rx_jc_error[p], pkt_dropped[p], pkt_sent[p]};
+    assign path_event_in[p] = {path_resync[p], pkt_late[p], pkt_lost[p], pkt_accepted[p],
+                               rx_jc_error[p], pkt_dropped[p], pkt_sent[p]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        path_event[p] <= '0;
+      end else begin
+        path_event[p] <= path_event_in[p];
+      end
+    end
 
     for (genvar c = 0; c < PATH_COUNTERS; c++) begin : g_count
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          path_count[p][c] <= '0;
-        end else if (path_event[p][c]) begin
-          path_count[p][c] <= path_count[p][c] + 32'd1;
+          path_low[p][c] <= '0;
+          path_high[p][c] <= '0;
+          path_carry[p][c] <= 1'b0;
+        end else begin
+          if (path_event[p][c]) begin
+            path_low[p][c] <= path_low[p][c] + 16'd1;
+          end
+          path_carry[p][c] <= path_event[p][c] & (&path_low[p][c]);
+          if (path_carry[p][c]) begin
+            path_high[p][c] <= path_high[p][c] + 16'd1;
+          end
         end
       end
 
-      assign path_word[p][c+1] = path_count[p][c];
+      assign path_word[p][c+1] = {path_high[p][c], path_low[p][c]};
     end
 
     assign path_word[p][0] = {tx_state[p], tx_cm[p], rx_running[p], tx_running[p], rx_cm[p]};
@@ -99,10 +142,10 @@ module status #(
   always_comb begin
     case (read_addr[4:2])
       3'd0:    line_value = {31'd0, rx_in_frame};
-      3'd1:    line_value = line_count[0];
-      3'd2:    line_value = line_count[1];
-      3'd3:    line_value = line_count[2];
-      3'd4:    line_value = line_count[3];
+      3'd1:    line_value = {line_high[0], line_low[0]};
+      3'd2:    line_value = {line_high[1], line_low[1]};
+      3'd3:    line_value = {line_high[2], line_low[2]};
+      3'd4:    line_value = {line_high[3], line_low[3]};
       default: line_value = '0;
     endcase
   end
@@ -116,19 +159,27 @@ module status #(
     end
   end
 
-  // Snapshot response, one cycle for each request
-  assign read_take = read_strobe & ~read_done;
+  assign value = line_select ? line_value : path_value;
+
+  // Snapshot response: low halves on the request's edge, high halves on the next
+  assign read_take = read_strobe & ~read_second & ~read_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_second <= 1'b0;
+      read_low <= '0;
       read_done <= 1'b0;
       read_error <= 1'b0;
       read_data <= '0;
     end else begin
-      read_done <= read_take;
+      read_second <= read_take;
+      read_done <= read_second;
       if (read_take) begin
+        read_low <= value[15:0];
+      end
+      if (read_second) begin
         read_error <= ~(line_select | path_select);
-        read_data <= line_select ? line_value : path_value;
+        read_data <= {value[31:16], read_low};
       end
     end
   end
