@@ -1,0 +1,574 @@
+Tukums-ODUSAR clocks, resets and crossings
+==========================================
+
+Tukums-ODUSAR has four clocks that are asynchronous to each other. Nearly
+all logic runs on ``core_clk``, most of it behind one of 13 regional clock
+gates. The two line clocks run only the port registers and the line halves of
+the two word FIFOs, and ``apb_clk`` runs only the APB completer. Every signal
+that passes between clocks goes through one of the crossings below, and each
+half of a crossing is reset by its own domain alone. The ports and registers
+are specified in the *Tukums-ODUSAR interface*.
+
+.. list-table:: Clock domains
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - clock
+     - period
+     - logic
+   * - ``core_clk``
+     - 10 ns
+     - ``clk_free`` (the ungated branch, ``core_clk`` itself) and the 13
+       gated regions
+   * - ``otn_rx_clk``
+     - 11.95 ns
+     - ``line_rx``: port registers, row counter, write side and storage of the
+       rx word FIFO
+   * - ``otn_tx_clk``
+     - 11.95 ns
+     - ``line_tx``: read side of the tx word FIFO, slot timing, port registers
+   * - ``apb_clk``
+     - 20 ns
+     - ``apb_regs``: the completer, provisioning registers and the APB halves
+       of the handshakes
+
+Regional gates
+--------------
+
+``clock_control`` holds the 13 gates, all ``clock_gate`` instances with the
+test enable on ``test_mode``. Each gate has an enable register on
+``clk_free`` that drives it by wire and nothing else, so the decode gets a
+full cycle and the register-to-gate path none. The decode is registered one
+cycle ahead, so a region's clock starts on the second edge after its decode
+goes high.
+
+.. list-table:: Gates and their enable decode
+   :header-rows: 1
+   :widths: 20 80
+
+   * - gate
+     - enable register set from
+   * - ``clk_path[p]``
+     - ``prov_rx[p] | prov_tx[p] | rx_path_clock_request[p] | tx_path_clock_request[p]``
+   * - ``clk_demap``
+     - any ``prov_rx``, or ``demap_clock_request``
+   * - ``clk_pack``
+     - any ``prov_rx``, or ``pack_clock_request``
+   * - ``clk_depack``
+     - any ``prov_tx``, or ``depack_clock_request``
+   * - ``clk_map``
+     - any ``prov_tx``, or ``map_clock_request``
+   * - ``clk_status``
+     - any of the other 12 enable registers, or ``status_clock_request``
+       (a snapshot in progress)
+
+The status enable is decoded from the other enable registers rather than from
+their decode, so the status region starts and stops one edge after the
+units. ``status`` registers a unit's event pulse on the edge after the unit
+sets it and counts it on the edge after that. A unit's first pulse is set on
+its first gated edge and its last one on the edge before its last, so both
+of status's edges always fall while its clock runs. A unit must therefore
+clear its event registers on its own last gated edge, so its clock request
+must still be high in the cycle that ends with the edge setting its last
+pulse. The line counters (frame errors, malformed, underruns, discarded) run
+on ``clk_free``, because their events also come while no path is
+provisioned.
+
+In test mode every gate passes its clock and each ``reset_sync`` passes its
+reset port straight through.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - crossing
+     - held data
+     - synchronized control
+     - stages
+   * - rx word FIFO, ``otn_rx_clk`` to ``core_clk``
+     - 8 entries of 130 bits on ``otn_rx_clk``
+     - write pointer to the core, read pointer back, Gray coded, 4 bits
+     - 3 each way
+   * - tx word FIFO, ``core_clk`` to ``otn_tx_clk``
+     - 16 entries of 130 bits on ``core_clk``
+     - write pointer to the line, read pointer back, Gray coded, 5 bits
+     - 3 each way
+   * - tx underrun, ``otn_tx_clk`` to ``core_clk``
+     -
+     - underrun toggle
+     - 3
+   * - apply, ``apb_clk`` and ``core_clk``
+     - send copy of ``PROV_RX``, ``PROV_TX``, ``TX_CM_NOMINAL`` on ``apb_clk``
+     - request toggle to the core, acknowledge toggle back
+     - 3 each way
+   * - snapshot, ``apb_clk`` and ``core_clk``
+     - address on ``apb_clk``, holding register (data and error) on ``core_clk``
+     - request toggle to the core, acknowledge toggle back
+     - 3 each way
+   * - receive data enable, ``core_clk`` to ``otn_rx_clk``
+     -
+     - level, used only at a frame pulse
+     - 2
+   * - peer state, each pair of halves
+     -
+     - the other half's ``up`` register
+     - 2
+
+Every synchronizer is a ``sync_bits`` instance named ``u_<signal>_sync``
+whose first stage takes a register of the other domain directly. Each held
+value is read only by a register of the reading domain whose load follows
+from a synchronizer of that domain, and does not change from before the
+synchronized control that announces it until the control that releases it
+comes back. The instances are listed in section Instance names.
+
+Word FIFOs
+~~~~~~~~~~
+
+Both FIFOs keep their storage on the writing clock and hand a binary pointer
+to the other side as a Gray code register, so only one bit changes for each
+word. The reader converts the synchronized write pointer and compares it with
+its own read pointer for empty, and the writer compares the synchronized read
+pointer for full, both pessimistic by the synchronizer delay.
+
+The read side of both FIFOs is show-ahead. A head register on the reading
+clock is loaded from ``storage[read_pointer]`` as soon as the synchronized
+write pointer shows the entry written and the head is empty or being taken.
+The read pointer moves on the load, so the entry is freed at once, and all
+further logic of the reader works from the head register, never from the
+storage. This keeps the only paths out of the storage on the two head
+registers.
+
+``line_rx`` counts valid words from each frame pulse and flags word 0 of each
+row as overhead. After its own reset it writes nothing until the first frame
+pulse. The data enable from the core passes a two-stage synchronizer and is
+taken at each frame pulse, so a frame carries 0 or 238 payload words a row.
+Overhead words are always written.
+
+``line_tx`` gives the mapper ``fifo_free``, a register on ``clk_free`` that
+counts the free entries after every write up to the last edge and every read
+that its synchronizer has shown. A write into a full FIFO is ignored. The
+line side has three states. In hunt it discards words until the head holds a
+word with the frame-pulse flag. In wait it holds that word until 13 words
+are queued, the head included. In send it runs the slot timing from word 0
+of row 1: 239 valid slots, 16 idle ones, and ``otn_tx_fp`` in the first slot
+of every fourth row. In a valid slot it sends the head if the head's
+frame-pulse and overhead flags match the slot. If they do not match, it sends
+nothing in that slot and returns to hunt, so the timing starts again at the
+next word with the frame-pulse flag. A valid slot with the head empty
+is an underrun. It sends a zero word with ``otn_tx_valid`` high, and
+``line_tx`` flips its underrun toggle, which the core side turns into a
+one-cycle ``underrun`` pulse for ``TX_UNDERRUNS``.
+
+FIFO depths
+~~~~~~~~~~~
+
+The rx FIFO is written at most once every 11.95 ns and read by the demapper,
+which pops every word in the cycle it appears. A written entry comes free for
+the writer after the loop below, counted from the write edge. A first
+synchronizer stage takes a changing bit at the latest one period after the
+change, on the next edge if the first one resolves to the old value.
+
+.. list-table:: rx FIFO loop, from a write to its entry seen free
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ns, at most
+   * - write pointer into three ``core_clk`` stages
+     - 30.0
+   * - head load, read pointer register
+     - 10.0
+   * - read pointer into three ``otn_rx_clk`` stages
+     - 35.85
+   * - next write edge
+     - 11.95
+   * - loop
+     - 87.8
+
+Eight entries give 8 x 11.95 = 95.6 ns, so the writer never finds the FIFO
+full while the demapper pops. The 7.8 ns to spare must cover the wire delay
+of both pointer crossings together, so those two crossings need a tighter
+bound than the 10 ns of the other crossings.
+
+For the tx FIFO the loop from a read to a new word at the reader is given in
+the *Tukums-ODUSAR transmit path*, section tx FIFO refill loop: 117.8 ns, or
+10 line periods. A frame therefore starts only once 13 words are queued, which
+leaves 3 words for a late first refill, and in a row the reader finds at
+least 16 - 10 = 6 words while the mapper keeps the FIFO full. The mapper may
+thus skip writing for up to five line periods in a row without an underrun.
+
+Reset of a crossing half
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half has an ``up`` register of its own domain. Its own reset clears it
+asynchronously, and it is set on the first edge after the domain's
+``reset_sync`` releases. The other half takes it through a two-stage
+synchronizer that its own reset clears, and runs only while it is high:
+
+.. code-block:: text
+
+   run = own up & synchronized peer up
+
+``run`` blocks the half's outputs at once: the FIFO reads empty or full,
+``fifo_free`` is 0, ``line_down`` is high, and no toggle change is taken as an
+event. On every edge without ``run`` the half is cleared synchronously:
+pointers, Gray registers, head, toggles, the provisioning copy and the line
+state go to their reset values. The storage is not cleared, since no entry is
+read before it is written again.
+
+A reset of one half clears its pointers and its ``up`` register in the same
+instant. The pointers and toggles pass three synchronizer stages and ``up``
+passes two, so the jump of a pointer to 0 reaches the other half's logic on
+the same edge as the block at the earliest, never before it. The other half is
+cleared on the next edge and stays cleared until it sees ``up`` again.
+
+The half that was reset starts with its synchronizers at 0, so it sees its
+peer as down and stays cleared until the peer's ``up`` has passed its
+synchronizer. By then the peer has been cleared for the whole reset, as the
+minimum lengths below make sure, so both halves restart from empty and no
+stale word, pointer or toggle survives.
+
+Resets
+------
+
+Each reset port has a ``reset_sync`` in its own domain. It clears its two
+flip-flops asynchronously and releases on the second edge after the port
+rises. All other registers take that output as their asynchronous reset, so a
+reset needs no clock edge inside its own domain, and the gated regions are
+cleared with their clocks stopped. Only the clears of the other domains need
+edges, which the minimum lengths count.
+
+We write the reset's start as t = 0 and count edges of each clock from
+there. Where a first synchronizer stage meets a change, the change may be
+seen one edge later.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - when
+     - what happens
+   * - t = 0
+     - All core registers are at their reset values: the provisioning copy at
+       its defaults, both FIFO core halves empty, ``fab_rx_ready`` and
+       ``fab_tx_valid`` low, the counters at 0, all gates off.
+   * - 2 to 3 ``otn_rx_clk`` edges
+     - ``line_rx`` sees the core down. From the next edge it writes nothing,
+       and its write pointer and data enable are cleared. Words that arrive
+       are dropped.
+   * - 2 to 3 ``otn_tx_clk`` edges
+     - ``line_tx`` sees the core down. ``otn_tx_valid`` is low from the next
+       edge, the head and pointers are cleared and the state returns to hunt.
+   * - 2 to 3 ``apb_clk`` edges
+     - ``APPLY`` reads core not ready and not busy. A core-register read in
+       progress ends at once with ``PSLVERR``. The toggles are cleared and a
+       resend is marked.
+   * - the port rises
+     - ``rst_n`` rises on the second ``core_clk`` edge. On the third the core
+       halves set ``up`` and their synchronizers take a first sample, and
+       they run from the fourth.
+   * - 2 to 3 edges of each peer later
+     - ``line_rx`` writes again, overhead words only until the next frame
+       pulse. ``line_tx`` hunts for the mapper's first frame-pulse word. The
+       APB side sends the provisioning again.
+   * - about 210 ns after the port rises
+     - The core copy is back (after at most 130 ns) and ``APPLY`` reads core
+       ready.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - when
+     - what happens
+   * - t = 0
+     - The APB registers return to their defaults and ``apb_pready`` is low.
+   * - 2 to 3 ``core_clk`` edges
+     - The core half takes no apply or snapshot event. On the next edge the
+       core copy returns to its defaults (no path provisioned, nominal ``Cm``
+       15,168), which the units treat as a deprovisioning, and the toggles and
+       any snapshot in progress are dropped.
+   * - the port rises
+     - ``apb_rst_n`` rises on the second ``apb_clk`` edge, and the completer
+       takes accesses from the third. An access begun earlier waits.
+   * - the fourth ``apb_clk`` edge
+     - The APB side sees the core again. It sends nothing, since the core copy
+       is already at the defaults, and ``APPLY`` reads core ready. A
+       core-register read decoded on the third or fourth edge ends with
+       ``PSLVERR``. Registers written meanwhile wait for an apply.
+
+Receive line reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - when
+     - what happens
+   * - t = 0
+     - Port registers, row counter and alignment, write pointer and data
+       enable are cleared.
+   * - 2 to 3 ``core_clk`` edges
+     - ``word_valid`` is low and ``line_down`` is high. On the next edge the
+       head and read pointer are cleared. The demapper goes out of frame.
+   * - the port rises
+     - ``line_rx`` leaves reset on the second ``otn_rx_clk`` edge and runs
+       after the fourth. The first word written is the first frame-pulse word
+       that the port registers take on or after the fourth edge.
+   * - 2 to 3 ``core_clk`` edges after the third
+     - ``line_down`` falls and words flow again.
+
+Transmit line reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - when
+     - what happens
+   * - t = 0
+     - ``otn_tx_valid``, ``otn_tx_fp`` and ``otn_tx_data`` are low, the read
+       side is cleared and the state is hunt.
+   * - 2 to 3 ``core_clk`` edges
+     - ``fifo_free`` is 0 and ``line_down`` is high, and the write pointer is
+       cleared on the next edge, so the words in the FIFO are lost. The mapper
+       stops writing.
+   * - the port rises
+     - ``line_tx`` leaves reset on the second ``otn_tx_clk`` edge and runs
+       after the fourth.
+   * - 2 to 3 ``core_clk`` edges after the third
+     - ``line_down`` falls and the mapper writes from its next frame start.
+       ``otn_tx_valid`` stays low until 13 words of that frame are queued and
+       its first word is sent.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset of domain R must last until every peer S has cleared, so that R's
+synchronizers never take a value of S from before the clear. With ``T_R``
+and ``T_S`` the periods:
+
+* S sees R's ``up`` low after at most three of its edges (3 ``T_S``) and is
+  cleared on the fourth, at most 4 ``T_S`` after the reset starts.
+* R's ``reset_sync`` releases on the second R edge after the port rises, and
+  R's synchronizers take their first sample on the third, later than
+  W + 2 ``T_R`` for a reset of length W.
+
+Hence W must be at least 4 ``T_S`` - 2 ``T_R`` for every peer. R's ``up``
+then stays low for longer than two edges of S, so S cannot miss it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 24 16 16
+
+   * - reset
+     - peers
+     - worst peer
+     - needed
+     - interface
+   * - ``core_rst_n``
+     - otn_rx, otn_tx, APB
+     - APB: 4 x 20 - 2 x 10
+     - 60 ns
+     - 400 ns
+   * - ``apb_presetn``
+     - core
+     - core: 4 x 10 - 2 x 20
+     - none
+     - 400 ns
+   * - ``otn_rx_rst_n``
+     - core
+     - core: 4 x 10 - 2 x 11.95
+     - 16.1 ns
+     - 200 ns
+   * - ``otn_tx_rst_n``
+     - core
+     - core: 4 x 10 - 2 x 11.95
+     - 16.1 ns
+     - 200 ns
+
+For ``apb_presetn`` the slower APB release alone gives the core its four
+edges, so any pulse that resets the flip-flops will do. The interface's
+lengths leave at least a factor of six, which also covers line clocks well
+below their nominal rate. Every clock must run while its peers are in reset.
+Two resets that overlap clear both halves, and each half waits for the other's
+``up``, so they restart together in either order.
+
+APB handshakes
+--------------
+
+The completer decodes an access on the first ``apb_clk`` edge at which it is
+idle and ``apb_psel`` is high, normally the setup edge. Registers of the APB
+side, errors, and core-register reads while the core is not ready answer on
+that edge, so ``apb_pready`` is high in the first access cycle. A write takes
+effect on the same edge. An access whose setup phase fell in the reset is
+decoded on the first edge after it and ends one cycle later.
+
+Apply
+~~~~~
+
+A write of 1 to ``APPLY`` bit 0, accepted only while the core is ready and no
+apply is in flight, copies the three registers into the send copy and flips
+the request toggle. The core half sees the toggle after its three stages,
+loads ``prov_rx``, ``prov_tx`` and ``cm_nominal`` from the send copy on one
+edge, at most 40 ns after the write, and returns the toggle. ``APPLY`` reads
+busy until the acknowledge has passed the APB side's synchronizer, at most
+100 ns after the write, and the send copy stays unchanged until then.
+
+When the APB side sees the core again after a core reset, it sends the
+registers as they are, with the core not ready until the acknowledge returns.
+After its own reset it sends nothing, since the core half cleared its copy to
+the same defaults when it saw the APB reset.
+
+Snapshot
+~~~~~~~~
+
+A read of a core register while the core is ready latches the address and
+flips the read request toggle, and the access waits. The core half raises
+``read_strobe`` with the address, which also turns the status gate on.
+``status`` takes the low halves of its two-part counters on its first edge
+and the high halves, with any carry between them, on the next, and raises
+``read_done`` with the data and the error flag. The core half loads its
+holding register, drops ``read_strobe`` and returns the toggle. When the
+acknowledge has passed the APB side's synchronizer, the holding register goes
+to ``apb_prdata`` and ``apb_pslverr`` and the access ends.
+
+.. list-table:: Longest snapshot, from the setup edge
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ns, at most
+   * - request toggle into three ``core_clk`` stages
+     - 30
+   * - ``read_strobe``, status enable, two status edges
+     - 40
+   * - holding register, acknowledge toggle
+     - 10
+   * - acknowledge into three ``apb_clk`` stages
+     - 60
+   * - ``apb_pready`` register, end of the access
+     - 40
+   * - snapshot
+     - 180
+
+The access thus waits at most 8 cycles, within the 16 that the interface
+allows. If the core goes down meanwhile, the APB side sees it after at most
+three edges and ends the access with ``PSLVERR``. ``read_done`` is high for
+one status edge only and ``read_strobe`` falls on the edge that takes it, so
+a stopped status clock never leaves a stale ``read_done`` for the next read.
+
+Instance names
+--------------
+
+.. list-table:: Synchronizers (``sync_bits``), first stage ``stage[0]``
+   :header-rows: 1
+   :widths: 34 16 34 16
+
+   * - instance
+     - clock
+     - from
+     - stages
+   * - ``u_line_rx.u_write_gray_sync``
+     - core_clk
+     - ``u_line_rx.write_gray``
+     - 3
+   * - ``u_line_rx.u_line_up_sync``
+     - core_clk
+     - ``u_line_rx.line_up``
+     - 2
+   * - ``u_line_rx.u_read_gray_sync``
+     - otn_rx_clk
+     - ``u_line_rx.read_gray``
+     - 3
+   * - ``u_line_rx.u_core_up_sync``
+     - otn_rx_clk
+     - ``u_line_rx.core_up``
+     - 2
+   * - ``u_line_rx.u_data_enable_sync``
+     - otn_rx_clk
+     - ``u_line_rx.data_enable_core``
+     - 2
+   * - ``u_line_tx.u_read_gray_sync``
+     - core_clk
+     - ``u_line_tx.read_gray``
+     - 3
+   * - ``u_line_tx.u_underrun_sync``
+     - core_clk
+     - ``u_line_tx.underrun_toggle``
+     - 3
+   * - ``u_line_tx.u_line_up_sync``
+     - core_clk
+     - ``u_line_tx.line_up``
+     - 2
+   * - ``u_line_tx.u_write_gray_sync``
+     - otn_tx_clk
+     - ``u_line_tx.write_gray``
+     - 3
+   * - ``u_line_tx.u_core_up_sync``
+     - otn_tx_clk
+     - ``u_line_tx.core_up``
+     - 2
+   * - ``u_apb_regs.u_apply_request_sync``
+     - core_clk
+     - ``u_apb_regs.apply_request``
+     - 3
+   * - ``u_apb_regs.u_read_request_sync``
+     - core_clk
+     - ``u_apb_regs.read_request``
+     - 3
+   * - ``u_apb_regs.u_apb_up_sync``
+     - core_clk
+     - ``u_apb_regs.apb_up``
+     - 2
+   * - ``u_apb_regs.u_apply_ack_sync``
+     - apb_clk
+     - ``u_apb_regs.apply_ack``
+     - 3
+   * - ``u_apb_regs.u_read_ack_sync``
+     - apb_clk
+     - ``u_apb_regs.read_ack``
+     - 3
+   * - ``u_apb_regs.u_core_up_sync``
+     - apb_clk
+     - ``u_apb_regs.core_up``
+     - 2
+
+.. list-table:: Held data and the registers that read it
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - held data
+     - read by
+     - load follows from
+   * - ``u_line_rx.storage``
+     - ``u_line_rx.head``
+     - ``u_line_rx.u_write_gray_sync``
+   * - ``u_line_tx.storage``
+     - ``u_line_tx.head``
+     - ``u_line_tx.u_write_gray_sync``
+   * - ``u_apb_regs.send_rx``, ``send_tx``, ``send_cm``
+     - ``u_apb_regs.prov_rx``, ``prov_tx``, ``cm_nominal``
+     - ``u_apb_regs.u_apply_request_sync``
+   * - ``u_apb_regs.read_addr_hold``
+     - ``u_apb_regs.read_addr``
+     - ``u_apb_regs.u_read_request_sync``
+   * - ``u_apb_regs.hold_data``, ``hold_error``
+     - ``u_apb_regs.apb_prdata``, ``apb_pslverr``
+     - ``u_apb_regs.u_read_ack_sync``
+
+The reset synchronizers are ``u_clock_control.u_core_reset_sync``,
+``u_line_rx.u_line_reset_sync``, ``u_line_tx.u_line_reset_sync`` and
+``u_apb_regs.u_apb_reset_sync``, each with the stages ``first`` and
+``second``.
