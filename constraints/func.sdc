@@ -71,16 +71,9 @@ set ports [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$outside -min 0.0 $ports
 set_output_delay {*}$outside -max 10.0 $ports
 
-# Scan chains, at the tester's shift budget: 0 to 12 on core_clk, then otn_rx_clk, otn_tx_clk and apb_clk
-foreach {clock first last} {core_clk 0 12 otn_rx_clk 13 13 otn_tx_clk 14 14 apb_clk 15 15} {
-  set outside [at_mean_arrival $clock]
-  for {set chain $first} {$chain <= $last} {incr chain} {
-    set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -max 10.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -max 10.0 [get_ports "scan_out\[$chain\]"]
-  }
-}
+# Scan ports carry no data in functional mode, so they get a bound in place of a budget
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Resets
 set resets [get_ports {core_rst_n otn_rx_rst_n otn_tx_rst_n apb_presetn}]
