@@ -1,0 +1,201 @@
+Tukums-ODUSAR design review
+===========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it to break
+it. Every fault below came with its failing case, and the plan was fixed
+before the RTL. Changes that came later, from the design and from the
+protocol models, went through the same review and follow the first table.
+
+In the last column, bench runs are ``test=NAME`` of the top-level testbench,
+flow runs are recorded in ``runs/``, and the protocol models are ``make
+model``. "Exists" means the test or check is in the repository now;
+"planned" means it is still to be written or run.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - line_tx reads 239 words of a row without a pause, but an 8-entry tx
+       FIFO with the 6-stage jitter-buffer read inside its refill loop
+       delivers only 69 M words/s and runs dry about 45 words into each row
+     - high
+     - tx FIFO 16 deep; jitter-buffer words prefetched into per-path staging,
+       so at most two stages lie in the loop; the loop is stated in the
+       specification
+     - ``test=workload`` at 8 paths, ``TX_UNDERRUNS`` must read 0 (exists)
+   * - paths provisioned together complete packets on the same word; after
+       about 55 cycles of ``fab_tx_ready`` low the packetizer rewrites a half
+       that egress is still reading, and a corrupted packet leaves with a
+       valid sequence number
+     - medium
+     - a sent flag per packet buffer; a packet that finds its buffer unsent
+       is dropped, its sequence number spent and counted in ``RX_DROPPED``
+     - ``test=backpressure``, beyond the tolerance (exists)
+   * - port-1 address pins of the SRAMs lie partly on the port-0 side, and
+       every address and mask pin has a 0.04 ns slew limit that no cell meets
+       at ss
+     - medium
+     - reader address registers and drivers at each macro's address corner,
+       with channel room and tapped rows for them; the flow times against a
+       copy of the view without the limit, the SDC sets a maximum transition
+       on those pins, and sign-off lists them as macro pins
+     - the floorplan check of macro rows and orientation (exists); sign-off's
+       electrical check on the routed block (planned)
+   * - a 128-word region lasts 13.2 us, but a whole packet lands at once, so
+       only about 11.3 us of delay variation is tolerated, and the plan gave
+       no start level
+     - medium
+     - none to the size, which the requirements fix; start level, rules for
+       late, lost, underflow and overflow, and the tolerated variation are
+       stated in the interface
+     - ``test=delay_variation`` (exists); ``make model`` (exists)
+   * - deprovisioning the last path turns the packetizer's gate off at a
+       frame boundary, about once in ten mid-packet with ``fab_tx_valid``
+       high, and the fabric takes the same word every cycle
+     - high
+     - a shared gate goes off only when its unit is quiet; ``fab_tx_valid``
+       and ``fab_rx_ready`` come from flops that are never gated;
+       deprovisioning clears the path before its gate goes off
+     - ``test=provisioning``, removal mid-packet on both fabric ports
+       (exists)
+   * - an APB reset alone after an odd number of applies makes the core copy
+       zeros, after an even number the core keeps running while the
+       registers read unprovisioned, and a counter read during a core reset
+       hangs the bus
+     - high
+     - both halves of each handshake reset by either reset; a core reset
+       makes the APB side send its registers again; an APB reset returns
+       both copies to defaults; a core-register read during a core reset
+       ends with ``PSLVERR``; ``PREADY`` low while the APB logic is in reset
+     - ``test=resets``, after odd and even numbers of applies, with an access
+       in the first cycle after each reset (exists)
+   * - a core reset alone with the rx FIFO's pointers at 13 and 12 changes two
+       Gray bits at once into the otn_rx synchronizer, and the core reads 13
+       stale entries after release
+     - high
+     - each word FIFO cleared by either side's reset, so both pointers clear
+       together; line_tx restarts its slot timing at the first frame-pulse
+       word
+     - ``test=reset_cycles``, each reset in each phase of a FIFO transfer, at
+       the minimum length, from a random start state (exists)
+   * - the path gates waited for a receive frame boundary, so with the
+       receive line lost a path provisioned for transmit never starts, and a
+       transmit clear lands inside the mapper's multiframe, so slot data
+       disagree with the JC bytes already sent
+     - high
+     - the gate turns on at the apply; each direction waits for its own
+       multiframe, receive from the demapper and transmit from the frame
+       generator that is never gated; the gate goes off when both directions
+       have stopped, or after one frame time with no receive frame
+     - ``test=provisioning``, with no receive frames and across provisioning
+       changes (exists)
+   * - six lost packets add 96 words of fill on top of what the mapper had
+       covered; twenty lost packets ask for 320 words in a 128-word region
+       and hold ``fab_rx_ready`` low for about 20 us; a 16-bit wrap makes
+       65,539 lost look like 3
+     - medium
+     - late and duplicate packets dropped by modular difference; gaps of 1 to
+       3 filled, larger gaps, underflow and overflow resynchronize;
+       ODU-AIS fill never holds ``fab_rx_ready`` low more than 64 cycles
+     - ``test=fabric_errors``, gaps of 1, 3, 4 and 20, duplicates,
+       reordering and a wrap (exists); ``make model`` (exists)
+   * - a row of SRAMs leaves about 580 vertical tracks in its channels, while
+       central compaction, staging and transmit assembly need about 400 at
+       each inner cut, through 40 um channel mouths reserved for the trunk
+     - high
+     - channels of at least 60 um shared by buses, trunk and tapped rows;
+       fabric data pins placed by lane, so the fabric datapaths stay in their
+       rows; a track budget for each cut in the floorplan document
+     - the floorplan study at global route, overflow and cut budget against
+       the congestion map, ``runs/`` (planned)
+   * - an enable flop beside each regional gate on the root net is clocked
+       about 3 ns before the leaves, against a 0.6 ns skew limit, and needs
+       about 3 ns of hold padding into any leaf; reset synchronizers at the
+       root launch about 1.1 ns early at the fast corner
+     - high
+     - enable flops and reset synchronizers on an ungated branch balanced to
+       the leaves; the decode gets a full cycle and the flop-to-gate path is
+       wire only
+     - the skew report on the final layout, over every register of core_clk
+       (planned); sign-off's gating and removal checks (planned)
+   * - the outline was sized before the scan-flop swap, which adds 6.26 um2 a
+       flop, taking 55% at freeze to 68 to 71% after taps, tree and repair,
+       where this kit failed to route at 74%
+     - medium
+     - outline computed from the cell area after the swap
+     - the floorplan check's utilization on the placed design, with its
+       definition stated in the floorplan document (exists)
+   * - the four SRAM rows reach 55% only at about 1:1.2, not 1:1.3, once the
+       channels are 60 um
+     - low
+     - none yet: the floorplan study settles the arrangement at freeze and
+       keeps both targets; the plan's rows are a first candidate only
+     - the floorplan study at global route, ``runs/`` (planned)
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - a lost packet was not replaced with ODU-AIS when the buffer was above
+       its start level, so the client lost 16 words of timing
+     - high
+     - 16 ODU-AIS words for each lost packet of a gap of 1 to 3, whatever the
+       fill; resynchronize if they do not fit
+     - ``test=fabric_errors``, a loss above the start level (exists);
+       ``make model`` (exists)
+   * - a far-end restart during prefill, with its start packet lost, blocked
+       the path for up to 32,767 packets (54 ms)
+     - high
+     - the fourth late packet in a row resynchronizes
+     - ``test=fabric_errors``, restart in prefill (exists); ``make model``,
+       which finds the block with the rule taken out (exists); replay of
+       ``tests/cases/depacketizer_restart_in_prefill.txt`` (planned)
+   * - an asynchronous peer reset cleared flops that feed running logic in
+       the other domain
+     - high
+     - the peer reset is synchronized into the running domain, blocks the
+       half's outputs first and then clears it synchronously, and the
+       crossing pointers are one stage behind the reset state
+     - ``test=reset_cycles`` and ``test=resets`` (exist)
+   * - with the mapper starting at the fill level alone, the buffer did not
+       tolerate the delay variation stated for the fabric
+     - medium
+     - the centre state, which measures the fill over 32 packets and centres
+       the read point; 10 us is stated
+     - ``test=delay_variation`` (exists); ``make model``, which passes 112
+       words of variation (exists)
+   * - with 8 paths completing on the same word, the assembly buffer tolerates
+       only about 0.25 us of ``fab_tx_ready`` low, not the 0.5 us of the plan
+     - medium
+     - the figure derived and stated in the interface
+     - ``test=backpressure``, 0.25 us low from the first word of aligned
+       packets early in a row (exists)
+   * - a newly provisioned path started one multiframe before a ``Cm``
+       described its data
+     - high
+     - receive starts after a multiframe received whole with a good ``Cm``;
+       transmit JC bytes announce ``Cm`` a multiframe before the data
+     - ``test=provisioning``, a first ``Cm`` with a bad CRC-8, and
+       ``test=line_errors``, JC faults in the multiframe that decides the
+       start (exist)
+
+The protocol models added rules of their own to the depacketizer: a gap in
+prefill resynchronizes, the move at the end of the centre state is cut at
+both ends, and the fill counts of the sequence decision and of the mapper are
+fixed. They are given with their failing cases and tests in the
+*Tukums-ODUSAR protocol model*, section Findings.
