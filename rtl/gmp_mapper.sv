@@ -153,6 +153,8 @@ module gmp_mapper
   logic [10:0] pace_count;
   logic        pace_tick;
   logic        wait_for_frame;
+  logic        start_hold;
+  logic [10:0] start_count;
   logic        advance;
   logic        write_now;
   logic        boundary;
@@ -162,9 +164,11 @@ module gmp_mapper
   assign at_boundary = at_fp && (mfas[2:0] == 3'd0);
   assign at_sample = at_fp && (mfas[2:0] == 3'd7);
 
-  // Paced advance while the line is down, so that paths keep draining
+  // Paced advance while the line is down, so that paths keep draining. After
+  // a reset the generator first waits up to a frame time at frame 0, so that
+  // a line that comes up with the core gets its frames from MFAS 0 on.
   assign wait_for_frame = !writing && !line_down && at_fp;
-  assign advance = writing ? room : (pace_tick && !wait_for_frame);
+  assign advance = writing ? room : (pace_tick && !wait_for_frame && !start_hold);
   assign write_now = advance && writing;
   assign boundary = advance && at_boundary;
   assign written_recently = 2'(write_now) + 2'(write_last);
@@ -177,7 +181,15 @@ module gmp_mapper
       write_last <= 1'b0;
       pace_count <= '0;
       pace_tick <= 1'b0;
+      start_hold <= 1'b1;
+      start_count <= '0;
     end else begin
+      if (!line_down || (start_count == 11'(PACE_PERIOD))) begin
+        start_hold <= 1'b0;
+      end
+      if (start_hold) begin
+        start_count <= start_count + 11'd1;
+      end
       line_down <= tx_line_down;
 
       if (line_down) begin
@@ -454,8 +466,13 @@ module gmp_mapper
     assign reading = buffer_state[p][1];
     // A read point command loads the pointer at once but flushes the staging a
     // cycle later, which keeps the depacketizer's packet end off the staging's
-    // load enables; the stale head goes out as ODU-AIS in that cycle.
+    // load enables; the stale head goes out as ODU-AIS in that cycle. The
+    // staging is also flushed where the slot starts to carry data, so that
+    // the first client byte sent is the first byte of a buffer word.
     logic          moved_point;
+    logic          slot_starts;
+
+    assign slot_starts = boundary && active_announce[p] && !active_force[p];
 
     assign flush[p] = !reading || moved_point;
     assign shift = position[4];
@@ -552,7 +569,7 @@ module gmp_mapper
         moved_point <= 1'b0;
         rptr <= '0;
       end else begin
-        moved_point <= read_load[p] || read_move[p];
+        moved_point <= read_load[p] || read_move[p] || slot_starts;
         want <= reading && !flush[p] && (!stage_valid[2] || shift);
         positive <= (fill != 9'd0) && !fill[8];
         far_below <= (signed'(fill) <= -9'sd64);
