@@ -184,7 +184,8 @@ for {set r 0} {$r < $lanes} {incr r} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Soft blockages at the mouths of the channels between and beside the macros
+# Channels: global placement keeps its logic out of them, so that the buses across the
+# rows find tracks; address drivers, repair buffers and taps still stand in their rows
 foreach row $rows r {0 1 2 3} {
   set boxes [lsearch -all -inline -index 0 $macro_boxes $r]
   set low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
@@ -197,10 +198,9 @@ foreach row $rows r {0 1 2 3} {
   foreach {west east} $edges {
     set west [expr {$west == $core_x0 ? $west : $west + $macro_halo}]
     set east [expr {$east == $core_east ? $east : $east - $macro_halo}]
-    foreach {y1 y2} [list $low [expr {$low + $channel_mouth_depth}] [expr {$high - $channel_mouth_depth}] $high] {
-      set blockage [odb::dbBlockage_create $block [dbu $west] [dbu $y1] [dbu $east] [dbu $y2]]
-      $blockage setSoft
-    }
+    set blockage [odb::dbBlockage_create $block [dbu $west] [dbu [expr {$low - $channel_mouth_depth}]] \
+      [dbu $east] [dbu [expr {$high + $channel_mouth_depth}]]]
+    $blockage setSoft
   }
 }
 
@@ -211,8 +211,6 @@ foreach r {0 1 2 3} {
   lappend row_spans [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]] \
     [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]]
 }
-set centre_low [expr {([lindex $row_spans 1 0] + [lindex $row_spans 1 1]) / 2}]
-set centre_high [expr {([lindex $row_spans 2 0] + [lindex $row_spans 2 1]) / 2}]
 set centre_band [list [lindex $row_spans 1 1] [lindex $row_spans 2 0]]
 proc ports {patterns} {
   set names {}
@@ -229,7 +227,7 @@ proc pin_region {names side low high} {
   set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $low $high]
 }
 
-pin_region [ports {otn_rx_* otn_tx_*}] left $centre_low $centre_high
+pin_region [ports {otn_rx_* otn_tx_*}] left {*}$centre_band
 for {set r 0} {$r < $lanes} {incr r} {
   set names {}
   for {set bit [expr {32 * $r}]} {$bit < 32 * $r + 32} {incr bit} {
@@ -243,7 +241,7 @@ pin_region [ports {apb_*}] top $core_x0 $core_east
 pin_region [ports {scan_* test_mode}] bottom $core_x0 $core_east
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance
+  -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing -min_distance_in_tracks
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def

@@ -24,6 +24,9 @@ repair_design -case_ports
 set scan_enable_loads [llength [[[[ord::get_db_block] findBTerm $scan_enable_port] getNet] getITerms]]
 puts "scan enable: $scan_enable_loads loads on the port net"
 
+# Setup repair at ss, ahead of the clock tree
+repair_timing -setup -skip_last_gasp
+
 # Legal placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -56,7 +59,7 @@ report_failing_paths -format tsv -max_count 200 -file $report_dir/failing_paths.
 foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
 check_routability -allow_congestion -report_file $report_dir/crowded.rpt
 
 # Track budget of a cut through the middle of each SRAM row

@@ -26,11 +26,13 @@ set die_area_limit 7.0e6
 set lanes 4
 set row_orientation {R0 MX R0 MX}
 set macro_halo 10.0
-set channel_width 60.0
 set edge_channel_width 60.0
 
+# 60 um between macros overflowed at the inner cuts, 80 still did; 100 gives the cut budget room
+set channel_width 100.0
+
 # Share of the height left by the rows: south, lane 0/1, centre, lane 2/3, north
-set band_share {0.15 0.19 0.32 0.19 0.15}
+set band_share {0.10 0.15 0.50 0.15 0.10}
 
 # Global routing gcells are 6.9 um; SRAM top edges 0.8 um above a gcell line route best
 set gcell_pitch 6.9
@@ -39,8 +41,8 @@ set macro_top_offset 0.8
 # Rows narrower than this beside a macro get no tap
 set min_tapped_row 14.0
 
-# Soft blockages reach this far into each channel from both of its ends
-set channel_mouth_depth 40.0
+# Soft blockages over the channels reach this far into the bands at each mouth
+set channel_mouth_depth 20.0
 
 # Floorplan: taps and pins
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -48,6 +50,9 @@ set tap_distance 14
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_corner_avoidance 20.0
+
+# The 262 line pins share the centre band's west edge, one track apart
+set pin_spacing 1
 
 # Scan twins of the plain flops; each pair differs by 6.26 um2
 set scan_twins {}
