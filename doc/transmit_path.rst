@@ -269,7 +269,10 @@ overhead bytes are 0.
 While ``tx_line_down`` is high the generator advances 956 words in every
 1,219 cycles, the line's word rate, and writes nothing, so paths drain at
 the line rate and their multiframes go on. Writing starts again at the next
-frame start after ``tx_line_down`` falls.
+frame start after ``tx_line_down`` falls. After a reset the generator first
+waits at the first word of frame 0 for the line, one frame time at most, so
+that a line that comes up with the core gets its frames from MFAS 0 on
+rather than from MFAS 1.
 
 tx FIFO refill loop
 ~~~~~~~~~~~~~~~~~~~
@@ -418,7 +421,10 @@ time to start and its hold registers time to load before they are used.
 Until a provisioned path's slot carries data, its sigma-delta runs with the
 parameters of ``TX_CM_NOMINAL``. Its centre and run states then move the read
 point at the line rate from the apply on, and the packets that arrive before
-the slot's first data multiframe do not overflow the region.
+the slot's first data multiframe do not overflow the region. Such a path may
+be in the middle of a buffer word when its slot starts, so its staging is
+flushed at that boundary, and the slot's first client byte is the first byte
+of a word.
 
 Justification filter
 --------------------
