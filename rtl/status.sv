@@ -3,10 +3,9 @@
 // Line counters run on the ungated clock because their events also come while
 // no path is provisioned. Per-path counters run on the status region's gate,
 // which follows the units' gates one cycle late, so a unit's last event is
-// still registered and counted. Each counter is two
-// 16-bit halves with a registered carry between them, so a read takes the
-// low halves in the cycle of the request and the high halves, carry included,
-// one status edge later.
+// still registered and counted. Each counter is two 16-bit halves with a
+// registered carry between them, so a read takes the low half in the cycle
+// of the request and the high half, carry included, one status edge later.
 module status #(
   parameter int PATHS = 8
 ) (
@@ -61,7 +60,7 @@ module status #(
   logic [31:0]                     value;
   logic                            read_take;
   logic                            read_second;
-  logic [15:0]                     read_low;
+  logic [31:0]                     read_first;
 
   // Line counters: RX_FRAME_ERRORS, TX_MALFORMED, TX_UNDERRUNS, TX_DISCARDED
   assign line_event_in = {pkt_discarded, tx_underrun, pkt_malformed, rx_frame_error};
@@ -161,13 +160,15 @@ module status #(
 
   assign value = line_select ? line_value : path_value;
 
-  // Snapshot response: low halves on the request's edge, high halves on the next
+  // Snapshot response: the whole word on the request's edge, and a counter's
+  // high half, carry included, again on the next. Status words are taken
+  // whole, so that their fields always belong to one cycle.
   assign read_take = read_strobe & ~read_second & ~read_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_second <= 1'b0;
-      read_low <= '0;
+      read_first <= '0;
       read_done <= 1'b0;
       read_error <= 1'b0;
       read_data <= '0;
@@ -175,11 +176,15 @@ module status #(
       read_second <= read_take;
       read_done <= read_second;
       if (read_take) begin
-        read_low <= value[15:0];
+        read_first <= value;
       end
       if (read_second) begin
         read_error <= ~(line_select | path_select);
-        read_data <= {value[31:16], read_low};
+        if (word_index == 3'd0) begin
+          read_data <= read_first;
+        end else begin
+          read_data <= {value[31:16], read_first[15:0]};
+        end
       end
     end
   end
