@@ -437,9 +437,10 @@ Snapshot
 A read of a core register while the core is ready latches the address and
 flips the read request toggle, and the access waits. The core half raises
 ``read_strobe`` with the address, which also turns the status gate on.
-``status`` takes the low halves of its two-part counters on its first edge
-and the high halves, with any carry between them, on the next, and raises
-``read_done`` with the data and the error flag. The core half loads its
+``status`` takes the addressed word on its first edge and, for a counter,
+the high half again on the next, with any carry from the low half, and then
+raises ``read_done`` with the data and the error flag. A status word is
+taken whole on the first edge, so its fields always belong to one cycle. The core half loads its
 holding register, drops ``read_strobe`` and returns the toggle. When the
 acknowledge has passed the APB side's synchronizer, the holding register goes
 to ``apb_prdata`` and ``apb_pslverr`` and the access ends.
