@@ -289,7 +289,10 @@ What the models leave out
 Run times
 ---------
 
-``make model`` on two threads, 4 minutes 39 seconds in all:
+``make model`` on two threads took 4 min 39 s and 5 min 0 s in two runs. The
+passing runs explore the same states every time. A counterexample run stops
+at its first error, so its state count and time vary from run to run with
+the two threads; the figures are from the first run.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 
 -- A packet has 4 payload words for the 16 of the block, and the buffer is cut
 -- down in proportion: region 32, start level 16, centre 14, and 4 packets in
--- the centre state, so that the centre state still writes more than a region.
+-- the centre state, so that prefill and centre still write a whole region.
 -- The sequence decision sees only the class of d that the header gives, since
 -- the message model covers the numbers themselves.
 --
