@@ -71,9 +71,12 @@ set ports [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$outside -min 0.0 $ports
 set_output_delay {*}$outside -max 10.0 $ports
 
-# Scan ports carry no data in functional mode, so they get a bound in place of a budget
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Scan ports carry no data in functional mode, so they get a bound in place of
+# a budget. Before the chains are stitched the ports have no paths to bound.
+if {[llength [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only]] > 0} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+}
 
 # Resets
 set resets [get_ports {core_rst_n otn_rx_rst_n otn_tx_rst_n apb_presetn}]
