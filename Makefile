@@ -139,6 +139,8 @@ EQUIV_ENV = ODUSAR_TOP=$(DESIGN) ODUSAR_RTL="$(RTL)" ODUSAR_LIBS="$(SLOW_LIB) $(
   ODUSAR_NETLIST=$(EQUIV_NETLIST) ODUSAR_STAGES=$(SYNTH_DIR)/stages ODUSAR_OUT=$(BUILD)/equiv \
   ODUSAR_THREADS=$(THREADS) ODUSAR_WALL_S=$(EQUIV_WALL_S)
 
+$(BUILD)/%/$(DESIGN).v: $(BUILD)/%/$(DESIGN).odb ;
+
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV_ENV) $(EQUIV_RUN)
 
@@ -168,7 +170,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench
 	$(MAKE) $(LAST_STEP)
 	$(MAKE) early
-	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(if $(READY_STEPS),$(BUILD)/$(LAST_STEP)/$(DESIGN).v,$(NETLIST))
 
 clean:
 	rm -rf $(BUILD) build/signoff-early
