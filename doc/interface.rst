@@ -341,32 +341,44 @@ sequence number minus the expected one, as a signed 16-bit number:
    * - ``d`` = 0
      - written; if it does not fit, resynchronize, taking it as the first
    * - ``d`` < 0
-     - late or duplicate: dropped, counted in ``TX_LATE``; the fourth such packet in a row resynchronizes, taking it as the first
-   * - 1 <= ``d`` <= 3
+     - late or duplicate: dropped, counted in ``TX_LATE``; the fourth such packet in a row resynchronizes, taking it as the first (counted in ``TX_RESYNCS`` and ``TX_PACKETS``, not in ``TX_LATE``)
+   * - 1 <= ``d`` <= 3, prefill state
+     - resynchronize, taking this packet as the first
+   * - 1 <= ``d`` <= 3, centre or run state
      - ``d`` packets lost: 16 words of ODU-AIS are written for each, then the packet, counted in ``TX_LOST``; if they do not all fit, resynchronize, taking the packet as the first
    * - ``d`` >= 4
      - resynchronize, taking this packet as the first
 
-The expected sequence number is one above the last packet written. A
-resynchronization clears the buffer, counts one in ``TX_RESYNCS`` and enters
-the prefill state with the packet written as the first. The buffer also
-resynchronizes, to the sync state, when the mapper needs a word and finds it
-empty in the centre or run state. In the sync and prefill states nothing is
-read.
+The expected sequence number is one above the last packet written. The late
+count is the number of packets dropped as late since the last packet written;
+every written packet and every resynchronization clears it, and a packet with
+the start bit is never counted as late. A resynchronization clears the buffer,
+counts one in ``TX_RESYNCS`` and enters the prefill state with the packet
+written as the first. The buffer also resynchronizes, to the sync state, when
+the mapper needs a word and finds it empty in the run state. In the sync and
+prefill states nothing is read. The fill that a sequence decision uses counts
+every word of the packets decided before it, lost packets' ODU-AIS included,
+whether or not their writes have finished. Provisioning is checked at the
+header and again at the packet's last word.
 
-In the centre state the buffer is read at the line rate and the bytes are
-discarded. The fill (words written less words read) in the cycle that each
-accepted packet's header is taken is recorded as ``Fmin`` and ``Fmax`` over
-the state. At its end the read point moves forward by
-``floor((Fmin + Fmax) / 2) - 56`` words (back, where that is negative), so
-that the observed variation is centred in the buffer, and client data starts
-at the new read point. As a result, a fabric
+In the centre state the read point moves at the line rate without reading
+the buffer, and may pass the write point: the fill (words decided less words
+read) is counted signed. A packet there is written unless it would take the
+fill above 192 words, and the path resynchronizes to sync when the fill falls
+to -64. The fill at each accepted packet's sequence decision is recorded as
+``Fmin`` and ``Fmax`` over the state. At the last word of the 32nd packet the
+read point moves forward by ``floor((Fmin + Fmax) / 2) - 56`` words (back,
+where that is negative), so that the observed variation is centred in the
+buffer, and client data starts at the new read point. The packet that ends
+prefill is not one of the 32. The tolerance below is for a fabric that keeps
+each path's packets in order, and for a far end that stays silent for at
+least one multiframe before it starts again. As a result, a fabric
 delay that varies by up to 10 us peak to peak, whose extremes occur within the
 32 packets of the centre state, passes without loss. A wider variation, or one
 that first appears later, ends in a resynchronization.
 
-While fab_rx accepts ODU-AIS fill, ``fab_rx_ready`` is low for at most 64
-cycles. Otherwise ``fab_rx_ready`` is low only while the core is in reset and
+While fab_rx accepts ODU-AIS fill, ``fab_rx_ready`` is low for at most
+1 + 16 ``d`` cycles, so at most 49, within the bound of 64. Otherwise ``fab_rx_ready`` is low only while the core is in reset and
 for a few cycles after.
 
 To the line (otn_tx)
@@ -384,11 +396,13 @@ announce ``Cm`` = 0 and the slot is empty from the multiframe after.
 While a path's buffer is not in the run state its ``Cm`` is ``TX_CM_NOMINAL``
 and its ``Cn`` is 0. In the run state the justification filter sets ``Cm`` and
 ``Cn`` for each multiframe from the buffer fill, always within
-``TX_CM_NOMINAL`` +/- 64. The filter is given in the *Tukums-ODUSAR
+``TX_CM_NOMINAL`` +/- 64 and never above 15,232. The filter is given in the *Tukums-ODUSAR
 specification*, section Justification filter.
 
 ``otn_tx`` never lacks a word in a valid cycle; ``TX_UNDERRUNS`` counts the
-cycles in which it did, and must read 0.
+cycles in which it did, and must read 0. After an underrun, line_tx sends an
+all-zero word in the slot and the following words go one slot late until the
+next row start, where it starts again at the next word 0 of row 1.
 
 APB registers
 -------------
@@ -442,8 +456,11 @@ or sending the provisioning again after a reset) ends at once with
      - write 1 to bit 0 to send ``PROV_RX``, ``PROV_TX`` and ``TX_CM_NOMINAL`` to the core; read: bit 0 busy, bit 1 core ready
 
 A write to ``APPLY`` while busy or while the core is not ready ends with
-``apb_pslverr`` and has no effect; the values are sent anyway once the core is
-ready. Writes to ``PROV_RX``, ``PROV_TX`` and ``TX_CM_NOMINAL`` take effect at
+``apb_pslverr`` and has no effect; after a core reset the values are sent
+anyway once the core is ready. After an APB reset nothing is sent, since the
+core's copy is already at its defaults, and a core-register read decoded in
+the first four apb_clk cycles after ``apb_presetn`` rises ends with
+``apb_pslverr``. Writes to ``PROV_RX``, ``PROV_TX`` and ``TX_CM_NOMINAL`` take effect at
 the next apply. The core uses all three values of one apply together.
 
 .. list-table:: Core side, read only
@@ -546,7 +563,9 @@ While a domain is in reset no port of it accepts a transfer: ``fab_rx_ready``
 and ``fab_tx_valid`` are low while the core is in reset; ``apb_pready`` is low
 while the APB logic is in reset, including two apb_clk cycles after
 ``apb_presetn`` rises, so an access in that time waits; ``otn_rx`` words are
-ignored during the receive reset and for two otn_rx_clk cycles after. Every
+ignored during the receive reset and on the first three otn_rx_clk edges after
+``otn_rx_rst_n`` rises, and the first word taken after a receive reset is the
+next one with ``otn_rx_fp``. Every
 output is at its reset value while its domain is in reset.
 
 A reset shorter than its minimum may leave a crossing half cleared, and is

@@ -130,9 +130,11 @@ gate is on while the path is provisioned in either direction or either
 direction still drains. A shared gate is on while any path that uses the unit
 is provisioned or the unit asks to stay on: egress until its queue is empty
 and no packet is open, the depacketizer until it is between packets. The
-status gate is on whenever any other gate is on or a snapshot is requested.
-Turning on comes only from ungated signals, so a stopped region never has to
-wake itself.
+status gate's enable follows the other enable registers one cycle late, or a
+snapshot request, and the line counters run on ``clk_free``. A unit's clock
+request must still be high in the cycle that ends with the edge setting its
+last event pulse, so that the status unit sees the pulse. Turning on comes
+only from ungated signals, so a stopped region never has to wake itself.
 
 Provisioning
 ------------
@@ -150,19 +152,22 @@ Justification filter
 
 The filter keeps each transmit path's buffer near its centre of 56 words. It
 runs once a multiframe for each path in the run state, at the first word of
-the frame generator's multiframe ``N``, and gives ``Cm`` and ``Cn`` for
-multiframe ``N+1``, which the JC bytes in multiframe ``N`` carry. With ``F``
-the fill in words at that moment (words written less words read, staging not
-counted) and ``C`` = ``TX_CM_NOMINAL``:
+frame 7 (MFAS[2:0] = 7) of the frame generator's multiframe ``N-1``, and
+gives ``Cm`` and ``Cn`` for multiframe ``N+1``, which the JC bytes in
+multiframe ``N`` carry (path 0's JC bytes come in the first frame of ``N``, so
+the filter cannot wait for ``N`` itself). ``F`` is the fill recorded at the
+sequence decision of the path's last accepted packet, the low point of the
+fill's saw tooth, so that the loop settles at the centre; ``C`` is
+``TX_CM_NOMINAL``:
 
 .. code-block:: text
 
    e    = F - 56                                   signed
    acc  = clamp(acc + e, -32768, 32767)            integrator
    R    = 1024 C + 256 e + acc                     rate in 1/1024 byte
-   R    = clamp(R, 1024 (C - 64), 1024 (C + 64))
+   R    = clamp(R, max(0, 1024 (C - 64)), 1024 (C + 64))
    s    = phase + (R mod 1024)
-   Cm   = floor(R / 1024) + floor(s / 1024)        then at most C + 64
+   Cm   = floor(R / 1024) + floor(s / 1024)        then at most min(C + 64, 15232)
    phase = s mod 1024
    Cn   = phase
 
@@ -186,8 +191,9 @@ asynchronously. The state of the peer's reset reaches it through a
 empty or full, no handshake event) and then clears it synchronously. The
 pointers and toggles that cross are synchronized through one stage more than
 the peer-reset state, so the block always arrives before the first pointer
-change of a reset. A half leaves its clear only when the peer's state shows it
-out of reset and clear, so both halves restart together from empty. The
+change of a reset. A half leaves its clear only when the peer's up register has passed its
+synchronizer, and the minimum reset lengths make sure that the peer was
+cleared by then, so both halves restart together from empty. The
 minimum reset lengths of the interface allow the slowest peer to see the
 reset through these stages with margin.
 
