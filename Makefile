@@ -16,7 +16,7 @@
 #                 written beside it
 #   ODUSAR_VIEWS  build/odusar/views, the SRAMs' run-time Liberty and LEF
 #   ODUSAR_SDC    constraints/func.sdc
-#   ODUSAR_THREADS
+#   ODUSAR_THREADS  threads for the step (THREADS, 4 by default)
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
