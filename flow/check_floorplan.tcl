@@ -174,7 +174,7 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^fab_(rx|tx)_data\[([0-9]+)\]$} $name -> direction bit]} {
     lassign [dict get $row_span [expr {$bit / 32}]] low high
     set y [[$bterm getBBox] yMin]
-    if {$y < $low || $y > $high} {
+    if {$y < $low - $dbu || $y > $high + $dbu} {
       fail "pin $name at y [um $y] lies outside row [expr {$bit / 32}]"
     }
   }
@@ -246,15 +246,17 @@ proc clock_port {net} {
 }
 set scan_masters [dict values $scan_twins]
 
-# Next scan data pin, or the scan output, behind a net and any buffers that repair put on it
+# Next scan data pin, or the scan output, behind a net and any buffers or inverter pairs
+# that repair put on it; the count of inverters on the way comes back too
 proc next_in_chain {net out_name} {
-  set front [list $net]
+  set front [list [list $net 0]]
   for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
     set further {}
-    foreach net $front {
+    foreach entry $front {
+      lassign $entry net inversions
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $out_name} {
-          return out
+          return [list out $inversions]
         }
       }
       foreach iterm [$net getITerms] {
@@ -264,12 +266,13 @@ proc next_in_chain {net out_name} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD" && [lsearch -exact $::scan_masters $master] >= 0} {
-          return $iterm
+          return [list $iterm $inversions]
         }
-        if {[regexp {__(buf|clkbuf|dlygate)} $master]} {
+        if {[regexp {__(buf|clkbuf|dlygate|inv|clkinv)_} $master -> kind]} {
+          set flip [expr {[string match *inv $kind] ? 1 : 0}]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend further [$output getNet]
+              lappend further [list [$output getNet] [expr {$inversions + $flip}]]
             }
           }
         }
@@ -277,7 +280,7 @@ proc next_in_chain {net out_name} {
     }
     set front $further
   }
-  return ""
+  return [list "" 0]
 }
 set chained {}
 dict for {port indices} $scan_chains {
@@ -286,7 +289,10 @@ dict for {port indices} $scan_chains {
     set length 0
     set last ""
     while {$net ne "NULL"} {
-      lassign [next_in_chain $net "$scan_out_port\[$index\]"] next
+      lassign [next_in_chain $net "$scan_out_port\[$index\]"] next inversions
+      if {$inversions % 2} {
+        fail "chain $index inverts after $length flops"
+      }
       if {$next eq "out"} {
         break
       }

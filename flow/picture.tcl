@@ -8,8 +8,9 @@ foreach lef $macro_lefs {
 }
 read_def $::env(IN)
 
-# Cells, macros and pins, without the supply straps and the routing layers
+# Macros, pins and the cells' density, without the supply straps and the routing layers
 save_image -width $picture_width \
+  -display_option {{Heat Maps/Placement Density} true} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/met4 false} -display_option {Layers/met5 false} \
   -display_option {Layers/met1 false} -display_option {Layers/li1 false} \

@@ -15,17 +15,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Scan chains follow the first placement
+# Slew, load and fanout repair, then setup repair at ss ahead of the clock tree
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# Scan chains by the first placement; after the setup repair, which would otherwise
+# move the untimed scan data pins onto rebuilt logic
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect
 
-# Scan enable tree, then slew, load and fanout repair
+# Scan enable tree and the new scan wires
 repair_design -case_ports
 set scan_enable_loads [llength [[[[ord::get_db_block] findBTerm $scan_enable_port] getNet] getITerms]]
 puts "scan enable: $scan_enable_loads loads on the port net"
-
-# Setup repair at ss, ahead of the clock tree
-repair_timing -setup -skip_last_gasp
 
 # Legal placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

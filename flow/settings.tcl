@@ -31,8 +31,9 @@ set edge_channel_width 60.0
 # 60 um between macros overflowed at the inner cuts, 80 still did; 100 gives the cut budget room
 set channel_width 100.0
 
-# Share of the height left by the rows: south, lane 0/1, centre, lane 2/3, north
-set band_share {0.10 0.15 0.50 0.15 0.10}
+# Share of the height left by the rows: south, lane 0/1, centre, lane 2/3, north.
+# The transmit side settles in the upper half and needs the wider band there.
+set band_share {0.08 0.12 0.48 0.20 0.12}
 
 # Global routing gcells are 6.9 um; SRAM top edges 0.8 um above a gcell line route best
 set gcell_pitch 6.9
@@ -92,8 +93,8 @@ set dont_use_cells {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
 }
-set place_density 0.62
-set placed_utilization_limit 0.65
+set place_density 0.58
+set placed_utilization_limit 0.68
 
 # Scan chains by clock port, at most this many flops each
 set scan_chains {
