@@ -115,4 +115,4 @@ set sync_first_pattern {(\.stage\\?\[0\\?\]|\.first$)}
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 
 # Layout picture
-set picture_width 600
+set picture_width 400

@@ -1,0 +1,9 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+place-a,place,-1.491,-33.589,0.220,14674,,5188370
+place-b,place,-2.605,-315.715,0.206,16488,,5188370
+place-c,place,-2.407,-102.702,0.139,828,,5189020
+place-d,place,0.959,0.000,0.143,2,,5189020
+place-e,place,-0.444,-1.176,0.392,3854,,5187570
+place-01,place,-4.037,-16.029,0.145,9162,,5212820
+place-02,place,-3.905,-63.213,0.142,5120,,5206870
+place-03,place,-1.991,-2.403,0.405,927,,5206870
