@@ -76,13 +76,4 @@ module apb_master (
     if (error) fail($sformatf("APB read of %03x ended with PSLVERR", address));
   endtask
 
-  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
-    logic [31:0] value;
-    read_ok(address, value);
-    if (fault("apb_read")) expected = ~expected;
-    if ((value & mask) !== (expected & mask)) begin
-      fail($sformatf("APB read of %03x gave %08x where %08x was due (mask %08x)", address, value, expected, mask));
-    end
-  endtask
-
 endmodule

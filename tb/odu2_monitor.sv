@@ -92,8 +92,10 @@ module odu2_monitor (
   end
 
   function automatic logic [127:0] far_word(input int path, input longint index);
-    if (index < far_base[path] || index >= far_total(path)) return 'x;
-    return far_words[path][int'(index - far_base[path])];
+    int offset;
+    offset = int'(index - far_base[path]);
+    if (offset < 0 || offset >= far_words[path].size()) return 'x;
+    return far_words[path][offset];
   endfunction
 
   // Slot bytes against the far end's words

@@ -139,7 +139,7 @@ module odu2_source (
       record.clean = 1;
       record.next_jc_good = 1;
       source_log[s].push_back(record);
-      while (source_log[s].size() > 64) void'(source_log[s].pop_front());
+      while (source_log[s].size() > 256) void'(source_log[s].pop_front());
     end
     started = 1;
   endfunction

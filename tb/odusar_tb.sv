@@ -246,6 +246,7 @@ module odusar_tb;
                                  input string name);
     logic [31:0] value;
     u_apb.read_ok(address, value);
+    if (fault("apb_read")) expected = ~expected;
     if ((value & mask) !== (expected & mask)) begin
       fail($sformatf("%s reads %08x where %08x was due", name, value & mask, expected & mask));
     end
@@ -328,7 +329,7 @@ module odusar_tb;
     frames_ahead = 0;
     while (frames_ahead < 7 && boundary - real'(frames_ahead + 1) * FRAME_NS > $realtime + 100.0) frames_ahead++;
     start = boundary - real'(frames_ahead) * FRAME_NS;
-    if (start > $realtime) #(start - $realtime);
+    wait_until(start);
     u_source.mfas_start = (8 - frames_ahead) % 8;
     u_source.enable = 1;
   endtask
@@ -337,6 +338,7 @@ module odusar_tb;
   task automatic next_tx_boundary(output real boundary);
     wait (u_monitor.frames > 0);
     boundary = u_monitor.frame_time + real'(8 - u_monitor.mfas % 8) * FRAME_NS * TX_PERIOD_NS / 11.95;
+    if (boundary < $realtime + 3000.0) boundary += MULTIFRAME_NS * TX_PERIOD_NS / 11.95;
   endtask
 
   // Provision both directions so that the transmit slot carries data before
@@ -485,6 +487,12 @@ module odusar_tb;
   // End of a run
 
   task automatic finish_run();
+    $display("bench: %0d packets taken from fab_tx, %0d records delivered on fab_rx", u_fabric.captured,
+             u_fabric.delivered);
+    for (int p = 0; p < PATHS; p++) begin
+      $display("bench: path %0d: %0d packets in, started %0d times, %0d words out matched, %0d ODU-AIS bytes", p,
+               rx_packets[p], rx_starts[p], u_monitor.matched_words[p], u_monitor.ais_bytes[p]);
+    end
     $display("FIGURE cycles %0d", core_cycles);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
@@ -844,7 +852,7 @@ module odusar_tb;
     for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
     @(posedge otn_rx_fp);
     edge_time = $realtime - 1.0 + 1021.0 * 11.95;
-    #(edge_time - 5.0 - 200.0 - $realtime);
+    wait_until(edge_time - 5.0 - 200.0);
     pulse_rx_reset(200.0);
     u_apb.read(LINE_STATUS, value, error);
     if (error || value[0] !== 1'b0) fail($sformatf("LINE_STATUS %08x in the first cycle after the receive reset", value));
@@ -1013,10 +1021,13 @@ module odusar_tb;
     expect_register(TX_UNDERRUNS, 0, 32'hFFFFFFFF, "TX_UNDERRUNS");
   endtask
 
+  task automatic wait_until(input real target);
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
   // Transmit line boundary after its frame 7, for an apply just before it
   task automatic wait_tx_frame_seven(output real boundary);
-    wait (u_monitor.frames > 0);
-    while (u_monitor.mfas % 8 != 7) @(u_monitor.frames);
+    do @(u_monitor.frames); while (u_monitor.mfas % 8 != 7);
     boundary = u_monitor.frame_time + FRAME_NS * TX_PERIOD_NS / 11.95;
   endtask
 
@@ -1044,7 +1055,7 @@ module odusar_tb;
     // With no receive frames: path 6 transmits for one multiframe and stops
     wait_tx_frame_seven(boundary);
     apply(8'h07, 8'h47);
-    #(boundary + 2000.0 - $realtime);
+    wait_until(boundary + 2000.0);
     apply(8'h07, 8'h07);
 
     // Frames arrive; slot 1's first Cm fails its CRC-8, so path 1 starts a multiframe after paths 0 and 2
@@ -1130,7 +1141,7 @@ module odusar_tb;
     u_fabric.add_action(6, 60, u_fabric.BAD_BYTES, 0);
 
     wait_tx_data(8'h7F, 200.0);
-    #(start + 72.0 * u_fabric.generate_period + 8000.0 - $realtime);
+    wait_until(start + 72.0 * u_fabric.generate_period + 8000.0);
     for (int p = 0; p < PATHS; p++) begin
       if (p inside {0, 4, 5, 6} && u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
     end
@@ -1241,21 +1252,23 @@ module odusar_tb;
     start = boundary + 85000.0;
 
     // 10 us peak to peak with both extremes in the centre state, then again in
-    // the run state; paths 2 and 3 then go 4 us beyond either extreme
+    // the run state; paths 2 and 3 then go 4 us beyond either extreme. The
+    // centre state reads from 64 words, so the delay at its start must sit
+    // 4.5 us below the maximum for the buffer to survive the later packets.
     for (int p = 0; p < 4; p++) begin
       u_fabric.profile_count[p] = '{0.0, 6.0, 14.0, 22.0, 30.0, 40.0, 48.0, 56.0, 64.0};
-      u_fabric.profile_delay[p] = '{10000.0, 10000.0, 15000.0, 5000.0, 10000.0, 10000.0, 15000.0, 5000.0, 10000.0};
+      u_fabric.profile_delay[p] = '{10000.0, 10000.0, 14500.0, 4500.0, 10000.0, 10000.0, 14500.0, 4500.0, 10000.0};
       u_fabric.start_generator(p, 16'(1000 * p), start + 250.0 * p);
     end
-    u_fabric.profile_delay[2] = '{10000.0, 10000.0, 15000.0, 5000.0, 10000.0, 10000.0, 19000.0, 10000.0, 10000.0};
-    u_fabric.profile_delay[3] = '{10000.0, 10000.0, 15000.0, 5000.0, 10000.0, 10000.0, 1000.0, 10000.0, 10000.0};
+    u_fabric.profile_delay[2] = '{10000.0, 10000.0, 14500.0, 4500.0, 10000.0, 10000.0, 18500.0, 10000.0, 10000.0};
+    u_fabric.profile_delay[3] = '{10000.0, 10000.0, 14500.0, 4500.0, 10000.0, 10000.0, 500.0, 10000.0, 10000.0};
     wait_tx_data(8'h0F, 200.0);
-    #(start + 40.0 * u_fabric.generate_period - $realtime);
+    wait_until(start + 40.0 * u_fabric.generate_period);
     for (int p = 2; p < 4; p++) begin
       tx_resync_extra[p] = 2;
       tx_allow_realign(p, u_monitor.position[p], 0);
     end
-    #(start + 70.0 * u_fabric.generate_period + 10000.0 - $realtime);
+    wait_until(start + 70.0 * u_fabric.generate_period + 10000.0);
     for (int p = 0; p < 2; p++) begin
       if (u_monitor.mode[p] != 1 || u_monitor.mismatches[p] != 0) fail($sformatf("path %0d lost client data", p));
     end

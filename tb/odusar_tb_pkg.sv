@@ -299,7 +299,7 @@ package odusar_tb_pkg;
 
     // Order of completion across paths
     completion = line_word_of(path, index + 255);
-    if (fault("rx_order")) completion = rx_last_word - 1;
+    if (rx_last_word >= 0 && fault("rx_order")) completion = rx_last_word - 1;
     if (completion >= 0) begin
       if (completion < rx_last_word || (completion == rx_last_word && path < rx_last_path)) begin
         fail($sformatf("path %0d sequence %0d completed at line word %0d but left after path %0d of word %0d",

@@ -1,0 +1,278 @@
+Tukums-ODUSAR verification
+==========================
+
+The block is verified by one self-checking top-level testbench, ``odusar_tb``,
+written from the *Tukums-ODUSAR interface* and the *Tukums-ODUSAR
+specification* alone. It drives every port of one ``odusar`` instance (``dut``,
+``PATHS`` left at 8) and takes every expected value from its own models of
+the line, the fabric and the far end, with the rules of the block in a
+reference model package. It never looks inside the block. The same bench runs
+in Verilator (``--binary --timing``) and in the four-state simulator, and it
+reads and writes no file.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - job
+   * - ``odusar_tb``
+     - clocks, resets, the block, the test sequences, the APB tasks that
+       provision paths, the counter and status checks, the figures
+   * - ``odu2_source``
+     - the ODU2 receive line: 4 rows of 239 words and 16 idle cycles, FAS,
+       MFAS, and eight ODU0 client streams mapped by GMP with their JC bytes;
+       line faults on request
+   * - ``odu2_monitor``
+     - the otn_tx checker: frame timing and overhead, JC bytes, slot bytes
+       against the far end's words, and the justification filter
+   * - ``fabric_model``
+     - takes fab_tx packets and checks them, loops them back with a delay or
+       makes far-end packets of its own, applies losses, duplicates, delays
+       and malformed packets, and delivers them on fab_rx
+   * - ``apb_master``
+     - APB3 requester with wait-state counting
+   * - ``odusar_tb_pkg``
+     - shared state: the client byte pattern, the source's multiframe
+       records, the receive and transmit expectations, failure reporting
+   * - ``odusar_model_pkg``
+     - the reference model: CRC-8 and CRC-5, JC encode and decode, the GMP
+       data-byte rule, packet header build and parse, the jitter buffer's
+       sequence decision and the state that follows, the justification
+       filter step, the centring move
+
+The clocks run at their stated periods on phases of their own: core_clk at
+the period the run is given (10 ns), otn_rx_clk at 11.95 ns, otn_tx_clk
+25 ppm slow at 11.9503 ns so that the transmit loop has an offset to track,
+and apb_clk at 19.99 ns so that its phase against the core drifts through a
+whole core cycle every 20 us. Every input is driven 1 ns after the edge of its
+clock, and every output is sampled at the edge.
+
+Client data
+~~~~~~~~~~~
+
+Client byte ``n`` of stream ``s`` is a hash of ``s`` and ``n``, reduced to
+``00`` to ``FE``. A client byte is therefore never ``FF``, so ODU-AIS can be
+told from data byte by byte, and 16 bytes of a stream place it without
+doubt. The source sends stream ``p`` in slot ``p+1``; the fabric model's own
+far-end packets use stream ``16+p``.
+
+The source gives each slot a rate in 1/1,024 byte per multiframe and derives
+``Cm`` and ``Cn`` from it as the interface describes (the workload uses
+``1024 x 15,168 + 150 (p-3)``, so ``Cm`` moves between two values and ``Cn``
+changes every multiframe). It keeps, for every multiframe and slot, the start
+time, the client index of the first data byte, ``Cm`` and ``Cn`` as the
+receiver must hold them, and whether the multiframe was received whole and
+gave a good ``Cm``. Where a test spoils a JC byte, the source holds ``Cm`` and
+``Cn`` unchanged for the multiframe that the spoilt bytes announce, so that a
+receiver that keeps its previous values also carries the right data.
+
+Checkers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - checker
+     - checks
+     - compared with
+   * - fab_tx protocol
+     - word and valid held while ready is low; sop only on word 1 and eop only
+       on word 17; ``bytes`` 16; valid low in core reset
+     - the interface, section To the fabric
+   * - fab_tx packets
+     - header format, reserved bits, path; start bit and sequence 0 at a
+       start; sequence order with no gap unless a drop is allowed; all 256
+       payload bytes; ``cm`` and ``cn``; order across paths by completion
+       word, lowest path first on a tie; no byte received after the path had
+       to stop
+     - the source's stream and multiframe records
+   * - receive start
+     - a start packet begins with the first data byte of a multiframe, and
+       that multiframe is the first whose predecessor was received whole, in
+       frame, after the path was provisioned, with a good ``Cm``
+     - the source's records, the times of the apply and of every line
+       disturbance
+   * - otn_tx frames
+     - 239 valid words and 16 idle cycles a row, fp on word 0 of row 1 only,
+       FAS, MFAS counting by one, overhead bytes 0 but JC; after a transmit
+       line reset, valid low until word 0 of row 1
+     - the interface, section ODU2 line format
+   * - otn_tx JC
+     - CRC-8, CRC-5 and the zero bits; slots above ``PATHS`` empty; ``Cm`` 0
+       exactly while the path is not provisioned at the frame generator's
+       boundary; ``Cm`` within ``TX_CM_NOMINAL`` +/- 64
+     - the model's JC decode; the times of each apply and reset
+   * - otn_tx slot bytes
+     - data and stuff positions follow the announced ``Cm``; stuff bytes 0;
+       after ODU-AIS, the data continues the far end's stream from a word
+       boundary with no loss, repeat or corruption, ODU-AIS fill where the
+       far end lost packets
+     - the far end's words, built from every packet taken on fab_rx through
+       the model's sequence decision
+   * - justification filter
+     - each ``Cm`` and ``Cn`` of a path in the run state is a step of the
+       filter from the previous one, for a fill within 24 words of the
+       bench's own view of the buffer
+     - the model's filter step, with the fill rebuilt from ``Cm`` and ``Cn``
+   * - fab_rx_ready
+     - low only in core reset, the cycles after it, and at most 64 cycles
+       while ODU-AIS fill may be written
+     - the interface, section From the fabric
+   * - counters and status
+     - every counter of every path, ``LINE_STATUS``, ``PATH_STATUS``
+     - the bench's own counts and the model's decisions
+   * - reset outputs
+     - fab_tx_valid, fab_rx_ready, otn_tx_valid, otn_tx_fp and apb_pready low
+       in reset; no unknown control output after reset
+     - the interface, section Resets
+
+The sequence decision needs the buffer's room only where a packet does not
+fit. The bench assumes that every packet fits, and a run that drives the
+buffer to its limits declares how many more resynchronizations it allows and
+from which word the data may start again.
+
+The filter check works backwards. With ``acc`` and ``phase`` known from the
+previous step, ``R = 1024 Cm + Cn - phase`` and ``R - 1024 C - acc = 257 e``,
+so the fill ``F = 56 + e`` is an integer only for a real step. The check then
+steps the model with that fill and demands the same ``Cm`` and ``Cn``, and it
+holds the fill against the bench's view (far-end words delivered less the word
+on the line). A clamped step breaks the inversion; the check then waits for
+the path to leave the run state.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs, ends with ``BENCH PASS`` when
+no check failed, and has a watchdog. Simulated times are at the 8 paths of
+the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - run
+     - interface sections
+     - what it does and checks
+   * - workload
+     - ODU2 line format, Packet format, To the fabric, From the fabric, To the
+       line
+     - all 8 paths both ways at the ODU0 rate, fab_tx looped back to fab_rx
+       with a delay of 1.5 to 2.2 us and 0.4 us of random variation; every
+       byte end to end, every JC, the filter, ``TX_UNDERRUNS`` 0 and every
+       counter; prints ``FIGURE throughput_mbps`` and ``FIGURE cycles``
+   * - idle
+     - To the line, APB registers
+     - no path provisioned, full ODU2 frames arriving; the run whose activity
+       gives idle power; every slot sent empty with ``Cm`` 0, no packet,
+       counters 0
+   * - registers
+     - APB registers
+     - reset values; read and write; every word address, mapped or not;
+       writes to read-only and unmapped addresses and misaligned accesses
+       with ``PSLVERR`` and no effect; ``APPLY`` busy and ready; an apply while
+       busy; values written after an apply wait for the next; snapshot reads
+       within 16 cycles
+   * - provisioning
+     - To the fabric, To the line, Where requests meet
+     - paths added and removed one at a time and together; a transmit path
+       started and stopped with no receive frames; a receive start one
+       multiframe late after a bad ``Cm``; a path removed while its packet
+       crawls in on fab_rx and while fab_tx is slowed across its stop
+   * - resets
+     - Resets
+     - each reset alone in mid-traffic at its minimum length; an APB access
+       in the first cycle after each; a fabric word offered through a core
+       reset; the frame pulse in the first otn_rx_clk cycle after a receive
+       reset ignored; APB resets after an odd and after an even number of
+       applies; traffic back after each
+   * - reset_cycles
+     - Resets
+     - receive resets over the phases of an rx FIFO transfer, transmit resets
+       over the tx FIFO, core resets over a snapshot read in flight, APB resets
+       over an apply in flight, and all four together; no stale, repeated or
+       phantom word, packet, apply or read result
+   * - fabric_errors
+     - From the fabric
+     - far-end packets from the fabric model: lost packets (gaps 1 and 3),
+       gaps of 4 and 20 sequence numbers, a duplicate, reordering, late
+       packets, four late in a row, a wrap through 65535 with a loss across
+       it, a start bit in prefill, a loss with the buffer above its start
+       level, six kinds of malformed packet, packets for an unprovisioned
+       path; the ODU-AIS fill on the line and every counter
+   * - line_errors
+     - ODU2 line format, Justification control, To the fabric
+     - JC CRC errors on ``Cm`` and ``Cn``, a ``Cm`` above 15,232, valid gaps
+       inside rows; loss of frame by a missing frame pulse, a pulse out of
+       place, a short and a long row, and no pulse for over 1,300 core cycles;
+       ``Cm`` held, data intact, counters, and the restart by the start rule
+   * - backpressure
+     - To the fabric
+     - 8 paths completing packets on the same word; fab_tx_ready low 0.25 us
+       from the first word of each burst (no drop), then low for 3 us (drops
+       counted, the sequence gap and the ODU-AIS fill seen at the far end, no
+       corrupted payload)
+   * - delay_variation
+     - From the fabric
+     - far-end packets delayed by 5 to 15 us with both extremes inside the
+       centre state and again in the run state, with no loss or
+       resynchronization; then two paths 4 us beyond either extreme, which
+       must resynchronize
+
+Checks seen to fail
+-------------------
+
+A run with ``+fault=NAME`` turns one expectation of the named checker wrong,
+once, and the run must then fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - checker
+     - seen to fail in
+   * - ``rx_payload``
+     - fab_tx payload
+     -
+   * - ``rx_header_cm``
+     - fab_tx header ``cm``
+     -
+   * - ``rx_order``
+     - order across paths
+     -
+   * - ``fab_tx_protocol``
+     - fab_tx packet framing
+     -
+   * - ``tx_fas``
+     - otn_tx FAS
+     -
+   * - ``tx_jc_crc``
+     - otn_tx JC CRC
+     -
+   * - ``tx_stuff``
+     - otn_tx stuff bytes
+     -
+   * - ``tx_data``
+     - otn_tx slot bytes
+     -
+   * - ``tx_filter``
+     - justification filter
+     -
+   * - ``apb_read``
+     - register reads
+     -
+
+Not checked
+-----------
+
+The bench does not check the scan chains or test mode, which the project's
+scan shift simulation covers. It does not check timing inside a reset shorter
+than its minimum, which the interface leaves open. A random start state comes
+from the netlist runs, which start from random and all-one register contents,
+and not from the RTL runs. The depacketizer's outcome for a packet that does
+not fit is only checked where a run drives the buffer to its limits on
+purpose. ``PATH_STATUS`` is read at quiet points only.
