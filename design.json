@@ -102,7 +102,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -17,10 +17,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/odusar/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/odusar/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
