@@ -355,7 +355,7 @@ module fabric_model (
 
     // fab_rx_ready stays high but for ODU-AIS fill and reset
     if (!core_in_reset && $realtime > core_release_time + 400.0 && check_rx_ready) begin
-      if (rx_ready !== 1'b1) begin
+      if (rx_ready !== 1'b1 || (cycle % 1000 == 0 && fault("fab_rx_ready"))) begin
         ready_low_run++;
         if (cycle > ais_window_until && ready_low_run == 1) begin
           fail("fab_rx_ready low with no ODU-AIS fill in progress");

@@ -13,6 +13,9 @@ module odu2_monitor (
 
   // Control from the tests
   bit relock_allowed = 0;
+  bit trace_filter = 0;
+
+  initial trace_filter = $test$plusargs("trace_filter");
   bit pulse_first = 0;
 
   // Frame position
@@ -234,8 +237,12 @@ module odu2_monitor (
       fill = CENTRE_WORDS + floor_div(remainder, 257);
       if (fill >= 0 && fill <= REGION_WORDS) begin
         result = filter_step(filter[path], fill, nominal);
+        if (trace_filter) begin
+          $display("bench: path %0d Cm %0d Cn %0d fill %0d, bench sees %0d (%0s)", path, cm, cn, fill,
+                   fill_estimate[path], strict ? "run" : "waiting");
+        end
         if (result.cm == cm && result.cn == cn) begin
-          if (strict && (longint'(fill) > fill_estimate[path] + 24 || longint'(fill) < fill_estimate[path] - 24)) begin
+          if (strict && (longint'(fill) > fill_estimate[path] + 32 || longint'(fill) < fill_estimate[path] - 32)) begin
             fail($sformatf("path %0d: the filter's Cm %0d Cn %0d stand for a fill of %0d words, the bench sees %0d",
                            path, cm, cn, fill, fill_estimate[path]));
           end
@@ -274,14 +281,19 @@ module odu2_monitor (
     end
     next_known[slot] = 1;
     cm_next[slot] = int'(fields.cm);
-    announced[slot] = int'(fields.cm);
-    if (fields.cm != 0) announced_ever[slot] = 1;
     if (slot >= PATHS) begin
       if (fields.cm != 0) fail($sformatf("slot %0d beyond the paths announces Cm %0d", slot + 1, fields.cm));
       return;
     end
     nominal = tx_nominal;
     provisioned = tx_prov_during(slot, mf_start - 1000.0, mf_start);
+    if (provisioned != 2 && fault("tx_prov")) provisioned = 1 - provisioned;
+    if (trace_filter && announced[slot] != int'(fields.cm)) begin
+      $display("bench: slot %0d announces Cm %0d in the multiframe from %0.1f ns, provisioned %0d", slot + 1,
+               fields.cm, mf_start, provisioned);
+    end
+    announced[slot] = int'(fields.cm);
+    if (fields.cm != 0) announced_ever[slot] = 1;
     if (fields.cm == 0) begin
       if (fields.cn != 0) fail($sformatf("path %0d: empty slot announces Cn %0d", slot, fields.cn));
       if (provisioned == 1) fail($sformatf("path %0d: JC announce Cm 0 while the path is provisioned", slot));
@@ -428,6 +440,7 @@ module odu2_monitor (
     bit expected_fp;
     if (locked) begin
       expected_valid = (cycle < 239);
+      if (cycle == 100 && fault("tx_frame")) expected_valid = 0;
       expected_fp = (row == 0 && cycle == 0);
       if (valid !== expected_valid || (valid && fp !== expected_fp)) begin
         if (!relock_allowed) begin

@@ -110,6 +110,16 @@ module odu2_source (
     disturb($realtime, $realtime + frames_sure * FRAME_NS, $realtime + frames_late * FRAME_NS);
   endfunction
 
+  // A row of the wrong length before row 3 moves the receiver's overhead
+  // word, so it reads the frame's JC bytes from payload and counts a JC error
+  // before the next frame pulse shows the fault
+  function automatic void row_fault_spoils_jc(input int slot);
+    if (row < 2) begin
+      rx_jc_errors[slot]++;
+      source_log[slot][source_log[slot].size() - 1].next_jc_good = 0;
+    end
+  endfunction
+
   // Multiframe start: the Cm announced last multiframe takes effect and the
   // next one is chosen, held where a JC fault will hide it from the receiver
   function automatic void start_multiframe();
@@ -255,9 +265,11 @@ module odu2_source (
         if (take_fault(SHORT_ROW, frame, row, -1, -1)) begin
           row_words = 238;
           line_fault_seen(1.0, 2.0);
+          row_fault_spoils_jc(frame_in_mf);
         end else if (take_fault(LONG_ROW, frame, row, -1, -1)) begin
           row_words = 240;
           line_fault_seen(1.0, 2.0);
+          row_fault_spoils_jc(frame_in_mf);
         end
       end
       emit = (word < row_words) && !gap_here();

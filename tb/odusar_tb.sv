@@ -198,7 +198,7 @@ module odusar_tb;
   bit  outputs_settled = 0;
 
   always @(posedge otn_tx_clk) begin
-    if (tx_line_in_reset && (otn_tx_valid !== 1'b0 || otn_tx_fp !== 1'b0)) begin
+    if ((tx_line_in_reset || (otn_tx_fp === 1'b1 && fault("reset_outputs"))) && (otn_tx_valid !== 1'b0 || otn_tx_fp !== 1'b0)) begin
       fail("otn_tx_valid or otn_tx_fp high while the transmit line is in reset");
     end
     if (outputs_settled && !tx_line_in_reset && !core_in_reset && (^{otn_tx_valid, otn_tx_fp} === 1'bx)) begin
@@ -440,6 +440,7 @@ module odusar_tb;
       receive += rx_rate_mbps(p, $realtime);
       if (tx_span_ns[p] > 0.0) transmit += tx_bytes[p] * 8.0 / tx_span_ns[p] * 1000.0;
     end
+    if (fault("throughput")) transmit = 0.99 * transmit;
     $display("bench: receive %0.1f Mb/s, transmit %0.1f Mb/s", receive, transmit);
     $display("FIGURE throughput_mbps %0d", int'(receive < transmit ? receive : transmit));
     if ((receive < transmit ? receive : transmit) < 9950.0 && paths == '1) begin
@@ -661,6 +662,7 @@ module odusar_tb;
     real start;
     start = $realtime;
     core_rst_n = 0;
+    #0.5;
     core_in_reset = 1;
     last_core_reset = start;
     for (int p = 0; p < PATHS; p++) begin
@@ -691,7 +693,7 @@ module odusar_tb;
     u_monitor.forget();
     u_monitor.relock_allowed = 1;
     u_monitor.restart_paths(0, 1);
-    #(length);
+    #(length - 0.5);
     core_rst_n = 1;
     core_in_reset = 0;
     core_release_time = $realtime;
@@ -718,6 +720,7 @@ module odusar_tb;
     real start;
     start = $realtime;
     apb_presetn = 0;
+    #0.5;
     apb_in_reset = 1;
     for (int p = 0; p < PATHS; p++) begin
       if (rx_prov[p]) begin
@@ -736,7 +739,7 @@ module odusar_tb;
     prov_tx_register = '0;
     tx_nominal = NOMINAL_CM;
     applies_since_reset = 0;
-    #(length);
+    #(length - 0.5);
     apb_presetn = 1;
     apb_release_time = $realtime;
     fork
@@ -766,11 +769,12 @@ module odusar_tb;
 
   task automatic pulse_tx_reset(input real length);
     otn_tx_rst_n = 0;
-    tx_line_in_reset = 1;
     u_monitor.relock_allowed = 1;
     u_monitor.pulse_first = 1;
     u_monitor.restart_paths(1, 0);
-    #(length);
+    #0.5;
+    tx_line_in_reset = 1;
+    #(length - 0.5);
     otn_tx_rst_n = 1;
     tx_line_in_reset = 0;
   endtask
@@ -1085,7 +1089,7 @@ module odusar_tb;
     apply(8'h38, 8'h98);
     for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
     wait_restart(8'h20, starts, 220.0);
-    #(2.0 * FRAME_NS);
+    wait_tx_multiframes(2);
 
     if (!u_monitor.announced_ever[6] || u_monitor.ais_bytes[6] == 0) begin
       fail("path 6 did not transmit with no receive frames");

@@ -190,8 +190,13 @@ package odusar_tb_pkg;
     end
     gate_lo = rx_gate_lo[path] - 500.0;
     gate_hi = rx_gate_hi[path];
+    if (rx_stop_kind[path] != 0 && rx_stop_after[path] > gate_hi) begin
+      gate_lo = rx_stop_after[path];
+      gate_hi = rx_stop_after[path];
+    end
     earliest = first_eligible(path, gate_lo, 0);
     latest = first_eligible(path, gate_hi, 1);
+    if (fault("rx_start")) earliest = latest + 1;
     if (found < earliest || found > latest) begin
       fail($sformatf("path %0d: receive started at multiframe %0d, the start rule gives %0d to %0d",
                      path, source_log[path][found].number,
@@ -267,6 +272,7 @@ package odusar_tb_pkg;
         end
       end
       last = line_time_of(path, index + 255);
+      if (limit >= 0.0 && fault("rx_stop")) limit = last - 1.0;
       if (limit >= 0.0 && last > limit) begin
         fail($sformatf("path %0d sequence %0d: bytes received at %0.1f ns, after the path had to stop at %0.1f ns",
                        path, header.sequence_number, last, limit));
