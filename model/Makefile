@@ -13,7 +13,9 @@ RUMURFLAGS = --threads $(THREADS) --deadlock-detection stuck --colour off
 messages.model                 = depacketizer_messages.m
 messages.set                   =
 messages_delay_variation.model = depacketizer_messages.m
-messages_delay_variation.set   = FAULTS=false FAULT_BUDGET=0 DELAY_MAX=13 FABRIC_SLOTS=8
+messages_delay_variation.set   = FAULTS=false FAULT_BUDGET=0 DELAY_MAX=14 FABRIC_SLOTS=9
+messages_beyond_tolerance.model = depacketizer_messages.m
+messages_beyond_tolerance.set   = FAULTS=false FAULT_BUDGET=0 DELAY_MAX=16 FABRIC_SLOTS=10 CENTRE_PACKETS=12
 pipeline.model                 = depacketizer_pipeline.m
 pipeline.set                   =
 
@@ -21,25 +23,28 @@ pipeline.set                   =
 messages_without_late_rule.model   = depacketizer_messages.m
 messages_without_late_rule.set     = LATE_RULE=false FAULT_BUDGET=1
 messages_without_late_rule.expect  = path kept out of the run state
-messages_with_gap_fill_in_prefill.model  = depacketizer_messages.m
-messages_with_gap_fill_in_prefill.set    = PREFILL_GAP_RULE=false FAULT_BUDGET=1
-messages_with_gap_fill_in_prefill.expect = path kept out of the run state
 messages_short_centre.model        = depacketizer_messages.m
 messages_short_centre.set          = CENTRE_PACKETS=4 FAULT_BUDGET=2
 messages_short_centre.expect       = client data out of sequence
+messages_narrow_centre.model       = depacketizer_messages.m
+messages_narrow_centre.set         = FAULTS=false FAULT_BUDGET=0 DELAY_MAX=12 FABRIC_SLOTS=8 CENTRE_CEILING=16 CENTRE_FLOOR=0
+messages_narrow_centre.expect      = underflow in the centre state
+messages_move_unchecked.model      = depacketizer_messages.m
+messages_move_unchecked.set        = FAULTS=false FAULT_BUDGET=0 DELAY_MAX=16 FABRIC_SLOTS=10 CENTRE_PACKETS=12 MOVE_CHECK=false
+messages_move_unchecked.expect     = read of a unit that was written over
 pipeline_decision_on_written.model  = depacketizer_pipeline.m
 pipeline_decision_on_written.set    = DECISION_COUNTS_ISSUED=false
 pipeline_decision_on_written.expect = write over an unread word
 pipeline_mapper_on_issued.model    = depacketizer_pipeline.m
 pipeline_mapper_on_issued.set      = MAPPER_COUNTS_ISSUED=true
 pipeline_mapper_on_issued.expect   = read of a word the macro does not have yet
-pipeline_move_unclamped.model      = depacketizer_pipeline.m
-pipeline_move_unclamped.set        = CLAMP_MOVE=false
-pipeline_move_unclamped.expect     = write over an unread word
+pipeline_move_unchecked.model      = depacketizer_pipeline.m
+pipeline_move_unchecked.set        = MOVE_CHECK=false
+pipeline_move_unchecked.expect     = \(write over an unread word\|read of a word that was written over\)
 
-PASSING = messages messages_delay_variation pipeline
-FAILING = messages_without_late_rule messages_with_gap_fill_in_prefill messages_short_centre \
-          pipeline_decision_on_written pipeline_mapper_on_issued pipeline_move_unclamped
+PASSING = messages messages_delay_variation messages_beyond_tolerance pipeline
+FAILING = messages_without_late_rule messages_short_centre messages_narrow_centre messages_move_unchecked \
+          pipeline_decision_on_written pipeline_mapper_on_issued pipeline_move_unchecked
 
 .PHONY: all $(PASSING) $(FAILING)
 

@@ -5,8 +5,9 @@
 -- as the number of packets sent since, modulo 32, one bit more than the
 -- header gives, so that a packet that aliases after a wrap is still told
 -- apart. The buffer is counted in units of 8 words: a packet is 2 units, the
--- region 16, the start level 8 and the centre 7. Time moves in ticks of half
--- a packet time, and the mapper reads one unit a tick.
+-- region 16, the start level 8 and the centre 7, and the centre state's
+-- limits are 24 and -8. Time moves in ticks of half a packet time, and the
+-- mapper reads one unit a tick.
 
 const
   SEQ_SPACE: 16;
@@ -17,13 +18,18 @@ const
   START_LEVEL: 8;
   CENTRE_LEVEL: 7;
   CENTRE_PACKETS: 8;
+  CENTRE_CEILING: 24;
+  CENTRE_FLOOR: 8;
   MAX_GAP: 3;
   LATE_LIMIT: 4;
 
   -- rule switches
   LATE_RULE: true;
   PREFILL_GAP_RULE: true;
-  CLAMP_MOVE: true;
+
+  -- the last packet of the centre state resynchronizes when its header fill
+  -- after the move would fail the run state's fit test
+  MOVE_CHECK: true;
 
   -- fabric and far end; without FAULTS the fabric keeps order and only its
   -- delay varies
@@ -31,16 +37,27 @@ const
   FAULT_BUDGET: 3;
   DELAY_MAX: 3;
   FABRIC_SLOTS: 2;
-  RESTART_GAP: 18;
+
+  -- delay variation in ticks that an in-order fabric must pass without an
+  -- underflow, overflow or ODU-AIS in the centre and run states (14 ticks
+  -- are 112 words); a wider one is checked for ownership and data only
+  TOLERANCE: 14;
+  IN_ORDER_CLAIMS: !FAULTS & DELAY_MAX <= TOLERANCE;
+
+  -- long enough for a path in the centre state to fall from its ceiling to
+  -- its floor once the last packets have arrived
+  RESTART_GAP: DELAY_MAX + CENTRE_CEILING + CENTRE_FLOOR + 2;
 
   -- packets taken outside the run state once the fabric has settled: 3 late,
-  -- 4 of prefill and 8 of the centre state
-  SETTLE_LIMIT: 15;
+  -- 4 of prefill and those of the centre state
+  SETTLE_LIMIT: LATE_LIMIT - 1 + START_LEVEL / PACKET_UNITS + CENTRE_PACKETS;
 
 type
   ago_t: 0..AGO_SPACE-1;
   age_t: 0..DELAY_MAX;
-  fill_t: 0..REGION;
+  fill_t: -2*REGION..3*REGION;
+  header_fill_t: -CENTRE_FLOOR..CENTRE_CEILING;
+  move_t: -2*REGION..2*REGION;
   half_t: 0..PACKET_UNITS-1;
   state_t: enum {SYNC, PREFILL, CENTRE, RUN};
   content_t: enum {AIS, DATA};
@@ -81,8 +98,8 @@ var
   late: 0..LATE_LIMIT;
   fill: fill_t;
   history: array [0..REGION-1] of unit_t;
-  fill_min: fill_t;
-  fill_max: fill_t;
+  fill_min: header_fill_t;
+  fill_max: header_fill_t;
   centre_count: 0..CENTRE_PACKETS;
 
   -- mapper
@@ -179,9 +196,15 @@ begin
   endfor;
 end;
 
+-- In the centre state nothing is read, so a write may pass a unit that the
+-- read point has not reached; only the move can make such a unit wanted.
 procedure push_unit(content: content_t; ago: ago_t; half: half_t);
 begin
-  assert fill < REGION "write over an unread unit";
+  if state = CENTRE then
+    assert fill < CENTRE_CEILING "write above the centre state's ceiling";
+  else
+    assert fill < REGION "write over an unread unit";
+  endif;
   for k := REGION-1 to 1 by -1 do
     history[k] := history[k-1];
   endfor;
@@ -208,8 +231,8 @@ begin
   endfor;
 end;
 
--- Units behind the read point are read again only by the move at the end of
--- the centre state, so they are dropped everywhere else.
+-- Units behind the read point are wanted again only by the move at the end
+-- of the centre state, so they are dropped once it is made.
 procedure forget_read_units();
 begin
   for k := 0 to REGION-1 do
@@ -263,8 +286,9 @@ end;
 
 procedure underflow();
 begin
-  if !FAULTS then
+  if IN_ORDER_CLAIMS then
     assert state != RUN | beyond "underflow within the delay variation seen in the centre state";
+    assert state != CENTRE | !sending "underflow in the centre state with an in-order fabric";
   endif;
   leave_state();
   clear_buffer();
@@ -276,33 +300,51 @@ end;
 
 procedure resync(p: packet_t);
 begin
-  if !FAULTS then
+  if IN_ORDER_CLAIMS then
     assert state != RUN | beyond "resynchronization within the delay variation seen in the centre state";
+    assert state != CENTRE | !sending "resynchronization in the centre state with an in-order fabric";
   endif;
   take_first(p);
 end;
 
 -- Centre and run
 
-procedure end_centre();
+-- floor((low + high) / 2) - CENTRE_LEVEL, rounded down as the block's
+-- arithmetic shift does
+function centre_move(low: header_fill_t; high: header_fill_t): move_t;
 var
-  shift: -REGION..REGION;
+  sum: -2*CENTRE_FLOOR..2*CENTRE_CEILING;
 begin
-  shift := (fill_min + fill_max) / 2 - CENTRE_LEVEL;
-  if CLAMP_MOVE & shift < fill - REGION then
-    shift := fill - REGION;
+  sum := low + high;
+  if sum >= 0 then
+    return sum / 2 - CENTRE_LEVEL;
   endif;
-  if CLAMP_MOVE & shift > fill then
-    shift := fill;
+  return -((1 - sum) / 2) - CENTRE_LEVEL;
+end;
+
+-- The move of a last centre packet with this header fill, from the record
+-- that it completes
+function last_move(header_fill: header_fill_t): move_t;
+var
+  low: header_fill_t;
+  high: header_fill_t;
+begin
+  low := header_fill;
+  high := header_fill;
+  if !isundefined(fill_min) then
+    if fill_min < low then low := fill_min; endif;
+    if fill_max > high then high := fill_max; endif;
   endif;
-  assert fill - shift >= 0 "read point moved past the write point";
-  assert fill - shift <= REGION "read point moved back over rewritten units";
-  fill := fill - shift;
-  for k := 0 to REGION-1 do
-    if k < fill then
-      assert !isundefined(history[k].content) "read point moved back onto a cleared unit";
-    endif;
-  endfor;
+  return centre_move(low, high);
+end;
+
+-- The move is made at the packet's last word, after all its units are
+-- written, and is not cut. A read point that lands ahead of the write point
+-- underflows at the next read, and one that lands more than a region behind
+-- it reads rewritten units.
+procedure end_centre();
+begin
+  fill := fill - centre_move(fill_min, fill_max);
   if !FAULTS then
     run_age_min := centre_age_min;
     run_age_max := centre_age_max;
@@ -351,6 +393,23 @@ end;
 
 -- Sequence decision for one packet from the fabric
 
+-- Room for a packet and its ODU-AIS: the centre state's ceiling there, the
+-- region elsewhere, and for the last centre packet with MOVE_CHECK the region
+-- after the move as well
+function fits(header_fill: fill_t; units: 0..PACKET_UNITS*(MAX_GAP+1)): boolean;
+begin
+  if state != CENTRE then
+    return header_fill + units <= REGION;
+  endif;
+  if header_fill + units > CENTRE_CEILING then
+    return false;
+  endif;
+  if MOVE_CHECK & centre_count = CENTRE_PACKETS - 1 then
+    return header_fill - last_move(header_fill) + units <= REGION;
+  endif;
+  return true;
+end;
+
 procedure accept(p: packet_t);
 var
   d: -SEQ_HALF..SEQ_HALF-1;
@@ -370,7 +429,7 @@ begin
     if p.start then
       resync(p);
     elsif d = 0 then
-      if fill + PACKET_UNITS <= REGION then
+      if fits(fill, PACKET_UNITS) then
         write_packet(p);
         expected := later(p.ago, 1);
         after_write(header_fill, p.age);
@@ -386,8 +445,8 @@ begin
     elsif d <= MAX_GAP then
       if PREFILL_GAP_RULE & state = PREFILL then
         resync(p);
-      elsif fill + PACKET_UNITS * (d + 1) <= REGION then
-        if !FAULTS then
+      elsif fits(fill, PACKET_UNITS * (d + 1)) then
+        if IN_ORDER_CLAIMS then
           assert state != RUN | beyond "ODU-AIS within the delay variation seen in the centre state";
         endif;
         for k := 0 to MAX_GAP-1 do
@@ -431,43 +490,50 @@ begin
   endfor;
 end;
 
--- Mapper, one unit a tick in the centre and run states
+-- Mapper, one unit a tick in the centre and run states. In the centre state
+-- the read point moves without a read and may pass the write point.
 
 procedure mapper_read();
 var
   u: unit_t;
 begin
-  if fill = 0 then
+  if state = CENTRE then
+    if fill <= -CENTRE_FLOOR then
+      underflow();
+    else
+      fill := fill - 1;
+    endif;
+    return;
+  endif;
+
+  if fill <= 0 then
     underflow();
     return;
   endif;
+  assert fill <= REGION "read of a unit that was written over";
   u := history[fill-1];
-  assert !isundefined(u.content) "read of a unit never written";
-  if state = RUN then
-    if run_started then
-      assert u.ago = read_ago & u.half = read_half "client data out of sequence";
+  assert !isundefined(u.content) "read of a unit never written or cleared";
+  if run_started then
+    assert u.ago = read_ago & u.half = read_half "client data out of sequence";
+  endif;
+  if u.content = DATA then
+    if !isundefined(run_generation) then
+      assert u.generation = run_generation "data of another far-end start";
     endif;
-    if u.content = DATA then
-      if !isundefined(run_generation) then
-        assert u.generation = run_generation "data of another far-end start";
-      endif;
-      assert !u.delivered "client data sent twice";
-      run_generation := u.generation;
-      mark_delivered(u.ago, u.generation);
-    endif;
-    run_started := true;
-    if u.half = PACKET_UNITS-1 then
-      read_ago := later(u.ago, 1);
-      read_half := 0;
-    else
-      read_ago := u.ago;
-      read_half := u.half + 1;
-    endif;
+    assert !u.delivered "client data sent twice";
+    run_generation := u.generation;
+    mark_delivered(u.ago, u.generation);
+  endif;
+  run_started := true;
+  if u.half = PACKET_UNITS-1 then
+    read_ago := later(u.ago, 1);
+    read_half := 0;
+  else
+    read_ago := u.ago;
+    read_half := u.half + 1;
   endif;
   fill := fill - 1;
-  if state = RUN then
-    undefine history[fill];
-  endif;
+  undefine history[fill];
 end;
 
 -- Fabric

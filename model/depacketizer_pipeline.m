@@ -1,15 +1,20 @@
 -- Depacketizer pipeline of one path, cycle by cycle
 
 -- A packet has 4 payload words for the 16 of the block, and the buffer is cut
--- down in proportion: region 32, start level 16, centre 14, and 4 packets in
--- the centre state, so that prefill and centre still write a whole region.
+-- down in proportion: region 32, start level 16, centre 14, centre state
+-- limits 48 and -16, and 4 packets in the centre state, so that prefill and
+-- centre still write a whole region.
 -- The sequence decision sees only the class of d that the header gives, since
--- the message model covers the numbers themselves.
+-- the message model covers the numbers themselves. The late count is left
+-- out too: the fourth late packet resynchronizes exactly as a start packet
+-- does, and the fabric may send one of those at any time.
 --
 -- Stages: the port register (in_word) holds each accepted word, and the
 -- sequence decision is made while it holds a header. A write goes through
 -- WRITE_STAGES registers to the macro, which has it at the end of the last.
--- fab_rx_ready is a register, low while ODU-AIS words are being issued.
+-- fab_rx_ready is a register, low while ODU-AIS words are being issued. In
+-- the centre state the mapper moves the read point without reading, and the
+-- fill is signed.
 
 const
   PAYLOAD_WORDS: 4;
@@ -17,8 +22,9 @@ const
   START_LEVEL: 16;
   CENTRE_LEVEL: 14;
   CENTRE_PACKETS: 4;
+  CENTRE_CEILING: 48;
+  CENTRE_FLOOR: 16;
   MAX_GAP: 3;
-  LATE_LIMIT: 4;
   WRITE_STAGES: 2;
 
   -- the fill that the sequence decision and the mapper use: true for words
@@ -26,15 +32,20 @@ const
   DECISION_COUNTS_ISSUED: true;
   MAPPER_COUNTS_ISSUED: false;
 
-  -- the move at the end of the centre state goes back no further than the
-  -- packet that ends it leaves room for, and forward no further than the
-  -- words the macro has
-  CLAMP_MOVE: true;
+  -- the last packet of the centre state starts a new prefill at its last
+  -- word, instead of the move, when its header fill after the move would
+  -- fail the run state's fit test
+  MOVE_CHECK: true;
 
   READY_LOW_LIMIT: PAYLOAD_WORDS * MAX_GAP;
 
+-- Every range stays within -128..127. With a wider one the verifier's scalar
+-- type grows while its raw type does not, and a ruleset parameter with a
+-- negative lower bound then stops after its first value.
 type
-  fill_t: 0..REGION;
+  fill_t: -CENTRE_FLOOR-WRITE_STAGES..CENTRE_CEILING;
+  count_t: -3*REGION..3*REGION;
+  move_t: -2*REGION..2*REGION;
   state_t: enum {SYNC, PREFILL, CENTRE, RUN};
   word_t: enum {HEADER, PAYLOAD};
   class_t: -1..MAX_GAP+1;
@@ -62,10 +73,11 @@ var
 
   -- depacketizer path state
   state: state_t;
-  late: 0..LATE_LIMIT-1;
   fill_min: fill_t;
   fill_max: fill_t;
   centre_count: 0..CENTRE_PACKETS;
+  move: move_t;
+  move_fits: boolean;
   writing: boolean;
   ais_left: 0..PAYLOAD_WORDS * MAX_GAP;
   payload_left: 0..PAYLOAD_WORDS;
@@ -75,20 +87,17 @@ var
   -- write stages, oldest last; ahead is false for a word of a cleared stream
   stage: array [1..WRITE_STAGES] of write_t;
 
-  -- buffer, counted from the read point: words the macro has, and how far
-  -- the read point is from the first word of the stream, beyond the largest
-  -- backward move
-  written: fill_t;
-  from_start: 0..CENTRE_LEVEL+1;
+  -- words the macro has, counted from the read point
+  written: count_t;
 
   -- mapper
   underflow_seen: boolean;
 
-function issued(): 0..REGION + WRITE_STAGES;
+function in_flight(): 0..WRITE_STAGES;
 var
-  n: 0..REGION + WRITE_STAGES;
+  n: 0..WRITE_STAGES;
 begin
-  n := written;
+  n := 0;
   for k := 1 to WRITE_STAGES do
     if stage[k].valid & stage[k].ahead then
       n := n + 1;
@@ -97,7 +106,12 @@ begin
   return n;
 end;
 
-function decision_fill(): 0..REGION + WRITE_STAGES;
+function issued(): count_t;
+begin
+  return written + in_flight();
+end;
+
+function decision_fill(): count_t;
 begin
   if DECISION_COUNTS_ISSUED then
     return issued();
@@ -105,7 +119,7 @@ begin
   return written;
 end;
 
-function mapper_fill(): 0..REGION + WRITE_STAGES;
+function mapper_fill(): count_t;
 begin
   if MAPPER_COUNTS_ISSUED then
     return issued();
@@ -131,7 +145,6 @@ begin
     endif;
   endfor;
   written := 0;
-  from_start := 0;
 end;
 
 procedure leave_centre();
@@ -139,6 +152,8 @@ begin
   undefine fill_min;
   undefine fill_max;
   undefine centre_count;
+  undefine move;
+  undefine move_fits;
 end;
 
 procedure start_packet(expect: 0..PAYLOAD_WORDS * (MAX_GAP + 1));
@@ -162,7 +177,6 @@ begin
   endif;
   clear_buffer();
   ais_left := 0;
-  late := 0;
   state := PREFILL;
   start_packet(PAYLOAD_WORDS);
 end;
@@ -174,17 +188,30 @@ begin
   endif;
   clear_buffer();
   ais_left := 0;
-  undefine late;
   state := SYNC;
   drop_packet();
 end;
 
+-- floor((low + high) / 2) - CENTRE_LEVEL, rounded down as the block's
+-- arithmetic shift does
+function centre_move(low: fill_t; high: fill_t): move_t;
+var
+  sum: -2*(CENTRE_FLOOR+WRITE_STAGES)..2*CENTRE_CEILING;
+begin
+  sum := low + high;
+  if sum >= 0 then
+    return sum / 2 - CENTRE_LEVEL;
+  endif;
+  return -((1 - sum) / 2) - CENTRE_LEVEL;
+end;
+
 -- Sequence decision, in the cycle the port register holds a header. The
--- move at the end of the centre state is returned in shift and made at the
--- end of the cycle, together with any read of the mapper.
-procedure decide(class: class_t; start: boolean; fill: 0..REGION + WRITE_STAGES; var shift: -REGION..REGION; var cleared: boolean);
+-- last packet of the centre state takes its move with it, to be made at its
+-- last word, and whether its header fill after the move would fit.
+procedure decide(class: class_t; start: boolean; fill: count_t; var cleared: boolean);
 var
   needed: 0..PAYLOAD_WORDS * (MAX_GAP + 1);
+  limit: 0..CENTRE_CEILING;
 begin
   switch state
   case SYNC:
@@ -196,22 +223,21 @@ begin
     else
       needed := PAYLOAD_WORDS;
     endif;
+    if state = CENTRE then
+      limit := CENTRE_CEILING;
+    else
+      limit := REGION;
+    endif;
+
     if start | class > MAX_GAP | (class > 0 & state = PREFILL) then
       take_first();
       cleared := true;
     elsif class < 0 then
-      if late = LATE_LIMIT - 1 then
-        take_first();
-        cleared := true;
-      else
-        late := late + 1;
-        drop_packet();
-      endif;
-    elsif fill + needed > REGION then
+      drop_packet();
+    elsif fill + needed > limit then
       take_first();
       cleared := true;
     else
-      late := 0;
       start_packet(needed);
       ais_left := needed - PAYLOAD_WORDS;
       switch state
@@ -230,12 +256,10 @@ begin
         endif;
         centre_count := centre_count + 1;
         if centre_count = CENTRE_PACKETS then
-          shift := (fill_min + fill_max) / 2 - CENTRE_LEVEL;
-          if CLAMP_MOVE & shift < fill + needed - REGION then
-            shift := fill + needed - REGION;
-          endif;
-          leave_centre();
-          state := RUN;
+          move := centre_move(fill_min, fill_max);
+          move_fits := !MOVE_CHECK | fill - move + needed <= REGION;
+          undefine fill_min;
+          undefine fill_max;
         endif;
       case RUN:
       else
@@ -264,11 +288,10 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
     complete: boolean;
     underflow_found: boolean;
     cleared: boolean;
-    shift: -REGION..REGION;
-    issued_before: 0..REGION + WRITE_STAGES;
-    fill_before: 0..REGION + WRITE_STAGES;
-    next_written: -REGION-1..2*REGION;
-    next_issued: -REGION-1..2*REGION+WRITE_STAGES;
+    restart: boolean;
+    shift: move_t;
+    fill_before: count_t;
+    next_written: count_t;
   begin
     -- fabric offer, held until taken
     if send & !offer then
@@ -283,24 +306,33 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
     endif;
     accepted := offer & ready;
 
-    -- mapper read, from the words the macro has at the start of the cycle
+    -- mapper read, from the words the macro has at the start of the cycle;
+    -- in the centre state only the read point moves, down to the floor
     read_now := false;
     underflow_found := false;
-    if read then
-      if mapper_fill() = 0 then
+    if read & state = CENTRE then
+      if issued() <= -CENTRE_FLOOR then
+        underflow_found := true;
+      else
+        read_now := true;
+      endif;
+    elsif read then
+      if mapper_fill() <= 0 then
         underflow_found := true;
       else
         assert written > 0 "read of a word the macro does not have yet";
+        assert written <= REGION "read of a word that was written over";
         read_now := true;
       endif;
     endif;
 
-    -- the macro takes the write of the last stage at the end of the cycle
+    -- the macro takes the write of the last stage at the end of the cycle;
+    -- in the centre state nothing is read, so a write may pass words that
+    -- the read point has not reached
     complete := stage[WRITE_STAGES].valid & stage[WRITE_STAGES].ahead;
-    if complete then
+    if complete & state != CENTRE then
       assert written < REGION "write over an unread word";
     endif;
-    issued_before := issued();
     fill_before := decision_fill();
     for k := WRITE_STAGES to 2 by -1 do
       stage[k] := stage[k-1];
@@ -310,6 +342,7 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
 
     -- an underflow found in the last cycle takes effect first
     cleared := false;
+    restart := false;
     shift := 0;
     if underflow_seen then
       go_sync();
@@ -330,7 +363,7 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
       if in_kind = HEADER then
         assert payload_left = 0 "header inside a packet";
         payload_left := PAYLOAD_WORDS;
-        decide(in_class, in_start, fill_before, shift, cleared);
+        decide(in_class, in_start, fill_before, cleared);
       else
         assert payload_left > 0 "payload word outside a packet";
         payload_left := payload_left - 1;
@@ -339,41 +372,37 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
           if payload_left = 0 then
             assert packet_words = packet_expect "packet written with the wrong number of words";
             drop_packet();
+            if state = CENTRE & !isundefined(move) then
+              if move_fits then
+                shift := move;
+                state := RUN;
+              else
+                restart := true;
+                state := PREFILL;
+              endif;
+              leave_centre();
+            endif;
           endif;
         endif;
       endif;
     endif;
 
-    -- words the macro has, counted from the read point
+    -- words the macro has, counted from the read point; the move is not
+    -- cut, and a new prefill starts at the first payload word of the packet
     if cleared then
       written := 0;
-      from_start := 0;
     else
       next_written := written;
-      next_issued := issued_before;
       if complete then
         next_written := next_written + 1;
       endif;
       if read_now then
         next_written := next_written - 1;
-        next_issued := next_issued - 1;
       endif;
-      if CLAMP_MOVE & shift > next_written then
-        shift := next_written;
+      if restart then
+        shift := next_written + in_flight() - PAYLOAD_WORDS;
       endif;
-      next_written := next_written - shift;
-      next_issued := next_issued - shift;
-      if shift != 0 then
-        assert next_written >= 0 "read point moved past the words the macro has";
-        assert next_issued <= REGION "read point moved back over rewritten words";
-        assert shift > 0 | from_start >= -shift "read point moved back before the stream";
-      endif;
-      written := next_written;
-      if state = RUN then
-        undefine from_start;
-      elsif read_now & from_start <= CENTRE_LEVEL then
-        from_start := from_start + 1;
-      endif;
+      written := next_written - shift;
     endif;
 
     -- port register takes the offered word
@@ -426,7 +455,6 @@ begin
   undefine in_start;
   ready_low := 0;
   state := SYNC;
-  undefine late;
   undefine fill_min;
   undefine fill_max;
   undefine centre_count;
@@ -440,6 +468,7 @@ begin
     stage[k].valid := false;
   endfor;
   written := 0;
-  undefine from_start;
+  undefine move;
+  undefine move_fits;
   underflow_seen := false;
 end;

@@ -1,4 +1,5 @@
 // Reference model of the block's line, packet and buffer rules
+`timescale 1ns / 1ps
 package odusar_model_pkg;
 
   localparam int PSERVER       = 15232;

@@ -1,4 +1,5 @@
 // APB3 requester for the tests
+`timescale 1ns / 1ps
 module apb_master (
   input  logic        clk,
   output logic [11:0] paddr,

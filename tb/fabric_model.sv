@@ -1,4 +1,5 @@
 // Packet fabric: takes fab_tx packets, loops them back or makes its own, and delivers them on fab_rx
+`timescale 1ns / 1ps
 module fabric_model (
   input  logic         clk,
 

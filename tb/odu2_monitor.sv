@@ -1,4 +1,5 @@
 // otn_tx checker: frame format, JC bytes, slot bytes against the far end's words, and the justification filter
+`timescale 1ns / 1ps
 module odu2_monitor (
   input logic         clk,
   input logic [127:0] data,

@@ -1,4 +1,5 @@
 // ODU2 receive line: eight GMP-mapped client streams with their JC bytes, and line faults on request
+`timescale 1ns / 1ps
 module odu2_source (
   input  logic         clk,
   output logic [127:0] data,

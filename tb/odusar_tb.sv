@@ -1,4 +1,5 @@
 // Top-level testbench of odusar
+`timescale 1ns / 1ps
 module odusar_tb;
   import odusar_model_pkg::*;
   import odusar_tb_pkg::*;
@@ -74,10 +75,10 @@ module odusar_tb;
 
   // Resets and the block
 
-  logic core_rst_n = 0;
-  logic otn_rx_rst_n = 0;
-  logic otn_tx_rst_n = 0;
-  logic apb_presetn = 0;
+  logic core_rst_n = 1;
+  logic otn_rx_rst_n = 1;
+  logic otn_tx_rst_n = 1;
+  logic apb_presetn = 1;
 
   logic [127:0] otn_rx_data;
   logic         otn_rx_valid;
@@ -450,7 +451,9 @@ module odusar_tb;
 
   // Resets
 
+  // The resets fall just after time 0, so that every asynchronous reset sees an edge
   task automatic reset_all();
+    #0.1;
     core_rst_n = 0;
     otn_rx_rst_n = 0;
     otn_tx_rst_n = 0;
@@ -458,7 +461,7 @@ module odusar_tb;
     core_in_reset = 1;
     tx_line_in_reset = 1;
     apb_in_reset = 1;
-    #500.0;
+    #499.9;
     otn_rx_rst_n = 1;
     otn_tx_rst_n = 1;
     tx_line_in_reset = 0;

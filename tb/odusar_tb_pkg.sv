@@ -1,4 +1,5 @@
 // Shared state of the testbench: failures, client patterns, line records and expectations
+`timescale 1ns / 1ps
 package odusar_tb_pkg;
   import odusar_model_pkg::*;
 
