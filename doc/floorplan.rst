@@ -126,13 +126,13 @@ Channels and keep-outs
    * - halo around each macro
      - 10 um
      - rows are cut back there, so no cell blocks the macros' pin edges and rings
-   * - soft blockage over each channel, 20 um into the bands
-     - 16 in all
-     - global placement leaves the channels to the buses; address drivers, repair buffers and taps still use their rows
 
-The channels keep tapped rows (taps every 14 um), so the drivers of the SRAM
-address pins on the macros' side edges and the lane repeaters can stand in
-them.
+The channels keep tapped rows (taps every 14 um) and take cells like the
+bands, so the drivers of the SRAM address pins on the macros' side edges and
+the lane repeaters stand in them. They carried soft placement blockages up to
+place-03. Global placement counts those as blocked, so it lost a quarter of
+its area and packed the bands at a density of 0.99, which overflowed there
+(place-04).
 
 Track budget across a row
 -------------------------
@@ -268,8 +268,7 @@ Checks
 ``flow/check_floorplan.tcl`` reads a placed checkpoint (``IN``) with these
 settings and exits 1 on any failure. It checks the utilization (at least 54%,
 at most 68% once placed, the figure up to which this kit has routed clean), the
-die area, that no cell stands in a macro halo and that the channel blockages
-exist, each macro's row, order, orientation, channel widths and top edge, each
+die area, that no cell stands in a macro halo, each macro's row, order, orientation, channel widths and top edge, each
 pin's edge and the fabric data pins' rows, that signals end at the limits' top
 layer and the grid uses met1, met4 and met5 with block pins on met5, and each
 chain's domain, length, continuity through buffers and inverter pairs, and last

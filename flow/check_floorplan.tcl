@@ -75,17 +75,6 @@ if {$die_area > $die_area_limit} {
   fail "die area over [expr {$die_area_limit / 1e6}] mm2"
 }
 
-# Soft blockages over the channels, four a row
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  }
-}
-if {$soft < $lanes * 4} {
-  fail "$soft soft blockages, expected [expr {$lanes * 4}] over the channels"
-}
-
 # SRAM rows: lane r in row r from the south, bank 0, bank 1, assembly buffer west to east
 proc index_of {name word} {
   if {[regexp "${word}\[^0-9\]{0,3}(\[0-9\]+)" $name -> index]} {

@@ -184,26 +184,6 @@ for {set r 0} {$r < $lanes} {incr r} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Channels: global placement keeps its logic out of them, so that the buses across the
-# rows find tracks; address drivers, repair buffers and taps still stand in their rows
-foreach row $rows r {0 1 2 3} {
-  set boxes [lsearch -all -inline -index 0 $macro_boxes $r]
-  set low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
-  set high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]
-  set edges [list $core_x0]
-  foreach box $boxes {
-    lappend edges [lindex $box 1] [lindex $box 3]
-  }
-  lappend edges $core_east
-  foreach {west east} $edges {
-    set west [expr {$west == $core_x0 ? $west : $west + $macro_halo}]
-    set east [expr {$east == $core_east ? $east : $east - $macro_halo}]
-    set blockage [odb::dbBlockage_create $block [dbu $west] [dbu [expr {$low - $channel_mouth_depth}]] \
-      [dbu $east] [dbu [expr {$high + $channel_mouth_depth}]]]
-    $blockage setSoft
-  }
-}
-
 # Pins by interface side
 set row_spans {}
 foreach r {0 1 2 3} {

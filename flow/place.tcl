@@ -15,9 +15,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Slew, load and fanout repair, then setup repair at ss ahead of the clock tree
+# Slew, load and fanout repair, then setup repair at ss ahead of the clock tree. Setup
+# repair works on legal places, because legalizing after it moved cells by up to 660 um
+# and reopened paths that it had closed
 repair_design
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+detailed_placement
 
 # Scan chains by the first placement; after the setup repair, which would otherwise
 # move the untimed scan data pins onto rebuilt logic

@@ -42,9 +42,6 @@ set macro_top_offset 0.8
 # Rows narrower than this beside a macro get no tap
 set min_tapped_row 14.0
 
-# Soft blockages over the channels reach this far into the bands at each mouth
-set channel_mouth_depth 20.0
-
 # Floorplan: taps and pins
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14

@@ -7,3 +7,4 @@ place-e,place,-0.444,-1.176,0.392,3854,,5187570
 place-01,place,-4.037,-16.029,0.145,9162,,5212820
 place-02,place,-3.905,-63.213,0.142,5120,,5206870
 place-03,place,-1.991,-2.403,0.405,927,,5206870
+place-04,place,0.392,0.000,0.213,0,,5206870
