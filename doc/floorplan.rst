@@ -4,13 +4,14 @@ Tukums-ODUSAR floorplan
 The twelve SRAMs of ``odusar`` stand in four rows, one row per 32-bit lane,
 with lane 0 in the south. Each row holds, west to east, the jitter buffer's
 bank 0 macro of that lane, its bank 1 macro and the assembly buffer's macro of
-that lane. The logic lies in five bands between and around the rows, each
-running from the framer edge (west) to the fabric edge (east), and in the
-channels between the macros. The layout scripts are ``flow/floorplan.tcl``,
-``flow/pdn.tcl``, ``flow/scan_swap.tcl``, ``flow/place.tcl`` with
-``flow/scan_stitch.tcl``, and ``flow/check_floorplan.tcl``; every number below
-is one of their settings in ``flow/settings.tcl`` or comes from the run named
-with it.
+that lane. The rows keep to the east edge. West of them a line column of
+309 um runs the full height of the core, beside the otn pins. The rest of the
+logic lies in five bands between and around the rows, each running from the
+line column to the fabric edge (east), and in the channels between the
+macros. The layout scripts are ``flow/floorplan.tcl``, ``flow/pdn.tcl``,
+``flow/scan_swap.tcl``, ``flow/place.tcl`` with ``flow/scan_stitch.tcl``, and
+``flow/check_floorplan.tcl``; every number below is one of their settings in
+``flow/settings.tcl`` or comes from the run named with it.
 
 Arrangement
 -----------
@@ -20,9 +21,12 @@ The arrangement follows the data flow. Only the fabric side is sliced by lane:
 on the east edge beside row ``r``, so the depacketizer's writes and the
 egress's reads of lane ``r`` stay at that row's height. The line side needs
 whole words, because a slot's two bytes in a word lie two lanes apart (byte
-``k`` in lane 3 or 2, byte ``k+8`` in lane 1 or 0). The demapper and the mapper
-therefore sit in the centre band, between rows 1 and 2, with the otn pins on
-its west edge, and their lane buses cross the rows through the channels.
+``k`` in lane 3 or 2, byte ``k+8`` in lane 1 or 0). The line column gives it
+room beside all four lanes at once, and its lane buses run north and south in
+the column, which no macro blocks. In place-07 the mapper, line_tx and the
+justification filter settle in the column, and the demapper and line_rx
+spread from its lower half into the bands and channels. The picture of that
+run (``runs/place-07.png``) colours each unit's registers.
 
 The macros keep their port 0 (write) pins on the bottom edge and port 1 (read)
 pins on the top edge in R0; MX mirrors that. Alternating the rows makes two
@@ -42,7 +46,7 @@ rows face each band with the same port:
    * - 1
      - MX
      - band between rows 0 and 1: reads
-     - centre band: writes of lanes 1 and 2, line side, clock root
+     - centre band: writes of lanes 1 and 2, clock root
    * - 2
      - R0
      - centre band: writes
@@ -62,8 +66,9 @@ Outline
 Utilization is the area of the standard cells over the core area that the
 macros and their halos leave. The outline is computed from the netlist's cell
 area with every flop already counted as its scan twin, so that standard cells
-fill 55% of that area at the start of placement. For the netlist of place-02
-and place-03:
+fill 55% of that area at the start of placement. The core then gets the width
+over height of ``target_aspect``, the rows go to its east edge, and the line
+column takes the width that is left. For the netlist of place-02 to place-07:
 
 .. list-table::
    :header-rows: 1
@@ -78,29 +83,35 @@ and place-03:
      - 250,925 um2
    * - area left for cells, at 55%
      - 1,819,738 um2
-   * - core
-     - 2,167.52 x 2,358.24 um
+   * - core, 5.11 mm2 at a width over height of 1.2
+     - 2,476.64 x 2,064.48 um
    * - die, with a 10 um margin
-     - 2,187.76 x 2,380.00 um, 5.21 mm2
+     - 2,496.88 x 2,086.24 um, 5.21 mm2
+   * - row, with its channels and a site per macro
+     - 2,167.36 um
+   * - line column
+     - 309.1 um
 
-The width is set by a row: 1,845.98 um of macros, two inner channels of 100 um
-and two edge channels of 60 um, plus a site per macro for snapping. The height
-is what the area needs. That gives a height over width of 1.09, short of the
-1.3 aimed at. With 60 um channels the same rows gave 1.17 (place-a), and no
-arrangement of these macros in their R0 and MX orientations can reach 1.3 at
-55%: any row of three macros is at least 2,086 um wide, and 1.3 at 5.1 mm2 of
-core needs a width of about 1,980 um. Turning the assembly buffer macros by
+The requirement asks for about 1.3:1, and we give 1.2:1. The rows fix both
+sums: the core is 1,846 um of macros plus the channels wide, and 1,666 um of
+macros plus the bands high. At 5.11 mm2 and 1.3:1 that leaves 317 um of
+height for all five bands, halos included, and every bus along a row must pass
+there, because the macros block met1 to met4. Global routing then left 404 to
+1,176 gcell edges short of tracks in three runs, spread over all five bands
+(place-05). At 1.25:1 the bands get 358 um and 26 edges were short (place-06).
+At 1.2:1 they get 398 um, no edge is short, and the wire is the shortest of
+all the outlines tried (place-07). A taller outline is no way out: 1.3:1 with
+the height the larger side needs a core about 1,980 um wide, less than a row
+of three macros with its channels. Turning the assembly buffer macros by
 90 degrees would bring the row to 2,004 um, but their met4 supply pins would
 then run along the met5 straps instead of across them, so the grid could not
-reach them. We keep the utilization and the channels, which routing needs, and
-report the aspect as missed. The die stays well within its 7 mm2.
+reach them. The earlier outline, with the rows setting the width, was 1.09:1
+(place-04). The die stays well within its 7 mm2.
 
-The spare height (692 um) is shared 8, 12, 48, 20 and 12% among the bands from
-south to north. The centre band needs room for the line side and for the 262
-otn pins, one met3 track apart on its west edge. The band between rows 2 and 3
-is wider than its southern twin because the transmit side (mapper, line_tx,
-justification and status) settles in the upper half and crowded it in
-place-01 and place-02.
+The spare height (398 um) is shared 14, 20, 32, 20 and 14% among the bands
+from south to north. The bands between rows carry the reads or writes of two
+lanes each, and the outer bands those of one lane. The centre band also holds
+the clock root beside the east pins.
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the global
 routing gcell, because SRAM columns placed so on this kit routed and others
@@ -123,6 +134,9 @@ Channels and keep-outs
    * - channel at the west and east edges
      - 60 um
      - the line and fabric buses enter the bands beside the rows
+   * - line column, west of the rows
+     - 309.1 um
+     - what the outline leaves; the line side and its lane buses
    * - halo around each macro
      - 10 um
      - rows are cut back there, so no cell blocks the macros' pin edges and rings
@@ -132,51 +146,56 @@ bands, so the drivers of the SRAM address pins on the macros' side edges and
 the lane repeaters stand in them. They carried soft placement blockages up to
 place-03. Global placement counts those as blocked, so it lost a quarter of
 its area and packed the bands at a density of 0.99, which overflowed there
-(place-04).
+(place-04). Without them it starts at 56%.
 
 Track budget across a row
 -------------------------
 
-A cut through the middle of a row crosses 322 um of channel and nothing else:
-the macros block met1 to met4, and signals may not use met5. The vertical
-layers give 700 met2 and 350 met4 tracks there, and the met4 straps take 68,
-which leaves 982. Global routing reduces met2 by 35% and met4 by 10%, so about
-710 tracks are counted on. ``flow/place.tcl`` counts the nets whose pins lie on
-both sides of each cut after placement:
+A cut through the middle of a row crosses 631 um that no macro blocks: the
+line column, the two edge channels and the two inner channels. The macros
+block met1 to met4, and signals may not use met5. The vertical layers give
+1,372 met2 and 686 met4 tracks there, and the met4 straps take 137, which
+leaves 1,921. Global routing reduces met2 by 35% and met4 by 10%, so about
+1,370 tracks are counted on. ``flow/place.tcl`` counts the nets whose pins lie
+on both sides of each cut after placement:
 
 .. list-table::
    :header-rows: 1
 
-   * - cut (run place-03)
-     - channel
+   * - cut (run place-07)
+     - width
      - tracks after straps
      - nets across
    * - row 0, y 278 um
-     - 322 um
-     - 982
-     - 653
-   * - row 1, y 775 um
-     - 322 um
-     - 982
-     - 671
-   * - row 2, y 1,520 um
-     - 322 um
-     - 982
-     - 846
-   * - row 3, y 2,072 um
-     - 322 um
-     - 982
-     - 633
+     - 631 um
+     - 1,921
+     - 978
+   * - row 1, y 768 um
+     - 631 um
+     - 1,921
+     - 1,133
+   * - row 2, y 1,306 um
+     - 631 um
+     - 1,921
+     - 1,062
+   * - row 3, y 1,796 um
+     - 631 um
+     - 1,921
+     - 1,170
 
-The inner cuts carry the jitter buffer's read data and addresses of two lanes
-(126 to 132 nets), the packetizer's and demapper's words for the far lanes (101
-to 176), the scan enable tree (17 to 20), the clock gates' branches and the
-scan chains, and several hundred nets of repair buffers on these buses. This
-is about twice the 400 nets first estimated. At 60 um the cuts had 735 tracks
-for up to 1,099 nets (place-b), and global routing overflowed in the channels.
-At 100 um the channels are no longer where routing overflows (place-03): what
-remains, 927 gcell edges short of tracks, lies in the centre band and the band
-between rows 2 and 3.
+The inner cuts carry the jitter buffer's read data and addresses of two lanes,
+the packetizer's and demapper's words for the far lanes, the scan enable tree,
+the clock gates' branches and the scan chains, and the repair buffers on these
+buses. With the outline of place-03 the same cuts had 322 um and 982 tracks
+for up to 846 nets, and the channels there were no longer where routing
+overflowed once they were 100 um wide.
+
+The horizontal layers are the tighter budget in this outline. A north to south
+cut through a macro column crosses only the bands: 398 um, of which 80 um are
+halos, with met1 at a pitch of 0.34 um and met3 at 0.68 um. Global routing in
+place-07 leaves 6% of the die above what detailed routing fills with ease,
+most of it in the centre band and the band between rows 2 and 3, with no gcell
+edge short of tracks.
 
 Pins
 ----
@@ -189,7 +208,7 @@ Pins
      - place
    * - ``otn_rx_*``, ``otn_tx_*``
      - west
-     - centre band, one met3 track apart
+     - along the line column, at least one met3 track apart
    * - ``fab_rx_data``, ``fab_tx_data`` bits ``32r+31`` to ``32r``
      - east
      - beside row ``r``
@@ -218,8 +237,8 @@ north to south at a pitch of 27.14 um for each net, so a strap stands every
 at 27.2 um for each net across the whole core, over the macros too, and the
 block's supply pins are these met5 straps. Over each macro the met5 straps
 drop onto its met4 supply pins, which run the macro's full height at both side
-edges, so each supply reaches every macro on both sides every 27.2 um. Signals use met1 to
-met4 only.
+edges, so each supply reaches every macro on both sides every 27.2 um. The
+line column gets the same straps as the bands. Signals use met1 to met4 only.
 
 Scan
 ----
@@ -238,10 +257,10 @@ half in bands, so that both ends of a chain lie near the south edge.
 
    * - chains
      - clock
-     - flops each (place-03)
+     - flops each (place-07)
    * - 0 to 12
      - ``core_clk``
-     - 1,524 or 1,525
+     - 1,525 or 1,526
    * - 13
      - ``otn_rx_clk``
      - 1,208
@@ -256,8 +275,7 @@ A chain holds at most 2,000 flops. It never ends on the first stage of a
 synchronizer, found by name (``stage[0]`` of a ``sync_bits``, ``first`` of a
 ``reset_sync``) or as a flop whose data comes from a flop of another domain; if
 the walk would end on one, the last other flop of the chain is moved to its
-end. Stitching comes
-after setup repair because the repair treats the untimed scan data pins as free
+end. Stitching comes after setup repair because the repair treats the untimed scan data pins as free
 loads and rebuilt logic onto them, which broke 13 of 16 chains in place-d. The
 scan enable then gets its buffer tree from slew repair, which
 ``flow/place.tcl`` runs with the test ports included.
@@ -266,21 +284,25 @@ Checks
 ------
 
 ``flow/check_floorplan.tcl`` reads a placed checkpoint (``IN``) with these
-settings and exits 1 on any failure. It checks the utilization (at least 54%,
-at most 68% once placed, the figure up to which this kit has routed clean), the
-die area, that no cell stands in a macro halo, each macro's row, order, orientation, channel widths and top edge, each
-pin's edge and the fabric data pins' rows, that signals end at the limits' top
-layer and the grid uses met1, met4 and met5 with block pins on met5, and each
-chain's domain, length, continuity through buffers and inverter pairs, and last
-flop, and that ``scan_en`` drives no more than 40 pins directly. It was seen to
-fail on a wrong orientation setting (check-01).
+settings and exits 1 on any failure; ``make check`` runs it on the placement.
+It checks the utilization (at least 54%, at most 68% once placed, the figure
+up to which this kit has routed clean), the die area and the core's width over
+height, that no cell stands in a macro halo, each macro's row, order,
+orientation, channel widths and top edge, each pin's edge and the fabric data
+pins' rows, that signals end at the limits' top layer and the grid uses met1,
+met4 and met5 with block pins on met5, and each chain's domain, length,
+continuity through buffers and inverter pairs, and last flop, and that
+``scan_en`` drives no more than 40 pins directly. It was seen to fail on a
+wrong orientation setting (check-01).
 
-On place-03 the check fails on utilization alone: 69.5% once placed, because
-slew and setup repair added 4,638 buffers on the long wires across the rows.
-The worst paths at ss after placement, with the constraints' derates and
-uncertainty, are long in the RTL: ``u_packetizer.g_path[4].write_half_q`` to
-``u_packetizer.write_data_q`` (-1.99 ns, 14 gates) and
-``u_apb_regs.read_addr`` to ``u_status.read_first`` (-0.35 ns); in place-02
-``u_justification.s4_rate`` to ``u_justification.s5_rate`` (29 gates) missed
-by 3.9 ns. All figures at placement rest on the SRAMs' typical view and are
-estimates for paths through them.
+On place-07 the check passes, at 67.6% once placed. Slew and setup repair
+still add 24% to the cell area, most of it buffers and larger drivers for the
+0.5 ns slew limit that the constraints put on every ``core_clk`` data path.
+The worst path at ss after placement, with the constraints' derates and
+uncertainty, runs from ``u_depacketizer.port_whole`` to
+``u_depacketizer.g_path[5].last_fill`` through 28 cells and meets with
+0.88 ns to spare. The paths that missed in place-02 and place-03
+(``u_justification.s4_rate`` to ``u_justification.s5_rate``, 29 gates, and
+``u_packetizer.g_path[4].write_half_q`` to ``u_packetizer.write_data_q``,
+14 gates) now meet. All figures at placement rest on the SRAMs' typical view
+and are estimates for paths through them.

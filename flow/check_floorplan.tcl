@@ -69,8 +69,12 @@ if {$utilization < $target_utilization - 0.01 || $utilization > $placed_utilizat
     [expr {100 * ($target_utilization - 0.01)}] [expr {100 * $placed_utilization_limit}]]
 }
 set die_area [expr {double([$die getDX]) * [$die getDY] / $dbu / $dbu}]
-puts [format "die: %.1f x %.1f um, %.3f mm2, height/width %.2f" [um [$die getDX]] [um [$die getDY]] \
-  [expr {$die_area / 1e6}] [expr {double([$core getDY]) / [$core getDX]}]]
+set aspect [expr {double([$core getDX]) / [$core getDY]}]
+puts [format "die: %.1f x %.1f um, %.3f mm2, width/height %.2f" [um [$die getDX]] [um [$die getDY]] \
+  [expr {$die_area / 1e6}] $aspect]
+if {abs($aspect - $target_aspect) > 0.02} {
+  fail [format "core width/height %.2f, settings ask %.2f" $aspect $target_aspect]
+}
 if {$die_area > $die_area_limit} {
   fail "die area over [expr {$die_area_limit / 1e6}] mm2"
 }

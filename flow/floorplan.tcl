@@ -94,7 +94,7 @@ for {set r 0} {$r < $lanes} {incr r} {
   lappend rows $row
 }
 
-# Outline from the rows: width from macros and channels, height from the utilization
+# Outline from the area and the aspect; the rows keep to the east, the line column takes the rest
 set row_width [expr {2 * $edge_channel_width}]
 set macro_area 0.0
 set halo_area 0.0
@@ -114,18 +114,20 @@ foreach row $rows {
   set row_width [expr {max($row_width, $width + 2 * $edge_channel_width)}]
   lappend row_heights $height
 }
-set core_width [snap_up [expr {$row_width + [llength [lindex $rows 0]] * $site_width}] $site_width]
+set row_width [expr {$row_width + [llength [lindex $rows 0]] * $site_width}]
 set free_area [expr {$cell_area / $target_utilization}]
-set core_height [expr {($macro_area + $halo_area + $free_area) / $core_width}]
-set core_height [snap_up $core_height $row_height]
+set core_area [expr {$macro_area + $halo_area + $free_area}]
+set core_width [snap_up [expr {max($row_width, sqrt($core_area * $target_aspect))}] $site_width]
+set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set line_column [snap [expr {$core_width - $row_width}] $site_width]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x0}]
 set die_height [expr {$core_height + 2 * $core_y0}]
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area - $halo_area)}]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2), height/width %.2f (aim %.2f), utilization %.1f%%" \
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2), width/height %.2f (aim %.2f), line column %.1f um, utilization %.1f%%" \
   $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
-  [expr {$core_height / $core_width}] $target_aspect [expr {100 * $utilization}]]
+  [expr {$core_width / $core_height}] $target_aspect $line_column [expr {100 * $utilization}]]
 if {$die_width * $die_height > $die_area_limit} {
   error "die exceeds [expr {$die_area_limit / 1e6}] mm2"
 }
@@ -157,7 +159,7 @@ for {set r 0} {$r < $lanes} {incr r} {
   set row [lindex $rows $r]
   set height [lindex $row_heights $r]
   set top [expr {[snap [expr {$y + $height - $macro_top_offset}] $gcell_pitch] + $macro_top_offset}]
-  set x [expr {$core_x0 + $edge_channel_width}]
+  set x [expr {$core_x0 + $line_column + $edge_channel_width}]
   foreach inst $row {
     set master [$inst getMaster]
     set w [um [$master getWidth]]
@@ -207,7 +209,7 @@ proc pin_region {names side low high} {
   set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $low $high]
 }
 
-pin_region [ports {otn_rx_* otn_tx_*}] left {*}$centre_band
+pin_region [ports {otn_rx_* otn_tx_*}] left $core_y0 $core_top
 for {set r 0} {$r < $lanes} {incr r} {
   set names {}
   for {set bit [expr {32 * $r}]} {$bit < 32 * $r + 32} {incr bit} {

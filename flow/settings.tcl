@@ -19,7 +19,9 @@ set row_height 2.72
 set site_width 0.46
 set core_margin 10.0
 set target_utilization 0.55
-set target_aspect 1.3
+# Width over height. At 1.3 the bands get 317 um of height in all, too little
+# for the buses along the rows, so global routing overflowed; 1.2 routes
+set target_aspect 1.2
 set die_area_limit 7.0e6
 
 # Floorplan: SRAM rows, one per lane from south to north
@@ -32,8 +34,8 @@ set edge_channel_width 60.0
 set channel_width 100.0
 
 # Share of the height left by the rows: south, lane 0/1, centre, lane 2/3, north.
-# The transmit side settles in the upper half and needs the wider band there.
-set band_share {0.08 0.12 0.48 0.20 0.12}
+# The inner bands carry the buses of two rows each, the outer bands of one
+set band_share {0.14 0.20 0.32 0.20 0.14}
 
 # Global routing gcells are 6.9 um; SRAM top edges 0.8 um above a gcell line route best
 set gcell_pitch 6.9

@@ -8,3 +8,6 @@ place-01,place,-4.037,-16.029,0.145,9162,,5212820
 place-02,place,-3.905,-63.213,0.142,5120,,5206870
 place-03,place,-1.991,-2.403,0.405,927,,5206870
 place-04,place,0.392,0.000,0.213,0,,5206870
+place-05,place,0.477,0.000,0.143,404,,5207293
+place-06,place,0.284,0.000,0.146,26,,5211658
+place-07,place,0.880,0.000,0.383,0,,5209091
