@@ -16,7 +16,7 @@
 #                 written beside it
 #   ODUSAR_VIEWS  build/odusar/views, the SRAMs' run-time Liberty and LEF
 #   ODUSAR_SDC    constraints/func.sdc
-#   ODUSAR_THREADS  threads for the step (THREADS, 4 by default)
+#   ODUSAR_THREADS  threads for the step (LAYOUT_THREADS, 8)
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -26,6 +26,9 @@ SHELL := bash
 DESIGN := odusar
 BUILD := build/$(DESIGN)
 THREADS ?= 4
+
+# Layout steps on a fixed thread count, apart from the other jobs' THREADS
+LAYOUT_THREADS := 8
 
 # Kit
 export PDK_ROOT ?= /opt/pdk
@@ -50,7 +53,7 @@ MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
-.PHONY: all synth views lint bench equiv early model signoff ci clean FORCE
+.PHONY: all synth views lint bench equiv early model check picture signoff ci clean FORCE
 all: final
 
 # Inputs' hash: kept only if it changed, so that its date marks a change of content
@@ -105,16 +108,30 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 .PHONY: $(1)
 
 $(BUILD)/$(1)/inputs.sha: FORCE | $(2) $(SRAM_LIBS) $(SRAM_LEFS)
-	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(PNR_RUN) $(THREADS))
+	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(PNR_RUN))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@test -f flow/$(1).tcl || { echo "$(1): not built yet, flow/$(1).tcl is missing"; exit 1; }
-	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) \
+	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
 	  $$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
 previous := $(NETLIST)
 $(foreach step,$(LAYOUT_STEPS),$(eval $(call layout_step,$(step),$(previous)))$(eval previous := $(BUILD)/$(step)/$(DESIGN).odb))
+
+# Floorplan and scan check of the placed design
+check: $(BUILD)/place/$(DESIGN).odb
+	IN=$< ODUSAR_VIEWS=$(VIEWS) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check.txt
+
+# Picture of the placed design: OpenROAD's viewer draws it offscreen, and 32 colours
+# keep the file small enough for the documents
+PICTURE := $(BUILD)/place/$(DESIGN).png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(BUILD)/place/$(DESIGN).def flow/picture.tcl flow/settings.tcl
+	IN=$< OUT=$@ ODUSAR_VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $@ +dither -colors 32 $@
 
 # Lint
 lint:
@@ -165,10 +182,12 @@ model:
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
-# CI: the bench's checks, the flow as far as its scripts go, early sign-off and equivalence
+# CI: the bench's checks, the flow as far as its scripts go, the floorplan check, early sign-off
+# and equivalence
 ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench
 	$(MAKE) $(LAST_STEP)
+	$(if $(filter place,$(READY_STEPS)),$(MAKE) check)
 	$(MAKE) early
 	$(MAKE) equiv EQUIV_NETLIST=$(if $(READY_STEPS),$(BUILD)/$(LAST_STEP)/$(DESIGN).v,$(NETLIST))
 

@@ -113,5 +113,24 @@ set sync_first_pattern {(\.stage\\?\[0\\?\]|\.first$)}
 # Global route at placement
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 
-# Layout picture
-set picture_width 400
+# Layout picture: width in pixels, room around the die in um for the port names, and
+# the highlight group (colour) of each unit's registers
+set picture_width 480
+set picture_margin 400
+set picture_units {
+  gmp_demapper 0
+  gmp_mapper 1
+  packetizer 2
+  depacketizer 3
+  status 4
+  line_rx 5
+  line_tx 6
+  justification 7
+}
+set picture_ports {
+  otn_rx_* "otn rx"
+  otn_tx_* "otn tx"
+  fab_* "fab"
+  apb_* "apb"
+  scan_* "scan"
+}
