@@ -13,7 +13,7 @@ LINT_OURS = $(CELL_DIR)/verilog/sky130_fd_sc_hd__blackbox.v $(SRAM_MODELS)
 
 # Place and route: laypnr takes OpenROAD's command line and Tcl
 PNR = laypnr
-PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 # Simulation: poppy compiles and runs in one call, four-state
 SIM = poppy
