@@ -280,12 +280,20 @@ module odusar_tb;
   endtask
 
   task automatic apply(input logic [PATHS-1:0] rx, input logic [PATHS-1:0] tx);
-    real sent;
-    real done;
-    bit error;
+    write_provisioning(rx, tx);
+    send_apply(rx, tx);
+  endtask
+
+  task automatic write_provisioning(input logic [PATHS-1:0] rx, input logic [PATHS-1:0] tx);
     write_register(PROV_RX, 32'(rx));
     write_register(PROV_TX, 32'(tx));
     write_register(TX_CM_NOMINAL, 32'(tx_nominal));
+  endtask
+
+  task automatic send_apply(input logic [PATHS-1:0] rx, input logic [PATHS-1:0] tx);
+    real sent;
+    real done;
+    bit error;
     for (int p = 0; p < PATHS; p++) begin
       if (tx[p] != tx_prov_core[p]) tx_prov_unsure[p] = 1;
     end
@@ -491,11 +499,12 @@ module odusar_tb;
   // End of a run
 
   task automatic finish_run();
-    $display("bench: %0d packets taken from fab_tx, %0d records delivered on fab_rx", u_fabric.captured,
-             u_fabric.delivered);
+    $display("bench: %0d packets taken from fab_tx, %0d records delivered on fab_rx, %0d malformed, %0d discarded",
+             u_fabric.captured, u_fabric.delivered, exp_tx_malformed, exp_tx_discarded);
     for (int p = 0; p < PATHS; p++) begin
-      $display("bench: path %0d: %0d packets in, started %0d times, %0d words out matched, %0d ODU-AIS bytes", p,
-               rx_packets[p], rx_starts[p], u_monitor.matched_words[p], u_monitor.ais_bytes[p]);
+      $display("bench: path %0d: %0d packets in, %0d dropped, started %0d times; out %0d words matched, %0d ODU-AIS bytes; far end %0d written, %0d lost, %0d late, %0d resyncs",
+               p, rx_packets[p], rx_gaps[p], rx_starts[p], u_monitor.matched_words[p], u_monitor.ais_bytes[p],
+               exp_tx_packets[p], exp_tx_lost[p], exp_tx_late[p], exp_tx_resyncs[p]);
     end
     $display("FIGURE cycles %0d", core_cycles);
     if (failures == 0) $display("BENCH PASS");
@@ -1077,11 +1086,18 @@ module odusar_tb;
 
     // Path 0 removed while one of its packets crawls in on fab_rx and while
     // fab_tx is slowed across the boundary where its receive side stops
+    write_provisioning(8'h1E, 8'h1E);
     u_fabric.slow_path[0] = 1;
-    wait (u_fabric.sending && u_fabric.send_path == 0 && u_fabric.send_index >= 3);
     u_fabric.ready_mode = 1;
     u_fabric.ready_low_cycles = 50;
-    apply(8'h1E, 8'h1E);
+    wait (u_fabric.sending && u_fabric.send_path == 0 && u_fabric.send_index == 1);
+    fork
+      send_apply(8'h1E, 8'h1E);
+      begin
+        #200.0;
+        if (!(u_fabric.sending && u_fabric.send_path == 0)) fail("bench: the apply did not meet a path 0 packet on fab_rx");
+      end
+    join
     wait_source_multiframe(first + 2, 5000.0);
     u_fabric.ready_mode = 0;
     u_fabric.slow_path[0] = 0;
@@ -1109,6 +1125,7 @@ module odusar_tb;
   task automatic test_fabric_errors();
     real boundary;
     real start;
+    longint fill;
     wait_tx_frame_seven(boundary);
     apply('0, 8'h7F);
     start = boundary + 92000.0;
@@ -1148,6 +1165,13 @@ module odusar_tb;
     u_fabric.add_action(6, 60, u_fabric.BAD_BYTES, 0);
 
     wait_tx_data(8'h7F, 200.0);
+
+    // The packet after path 5's loss must find the buffer above its start level
+    wait (u_fabric.generate_count[5] >= 57);
+    wait (u_fabric.queue[5].size() == 0 && !(u_fabric.sending && u_fabric.send_path == 5));
+    fill = far_total(5) - u_monitor.position[5] - 1;
+    $display("bench: path 5 holds about %0d words after its loss", fill);
+    if (fill - 32 <= START_WORDS) fail("bench: path 5 was not above its start level at its loss");
     wait_until(start + 72.0 * u_fabric.generate_period + 8000.0);
     for (int p = 0; p < PATHS; p++) begin
       if (p inside {0, 4, 5, 6} && u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
