@@ -116,7 +116,7 @@ Checkers
        the model's sequence decision
    * - justification filter
      - each ``Cm`` and ``Cn`` of a path in the run state is a step of the
-       filter from the previous one, for a fill within 24 words of the
+       filter from the previous one, for a fill within 32 words of the
        bench's own view of the buffer
      - the model's filter step, with the fill rebuilt from ``Cm`` and ``Cn``
    * - fab_rx_ready
@@ -140,9 +140,12 @@ The filter check works backwards. With ``acc`` and ``phase`` known from the
 previous step, ``R = 1024 Cm + Cn - phase`` and ``R - 1024 C - acc = 257 e``,
 so the fill ``F = 56 + e`` is an integer only for a real step. The check then
 steps the model with that fill and demands the same ``Cm`` and ``Cn``, and it
-holds the fill against the bench's view (far-end words delivered less the word
-on the line). A clamped step breaks the inversion; the check then waits for
-the path to leave the run state.
+holds the fill against the bench's view (far-end words delivered less the word on
+the line). That view is taken at the line's multiframe boundary, so it can
+differ from the block's by a packet in flight and the words read ahead into
+staging and the tx FIFO, which the 32-word margin covers; a fill counted in
+bytes, or one from the wrong region, would still fail. A clamped step breaks
+the inversion; the check then waits for the path to leave the run state.
 
 Runs
 ----
@@ -218,8 +221,8 @@ the design.
        corrupted payload)
    * - delay_variation
      - From the fabric
-     - far-end packets delayed by 5 to 15 us with both extremes inside the
-       centre state and again in the run state, with no loss or
+     - far-end packets delayed by 4.5 to 14.5 us with both extremes inside
+       the centre state and again in the run state, with no loss or
        resynchronization; then two paths 4 us beyond either extreme, which
        must resynchronize
 
@@ -227,44 +230,67 @@ Checks seen to fail
 -------------------
 
 A run with ``+fault=NAME`` turns one expectation of the named checker wrong,
-once, and the run must then fail.
+once, and the run must then fail. Each was run on the RTL and failed at the
+first place it could.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 30 50
 
    * - fault
      - checker
-     - seen to fail in
+     - first failure seen (run)
    * - ``rx_payload``
      - fab_tx payload
-     -
+     - path 0 sequence 0 word 5 against the source (workload)
    * - ``rx_header_cm``
      - fab_tx header ``cm``
-     -
+     - path 0 sequence 0, ``Cm`` 15,167 against 15,168 (workload)
    * - ``rx_order``
      - order across paths
-     -
+     - path 1 after path 0 of a later word (workload)
+   * - ``rx_start``
+     - receive start rule
+     - path 0 started at multiframe 2 (workload)
+   * - ``rx_stop``
+     - no bytes after a stop
+     - path 0 after its deprovisioning (provisioning)
    * - ``fab_tx_protocol``
      - fab_tx packet framing
-     -
+     - the first packet (workload)
+   * - ``fab_rx_ready``
+     - fab_rx_ready low time
+     - ready low with no ODU-AIS fill (workload)
+   * - ``tx_frame``
+     - otn_tx frame timing
+     - row 1 cycle 100 (workload)
    * - ``tx_fas``
      - otn_tx FAS
-     -
+     - the first frame (workload)
    * - ``tx_jc_crc``
      - otn_tx JC CRC
-     -
+     - slot 1 of the first multiframe (workload)
+   * - ``tx_prov``
+     - ``Cm`` 0 against provisioning
+     - path 0 announced 0 while provisioned (workload)
    * - ``tx_stuff``
      - otn_tx stuff bytes
-     -
+     - slot 4, byte 199 (workload)
    * - ``tx_data``
      - otn_tx slot bytes
-     -
+     - path 0 against the far end's word (workload)
    * - ``tx_filter``
      - justification filter
-     -
+     - path 0, ``Cm`` 15,169 no filter step (workload)
+   * - ``reset_outputs``
+     - outputs in reset
+     - otn_tx during its reset (workload)
    * - ``apb_read``
-     - register reads
-     -
+     - register and counter reads
+     - ``TX_UNDERRUNS`` (workload)
+   * - ``throughput``
+     - the 9,950 Mb/s floor
+     - 1% below (workload)
 
 Not checked
 -----------
@@ -276,3 +302,21 @@ from the netlist runs, which start from random and all-one register contents,
 and not from the RTL runs. The depacketizer's outcome for a packet that does
 not fit is only checked where a run drives the buffer to its limits on
 purpose. ``PATH_STATUS`` is read at quiet points only.
+
+Where the interface leaves a choice, the bench takes these readings. A late
+or duplicate packet that resynchronizes, the fourth in a row, counts in
+``TX_RESYNCS`` and not in ``TX_LATE``. ``RX_FRAME_ERRORS`` counts the moves
+from in frame to out of frame, so a receive side that has never been in frame
+counts nothing; every run starts its line within 13 us of reset, so this is
+not exercised. A row of the wrong length before row 3 shifts the overhead
+word that the receiver reads until the next frame pulse shows the fault, so
+that frame's JC bytes count once in ``RX_JC_ERRORS``. Valid gaps inside a row
+are tolerated, because the in-frame rule counts words.
+
+Results
+-------
+
+All ten runs pass on the RTL, in Verilator and in the four-state simulator.
+The workload delivers 9,955 Mb/s in its slower direction (9,955.2 receive,
+about 9,955 transmit) over 50,315 core cycles. The ten runs take 8.0 s of
+Verilator time together.
