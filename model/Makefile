@@ -40,7 +40,7 @@ pipeline_mapper_on_issued.set      = MAPPER_COUNTS_ISSUED=true
 pipeline_mapper_on_issued.expect   = read of a word the macro does not have yet
 pipeline_move_unchecked.model      = depacketizer_pipeline.m
 pipeline_move_unchecked.set        = MOVE_CHECK=false
-pipeline_move_unchecked.expect     = \(write over an unread word\|read of a word that was written over\)
+pipeline_move_unchecked.expect     = read point moved back over more than a region
 
 PASSING = messages messages_delay_variation messages_beyond_tolerance pipeline
 FAILING = messages_without_late_rule messages_short_centre messages_narrow_centre messages_move_unchecked \

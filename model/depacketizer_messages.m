@@ -38,9 +38,9 @@ const
   DELAY_MAX: 3;
   FABRIC_SLOTS: 2;
 
-  -- delay variation in ticks that an in-order fabric must pass without an
-  -- underflow, overflow or ODU-AIS in the centre and run states (14 ticks
-  -- are 112 words); a wider one is checked for ownership and data only
+  -- delay variation in ticks (14 are 112 words) that an in-order fabric must
+  -- pass without an underflow, overflow or ODU-AIS in the centre and run
+  -- states, while a wider one is checked for ownership and data only
   TOLERANCE: 14;
   IN_ORDER_CLAIMS: !FAULTS & DELAY_MAX <= TOLERANCE;
 

@@ -289,6 +289,7 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
     underflow_found: boolean;
     cleared: boolean;
     restart: boolean;
+    moved: boolean;
     shift: move_t;
     fill_before: count_t;
     next_written: count_t;
@@ -343,6 +344,7 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
     -- an underflow found in the last cycle takes effect first
     cleared := false;
     restart := false;
+    moved := false;
     shift := 0;
     if underflow_seen then
       go_sync();
@@ -375,6 +377,7 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
             if state = CENTRE & !isundefined(move) then
               if move_fits then
                 shift := move;
+                moved := true;
                 state := RUN;
               else
                 restart := true;
@@ -403,6 +406,12 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
         shift := next_written + in_flight() - PAYLOAD_WORDS;
       endif;
       written := next_written - shift;
+
+      -- Prefill and centre decide at least a region, so a read point within
+      -- a region of the words decided is within the current stream too.
+      if moved then
+        assert issued() <= REGION "read point moved back over more than a region";
+      endif;
     endif;
 
     -- port register takes the offered word
