@@ -99,8 +99,10 @@ height for all five bands, halos included, and every bus along a row must pass
 there, because the macros block met1 to met4. Global routing then left 404 to
 1,176 gcell edges short of tracks in three runs, spread over all five bands
 (place-05). At 1.25:1 the bands get 358 um and 26 edges were short (place-06).
-At 1.2:1 they get 398 um, no edge is short, and the wire is the shortest of
-all the outlines tried (place-07). A taller outline is no way out: 1.3:1 with
+Keeping the middle half of each band free of cells brought 1.3:1 down to
+12 and 25 short edges in two placer draws, but the third left 2,572
+(place-08). At 1.2:1 the bands get 398 um, no edge is short in three draws,
+and the wire is the shortest of all the outlines tried (place-07). A taller outline is no way out: 1.3:1 with
 the height the larger side needs a core about 1,980 um wide, less than a row
 of three macros with its channels. Turning the assembly buffer macros by
 90 degrees would bring the row to 2,004 um, but their met4 supply pins would
