@@ -68,7 +68,7 @@ macros and their halos leave. The outline is computed from the netlist's cell
 area with every flop already counted as its scan twin, so that standard cells
 fill 55% of that area at the start of placement. The core then gets the width
 over height of ``target_aspect``, the rows go to its east edge, and the line
-column takes the width that is left. For the netlist of place-02 to place-07:
+column takes the width that is left. For the netlist of place-02 to place-08:
 
 .. list-table::
    :header-rows: 1
@@ -92,23 +92,23 @@ column takes the width that is left. For the netlist of place-02 to place-07:
    * - line column
      - 309.1 um
 
-The requirement asks for about 1.3:1, and we give 1.2:1. The rows fix both
-sums: the core is 1,846 um of macros plus the channels wide, and 1,666 um of
+The outline asked for is about 1.3:1, and we give 1.2:1. The rows tie both
+sides: the core is 1,846 um of macros plus the channels wide, and 1,666 um of
 macros plus the bands high. At 5.11 mm2 and 1.3:1 that leaves 317 um of
 height for all five bands, halos included, and every bus along a row must pass
 there, because the macros block met1 to met4. Global routing then left 404 to
 1,176 gcell edges short of tracks in three runs, spread over all five bands
 (place-05). At 1.25:1 the bands get 358 um and 26 edges were short (place-06).
-Keeping the middle half of each band free of cells brought 1.3:1 down to
-12 and 25 short edges in two placer draws, but the third left 2,572
-(place-08). At 1.2:1 the bands get 398 um, no edge is short in three draws,
-and the wire is the shortest of all the outlines tried (place-07). A taller outline is no way out: 1.3:1 with
-the height the larger side needs a core about 1,980 um wide, less than a row
-of three macros with its channels. Turning the assembly buffer macros by
-90 degrees would bring the row to 2,004 um, but their met4 supply pins would
-then run along the met5 straps instead of across them, so the grid could not
-reach them. The earlier outline, with the rows setting the width, was 1.09:1
-(place-04). The die stays well within its 7 mm2.
+Keeping the middle half of each band free of cells brought 1.3:1 down to 12
+and 25 short edges in two placer draws, but the third left 2,572 (place-08).
+At 1.2:1 the bands get 398 um, no edge is short in three draws, and the wire
+is the shortest of all the outlines tried (place-07). A taller outline is no
+way out: 1.3:1 with the height the larger side needs a core about 1,980 um
+wide, less than a row of three macros with its channels. Turning the assembly
+buffer macros by 90 degrees would bring the row to 2,004 um, but their met4
+supply pins would then run along the met5 straps instead of across them, so
+the grid could not reach them. The earlier outline, with the rows setting the
+width, was 1.09:1 (place-04). The die stays well within its 7 mm2.
 
 The spare height (398 um) is shared 14, 20, 32, 20 and 14% among the bands
 from south to north. The bands between rows carry the reads or writes of two
