@@ -277,10 +277,10 @@ A chain holds at most 2,000 flops. It never ends on the first stage of a
 synchronizer, found by name (``stage[0]`` of a ``sync_bits``, ``first`` of a
 ``reset_sync``) or as a flop whose data comes from a flop of another domain; if
 the walk would end on one, the last other flop of the chain is moved to its
-end. Stitching comes after setup repair because the repair treats the untimed scan data pins as free
-loads and rebuilt logic onto them, which broke 13 of 16 chains in place-d. The
-scan enable then gets its buffer tree from slew repair, which
-``flow/place.tcl`` runs with the test ports included.
+end. Stitching comes after setup repair because the repair treats the untimed
+scan data pins as free loads and rebuilt logic onto them, which broke 13 of 16
+chains in place-d. The scan enable then gets its buffer tree from slew repair,
+which ``flow/place.tcl`` runs with the test ports included.
 
 Checks
 ------
