@@ -74,7 +74,7 @@ views: $(SRAM_LIBS) $(SRAM_LEFS)
 
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
 
 $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
