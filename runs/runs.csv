@@ -12,3 +12,4 @@ place-05,place,0.477,0.000,0.143,404,,5207293
 place-06,place,0.284,0.000,0.146,26,,5211658
 place-07,place,0.880,0.000,0.383,0,,5209091
 place-08,place,0.255,0.000,0.141,25,,5207293
+place-09,place,1.463,0.000,0.391,0,,5209091
