@@ -13,3 +13,5 @@ place-06,place,0.284,0.000,0.146,26,,5211658
 place-07,place,0.880,0.000,0.383,0,,5209091
 place-08,place,0.255,0.000,0.141,25,,5207293
 place-09,place,1.463,0.000,0.391,0,,5209091
+place-10,place,1.173,0.000,0.359,12,,5207000
+place-11,place,0.812,0.000,0.481,8,,5207000
