@@ -6,7 +6,8 @@ gcell edges, but they carried the 10,300 repair buffers that place-09 removed.
 place-10 repeats the 1.3:1 outline (die 2,597.6 x 2,004.6 um) with place-09's
 constraints and views. place-11 widens the inner SRAM channels from 100 to
 110 um, because place-10's two tightest spots lay at the mouth of the first
-channel, beside the east edge of the lane 2 and lane 3 bank 0 macros.
+channel: in the centre band and at the top of the lane 3 row, beside the
+east edge of the bank 0 macros.
 
 .. code-block:: text
 
@@ -48,6 +49,6 @@ Wider channels take height from the bands, which are the real bottleneck at
 1.3:1, so place-11 is worse. place-10 comes close but still overflows, so the
 committed outline stays at place-09's 1.2:1 for the first routing. The
 outline is fixed at RTL freeze; the 1.3:1 target stays open until then, with
-place-10 as the starting point (its hot spots are the centre band and the
-north band at x of about 1,100 to 1,160 um, the corner where the bank 0
-macros' port 1 address pins sit).
+place-10 as the starting point (its hot spots lie at x of about 1,100 to
+1,160 um, beside the east edge of the bank 0 macros, where their port 1
+address pins sit).
