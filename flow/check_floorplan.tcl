@@ -237,7 +237,6 @@ proc clock_port {net} {
   }
   return ""
 }
-set scan_masters [dict values $scan_twins]
 
 # Next scan data pin, or the scan output, behind a net and any buffers or inverter pairs
 # that repair put on it; the count of inverters on the way comes back too

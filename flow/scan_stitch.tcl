@@ -1,7 +1,6 @@
 # Scan stitching by location, one clock domain a chain, sourced by the placement step
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set scan_masters [dict values $scan_twins]
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {net} {

@@ -68,6 +68,14 @@ foreach {plain twin drives} {
     dict set scan_twins sky130_fd_sc_hd__${plain}_$drive sky130_fd_sc_hd__${twin}_$drive
   }
 }
+
+# Repair may resize a scan flop before the chains are stitched, so every drive counts
+set scan_masters {}
+foreach {twin drives} {sdfrtp {1 2 4} sdfxtp {1 2 4} sdfstp {1 2 4} sdfrbp {1 2} sdfxbp {1 2} sedfxtp {1 2 4}} {
+  foreach drive $drives {
+    lappend scan_masters sky130_fd_sc_hd__${twin}_$drive
+  }
+}
 set scan_enable_port scan_en
 
 # Power grid
