@@ -179,6 +179,31 @@ Later changes
        the read point; 10 us is stated
      - ``test=delay_variation`` (exists); ``make model``, which passes 112
        words of variation (exists)
+   * - the centre state read the buffer and kept its fill between 0 and 128
+       words, so a 10 us variation that starts at its lowest delay emptied it
+       after 5.8 us of rise, and the path resynchronized before it had centred
+       anything
+     - high
+     - in the centre state the read point moves without reading and may pass
+       the write point, the fill is signed with limits of 192 and -64 words,
+       and the move is made at the last word of the 32nd packet; this
+       supersedes the cut of the move at both ends
+     - ``make model``, which finds the emptying with the earlier limits and
+       passes 112 words with the new ones (exists); replay of
+       ``tests/cases/depacketizer_variation_from_lowest.txt`` (planned)
+   * - with the move uncut at the last word of the 32nd packet, a gap of three
+       at the highest fill of the centre state, or an in-order variation of
+       12.3 us that ends at its highest fill, leaves more than 128 words
+       behind the read point, and the mapper sends words already written over
+     - high
+     - a 32nd packet whose header fill less the move fails the run state's
+       fit test resynchronizes at its last word instead of moving the read
+       point; the RTL does not have this check yet
+     - ``make model``, which finds the fault without the check and passes
+       with it (exists); replay of
+       ``tests/cases/depacketizer_move_overrun.txt``,
+       ``tests/cases/depacketizer_wide_variation.txt`` and
+       ``tests/cases/depacketizer_centre_end_gap.txt`` (planned)
    * - with 8 paths completing on the same word, the assembly buffer tolerates
        only about 0.25 us of ``fab_tx_ready`` low, not the 0.5 us of the plan
      - medium
@@ -195,7 +220,9 @@ Later changes
        start (exist)
 
 The protocol models added rules of their own to the depacketizer: a gap in
-prefill resynchronizes, the move at the end of the centre state is cut at
-both ends, and the fill counts of the sequence decision and of the mapper are
-fixed. They are given with their failing cases and tests in the
-*Tukums-ODUSAR protocol model*, section Findings.
+prefill resynchronizes, the last packet of the centre state must pass the run
+state's fit test after the move, and the fill counts of the sequence decision
+and of the mapper are fixed. The check of the last centre packet replaces a
+cut of the move at both ends, which belonged to the earlier centre state.
+They are given with their failing cases and tests in the *Tukums-ODUSAR
+protocol model*, section Findings.

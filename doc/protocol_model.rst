@@ -17,26 +17,27 @@ minutes at most a run). It is not part of CI.
 Rules for the specification
 ---------------------------
 
-The depacketizer follows these rules. Rules 1, 2 and 7 change or add to the
-interface; the others settle what it leaves open.
+The depacketizer must follow these rules. Rule 7 changes the interface and
+the RTL as built. The interface already holds rules 1 and 2, and the others
+settle what it leaves open.
 
 1. **A gap in the prefill state resynchronizes.** In prefill a packet with
    1 <= ``d`` <= 3 is taken as the first packet of a new prefill, as for
-   ``d`` >= 4. If the gap were filled, a gap of three at the end of prefill
-   would leave 112 words instead of 64, the centre state would start with 16
-   words of headroom, and a small change of the fabric delay would overflow it
-   before anything had been centred. With the rule, prefill always ends at
-   exactly 64 words.
+   ``d`` >= 4. With the rule, prefill always ends at exactly 64 words, and
+   the centre state has its whole 128 words of room above the start level.
+   If the gap were filled, prefill could end at 112 words, and a fall of the
+   fabric delay by six packet times (8.9 us, within the tolerance) would take
+   the centre state above its ceiling of 192 words.
 2. **A far end stays silent for at least one multiframe before it starts
    again.** The far end's start rule (a whole multiframe received after
    provisioning or loss of frame) gives at least 97.5 us with no packet of the
    path. That is longer than the delay variation (10 us), so no packet of the
    old stream arrives after the first one of the new stream, and longer than
-   the buffer (13.2 us), so a path in the centre or run state always
-   underflows to sync in the gap. Only a path in prefill, which reads nothing,
-   still holds the old stream when the new one arrives. The rules below rely
-   on this, and the integration notes must state it for a far end of another
-   make.
+   the centre state's whole range from 192 words down to -64 (26.3 us), so a
+   path in the centre or run state always underflows to sync in the gap.
+   Only a path in prefill, which reads nothing, still holds the old stream
+   when the new one arrives. The rules below rely on this, and the
+   integration notes must state it for a far end of another make.
 3. **The fourth late packet in a row resynchronizes.** A far end that starts
    again while the path is in prefill, and whose start packet is lost, sends
    1, 2, 3 and so on, which the path sees as late. Without the rule the path
@@ -56,37 +57,54 @@ interface; the others settle what it leaves open.
    has read. Words in flight must count, or a gap packet that follows the
    packet before it with no idle cycle is judged to fit when it does not, and
    overwrites unread words.
-7. **The move at the end of the centre state is cut at both ends.** The move
-   is made in the sequence decision of the 32nd packet, after its fill has
-   joined ``Fmin`` and ``Fmax``. A move back goes no further than leaves room
-   for that packet and its ODU-AIS (fill after the move plus 16 (d + 1) at
-   most 128). A move forward goes no further than the last word that the
-   buffer holds. Uncut, a 32nd packet with a gap of three after a wide
-   variation overwrites unread words, and a forward move after a low last
-   fill points the mapper at a word that is still being written.
-8. The centre state reads more than a region (32 x 16 = 512 words against
-   128), so nothing written in prefill ever reaches the client. This is what
-   makes rules 1 to 3 safe where prefill holds the end of one stream and the
-   start of the next, and it must hold if the centre length ever changes.
-9. The mapper reads only words that the buffer holds, that is, whose write
-   ended in an earlier cycle. It finds the buffer empty when it needs a word
-   and none is held. The underflow takes effect in the next cycle: the path
-   goes to sync, the rest of a packet being written is discarded, and a
-   header decided in that cycle is taken in sync as the first packet.
+7. **The last packet of the centre state must fit the run state after the
+   move.** The read point moves at the last word of the 32nd packet, once the
+   packet and its ODU-AIS are counted, and the move is not cut. If the
+   packet's header fill less the move is above 112 - 16 ``d``, which is the
+   fit test the packet would meet in the run state, the read point does not
+   move. The path resynchronizes at the packet's last word instead, taking
+   the packet as the first (counted in ``TX_RESYNCS``). Without the rule, a
+   32nd packet with a gap of three at the highest fill of the state, or an
+   in-order variation a little over 112 words that ends at its highest fill,
+   leaves more than 128 words between the read point and the write point,
+   and the mapper sends words that were already written over. A forward move
+   past the write point needs no rule, because the mapper then finds no word
+   and the path underflows to sync. The test uses the header fill, so it is
+   cautious by the words read between the header and the packet's last word
+   (about 2, or 7 after a gap of three). Within the tolerance and with no
+   loss it never acts.
+8. The centre state moves the read point past more than a region (32 x 16 =
+   512 words against 128), so nothing written in prefill ever reaches the
+   client. This is what makes rules 1 to 3 safe where prefill holds the end
+   of one stream and the start of the next, and it must hold if the centre
+   length ever changes.
+9. In the run state the mapper reads only words that the buffer holds, that
+   is, whose write ended in an earlier cycle. It finds the buffer empty when
+   it needs a word and none is held. The underflow takes effect in the next
+   cycle: the path goes to sync, the rest of a packet being written is
+   discarded, and a header decided in that cycle is taken in sync as the
+   first packet. In the centre state the mapper reads nothing. Its read point
+   moves at the line rate, and the path underflows to sync in the same way
+   when the mapper needs a word and finds the fill at -64 or lower.
 10. A resynchronization clears the buffer by setting the read point to the
     write point, which already counts every word decided. Words still in the
     write pipeline then land behind the read point and are never read.
 11. ``fab_rx_ready`` is low only while ODU-AIS words are written and the
     word after the header already waits in the port register, so for a gap of
-    ``d`` packets it is low for at most 16 ``d`` cycles (48 at most, within the
-    interface's 64).
+    ``d`` packets it is low for at most 16 ``d`` cycles in the model. The
+    block adds one cycle for the payload word still in stage A, which gives
+    the interface's 1 + 16 ``d`` (49 at most, within its 64).
 12. A packet that overtakes another in the fabric makes the overtaken one
     lost: the gap is filled with ODU-AIS and the late packet dropped, or, four
     or more ahead, the path resynchronizes. The tolerated delay variation is
     for a fabric that keeps each path's packets in order.
 13. With an in-order fabric, a delay variation of up to 112 words of fill
     (11.5 us) passes without loss when its extremes occur in the centre
-    state. The interface's 10 us keeps a margin of 15 words over that.
+    state, wherever the centre state starts within it. The first header of
+    the centre state finds about 48 words, 112 above the floor of -64, and
+    the move puts the header fill of the middle delay at 56, in the middle of
+    the run state's 0 to 112. The interface's 10 us keeps a margin of 15
+    words over that.
 
 Models
 ------
@@ -118,27 +136,33 @@ still collide.
      - 128, 64, 56 words
      - 16, 8, 7 units
      - 32, 16, 14 words
+   * - limits of the centre state
+     - 192, -64 words
+     - 24, -8 units
+     - 48, -16 words
    * - packets of the centre state
      - 32
-     - 8, still a whole region read (rule 8)
-     - 4, still more than a region written
+     - 8, still a whole region moved past (rule 8); 12 in the runs beyond
+       the tolerance
+     - 4, still a whole region written
    * - largest gap filled, late limit
      - 3, 4
      - 3, 4
-     - 3, 4
+     - 3, left out
    * - time
      - core cycles
-     - ticks of half a packet time, one unit read a tick
+     - ticks of half a packet time, the read point one unit a tick
      - core cycles, at most one read a cycle
    * - fabric
      - any
      - delay 0 to 3 ticks, 2 packets in flight, 3 faults a run (losses,
        duplicates, overtaking, outages); or in order, no faults, delay 0 to
-       13 ticks
+       14 ticks (16 beyond the tolerance)
      - any spacing of words, back to back allowed
    * - far-end restart gap
      - one multiframe
-     - 18 ticks, longer than the buffer and the delay
+     - the delay bound and 34 ticks, longer than the centre state's range
+       and the delay
      - not modelled
 
 Message model
@@ -152,12 +176,21 @@ any packet it holds, deliver it twice, lose it, or lose everything sent
 during an outage (one fault, so that a wrap of the sequence numbers stays
 within the budget), and must deliver or lose each packet within the delay
 bound. The depacketizer takes each packet in one step by the decision table.
-The mapper reads a unit a tick in the centre and run states. A packet or a
-write in a state that the table does not name is an error.
+The mapper moves the read point a unit a tick in the centre state without
+reading, and reads a unit a tick in the run state. The last centre packet
+makes the move after its units are written. A packet or a write in a state
+that the table does not name is an error.
 
 Packet numbers are held as the number of packets the far end has sent since,
 so that the model does not count the same situation once for every absolute
 number.
+
+The runs beyond the tolerance take 12 centre packets. An in-order fabric can
+bring packets forward by at most one packet time each, so with 8 the delay
+can fall by only 14 ticks within the centre state, and a wider variation
+never ends at its highest fill there. The in-order checks of the centre and
+run states apply up to 14 ticks (``TOLERANCE``), and a wider run checks
+ownership and data only.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -165,12 +198,22 @@ Pipeline model
 ``model/depacketizer_pipeline.m`` follows one path cycle by cycle. The fabric
 offers a word or not in each cycle and holds it until ``fab_rx_ready`` takes
 it. The port register holds each accepted word, and the sequence decision is
-made while it holds a header. ODU-AIS words and payload words go through two
-write stages to the macro, which has a word at the end of the second, so a
-word written in one cycle can be read in the next. ``fab_rx_ready`` is a
+made while it holds a header. It sees only the class of ``d``, and the late
+count is left out, since the fourth late packet resynchronizes exactly as a
+start packet does. ODU-AIS words and payload words go through two write
+stages to the macro, which has a word at the end of the second, so a word
+written in one cycle can be read in the next. ``fab_rx_ready`` is a
 register, low while ODU-AIS words are issued. The mapper may read a word in
-any cycle of the centre and run states. The fill is kept as words the macro
-holds counted from the read point, plus the words in the write stages.
+any cycle of the run state, and may move the read point in any cycle of the
+centre state. The last centre packet makes its move, or the new prefill of
+rule 7, in the cycle in which its last payload word is issued. The fill is
+kept, signed, as words the macro holds counted from the read point, plus the
+words in the write stages.
+
+Every range in the models lies within -128 to 127. With a wider one the
+verifier that rumur generates widens its scalar type but not its raw type,
+and a ruleset parameter with a negative lower bound then stops after its
+first value, so the run explores a handful of states and reports no error.
 
 Properties
 ~~~~~~~~~~
@@ -183,12 +226,14 @@ Properties
      - message model
      - pipeline model
    * - ownership
-     - no unit is written while it holds an unread unit; no unit is read that
-       was never written or was cleared; the move at the end of the centre
-       state lands on units of the current stream
-     - no word is written while it holds an unread word; the mapper reads no
-       word that the macro does not hold; the move keeps the read point within
-       the written words and the current stream
+     - outside the centre state, which reads nothing, no unit is written
+       while it holds an unread unit; in the run state no unit is read that
+       was written over, never written or cleared, which covers a move onto
+       another stream
+     - in the run state no word is written while it holds an unread word, and
+       the mapper reads no word that the macro does not hold or that was
+       written over; after the move the words decided from the read point fit
+       in the region, which keeps the read point within the current stream
    * - data
      - in the run state each unit read is the right half of the packet with
        the right number (five bits, so a wrap alias is caught) or ODU-AIS for
@@ -202,13 +247,16 @@ Properties
      - words are written in the order decided, one a cycle
    * - progress
      - once the fabric has made its last fault, the path is in the run state
-       within 15 packets (3 late, 4 of prefill, 8 of the centre state); no
-       state is without a next step; with an in-order fabric, no underflow,
-       overflow, ODU-AIS or resynchronization in the run state while the delay
-       stays within what the centre state saw
+       within 3 late packets, 4 of prefill and those of the centre state; no
+       state is without a next step; with an in-order fabric whose delay
+       varies by 14 ticks at most, no underflow or resynchronization in the
+       centre state while the far end sends, and no underflow, overflow,
+       ODU-AIS or resynchronization in the run state while the delay stays
+       within what the centre state saw
      - ``fab_rx_ready`` is low for at most 3 packets of words in a row (12
-       in the model, 48 in the block); no word is taken while the port
-       register is full; no state is without a next step
+       in the model, 48 and the cycle of stage A in the block); no word is
+       taken while the port register is full; no state is without a next
+       step
 
 Findings
 --------
@@ -227,8 +275,10 @@ Findings
        model's form of 32,767 packets); passes with the rule
      - ``tests/cases/depacketizer_restart_in_prefill.txt``
    * - gap of three at the end of prefill, then a change of the fabric delay
-     - the interface's rules (``messages_with_gap_fill_in_prefill``)
-     - prefill ended at 112 words and the centre state overflowed; rule 1
+     - the interface's rules of the time, with the earlier centre state
+       (``messages_with_gap_fill_in_prefill``, no longer run)
+     - prefill ended at 112 words and the centre state, then kept between 0
+       and 128, overflowed; rule 1
      - ``tests/cases/depacketizer_gap_in_prefill.txt``
    * - old and new stream joined in prefill after a lost start packet
      - centre state shorter than a region (``messages_short_centre``)
@@ -237,18 +287,33 @@ Findings
      - ``tests/cases/depacketizer_splice_in_prefill.txt``
    * - gap packet right behind the packet before, buffer near full
      - decision on written words only (``pipeline_decision_on_written``)
-     - ODU-AIS written over an unread word; rule 6
+     - ODU-AIS written over an unread word, or at the end of the centre
+       state a move that left more than a region behind the read point;
+       rule 6
      - ``tests/cases/depacketizer_gap_behind_packet.txt``
    * - buffer nearly empty as a packet arrives
      - mapper counting words in the write stages (``pipeline_mapper_on_issued``)
      - read of a word in the cycle it was written; rule 9
      - ``tests/cases/depacketizer_read_behind_write.txt``
-   * - 32nd centre packet with a gap of three after a wide variation
-     - the interface's move (``pipeline_move_unclamped``)
-     - a move back left too little room, and the packet overwrote unread
-       words; a forward move after a low last fill passed the written words;
+   * - in-order variation of 10 us that starts at the lowest delay
+     - the earlier centre state, 0 to 128 words (``messages_narrow_centre``)
+     - the centre state ran empty before it had centred anything, from 7
+       ticks (5.8 us) on; the interface's limits of 192 and -64 pass
+     - ``tests/cases/depacketizer_variation_from_lowest.txt``
+   * - 32nd centre packet with a gap of three at the highest fill of the
+       state
+     - the move as built (``pipeline_move_unchecked``)
+     - the move left more than a region of decided words ahead of the read
+       point, so that the packet's last writes land on words not yet read;
        rule 7
-     - ``tests/cases/depacketizer_centre_end_gap.txt``
+     - ``tests/cases/depacketizer_move_overrun.txt`` (move forward),
+       ``tests/cases/depacketizer_centre_end_gap.txt`` (move back)
+   * - in-order variation of 15 or 16 ticks (12.3 or 13.2 us) that ends at
+       its highest fill
+     - the move as built, 12 centre packets (``messages_move_unchecked``)
+     - the mapper read a unit that was written over, where the interface
+       promises a resynchronization; rule 7
+     - ``tests/cases/depacketizer_wide_variation.txt``
 
 The first finding is the reviewed fault of a far-end restart during prefill;
 the model finds it without the late rule and passes with it. While we built
@@ -256,18 +321,40 @@ the message model, a first version that took the expected number as one
 above the old one, rather than one above the packet written, gave a false
 alias after a restart; that was a fault of the model, not of the rules.
 
-The delay variation was run at 12 to 16 ticks of an in-order fabric: 12 to 15
-ticks (9.9 to 12.3 us) passed, and 16 ticks (13.2 us, the whole region) failed
-with an underflow inside the variation that the centre state had seen. The
-model counts the fill in half packets, so its limit lies within a unit of the
-112 words of rule 13.
+The centre state of the earlier interface read the buffer and kept its fill
+between 0 and 128 words. Its first header finds about 48 words, so a
+variation that starts at the lowest delay emptied it after 5.8 us of rise,
+and the 10 us of the interface could not be met. The interface now lets the
+read point pass the write point in the centre state, with limits 64 words
+beyond the run state's on either side, and makes the move at the last word
+of the 32nd packet. The old rule 7 cut the move at both ends, at the
+sequence decision. Its forward cut is no longer needed, since a read point
+past the write point now underflows at once, and its back cut no longer
+fits, since the packet's own words are already counted when the move is
+made. The check of the new rule 7 takes its place. The RTL as built makes
+the move without the check, and the three tests of rule 7 are written to
+catch that.
+
+With the wider centre state the fault runs, whose delay varies by 3 ticks,
+no longer overflow after a gap filled in prefill, so that run was dropped.
+Rule 1 stays because a prefill that ended at 112 words would start the
+centre state 80 words below the highest header fill that still fits (176),
+fewer than the 97 words of a 10 us fall of the delay.
+
+The delay variation was run at 12 to 16 ticks of an in-order fabric with 8
+centre packets. Up to 14 ticks (11.5 us) passed, and 15 and 16 ticks failed
+with an underflow in the centre state at its floor. The model counts the
+fill in half packets, so its limit lies within a unit of the 112 words of
+rule 13. With 12 centre packets, 14 ticks pass with and without rule 7 in
+the same 6,354,774 states, so the rule never acts there. Without it 15 ticks
+already fail, and with it 16 ticks pass (``messages_beyond_tolerance``).
 
 What the models leave out
 -------------------------
 
 * Other paths. They share fab_rx and the write port, so one path's ODU-AIS
-  fill holds the others' packets back for up to 48 cycles; the 64-cycle limit
-  of the interface is per fill and is not checked across paths.
+  fill holds the others' packets back for up to 49 cycles; the 64-cycle
+  limit of the interface is per fill and is not checked across paths.
 * Malformed packets, packets for paths not provisioned, provisioning changes
   and resets.
 * Clock offset between the far end and the mapper, and the justification
@@ -278,21 +365,26 @@ What the models leave out
   bit stand for.
 * In the message model: more than 3 fabric faults in one run, more than 2
   packets in flight or 3 ticks of delay in the runs with faults, faults in
-  the delay-variation run, and a far end that stops in the centre or run
-  state (its gap always ends in an underflow to sync, which outages reach
-  too). One run with 4 ticks of delay and 3 packets in flight passed in
-  38.6 million states and 295 s, before the move was cut; it is too close to
-  the time limit for ``make model``.
-* In the pipeline model: sequence numbers (only the class of ``d``), the
-  far-end restart, and the counters.
+  the in-order runs, and a far end that stops in the centre or run state
+  (its gap always ends in an underflow to sync, which outages reach too).
+  The runs with faults do not reach the case of rule 7, which needs a wider
+  variation; the in-order runs and the pipeline model do.
+* In the pipeline model: sequence numbers (only the class of ``d``), the late
+  count, the far-end restart and the counters. The block counts a packet's
+  words in the write pointer at its last word, and the model as they are
+  issued, so the model's mapper may read a word of a packet sooner than the
+  block's; the model's floor of the centre state is on the words issued.
 
 Run times
 ---------
 
-``make model`` on two threads took 4 min 39 s and 5 min 0 s in two runs. The
-passing runs explore the same states every time. A counterexample run stops
-at its first error, so its state count and time vary from run to run with
-the two threads; the figures are from the first run.
+``make model`` on two threads took 9 min 45 s. The passing runs explore the
+same states every time, and their times varied by up to 21 s over three
+runs. The pipeline model is the longest, at 191 to 212 s, so it is the one
+to cut down first if it grows. A counterexample run stops at its first
+error, so its state count and time vary from run to run with the two
+threads. ``pipeline_decision_on_written`` can stop at either of its two
+assertions, and the Makefile accepts both.
 
 .. list-table::
    :header-rows: 1
@@ -303,40 +395,48 @@ the two threads; the figures are from the first run.
      - time
    * - ``messages``
      - pass
-     - 13,494,210
-     - 90 s
-   * - ``messages_delay_variation`` (13 ticks, in order)
+     - 21,218,590
+     - 133 s
+   * - ``messages_delay_variation`` (14 ticks, in order)
      - pass
-     - 1,705,658
-     - 15 s
+     - 2,702,786
+     - 21 s
+   * - ``messages_beyond_tolerance`` (16 ticks, in order, 12 centre packets)
+     - pass
+     - 9,885,338
+     - 88 s
    * - ``pipeline``
      - pass
-     - 7,274,558
-     - 83 s
+     - 19,459,126
+     - 203 s
    * - ``messages_without_late_rule``
      - counterexample
-     - 83,629
-     - 1 s
-   * - ``messages_with_gap_fill_in_prefill``
-     - counterexample
-     - 108,742
+     - 79,582
      - under 1 s
    * - ``messages_short_centre``
      - counterexample
-     - 640,344
-     - 3 s
+     - 130,408
+     - 1 s
+   * - ``messages_narrow_centre`` (12 ticks, in order)
+     - counterexample
+     - 103,595
+     - 1 s
+   * - ``messages_move_unchecked`` (16 ticks, in order, 12 centre packets)
+     - counterexample
+     - 2,019,192
+     - 15 s
    * - ``pipeline_decision_on_written``
      - counterexample
-     - 1,587,319
-     - 13 s
+     - 4,251,471
+     - 33 s
    * - ``pipeline_mapper_on_issued``
      - counterexample
-     - 11,305
-     - under 1 s
-   * - ``pipeline_move_unclamped``
+     - 3,832,248
+     - 32 s
+   * - ``pipeline_move_unchecked``
      - counterexample
-     - 4,687,816
-     - 53 s
+     - 4,312,878
+     - 37 s
 
 Test case format
 ----------------

@@ -34,7 +34,7 @@ messages_move_unchecked.set        = FAULTS=false FAULT_BUDGET=0 DELAY_MAX=16 FA
 messages_move_unchecked.expect     = read of a unit that was written over
 pipeline_decision_on_written.model  = depacketizer_pipeline.m
 pipeline_decision_on_written.set    = DECISION_COUNTS_ISSUED=false
-pipeline_decision_on_written.expect = write over an unread word
+pipeline_decision_on_written.expect = \(write over an unread word\|read point moved back over more than a region\)
 pipeline_mapper_on_issued.model    = depacketizer_pipeline.m
 pipeline_mapper_on_issued.set      = MAPPER_COUNTS_ISSUED=true
 pipeline_mapper_on_issued.expect   = read of a word the macro does not have yet
