@@ -369,8 +369,11 @@ to -64. The fill at each accepted packet's sequence decision is recorded as
 ``Fmin`` and ``Fmax`` over the state. At the last word of the 32nd packet the
 read point moves forward by ``floor((Fmin + Fmax) / 2) - 56`` words (back,
 where that is negative), so that the observed variation is centred in the
-buffer, and client data starts at the new read point. The packet that ends
-prefill is not one of the 32. The tolerance below is for a fabric that keeps
+buffer, and client data starts at the new read point. If the header fill of
+the 32nd packet less this move is above 112 - 16 ``d``, the read point does not
+move; the path resynchronizes at the packet's last word instead, taking the
+packet as the first (counted in ``TX_RESYNCS``). The packet that ends prefill
+is not one of the 32. The tolerance below is for a fabric that keeps
 each path's packets in order, and for a far end that stays silent for at
 least one multiframe before it starts again. As a result, a fabric
 delay that varies by up to 10 us peak to peak, whose extremes occur within the
