@@ -1,0 +1,340 @@
+# Clock tree: regional gates beside the root, trees, timing repair at ss and ff
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+read_db $::env(IN)
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+set fast_libs [list \
+  $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $view_dir/$jitter_macro.lib \
+  $view_dir/$assembly_macro.lib]
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(ODUSAR_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Centre band: the gap between the second and third SRAM rows
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set macro_rows [$box yMin] [$box yMax]
+  }
+}
+set bottoms [lsort -integer [dict keys $macro_rows]]
+set row_bottoms {}
+foreach bottom $bottoms {
+  if {[llength $row_bottoms] == 0 || $bottom - [lindex $row_bottoms end] > 100 * $dbu} {
+    lappend row_bottoms $bottom
+  }
+}
+set band_low 0
+foreach bottom $bottoms {
+  if {$bottom < [lindex $row_bottoms 2]} {
+    set band_low [expr {max($band_low, [dict get $macro_rows $bottom])}]
+  }
+}
+set band_high [lindex $row_bottoms 2]
+set core [$block getCoreArea]
+set trunk_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set trunk_y [expr {($band_low + $band_high) / 2}]
+puts [format "centre band: y %.1f to %.1f um, trunk at %.1f %.1f um" \
+  [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}] \
+  [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]]
+
+# Regional gates
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $gate_master && [string match u_clock_control.* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+puts "regional gates: [llength $gates]"
+
+# Gates in a block of four rows around the trunk point, clock pins inward
+set columns [expr {int(ceil([llength $gates] / 4.0))}]
+set gate_width [[[lindex $gates 0] getMaster] getWidth]
+set row_pitch [expr {round($row_height * $dbu)}]
+set site_pitch [expr {round($site_width * $dbu)}]
+set x0 [expr {$trunk_x - $columns * ($gate_width + 2 * $site_pitch) / 2}]
+set x0 [expr {$x0 - ($x0 - [$core xMin]) % $site_pitch}]
+set y0 [expr {$trunk_y - 2 * $row_pitch}]
+set y0 [expr {$y0 - ($y0 - [$core yMin]) % $row_pitch}]
+set index 0
+foreach gate $gates {
+  set column [expr {$index % $columns}]
+  set row [expr {$index / $columns}]
+  set x [expr {$x0 + $column * ($gate_width + 2 * $site_pitch)}]
+  set y [expr {$y0 + $row * $row_pitch}]
+  set orientation [expr {(($y - [$core yMin]) / $row_pitch) % 2 ? "MX" : "R0"}]
+  $gate setOrient $orientation
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr index
+}
+# Enable registers and the reset synchronizer beside the gates
+set neighbours {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_clock_control\.(.*_enable|u_core_reset_sync\.)} $name] && ![[$inst getMaster] isBlock]} {
+    lappend neighbours $inst
+  }
+}
+set y [expr {$y0 + 4 * $row_pitch}]
+set x $x0
+foreach inst $neighbours {
+  $inst setLocation $x $y
+  set x [expr {$x + [[$inst getMaster] getWidth] + $site_pitch}]
+  if {$x > $x0 + $columns * ($gate_width + 2 * $site_pitch)} {
+    set x $x0
+    set y [expr {$y + $row_pitch}]
+  }
+}
+puts "registers moved beside the gates: [llength $neighbours]"
+
+# Trunk: a buffer at the pin, the root beside the gates, and the root of the
+# ungated branch. Later the tree builder gets only the nets below,
+# so that it keeps these
+set clock_port [$block findBTerm core_clk]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set um_x [expr {double($trunk_x) / $dbu}]
+set um_y [expr {double($trunk_y) / $dbu}]
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set free_loads {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[[$iterm getInst] getMaster] ne [[lindex $gates 0] getMaster]} {
+    lappend free_loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+  }
+}
+set root [insert_buffer -buffer_cell $trunk_buffer -net core_clk \
+  -location [list [expr {$um_x - 20}] $um_y] -buffer_name clock_root -net_name clock_trunk]
+set free_root [insert_buffer -buffer_cell $trunk_buffer -load_pins $free_loads \
+  -location [list [expr {$um_x - 20}] [expr {$um_y - 2 * $row_height}]] \
+  -buffer_name clock_free_root -net_name clk_free]
+set input_buffer [insert_buffer -buffer_cell $trunk_buffer -net core_clk \
+  -location [list [expr {double($pin_x) / $dbu - 30}] [expr {double($pin_y) / $dbu}]] \
+  -buffer_name clock_input -net_name clock_trunk_east]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+# Trees below the gates and the free root, and for the line and APB clocks. The
+# tree builder balances none of these against each other; that is done below
+set branch_roots {}
+foreach gate $gates {
+  lappend branch_roots [$gate findITerm GCLK]
+}
+foreach iterm [$free_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend branch_roots $iterm
+  }
+}
+set tree_nets [lmap iterm $branch_roots {[$iterm getNet] getName}]
+lappend tree_nets otn_rx_clk otn_tx_clk apb_clk
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew 0.3 -no_gate_clones -no_tree_balance
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Register and macro clock pins below a net, through the tree's buffers
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[branch_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Balance the branches: delay cells at the top of each early branch, just
+# below its gate, so that the gates themselves still see one trunk arrival
+set branch_pins {}
+foreach iterm $branch_roots {
+  lappend branch_pins [branch_sinks [$iterm getNet]]
+}
+# Delay that each cell adds at ss behind a gate, as measured in this tree
+set delay_cells {
+  0.90 sky130_fd_sc_hd__clkdlybuf4s50_1
+  0.50 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.35 sky130_fd_sc_hd__clkdlybuf4s18_1
+  0.18 sky130_fd_sc_hd__clkbuf_4
+  0.11 sky130_fd_sc_hd__clkbuf_2
+}
+set balance_tolerance 0.06
+set delay_count 0
+set db [ord::get_db]
+set target [tcl::mathfunc::max {*}[lmap pins $branch_pins {mean_latency $pins}]]
+set last_cell [lrepeat [llength $branch_roots] ""]
+set settled [lrepeat [llength $branch_roots] 0]
+for {set round 0} {$round < 16} {incr round} {
+  set latencies [lmap pins $branch_pins {mean_latency $pins}]
+  set changed 0
+  for {set branch 0} {$branch < [llength $branch_roots]} {incr branch} {
+    set branch_root [lindex $branch_roots $branch]
+    set latency [lindex $latencies $branch]
+    set short [expr {$target - $latency}]
+    set last [lindex $last_cell $branch]
+
+    # Overshoot: the last cell takes the next smaller delay, or goes
+    if {$short < -$balance_tolerance && $last ne ""} {
+      set smaller ""
+      set found 0
+      foreach {delay name} $delay_cells {
+        if {$found} {
+          set smaller $name
+          break
+        }
+        if {$name eq [[$last getMaster] getName]} {
+          set found 1
+        }
+      }
+      if {$smaller ne ""} {
+        $last swapMaster [$db findMaster $smaller]
+      } else {
+        remove_buffers [list [$last getName]]
+        incr delay_count -1
+      }
+      lset last_cell $branch ""
+      lset settled $branch 1
+      incr changed
+      continue
+    }
+    if {$short < $balance_tolerance || [lindex $settled $branch]} {
+      continue
+    }
+    set cell ""
+    foreach {delay name} $delay_cells {
+      if {$delay <= $short} {
+        set cell $name
+        break
+      }
+    }
+    if {$cell eq ""} {
+      continue
+    }
+    lassign [[$branch_root getInst] getLocation] x y
+    set inst [insert_buffer -buffer_cell $cell -net [[$branch_root getNet] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $row_height}]] \
+      -buffer_name clock_balance -net_name clock_balance]
+    lset last_cell $branch [$block findInst [get_name $inst]]
+    incr changed
+    incr delay_count
+  }
+  puts [format "balance round %d: branches %.3f to %.3f ns against %.3f, %d changes" \
+    $round [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target $changed]
+  if {$changed == 0} {
+    break
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "balance: $delay_count delay cells"
+
+# Trunk nets at double width and spacing, and the hand-built cells kept as they are
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets [list core_clk]
+foreach buffer [list $input_buffer $root] {
+  foreach iterm [[$block findInst [get_name $buffer]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend trunk_nets [[$iterm getNet] getName]
+    }
+  }
+}
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+puts "trunk nets with the double rule: [lsort -unique $trunk_nets]"
+set hand_cells [concat [lmap gate $gates {$gate getName}] [get_name $root] [get_name $free_root]]
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    lappend hand_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells [lsort -unique $hand_cells]]
+
+# Timing repair on the built tree at ss and ff, the port budgets now counted
+# from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(ODUSAR_SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(OUT)
+write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v
+
+# Reports: gate arrivals, latency and skew per clock, slack at ss and ff
+set report_dir [file rootname $::env(OUT)]_reports
+file mkdir $report_dir
+estimate_parasitics -placement
+set arrivals [lmap gate $gates {get_property [get_pins [$gate getName]/CLK] arrival_max_rise}]
+set trunk_report [open $report_dir/trunk.rpt w]
+foreach gate $gates arrival $arrivals {
+  puts $trunk_report [format "%-50s %.3f ns" [$gate getName] $arrival]
+}
+puts $trunk_report [format "spread %.3f ns" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+close $trunk_report
+puts [format "regional gates: clock arrivals %.3f to %.3f ns" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+report_design_area
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner -digits 3 > $report_dir/latency_$corner.rpt
+  report_clock_skew -corner $corner -digits 3 > $report_dir/skew_$corner.rpt
+  report_clock_skew -hold -corner $corner -digits 3 >> $report_dir/skew_$corner.rpt
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 3
+  report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 3
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 3 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/hold.rpt
+
