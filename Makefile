@@ -53,8 +53,8 @@ MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
-.PHONY: all synth views lint bench equiv early model check picture signoff ci clean FORCE
-all: final
+.PHONY: all synth views lint bench equiv early model check picture gds signoff ci clean FORCE
+all: gds
 
 # Inputs' hash: kept only if it changed, so that its date marks a change of content
 define inputs_hash
@@ -119,6 +119,22 @@ endef
 previous := $(NETLIST)
 $(foreach step,$(LAYOUT_STEPS),$(eval $(call layout_step,$(step),$(previous)))$(eval previous := $(BUILD)/$(step)/$(DESIGN).odb))
 
+# GDS: the final DEF with the layouts of the cells and SRAMs, merged by KLayout
+GDS := $(BUILD)/final/$(DESIGN).gds
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+gds: $(GDS) $(BUILD)/final/$(DESIGN).png
+
+$(GDS): $(BUILD)/final/$(DESIGN).def flow/gds_merge.py $(SRAM_LEFS)
+	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out=$@ -rd top=$(DESIGN) \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(BUILD)/final/gds.txt
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/settings.tcl
+	IN=$< OUT=$@ ODUSAR_VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $@ +dither -colors 32 $@
+
 # Floorplan and scan check of the placed design
 check: $(BUILD)/place/$(DESIGN).odb
 	IN=$< ODUSAR_VIEWS=$(VIEWS) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check.txt
@@ -179,7 +195,7 @@ model:
 	$(MAKE) -C model
 
 # Sign-off of the final layout
-signoff: final
+signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # CI: the bench's checks, the flow as far as its scripts go, the floorplan check, early sign-off

@@ -1,0 +1,119 @@
+# Routing: global route, repair, antennas, detailed route, fill, checks
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+read_db $::env(IN)
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+set fast_libs [list \
+  $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $view_dir/$jitter_macro.lib \
+  $view_dir/$assembly_macro.lib]
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(ODUSAR_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route. The adjustments stay out of placement, where the placer would
+# read them and swell its cells. Overflow stops the step here
+foreach {layer share} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+set report_dir [file rootname $::env(OUT)]_reports
+file mkdir $report_dir
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+
+# Hold buffers on the scan hops cost setup elsewhere, so setup gets a second pass
+repair_timing -setup -skip_last_gasp
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "global route, after repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Antennas with a 30% margin below the rule, because the check after
+# extraction counts slightly more metal than the global routes
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# Detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# Fill and supplies
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# Nothing unrouted, no marker left
+set block [ord::get_db_block]
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "unrouted nets: [llength $unrouted]"
+if {[llength $unrouted] > 0} {
+  error "unrouted nets: [lrange $unrouted 0 9]"
+}
+detailed_route -check_only -output_drc $report_dir/route_check.rpt
+set check_file [open $report_dir/route_check.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $check_file]]
+close $check_file
+puts "router markers: $markers"
+if {$markers > 0} {
+  error "$markers router markers remain, see $report_dir/route_check.rpt"
+}
+check_antennas -report_file $report_dir/antenna.rpt
+
+# Database and DEF before extraction, which drops the router's patches
+write_db $::env(OUT)
+write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v
+
+# Timing on extracted wires at ss and ff
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_design_area
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 3
+  report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 3
+  report_clock_latency -corner $corner -digits 3 > $report_dir/latency_$corner.rpt
+  report_clock_skew -corner $corner -digits 3 > $report_dir/skew_$corner.rpt
+  report_clock_skew -hold -corner $corner -digits 3 >> $report_dir/skew_$corner.rpt
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 3 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/hold.rpt
