@@ -249,6 +249,27 @@ the 32nd packet. The staging is flushed and refilled from the new point, so
 the run state starts with a few cycles of ODU-AIS while the first word is
 read.
 
+The move is made only if the 32nd packet would pass the run state's fit test
+after it, that is, if its header fill less the move is 112 - 16 ``d`` or
+less. A gap of three at the highest fill of the state, or an in-order
+variation a little over 112 words that ends at its highest fill, fails the
+test. The move would then leave more than 128 words between the read point
+and the write point, and the mapper would send words already written over.
+Such a packet does not move the read point. The path resynchronizes at the
+packet's last word instead, loading the read point with the start of the
+packet's own slot, so the packet and nothing ahead of it becomes the first
+of a new prefill. This counts in ``TX_RESYNCS`` like a resynchronization at
+the decision. As an example, a header fill of 105 words after three lost
+packets, with ``Fmin`` of 49, gives a move of 21 words and 84 against a limit
+of 64, so the path starts a new prefill with 16 words.
+
+The test is formed beside the new extremes and has the same depth as the
+move. The stage that takes ``Fmin`` and ``Fmax`` also forms the header fill
+plus ``16 d`` less 56, and the last stage compares ``Fmin + Fmax`` with twice
+that value, which is the same test without the halving adder in front of
+the compare. Its result sets the packet's action at its end, which the path
+state, the read point command and the event pulses all use.
+
 Mapper
 ------
 

@@ -425,6 +425,7 @@ module depacketizer
   logic         n_ready;
   logic [8:0]   n_fill_min;
   logic [8:0]   n_fill_max;
+  logic [9:0]   n_move_limit;
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
@@ -454,15 +455,18 @@ module depacketizer
       n_ready <= 1'b0;
       n_fill_min <= '0;
       n_fill_max <= '0;
+      n_move_limit <= '0;
     end else begin
       n_ready <= m_ready;
       if (m_ready) begin
         n_fill_min <= (signed'(c_fill) < signed'(m_fill_min)) ? c_fill : m_fill_min;
         n_fill_max <= (signed'(c_fill) > signed'(m_fill_max)) ? c_fill : m_fill_max;
+        n_move_limit <= {c_fill[8], c_fill} + {4'b0000, c_lost, 4'd0} - 10'(JB_CENTRE_WORDS);
       end
     end
   end
 
+  logic [2:0]   k_action;
   logic [1:0]   k_state;
   logic [15:0]  k_expected;
   logic [4:0]   k_slot;
@@ -475,13 +479,23 @@ module depacketizer
   logic [8:0]   k_move_words;
   logic [8:0]   fill_middle;
   logic [8:0]   prefill_words;
+  logic [10:0]  fill_sum;
+  logic         move_overrun;
 
   assign fill_middle = {n_fill_min[8], n_fill_min[8:1]} + {n_fill_max[8], n_fill_max[8:1]}
                      + 9'(n_fill_min[0] & n_fill_max[0]);
   assign prefill_words = c_fill + {3'b000, c_lost, 4'd0} + 9'(PACKET_WORDS);
 
+  // The last centre packet must still fit the run state after the move, so
+  // header fill + 16 d - fill_middle must not exceed 56. We compare Fmin + Fmax
+  // with twice (header fill + 16 d - 56) instead, the same test without the
+  // halving adder in front of the compare.
+  assign fill_sum = {{2{n_fill_min[8]}}, n_fill_min} + {{2{n_fill_max[8]}}, n_fill_max};
+  assign move_overrun = (signed'(fill_sum) < signed'({n_move_limit, 1'b0}));
+
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
+      k_action <= ACT_LATE;
       k_state <= '0;
       k_expected <= '0;
       k_slot <= '0;
@@ -493,6 +507,7 @@ module depacketizer
       k_move <= 1'b0;
       k_move_words <= '0;
     end else if (n_ready) begin
+      k_action <= c_action;
       k_expected <= c_sequence + 16'd1;
       k_slot <= c_slot + 5'd1;
       k_late <= (c_action == ACT_LATE) ? (c_late + 2'd1) : 2'd0;
@@ -510,7 +525,11 @@ module depacketizer
         k_fill_min <= 9'h0FF;
         k_fill_max <= 9'h100;
       end else if (c_state == CENTRE) begin
-        if (m_centre_count == 5'(JB_CENTRE_PACKETS - 1)) begin
+        if ((m_centre_count == 5'(JB_CENTRE_PACKETS - 1)) && (c_action != ACT_LATE) && move_overrun) begin
+          k_action <= ACT_RESYNC;
+          k_state <= PREFILL;
+          k_first <= 1'b1;
+        end else if (m_centre_count == 5'(JB_CENTRE_PACKETS - 1)) begin
           k_state <= RUN;
           k_move <= 1'b1;
         end else begin
@@ -562,7 +581,7 @@ module depacketizer
   assign end_now = ev_end && end_accepted;
   assign commit = end_now;
   assign commit_first = k_first || underflow_seen || underflow_any[c_path];
-  assign commit_action = c_action;
+  assign commit_action = k_action;
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
