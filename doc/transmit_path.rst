@@ -357,6 +357,12 @@ on leaving the centre and run states, and one cycle after a read point load
 or move, which changes the pointer in its own cycle. The path sends ODU-AIS
 in that cycle, so no stale byte reaches the slot.
 
+A path gets no grant and no empty check in a cycle of flush. Its request and
+fill flags were registered before the load or move, and a grant would step
+the new pointer by one word while the flush drops the read. A new prefill
+would then end at 79 words rather than 64, and the run state would start
+one word past the moved point. The path's next slot comes 8 cycles later.
+
 Read path
 ~~~~~~~~~
 

@@ -319,10 +319,14 @@ module gmp_mapper
     end
   end
 
+  // No grant and no empty check while the path flushes. Its request and fill
+  // flags were registered before the load or move, and a grant then would
+  // step the new pointer past a word whose read the flush drops.
   for (genvar p = 0; p < PATHS; p++) begin : g_grant
     assign run_state[p] = (buffer_state[p] == 2'd3);
-    assign grant[p] = (slot_owner == 3'(p)) && want_word[p] && (fill_positive[p] || !run_state[p]) && !underflow_hold[p];
-    assign empty_found[p] = (slot_owner == 3'(p)) && want_word[p] && !underflow_hold[p]
+    assign grant[p] = (slot_owner == 3'(p)) && want_word[p] && (fill_positive[p] || !run_state[p]) && !underflow_hold[p]
+                   && !flush[p];
+    assign empty_found[p] = (slot_owner == 3'(p)) && want_word[p] && !underflow_hold[p] && !flush[p]
                          && (run_state[p] ? (!fill_positive[p] && staging_low[p]) : fill_far_below[p]);
   end
 
@@ -346,7 +350,7 @@ module gmp_mapper
       tag_valid <= '0;
       tag_path <= '0;
     end else begin
-      tag_valid[0] <= (|grant) && !flush_any[slot_owner];
+      tag_valid[0] <= |grant;
       tag_path[0] <= slot_owner;
       for (int k = 1; k < TAG_STAGES; k++) begin
         tag_valid[k] <= tag_valid[k-1] && !flush_any[tag_path[k-1]];
