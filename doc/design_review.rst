@@ -198,7 +198,7 @@ Later changes
      - high
      - a 32nd packet whose header fill less the move fails the run state's
        fit test resynchronizes at its last word instead of moving the read
-       point; the RTL does not have this check yet
+       point; the depacketizer makes this check in its last decision stage
      - ``make model``, which finds the fault without the check and passes
        with it (exists); replay of
        ``tests/cases/depacketizer_move_overrun.txt``,
