@@ -14,6 +14,9 @@ standard cells' own 1.5 ns on core_clk data paths, which is the limit that
 sign-off applies to the SRAM pins listed under ``[[timing.macro_pin]]``. The
 floorplan is place-07's, unchanged.
 
+.. image:: place-09.png
+   :width: 480
+
 .. code-block:: text
 
    met1   306035   196313   64.15%   9 / 0 / 16710
