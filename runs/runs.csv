@@ -15,3 +15,7 @@ place-08,place,0.255,0.000,0.141,25,,5207293
 place-09,place,1.463,0.000,0.391,0,,5209091
 place-10,place,1.173,0.000,0.359,12,,5207000
 place-11,place,0.812,0.000,0.481,8,,5207000
+cts-01a,cts,,,,,,5209091
+cts-01,cts,0.185,0.000,0.100,,,5209091
+route-01a,route,-0.277,-2.041,0.067,15,0,5209091
+route-01,route,0.152,0.000,0.046,14,0,5209091
