@@ -206,6 +206,7 @@ ci:
 	$(if $(filter place,$(READY_STEPS)),$(MAKE) check)
 	$(MAKE) early
 	$(MAKE) equiv EQUIV_NETLIST=$(if $(READY_STEPS),$(BUILD)/$(LAST_STEP)/$(DESIGN).v,$(NETLIST))
+	$(if $(filter final,$(READY_STEPS)),signoff run signoff/$(DESIGN).toml -j $(THREADS) --only slack --out build/signoff-slack)
 
 clean:
 	rm -rf $(BUILD) build/signoff-early
