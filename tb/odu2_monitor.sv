@@ -311,6 +311,16 @@ module odu2_monitor (
     end
   endfunction
 
+  // The filter's fill is taken at the first word of frame 7, a frame ahead of
+  // the multiframe whose JC bytes carry its result, because slot 1's JC1 is in
+  // the multiframe's first word
+  function automatic void filter_sample();
+    for (int p = 0; p < PATHS; p++) begin
+      strict_since_mf[p] = (mode[p] == STRICT);
+      fill_estimate[p] = far_total(p) - position[p] - 1;
+    end
+  endfunction
+
   // Multiframe boundary on the line
 
   function automatic void multiframe_start();
@@ -324,8 +334,6 @@ module odu2_monitor (
       end
       mf_whole[p] = (mode[p] == STRICT);
       mf_bytes[p] = 0;
-      strict_since_mf[p] = (mode[p] == STRICT);
-      fill_estimate[p] = far_total(p) - position[p] - 1;
     end
     for (int s = 0; s < SLOTS; s++) begin
       cm_known[s] = next_known[s];
@@ -353,6 +361,7 @@ module odu2_monitor (
         frames++;
         if (word[71:16] != '0) fail($sformatf("otn_tx row 1 overhead bytes 7 to 13 not zero: %032x", word));
         if (frame_in_mf == 0) multiframe_start();
+        if (frame_in_mf == 7) filter_sample();
         jc[47:40] = word[7:0];
         jc[23:16] = word[15:8];
         jc_rows = 1;

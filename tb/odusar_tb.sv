@@ -1125,26 +1125,38 @@ module odusar_tb;
   task automatic test_fabric_errors();
     real boundary;
     real start;
+    real last;
+    int late_k;
     longint fill;
+
+    // Packets for a path that is not provisioned
+    for (int i = 0; i < 3; i++) u_fabric.send_record(far_packet(7, 16'(i), i == 0), PACKET_WORDS, 7);
+
     wait_tx_frame_seven(boundary);
-    apply('0, 8'h7F);
+    apply('0, '1);
     start = boundary + 92000.0;
+
+    // All paths send at once, so that headers wait behind each other's ODU-AIS fill
     for (int p = 0; p < PATHS; p++) begin
-      u_fabric.delay_ns[p] = (p == 5) ? 6000.0 : 2000.0;
-      u_fabric.start_generator(p, p == 4 ? 16'd65490 : 16'(100 * p), start + 200.0 * p);
+      u_fabric.delay_ns[p] = (p == 0 || p == 5) ? 6000.0 : 2000.0;
+      u_fabric.start_generator(p, p == 4 ? 16'd65490 : 16'(100 * p), start);
     end
 
-    // Lost, duplicate, reordered and late packets on path 0
-    u_fabric.add_action(0, 40, u_fabric.DROP, 0);
-    for (int k = 46; k <= 48; k++) u_fabric.add_action(0, k, u_fabric.DROP, 0);
-    u_fabric.add_action(0, 52, u_fabric.DUPLICATE, 0);
-    u_fabric.add_action(0, 56, u_fabric.HOLD, 1);
-    u_fabric.add_action(0, 62, u_fabric.HOLD, 2);
+    // On every path: a late packet in the centre state, a loss, a duplicate, a swap
+    for (int p = 0; p < PATHS; p++) begin
+      u_fabric.add_action(p, 20, u_fabric.HOLD, 1);
+      u_fabric.add_action(p, 38, u_fabric.DROP, 0);
+      u_fabric.add_action(p, 41, u_fabric.DUPLICATE, 0);
+      u_fabric.add_action(p, 43, u_fabric.HOLD, 1);
+    end
+
+    // A packet late by two
+    u_fabric.add_action(1, 46, u_fabric.HOLD, 2);
 
     // Gaps of 4 and 20 sequence numbers, and four late packets in a row
-    u_fabric.add_action(1, 44, u_fabric.SKIP, 4);
-    u_fabric.add_action(2, 44, u_fabric.SKIP, 20);
-    u_fabric.add_action(3, 44, u_fabric.REPLAY_OLD, 4);
+    u_fabric.add_action(1, 50, u_fabric.SKIP, 4);
+    u_fabric.add_action(2, 50, u_fabric.SKIP, 20);
+    u_fabric.add_action(3, 50, u_fabric.REPLAY_OLD, 4);
 
     // Sequence wrap through 65535 with 65535 lost, then a late packet
     u_fabric.add_action(4, 45, u_fabric.DROP, 0);
@@ -1153,31 +1165,43 @@ module odusar_tb;
     // Far-end restart in prefill; later a loss while the buffer sits above its start level
     u_fabric.add_action(5, 2, u_fabric.START, 0);
     u_fabric.profile_count[5] = '{0.0, 48.0, 49.0};
-    u_fabric.profile_delay[5] = '{6000.0, 6000.0, 2000.0};
-    u_fabric.add_action(5, 56, u_fabric.DROP, 0);
+    u_fabric.profile_delay[5] = '{6500.0, 6500.0, 2000.0};
+    u_fabric.add_action(5, 53, u_fabric.DROP, 0);
 
-    // Malformed packets in place of path 6's
-    u_fabric.add_action(6, 40, u_fabric.NO_SOP, 0);
-    u_fabric.add_action(6, 44, u_fabric.BAD_FORMAT, 0);
-    u_fabric.add_action(6, 48, u_fabric.BAD_PATH, 0);
-    u_fabric.add_action(6, 52, u_fabric.SHORT, 0);
-    u_fabric.add_action(6, 56, u_fabric.LONG, 0);
-    u_fabric.add_action(6, 60, u_fabric.BAD_BYTES, 0);
+    // Malformed packets in place of some of path 6's and path 7's
+    u_fabric.add_action(6, 46, u_fabric.NO_SOP, 0);
+    u_fabric.add_action(6, 50, u_fabric.BAD_FORMAT, 0);
+    u_fabric.add_action(6, 54, u_fabric.BAD_PATH, 0);
+    u_fabric.add_action(7, 46, u_fabric.SHORT, 0);
+    u_fabric.add_action(7, 50, u_fabric.LONG, 0);
+    u_fabric.add_action(7, 54, u_fabric.BAD_BYTES, 0);
 
-    wait_tx_data(8'h7F, 200.0);
+    // Path 0 runs 2 us early from packet 44 on, so that its buffer covers three
+    // lost packets; the packet after them lands 3 us before the filter takes
+    // the fill, which must then hold its ODU-AIS fill and payload
+    last = boundary + 2.0 * MULTIFRAME_NS * TX_PERIOD_NS / 11.95 - FRAME_NS - 3000.0;
+    late_k = int'((last - start - 4000.0) / u_fabric.generate_period);
+    for (int k = late_k - 3; k < late_k; k++) u_fabric.add_action(0, k, u_fabric.DROP, 0);
+    u_fabric.profile_count[0] = '{0.0, 44.0, 45.0};
+    u_fabric.profile_delay[0] = '{6000.0, 6000.0, 4000.0};
+
+    wait_tx_data('1, 200.0);
 
     // The packet after path 5's loss must find the buffer above its start level
-    wait (u_fabric.generate_count[5] >= 57);
-    wait (u_fabric.queue[5].size() == 0 && !(u_fabric.sending && u_fabric.send_path == 5));
-    fill = far_total(5) - u_monitor.position[5] - 1;
+    wait_until(start + 54.0 * u_fabric.generate_period + 1500.0);
+    fill = 0;
+    repeat (250) begin
+      @(posedge core_clk);
+      if (far_total(5) - u_monitor.position[5] - 1 > fill) fill = far_total(5) - u_monitor.position[5] - 1;
+    end
     $display("bench: path 5 holds about %0d words after its loss", fill);
     if (fill - 32 <= START_WORDS) fail("bench: path 5 was not above its start level at its loss");
     wait_until(start + 72.0 * u_fabric.generate_period + 8000.0);
     for (int p = 0; p < PATHS; p++) begin
-      if (p inside {0, 4, 5, 6} && u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
+      if (p inside {0, 4, 5, 6, 7} && u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
+      if (u_monitor.ais_bytes[p] == 0) fail($sformatf("path %0d sent no ODU-AIS", p));
     end
-    if (u_monitor.ais_bytes[0] == 0) fail("path 0 sent no ODU-AIS for its lost packets");
-    check_counters(8'h7F, 0, 1);
+    check_counters('1, 0, 1);
   endtask
 
   task automatic test_line_errors();
@@ -1210,12 +1234,19 @@ module odusar_tb;
     for (int p = 0; p < PATHS; p++) begin
       rx_restart_allowed[p] = 1;
     end
+    // fab_tx stalls across the first loss, so that packets completed before it
+    // still wait in egress when their paths stop
+    wait (u_source.frame == frame - 1);
+    wait_until(u_source.pulse_time + FRAME_NS - 1500.0);
+    u_fabric.ready_mode = 2;
     wait (u_source.frame == frame);
     for (int p = 0; p < PATHS; p++) begin
       rx_stop_kind[p] = 2;
       rx_stop_after[p] = $realtime;
     end
-    #4000.0;
+    #1500.0;
+    u_fabric.ready_mode = 0;
+    #2500.0;
     expect_register(LINE_STATUS, 0, 32'h1, "LINE_STATUS after a missing frame pulse");
     wait (u_source.frame == frame + 1);
     #4000.0;
