@@ -141,10 +141,13 @@ previous step, ``R = 1024 Cm + Cn - phase`` and ``R - 1024 C - acc = 257 e``,
 so the fill ``F = 56 + e`` is an integer only for a real step. The check then
 steps the model with that fill and demands the same ``Cm`` and ``Cn``, and it
 holds the fill against the bench's view (far-end words delivered less the word on
-the line). That view is taken at the line's multiframe boundary, so it can
-differ from the block's by a packet in flight and the words read ahead into
-staging and the tx FIFO, which the 32-word margin covers; a fill counted in
-bytes, or one from the wrong region, would still fail. A clamped step breaks
+the line). The bench takes that view at the first word of frame 7 of the
+multiframe before, where the frame generator must run the filter, because slot
+1's JC1 is in the first word of the multiframe that carries the result. The
+view can differ from the block's by a packet in flight and the words read
+ahead into staging and the tx FIFO, which the 32-word margin covers; a fill
+counted in bytes, one from the wrong region, or one recorded at an earlier
+packet, would still fail. A clamped step breaks
 the inversion; the check then waits for the path to leave the run state.
 
 Runs
@@ -201,18 +204,23 @@ the design.
        phantom word, packet, apply or read result
    * - fabric_errors
      - From the fabric
-     - far-end packets from the fabric model: lost packets (gaps 1 and 3),
-       gaps of 4 and 20 sequence numbers, a duplicate, reordering, late
-       packets, four late in a row, a wrap through 65535 with a loss across
-       it, a start bit in prefill, a loss with the buffer above its start
-       level, six kinds of malformed packet, packets for an unprovisioned
-       path; the ODU-AIS fill on the line and every counter
+     - far-end packets from the fabric model, all 8 paths sending in the same
+       cycles so that a header waits behind another path's ODU-AIS fill; on
+       every path a late packet in the centre state, a loss, a duplicate and a
+       swap; then gaps of 3 (timed just before the filter samples), 4 and 20
+       sequence numbers, a packet late by two, four late in a row, a wrap
+       through 65535 with a loss across it, a start bit in prefill, a loss with
+       the buffer above its start level, six kinds of malformed packet, and
+       packets for a path not provisioned; the ODU-AIS fill on the line and
+       every counter
    * - line_errors
      - ODU2 line format, Justification control, To the fabric
      - JC CRC errors on ``Cm`` and ``Cn``, a ``Cm`` above 15,232, valid gaps
        inside rows; loss of frame by a missing frame pulse, a pulse out of
        place, a short and a long row, and no pulse for over 1,300 core cycles;
-       ``Cm`` held, data intact, counters, and the restart by the start rule
+       ``Cm`` held, data intact, counters, and the restart by the start rule;
+       fab_tx stalls across the first loss, so that completed packets still
+       wait in egress while their paths stop
    * - backpressure
      - To the fabric
      - 8 paths completing packets on the same word; fab_tx_ready low 0.25 us
@@ -316,7 +324,14 @@ are tolerated, because the in-frame rule counts words.
 Results
 -------
 
-All ten runs pass on the RTL, in Verilator and in the four-state simulator.
-The workload delivers 9,955 Mb/s in its slower direction (9,955.2 receive,
-about 9,955 transmit) over 50,315 core cycles. The ten runs take 8.0 s of
-Verilator time together.
+Nine runs pass on the RTL, in Verilator and in the four-state simulator. The
+workload delivers 9,955 Mb/s in its slower direction (9,955.2 receive, about
+9,955 transmit) over 50,315 core cycles. The ten runs take 8 s of Verilator
+time together.
+
+The fabric_errors run fails. The justification filter steps on the fill that
+the depacketizer recorded when it took the path's last accepted header, not
+on the words written less the words read when the filter samples. After
+three lost packets path 0 is stepped with 65 words while its buffer holds 19;
+after an ODU-AIS fill the recorded value is short by the fill and the packet.
+In the workload the two differ by up to 16 words, within the check's margin.
