@@ -237,6 +237,10 @@ the design.
 Checks seen to fail
 -------------------
 
+A run with ``+trace_filter`` prints every JC announcement that changes and
+every filter step with the fill on both sides, which is where a failing
+transmit path is best looked at first.
+
 A run with ``+fault=NAME`` turns one expectation of the named checker wrong,
 once, and the run must then fail. Each was run on the RTL and failed at the
 first place it could.
