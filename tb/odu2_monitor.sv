@@ -64,6 +64,12 @@ module odu2_monitor (
   int     mf_bytes[PATHS];
   bit     strict_since_mf[PATHS];
   longint fill_estimate[PATHS];
+  bit     estimate_known[PATHS];
+
+  // Fill at the last accepted packet's decision
+  longint decision_fill[PATHS];
+  bit     decision_known[PATHS];
+  int     decisions_seen[PATHS];
 
   initial begin
     for (int p = 0; p < PATHS; p++) begin
@@ -84,6 +90,10 @@ module odu2_monitor (
       mf_whole[p] = 0;
       mf_bytes[p] = 0;
       strict_since_mf[p] = 0;
+      estimate_known[p] = 0;
+      decision_fill[p] = 0;
+      decision_known[p] = 0;
+      decisions_seen[p] = 0;
     end
     for (int s = 0; s < SLOTS; s++) begin
       cm_known[s] = 0;
@@ -243,7 +253,7 @@ module odu2_monitor (
                    fill_estimate[path], strict ? "run" : "waiting");
         end
         if (result.cm == cm && result.cn == cn) begin
-          if (strict && (longint'(fill) > fill_estimate[path] + 32 || longint'(fill) < fill_estimate[path] - 32)) begin
+          if (strict && estimate_known[path] && (longint'(fill) > fill_estimate[path] + 32 || longint'(fill) < fill_estimate[path] - 32)) begin
             fail($sformatf("path %0d: the filter's Cm %0d Cn %0d stand for a fill of %0d words, the bench sees %0d",
                            path, cm, cn, fill, fill_estimate[path]));
           end
@@ -313,11 +323,23 @@ module odu2_monitor (
 
   // The filter's fill is taken at the first word of frame 7, a frame ahead of
   // the multiframe whose JC bytes carry its result, because slot 1's JC1 is in
-  // the multiframe's first word
+  // the multiframe's first word. It is the fill at the last accepted packet's
+  // decision, which we only know when the read position was tracked then.
   function automatic void filter_sample();
     for (int p = 0; p < PATHS; p++) begin
       strict_since_mf[p] = (mode[p] == STRICT);
-      fill_estimate[p] = far_total(p) - position[p] - 1;
+      fill_estimate[p] = decision_fill[p];
+      estimate_known[p] = decision_known[p];
+    end
+  endfunction
+
+  function automatic void decision_track();
+    for (int p = 0; p < PATHS; p++) begin
+      if (far_accepted[p] != decisions_seen[p]) begin
+        decisions_seen[p] = far_accepted[p];
+        decision_fill[p] = far_decided[p] - position[p] - 1;
+        decision_known[p] = (mode[p] == STRICT);
+      end
     end
   endfunction
 
@@ -448,6 +470,7 @@ module odu2_monitor (
   always @(posedge clk) begin
     bit expected_valid;
     bit expected_fp;
+    decision_track();
     if (locked) begin
       expected_valid = (cycle < 239);
       if (cycle == 100 && fault("tx_frame")) expected_valid = 0;

@@ -1177,8 +1177,8 @@ module odusar_tb;
     u_fabric.add_action(7, 54, u_fabric.BAD_BYTES, 0);
 
     // Path 0 runs 2 us early from packet 44 on, so that its buffer covers three
-    // lost packets; the packet after them lands 3 us before the filter takes
-    // the fill, which must then hold its ODU-AIS fill and payload
+    // lost packets. The packet after them lands next to the filter's sample,
+    // which must still step on the fill of the last packet before the loss.
     last = boundary + 2.0 * MULTIFRAME_NS * TX_PERIOD_NS / 11.95 - FRAME_NS - 3000.0;
     late_k = int'((last - start - 4000.0) / u_fabric.generate_period);
     for (int k = late_k - 3; k < late_k; k++) u_fabric.add_action(0, k, u_fabric.DROP, 0);

@@ -321,6 +321,8 @@ package odusar_tb_pkg;
 
   logic [127:0] far_words[PATHS][$];
   longint    far_base[PATHS];
+  longint    far_decided[PATHS];
+  int        far_accepted[PATHS];
   jb_model_t far_model[PATHS];
   int        far_sent[PATHS];
   bit        tx_prov_core[PATHS];
@@ -392,6 +394,13 @@ package odusar_tb_pkg;
     end
     decision = jb_decide(far_model[path], header.start, header.sequence_number, 1000);
     far_model[path] = jb_next(far_model[path], decision, header.sequence_number);
+
+    // The fill of an accepted packet's decision leaves out its own ODU-AIS fill
+    if (decision.action != JB_LATE) begin
+      far_decided[path] = far_total(path);
+      far_accepted[path]++;
+    end
+
     case (decision.action)
       JB_LATE: begin
         exp_tx_late[path]++;
