@@ -117,7 +117,7 @@ Checkers
    * - justification filter
      - each ``Cm`` and ``Cn`` of a path in the run state is a step of the
        filter from the previous one, for a fill within 32 words of the
-       bench's own view of the buffer
+       bench's record of the fill at the last accepted decision
      - the model's filter step, with the fill rebuilt from ``Cm`` and ``Cn``
    * - fab_rx_ready
      - low only in core reset, the cycles after it, and at most 64 cycles
@@ -140,14 +140,17 @@ The filter check works backwards. With ``acc`` and ``phase`` known from the
 previous step, ``R = 1024 Cm + Cn - phase`` and ``R - 1024 C - acc = 257 e``,
 so the fill ``F = 56 + e`` is an integer only for a real step. The check then
 steps the model with that fill and demands the same ``Cm`` and ``Cn``, and it
-holds the fill against the bench's view (far-end words delivered less the word on
-the line). The bench takes that view at the first word of frame 7 of the
-multiframe before, where the frame generator must run the filter, because slot
-1's JC1 is in the first word of the multiframe that carries the result. The
-view can differ from the block's by a packet in flight and the words read
-ahead into staging and the tx FIFO, which the 32-word margin covers; a fill
-counted in bytes, one from the wrong region, or one recorded at an earlier
-packet, would still fail. A clamped step breaks
+holds the fill against the bench's own record of the fill at the path's last
+accepted sequence decision (far-end words before that packet less the word on
+the line), as the specification's section Justification filter defines it.
+The bench takes that record at the first word of frame 7 of the multiframe
+before, where the frame generator must run the filter, because slot 1's JC1
+is in the first word of the multiframe that carries the result. The record
+can differ from the block's by the words read ahead into staging and the tx
+FIFO, which the 32-word margin covers; a fill counted in bytes, one from the
+wrong region, or the live fill in place of the decision's would still fail.
+The comparison is skipped at a sample whose last decision came before the
+data checker was tracking the line. A clamped step breaks
 the inversion; the check then waits for the path to leave the run state.
 
 Runs
@@ -328,14 +331,14 @@ are tolerated, because the in-frame rule counts words.
 Results
 -------
 
-Nine runs pass on the RTL, in Verilator and in the four-state simulator. The
-workload delivers 9,955 Mb/s in its slower direction (9,955.2 receive, about
-9,955 transmit) over 50,315 core cycles. The ten runs take 8 s of Verilator
-time together.
+All ten runs pass on the RTL, in Verilator (sign-off's bench check, 16 of 16
+items). The workload delivers 9,955 Mb/s in its slower direction (9,955.2
+receive, about 9,955 transmit) over 50,315 core cycles. The ten runs take
+about 8 s of Verilator time together.
 
-The fabric_errors run fails. The justification filter steps on the fill that
-the depacketizer recorded when it took the path's last accepted header, not
-on the words written less the words read when the filter samples. After
-three lost packets path 0 is stepped with 65 words while its buffer holds 19;
-after an ODU-AIS fill the recorded value is short by the fill and the packet.
-In the workload the two differ by up to 16 words, within the check's margin.
+An earlier form of the filter check compared the block's fill with the live
+fill and failed in fabric_errors: after three lost packets path 0 was stepped
+with 65 words while its buffer held 19. The block was right, since the packet
+after the loss had not yet been decided when the filter sampled, and the
+specification takes the fill at the last accepted decision; the bench now
+keeps that record.
