@@ -115,7 +115,8 @@ Review of the plan
        fabric data pins placed by lane, so the fabric datapaths stay in their
        rows; a track budget for each cut in the floorplan document
      - the floorplan study at global route, overflow and cut budget against
-       the congestion map, ``runs/`` (planned)
+       the congestion map, ``runs/`` place-a to place-11 (exists); 100 um
+       inner channels chosen there
    * - an enable flop beside each regional gate on the root net is clocked
        about 3 ns before the leaves, against a 0.6 ns skew limit, and needs
        about 3 ns of hold padding into any leaf; reset synchronizers at the
@@ -124,8 +125,10 @@ Review of the plan
      - enable flops and reset synchronizers on an ungated branch balanced to
        the leaves; the decode gets a full cycle and the flop-to-gate path is
        wire only
-     - the skew report on the final layout, over every register of core_clk
-       (planned); sign-off's gating and removal checks (planned)
+     - sign-off's slack check on the first routed layout (run, gating and
+       removal met in functional mode, route-01); the project's own skew
+       report over every register of core_clk (planned); core_clk skew is
+       1.03 ns there, open in the pending list
    * - the outline was sized before the scan-flop swap, which adds 6.26 um2 a
        flop, taking 55% at freeze to 68 to 71% after taps, tree and repair,
        where this kit failed to route at 74%
@@ -136,9 +139,11 @@ Review of the plan
    * - the four SRAM rows reach 55% only at about 1:1.2, not 1:1.3, once the
        channels are 60 um
      - low
-     - none yet: the floorplan study settles the arrangement at freeze and
-       keeps both targets; the plan's rows are a first candidate only
-     - the floorplan study at global route, ``runs/`` (planned)
+     - the rows stay, shifted east beside a line column; 1.2:1 at 55% routes,
+       1.3:1 still overflows its bands, so the ratio is open in the pending
+       list until RTL freeze
+     - the floorplan study at global route, ``runs/`` place-05 to place-10
+       (exists)
 
 Later changes
 -------------
