@@ -38,7 +38,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 
 # Hold buffers on the scan hops cost setup elsewhere, so setup gets a second pass
 repair_timing -setup -skip_last_gasp
