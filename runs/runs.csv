@@ -19,3 +19,4 @@ cts-01a,cts,,,,,,5209091
 cts-01,cts,0.185,0.000,0.100,,,5209091
 route-01a,route,-0.277,-2.041,0.067,15,0,5209091
 route-01,route,0.152,0.000,0.046,14,0,5209091
+route-02,route,-0.478,-0.940,-0.056,17,0,5209091
