@@ -4,6 +4,7 @@
     "rtl/odusar_pkg.sv",
     "rtl/lib/sync_bits.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/reset_stage.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/sram_512x32.sv",
     "rtl/lib/sram_256x32.sv",

@@ -270,14 +270,15 @@ Core reset alone
        progress ends at once with ``PSLVERR``. The toggles are cleared and a
        resend is marked.
    * - the port rises
-     - ``rst_n`` rises on the second ``core_clk`` edge. On the third the core
+     - The synchronizer's ``rst_n`` rises on the second ``core_clk`` edge,
+       and the reset stages of every unit on the third. On the fourth the core
        halves set ``up`` and their synchronizers take a first sample, and
-       they run from the fourth.
+       they run from the fifth.
    * - 2 to 3 edges of each peer later
      - ``line_rx`` writes again, overhead words only until the next frame
        pulse. ``line_tx`` hunts for the mapper's first frame-pulse word. The
        APB side sends the provisioning again.
-   * - about 210 ns after the port rises
+   * - about 220 ns after the port rises
      - The core copy is back (after at most 130 ns) and ``APPLY`` reads core
        ready.
 
@@ -573,3 +574,15 @@ The reset synchronizers are ``u_clock_control.u_core_reset_sync``,
 ``u_line_rx.u_line_reset_sync``, ``u_line_tx.u_line_reset_sync`` and
 ``u_apb_regs.u_apb_reset_sync``, each with the stages ``first`` and
 ``second``.
+
+The core reset reaches the units through one more register, a reset stage
+(``reset_stage``) for each unit and for each path of the mapper and the
+demapper: ``u_line_rx_reset``, ``u_demap_reset``, ``u_pack_reset``,
+``u_depack_reset``, ``u_buffer_reset``, ``u_filter_reset``, ``u_map_reset``,
+``u_line_tx_reset``, ``u_status_reset``, ``u_apb_core_reset`` and
+``g_path_reset[p].u_demap_reset`` and ``u_map_reset``. Each is cleared at
+once by the synchronizer's output and takes its release on the same
+``core_clk`` edge as the others, so every core register leaves reset in one
+cycle. The stages keep each reset net within one unit or path, which in test
+mode, where the port drives the reset through every stage's bypass, keeps
+the path from ``core_rst_n`` within one core period.

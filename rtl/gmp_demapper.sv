@@ -13,6 +13,7 @@ module gmp_demapper
   input  logic                          clk_unit,
   input  logic [PATHS-1:0]              clk_path,
   input  logic                          rst_n,
+  input  logic [PATHS-1:0]              path_rst_n,
   input  logic [PATHS-1:0]              prov_rx,
 
   // rx word FIFO, core side
@@ -433,8 +434,8 @@ module gmp_demapper
     logic [SUM_BITS-1:0]  next_step_less_q;
     logic [ACC_BITS-1:0]  next_remainder_q;
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         next_cm_q <= '0;
         next_cn_q <= '0;
         next_step_q <= '0;
@@ -457,8 +458,8 @@ module gmp_demapper
     logic [7:0] byte_first_q;
     logic [7:0] byte_second_q;
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         byte_first_q <= '0;
         byte_second_q <= '0;
       end else if (payload_word) begin
@@ -484,8 +485,8 @@ module gmp_demapper
     assign sum_wrapped = {1'b0, acc_q} + force_step_less_q;
     assign acc_next = sum_wrapped[SUM_BITS-1] ? sum_plain : sum_wrapped[ACC_BITS-1:0];
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         force_cm_q <= '0;
         force_cn_q <= '0;
         force_step_q <= '0;
@@ -529,8 +530,8 @@ module gmp_demapper
     logic [CM_BITS-1:0]   tag_cm4_q;
     logic [CN_BITS-1:0]   tag_cn4_q;
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         step3_q <= 1'b0;
         run3_q <= 1'b0;
         first3_q <= 1'b0;
@@ -588,8 +589,8 @@ module gmp_demapper
     assign complete = ((take_one || take_two) && (fill_q == 4'd15)) || (take_two && (fill_q == 4'd14));
     assign word_begins = ((take_one || take_two) && (fill_q == 4'd0)) || (take_two && (fill_q == 4'd15));
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         shift_q <= '0;
         fill_q <= '0;
         word_cm_q <= '0;

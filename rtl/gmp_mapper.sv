@@ -15,6 +15,7 @@ module gmp_mapper
   input  logic                   clk_unit,
   input  logic [PATHS-1:0]       clk_path,
   input  logic                   rst_n,
+  input  logic [PATHS-1:0]       path_rst_n,
 
   input  logic [PATHS-1:0]       prov_tx,
   input  logic [13:0]            cm_nominal,
@@ -391,8 +392,8 @@ module gmp_mapper
     jc_value_t     hold;
     jc_value_t     announce;
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         hold <= '0;
         announce <= '0;
         cm_force <= '0;
@@ -429,8 +430,8 @@ module gmp_mapper
     assign acc_sum = acc + params_force.step;
     assign acc_sum_wrapped = {1'b0, acc} + params_force.step_wrapped;
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         acc <= '0;
         decision <= '0;
       end else if (boundary) begin
@@ -507,8 +508,8 @@ module gmp_mapper
     assign supply = source_first_valid ? (source_second_valid ? 2'd2 : 2'd1) : 2'd0;
     assign moved = ((2'd2 - kept) < supply) ? (2'd2 - kept) : supply;
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         head <= '0;
         head_count <= '0;
         position <= '0;
@@ -535,8 +536,8 @@ module gmp_mapper
     assign valid_shifted = shift ? {1'b0, stage_valid[2:1]} : stage_valid;
     assign fill_slot = valid_shifted[1] ? 2'd2 : (valid_shifted[0] ? 2'd1 : 2'd0);
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         stage_word <= '0;
         stage_valid <= '0;
       end else if (flush[p]) begin
@@ -562,8 +563,8 @@ module gmp_mapper
     logic hold_empty;
     logic empty_pulse;
 
-    always_ff @(posedge clk_path[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
+      if (!path_rst_n[p]) begin
         want <= 1'b0;
         positive <= 1'b0;
         far_below <= 1'b0;

@@ -64,6 +64,18 @@ module odusar #(
   logic               clk_status;
   logic [PATHS-1:0]   clk_path;
   logic               rst_n;
+  logic               line_rx_rst_n;
+  logic               demap_rst_n;
+  logic [PATHS-1:0]   demap_path_rst_n;
+  logic               pack_rst_n;
+  logic               depack_rst_n;
+  logic               buffer_rst_n;
+  logic               filter_rst_n;
+  logic               map_rst_n;
+  logic [PATHS-1:0]   map_path_rst_n;
+  logic               line_tx_rst_n;
+  logic               status_rst_n;
+  logic               apb_core_rst_n;
 
   // Provisioning, core copy
   logic [PATHS-1:0]   prov_rx;
@@ -161,6 +173,24 @@ module odusar #(
     .rst_n                 (rst_n)
   );
 
+  // Core reset tree: a stage for each unit, and for each path of the mapper
+  // and demapper, so that no reset net spans the die in test mode
+  reset_stage u_line_rx_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(line_rx_rst_n));
+  reset_stage u_demap_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(demap_rst_n));
+  reset_stage u_pack_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(pack_rst_n));
+  reset_stage u_depack_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(depack_rst_n));
+  reset_stage u_buffer_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(buffer_rst_n));
+  reset_stage u_filter_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(filter_rst_n));
+  reset_stage u_map_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(map_rst_n));
+  reset_stage u_line_tx_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(line_tx_rst_n));
+  reset_stage u_status_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(status_rst_n));
+  reset_stage u_apb_core_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(apb_core_rst_n));
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_path_reset
+    reset_stage u_demap_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(demap_path_rst_n[p]));
+    reset_stage u_map_reset (.clk(clk_free), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(map_path_rst_n[p]));
+  end
+
   line_rx u_line_rx (
     .otn_rx_clk     (otn_rx_clk),
     .otn_rx_rst_n   (otn_rx_rst_n),
@@ -169,7 +199,7 @@ module odusar #(
     .otn_rx_fp      (otn_rx_fp),
     .test_mode      (test_mode),
     .clk            (clk_free),
-    .rst_n          (rst_n),
+    .rst_n          (line_rx_rst_n),
     .data_enable    (rx_data_enable),
     .word_valid     (rx_word_valid),
     .word_data      (rx_word_data),
@@ -183,7 +213,8 @@ module odusar #(
     .clk_free        (clk_free),
     .clk_unit        (clk_demap),
     .clk_path        (clk_path),
-    .rst_n           (rst_n),
+    .rst_n           (demap_rst_n),
+    .path_rst_n      (demap_path_rst_n),
     .prov_rx         (prov_rx),
     .word_valid      (rx_word_valid),
     .word_data       (rx_word_data),
@@ -210,7 +241,7 @@ module odusar #(
     .clk_free        (clk_free),
     .clk_unit        (clk_pack),
     .clk_path        (clk_path),
-    .rst_n           (rst_n),
+    .rst_n           (pack_rst_n),
     .client_valid    (client_word_valid),
     .client_data     (client_word_data),
     .client_cm       (client_cm),
@@ -255,7 +286,7 @@ module odusar #(
     .clk_free        (clk_free),
     .clk_unit        (clk_depack),
     .clk_path        (clk_path),
-    .rst_n           (rst_n),
+    .rst_n           (depack_rst_n),
     .prov_tx         (prov_tx),
     .fab_rx_data     (fab_rx_data),
     .fab_rx_valid    (fab_rx_valid),
@@ -290,7 +321,7 @@ module odusar #(
   jitter_buffer u_jitter_buffer (
     .write_clk       (clk_depack),
     .read_clk        (clk_map),
-    .rst_n           (rst_n),
+    .rst_n           (buffer_rst_n),
     .write_en        (jb_write_en),
     .write_path      (jb_write_path),
     .write_word      (jb_write_word),
@@ -304,7 +335,7 @@ module odusar #(
   justification #(.PATHS(PATHS)) u_justification (
     .clk_unit        (clk_map),
     .clk_path        (clk_path),
-    .rst_n           (rst_n),
+    .rst_n           (filter_rst_n),
     .start           (filter_start),
     .cm_nominal      (cm_nominal),
     .run             (tx_running),
@@ -319,7 +350,8 @@ module odusar #(
     .clk_free        (clk_free),
     .clk_unit        (clk_map),
     .clk_path        (clk_path),
-    .rst_n           (rst_n),
+    .rst_n           (map_rst_n),
+    .path_rst_n      (map_path_rst_n),
     .prov_tx         (prov_tx),
     .cm_nominal      (cm_nominal),
     .tx_word_write   (tx_word_write),
@@ -351,7 +383,7 @@ module odusar #(
 
   line_tx u_line_tx (
     .clk            (clk_free),
-    .rst_n          (rst_n),
+    .rst_n          (line_tx_rst_n),
     .word_write     (tx_word_write),
     .word_data      (tx_word_data),
     .word_fp        (tx_word_fp),
@@ -370,7 +402,7 @@ module odusar #(
   status #(.PATHS(PATHS)) u_status (
     .clk_free        (clk_free),
     .clk             (clk_status),
-    .rst_n           (rst_n),
+    .rst_n           (status_rst_n),
     .rx_in_frame     (rx_in_frame),
     .rx_frame_error  (rx_frame_error),
     .rx_jc_error     (rx_jc_error),
@@ -408,7 +440,7 @@ module odusar #(
     .apb_pslverr     (apb_pslverr),
     .test_mode       (test_mode),
     .clk             (clk_free),
-    .rst_n           (rst_n),
+    .rst_n           (apb_core_rst_n),
     .prov_rx         (prov_rx),
     .prov_tx         (prov_tx),
     .cm_nominal      (cm_nominal),

@@ -59,6 +59,7 @@ module status #(
   logic [31:0]                     path_value;
   logic [31:0]                     value;
   logic                            read_take;
+  logic                            read_armed;
   logic                            read_second;
   logic [31:0]                     read_first;
 
@@ -127,19 +128,32 @@ module status #(
     assign path_word[p][0] = {tx_state[p], tx_cm[p], rx_running[p], tx_running[p], rx_cm[p]};
   end
 
-  // Address decode
-  assign path_index = read_addr[7:5];
-  assign word_index = read_addr[4:2];
-  assign line_select = read_addr[11:8] == 4'h0
-                     && read_addr[7:0] >= 8'h40
-                     && read_addr[7:0] <= 8'h50
-                     && read_addr[1:0] == 2'd0;
-  assign path_select = read_addr[11:8] == 4'h1
-                     && 32'(path_index) < PATHS
-                     && read_addr[1:0] == 2'd0;
+  // Address decode, registered: the address arrives from the APB completer
+  // across the die together with the strobe, so the copy is taken one cycle
+  // after the strobe rises, from a decode made while the address holds still
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_index <= '0;
+      word_index <= '0;
+      line_select <= 1'b0;
+      path_select <= 1'b0;
+      read_armed <= 1'b0;
+    end else begin
+      path_index <= read_addr[7:5];
+      word_index <= read_addr[4:2];
+      line_select <= read_addr[11:8] == 4'h0
+                  && read_addr[7:0] >= 8'h40
+                  && read_addr[7:0] <= 8'h50
+                  && read_addr[1:0] == 2'd0;
+      path_select <= read_addr[11:8] == 4'h1
+                  && 32'(read_addr[7:5]) < PATHS
+                  && read_addr[1:0] == 2'd0;
+      read_armed <= read_strobe;
+    end
+  end
 
   always_comb begin
-    case (read_addr[4:2])
+    case (word_index)
       3'd0:    line_value = {31'd0, rx_in_frame};
       3'd1:    line_value = {line_high[0], line_low[0]};
       3'd2:    line_value = {line_high[1], line_low[1]};
@@ -163,7 +177,7 @@ module status #(
   // Snapshot response: the whole word on the request's edge, and a counter's
   // high half, carry included, again on the next. Status words are taken
   // whole, so that their fields always belong to one cycle.
-  assign read_take = read_strobe & ~read_second & ~read_done;
+  assign read_take = read_strobe & read_armed & ~read_second & ~read_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
