@@ -51,13 +51,12 @@ module status #(
   logic [PATH_COUNTERS-1:0]        path_carry [PATHS];
   logic [31:0]                     path_word [PATHS][PATH_COUNTERS+1];
 
-  logic                            line_select;
-  logic                            path_select;
-  logic [2:0]                      path_index;
-  logic [2:0]                      word_index;
-  logic [31:0]                     line_value;
-  logic [31:0]                     path_value;
+  logic [31:0]                     line_word [LINE_COUNTERS+1];
+  logic [LINE_COUNTERS:0]          line_hit;
+  logic [PATH_COUNTERS:0]          path_hit [PATHS];
   logic [31:0]                     value;
+  logic                            read_hit;
+  logic                            whole_word;
   logic                            read_take;
   logic                            read_armed;
   logic                            read_second;
@@ -128,51 +127,67 @@ module status #(
     assign path_word[p][0] = {tx_state[p], tx_cm[p], rx_running[p], tx_running[p], rx_cm[p]};
   end
 
-  // Address decode, registered: the address arrives from the APB completer
-  // across the die together with the strobe, so the copy is taken one cycle
-  // after the strobe rises, from a decode made while the address holds still
+  // Address decode, registered and one-hot: the address arrives from the APB
+  // completer across the die together with the strobe, so the copy is taken
+  // one cycle after the strobe rises, and each status word has its own select
+  // beside its counters, so that no select net spans the whole unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      path_index <= '0;
-      word_index <= '0;
-      line_select <= 1'b0;
-      path_select <= 1'b0;
+      line_hit <= '0;
       read_armed <= 1'b0;
     end else begin
-      path_index <= read_addr[7:5];
-      word_index <= read_addr[4:2];
-      line_select <= read_addr[11:8] == 4'h0
-                  && read_addr[7:0] >= 8'h40
-                  && read_addr[7:0] <= 8'h50
-                  && read_addr[1:0] == 2'd0;
-      path_select <= read_addr[11:8] == 4'h1
-                  && 32'(read_addr[7:5]) < PATHS
-                  && read_addr[1:0] == 2'd0;
+      for (int w = 0; w <= LINE_COUNTERS; w++) begin
+        line_hit[w] <= read_addr[11:8] == 4'h0
+                    && read_addr[7:5] == 3'd2
+                    && read_addr[4:2] == 3'(w)
+                    && read_addr[1:0] == 2'd0;
+      end
       read_armed <= read_strobe;
     end
   end
 
-  always_comb begin
-    case (word_index)
-      3'd0:    line_value = {31'd0, rx_in_frame};
-      3'd1:    line_value = {line_high[0], line_low[0]};
-      3'd2:    line_value = {line_high[1], line_low[1]};
-      3'd3:    line_value = {line_high[2], line_low[2]};
-      3'd4:    line_value = {line_high[3], line_low[3]};
-      default: line_value = '0;
-    endcase
-  end
-
-  always_comb begin
-    path_value = '0;
-    for (int p = 0; p < PATHS; p++) begin
-      if (path_index == 3'(p)) begin
-        path_value = path_word[p][word_index];
+  for (genvar p = 0; p < PATHS; p++) begin : g_path_hit
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        path_hit[p] <= '0;
+      end else begin
+        for (int w = 0; w <= PATH_COUNTERS; w++) begin
+          path_hit[p][w] <= read_addr[11:8] == 4'h1
+                         && read_addr[7:5] == 3'(p)
+                         && read_addr[4:2] == 3'(w)
+                         && read_addr[1:0] == 2'd0;
+        end
       end
     end
   end
 
-  assign value = line_select ? line_value : path_value;
+  assign line_word[0] = {31'd0, rx_in_frame};
+  for (genvar c = 0; c < LINE_COUNTERS; c++) begin : g_line_word
+    assign line_word[c+1] = {line_high[c], line_low[c]};
+  end
+
+  // Read select: an AND-OR over every status word. Word 0 of each group is a
+  // status word and taken whole; the others are counters in two halves
+  always_comb begin
+    read_hit = |line_hit;
+    whole_word = line_hit[0];
+    for (int p = 0; p < PATHS; p++) begin
+      read_hit = read_hit | (|path_hit[p]);
+      whole_word = whole_word | path_hit[p][0];
+    end
+  end
+
+  always_comb begin
+    value = '0;
+    for (int w = 0; w <= LINE_COUNTERS; w++) begin
+      value = value | ({32{line_hit[w]}} & line_word[w]);
+    end
+    for (int p = 0; p < PATHS; p++) begin
+      for (int w = 0; w <= PATH_COUNTERS; w++) begin
+        value = value | ({32{path_hit[p][w]}} & path_word[p][w]);
+      end
+    end
+  end
 
   // Snapshot response: the whole word on the request's edge, and a counter's
   // high half, carry included, again on the next. Status words are taken
@@ -193,8 +208,8 @@ module status #(
         read_first <= value;
       end
       if (read_second) begin
-        read_error <= ~(line_select | path_select);
-        if (word_index == 3'd0) begin
+        read_error <= ~read_hit;
+        if (whole_word || !read_hit) begin
           read_data <= read_first;
         end else begin
           read_data <= {value[31:16], read_first[15:0]};
