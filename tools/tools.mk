@@ -15,6 +15,9 @@ LINT_OURS = $(CELL_DIR)/verilog/sky130_fd_sc_hd__blackbox.v $(SRAM_MODELS)
 PNR = laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# laypnr's own commands for a layout step, sourced by the step as STEP_NAME.tcl
+PNR_HOOKS = tools/hooks
+
 # Simulation: poppy compiles and runs in one call, four-state
 SIM = poppy
 SIM_RUN = $(SIM) sim --threads $(THREADS)
