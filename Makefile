@@ -15,8 +15,9 @@
 #   OUT           build/odusar/STEP/odusar.odb, with odusar.def and odusar.v
 #                 written beside it
 #   ODUSAR_VIEWS  build/odusar/views, the SRAMs' run-time Liberty and LEF
-#   ODUSAR_SDC    constraints/func.sdc
+#   ODUSAR_SDC    constraints/flow.sdc
 #   ODUSAR_THREADS  threads for the step (LAYOUT_THREADS, 8)
+#   ODUSAR_HOOKS  the folder of the router's own commands for a step, STEP_*.tcl
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -49,7 +50,10 @@ BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_ARGS := $(call design,d["bench"]["plusargs"])
 SRAM_MODELS := $(SRAMS:%=tb/macros/%.v)
 SDC := constraints/func.sdc
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+
+# Layout repairs both modes at once, with the test controls free
+FLOW_SDC := constraints/flow.sdc
 
 include tools/tools.mk
 
@@ -100,7 +104,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Layout steps, each from the checkpoint of the one before
 LAYOUT_STEPS := floorplan scan_swap pdn place cts route final
-step_scripts = $(wildcard flow/$(1).tcl $(addprefix flow/,$(shell grep -ho '[A-Za-z0-9_]*\.tcl' flow/$(1).tcl 2>/dev/null)))
+step_scripts = $(wildcard flow/$(1).tcl $(addprefix flow/,$(shell grep -ho '[A-Za-z0-9_]*\.tcl' flow/$(1).tcl 2>/dev/null)) \
+  $(PNR_HOOKS)/$(1)_*.tcl)
 
 define layout_step
 $(1)_in := $(2)
@@ -112,7 +117,7 @@ $(BUILD)/$(1)/inputs.sha: FORCE | $(2) $(SRAM_LIBS) $(SRAM_LEFS)
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@test -f flow/$(1).tcl || { echo "$(1): not built yet, flow/$(1).tcl is missing"; exit 1; }
-	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
+	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_HOOKS=$(PNR_HOOKS) ODUSAR_THREADS=$(LAYOUT_THREADS) \
 	  $$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 

@@ -138,6 +138,6 @@ set_false_path -hold -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks apb_c
 
 # SRAM inputs: the address and mask pins' own 0.04 ns limit is met by no cell.
 # The flow's run-time view holds every SRAM input to 0.5 ns instead; sign-off
-# reads the kit's view, so these pins are held to this limit there, which is
-# the standard cells' own 1.5 ns
-set_max_transition -data_path 1.5 [get_clocks core_clk]
+# reads the kit's view, so these pins are held to this design limit there,
+# which is the standard cells' own 1.5 ns
+set_max_transition 1.5 [current_design]

@@ -29,6 +29,10 @@ detailed_placement
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect
 
+# A buffer behind every input and ahead of every output but the clocks, so that
+# the ports see one small known load and drive
+buffer_ports -inputs -outputs
+
 # Scan enable tree and the new scan wires
 repair_design -case_ports
 set scan_enable_loads [llength [[[[ord::get_db_block] findBTerm $scan_enable_port] getNet] getITerms]]

@@ -38,7 +38,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 
 # Hold buffers on the scan hops cost setup elsewhere, so setup gets a second pass
 repair_timing -setup -skip_last_gasp
@@ -61,6 +61,9 @@ check_placement
 
 # Detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# Clock trees and timing on the routed wires, where the router has commands for it
+run_hook route_routed
 
 # Fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

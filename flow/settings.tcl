@@ -142,3 +142,16 @@ set picture_ports {
   apb_* "apb"
   scan_* "scan"
 }
+
+# Hooks: commands that only the router in use has, kept with its own files.
+# A step runs the hook of a name if the hook folder holds one.
+proc run_hook {name} {
+  if {![info exists ::env(ODUSAR_HOOKS)]} {
+    return
+  }
+  set hook [file join $::env(ODUSAR_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    puts "hook $name"
+    uplevel #0 [list source $hook]
+  }
+}
