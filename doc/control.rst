@@ -141,6 +141,15 @@ further logic of the reader works from the head register, never from the
 storage. This keeps the only paths out of the storage on the two head
 registers.
 
+The tx FIFO's storage has a clock gate for each of its 16 words
+(``u_line_tx.g_word[w].u_word_gate``), enabled by the write of that word.
+The mapper writes frame words whenever the transmit line runs, provisioned
+paths or not, and its 2,080 storage registers clocked on every ``core_clk``
+edge were the largest single part of the idle power in the first
+measurement (checks-01). These gates
+are local: they take ``core_clk`` from a branch of their own off the trunk
+root, which is balanced with the others, and are not regional gates.
+
 ``line_rx`` counts valid words from each frame pulse and flags word 0 of each
 row as overhead. After its own reset it writes nothing until the first frame
 pulse. The data enable from the core passes a two-stage synchronizer and is

@@ -1,7 +1,7 @@
 // Tx word FIFO, transmit slot timing and port registers
 //
 // The mapper writes frame words into a 16-deep FIFO whose storage runs on the
-// core clock; otn_tx_clk reads it through Gray pointers and sends rows of 239
+// core clock, each word behind its own clock gate; otn_tx_clk reads it through Gray pointers and sends rows of 239
 // words with 16 idle cycles between them. The slot timing starts at a word
 // with the frame-pulse flag once enough words are queued, and it starts again
 // whenever the flags of a word disagree with its slot. Each side takes only
@@ -140,9 +140,25 @@ module line_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      storage[write_pointer[INDEX_BITS-1:0]] <= {word_fp, word_ovh, word_data};
+  // FIFO storage, a clock gate for each word: a word's registers see a clock
+  // edge only when the word is written, because the mapper writes frame words
+  // even while no path is provisioned and the storage would otherwise take
+  // most of the idle power
+  logic [DEPTH-1:0] word_enable;
+  logic [DEPTH-1:0] word_clk;
+
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    assign word_enable[w] = write_enable && (write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(w));
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_enable[w]),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      storage[w] <= {word_fp, word_ovh, word_data};
     end
   end
 
