@@ -62,6 +62,15 @@ foreach inst [$block getInsts] {
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 puts "regional gates: [llength $gates]"
 
+# Local gates, the tx FIFO's words: a branch of their own off the root
+set local_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $gate_master && ![string match u_clock_control.* [$inst getName]]} {
+    lappend local_gates $inst
+  }
+}
+puts "local gates: [llength $local_gates]"
+
 # Gates in a block of four rows around the trunk point, clock pins inward
 set columns [expr {int(ceil([llength $gates] / 4.0))}]
 set gate_width [[[lindex $gates 0] getMaster] getWidth]
@@ -103,8 +112,8 @@ foreach inst $neighbours {
 }
 puts "registers moved beside the gates: [llength $neighbours]"
 
-# Trunk: a buffer at the pin, the root beside the gates, and the root of the
-# ungated branch. Later the tree builder gets only the nets below,
+# Trunk: a buffer at the pin, the root beside the gates, and the roots of the
+# ungated branch and of the local gates' branch. Later the tree builder gets only the nets below,
 # so that it keeps these
 set clock_port [$block findBTerm core_clk]
 set pin_box [$clock_port getBBox]
@@ -124,6 +133,10 @@ set root [insert_buffer -buffer_cell $trunk_buffer -net core_clk \
 set free_root [insert_buffer -buffer_cell $trunk_buffer -load_pins $free_loads \
   -location [list [expr {$um_x - 20}] [expr {$um_y - 2 * $row_height}]] \
   -buffer_name clock_free_root -net_name clk_free]
+set local_loads [lmap gate $local_gates {get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"}]
+set local_root [insert_buffer -buffer_cell $trunk_buffer -load_pins $local_loads \
+  -location [list [expr {$um_x - 20}] [expr {$um_y + 2 * $row_height}]] \
+  -buffer_name clock_local_root -net_name clk_local]
 set input_buffer [insert_buffer -buffer_cell $trunk_buffer -net core_clk \
   -location [list [expr {double($pin_x) / $dbu - 30}] [expr {double($pin_y) / $dbu}]] \
   -buffer_name clock_input -net_name clock_trunk_east]
@@ -146,17 +159,28 @@ foreach iterm [$free_root getITerms] {
     lappend branch_roots $iterm
   }
 }
+foreach iterm [$local_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend branch_roots $iterm
+  }
+}
 set tree_nets [lmap iterm $branch_roots {[$iterm getNet] getName}]
+foreach gate $local_gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
 lappend tree_nets otn_rx_clk otn_tx_clk apb_clk
+# Only the largest clock buffer, and edges of 0.25 ns at ss, which is about
+# 0.15 ns at typical: the branches span the die from the centre, and smaller
+# cells or sharper edges made them a level or two deeper
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_skew 0.3 -no_gate_clones -no_tree_balance
+  -buf_list {sky130_fd_sc_hd__clkbuf_16} -max_slew 0.25 \
+  -max_skew 0.2 -no_gate_clones -no_tree_balance
 set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-# Register and macro clock pins below a net, through the tree's buffers
+# Register and macro clock pins below a net, through the tree's buffers and local gates
 proc branch_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -164,7 +188,7 @@ proc branch_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[branch_sinks [$output getNet]]
@@ -186,65 +210,110 @@ proc mean_latency {pins} {
 }
 
 # Balance the branches: delay cells at the top of each early branch, just
-# below its gate, so that the gates themselves still see one trunk arrival
+# below its gate, so that the gates themselves still see one trunk arrival.
+# Each round measures every branch again; an early branch gets the cell that
+# brings it nearest the target, and a late one loses or downsizes the cell
+# that does, until every branch lies within the tolerance of the target or
+# has turned back three times
 set branch_pins {}
 foreach iterm $branch_roots {
   lappend branch_pins [branch_sinks [$iterm getNet]]
 }
-# Delay that each cell adds at ss behind a gate, as measured in this tree
+# Delay cells, largest first, with a first guess of what each adds at ss
+# behind a gate. Each round measures the cells in place and keeps the mean,
+# because a weak cell on a branch's root net adds far more than its table
 set delay_cells {
-  0.90 sky130_fd_sc_hd__clkdlybuf4s50_1
-  0.50 sky130_fd_sc_hd__clkdlybuf4s25_1
-  0.35 sky130_fd_sc_hd__clkdlybuf4s18_1
-  0.18 sky130_fd_sc_hd__clkbuf_4
-  0.11 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkdlybuf4s50_1 1.40
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.95
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.90
+  sky130_fd_sc_hd__clkbuf_2 0.30
+  sky130_fd_sc_hd__clkbuf_4 0.25
 }
-set balance_tolerance 0.06
-set delay_count 0
+proc cell_delay {inst} {
+  set name [$inst getName]
+  set input [get_property [get_pins $name/A] arrival_max_rise]
+  set output [get_property [get_pins $name/X] arrival_max_rise]
+  return [expr {$output - $input}]
+}
+proc by_delay {cells} {
+  set pairs {}
+  dict for {name delay} $cells {
+    lappend pairs [list $name $delay]
+  }
+  return [lsort -real -decreasing -index 1 $pairs]
+}
+set balance_tolerance 0.08
 set db [ord::get_db]
 set target [tcl::mathfunc::max {*}[lmap pins $branch_pins {mean_latency $pins}]]
-set last_cell [lrepeat [llength $branch_roots] ""]
-set settled [lrepeat [llength $branch_roots] 0]
-for {set round 0} {$round < 16} {incr round} {
+set branch_cells [lrepeat [llength $branch_roots] {}]
+set turns [lrepeat [llength $branch_roots] 0]
+for {set round 0} {$round < 24} {incr round} {
   set latencies [lmap pins $branch_pins {mean_latency $pins}]
+
+  # What the placed cells add, averaged by kind
+  set measured {}
+  foreach cells $branch_cells {
+    foreach cell $cells {
+      dict lappend measured [[$cell getMaster] getName] [cell_delay $cell]
+    }
+  }
+  dict for {name delays} $measured {
+    dict set delay_cells $name [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+
   set changed 0
   for {set branch 0} {$branch < [llength $branch_roots]} {incr branch} {
     set branch_root [lindex $branch_roots $branch]
-    set latency [lindex $latencies $branch]
-    set short [expr {$target - $latency}]
-    set last [lindex $last_cell $branch]
+    set short [expr {$target - [lindex $latencies $branch]}]
+    set cells [lindex $branch_cells $branch]
+    if {[lindex $turns $branch] > 3} {
+      continue
+    }
 
-    # Overshoot: the last cell takes the next smaller delay, or goes
-    if {$short < -$balance_tolerance && $last ne ""} {
-      set smaller ""
-      set found 0
-      foreach {delay name} $delay_cells {
-        if {$found} {
-          set smaller $name
-          break
-        }
-        if {$name eq [[$last getMaster] getName]} {
-          set found 1
+    # Late: the cell whose removal or downsizing comes nearest the target
+    if {$short < -$balance_tolerance && [llength $cells] > 0} {
+      set best_error 1e9
+      set best_cell ""
+      set best_master ""
+      foreach cell $cells {
+        set delay [dict get $delay_cells [[$cell getMaster] getName]]
+        foreach option [concat [list [list "" 0.0]] [by_delay $delay_cells]] {
+          lassign $option master option_delay
+          if {$option_delay >= $delay} {
+            continue
+          }
+          set error [expr {abs($short + $delay - $option_delay)}]
+          if {$error < $best_error} {
+            set best_error $error
+            set best_cell $cell
+            set best_master $master
+          }
         }
       }
-      if {$smaller ne ""} {
-        $last swapMaster [$db findMaster $smaller]
+      if {$best_cell eq ""} {
+        continue
+      }
+      if {$best_master ne ""} {
+        $best_cell swapMaster [$db findMaster $best_master]
       } else {
-        remove_buffers [list [$last getName]]
-        incr delay_count -1
+        remove_buffers [list [$best_cell getName]]
+        lset branch_cells $branch [lsearch -all -inline -not -exact $cells $best_cell]
       }
-      lset last_cell $branch ""
-      lset settled $branch 1
+      lset turns $branch [expr {[lindex $turns $branch] + 1}]
       incr changed
       continue
     }
-    if {$short < $balance_tolerance || [lindex $settled $branch]} {
+
+    # Early: the cell that comes nearest the target without passing it by
+    # more than the tolerance
+    if {$short < $balance_tolerance} {
       continue
     }
     set cell ""
-    foreach {delay name} $delay_cells {
-      if {$delay <= $short} {
-        set cell $name
+    foreach pair [by_delay $delay_cells] {
+      lassign $pair master delay
+      if {$delay <= $short + $balance_tolerance} {
+        set cell $master
         break
       }
     }
@@ -255,9 +324,8 @@ for {set round 0} {$round < 16} {incr round} {
     set inst [insert_buffer -buffer_cell $cell -net [[$branch_root getNet] getName] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $row_height}]] \
       -buffer_name clock_balance -net_name clock_balance]
-    lset last_cell $branch [$block findInst [get_name $inst]]
+    lset branch_cells $branch [concat $cells [list [$block findInst [get_name $inst]]]]
     incr changed
-    incr delay_count
   }
   puts [format "balance round %d: branches %.3f to %.3f ns against %.3f, %d changes" \
     $round [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target $changed]
@@ -267,6 +335,10 @@ for {set round 0} {$round < 16} {incr round} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   estimate_parasitics -placement
+}
+set delay_count 0
+foreach cells $branch_cells {
+  incr delay_count [llength $cells]
 }
 puts "balance: $delay_count delay cells"
 
