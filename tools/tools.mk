@@ -26,3 +26,7 @@ EQUIV_WALL_S = 3600
 
 # Versions, for tools/README.rst
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# Simulation activity as SAIF: the bench's design scope, the file, and the window's start in ps
+SIM_ACTIVITY = --activity-scope odusar_tb.dut --activity
+SIM_ACTIVITY_FROM = --activity-from
