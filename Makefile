@@ -210,3 +210,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD) build/signoff-early
+
+include checks/checks.mk
