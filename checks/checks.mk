@@ -19,3 +19,15 @@ scan_flush:
 	$(GATE_SIM) $(FINAL_NETLIST) $(GATE_MODELS) checks/scan_flush_tb.sv --top scan_flush_tb \
 	  +chains=$(CHECKS)/scan/chains.txt 2>&1 | tee $(CHECKS)/scan/flush.log
 	grep -q "^SCAN FLUSH PASS" $(CHECKS)/scan/flush.log
+
+# Control outputs after reset, on the RTL and on the final netlist
+XCHECK_RTL ?= $(RTL)
+
+.PHONY: xcheck
+xcheck:
+	$(call need,$(FINAL_NETLIST))
+	@mkdir -p $(CHECKS)/xcheck
+	$(GATE_SIM) $(XCHECK_RTL) $(GATE_MODELS) checks/xcheck_tb.sv --top xcheck_tb 2>&1 | tee $(CHECKS)/xcheck/rtl.log
+	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/rtl.log
+	$(GATE_SIM) $(FINAL_NETLIST) $(GATE_MODELS) checks/xcheck_tb.sv --top xcheck_tb 2>&1 | tee $(CHECKS)/xcheck/netlist.log
+	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/netlist.log
