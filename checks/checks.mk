@@ -31,3 +31,24 @@ xcheck:
 	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/rtl.log
 	$(GATE_SIM) $(FINAL_NETLIST) $(GATE_MODELS) checks/xcheck_tb.sv --top xcheck_tb 2>&1 | tee $(CHECKS)/xcheck/netlist.log
 	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/netlist.log
+
+# Insertion, skew and the trunk report at ss, from the SPEF or from OpenROAD's own extraction
+FINAL_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+PARASITICS ?= build/signoff-slack/parasitics
+SLOW_SPEF ?= $(wildcard $(PARASITICS)/ss_100C_1v60.spef)
+EXTRACT_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+INSERTION_LIMITS := core_clk 4.0 otn_rx_clk 3.5 otn_tx_clk 3.5 apb_clk -
+SKEW_LIMIT := 0.6
+TRUNK_LIMIT := 0.25
+
+# The router's steps here take the threads of any other job
+clock_report: LAYOUT_THREADS = $(THREADS)
+
+.PHONY: clock_report
+clock_report: $(SRAM_LIBS)
+	$(call need,$(FINAL_DB))
+	@mkdir -p $(CHECKS)/clock
+	IN=$(FINAL_DB) ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) SPEF="$(SLOW_SPEF)" \
+	  EXTRACT_RULES=$(EXTRACT_RULES) REPORT=$(CHECKS)/clock/trunk_report.txt INSERTION_LIMITS="$(INSERTION_LIMITS)" \
+	  SKEW_LIMIT=$(SKEW_LIMIT) TRUNK_LIMIT=$(TRUNK_LIMIT) \
+	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(CHECKS)/clock/log.txt
