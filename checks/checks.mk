@@ -52,3 +52,29 @@ clock_report: $(SRAM_LIBS)
 	  EXTRACT_RULES=$(EXTRACT_RULES) REPORT=$(CHECKS)/clock/trunk_report.txt INSERTION_LIMITS="$(INSERTION_LIMITS)" \
 	  SKEW_LIMIT=$(SKEW_LIMIT) TRUNK_LIMIT=$(TRUNK_LIMIT) \
 	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(CHECKS)/clock/log.txt
+
+# Idle and full-load standard-cell power, both from gate-level activity of the bench
+# over its last multiframe: 8 frames of 1020 words at 11.95 ns
+TYPICAL_SPEF ?= $(PARASITICS)/tt_025C_1v80.spef
+IDLE_POWER_LIMIT := 0.15
+POWER_FRAMES := 8
+FRAME_NS := 12189.0
+ACTIVITY_RUN = python3 checks/activity.py --sim="$(GATE_SIM)" --activity="$(SIM_ACTIVITY)" \
+  --activity-from="$(SIM_ACTIVITY_FROM)" --rtl="$(RTL)" --netlist $(FINAL_NETLIST) \
+  --bench "$(GATE_MODELS) $(BENCH_FILES)" --top $(BENCH_TOP) --frames $(POWER_FRAMES) --frame-ns $(FRAME_NS) \
+  --out $(CHECKS)/power
+
+idle_power: LAYOUT_THREADS = $(THREADS)
+
+.PHONY: idle_power
+idle_power: $(SRAM_LIBS)
+	$(call need,$(FINAL_NETLIST) $(FINAL_DB) $(TYPICAL_SPEF))
+	@mkdir -p $(CHECKS)/power
+	$(ACTIVITY_RUN) --test idle
+	$(ACTIVITY_RUN) --test workload
+	IN=$(FINAL_DB) ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) SPEF=$(TYPICAL_SPEF) \
+	  ACTIVITY_DIR=$(CHECKS)/power REPORT=$(CHECKS)/power/power_report.txt IDLE_LIMIT=$(IDLE_POWER_LIMIT) \
+	  $(PNR_RUN) checks/power.tcl 2>&1 | tee $(CHECKS)/power/log.txt
+
+.PHONY: own_checks
+own_checks: scan_flush xcheck clock_report idle_power
