@@ -30,6 +30,7 @@ set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
 set failures {}
 set sink_of {}
+set clock_of {}
 proc say {text} {
   puts $text
   puts $::report $text
@@ -50,7 +51,9 @@ say [format "%-11s %6s %8s %8s %8s %8s %9s %8s" clock sinks min max mean skew "m
 foreach {clock insertion_limit} $::env(INSERTION_LIMITS) {
   set pins [sinks $clock]
   foreach pin $pins {
-    dict set ::sink_of [string map {\\ {}} [get_full_name $pin]] $pin
+    set name [string map {\\ {}} [get_full_name $pin]]
+    dict set ::sink_of $name $pin
+    dict set ::clock_of $name $clock
   }
   if {[llength $pins] == 0} {
     lappend failures "$clock reaches no register"
@@ -85,6 +88,9 @@ proc branch_sinks {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[string match *__diode_* $master]} {
+        continue
+      }
       if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -103,6 +109,7 @@ proc branch_sinks {net} {
 say ""
 say [format "%-48s %9s %6s %9s %9s %6s" "regional gate" "CLK (ns)" sinks "sink min" "sink max" other]
 set gate_arrivals {}
+set gated {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
     continue
@@ -114,6 +121,7 @@ foreach inst [$block getInsts] {
   foreach name [branch_sinks [[$inst findITerm GCLK] getNet]] {
     if {[dict exists $::sink_of $name]} {
       lappend registers [dict get $::sink_of $name]
+      dict set gated $name 1
     } else {
       incr other
     }
@@ -122,8 +130,19 @@ foreach inst [$block getInsts] {
   if {[llength $below] == 0} {
     set below {0 0}
   }
-  say [format "%-48s %9.3f %6d %9.3f %9.3f %6d" [$inst getName] $arrival [llength $registers] \
+  say [format "%-48s %9.3f %6d %9.3f %9.3f %6d" [string map {\\ {}} [$inst getName]] $arrival [llength $registers] \
     [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $other]
+}
+set free {}
+dict for {name pin} $::sink_of {
+  if {![dict exists $gated $name] && [dict get $::clock_of $name] eq "core_clk"} {
+    lappend free $pin
+  }
+}
+set below [arrivals $free]
+if {[llength $below] > 0} {
+  say [format "%-48s %9s %6d %9.3f %9.3f" "ungated (clk_free)" - [llength $free] [tcl::mathfunc::min {*}$below] \
+    [tcl::mathfunc::max {*}$below]]
 }
 if {[llength $gate_arrivals] == 0} {
   lappend failures "no regional gate found"
