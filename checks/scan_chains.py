@@ -72,17 +72,18 @@ def next_stages(cells, loads, net):
 
 
 def planned_chains(settings):
-    script = f"source {settings}; dict for {{port indices}} $scan_chains {{puts \"$port $indices\"}}"
+    script = (f"source {settings}; puts $scan_chain_limit;"
+              " dict for {port indices} $scan_chains {puts \"$port $indices\"}")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
                             env={**os.environ, "FLOW_HOME": "", "PDK_ROOT": "", "ODUSAR_VIEWS": ""})
     if result.returncode != 0:
         sys.exit(f"scan chains: cannot read {settings}: {result.stderr}")
+    limit, *lines = result.stdout.strip().split("\n")
     plan = {}
-    for line in result.stdout.split("\n"):
-        if line.strip():
-            port, *indices = line.split()
-            plan[port] = [int(i) for i in indices]
-    return plan
+    for line in lines:
+        port, *indices = line.split()
+        plan[port] = [int(i) for i in indices]
+    return int(limit), plan
 
 
 def main():
@@ -140,7 +141,7 @@ def main():
         chains.append((index, members, ports, latches, inversions))
 
     # Against the plan: each domain's flops cut into equal strips, in index order
-    plan = planned_chains(args.settings)
+    limit, plan = planned_chains(args.settings)
     per_domain = defaultdict(int)
     for port in domain.values():
         per_domain[port] += 1
@@ -157,6 +158,8 @@ def main():
             errors.append(f"chain {index}: flops of {ports}, planned for {port}")
         if len(members) != length:
             errors.append(f"chain {index}: {len(members)} flops, planned {length}")
+        if len(members) > limit:
+            errors.append(f"chain {index}: {len(members)} flops, over the limit of {limit}")
     missing = [name for name in domain if name not in on_chain]
     print(f"scan flops {len(domain)}, on chains {len(on_chain)}")
     if missing:
