@@ -342,3 +342,59 @@ with 65 words while its buffer held 19. The block was right, since the packet
 after the loss had not yet been decided when the filter sampled, and the
 specification takes the fill at the last accepted decision; the bench now
 keeps that record.
+
+Own checks
+----------
+
+Four checks that sign-off does not make run from make on the final layout.
+They read ``build/odusar/final`` and the SPEF that sign-off's slack check
+extracts, and variables (``FINAL_DIR``, ``PARASITICS``, ``SLOW_SPEF``,
+``TYPICAL_SPEF``) can point them elsewhere. Each exits non-zero on a miss
+and on any input it cannot read, and ``make own_checks`` runs all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+     - fails when
+   * - ``scan_flush``
+     - traces every chain in the final netlist from ``scan_in`` through SCD
+       and Q, across buffers, inverters and lockup latches, and compares it
+       with the stitching's plan; then shifts all 16 chains at 25 MHz on
+       every clock with ``test_mode`` and ``scan_en`` high
+     - a chain forks, breaks, mixes clocks, differs from its planned length
+       or holds over 2,000 flops; a scan flop is on no chain; the marker
+       does not leave a chain after exactly its length, or a bit of the
+       0011 stream behind it is wrong
+   * - ``xcheck``
+     - four-state runs of the RTL and of the final netlist: all resets,
+       8 us of every clock with idle inputs and six APB reads
+     - a control output (``fab_tx_valid``, ``fab_tx_sop``, ``fab_tx_eop``,
+       ``fab_tx_bytes``, ``fab_rx_ready``, ``otn_tx_valid``, ``otn_tx_fp``,
+       ``apb_pready``, ``apb_pslverr``) is unknown at an edge of its clock
+       after its domain's reset ends
+   * - ``clock_report``
+     - propagated clocks at ss on the final database, from the slow SPEF, or
+       from OpenROAD's own extraction where none is given; writes the trunk
+       report with each regional gate's clock arrival and its branch
+     - insertion over 4.0 ns (core) or 3.5 ns (line clocks), skew over
+       0.6 ns in a domain, or regional gate arrivals spread over 0.25 ns
+   * - ``idle_power``
+     - gate-level runs of the bench's idle and workload tests on the final
+       netlist, then standard-cell power at tt from their activity
+     - idle over 15% of full load
+
+Insertion is the latest clock arrival at a register or SRAM clock pin, and
+skew is the latest minus the earliest in the domain. Both are read without
+the constraints' OCV derate, because they describe the tree and not a timing
+path. The power window is the last multiframe of each run (8 frames of
+1020 words at 11.95 ns), found from the end of the RTL run of the same test,
+and the netlist run must end at the same time. The simulator writes its
+activity per net, and OpenSTA matches activity to cell pins, so each net's
+record is moved to its driving pin first. The gated clock nets then carry
+their simulated activity, not the clock's default. SRAM power is left out
+of both figures, as the target is for standard cells.
+
+The results on the route-02 layout, and the inputs on which each check was
+seen to fail, are in the run record *checks-01: the own checks on route-02*.
