@@ -1,0 +1,80 @@
+# Own checks beside sign-off: scan shift, unknown outputs after reset, clock tree, idle power
+
+FINAL_DIR ?= $(BUILD)/final
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+CHECKS ?= $(BUILD)/checks
+CELL_MODELS := $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
+GATE_MODELS = $(SRAM_MODELS) $(CELL_MODELS)
+GATE_SIM = $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY=
+
+# A check that can't find its input fails
+need = @for file in $(1); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
+# Chains traced in the netlist against the stitching's plan, then shifted through
+.PHONY: scan_flush
+scan_flush:
+	$(call need,$(FINAL_NETLIST))
+	@mkdir -p $(CHECKS)/scan
+	python3 checks/scan_chains.py $(FINAL_NETLIST) --out $(CHECKS)/scan/chains.txt 2>&1 | tee $(CHECKS)/scan/chains.log
+	$(GATE_SIM) $(FINAL_NETLIST) $(GATE_MODELS) checks/scan_flush_tb.sv --top scan_flush_tb \
+	  +chains=$(CHECKS)/scan/chains.txt 2>&1 | tee $(CHECKS)/scan/flush.log
+	grep -q "^SCAN FLUSH PASS" $(CHECKS)/scan/flush.log
+
+# Control outputs after reset, on the RTL and on the final netlist
+XCHECK_RTL ?= $(RTL)
+
+.PHONY: xcheck
+xcheck:
+	$(call need,$(FINAL_NETLIST))
+	@mkdir -p $(CHECKS)/xcheck
+	$(GATE_SIM) $(XCHECK_RTL) $(GATE_MODELS) checks/xcheck_tb.sv --top xcheck_tb 2>&1 | tee $(CHECKS)/xcheck/rtl.log
+	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/rtl.log
+	$(GATE_SIM) $(FINAL_NETLIST) $(GATE_MODELS) checks/xcheck_tb.sv --top xcheck_tb 2>&1 | tee $(CHECKS)/xcheck/netlist.log
+	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/netlist.log
+
+# Insertion, skew and the trunk report at ss, from the SPEF or from OpenROAD's own extraction
+FINAL_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+PARASITICS ?= build/signoff-slack/parasitics
+SLOW_SPEF ?= $(wildcard $(PARASITICS)/ss_100C_1v60.spef)
+EXTRACT_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+INSERTION_LIMITS := core_clk 4.0 otn_rx_clk 3.5 otn_tx_clk 3.5 apb_clk -
+SKEW_LIMIT := 0.6
+TRUNK_LIMIT := 0.25
+
+# The router's steps here take the threads of any other job
+clock_report: LAYOUT_THREADS = $(THREADS)
+
+.PHONY: clock_report
+clock_report: $(SRAM_LIBS)
+	$(call need,$(FINAL_DB))
+	@mkdir -p $(CHECKS)/clock
+	IN=$(FINAL_DB) ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) SPEF="$(SLOW_SPEF)" \
+	  EXTRACT_RULES=$(EXTRACT_RULES) REPORT=$(CHECKS)/clock/trunk_report.txt INSERTION_LIMITS="$(INSERTION_LIMITS)" \
+	  SKEW_LIMIT=$(SKEW_LIMIT) TRUNK_LIMIT=$(TRUNK_LIMIT) \
+	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(CHECKS)/clock/log.txt
+
+# Idle and full-load standard-cell power, both from gate-level activity of the bench
+# over its last multiframe: 8 frames of 1020 words at 11.95 ns
+TYPICAL_SPEF ?= $(PARASITICS)/tt_025C_1v80.spef
+IDLE_POWER_LIMIT := 0.15
+POWER_FRAMES := 8
+FRAME_NS := 12189.0
+ACTIVITY_RUN = python3 checks/activity.py --sim="$(GATE_SIM)" --activity="$(SIM_ACTIVITY)" \
+  --activity-from="$(SIM_ACTIVITY_FROM)" --rtl="$(RTL)" --netlist $(FINAL_NETLIST) \
+  --bench "$(GATE_MODELS) $(BENCH_FILES)" --top $(BENCH_TOP) --frames $(POWER_FRAMES) --frame-ns $(FRAME_NS) \
+  --out $(CHECKS)/power
+
+idle_power: LAYOUT_THREADS = $(THREADS)
+
+.PHONY: idle_power
+idle_power: $(SRAM_LIBS)
+	$(call need,$(FINAL_NETLIST) $(FINAL_DB) $(TYPICAL_SPEF))
+	@mkdir -p $(CHECKS)/power
+	$(ACTIVITY_RUN) --test idle
+	$(ACTIVITY_RUN) --test workload
+	IN=$(FINAL_DB) ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) SPEF=$(TYPICAL_SPEF) \
+	  ACTIVITY_DIR=$(CHECKS)/power REPORT=$(CHECKS)/power/power_report.txt IDLE_LIMIT=$(IDLE_POWER_LIMIT) \
+	  $(PNR_RUN) checks/power.tcl 2>&1 | tee $(CHECKS)/power/log.txt
+
+.PHONY: own_checks
+own_checks: scan_flush xcheck clock_report idle_power
