@@ -105,7 +105,7 @@ proc branch_sinks {net} {
   return $found
 }
 
-# Trunk: the regional gates of core_clk
+# Trunk: the regional gates of core_clk, and the local gates below their own branch
 say ""
 say [format "%-48s %9s %6s %9s %9s %6s" "regional gate" "CLK (ns)" sinks "sink min" "sink max" other]
 set gate_arrivals {}
@@ -115,7 +115,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  lappend gate_arrivals $arrival
+
+  # Only the gates of clock_control are regional; the others, such as the tx
+  # FIFO's word gates, hang on a branch of their own and join no trunk spread
+  set regional [string match u_clock_control.* [$inst getName]]
+  if {$regional} {
+    lappend gate_arrivals $arrival
+  }
   set registers {}
   set other 0
   foreach name [branch_sinks [[$inst findITerm GCLK] getNet]] {
@@ -130,7 +136,11 @@ foreach inst [$block getInsts] {
   if {[llength $below] == 0} {
     set below {0 0}
   }
-  say [format "%-48s %9.3f %6d %9.3f %9.3f %6d" [string map {\\ {}} [$inst getName]] $arrival [llength $registers] \
+  set label [string map {\\ {}} [$inst getName]]
+  if {!$regional} {
+    set label "$label (local)"
+  }
+  say [format "%-48s %9.3f %6d %9.3f %9.3f %6d" $label $arrival [llength $registers] \
     [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $other]
 }
 set free {}
