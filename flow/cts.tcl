@@ -141,7 +141,7 @@ set input_buffer [insert_buffer -buffer_cell $trunk_buffer -net core_clk \
   -location [list [expr {double($pin_x) / $dbu - 30}] [expr {double($pin_y) / $dbu}]] \
   -buffer_name clock_input -net_name clock_trunk_east]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 foreach gate $gates {
   $gate setPlacementStatus FIRM
@@ -176,7 +176,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer \
   -buf_list {sky130_fd_sc_hd__clkbuf_16} -max_slew 0.25 \
   -max_skew 0.2 -no_gate_clones -no_tree_balance
 set_propagated_clock [all_clocks]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
@@ -332,7 +332,7 @@ for {set round 0} {$round < 24} {incr round} {
   if {$changed == 0} {
     break
   }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters $padded_masters -left 1 -right 1
   detailed_placement
   estimate_parasitics -placement
 }
@@ -372,7 +372,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -39,7 +39,7 @@ set scan_enable_loads [llength [[[[ord::get_db_block] findBTerm $scan_enable_por
 puts "scan enable: $scan_enable_loads loads on the port net"
 
 # Legal placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 improve_placement
 check_placement

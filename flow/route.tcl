@@ -42,7 +42,7 @@ repair_timing -hold -hold_margin 0.08
 
 # Hold buffers on the scan hops cost setup elsewhere, so setup gets a second pass
 repair_timing -setup -skip_last_gasp
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -55,7 +55,7 @@ report_tns -min -digits 3
 # Antennas with a 30% margin below the rule, because the check after
 # extraction counts slightly more metal than the global routes
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement
 

@@ -101,6 +101,11 @@ set dont_use_cells {
   sky130_fd_sc_hd__lpflow_*
 }
 set place_density 0.58
+
+# Cells kept one site from their neighbours, because they break npc.2 beside
+# some: conb_1 (beside o21ai_0 and and3_1) and and2_0 (beside o21ai_0, the one
+# DRC fault of route-02)
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set placed_utilization_limit 0.68
 
 # Scan chains by clock port, at most this many flops each
