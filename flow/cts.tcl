@@ -320,9 +320,22 @@ for {set round 0} {$round < 24} {incr round} {
     if {$cell eq ""} {
       continue
     }
-    lassign [[$branch_root getInst] getLocation] x y
+
+    # The cell goes beside the loads of the branch root's net, so that it drives
+    # a short wire and the root keeps the long one
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach iterm [[$branch_root getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr loads
+      }
+    }
     set inst [insert_buffer -buffer_cell $cell -net [[$branch_root getNet] getName] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $row_height}]] \
+      -location [list [expr {$x / $loads / $dbu}] [expr {$y / $loads / $dbu}]] \
       -buffer_name clock_balance -net_name clock_balance]
     lset branch_cells $branch [concat $cells [list [$block findInst [get_name $inst]]]]
     incr changed
