@@ -66,7 +66,8 @@ Outline
 Utilization is the area of the standard cells over the core area that the
 macros and their halos leave. The outline is computed from the netlist's cell
 area with every flop already counted as its scan twin, so that standard cells
-fill 55% of that area at the start of placement. The core then gets the width
+fill 52% of that area at the start of placement (55% is asked for; see
+below). The core then gets the width
 over height of ``target_aspect``, the rows go to its east edge, and the line
 column takes the width that is left. For the netlist of place-02 to place-08:
 
@@ -109,6 +110,18 @@ buffer macros by 90 degrees would bring the row to 2,004 um, but their met4
 supply pins would then run along the met5 straps instead of across them, so
 the grid could not reach them. The earlier outline, with the rows setting the
 width, was 1.09:1 (place-04). The die stays well within its 7 mm2.
+
+The starting utilization is 52%, not the 55% asked for, for the same reason.
+At 55% the layout of the final RTL (reset stages, one-hot status select and
+the tx FIFO's word gates) stopped in global routing after the clock tree,
+with 26 gcell edges short at the mouth of the channel between the lane 3
+banks. The router counted 2,257 nets that must cross the bank 1 column
+against 1,623 tracks in the bands (route-03). Soft blockages that keep
+placement out of the channels, with 22% of the spare height for each inner
+band, still left 2,234 nets over 1,788 tracks, and a lower placement density
+left 1,261 edges short. At 52% the core is 2,494.12 x 2,080.80 um and the
+bands get 17 um more height, and the design routes with no marker (route-03).
+The die is then 2,514.36 x 2,102.56 um, 5.29 mm2.
 
 The spare height (398 um) is shared 14, 20, 32, 20 and 14% among the bands
 from south to north. The bands between rows carry the reads or writes of two
