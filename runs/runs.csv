@@ -20,3 +20,8 @@ cts-01,cts,0.185,0.000,0.100,,,5209091
 route-01a,route,-0.277,-2.041,0.067,15,0,5209091
 route-01,route,0.152,0.000,0.046,14,0,5209091
 route-02,route,-0.478,-0.940,-0.056,17,0,5209091
+route-03a,route,,,,26,,5180194
+route-03b,route,,,,6612,,5178448
+route-03c,route,,,,,,5180194
+route-03d,route,,,,1261,,5180194
+route-03,route,0.124,0.000,0.032,0,0,5286588
