@@ -2,5 +2,8 @@
 # wires, then repair setup, hold, slew and capacitance on extracted
 # parasitics, routing each round again
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_clock_tree -max_skew 0.3 -extract_args $extract_args
-repair_routed_timing -hold_margin 0.03 -extract_args $extract_args
+# 0.18 ns of slew at ss keeps the clock pins under sign-off's 0.15 ns at typical
+repair_clock_tree -max_skew 0.3 -max_slew 0.18 -extract_args $extract_args
+# The margins cover sign-off's own extraction, which read hold 0.06 ns worse at
+# ff and capacitance up to 7% higher than the router's on route-03
+repair_routed_timing -hold_margin 0.07 -design_args {-cap_margin 10} -extract_args $extract_args
