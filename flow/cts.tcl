@@ -169,11 +169,12 @@ foreach gate $local_gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 lappend tree_nets otn_rx_clk otn_tx_clk apb_clk
-# Only the largest clock buffer, and edges of 0.25 ns at ss, which is about
-# 0.15 ns at typical: the branches span the die from the centre, and smaller
-# cells or sharper edges made them a level or two deeper
+# Only the largest clock buffer, because the branches span the die from the
+# centre and smaller cells made them a level or two deeper. Edges of 0.18 ns
+# at ss: once routed, an aim of 0.25 ns left 128 clock pins over sign-off's
+# 0.15 ns at typical (route-03), and 0.2 ns left 9 at 0.155 ns (route-04)
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer \
-  -buf_list {sky130_fd_sc_hd__clkbuf_16} -max_slew 0.25 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_16} -max_slew 0.18 \
   -max_skew 0.2 -no_gate_clones -no_tree_balance
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $padded_masters -left 1 -right 1

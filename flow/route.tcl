@@ -62,8 +62,13 @@ check_placement
 # Detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
-# Clock trees and timing on the routed wires, where the router has commands for it
+# Clock trees and timing on the routed wires, where the router has commands for
+# it. Repair aims at 1.1 ns of slew, because sign-off's extraction read up to
+# 1.73 ns where the router's own read under 1.5 (route-03), and 1.70 where it
+# read under 1.3 (route-04)
+set_max_transition 1.1 [current_design]
 run_hook route_routed
+set_max_transition 1.5 [current_design]
 
 # Fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
