@@ -199,9 +199,11 @@ $(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
 model:
 	$(MAKE) -C model
 
-# Sign-off of the final layout
+# Sign-off of the final layout, recorded in runs/signoff.csv, then the project's
+# own checks on its parasitics
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
+	$(MAKE) own_checks PARASITICS=build/signoff/$(DESIGN)/parasitics
 
 # CI: the bench's checks, the flow as far as its scripts go, the floorplan check, early sign-off
 # and equivalence
