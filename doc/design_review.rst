@@ -48,7 +48,7 @@ Review of the plan
        copy of the view without the limit, the SDC sets a maximum transition
        on those pins, and sign-off lists them as macro pins
      - the floorplan check of macro rows and orientation (exists); sign-off's
-       electrical check on the routed block (planned)
+       electrical check on the routed block (run, route-03 onwards)
    * - a 128-word region lasts 13.2 us, but a whole packet lands at once, so
        only about 11.3 us of delay variation is tolerated, and the plan gave
        no start level
@@ -127,8 +127,9 @@ Review of the plan
        wire only
      - sign-off's slack check on the first routed layout (run, gating and
        removal met in functional mode, route-01); the project's own skew
-       report over every register of core_clk (planned); core_clk skew is
-       1.03 ns there, open in the pending list
+       report over every register of core_clk (``make clock_report``,
+       exists); core_clk skew is 0.8 ns on the routed layout, open in the
+       pending list
    * - the outline was sized before the scan-flop swap, which adds 6.26 um2 a
        flop, taking 55% at freeze to 68 to 71% after taps, tree and repair,
        where this kit failed to route at 74%
@@ -169,7 +170,8 @@ Later changes
      - the fourth late packet in a row resynchronizes
      - ``test=fabric_errors``, restart in prefill (exists); ``make model``,
        which finds the block with the rule taken out (exists); replay of
-       ``tests/cases/depacketizer_restart_in_prefill.txt`` (planned)
+       ``tests/cases/depacketizer_restart_in_prefill.txt`` in
+       ``test=model_cases`` (exists)
    * - an asynchronous peer reset cleared flops that feed running logic in
        the other domain
      - high
@@ -195,7 +197,8 @@ Later changes
        supersedes the cut of the move at both ends
      - ``make model``, which finds the emptying with the earlier limits and
        passes 112 words with the new ones (exists); replay of
-       ``tests/cases/depacketizer_variation_from_lowest.txt`` (planned)
+       ``tests/cases/depacketizer_variation_from_lowest.txt`` in
+       ``test=model_cases`` (exists)
    * - with the move uncut at the last word of the 32nd packet, a gap of three
        at the highest fill of the centre state, or an in-order variation of
        12.3 us that ends at its highest fill, leaves more than 128 words
@@ -208,7 +211,8 @@ Later changes
        with it (exists); replay of
        ``tests/cases/depacketizer_move_overrun.txt``,
        ``tests/cases/depacketizer_wide_variation.txt`` and
-       ``tests/cases/depacketizer_centre_end_gap.txt`` (planned)
+       ``tests/cases/depacketizer_centre_end_gap.txt`` in
+       ``test=model_cases`` (exists)
    * - with 8 paths completing on the same word, the assembly buffer tolerates
        only about 0.25 us of ``fab_tx_ready`` low, not the 0.5 us of the plan
      - medium
@@ -231,3 +235,64 @@ and of the mapper are fixed. The check of the last centre packet replaces a
 cut of the move at both ends, which belonged to the earlier centre state.
 They are given with their failing cases and tests in the *Tukums-ODUSAR
 protocol model*, section Findings.
+
+Found in layout and sign-off
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - in test mode ``core_rst_n`` reached 7,996 registers over one net that
+       crossed the die, 12.6 ns against the 10 ns bound on an asynchronous
+       input (recovery in shift, -2.2 ns)
+     - high
+     - a reset stage for each unit and for each mapper and demapper path,
+       each with the test-mode bypass; all release on the same edge
+     - sign-off's slack check in shift mode (run, met from route-03);
+       ``test=resets`` and ``test=reset_cycles`` (exist)
+   * - the status read mux ran 8.6 ns from one binary select register over
+       57 words, and missed setup by 0.46 ns once routed
+     - medium
+     - a registered one-hot select for each status word beside its counters
+     - sign-off's slack check (run, met from route-03); ``test=registers``
+       (exists)
+   * - the 2,080 tx FIFO storage registers took every core clock edge while
+       no path was provisioned, and idle power read 17.5% of full load
+       against 15%
+     - medium
+     - a clock gate for each FIFO word, enabled by its write
+     - ``make idle_power`` (exists; 12.5% on route-03)
+   * - the flow repaired the functional mode only, so shift-mode hold from
+       the scan inputs missed by 0.5 ns
+     - medium
+     - the layout constraints leave both test controls free and give the
+       scan ports hold budgets
+     - sign-off's slack check in shift mode (run, met from route-03)
+   * - at 55% starting utilization the bands between the SRAM rows could not
+       carry the east-west wires after the clock tree (26 gcell edges short)
+     - high
+     - 52% starting utilization; the outline stays 1.2:1
+     - route-03, the open outline row of the pending list
+   * - an ``and2_0`` beside an ``o21ai_0`` broke npc.2
+     - low
+     - ``and2_0`` padded by one site at every legalization, as ``conb_1`` is
+     - sign-off's DRC check (run, passed from route-03)
+   * - a packet found malformed after its header was decided with a gap of d
+       had its d packets of ODU-AIS written, which the specification did not
+       say
+     - medium
+     - the specification states this behaviour, which is sound because the
+       sequence decision is made at the header
+     - ``test=fabric_errors`` (exists)
+   * - the clock trees, balanced by branch on placement estimates, spread by
+       up to 0.58 ns within one branch once routed, and core_clk skew is
+       0.8 ns against 0.6 ns; insertion is 6.1 ns against 4.0 ns
+     - medium
+     - none yet: the router's repair of the routed trees kept no round;
+       open in the pending list
+     - ``make clock_report`` (exists)

@@ -25,3 +25,4 @@ route-03b,route,,,,6612,,5178448
 route-03c,route,,,,,,5180194
 route-03d,route,,,,1261,,5180194
 route-03,route,0.124,0.000,0.032,0,0,5286588
+route-04,route,0.226,0.000,0.071,0,0,5286588
