@@ -78,7 +78,17 @@
       "tb/odusar_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/depacketizer_centre_end_gap.txt",
+      "tests/cases/depacketizer_gap_behind_packet.txt",
+      "tests/cases/depacketizer_gap_in_prefill.txt",
+      "tests/cases/depacketizer_move_overrun.txt",
+      "tests/cases/depacketizer_read_behind_write.txt",
+      "tests/cases/depacketizer_restart_in_prefill.txt",
+      "tests/cases/depacketizer_splice_in_prefill.txt",
+      "tests/cases/depacketizer_variation_from_lowest.txt",
+      "tests/cases/depacketizer_wide_variation.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -91,7 +101,8 @@
       "+test=fabric_errors",
       "+test=line_errors",
       "+test=backpressure",
-      "+test=delay_variation"
+      "+test=delay_variation",
+      "+test=model_cases +watchdog_us=6000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,8 @@ module fabric_model (
     SHORT,
     LONG,
     BAD_BYTES,
-    SKIP
+    SKIP,
+    TRUNCATE
   } action_e;
 
   typedef struct {
@@ -43,10 +44,12 @@ module fabric_model (
     int      argument;
   } action_t;
 
+  // chain: the record follows the last word of its path's record before at once
   typedef struct {
     fabric_record_t words;
     int             length;
     real            ready;
+    bit             chain;
   } record_t;
 
   // Control from the tests
@@ -94,6 +97,7 @@ module fabric_model (
   bit      sending = 0;
   int      send_index = 0;
   int      send_path = 0;
+  int      chain_path = -1;
   longint  ais_window_until = 0;
   int      ready_low_run = 0;
   longint  delivered = 0;
@@ -203,11 +207,22 @@ module fabric_model (
         for (int i = 0; i < item.argument && i < history[path].size(); i++) begin
           copy = history[path][i];
           copy.ready = record.ready;
+          copy.chain = 0;
           enqueue(path, copy);
         end
       end
       NO_SOP, BAD_FORMAT, BAD_PATH, SHORT, LONG, BAD_BYTES: begin
         enqueue(path, malformed(record, item.action));
+      end
+      // Header and two words, then the whole packet behind it, so that its
+      // header waits in the port while the cut one's ODU-AIS fill runs
+      TRUNCATE: begin
+        copy = record;
+        copy.length = 3;
+        copy.words[2][128] = 1;
+        enqueue(path, copy);
+        record.chain = 1;
+        enqueue(path, record);
       end
       default: enqueue(path, record);
     endcase
@@ -215,6 +230,7 @@ module fabric_model (
       if (held_release[path][i] <= 0) begin
         copy = held[path][i];
         copy.ready = record.ready;
+        copy.chain = 0;
         enqueue(path, copy);
         held[path].delete(i);
         held_release[path].delete(i);
@@ -323,6 +339,7 @@ module fabric_model (
   function automatic int pick();
     int chosen;
     real earliest;
+    if (chain_path >= 0 && queue[chain_path].size() > 0 && queue[chain_path][0].chain) return chain_path;
     chosen = -1;
     earliest = 1.0e18;
     for (int p = 0; p < PATHS; p++) begin
@@ -339,6 +356,7 @@ module fabric_model (
     jb_decision_t decision;
     header = header_parse(words[0][127:0]);
     if (header.format != 8'h01 || int'(header.path) >= PATHS) return;
+    far_header_seen(int'(header.path));
     decision = jb_decide(far_model[header.path], header.start, header.sequence_number, 1000);
     if (decision.action == JB_FILL) ais_window_until = cycle + 64 + PACKET_WORDS + 8;
   endfunction
@@ -375,6 +393,7 @@ module fabric_model (
       send_index++;
       if (send_index == current.length) begin
         sending = 0;
+        chain_path = send_path;
         delivered++;
         far_end_delivered(current.words, current.length);
       end
@@ -385,6 +404,7 @@ module fabric_model (
 
     if (!sending) begin
       send_path = pick();
+      chain_path = -1;
       if (send_path >= 0) begin
         current = queue[send_path].pop_front();
         sending = 1;
@@ -430,6 +450,16 @@ module fabric_model (
     record.words = words;
     record.length = length;
     record.ready = $realtime;
+    enqueue(path, record);
+  endfunction
+
+  function automatic void send_at(input fabric_record_t words, input int length, input int path, input real ready,
+                                  input bit chain);
+    record_t record;
+    record.words = words;
+    record.length = length;
+    record.ready = ready;
+    record.chain = chain;
     enqueue(path, record);
   endfunction
 

@@ -15,6 +15,7 @@ module odu2_monitor (
   // Control from the tests
   bit relock_allowed = 0;
   bit trace_filter = 0;
+  bit ignore = 0;
 
   initial trace_filter = $test$plusargs("trace_filter");
   bit pulse_first = 0;
@@ -64,6 +65,7 @@ module odu2_monitor (
   int     mf_bytes[PATHS];
   bit     strict_since_mf[PATHS];
   longint fill_estimate[PATHS];
+  longint header_estimate[PATHS];
   bit     estimate_known[PATHS];
 
   // Fill at the last accepted packet's decision
@@ -204,6 +206,18 @@ module odu2_monitor (
       if (search(path)) begin
         mode[path] = STRICT;
         client_bytes[path] += 16;
+
+        // Client data after the centre state starts at the moved read point
+        if (move_expected[path] >= 0) begin
+          moves_checked[path]++;
+          $display("bench: path %0d: client data from far-end word %0d, the move gave %0d", path, position[path] - 1,
+                   move_expected[path]);
+          if (offset[path] != 0 || position[path] - 1 > move_expected[path] + 3 || position[path] - 1 < move_expected[path] - 3) begin
+            fail($sformatf("path %0d: client data after the centre state from far-end word %0d byte %0d, the move gives word %0d",
+                           path, position[path] - 1, offset[path], move_expected[path]));
+          end
+          move_expected[path] = -1;
+        end
       end else begin
         mismatches[path]++;
         if (mismatches[path] <= 3) begin
@@ -217,6 +231,18 @@ module odu2_monitor (
   endfunction
 
   // Justification filter: rebuild the fill from Cm and Cn and step the model with it
+
+  function automatic bit filter_inverts(input filter_state_t state, input int cm, input int cn, input int nominal);
+    int remainder;
+    int fill;
+    filter_result_t result;
+    remainder = 1024 * cm + cn - state.phase - 1024 * nominal - state.acc;
+    if (floor_mod(remainder, 257) != 0) return 0;
+    fill = CENTRE_WORDS + floor_div(remainder, 257);
+    if (fill < 0 || fill > REGION_WORDS) return 0;
+    result = filter_step(state, fill, nominal);
+    return result.cm == cm && result.cn == cn;
+  endfunction
 
   function automatic void filter_check(input int path, input int cm, input int cn);
     int nominal;
@@ -242,6 +268,15 @@ module odu2_monitor (
       end
       return;
     end
+    // A resynchronization since the last step may have gone through prefill
+    // and the centre state within one multiframe, so that the filter starts again from 0
+    if (filter_restart[path]) begin
+      filter_state_t zero;
+      zero.acc = 0;
+      zero.phase = 0;
+      if (!filter_inverts(filter[path], cm, cn, nominal) && filter_inverts(zero, cm, cn, nominal)) filter[path] = zero;
+      filter_restart[path] = 0;
+    end
     rate = 1024 * cm + cn - filter[path].phase;
     remainder = rate - 1024 * nominal - filter[path].acc;
     if (floor_mod(remainder, 257) == 0) begin
@@ -249,8 +284,8 @@ module odu2_monitor (
       if (fill >= 0 && fill <= REGION_WORDS) begin
         result = filter_step(filter[path], fill, nominal);
         if (trace_filter) begin
-          $display("bench: path %0d Cm %0d Cn %0d fill %0d, bench sees %0d (%0s)", path, cm, cn, fill,
-                   fill_estimate[path], strict ? "run" : "waiting");
+          $display("bench: path %0d Cm %0d Cn %0d fill %0d, bench sees %0d at the end, %0d at the header (%0s)", path,
+                   cm, cn, fill, fill_estimate[path], header_estimate[path], strict ? "run" : "waiting");
         end
         if (result.cm == cm && result.cn == cn) begin
           if (strict && estimate_known[path] && (longint'(fill) > fill_estimate[path] + 32 || longint'(fill) < fill_estimate[path] - 32)) begin
@@ -329,6 +364,7 @@ module odu2_monitor (
     for (int p = 0; p < PATHS; p++) begin
       strict_since_mf[p] = (mode[p] == STRICT);
       fill_estimate[p] = decision_fill[p];
+      header_estimate[p] = accepted_fill[p];
       estimate_known[p] = decision_known[p];
     end
   endfunction
@@ -413,10 +449,12 @@ module odu2_monitor (
     logic [7:0] value;
     for (int b = 0; b < 16; b++) begin
       slot = b % 8;
+      if (slot < PATHS && (!cm_known[slot] || cm_now[slot] == 0)) line_gap[slot] = 1;
       if (!cm_known[slot]) continue;
       value = word_byte(word, b);
       j = gmp_byte_number(frame_in_mf, row, column, b);
       if (gmp_is_data(j, cm_now[slot])) begin
+        if (slot < PATHS) tx_line_bytes[slot]++;
         if (slot < PATHS) slot_byte(slot, value);
       end else begin
         if (value != 8'h00 || (b == 3 && column == 100 && fault("tx_stuff"))) begin
@@ -471,6 +509,10 @@ module odu2_monitor (
     bit expected_valid;
     bit expected_fp;
     decision_track();
+
+    // Frames broken on purpose pass unchecked, and the monitor locks again after them
+    if (ignore) locked = 0;
+    if (!locked) for (int p = 0; p < PATHS; p++) line_gap[p] = 1;
     if (locked) begin
       expected_valid = (cycle < 239);
       if (cycle == 100 && fault("tx_frame")) expected_valid = 0;
@@ -482,7 +524,7 @@ module odu2_monitor (
         locked = 0;
       end
     end
-    if (!locked && valid === 1'b1) begin
+    if (!locked && !ignore && valid === 1'b1) begin
       if (fp === 1'b1) begin
         locked = 1;
         row = 0;

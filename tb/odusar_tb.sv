@@ -222,6 +222,24 @@ module odusar_tb;
     end
   end
 
+  // apb_prdata changes only in the cycle in which apb_pready rises, and holds between transfers
+  logic [31:0] prdata_before;
+  bit          pready_before = 0;
+  bit          prdata_known = 0;
+
+  always @(negedge apb_clk) begin
+    if (apb_presetn !== 1'b1) begin
+      prdata_known = 0;
+    end else begin
+      if (prdata_known && apb_prdata !== prdata_before && !(apb_pready === 1'b1 && !pready_before)) begin
+        fail($sformatf("apb_prdata changed from %08x to %08x with no response starting", prdata_before, apb_prdata));
+      end
+      prdata_before = apb_prdata;
+      pready_before = (apb_pready === 1'b1);
+      prdata_known = 1;
+    end
+  end
+
   // Watchdog
 
   real watchdog_us = 3000.0;
@@ -414,7 +432,8 @@ module odusar_tb;
       if (int'(value) < seen - tx_slack || int'(value) > exp_tx_packets[p] + tx_slack) begin
         fail($sformatf("path %0d: TX_PACKETS %0d, the bench wrote %0d", p, value, seen));
       end
-      expect_register(path_register(TX_LOST, p), exp_tx_lost[p], 32'hFFFFFFFF, $sformatf("path %0d TX_LOST", p));
+      expect_range(path_register(TX_LOST, p), exp_tx_lost[p] - tx_lost_less[p], exp_tx_lost[p],
+                   $sformatf("path %0d TX_LOST", p));
       expect_register(path_register(TX_LATE, p), exp_tx_late[p], 32'hFFFFFFFF, $sformatf("path %0d TX_LATE", p));
       expect_range(path_register(TX_RESYNCS, p), exp_tx_resyncs[p], exp_tx_resyncs[p] + tx_resync_extra[p],
                    $sformatf("path %0d TX_RESYNCS", p));
@@ -663,6 +682,34 @@ module odusar_tb;
       fail($sformatf("path 0: PATH_STATUS %08x, transmit Cm 15100 in the sync state was due", value));
     end
     expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS");
+    test_underruns();
+  endtask
+
+  // A core clock of 14 ns gives the frame generator 71 Mwords/s against the
+  // line's 78, so the tx FIFO runs dry and otn_tx lacks words
+  task automatic test_underruns();
+    logic [31:0] value;
+    real slow_ns;
+    expect_register(TX_UNDERRUNS, 0, 32'hFFFFFFFF, "TX_UNDERRUNS before the slow core clock");
+    slow_ns = 10000.0;
+    u_monitor.relock_allowed = 1;
+    u_monitor.ignore = 1;
+    core_period = 14.0;
+    #(slow_ns);
+    core_period = 10.0;
+    #(2.0 * FRAME_NS);
+    u_monitor.restart_paths(1, 0);
+    u_monitor.ignore = 0;
+    #(2.5 * FRAME_NS);
+    if (!u_monitor.locked) fail("otn_tx did not send frames again after the underruns");
+    u_monitor.relock_allowed = 0;
+    read_register(TX_UNDERRUNS, value);
+    $display("bench: %0d underruns with the core clock at 14 ns for %0.0f ns", value, slow_ns);
+    if (value == 0 || value > 32'(int'(slow_ns / 11.95))) begin
+      fail($sformatf("TX_UNDERRUNS reads %0d after %0.0f ns of a core clock too slow for the line", value, slow_ns));
+    end
+    #(2.0 * FRAME_NS);
+    expect_register(TX_UNDERRUNS, value, 32'hFFFFFFFF, "TX_UNDERRUNS two frames after the core clock is back");
   endtask
 
   // Resets and what the bench expects of each
@@ -692,6 +739,7 @@ module odusar_tb;
       far_model[p] = jb_reset();
       exp_tx_packets[p] = 0;
       exp_tx_lost[p] = 0;
+      tx_lost_less[p] = 0;
       exp_tx_late[p] = 0;
       exp_tx_resyncs[p] = 0;
       tx_resync_extra[p] = 0;
@@ -1176,6 +1224,11 @@ module odusar_tb;
     u_fabric.add_action(7, 50, u_fabric.LONG, 0);
     u_fabric.add_action(7, 54, u_fabric.BAD_BYTES, 0);
 
+    // A loss, then the next packet cut after two words and sent again whole
+    // right behind; the cut one is malformed, the whole one fills the loss
+    u_fabric.add_action(6, 59, u_fabric.DROP, 0);
+    u_fabric.add_action(6, 60, u_fabric.TRUNCATE, 0);
+
     // Path 0 runs 2 us early from packet 44 on, so that its buffer covers three
     // lost packets. The packet after them lands next to the filter's sample,
     // which must still step on the fill of the last packet before the loss.
@@ -1208,6 +1261,10 @@ module odusar_tb;
     longint first;
     longint frame;
     int starts[PATHS];
+
+    // A constant Cn with bit 8 set, so that the header of a packet that waits
+    // in egress across its path's stop shows its Cn field whole
+    for (int p = 0; p < PATHS; p++) u_source.phase[p] = 300 + 16 * p;
     apply('1, '0);
     start_source($realtime + 1500.0);
     first = first_source_multiframe();
@@ -1324,6 +1381,11 @@ module odusar_tb;
     end
     u_fabric.profile_delay[2] = '{10000.0, 10000.0, 14500.0, 4500.0, 10000.0, 10000.0, 18500.0, 10000.0, 10000.0};
     u_fabric.profile_delay[3] = '{10000.0, 10000.0, 14500.0, 4500.0, 10000.0, 10000.0, 500.0, 10000.0, 10000.0};
+
+    // Paths 0 and 1 stay within the stated tolerance, so their packets fit
+    // wherever the bench's fill estimate puts them
+    fill_band[0] = 0;
+    fill_band[1] = 0;
     wait_tx_data(8'h0F, 200.0);
     wait_until(start + 40.0 * u_fabric.generate_period);
     for (int p = 2; p < 4; p++) begin
@@ -1342,6 +1404,135 @@ module odusar_tb;
     check_counters(8'h0F, 0, 1);
   endtask
 
+  // Protocol model counterexamples, one after another, each on a path of its own
+
+  localparam int CASE_EVENTS = 2048;
+  localparam real PACKET_NS = 256.0 * 8.0 * 1020.0 * 11.95 / real'(NOMINAL_CM);
+
+  typedef struct {
+    int          record;
+    logic [15:0] check;
+  } case_expect_t;
+
+  function automatic fabric_record_t case_packet(input int stream, input int path, input logic [15:0] number,
+                                                 input bit start);
+    fabric_record_t record;
+    record = '0;
+    record[0] = fabric_word(header_build(start, path, int'(number), NOMINAL_CM, 0), 1, 0, 16);
+    for (int w = 1; w <= 16; w++) begin
+      record[w] = fabric_word(client_word(stream, 256 * longint'(number) + 16 * (w - 1)), 0, w == 16, 16);
+    end
+    return record;
+  endfunction
+
+  task automatic replay_case(input string name, input int index, input int path);
+    logic [31:0] events [CASE_EVENTS];
+    fabric_record_t sent [logic [15:0]];
+    fabric_record_t held [logic [15:0]];
+    case_expect_t expects[$];
+    case_expect_t item;
+    fabric_record_t record;
+    logic [31:0] value;
+    logic [31:0] resyncs_before;
+    longint delivered_before;
+    int records;
+    int stream;
+    int checked;
+    bit first;
+    real at;
+
+    for (int i = 0; i < CASE_EVENTS; i++) events[i] = '0;
+    $readmemh({"tests/cases/", name, ".txt"}, events);
+    read_register(path_register(TX_RESYNCS, path), resyncs_before);
+    delivered_before = u_fabric.delivered;
+    $display("bench: case %s on path %0d from %0.1f ns", name, path, $realtime);
+
+    // Every packet goes to the fabric model at once, with the time it is due
+    at = $realtime + 1000.0;
+    first = 1;
+    records = 0;
+    for (int i = 0; i < CASE_EVENTS && events[i] != 0; i++) begin
+      logic [3:0] kind;
+      logic [15:0] number;
+      kind = events[i][31:28];
+      number = events[i][15:0];
+      stream = 64 + 4 * index + int'(events[i][23:16]);
+      case (kind)
+        4'd1, 4'd2, 4'd3: begin
+          if (!first && !events[i][27]) at += PACKET_NS;
+          first = 0;
+          record = case_packet(stream, path, number, events[i][24]);
+          if (kind == 4'd1) begin
+            u_fabric.send_at(record, PACKET_WORDS, path, at, events[i][27]);
+            sent[number] = record;
+            records++;
+          end else if (kind == 4'd3) begin
+            held[number] = record;
+          end
+        end
+        4'd4: begin
+          if (!held.exists(number)) fail($sformatf("case %s: release of %0d, which is not held", name, number));
+          u_fabric.send_at(held[number], PACKET_WORDS, path, at, 0);
+          sent[number] = held[number];
+          held.delete(number);
+          records++;
+        end
+        4'd5: begin
+          if (!sent.exists(number)) fail($sformatf("case %s: repeat of %0d, which was never delivered", name, number));
+          u_fabric.send_at(sent[number], PACKET_WORDS, path, at, 0);
+          records++;
+        end
+        4'd6: at += 10.0 * real'(number);
+        4'd7: begin
+          item.record = records;
+          item.check = number;
+          expects.push_back(item);
+        end
+        default: fail($sformatf("case %s: event %08x", name, events[i]));
+      endcase
+    end
+
+    // Each expectation once the packets before it are in, with time for an ODU-AIS fill
+    checked = 0;
+    foreach (expects[k]) begin
+      wait (u_fabric.delivered >= delivered_before + expects[k].record);
+      #700.0;
+      if (expects[k].check[15]) continue;
+      checked++;
+      read_register(path_register(PATH_STATUS, path), value);
+      if (value[31:30] !== expects[k].check[1:0]) begin
+        fail($sformatf("case %s, expectation %0d: path %0d in transmit state %0d, %0d was due", name, k, path,
+                       value[31:30], expects[k].check[1:0]));
+      end
+      read_register(path_register(TX_RESYNCS, path), value);
+      if (value - resyncs_before !== 32'(expects[k].check[11:8])) begin
+        fail($sformatf("case %s, expectation %0d: %0d resynchronizations, %0d were due", name, k,
+                       value - resyncs_before, expects[k].check[11:8]));
+      end
+    end
+    wait (u_fabric.delivered >= delivered_before + records);
+    $display("bench: case %s: %0d packets, %0d of %0d expectations read", name, records, checked, expects.size());
+
+    // The path then runs dry and falls back to sync
+    tx_resync_extra[path]++;
+    tx_allow_realign(path, far_total(path), 0);
+    #14000.0;
+    far_model[path] = jb_reset();
+  endtask
+
+  task automatic test_model_cases();
+    real boundary;
+    string names[9];
+    names = '{"depacketizer_restart_in_prefill", "depacketizer_splice_in_prefill", "depacketizer_gap_in_prefill",
+              "depacketizer_variation_from_lowest", "depacketizer_wide_variation", "depacketizer_move_overrun",
+              "depacketizer_centre_end_gap", "depacketizer_gap_behind_packet", "depacketizer_read_behind_write"};
+    wait_tx_frame_seven(boundary);
+    apply('0, '1);
+    wait_until(boundary + 2.0 * MULTIFRAME_NS);
+    for (int c = 0; c < 9; c++) replay_case(names[c], c, c % PATHS);
+    check_counters('1, 0, 1);
+  endtask
+
   // Run selection
 
   initial begin
@@ -1352,6 +1543,8 @@ module odusar_tb;
     for (int p = 0; p < PATHS; p++) begin
       far_model[p] = jb_reset();
       rx_stop_after[p] = -1.0;
+      move_expected[p] = -1;
+      centre_check[p] = test inside {"fabric_errors", "delay_variation", "model_cases"};
     end
     reset_all();
     case (test)
@@ -1365,6 +1558,7 @@ module odusar_tb;
       "line_errors": test_line_errors();
       "backpressure": test_backpressure();
       "delay_variation": test_delay_variation();
+      "model_cases": test_model_cases();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();

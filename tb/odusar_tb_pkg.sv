@@ -374,10 +374,145 @@ package odusar_tb_pkg;
     return 1;
   endfunction
 
+  // The read point as the bench follows it. It stands still in sync and
+  // prefill and moves with the path's slot words on otn_tx in the centre and
+  // run states, so a fill is the far end's words decided less read_base less
+  // the line's words since read_line. The words in the mapper's staging and
+  // the tx FIFO were fetched before the centre state began and moved nothing,
+  // so the estimate needs no lead; it is good to about two words.
+  longint tx_line_bytes[PATHS];
+  longint header_line_bytes[PATHS];
+  longint read_base[PATHS];
+  longint read_line[PATHS];
+  bit     read_moving[PATHS];
+  bit     centre_check[PATHS];
+  bit     centre_sure[PATHS];
+  longint centre_min[PATHS];
+  longint centre_max[PATHS];
+  int     centre_count[PATHS];
+  longint move_expected[PATHS];
+  int     tx_lost_less[PATHS];
+  bit     filter_restart[PATHS];
+  longint accepted_fill[PATHS];
+  bit     line_gap[PATHS];
+  int     unsure_decisions[PATHS];
+  int     moves_checked[PATHS];
+  int     fill_band[PATHS] = '{default: 4};
+
+  function automatic longint read_estimate(input int path, input longint line_bytes);
+    if (!read_moving[path]) return read_base[path];
+    return read_base[path] + (line_bytes - read_line[path]) / 16;
+  endfunction
+
+  function automatic void far_header_seen(input int path);
+    header_line_bytes[path] = tx_line_bytes[path];
+  endfunction
+
+  // The bench no longer knows the block's buffer state for sure: allow one
+  // more resynchronization, the ODU-AIS fill or not, and data from any later word
+  function automatic void far_unsure(input int path, input int lost, input string why);
+    unsure_decisions[path]++;
+    filter_restart[path] = 1;
+    tx_resync_extra[path]++;
+    tx_lost_less[path] += lost;
+    centre_sure[path] = 0;
+    move_expected[path] = -1;
+    tx_allow_realign(path, far_total(path), 0);
+    $display("bench: path %0d: %s, either outcome allowed", path, why);
+  endfunction
+
+  // Resynchronization: the read point goes to the write point, which counts
+  // every word decided, the ODU-AIS of this packet's gap included
+  function automatic void far_restart(input int path, input longint first_word);
+    filter_restart[path] = 1;
+    read_base[path] = first_word;
+    read_moving[path] = 0;
+    move_expected[path] = -1;
+  endfunction
+
+  // Sequence decision as the interface gives it, on the bench's fill estimate
+  function automatic jb_decision_t far_decide(input int path, input header_t header, output bit move_due,
+                                              output bit move_resync);
+    jb_decision_t decision;
+    longint fill;
+    longint words;
+    longint middle;
+    jb_state_e state;
+    move_due = 0;
+    move_resync = 0;
+    state = far_model[path].state;
+    fill = far_total(path) - read_estimate(path, header_line_bytes[path]);
+
+    // With slot words that the monitor could not count, the bench takes every packet as fitting
+    if (read_moving[path] && line_gap[path]) begin
+      move_expected[path] = -1;
+      return jb_decide(far_model[path], header.start, header.sequence_number, 1000);
+    end
+
+    // An underflow before the header puts the path in sync
+    if (state == JB_RUN || state == JB_CENTRE) begin
+      longint floor_fill;
+      floor_fill = (state == JB_RUN) ? 0 : -64;
+      if (fill <= floor_fill - fill_band[path]) begin
+        $display("bench: path %0d: fill %0d at the header of %0d, so the buffer ran empty before it", path, fill,
+                 header.sequence_number);
+        exp_tx_resyncs[path]++;
+        far_model[path] = jb_reset();
+        state = JB_SYNC;
+        tx_allow_realign(path, far_total(path), 0);
+      end else if (fill <= floor_fill + fill_band[path]) begin
+        far_unsure(path, 0, $sformatf("fill near %0d at the header of %0d, an underflow may come first", fill,
+                                      header.sequence_number));
+      end
+    end
+
+    decision = jb_decide(far_model[path], header.start, header.sequence_number, 1000);
+
+    // A gap in prefill resynchronizes
+    if (state == JB_PREFILL && decision.action == JB_FILL) begin
+      decision.action = JB_RESYNC;
+      decision.lost = 0;
+    end
+
+    // Room: 128 words in the run state, 192 in the centre state
+    if (decision.action == JB_WRITE || decision.action == JB_FILL) begin
+      longint limit;
+      words = 16 * (decision.lost + 1);
+      limit = (state == JB_CENTRE) ? 192 : 128;
+      if (state != JB_PREFILL && fill + words > limit + fill_band[path]) begin
+        decision.action = JB_RESYNC;
+        decision.lost = 0;
+      end else if (state != JB_PREFILL && fill + words > limit - fill_band[path]) begin
+        far_unsure(path, decision.lost, $sformatf("fill %0d and %0d words near the limit of %0d", fill, words, limit));
+      end
+    end
+
+    if (decision.action != JB_LATE) accepted_fill[path] = fill;
+
+    // Centre record and the move at the 32nd packet
+    if (state == JB_CENTRE && decision.action != JB_LATE && decision.action != JB_RESYNC) begin
+      if (fill < centre_min[path]) centre_min[path] = fill;
+      if (fill > centre_max[path]) centre_max[path] = fill;
+      centre_count[path]++;
+      if (centre_count[path] == CENTRE_PACKETS) begin
+        middle = centre_min[path] + centre_max[path];
+        middle = (middle >= 0) ? middle / 2 : -((-middle + 1) / 2);
+        words = fill - (middle - CENTRE_WORDS) - (112 - 16 * decision.lost);
+        if (words > fill_band[path]) move_resync = 1;
+        else if (words > -fill_band[path]) far_unsure(path, 0, $sformatf("fit after the move %0d words from its limit", words));
+        else move_due = 1;
+      end
+    end
+    return decision;
+  endfunction
+
   function automatic void far_end_delivered(input fabric_record_t record, input int length);
     header_t header;
     int path;
     jb_decision_t decision;
+    bit move_due;
+    bit move_resync;
+    jb_state_e state_before;
     if (!record_well_formed(record, length)) begin
       exp_tx_malformed++;
       return;
@@ -392,7 +527,8 @@ package odusar_tb_pkg;
       exp_tx_discarded++;
       return;
     end
-    decision = jb_decide(far_model[path], header.start, header.sequence_number, 1000);
+    state_before = far_model[path].state;
+    decision = far_decide(path, header, move_due, move_resync);
     far_model[path] = jb_next(far_model[path], decision, header.sequence_number);
 
     // The fill of an accepted packet's decision leaves out its own ODU-AIS fill
@@ -419,8 +555,39 @@ package odusar_tb_pkg;
         exp_tx_packets[path]++;
       end
     endcase
+    if (decision.action == JB_FIRST || decision.action == JB_RESYNC) begin
+      far_restart(path, far_total(path));
+      if (decision.action == JB_FIRST) centre_sure[path] = 1;
+    end
     if (decision.action != JB_LATE) begin
       for (int w = 1; w <= 16; w++) far_words[path].push_back(record[w][127:0]);
+    end
+
+    // The centre state starts at the last word of the packet that ends prefill
+    if (state_before != JB_CENTRE && far_model[path].state == JB_CENTRE) begin
+      read_moving[path] = 1;
+      line_gap[path] = 0;
+      read_line[path] = tx_line_bytes[path];
+      centre_min[path] = 1000;
+      centre_max[path] = -1000;
+      centre_count[path] = 0;
+    end
+
+    // The last centre packet moves the read point, or starts a new prefill
+    if (move_resync) begin
+      exp_tx_resyncs[path]++;
+      far_model[path].state = JB_PREFILL;
+      far_model[path].fill_words = 16;
+      far_model[path].centre_packets = 0;
+      far_restart(path, far_total(path) - 16);
+      tx_allow_realign(path, far_total(path) - 16, 0);
+    end else if (move_due) begin
+      longint middle;
+      middle = centre_min[path] + centre_max[path];
+      middle = (middle >= 0) ? middle / 2 : -((-middle + 1) / 2);
+      read_base[path] = read_estimate(path, tx_line_bytes[path]) + middle - CENTRE_WORDS;
+      read_line[path] = tx_line_bytes[path];
+      if (centre_check[path] && centre_sure[path]) move_expected[path] = read_base[path];
     end
 
     // Keep the lists short; the data checker never looks far back
