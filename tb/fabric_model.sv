@@ -44,12 +44,14 @@ module fabric_model (
     int      argument;
   } action_t;
 
-  // chain: the record follows the last word of its path's record before at once
+  // chain: the record follows the last word of its path's record before at once;
+  // urgent: the record goes ahead of every other path's once it is due
   typedef struct {
     fabric_record_t words;
     int             length;
     real            ready;
     bit             chain;
+    bit             urgent;
   } record_t;
 
   // Control from the tests
@@ -340,6 +342,9 @@ module fabric_model (
     int chosen;
     real earliest;
     if (chain_path >= 0 && queue[chain_path].size() > 0 && queue[chain_path][0].chain) return chain_path;
+    for (int p = 0; p < PATHS; p++) begin
+      if (queue[p].size() > 0 && queue[p][0].urgent && queue[p][0].ready <= $realtime) return p;
+    end
     chosen = -1;
     earliest = 1.0e18;
     for (int p = 0; p < PATHS; p++) begin

@@ -1171,6 +1171,7 @@ module odusar_tb;
   endtask
 
   task automatic test_fabric_errors();
+    int low_fill_paths[2] = '{3, 1};
     real boundary;
     real start;
     real last;
@@ -1250,8 +1251,40 @@ module odusar_tb;
     $display("bench: path 5 holds about %0d words after its loss", fill);
     if (fill - 32 <= START_WORDS) fail("bench: path 5 was not above its start level at its loss");
     wait_until(start + 72.0 * u_fabric.generate_period + 8000.0);
+
+    // On paths 3 and 1 in turn, the far end pauses until the buffer is down
+    // to about 6 words, then a packet with a gap of three arrives at once.
+    // Each lost packet's words count as held once written, so the line must
+    // not run empty during the 48 words of ODU-AIS. The run ends before the
+    // JC bytes of frame 7 at 384 us, whose check of path 7's filter fill is open.
+    wait_tx_data('1, 60.0);
+    foreach (low_fill_paths[i]) begin
+      longint fill_now;
+      real delay;
+      int p;
+      p = low_fill_paths[i];
+      u_fabric.generate_on[p] = 0;
+      delay = u_fabric.delay_of(p, u_fabric.generate_count[p]);
+      wait (u_fabric.queue[p].size() == 0);
+      do begin
+        @(posedge core_clk);
+        fill_now = far_total(p) - read_estimate(p, tx_line_bytes[p]);
+      end while (fill_now > 6);
+      $display("bench: path %0d: gap of three at a fill of %0d words at %0.1f ns, far-end word %0d next", p, fill_now,
+               $realtime, far_total(p));
+      u_fabric.add_action(p, u_fabric.generate_count[p], u_fabric.SKIP, 3);
+      u_fabric.profile_count[p].delete();
+      u_fabric.delay_ns[p] = 0.0;
+      u_fabric.make_packet(p);
+      u_fabric.queue[p][0].urgent = 1;
+      u_fabric.delay_ns[p] = delay;
+      u_fabric.generate_next[p] = $realtime + u_fabric.generate_period;
+      u_fabric.generate_on[p] = 1;
+      #(3.0 * u_fabric.generate_period);
+    end
+    #8000.0;
     for (int p = 0; p < PATHS; p++) begin
-      if (p inside {0, 4, 5, 6, 7} && u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
+      if (u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
       if (u_monitor.ais_bytes[p] == 0) fail($sformatf("path %0d sent no ODU-AIS", p));
     end
     check_counters('1, 0, 1);
