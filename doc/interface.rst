@@ -361,6 +361,16 @@ every word of the packets decided before it, lost packets' ODU-AIS included,
 whether or not their writes have finished. Provisioning is checked at the
 header and again at the packet's last word.
 
+The sequence decision is made at the header, before the end of the packet
+is known. A packet with a gap of ``d`` that turns out to be malformed after
+its header therefore still has its ``d`` packets of ODU-AIS written and
+counted in ``TX_LOST``, and the expected sequence number moves past them to
+the malformed packet's own number. Only the packet's own words are
+discarded. For example, when packet 10 is lost and packet 11 arrives with a
+bad byte count in its eighth word, 16 words of ODU-AIS are written for 10,
+and a good copy of 11 that follows is written as the next packet with
+``d`` = 0.
+
 In the centre state the read point moves at the line rate without reading
 the buffer, and may pass the write point: the fill (words decided less words
 read) is counted signed. A packet there is written unless it would take the
@@ -417,7 +427,8 @@ APB side end with no wait state. Registers of the core side are read through a
 snapshot: ``apb_pready`` stays low until the core has copied the register,
 at most 16 apb_clk cycles; such a read while the core is not ready (in reset,
 or sending the provisioning again after a reset) ends at once with
-``apb_pslverr`` high.
+``apb_pslverr`` high. Between transfers ``apb_prdata`` keeps its value, and
+it changes only in the cycle in which ``apb_pready`` rises.
 
 .. list-table:: APB side
    :header-rows: 1
