@@ -332,8 +332,9 @@ sequence decision. Its forward cut is no longer needed, since a read point
 past the write point now underflows at once, and its back cut no longer
 fits, since the packet's own words are already counted when the move is
 made. The check of the new rule 7 takes its place. The RTL now makes the
-check in the depacketizer's last decision stage; the three test cases of rule
-7 are not yet replayed by the top-level bench.
+check in the depacketizer's last decision stage, and the top-level bench
+replays the three test cases of rule 7 with the others in its model_cases
+run.
 
 With the wider centre state the fault runs, whose delay varies by 3 ticks,
 no longer overflow after a gap filled in prefill, so that run was dropped.
