@@ -254,7 +254,7 @@ package odusar_model_pkg;
       decision.action = (room >= 16) ? JB_WRITE : JB_RESYNC;
     end else if (distance < 0) begin
       decision.action = (model.late_run + 1 >= LATE_LIMIT) ? JB_RESYNC : JB_LATE;
-    end else if (distance <= MAX_GAP) begin
+    end else if (distance <= MAX_GAP && model.state != JB_PREFILL) begin
       decision.lost = int'(distance);
       decision.action = (room >= 16 * (decision.lost + 1)) ? JB_FILL : JB_RESYNC;
       if (decision.action == JB_RESYNC) decision.lost = 0;
@@ -291,6 +291,15 @@ package odusar_model_pkg;
       end
       default: ;
     endcase
+    return next;
+  endfunction
+
+  // A packet found malformed after its header: the decision stands for the
+  // ODU-AIS fill of its gap alone, since the header has no other effect
+  function automatic jb_model_t jb_discard(input jb_model_t model, input jb_decision_t decision);
+    jb_model_t next;
+    next = model;
+    if (decision.action == JB_FILL) next.expected = model.expected + 16'(decision.lost);
     return next;
   endfunction
 
