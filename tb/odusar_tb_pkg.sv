@@ -468,12 +468,6 @@ package odusar_tb_pkg;
 
     decision = jb_decide(far_model[path], header.start, header.sequence_number, 1000);
 
-    // A gap in prefill resynchronizes
-    if (state == JB_PREFILL && decision.action == JB_FILL) begin
-      decision.action = JB_RESYNC;
-      decision.lost = 0;
-    end
-
     // Room: 128 words in the run state, 192 in the centre state
     if (decision.action == JB_WRITE || decision.action == JB_FILL) begin
       longint limit;
@@ -506,6 +500,43 @@ package odusar_tb_pkg;
     return decision;
   endfunction
 
+  // A malformed packet whose header the block took still has the ODU-AIS fill
+  // of its gap written, because the sequence decision is made at the header
+  function automatic void far_malformed_gap(input fabric_record_t record, input int length);
+    header_t header;
+    int path;
+    jb_decision_t decision;
+    longint fill;
+    longint limit;
+    if (length < 2 || record[0][134:130] != 5'd16 || !record[0][129] || record[0][128]) return;
+    header = header_parse(record[0][127:0]);
+    if (header.format != 8'h01 || int'(header.path) >= PATHS) return;
+    path = int'(header.path);
+    if (tx_prov_unsure[path] || !tx_prov_core[path]) return;
+    decision = jb_decide(far_model[path], header.start, header.sequence_number, 1000);
+    if (decision.action != JB_FILL) return;
+
+    // Room as for a whole packet, whose words count though they are discarded
+    fill = far_total(path) - read_estimate(path, header_line_bytes[path]);
+    limit = (far_model[path].state == JB_CENTRE) ? 192 : 128;
+    if (!(read_moving[path] && line_gap[path])) begin
+      if (fill <= ((far_model[path].state == JB_RUN) ? 0 : -64) + fill_band[path]) begin
+        far_unsure(path, decision.lost, $sformatf("malformed packet's gap at fill %0d, an underflow may come first", fill));
+        return;
+      end
+      if (fill + 16 * (decision.lost + 1) > limit + fill_band[path]) return;
+      if (fill + 16 * (decision.lost + 1) > limit - fill_band[path]) begin
+        far_unsure(path, decision.lost, $sformatf("malformed packet's gap at fill %0d near the limit of %0d", fill, limit));
+      end
+    end
+
+    $display("bench: path %0d: malformed packet %0d after a gap of %0d, its ODU-AIS fill is written", path,
+             header.sequence_number, decision.lost);
+    far_model[path] = jb_discard(far_model[path], decision);
+    exp_tx_lost[path] += decision.lost;
+    for (int i = 0; i < 16 * decision.lost; i++) far_words[path].push_back(AIS_WORD);
+  endfunction
+
   function automatic void far_end_delivered(input fabric_record_t record, input int length);
     header_t header;
     int path;
@@ -515,6 +546,7 @@ package odusar_tb_pkg;
     jb_state_e state_before;
     if (!record_well_formed(record, length)) begin
       exp_tx_malformed++;
+      far_malformed_gap(record, length);
       return;
     end
     header = header_parse(record[0][127:0]);
