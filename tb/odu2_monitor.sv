@@ -67,6 +67,10 @@ module odu2_monitor (
   longint fill_estimate[PATHS];
   longint header_estimate[PATHS];
   bit     estimate_known[PATHS];
+  bit     sample_strict[PATHS];
+  longint sample_fill[PATHS];
+  longint sample_header[PATHS];
+  bit     sample_known[PATHS];
 
   // Fill at the last accepted packet's decision
   longint decision_fill[PATHS];
@@ -92,6 +96,7 @@ module odu2_monitor (
       mf_whole[p] = 0;
       mf_bytes[p] = 0;
       strict_since_mf[p] = 0;
+      sample_strict[p] = 0;
       estimate_known[p] = 0;
       decision_fill[p] = 0;
       decision_known[p] = 0;
@@ -122,6 +127,7 @@ module odu2_monitor (
     search_floor[path] = floor;
     search_any_offset[path] = any_offset;
     strict_since_mf[path] = 0;
+    sample_strict[path] = 0;
   endfunction
 
   function automatic bit search(input int path);
@@ -360,12 +366,23 @@ module odu2_monitor (
   // the multiframe whose JC bytes carry its result, because slot 1's JC1 is in
   // the multiframe's first word. It is the fill at the last accepted packet's
   // decision, which we only know when the read position was tracked then.
+  // The sample is held until the next multiframe starts, because slot 7's JC
+  // bytes in this frame 7 still carry the sample of the multiframe before.
   function automatic void filter_sample();
     for (int p = 0; p < PATHS; p++) begin
-      strict_since_mf[p] = (mode[p] == STRICT);
-      fill_estimate[p] = decision_fill[p];
-      header_estimate[p] = accepted_fill[p];
-      estimate_known[p] = decision_known[p];
+      sample_strict[p] = (mode[p] == STRICT);
+      sample_fill[p] = decision_fill[p];
+      sample_header[p] = accepted_fill[p];
+      sample_known[p] = decision_known[p];
+    end
+  endfunction
+
+  function automatic void filter_sample_take();
+    for (int p = 0; p < PATHS; p++) begin
+      strict_since_mf[p] = sample_strict[p] && (mode[p] == STRICT);
+      fill_estimate[p] = sample_fill[p];
+      header_estimate[p] = sample_header[p];
+      estimate_known[p] = sample_known[p];
     end
   endfunction
 
@@ -418,7 +435,10 @@ module odu2_monitor (
         frame_in_mf = mfas % 8;
         frames++;
         if (word[71:16] != '0) fail($sformatf("otn_tx row 1 overhead bytes 7 to 13 not zero: %032x", word));
-        if (frame_in_mf == 0) multiframe_start();
+        if (frame_in_mf == 0) begin
+          multiframe_start();
+          filter_sample_take();
+        end
         if (frame_in_mf == 7) filter_sample();
         jc[47:40] = word[7:0];
         jc[23:16] = word[15:8];
@@ -472,6 +492,7 @@ module odu2_monitor (
     for (int p = 0; p < PATHS; p++) begin
       mf_whole[p] = 0;
       strict_since_mf[p] = 0;
+      sample_strict[p] = 0;
     end
   endfunction
 
@@ -483,6 +504,7 @@ module odu2_monitor (
     for (int p = 0; p < PATHS; p++) begin
       mf_whole[p] = 0;
       strict_since_mf[p] = 0;
+      sample_strict[p] = 0;
     end
     if (!mfas_known || distance == 0 || (mfas % 8) + distance > 8 + (received % 8 == 0 ? 0 : 7)) begin
       forget_slots();

@@ -1255,8 +1255,7 @@ module odusar_tb;
     // On paths 3 and 1 in turn, the far end pauses until the buffer is down
     // to about 6 words, then a packet with a gap of three arrives at once.
     // Each lost packet's words count as held once written, so the line must
-    // not run empty during the 48 words of ODU-AIS. The run ends before the
-    // JC bytes of frame 7 at 384 us, whose check of path 7's filter fill is open.
+    // not run empty during the 48 words of ODU-AIS.
     wait_tx_data('1, 60.0);
     foreach (low_fill_paths[i]) begin
       longint fill_now;
@@ -1282,7 +1281,11 @@ module odusar_tb;
       u_fabric.generate_on[p] = 1;
       #(3.0 * u_fabric.generate_period);
     end
-    #8000.0;
+
+    // Run on through the JC bytes of the next frame 7, which carry path 7's
+    // filter step on the fill after its malformed packets
+    wait_tx_frame_seven(boundary);
+    #(2.0 * FRAME_NS * TX_PERIOD_NS / 11.95);
     for (int p = 0; p < PATHS; p++) begin
       if (u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
       if (u_monitor.ais_bytes[p] == 0) fail($sformatf("path %0d sent no ODU-AIS", p));
