@@ -484,11 +484,23 @@ after the loss had not yet been decided when the filter sampled, and the
 specification takes the fill at the last accepted decision; the bench now
 keeps that record.
 
-Two findings are open. Run past 384 us, fabric_errors fails the filter check
-on path 7: its ``Cm`` and ``Cn`` stand for a fill of 34 words at the sample
-near 287 us, after its malformed packets, where the bench's record gives 70
-to 74. The cause is not known, so the run ends before those JC bytes. In
-provisioning, paths 3 and 4 enter the centre state while their slots are
+A later run of fabric_errors, taken on past 384 us, failed the filter check
+on path 7. Its ``Cm`` and ``Cn`` stood for a fill of 34 words where the
+bench's record gave 73. The block was right again. It sampled at 280.8 us,
+just after packet 751 was decided at a fill of 34, and slot 7's JC bytes come
+in frame 7 of the next multiframe. The bench took its own sample at the
+first word of that same frame 7, before those JC bytes, so it compared
+slot 7 with the sample one multiframe too new. The bench now holds each
+sample until the next multiframe starts, and fabric_errors runs to 415 us
+with the check in.
+
+The bench also follows the rule that a malformed packet whose header was
+taken with a gap still has the gap's ODU-AIS written and counted, and that
+the expected number moves past the gap. In fabric_errors only the cut packet
+on path 6 has a gap (of one), so no run yet shows a case where this rule and
+plain discarding differ (a gap of three, then the next number).
+
+One finding is open. In provisioning, paths 3 and 4 enter the centre state while their slots are
 still empty after the apply, and the block takes packets that a read point
 standing still would put above 192 words, so its read point seems to move
 there as well. The interface does not say which, and the bench makes no
