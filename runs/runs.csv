@@ -26,3 +26,5 @@ route-03c,route,,,,,,5180194
 route-03d,route,,,,1261,,5180194
 route-03,route,0.124,0.000,0.032,0,0,5286588
 route-04,route,0.226,0.000,0.071,0,0,5286588
+route-05,route,-0.016,-0.016,0.028,0,0,5286588
+route-06,route,0.333,0.000,0.030,0,0,5286588
