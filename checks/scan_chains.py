@@ -13,7 +13,7 @@ CLOCK_PORTS = ["core_clk", "otn_rx_clk", "otn_tx_clk", "apb_clk"]
 CHAINS = 16
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e?)df[a-z]*_\d+$")
 LATCH = re.compile(r"sky130_fd_sc_hd__dlx[a-z]*_\d+$")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)_\d+$")
 
