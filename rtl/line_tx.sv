@@ -54,7 +54,7 @@ module line_tx (
   logic [POINTER_BITS-1:0] free_after_write;
   logic                    fifo_full;
   logic                    write_enable;
-  logic [ENTRY_BITS-1:0]   storage [DEPTH];
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] storage;
   logic                    underrun_toggle_sync;
   logic                    underrun_toggle_seen;
 
