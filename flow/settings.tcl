@@ -19,7 +19,7 @@ set row_height 2.72
 set site_width 0.46
 set core_margin 10.0
 # 55% is asked for; at 55% the bands overflowed after the clock tree (route-03)
-set target_utilization 0.52
+set target_utilization 0.48
 # Width over height. At 1.3 the bands get 317 um of height in all, too little
 # for the buses along the rows, so global routing overflowed; 1.2 routes
 set target_aspect 1.2
