@@ -66,7 +66,7 @@ Outline
 Utilization is the area of the standard cells over the core area that the
 macros and their halos leave. The outline is computed from the netlist's cell
 area with every flop already counted as its scan twin, so that standard cells
-fill 52% of that area at the start of placement (55% is asked for; see
+fill 48% of that area at the start of placement (55% is asked for; see
 below). The core then gets the width
 over height of ``target_aspect``, the rows go to its east edge, and the line
 column takes the width that is left. For the netlist of place-02 to place-08:
@@ -119,9 +119,16 @@ banks. The router counted 2,257 nets that must cross the bank 1 column
 against 1,623 tracks in the bands (route-03). Soft blockages that keep
 placement out of the channels, with 22% of the spare height for each inner
 band, still left 2,234 nets over 1,788 tracks, and a lower placement density
-left 1,261 edges short. At 52% the core is 2,494.12 x 2,080.80 um and the
-bands get 17 um more height, and the design routes with no marker (route-03).
-The die is then 2,514.36 x 2,102.56 um, 5.29 mm2.
+left 1,261 edges short. At 52% the core was 2,494.12 x 2,080.80 um, the
+bands got 17 um more height, and that netlist routed with no marker
+(route-03 to route-06).
+
+The margin was thin. Writing the tx FIFO storage as a packed array, which
+changes no logic but renames 2,080 registers, moved placement enough that
+global routing after the clock tree overflowed again at 52% (937 gcell edges
+short), and at 50% (164). So the outline now starts at 48%: the core is
+2,531.84 x 2,110.72 um, the die 2,552.08 x 2,132.48 um (5.44 mm2), and the
+design routes with no marker (route-07).
 
 The spare height (398 um) is shared 14, 20, 32, 20 and 14% among the bands
 from south to north. The bands between rows carry the reads or writes of two
