@@ -28,3 +28,4 @@ route-03,route,0.124,0.000,0.032,0,0,5286588
 route-04,route,0.226,0.000,0.071,0,0,5286588
 route-05,route,-0.016,-0.016,0.028,0,0,5286588
 route-06,route,0.333,0.000,0.030,0,0,5286588
+route-07,route,0.031,0.000,0.055,0,0,5442300
