@@ -307,7 +307,7 @@ Checks
 
 ``flow/check_floorplan.tcl`` reads a placed checkpoint (``IN``) with these
 settings and exits 1 on any failure; ``make check`` runs it on the placement.
-It checks the utilization (at least 54%, at most 68% once placed, the figure
+It checks the utilization (at least one point under the starting target, at most 68% once placed, the figure
 up to which this kit has routed clean), the die area and the core's width over
 height, that no cell stands in a macro halo, each macro's row, order,
 orientation, channel widths and top edge, each pin's edge and the fabric data
