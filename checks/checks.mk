@@ -32,26 +32,57 @@ xcheck:
 	$(GATE_SIM) $(FINAL_NETLIST) $(GATE_MODELS) checks/xcheck_tb.sv --top xcheck_tb 2>&1 | tee $(CHECKS)/xcheck/netlist.log
 	grep -q "^XCHECK PASS" $(CHECKS)/xcheck/netlist.log
 
-# Insertion, skew and the trunk report at ss, from the SPEF or from OpenROAD's own extraction
+# Clock report: insertion, skew, trunk and clock slew of the final layout, one
+# run per corner and mode, each with its own Liberty and SPEF. PARASITICS= (empty)
+# takes the router's own extraction in place of the SPEF.
 FINAL_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 PARASITICS ?= build/signoff-slack/parasitics
-SLOW_SPEF ?= $(wildcard $(PARASITICS)/ss_100C_1v60.spef)
-EXTRACT_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES := func shift
+CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner).$(mode)))
+CLOCK_JOBS := 3
 INSERTION_LIMITS := core_clk 4.0 otn_rx_clk 3.5 otn_tx_clk 3.5 apb_clk -
 SKEW_LIMIT := 0.6
 TRUNK_LIMIT := 0.25
 
-# The router's steps here take the threads of any other job
-clock_report: LAYOUT_THREADS = $(THREADS)
+# Sign-off limits clock pin slew at tt only; the other corners are reported
+SLEW_LIMIT.tt_025C_1v80 := 0.150
 
+RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+EXTRACT_RULES.ss_100C_1v60 := $(RULES_DIR)/rules.openrcx.sky130A.max.calibre
+EXTRACT_RULES.tt_025C_1v80 := $(RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+EXTRACT_RULES.ff_n40C_1v95 := $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+run_corner = $(word 1,$(subst ., ,$*))
+run_mode = $(word 2,$(subst ., ,$*))
+run_spef = $(if $(PARASITICS),$(PARASITICS)/$(run_corner).spef)
+run_inputs = $(FINAL_DB) $(CELL_DIR)/lib/sky130_fd_sc_hd__$(run_corner).lib constraints/$(run_mode).sdc \
+  $(or $(run_spef),$(EXTRACT_RULES.$(run_corner)))
+
+# Every run is made, with -k, even where another is over a limit; the summary then
+# fails on any run that is over a limit or left no verdict
 .PHONY: clock_report
-clock_report: $(SRAM_LIBS)
+clock_report:
 	$(call need,$(FINAL_DB))
 	@mkdir -p $(CHECKS)/clock
-	IN=$(FINAL_DB) ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) SPEF="$(SLOW_SPEF)" \
-	  EXTRACT_RULES=$(EXTRACT_RULES) REPORT=$(CHECKS)/clock/trunk_report.txt INSERTION_LIMITS="$(INSERTION_LIMITS)" \
-	  SKEW_LIMIT=$(SKEW_LIMIT) TRUNK_LIMIT=$(TRUNK_LIMIT) \
-	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(CHECKS)/clock/log.txt
+	rm -f $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clock/$(run).figures $(CHECKS)/clock/$(run).txt $(CHECKS)/clock/$(run).log)
+	-$(MAKE) --no-print-directory -k -j $(CLOCK_JOBS) -O $(CLOCK_RUNS:%=clock_run.%)
+	python3 checks/clock_summary.py --dir $(CHECKS)/clock $(CLOCK_RUNS) 2>&1 | tee $(CHECKS)/clock/summary.txt
+
+# The router's steps here take the threads of any other job
+$(CLOCK_RUNS:%=clock_run.%): LAYOUT_THREADS = $(THREADS)
+
+.PHONY: $(CLOCK_RUNS:%=clock_run.%)
+$(CLOCK_RUNS:%=clock_run.%): clock_run.%: $(SRAM_LIBS)
+	$(call need,$(run_inputs))
+	@mkdir -p $(CHECKS)/clock
+	IN=$(FINAL_DB) CORNER=$(run_corner) MODE=$(run_mode) LIBERTY=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(run_corner).lib \
+	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=constraints/$(run_mode).sdc ODUSAR_THREADS=$(THREADS) \
+	  SPEF="$(run_spef)" EXTRACT_RULES=$(EXTRACT_RULES.$(run_corner)) \
+	  REPORT=$(CHECKS)/clock/$*.txt FIGURES=$(CHECKS)/clock/$*.figures \
+	  INSERTION_LIMITS="$(INSERTION_LIMITS)" SKEW_LIMIT=$(SKEW_LIMIT) TRUNK_LIMIT=$(TRUNK_LIMIT) \
+	  SLEW_LIMIT=$(or $(SLEW_LIMIT.$(run_corner)),-) \
+	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(CHECKS)/clock/$*.log
 
 # Idle and full-load standard-cell power, both from gate-level activity of the bench
 # over its last multiframe: 8 frames of 1020 words at 11.95 ns

@@ -1,11 +1,13 @@
-# Clock insertion, skew and regional gate arrivals of the final layout at ss
+# Clock insertion, skew, regional gate arrivals and clock slew of the final layout, one corner and mode
 source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count $threads
 
+set corner $::env(CORNER)
+set mode $::env(MODE)
 read_db $::env(IN)
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_liberty $::env(LIBERTY)
+read_liberty $view_dir/$jitter_macro.lib
+read_liberty $view_dir/$assembly_macro.lib
 set ::clock_tree_built 1
 read_sdc $::env(ODUSAR_SDC)
 
@@ -13,7 +15,7 @@ read_sdc $::env(ODUSAR_SDC)
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
-# Parasitics: the given SPEF, else OpenROAD's own extraction
+# Parasitics: the corner's SPEF, else the router's own extraction
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set source "SPEF [file tail $::env(SPEF)]"
@@ -23,11 +25,12 @@ if {$::env(SPEF) ne ""} {
   set spef [file rootname $::env(REPORT)].spef
   write_spef $spef
   read_spef $spef
-  set source "OpenROAD extraction with [file tail $::env(EXTRACT_RULES)]"
+  set source "the router's extraction with [file tail $::env(EXTRACT_RULES)]"
 }
 
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
+set figures [open $::env(FIGURES) w]
 set failures {}
 set sink_of {}
 set clock_of {}
@@ -35,7 +38,15 @@ proc say {text} {
   puts $text
   puts $::report $text
 }
-say "Clock tree of [$block getName] at ss_100C_1v60, propagated clocks, no derate, $source"
+proc figure {name value} {
+  puts $::figures "$name\t$value"
+}
+proc fail {text} {
+  lappend ::failures $text
+  figure failure $text
+}
+say "Clock tree of [$block getName], mode $mode at $corner: propagated clocks, no derate, $source"
+figure source $source
 
 # Sinks of a clock: the clock pins of its registers and SRAMs
 proc sinks {clock} {
@@ -44,6 +55,9 @@ proc sinks {clock} {
 proc arrivals {pins} {
   return [lmap pin $pins {get_property $pin arrival_max_rise}]
 }
+proc bare {name} {
+  return [string map {\\ {}} $name]
+}
 
 # Insertion and skew per domain
 say ""
@@ -51,12 +65,12 @@ say [format "%-11s %6s %8s %8s %8s %8s %9s %8s" clock sinks min max mean skew "m
 foreach {clock insertion_limit} $::env(INSERTION_LIMITS) {
   set pins [sinks $clock]
   foreach pin $pins {
-    set name [string map {\\ {}} [get_full_name $pin]]
+    set name [bare [get_full_name $pin]]
     dict set ::sink_of $name $pin
     dict set ::clock_of $name $clock
   }
   if {[llength $pins] == 0} {
-    lappend failures "$clock reaches no register"
+    fail "$clock reaches no register"
     continue
   }
   set values [arrivals $pins]
@@ -67,18 +81,27 @@ foreach {clock insertion_limit} $::env(INSERTION_LIMITS) {
   set shown [expr {$insertion_limit eq "-" ? "-" : [format %.2f $insertion_limit]}]
   say [format "%-11s %6d %8.3f %8.3f %8.3f %8.3f %9s %8.2f" $clock [llength $pins] $low $high $mean $skew \
     $shown $::env(SKEW_LIMIT)]
+  figure insertion.$clock [format %.3f $high]
+  figure skew.$clock [format %.3f $skew]
   if {$insertion_limit ne "-" && $high > $insertion_limit} {
-    lappend failures [format "%s insertion %.3f ns over %.2f ns" $clock $high $insertion_limit]
+    fail [format "%s insertion %.3f ns over %g ns" $clock $high $insertion_limit]
   }
   if {$skew > $::env(SKEW_LIMIT)} {
-    lappend failures [format "%s skew %.3f ns over %.2f ns" $clock $skew $::env(SKEW_LIMIT)]
+    fail [format "%s skew %.3f ns over %g ns" $clock $skew $::env(SKEW_LIMIT)]
   }
 }
 
-# Sinks below a regional gate, through the buffers and inverters of its branch.
-# The database escapes the brackets in names and the timer does not, so names are compared bare.
-proc branch_sinks {net} {
+# Cells that carry a clock on to the next net: buffers, inverters and clock gates
+proc passes_clock {master} {
+  return [regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$|__sdlclkp_\d+$} $master]
+}
+
+# Input pins below a net, through the buffers and inverters of its branch (or, with
+# gates set, through the clock gates too), as {sinks} {inputs of the cells passed}.
+# The database escapes the brackets in names and the timer does not, so sinks are named bare.
+proc branch_pins {net {gates 0}} {
   set found {}
+  set passed {}
   set todo [list $net]
   while {[llength $todo] > 0} {
     set todo [lassign $todo net]
@@ -91,40 +114,37 @@ proc branch_sinks {net} {
       if {[string match *__diode_* $master]} {
         continue
       }
-      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$} $master]} {
+      set gate [string match *__sdlclkp_* $master]
+      if {[passes_clock $master] && (!$gate || $gates)} {
+        lappend passed $iterm
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend todo [$output getNet]
           }
         }
       } else {
-        lappend found [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend found [bare [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
   }
-  return $found
+  return [list $found $passed]
 }
 
 # Trunk: the regional gates of core_clk, and the local gates below their own branch
-say ""
-say [format "%-48s %9s %6s %9s %9s %6s" "regional gate" "CLK (ns)" sinks "sink min" "sink max" other]
 set gate_arrivals {}
 set gated {}
+set local_rows {}
+set local_sinks {}
+say ""
+say [format "%-48s %9s %6s %9s %9s %6s" "regional gate" "CLK (ns)" sinks "sink min" "sink max" other]
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
     continue
   }
   set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-
-  # Only the gates of clock_control are regional; the others, such as the tx
-  # FIFO's word gates, hang on a branch of their own and join no trunk spread
-  set regional [string match u_clock_control.* [$inst getName]]
-  if {$regional} {
-    lappend gate_arrivals $arrival
-  }
   set registers {}
   set other 0
-  foreach name [branch_sinks [[$inst findITerm GCLK] getNet]] {
+  foreach name [lindex [branch_pins [[$inst findITerm GCLK] getNet]] 0] {
     if {[dict exists $::sink_of $name]} {
       lappend registers [dict get $::sink_of $name]
       dict set gated $name 1
@@ -136,12 +156,18 @@ foreach inst [$block getInsts] {
   if {[llength $below] == 0} {
     set below {0 0}
   }
-  set label [string map {\\ {}} [$inst getName]]
-  if {!$regional} {
-    set label "$label (local)"
-  }
-  say [format "%-48s %9.3f %6d %9.3f %9.3f %6d" $label $arrival [llength $registers] \
+  set row [format "%-48s %9.3f %6d %9.3f %9.3f %6d" [bare [$inst getName]] $arrival [llength $registers] \
     [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $other]
+
+  # Only the gates of clock_control are regional. The others, such as the tx
+  # FIFO's word gates, hang on a branch of their own and join no trunk spread.
+  if {[string match u_clock_control.* [$inst getName]]} {
+    lappend gate_arrivals $arrival
+    say $row
+  } else {
+    lappend local_rows $row
+    lappend local_sinks {*}$below
+  }
 }
 set free {}
 dict for {name pin} $::sink_of {
@@ -155,13 +181,108 @@ if {[llength $below] > 0} {
     [tcl::mathfunc::max {*}$below]]
 }
 if {[llength $gate_arrivals] == 0} {
-  lappend failures "no regional gate found"
+  fail "no regional gate found"
 } else {
-  set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
-  say [format "spread of %d regional gate arrivals: %.3f ns (limit %.2f ns)" [llength $gate_arrivals] $spread \
-    $::env(TRUNK_LIMIT)]
+  set first [tcl::mathfunc::min {*}$gate_arrivals]
+  set last [tcl::mathfunc::max {*}$gate_arrivals]
+  set spread [expr {$last - $first}]
+  say [format "spread of %d regional gate arrivals: %.3f ns, %.3f to %.3f ns (limit %g ns)" \
+    [llength $gate_arrivals] $spread $first $last $::env(TRUNK_LIMIT)]
+  figure gates [llength $gate_arrivals]
+  figure spread [format %.3f $spread]
   if {$spread > $::env(TRUNK_LIMIT)} {
-    lappend failures [format "regional gate arrivals spread %.3f ns over %.2f ns" $spread $::env(TRUNK_LIMIT)]
+    fail [format "regional gate arrivals spread %.3f ns over %g ns" $spread $::env(TRUNK_LIMIT)]
+  }
+}
+
+# Local gates: each word gate's branch, below the branch that feeds them all
+if {[llength $local_rows] > 0} {
+  say ""
+  say [format "%-48s %9s %6s %9s %9s %6s" "local gate" "CLK (ns)" sinks "sink min" "sink max" other]
+  foreach row [lsort -dictionary $local_rows] {
+    say $row
+  }
+  set low [tcl::mathfunc::min {*}$local_sinks]
+  set high [tcl::mathfunc::max {*}$local_sinks]
+  say [format "%d local gates: sinks %.3f to %.3f ns, %.3f ns" [llength $local_rows] $low $high [expr {$high - $low}]]
+  figure local_gates [llength $local_rows]
+  figure local_spread [format %.3f [expr {$high - $low}]]
+}
+
+# Slew at every pin of each clock's tree: the clock pins of its registers, SRAMs
+# and gates, and the inputs of its buffers and inverters
+set slews {}
+set tree_slews {}
+say ""
+say [format "%-11s %10s %10s  %s" clock "clock pins" "worst (ps)" "worst pin"]
+foreach {clock insertion_limit} $::env(INSERTION_LIMITS) {
+  set root [$block findBTerm $clock]
+  if {$root eq "NULL" || [$root getNet] eq "NULL"} {
+    fail "$clock has no port net to trace"
+    continue
+  }
+  lassign [branch_pins [$root getNet] 1] found passed
+  set clock_pins {}
+  foreach name $found {
+    if {[dict exists $::sink_of $name]} {
+      lappend clock_pins [dict get $::sink_of $name]
+    }
+  }
+  foreach iterm $passed {
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      lappend clock_pins $pin
+    } else {
+      lappend tree_slews [list [get_property $pin slew_max] [bare [get_full_name $pin]] $clock]
+    }
+  }
+  set worst {0 -}
+  foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    set name [bare [get_full_name $pin]]
+    lappend slews [list $slew $name $clock]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew $name]
+    }
+  }
+  say [format "%-11s %10d %10.1f  %s" $clock [llength $clock_pins] [expr {1000.0 * [lindex $worst 0]}] \
+    [lindex $worst 1]]
+}
+proc say_worst {entries count} {
+  foreach entry [lrange [lsort -real -decreasing -index 0 $entries] 0 [expr {$count - 1}]] {
+    lassign $entry slew name clock
+    say [format "  %7.1f ps  %-10s %s" [expr {1000.0 * $slew}] $clock $name]
+  }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set slew_limit $::env(SLEW_LIMIT)
+say ""
+if {$slew_limit eq "-"} {
+  say "worst clock pins (no limit at this corner):"
+} else {
+  say [format "worst clock pins (limit %.0f ps):" [expr {1000.0 * $slew_limit}]]
+}
+say_worst $slews 5
+
+# Buffer inputs are reported only: sign-off's limit is on the clock pins
+say "worst inputs of the tree's buffers and inverters (no limit):"
+say_worst $tree_slews 3
+set worst_slew [lindex $slews 0 0]
+figure slew [format %.1f [expr {1000.0 * $worst_slew}]]
+figure slew_pin [lindex $slews 0 1]
+figure tree_slew [format %.1f [expr {1000.0 * [tcl::mathfunc::max 0 {*}[lmap entry $tree_slews {lindex $entry 0}]]}]]
+if {$slew_limit ne "-"} {
+  figure slew_limit [format %.0f [expr {1000.0 * $slew_limit}]]
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 0] > $slew_limit} {
+      incr over
+    }
+  }
+  if {$worst_slew > $slew_limit} {
+    fail [format "clock pin slew %.1f ps over %.0f ps at %s, %d of %d pins" [expr {1000.0 * $worst_slew}] \
+      [expr {1000.0 * $slew_limit}] [lindex $slews 0 1] $over [llength $slews]]
   }
 }
 
@@ -169,6 +290,10 @@ say ""
 foreach failure $failures {
   say "clock report: $failure"
 }
-say [expr {[llength $failures] == 0 ? "CLOCK REPORT PASS" : "CLOCK REPORT FAIL: [llength $failures] over limit"}]
+set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
+say [expr {$verdict eq "PASS" ? "CLOCK REPORT $corner $mode PASS" :
+  "CLOCK REPORT $corner $mode FAIL: [llength $failures] over limit"}]
+figure verdict $verdict
+close $figures
 close $report
-exit [expr {[llength $failures] > 0}]
+exit [expr {$verdict ne "PASS"}]

@@ -511,8 +511,8 @@ Own checks
 
 Four checks that sign-off does not make run from make on the final layout.
 They read ``build/odusar/final`` and the SPEF that sign-off's slack check
-extracts, and variables (``FINAL_DIR``, ``PARASITICS``, ``SLOW_SPEF``,
-``TYPICAL_SPEF``) can point them elsewhere. Each exits non-zero on a miss
+extracts, and variables (``FINAL_DIR``, ``PARASITICS``, ``TYPICAL_SPEF``)
+can point them elsewhere. Each exits non-zero on a miss
 and on any input it cannot read, and ``make own_checks`` runs all four.
 
 .. list-table::
@@ -538,11 +538,15 @@ and on any input it cannot read, and ``make own_checks`` runs all four.
        ``apb_pready``, ``apb_pslverr``) is unknown at an edge of its clock
        after its domain's reset ends
    * - ``clock_report``
-     - propagated clocks at ss on the final database, from the slow SPEF, or
-       from OpenROAD's own extraction where none is given; writes the trunk
-       report with each regional gate's clock arrival and its branch
+     - propagated clocks on the final database at ss, tt and ff in both
+       modes, one run each with that corner's Liberty and SPEF (or the
+       router's own extraction with the kit's max, nom or min rules when
+       ``PARASITICS`` is empty); writes the trunk report with each regional
+       gate's clock arrival and branch, the tx FIFO's word gates, and the
+       slew at every clock pin, then a summary of the six runs
      - insertion over 4.0 ns (core) or 3.5 ns (line clocks), skew over
-       0.6 ns in a domain, or regional gate arrivals spread over 0.25 ns
+       0.6 ns in a domain, regional gate arrivals spread over 0.25 ns, a
+       clock pin over 150 ps at tt, or a run without its SPEF or verdict
    * - ``idle_power``
      - gate-level runs of the bench's idle and workload tests on the final
        netlist, then standard-cell power at tt from their activity
@@ -551,7 +555,10 @@ and on any input it cannot read, and ``make own_checks`` runs all four.
 Insertion is the latest clock arrival at a register or SRAM clock pin, and
 skew is the latest minus the earliest in the domain. Both are read without
 the constraints' OCV derate, because they describe the tree and not a timing
-path. The power window is the last multiframe of each run (8 frames of
+path. Slew is read at the clock pins of registers, SRAMs and clock gates, and
+sign-off's 150 ps limit applies at tt only, so ss and ff are reported
+without a limit. The inputs of the tree's own buffers are listed but not
+judged. The power window is the last multiframe of each run (8 frames of
 1020 words at 11.95 ns), found from the end of the RTL run of the same test,
 and the netlist run must end at the same time. The simulator writes its
 activity per net, and OpenSTA matches activity to cell pins, so each net's
