@@ -95,14 +95,23 @@ ACTIVITY_RUN = python3 checks/activity.py --sim="$(GATE_SIM)" --activity="$(SIM_
   --bench "$(GATE_MODELS) $(BENCH_FILES)" --top $(BENCH_TOP) --frames $(POWER_FRAMES) --frame-ns $(FRAME_NS) \
   --out $(CHECKS)/power
 
+# The activity is simulated again only when the netlist, the bench or the scripts change
+POWER_TESTS := idle workload
+ACTIVITY_FILES := $(POWER_TESTS:%=$(CHECKS)/power/%.pins.saif)
+
+$(CHECKS)/power/inputs.sha: FORCE
+	$(call need,$(FINAL_NETLIST))
+	$(call inputs_hash,$(FINAL_NETLIST) $(RTL) $(GATE_MODELS) $(BENCH_FILES) checks/activity.py checks/saif_pins.py \
+	  checks/netlist.py,$(BENCH_TOP) $(POWER_TESTS) $(POWER_FRAMES) $(FRAME_NS))
+
+$(ACTIVITY_FILES): $(CHECKS)/power/%.pins.saif: $(CHECKS)/power/inputs.sha
+	$(ACTIVITY_RUN) --test $*
+
 idle_power: LAYOUT_THREADS = $(THREADS)
 
 .PHONY: idle_power
-idle_power: $(SRAM_LIBS)
-	$(call need,$(FINAL_NETLIST) $(FINAL_DB) $(TYPICAL_SPEF))
-	@mkdir -p $(CHECKS)/power
-	$(ACTIVITY_RUN) --test idle
-	$(ACTIVITY_RUN) --test workload
+idle_power: $(SRAM_LIBS) $(ACTIVITY_FILES)
+	$(call need,$(FINAL_DB) $(TYPICAL_SPEF) $(ACTIVITY_FILES))
 	IN=$(FINAL_DB) ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(SDC) ODUSAR_THREADS=$(THREADS) SPEF=$(TYPICAL_SPEF) \
 	  ACTIVITY_DIR=$(CHECKS)/power REPORT=$(CHECKS)/power/power_report.txt IDLE_LIMIT=$(IDLE_POWER_LIMIT) \
 	  $(PNR_RUN) checks/power.tcl 2>&1 | tee $(CHECKS)/power/log.txt

@@ -564,7 +564,10 @@ and the netlist run must end at the same time. The simulator writes its
 activity per net, and OpenSTA matches activity to cell pins, so each net's
 record is moved to its driving pin first. The gated clock nets then carry
 their simulated activity, not the clock's default. SRAM power is left out
-of both figures, as the target is for standard cells.
+of both figures, as the target is for standard cells. The two simulations
+take about five minutes, so they are kept and run again only when the final
+netlist, the RTL, the bench or the activity scripts change. The block has a
+single supply (VDD and VSS), so the figures are also those of that rail.
 
 The results on the route-02 layout, and the inputs on which each check was
 seen to fail, are in the run record *checks-01: the own checks on route-02*.
