@@ -574,6 +574,8 @@ seen to fail, are in the run record *checks-01: the own checks on route-02*.
 On route-07, the layout of this landing, with the parasitics of signoff-03:
 ``scan_flush`` and ``xcheck`` pass (16 chains, 21,627 scan flops), idle power
 is 12.9% of full load, and ``clock_report`` fails on core_clk (insertion
-6.79 ns, skew 1.14 ns), with the 13 regional gates within 0.002 ns. Since
+6.79 ns and skew 1.14 ns at ss, skew 0.64 ns and one clock pin at 150.1 ps
+at tt), with the 13 regional gates within 0.002 ns at every corner. The
+run records *clocks-01* and *power-01* give the figures per corner. Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there.
