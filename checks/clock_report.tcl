@@ -221,13 +221,10 @@ foreach {clock insertion_limit} $::env(INSERTION_LIMITS) {
     fail "$clock has no port net to trace"
     continue
   }
-  lassign [branch_pins [$root getNet] 1] found passed
-  set clock_pins {}
-  foreach name $found {
-    if {[dict exists $::sink_of $name]} {
-      lappend clock_pins [dict get $::sink_of $name]
-    }
-  }
+  set passed [lindex [branch_pins [$root getNet] 1] 1]
+
+  # Every sink of the clock counts, whether or not the trace reached it
+  set clock_pins [sinks $clock]
   foreach iterm $passed {
     set inst [$iterm getInst]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
