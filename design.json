@@ -102,6 +102,7 @@
       "+test=fabric_errors",
       "+test=line_errors",
       "+test=backpressure",
+      "+test=status_reads",
       "+test=delay_variation",
       "+test=model_cases +watchdog_us=6000"
     ]

@@ -34,7 +34,8 @@ module fabric_model (
     LONG,
     BAD_BYTES,
     SKIP,
-    TRUNCATE
+    TRUNCATE,
+    PAUSE_END
   } action_e;
 
   typedef struct {
@@ -45,13 +46,15 @@ module fabric_model (
   } action_t;
 
   // chain: the record follows the last word of its path's record before at once;
-  // urgent: the record goes ahead of every other path's once it is due
+  // urgent: the record goes ahead of every other path's once it is due;
+  // pause_end: the last word waits until the test sets end_release
   typedef struct {
     fabric_record_t words;
     int             length;
     real            ready;
     bit             chain;
     bit             urgent;
+    bit             pause_end;
   } record_t;
 
   // Control from the tests
@@ -103,6 +106,8 @@ module fabric_model (
   longint  ais_window_until = 0;
   int      ready_low_run = 0;
   longint  delivered = 0;
+  bit      end_waiting = 0;
+  bit      end_release = 0;
 
   initial begin
     for (int p = 0; p < PATHS; p++) begin
@@ -210,11 +215,16 @@ module fabric_model (
           copy = history[path][i];
           copy.ready = record.ready;
           copy.chain = 0;
+          copy.pause_end = 0;
           enqueue(path, copy);
         end
       end
       NO_SOP, BAD_FORMAT, BAD_PATH, SHORT, LONG, BAD_BYTES: begin
         enqueue(path, malformed(record, item.action));
+      end
+      PAUSE_END: begin
+        record.pause_end = 1;
+        enqueue(path, record);
       end
       // Header and two words, then the whole packet behind it, so that its
       // header waits in the port while the cut one's ODU-AIS fill runs
@@ -233,6 +243,7 @@ module fabric_model (
         copy = held[path][i];
         copy.ready = record.ready;
         copy.chain = 0;
+        copy.pause_end = 0;
         enqueue(path, copy);
         held[path].delete(i);
         held_release[path].delete(i);
@@ -398,6 +409,7 @@ module fabric_model (
       send_index++;
       if (send_index == current.length) begin
         sending = 0;
+        if (current.pause_end) end_release = 0;
         chain_path = send_path;
         delivered++;
         far_end_delivered(current.words, current.length);
@@ -417,7 +429,8 @@ module fabric_model (
       end
     end
 
-    gap = sending && slow_path[send_path] && (cycle % 4 != 0);
+    end_waiting = sending && current.pause_end && send_index == current.length - 1 && !end_release;
+    gap = sending && ((slow_path[send_path] && (cycle % 4 != 0)) || end_waiting);
     if (sending && !gap) begin
       rx_valid <= #1 1;
       rx_data <= #1 current.words[send_index][127:0];

@@ -440,9 +440,18 @@ module odusar_tb;
     end
   endtask
 
+  // PATH_STATUS is taken in one cycle, so bit 14 always agrees with the state in bits 31:30
+  function automatic void check_status_word(input int path, input logic [31:0] value);
+    if (value[14] !== (value[31:30] == 2'd3) || fault("status_word")) begin
+      fail($sformatf("path %0d: PATH_STATUS %08x shows transmit state %0d with run bit %b", path, value,
+                     value[31:30], value[14]));
+    end
+  endfunction
+
   task automatic check_path_status(input int path, input bit rx_on, input bit tx_run);
     logic [31:0] value;
     read_register(path_register(PATH_STATUS, path), value);
+    check_status_word(path, value);
     if (value[15] !== rx_on) fail($sformatf("path %0d: PATH_STATUS receive running %b", path, value[15]));
     if (rx_on && (int'(value[13:0]) < NOMINAL_CM - 1 || int'(value[13:0]) > NOMINAL_CM + 1)) begin
       fail($sformatf("path %0d: PATH_STATUS receive Cm %0d", path, value[13:0]));
@@ -454,6 +463,37 @@ module odusar_tb;
       if (int'(value[29:16]) < tx_nominal - CM_SWING || int'(value[29:16]) > tx_nominal + CM_SWING) begin
         fail($sformatf("path %0d: PATH_STATUS transmit Cm %0d", path, value[29:16]));
       end
+    end
+  endtask
+
+  // With every regional gate off, a core-register read starts the status gate
+  // first and waits one APB cycle longer than while any gate runs. The frame
+  // generator's filter start turns the mapper and status gates on for an edge
+  // at frame 7 of each multiframe, so the reads keep to line frames 1 to 5.
+  localparam int GATES_OFF_WAITS = 8;
+
+  task automatic expect_gates_off(input string where);
+    logic [31:0] value;
+    bit error;
+    int taken;
+    int shortest;
+    taken = 0;
+    shortest = 1000;
+    while (taken < 24) begin
+      if (!u_monitor.locked || !(u_monitor.mfas % 8 inside {[1:5]})) begin
+        @(u_monitor.frames);
+        continue;
+      end
+      u_apb.read(LINE_STATUS, value, error);
+      if (error) fail($sformatf("LINE_STATUS read %s ended with PSLVERR", where));
+      if (u_apb.last_waits < shortest) shortest = u_apb.last_waits;
+      taken++;
+      #(1.37 * (taken % 13));
+    end
+    $display("bench: %0d reads %s, the shortest waited %0d cycles", taken, where, shortest);
+    if (fault("gates_off")) shortest--;
+    if (shortest < GATES_OFF_WAITS) begin
+      fail($sformatf("a read %s waited %0d cycles, so a regional clock gate was on", where, shortest));
     end
   endtask
 
@@ -561,6 +601,7 @@ module odusar_tb;
   task automatic test_idle();
     u_fabric.loopback = 1;
     start_source($realtime + 1000.0);
+    expect_gates_off("with no path provisioned");
     wait_tx_multiframes(2);
     for (int s = 0; s < SLOTS; s++) begin
       if (u_monitor.announced[s] != 0) fail($sformatf("slot %0d announces Cm %0d with no path provisioned", s + 1,
@@ -1168,6 +1209,14 @@ module odusar_tb;
       end
     end
     check_counters('1, 1, 1);
+
+    // Every path removed just after a line boundary: the receive paths stop
+    // at their next boundary and the transmit paths at the frame generator's
+    // second, so every gate is off two line multiframes later
+    do @(u_monitor.frames); while (u_monitor.mfas % 8 != 1);
+    apply('0, '0);
+    wait_tx_multiframes(2);
+    expect_gates_off("after every path was removed");
   endtask
 
   task automatic test_fabric_errors();
@@ -1293,6 +1342,80 @@ module odusar_tb;
     check_counters('1, 0, 1);
   endtask
 
+  // PATH_STATUS reads across the cycle in which a path enters or leaves the
+  // run state. The packet that makes the change waits before its last word,
+  // which is let go 2 to 9 core cycles after the read's address is put out,
+  // so that in some read the state changes between the word's two halves.
+  task automatic test_status_reads();
+    real boundary;
+    real start;
+    int path;
+    int offset;
+    int seen_before;
+    int seen_after;
+    jb_state_e state_old;
+    jb_state_e state_new;
+    logic [31:0] value;
+    bit error;
+    wait_tx_frame_seven(boundary);
+    apply('0, '1);
+    start = boundary + 92000.0;
+
+    // Run at packet 35, a new start at 40, run again at 75; paths two packets
+    // apart. Packet 1 comes twice, and the late copy in prefill must not end it.
+    for (int p = 0; p < PATHS; p++) begin
+      u_fabric.delay_ns[p] = 2000.0;
+      u_fabric.start_generator(p, 16'(1000 * p), start + 2.0 * p * u_fabric.generate_period);
+      u_fabric.add_action(p, 1, u_fabric.DUPLICATE, 0);
+      u_fabric.add_action(p, 35, u_fabric.PAUSE_END, 0);
+      u_fabric.add_action(p, 40, u_fabric.START, 0);
+      u_fabric.add_action(p, 40, u_fabric.PAUSE_END, 0);
+      u_fabric.add_action(p, 75, u_fabric.PAUSE_END, 0);
+    end
+
+    seen_before = 0;
+    seen_after = 0;
+    for (int i = 0; i < 3 * PATHS; i++) begin
+      wait (u_fabric.end_waiting);
+      path = u_fabric.send_path;
+      offset = 2 + i % 8;
+      state_old = far_model[path].state;
+      state_new = (state_old == JB_CENTRE) ? JB_RUN : JB_PREFILL;
+      read_register(path_register(PATH_STATUS, path), value);
+      if (value[31:30] != 2'(state_old)) begin
+        fail($sformatf("path %0d: transmit state %0d before the packet that ends state %0d", path, value[31:30],
+                       state_old));
+      end
+      fork
+        u_apb.read(path_register(PATH_STATUS, path), value, error);
+        begin
+          @(posedge apb_clk);
+          repeat (offset) @(posedge core_clk);
+          #1.0;
+          u_fabric.end_release = 1;
+        end
+      join
+      if (error) fail($sformatf("path %0d: PATH_STATUS read ended with PSLVERR", path));
+      check_status_word(path, value);
+      if (value[31:30] == 2'(state_old)) begin
+        seen_before++;
+      end else if (value[31:30] == 2'(state_new)) begin
+        seen_after++;
+      end else begin
+        fail($sformatf("path %0d: PATH_STATUS %08x across the change from state %0d to %0d", path, value, state_old,
+                       state_new));
+      end
+    end
+    $display("bench: %0d reads across a change of state, %0d saw the state before and %0d after", 3 * PATHS,
+             seen_before, seen_after);
+    if (seen_before == 0 || seen_after == 0) fail("bench: the reads did not straddle the changes of state");
+
+    wait_tx_data('1, 60.0);
+    #5000.0;
+    for (int p = 0; p < PATHS; p++) check_path_status(p, 0, 1);
+    check_counters('1, 0, 1);
+  endtask
+
   task automatic test_line_errors();
     longint first;
     longint frame;
@@ -1397,6 +1520,21 @@ module odusar_tb;
       if (rx_gaps[p] > 0 && u_monitor.ais_bytes[p] == 0) fail($sformatf("path %0d sent no ODU-AIS for its drops", p));
     end
     check_counters('1, 1, 1);
+
+    // Every path written out but not applied, then a core reset: the core
+    // sends the registers as written, so no path runs again. Their clocks
+    // stay off, and the receive Cm each path held must not show.
+    write_provisioning('0, '0);
+    prov_rx_register = '0;
+    prov_tx_register = '0;
+    for (int p = 0; p < PATHS; p++) rx_prov[p] = 0;
+    pulse_core_reset(400.0);
+    wait_core_ready();
+    for (int p = 0; p < PATHS; p++) begin
+      expect_register(path_register(PATH_STATUS, p), 0, 32'hFFFFFFFF,
+                      $sformatf("path %0d PATH_STATUS after a core reset that removed it", p));
+    end
+    expect_gates_off("after a core reset with no path provisioned");
   endtask
 
   task automatic test_delay_variation();
@@ -1591,6 +1729,7 @@ module odusar_tb;
       "reset_cycles": test_reset_cycles();
       "provisioning": test_provisioning();
       "fabric_errors": test_fabric_errors();
+      "status_reads": test_status_reads();
       "line_errors": test_line_errors();
       "backpressure": test_backpressure();
       "delay_variation": test_delay_variation();
