@@ -91,7 +91,10 @@ load_ff = 10.0
 figure = "bench_throughput_mbps"
 min = 9950.0
 
-# Die budget, SRAMs included
+# Outline at RTL freeze, within the 7 mm2 die budget: standard cells after the
+# scan swap (about 984,000 um2) at 55% of the core that the macros
+# (3,039,158 um2) and their 10 um halos (250,925 um2) leave, a core of about
+# 5.08 mm2, and a 10 um margin at about 1.3:1 give 5.17 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000.0
+max = 5200000.0
