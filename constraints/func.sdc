@@ -132,8 +132,9 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_apb_regs.hold_*}] -
 # Core register read: the holding register holds still while the APB side takes it, so there is no hold race
 set_false_path -hold -from [get_cells {u_apb_regs.hold_*}] -to [get_clocks apb_clk]
 
-# SRAM inputs: the address and mask pins' own 0.04 ns limit is met by no cell.
-# The flow's run-time view holds every SRAM input to 0.5 ns instead; sign-off
-# reads the kit's view, so these pins are held to this design limit there,
-# which is the standard cells' own 1.5 ns
+# Slew. The SRAM inputs are held to 0.5 ns by the macros' run-time views, which
+# the flow and sign-off both read: the views drop the address and mask pins'
+# 0.04 ns limit, which no cell meets, and give every input 0.5 ns. The timer
+# takes no slew limit on instance pins or library cells, and 0.5 ns on the
+# whole design would put 75,849 pins over it at ss (route-07)
 set_max_transition 1.5 [current_design]

@@ -18,11 +18,13 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/odusar/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/odusar/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/odusar/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/odusar/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
@@ -30,10 +32,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
-
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM views give the address and mask pins a 0.04 ns slew limit that no sky130hd cell meets at ss; the flow uses run-time views without it, and the constraints hold these pins to 0.5 ns, the default of the macros' other inputs"
 
 # Structure
 [[allow]]
