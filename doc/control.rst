@@ -480,6 +480,15 @@ three edges and ends the access with ``PSLVERR``. ``read_done`` is high for
 one status edge only and ``read_strobe`` falls on the edge that takes it, so
 a stopped status clock never leaves a stale ``read_done`` for the next read.
 
+The table assumes the status gate off. While any other gate runs, the status
+gate is already on when ``read_strobe`` rises, its first edge comes one cycle
+sooner, and the acknowledge toggles on the fifth core edge after the request
+has passed its third stage instead of the sixth. Because ``apb_clk`` runs at
+half the core rate, that cycle always moves the end of the access by one APB
+cycle: at the nominal clocks a core-register read waits exactly 8 cycles with
+every regional gate off, and 7 while a gate runs (8 where the two clocks'
+edges nearly coincide). The testbench reads the state of the gates from this.
+
 Instance names
 --------------
 

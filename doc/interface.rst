@@ -427,8 +427,10 @@ APB side end with no wait state. Registers of the core side are read through a
 snapshot: ``apb_pready`` stays low until the core has copied the register,
 at most 16 apb_clk cycles; such a read while the core is not ready (in reset,
 or sending the provisioning again after a reset) ends at once with
-``apb_pslverr`` high. Between transfers ``apb_prdata`` keeps its value, and
-it changes only in the cycle in which ``apb_pready`` rises.
+``apb_pslverr`` high. A status word (``LINE_STATUS``, ``PATH_STATUS``) is
+copied in one core cycle, so its fields always belong together. Between
+transfers ``apb_prdata`` keeps its value, and it changes only in the cycle in
+which ``apb_pready`` rises.
 
 .. list-table:: APB side
    :header-rows: 1

@@ -125,16 +125,59 @@ the registers that drive ``fab_tx_valid`` and ``fab_rx_ready``, the APB
 handshake core half, the gate enable registers and the reset synchronizer.
 
 Each gate's enable is a register on ``clk_free``, set one cycle ahead from a
-decode of the provisioning copy and of the units' requests to stay on. A path
-gate is on while the path is provisioned in either direction or either
-direction still drains. A shared gate is on while any path that uses the unit
-is provisioned or the unit asks to stay on: egress until its queue is empty
-and no packet is open, the depacketizer until it is between packets. The
-status gate's enable follows the other enable registers one cycle late, or a
-snapshot request, and the line counters run on ``clk_free``. A unit's clock
-request must still be high in the cycle that ends with the edge setting its
-last event pulse, so that the status unit sees the pulse. Turning on comes
-only from ungated signals, so a stopped region never has to wake itself.
+decode of the provisioning copy and of the units' requests to stay on, so a
+region's clock runs from the second edge after its decode rises to the second
+edge after it falls. The requests are registers on ``clk_free`` as well, and
+follow the events below by one cycle. Turning on comes only from ungated
+signals, so a stopped region never has to wake itself.
+
+.. list-table:: Regional clocks
+   :header-rows: 1
+   :widths: 16 84
+
+   * - gate
+     - on while
+   * - ``clk_path[p]``
+     - the path is provisioned in either direction, or one of its four
+       requests is high. The demapper's runs from the receive multiframe
+       boundary at which the path starts running to 8 cycles after it stops,
+       which is at the first receive boundary after its ``PROV_RX`` bit
+       clears, or at a loss of frame (a frame pulse missing for 1,300
+       cycles included). The packetizer's is high while the demapper hands
+       it the path's running client stream and for 2 cycles after. The
+       depacketizer's is high while the path's buffer is out of the sync
+       state, which it leaves on the first edge after its ``PROV_TX`` bit
+       clears. The mapper's is high while the frame generator announces or
+       forces the path's ``Cm``, which ends at its second multiframe boundary
+       after the ``PROV_TX`` bit clears (the third, where the bit clears in
+       the last 5 cycles before a boundary), and while the path's staging or
+       head holds a word, a read is wanted or an underflow is pending
+   * - ``clk_demap``
+     - any receive path is provisioned, or a demapper path request is high
+   * - ``clk_pack``
+     - any receive path is provisioned, or the packetizer holds work: a
+       running client stream, an open or queued packet, or a word in egress
+       or on fab_tx waiting for ``fab_tx_ready``
+   * - ``clk_depack``
+     - any transmit path is provisioned, or a packet for a provisioned path
+       is in the port or the decision pipeline, an ODU-AIS fill runs, or one
+       of its event pulses is high
+   * - ``clk_map``
+     - any transmit path is provisioned, a mapper path request is high, a
+       jitter-buffer read is in flight, or the filter starts or runs; the
+       start pulse comes at frame 7 of every frame generator multiframe,
+       with paths provisioned or not
+   * - ``clk_status``
+     - any other enable register was set in the cycle before, or a snapshot
+       read is in progress
+
+A unit's clock request must still be high in the cycle that ends with the
+edge setting its last event pulse, so that the status unit sees the pulse.
+The line counters run on ``clk_free``. With no path provisioned and nothing
+left to drain, every gate is off but for one edge of ``clk_map`` at each
+filter start and one of ``clk_status`` a cycle later. The idle power figure
+rests on this, and the testbench checks it through the snapshot timing of
+the *Tukums-ODUSAR clocks, resets and crossings*, section Snapshot.
 
 Provisioning
 ------------
