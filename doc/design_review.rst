@@ -296,3 +296,35 @@ Found in layout and sign-off
      - none yet: the router's repair of the routed trees kept no round;
        open in the pending list
      - ``make clock_report`` (exists)
+   * - path 2's receive clock request stuck on, and path 5's demapper tail
+       count stuck above 0, kept regional gates and the status gate running
+       with no path provisioned, which no run showed (mutant check)
+     - low
+     - the specification states when each request rises and drops; a
+       core-register read waits one APB cycle longer with every gate off,
+       and the bench checks this wherever all gates must be off
+     - ``test=idle``, ``test=provisioning`` and ``test=backpressure``
+       (exist); mutants-01
+   * - the status word's whole-word select stuck at 0 took ``PATH_STATUS``
+       bits 31:16 one status edge after bits 15:0, and no run read the word
+       across a change
+     - medium
+     - a run that holds the changing packet's last word to the cycle and
+       reads ``PATH_STATUS`` across every change into and out of the run
+       state; bit 14 must agree with bits 31:30
+     - ``test=status_reads`` (exists); mutants-01
+   * - path 3's receive ``Cm`` in force without its reset still showed in
+       ``PATH_STATUS`` after a core reset that left the path unprovisioned
+       and its clock off, which no run read
+     - medium
+     - a core reset after the provisioning registers were cleared without an
+       apply; every ``PATH_STATUS`` must then read 0
+     - ``test=backpressure`` (exists); mutants-01
+   * - path 5's ``Fmin`` record also taking a late packet's header fill
+       (mutant check)
+     - none
+     - none: no later accepted packet has a higher fill than a late one
+       before it, so ``Fmin`` and the move cannot change; the analysis is in
+       the *Tukums-ODUSAR verification*, section Results
+     - ``test=fabric_errors``, late packets in the centre state (exists);
+       survives in mutants-01

@@ -136,8 +136,20 @@ Checkers
        cycle outside an APB reset
      - the reading below of the interface, section APB registers
    * - counters and status
-     - every counter of every path, ``LINE_STATUS``, ``PATH_STATUS``
+     - every counter of every path, ``LINE_STATUS``, ``PATH_STATUS``; every
+       ``PATH_STATUS`` 0 after a core reset that leaves the path unprovisioned
      - the bench's own counts and the model's decisions
+   * - status word
+     - ``PATH_STATUS`` bit 14 set exactly when bits 31:30 read 3, at every
+       read; a read across a change of state shows the state before or after
+     - the interface, section APB registers (a status word is copied in one
+       core cycle), and the bench's jitter-buffer model
+   * - regional gates off
+     - every core-register read waits at least 8 APB cycles where the
+       specification has every gate off, read in line frames 1 to 5, away
+       from the filter start
+     - the specification, section Clocks and gating, and the *Tukums-ODUSAR
+       clocks, resets and crossings*, section Snapshot
    * - reset outputs
      - fab_tx_valid, fab_rx_ready, otn_tx_valid, otn_tx_fp and apb_pready low
        in reset; no unknown control output after reset
@@ -213,8 +225,8 @@ the design.
    * - idle
      - To the line, APB registers
      - no path provisioned, full ODU2 frames arriving; the run whose activity
-       gives idle power; every slot sent empty with ``Cm`` 0, no packet,
-       counters 0
+       gives idle power; 24 core-register reads early in the run with every
+       gate off; every slot sent empty with ``Cm`` 0, no packet, counters 0
    * - registers
      - APB registers
      - reset values; read and write; every word address, mapped or not;
@@ -228,7 +240,8 @@ the design.
      - paths added and removed one at a time and together; a transmit path
        started and stopped with no receive frames; a receive start one
        multiframe late after a bad ``Cm``; a path removed while its packet
-       crawls in on fab_rx and while fab_tx is slowed across its stop
+       crawls in on fab_rx and while fab_tx is slowed across its stop; at the
+       end every path removed, and every gate off two line multiframes later
    * - resets
      - Resets
      - each reset alone in mid-traffic at its minimum length; an APB access
@@ -271,7 +284,17 @@ the design.
      - 8 paths completing packets on the same word; fab_tx_ready low 0.25 us
        from the first word of each burst (no drop), then low for 3 us (drops
        counted, the sequence gap and the ODU-AIS fill seen at the far end, no
-       corrupted payload)
+       corrupted payload); then every path written out without an apply and
+       a core reset, after which every ``PATH_STATUS`` reads 0 and every gate
+       stays off
+   * - status_reads
+     - APB registers, From the fabric
+     - far-end packets on all 8 transmit paths, which enter the run state at
+       packet 35, start again at 40 and enter the run state again at 75; the
+       packet that makes each change waits before its last word, which goes
+       in 2 to 9 core cycles after a ``PATH_STATUS`` read of its path puts
+       out its address, so that the 24 reads fall before, across and after
+       the change; each read must show one side of it whole
    * - delay_variation
      - From the fabric
      - far-end packets delayed by 4.5 to 14.5 us with both extremes inside
@@ -353,6 +376,12 @@ first place it could.
    * - ``apb_read``
      - register and counter reads
      - ``TX_UNDERRUNS`` (workload)
+   * - ``status_word``
+     - ``PATH_STATUS`` fields of one cycle
+     - path 0 at its first change into the run state (status_reads)
+   * - ``gates_off``
+     - every gate off
+     - the first batch of reads, 18.3 us into the run (idle)
    * - ``throughput``
      - the 9,950 Mb/s floor
      - 1% below (workload)
@@ -366,8 +395,20 @@ than its minimum, which the interface leaves open. A random start state comes
 from the netlist runs, which start from random and all-one register contents,
 and not from the RTL runs. The depacketizer's outcome for a packet within
 4 words of a room limit is not checked, since the bench's fill estimate is
-no closer than that. ``PATH_STATUS`` is read at quiet points and at the
-expectations of the model cases only.
+no closer than that. ``PATH_STATUS`` is read at quiet points, at the
+expectations of the model cases, and across changes into and out of the run
+state in status_reads; a change of the transmit ``Cm`` alone, with no field
+in the low half changing with it, would look the same torn or whole, so it is
+not read across.
+
+The bench sees the regional gates only through the snapshot timing, which
+shows whether any gate runs, not which one. It checks that every gate is off
+where the specification has all of them off (from reset with no path
+provisioned, two line multiframes after every path is removed, and after a
+core reset that leaves no path provisioned), and not the cycle at which any
+one gate turns on or off. Sign-off's design check rejects a bench that reaches
+inside the design, so the gate enables cannot be watched directly; the idle
+power check on the final netlist remains the measure of the power saved.
 
 Where the interface leaves a choice, the bench takes these readings. A late
 or duplicate packet that resynchronizes, the fourth in a row, counts in
@@ -385,10 +426,11 @@ the last response's data in between.
 Results
 -------
 
-All eleven runs pass on the RTL in Verilator (sign-off's bench check, 17 of
-17 items). The workload delivers 9,955 Mb/s in its slower direction (9,955.2
-receive, about 9,955 transmit) over 50,315 core cycles. The runs take 22.9 s
-of Verilator time together, measured while the mutant check ran beside them:
+All twelve runs pass on the RTL in Verilator (sign-off's bench check, 18 of
+18 items, in mutants-01). The workload delivers 9,955 Mb/s in its slower
+direction (9,955.2 receive, about 9,955 transmit) over 50,315 core cycles.
+The runs take 22.9 s of Verilator time together, measured while the mutant
+check ran beside them:
 
 .. list-table::
    :header-rows: 1
@@ -396,27 +438,35 @@ of Verilator time together, measured while the mutant check ran beside them:
    * - run
      - s
    * - workload
-     - 1.8
+     - 1.3
    * - idle
-     - 0.7
+     - 0.5
    * - registers
-     - 0.9
+     - 0.7
    * - provisioning
-     - 1.7
+     - 2.6
    * - resets
-     - 3.8
+     - 3.1
    * - reset_cycles
-     - 1.5
+     - 2.4
    * - fabric_errors
      - 1.0
    * - line_errors
-     - 1.4
+     - 1.3
    * - backpressure
+     - 1.3
+   * - status_reads
      - 0.7
    * - delay_variation
-     - 0.8
+     - 0.5
    * - model_cases
-     - 8.6
+     - 7.5
+
+Every read that must find all gates off waited 8 cycles, in idle, after every
+path was removed in provisioning and after the core reset in backpressure.
+In status_reads, 15 of the 24 reads across a change of state saw the state
+before it and 9 the state after, each whole; the reads let go 5 core cycles
+after the address are the ones that fall on the change.
 
 Every move that the bench predicted was met within a word: 9 in
 model_cases, 11 in fabric_errors and 4 in delay_variation. In model_cases
@@ -425,11 +475,10 @@ gap_behind_packet and read_behind_write read one each and check data
 otherwise, and the bench found 11 and 25 of their decisions within 4 words
 of a room limit, where it allows either outcome.
 
-Sign-off's mutant check (``--only bench,mutants``, 761 s) catches 26 of the
-30 mutants drawn over all modules, where 26 are needed, and 17 of the 20 in
-control logic, where 14 are needed. Three more of the first draw were proved
-equivalent and one was set aside as an idle RAM pin. The checks added for it
-and what each caught:
+Sign-off's mutant check (``--only bench,mutants``) caught 25 of the 30
+mutants drawn over all modules on the bench of signoff-03, where 26 are
+needed, and 16 of the 20 in control logic, where 14 are needed. The checks
+added for it over its draws, and what each caught:
 
 .. list-table::
    :header-rows: 1
@@ -452,30 +501,56 @@ and what each caught:
    * - constant ``Cn`` across a stop with fab_tx stalled (line_errors)
      - the packetizer's header bit 49 (``Cn`` bit 8 of its second buffer)
        cleared while the client is stopped
+   * - every gate off with no path provisioned (idle)
+     - path 2's receive clock request stuck at 1; path 5's demapper tail
+       count with bit 2 stuck at 1, which holds its path request on
+   * - ``PATH_STATUS`` across a change of state (status_reads)
+     - the status word's whole-word select stuck at 0, which takes bits
+       31:16 one status edge after bits 15:0 (transmit state 3 read with
+       the run bit clear)
+   * - ``PATH_STATUS`` after a core reset that leaves the path out
+     - path 3's receive ``Cm`` in force without its reset (backpressure),
+       which kept 15,168 with the path's clock off
+   * - the state before the packet that ends it (status_reads)
+     - path 3's state taken from a late packet, which ends prefill at the
+       late copy of packet 1 (control draw)
 
-These survive, and no bench can reach them:
+The clock-request mutants change no port or register value, only when the
+status gate starts for a read. The bench sees them because a read with every
+gate off waits 8 APB cycles and one with any gate on waits 7 (the
+*Tukums-ODUSAR clocks, resets and crossings*, section Snapshot). Sign-off's
+design check rejects a bench that reaches inside the design, so the gates
+could not be watched directly.
 
-* ``status``: bit 13 of a counter's high half inverted in its increment. The
-  high half steps only after 65,536 events, and the fastest counter
-  (``TX_LATE``, one 17-word packet an event) needs 1.1 million core cycles
-  to get there, over 20 times the workload.
-* ``clock_control``: the receive clock request of path 2 stuck at 1, and
-  ``gmp_demapper``: the request that keeps a stopped path's clock on for its
-  pipeline stuck on. Both only keep a regional gate on longer. No port or
-  register shows a gate, and the bench may not look inside the block, so
-  only the idle power check on the netlist can see them.
-* ``depacketizer``: a late packet's header fill taken into ``Fmin`` (path 5).
-  Between a late packet and the next packet accepted in the centre state
-  only reads happen, so the late one's fill is never the lower, and a centre
-  state that ends before another accepted packet ends in a
-  resynchronization, which clears the record. ``Fmin`` and the move never
-  change.
+On the present bench (mutants-01, 675 s) the check catches
+29 of the 30 mutants drawn over all modules and 17 of the 20 in control
+logic, both above their bars. Four more of the draw over all modules were proved
+equivalent and three set aside as idle RAM pins or scan mode. One survives,
+and no bench can reach it:
 
-In control logic three survive without a test yet: the path state taken
-from a late packet (a late packet in prefill at 48 words, or after the 31st
-centre packet, would end the state early), the packetizer's egress header
+* ``depacketizer``, path 5: the condition of the late branch stuck at 0 in
+  the logic of ``fill_min``, so that a late packet's commit also stores its
+  header fill into ``Fmin`` as an accepted packet's would. A late packet
+  writes nothing, so the write point stands still until the next accepted
+  packet, and in the centre state the read point only moves forward at the
+  line rate until then (a load or move comes only with an accepted packet).
+  The next accepted packet's fill is therefore never above the late one's,
+  and since the move is made at an accepted packet (the 32nd), the minimum
+  it uses is the same with the mutant or without it. The fills stay within
+  -64 to 192 words, inside the signed 9-bit range of the compare. In prefill
+  the record is restarted when the centre state begins, the run state does
+  not use it, and an underflow or resynchronization leads to a new prefill.
+  ``Fmin``, the move and every port and register are unchanged. fabric_errors
+  exercises the branch with a late packet in the centre state on every path.
+
+In control logic three survive without a test yet: ``active_force`` of path 1
+stuck at 0 as the condition that returns the mapper's sigma-delta parameters
+to nominal (the parameters are loaded again at the boundary where the slot
+starts, before any byte depends on them), the packetizer's egress header
 register loaded on every cycle, and ``line_run`` stuck at 1 in the rx FIFO
-write.
+write. An earlier draw also held a counter mutant no bench reaches: bit 13
+of a high half inverted in its increment, which needs 65,536 events, over
+1.1 million core cycles for the fastest counter (``TX_LATE``).
 
 An earlier form of the filter check compared the block's fill with the live
 fill and failed in fabric_errors: after three lost packets path 0 was stepped
