@@ -219,3 +219,4 @@ clean:
 	rm -rf $(BUILD) build/signoff-early
 
 include checks/checks.mk
+include flow/handoff.mk
