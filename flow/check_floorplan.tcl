@@ -79,54 +79,72 @@ if {$die_area > $die_area_limit} {
   fail "die area over [expr {$die_area_limit / 1e6}] mm2"
 }
 
-# SRAM rows: lane r in row r from the south, bank 0, bank 1, assembly buffer west to east
+# SRAM rows as the arrangement lists them: order west to east, orientation,
+# fixed gaps, rows that do not overlap, top edges on the gcell grid
 proc index_of {name word} {
   if {[regexp "${word}\[^0-9\]{0,3}(\[0-9\]+)" $name -> index]} {
     return $index
   }
   return -1
 }
-set by_row {}
+set key_of {}
 foreach inst $macros {
-  dict lappend by_row [index_of [$inst getName] lane] $inst
+  set master [[$inst getMaster] getName]
+  if {$master eq $jitter_macro} {
+    dict set key_of J.[index_of [$inst getName] bank].[index_of [$inst getName] lane] $inst
+  } else {
+    dict set key_of A.[index_of [$inst getName] lane] $inst
+  }
 }
 set previous_top [$core yMin]
-for {set r 0} {$r < $lanes} {incr r} {
-  if {![dict exists $by_row $r]} {
-    fail "no macros of lane $r"
-    continue
-  }
-  set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $by_row $r]]
-  set expected [list "$jitter_macro 0" "$jitter_macro 1" "$assembly_macro -1"]
+set r 0
+foreach row_spec $arrangement_rows {
   set west [$core xMin]
-  foreach inst $row want $expected {
-    set master [[$inst getMaster] getName]
+  set gap 0.0
+  set tops {}
+  foreach item [lrange $row_spec 1 end] {
+    if {$item eq "*"} {
+      continue
+    }
+    if {[string is double -strict $item]} {
+      set gap [expr {$gap + $item}]
+      continue
+    }
+    lassign [split $item /] key orientation
+    if {$orientation eq ""} {
+      set orientation [lindex $row_spec 0]
+    }
+    if {![dict exists $key_of $key]} {
+      fail "row $r: no SRAM $key"
+      continue
+    }
+    set inst [dict get $key_of $key]
     set box [$inst getBBox]
-    if {"$master [index_of [$inst getName] bank]" ne $want} {
-      fail "row $r holds [$inst getName] where $want belongs"
+    if {[$inst getOrient] ne $orientation} {
+      fail "[$inst getName] is [$inst getOrient], the arrangement wants $orientation"
     }
-    if {[$inst getOrient] ne [lindex $row_orientation $r]} {
-      fail "[$inst getName] is [$inst getOrient], row $r wants [lindex $row_orientation $r]"
-    }
-    set gap [um [expr {[$box xMin] - $west}]]
-    set need [expr {$west == [$core xMin] ? $edge_channel_width : $channel_width}]
-    if {$gap < $need - 0.01} {
-      fail [format "channel west of %s is %.1f um, under %.0f" [$inst getName] $gap $need]
-    }
-    set offset [expr {fmod([um [$box yMax]] - $macro_top_offset + 1e-6, $gcell_pitch)}]
-    if {$offset > 0.01 && $offset < $gcell_pitch - 0.01} {
-      fail [format "top edge of %s at %.2f um is off the gcell grid by %.2f" [$inst getName] [um [$box yMax]] $offset]
+    if {[um [expr {[$box xMin] - $west}]] < $gap - 0.01} {
+      fail [format "gap west of %s is %.1f um, under %.0f" [$inst getName] [um [expr {[$box xMin] - $west}]] $gap]
     }
     if {[$box yMin] < $previous_top} {
       fail "[$inst getName] overlaps the row below"
     }
+    set offset [expr {fmod([um [$box yMax]] - $macro_top_offset + 1e-6, $gcell_pitch)}]
+    if {$offset > 0.01 && $offset < $gcell_pitch - 0.01 && [$box yMax] != [$core yMax]} {
+      fail [format "top edge of %s at %.2f um is off the gcell grid by %.2f" [$inst getName] [um [$box yMax]] $offset]
+    }
+    lappend tops [$box yMax]
     set west [$box xMax]
+    set gap 0.0
   }
-  if {[um [expr {[$core xMax] - $west}]] < $edge_channel_width - 0.01} {
-    fail "east channel of row $r is under $edge_channel_width um"
+  if {$gap > 0 && [um [expr {[$core xMax] - $west}]] < $gap - 0.01} {
+    fail "east gap of row $r is under $gap um"
   }
-  set previous_top [tcl::mathfunc::max {*}[lmap inst $row {[$inst getBBox] yMax}]]
-  dict set row_span $r [list [tcl::mathfunc::min {*}[lmap inst $row {[$inst getBBox] yMin}]] $previous_top]
+  set previous_top [tcl::mathfunc::max {*}$tops]
+  incr r
+}
+if {[dict size $key_of] != [llength $macros] || [llength $macros] != 3 * $lanes} {
+  fail "[llength $macros] SRAMs, [expr {3 * $lanes}] expected"
 }
 
 # Pin sides
@@ -163,13 +181,6 @@ foreach bterm [$block getBTerms] {
   set have [side_of $bterm]
   if {$want ne $have} {
     fail "pin $name is on the $have side, not $want"
-  }
-  if {[regexp {^fab_(rx|tx)_data\[([0-9]+)\]$} $name -> direction bit]} {
-    lassign [dict get $row_span [expr {$bit / 32}]] low high
-    set y [[$bterm getBBox] yMin]
-    if {$y < $low - $dbu || $y > $high + $dbu} {
-      fail "pin $name at y [um $y] lies outside row [expr {$bit / 32}]"
-    }
   }
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {

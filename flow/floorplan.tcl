@@ -45,89 +45,84 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells: %.0f um2 after the scan swap of %d flops" $cell_area $flops]
 
-# SRAMs by master, ordered by bank and lane
+# SRAMs by name: J.BANK.LANE and A.LANE, from the generate indices of their paths
 proc index_of {name word} {
   if {[regexp "${word}\[^0-9\]{0,3}(\[0-9\]+)" $name -> index]} {
     return $index
   }
   return -1
 }
-set jitter {}
-set assembly {}
+set macro_of {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {$master eq $jitter_macro} {
-    lappend jitter [list [index_of $name lane] [index_of $name bank] $inst]
+    dict set macro_of J.[index_of $name bank].[index_of $name lane] $inst
   } elseif {$master eq $assembly_macro} {
-    lappend assembly [list [index_of $name lane] 0 $inst]
+    dict set macro_of A.[index_of $name lane] $inst
   }
 }
-if {[llength $jitter] != 2 * $lanes || [llength $assembly] != $lanes} {
-  error "expected [expr {2 * $lanes}] $jitter_macro and $lanes $assembly_macro, found [llength $jitter] and [llength $assembly]"
-}
-foreach entry [concat $jitter $assembly] {
-  if {[lindex $entry 0] < 0 || [lindex $entry 1] < 0} {
-    error "no lane or bank index in [[lindex $entry 2] getName]"
-  }
-}
-set jitter [lsort -integer -index 1 [lsort -integer -index 0 $jitter]]
-set assembly [lsort -integer -index 0 $assembly]
 
-# Row r, west to east: jitter bank 0, jitter bank 1, assembly buffer
+# Rows of the arrangement: macros, fixed gaps and shares
 set rows {}
-for {set r 0} {$r < $lanes} {incr r} {
-  set row {}
-  foreach entry [concat $jitter $assembly] {
-    if {[lindex $entry 0] == $r} {
-      lappend row [lindex $entry 2]
-    }
-  }
-  set row [lsort -command {apply {{a b} {
-    set order {}
-    foreach inst [list $a $b] {
-      set master [[$inst getMaster] getName]
-      lappend order [expr {$master eq $::assembly_macro ? 2 : [index_of [$inst getName] bank]}]
-    }
-    return [expr {[lindex $order 0] - [lindex $order 1]}]
-  }}} $row]
-  lappend rows $row
-}
-
-# Outline from the area and the aspect; the rows keep to the east, the line column takes the rest
-set row_width [expr {2 * $edge_channel_width}]
+set placed {}
 set macro_area 0.0
 set halo_area 0.0
-set row_heights {}
-foreach row $rows {
-  set width [expr {-$channel_width}]
+set widest 0.0
+foreach row_spec $arrangement_rows {
+  set items {}
+  set fixed 0.0
+  set shares 0
   set height 0.0
-  foreach inst $row {
-    set master [$inst getMaster]
-    set w [um [$master getWidth]]
-    set h [um [$master getHeight]]
-    set width [expr {$width + $w + $channel_width}]
-    set height [expr {max($height, $h)}]
-    set macro_area [expr {$macro_area + $w * $h}]
-    set halo_area [expr {$halo_area + ($w + 2 * $macro_halo) * ($h + 2 * $macro_halo) - $w * $h}]
+  foreach item [lrange $row_spec 1 end] {
+    if {$item eq "*"} {
+      incr shares
+      lappend items [list share]
+    } elseif {[string is double -strict $item]} {
+      set fixed [expr {$fixed + $item}]
+      lappend items [list gap $item]
+    } else {
+      lassign [split $item /] key orientation
+      if {$orientation eq ""} {
+        set orientation [lindex $row_spec 0]
+      }
+      if {![dict exists $macro_of $key]} {
+        error "arrangement $arrangement names $key, which the netlist does not hold"
+      }
+      if {[dict exists $placed $key]} {
+        error "arrangement $arrangement places $key twice"
+      }
+      dict set placed $key 1
+      set inst [dict get $macro_of $key]
+      set w [um [[$inst getMaster] getWidth]]
+      set h [um [[$inst getMaster] getHeight]]
+      set fixed [expr {$fixed + $w + $site_width}]
+      set height [expr {max($height, $h)}]
+      set macro_area [expr {$macro_area + $w * $h}]
+      set halo_area [expr {$halo_area + ($w + 2 * $macro_halo) * ($h + 2 * $macro_halo) - $w * $h}]
+      lappend items [list macro $inst $orientation $w $h]
+    }
   }
-  set row_width [expr {max($row_width, $width + 2 * $edge_channel_width)}]
-  lappend row_heights $height
+  lappend rows [list $items $fixed $shares $height]
+  set widest [expr {max($widest, $fixed)}]
 }
-set row_width [expr {$row_width + [llength [lindex $rows 0]] * $site_width}]
+if {[dict size $placed] != [dict size $macro_of]} {
+  error "arrangement $arrangement places [dict size $placed] of [dict size $macro_of] SRAMs"
+}
+
+# Outline from the area and the aspect
 set free_area [expr {$cell_area / $target_utilization}]
 set core_area [expr {$macro_area + $halo_area + $free_area}]
-set core_width [snap_up [expr {max($row_width, sqrt($core_area * $target_aspect))}] $site_width]
+set core_width [snap_up [expr {max($widest, sqrt($core_area * $target_aspect))}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-set line_column [snap [expr {$core_width - $row_width}] $site_width]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x0}]
 set die_height [expr {$core_height + 2 * $core_y0}]
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area - $halo_area)}]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2), width/height %.2f (aim %.2f), line column %.1f um, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
-  [expr {$core_width / $core_height}] $target_aspect $line_column [expr {100 * $utilization}]]
+puts [format "outline: arrangement %s, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2), width/height %.2f (aim %.2f), utilization %.1f%%" \
+  $arrangement $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
+  [expr {$core_width / $core_height}] $target_aspect [expr {100 * $utilization}]]
 if {$die_width * $die_height > $die_area_limit} {
   error "die exceeds [expr {$die_area_limit / 1e6}] mm2"
 }
@@ -138,92 +133,85 @@ initialize_floorplan -site $site \
 source $platform_dir/make_tracks.tcl
 
 # Bands share the height that the rows leave
-set spare [expr {$core_height}]
-foreach height $row_heights {
-  set spare [expr {$spare - $height}]
+set spare $core_height
+foreach row $rows {
+  set spare [expr {$spare - [lindex $row 3]}]
 }
 if {$spare < 0} {
   error "the SRAM rows do not fit in a core $core_height um high"
 }
-set bands {}
-foreach share $band_share {
-  lappend bands [expr {$spare * $share}]
+if {[llength $arrangement_bands] != [llength $rows] + 1} {
+  error "arrangement $arrangement gives [llength $arrangement_bands] bands for [llength $rows] rows"
 }
+set bands [lmap share $arrangement_bands {expr {$spare * $share}}]
 
 # Place the rows; top edges on the gcell grid, flush with the core edge where a band gets too thin
 set core_top [expr {$core_y0 + $core_height}]
 set core_east [expr {$core_x0 + $core_width}]
 set y [expr {$core_y0 + [lindex $bands 0]}]
 set macro_boxes {}
-for {set r 0} {$r < $lanes} {incr r} {
-  set row [lindex $rows $r]
-  set height [lindex $row_heights $r]
+set gap_centres {}
+set r 0
+foreach row $rows {
+  lassign $row items fixed shares height
+  set share [expr {$shares > 0 ? ($core_width - $fixed) / $shares : 0.0}]
+  if {$share < 0} {
+    error [format "row %d needs %.1f um, the core is %.1f um wide" $r $fixed $core_width]
+  }
   set top [expr {[snap [expr {$y + $height - $macro_top_offset}] $gcell_pitch] + $macro_top_offset}]
-  set x [expr {$core_x0 + $line_column + $edge_channel_width}]
-  foreach inst $row {
-    set master [$inst getMaster]
-    set w [um [$master getWidth]]
-    set h [um [$master getHeight]]
-    set bottom [expr {$top - $h}]
-    if {$r == 0 && $bottom - $macro_halo - $core_y0 < $min_tapped_row} {
-      set bottom $core_y0
+  set x $core_x0
+  set k 0
+  foreach item $items {
+    switch [lindex $item 0] {
+      share -
+      gap {
+        set width [expr {[lindex $item 0] eq "share" ? $share : [lindex $item 1]}]
+        dict set gap_centres $r $k [list [expr {$x + $width / 2}] [expr {$top - $height / 2}]]
+        set x [expr {$x + $width}]
+      }
+      macro {
+        lassign $item kind inst orientation w h
+        set bottom [expr {$top - $h}]
+        if {$r == 0 && $bottom - $macro_halo - $core_y0 < $min_tapped_row} {
+          set bottom $core_y0
+        }
+        if {$r == [llength $rows] - 1 && $core_top - $bottom - $h - $macro_halo < $min_tapped_row} {
+          set bottom [expr {$core_top - $h}]
+        }
+        set x [expr {[snap_up [expr {$x - $core_x0}] $site_width] + $core_x0}]
+        place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        lappend macro_boxes [list $r $x $bottom [expr {$x + $w}] [expr {$bottom + $h}]]
+        puts [format "row %d: %s %s at %.2f %.2f" $r [$inst getName] $orientation $x $bottom]
+        set x [expr {$x + $w + $site_width}]
+      }
     }
-    if {$r == $lanes - 1 && $core_top - $bottom - $h - $macro_halo < $min_tapped_row} {
-      set bottom [expr {$core_top - $h}]
-    }
-    set x [expr {[snap_up [expr {$x - $core_x0}] $site_width] + $core_x0}]
-    place_macro -macro_name [$inst getName] -location [list $x $bottom] \
-      -orientation [lindex $row_orientation $r] -exact
-    $inst setPlacementStatus FIRM
-    lappend macro_boxes [list $r $x $bottom [expr {$x + $w}] [expr {$bottom + $h}]]
-    puts [format "row %d: %s %s at %.2f %.2f" $r [$inst getName] [lindex $row_orientation $r] $x $bottom]
-    set x [expr {$x + $w + $channel_width}]
+    incr k
   }
   set y [expr {$top + [lindex $bands [expr {$r + 1}]]}]
+  incr r
 }
+
+# Trunk point, kept on the block for the clock tree step
+switch [lindex $arrangement_trunk 0] {
+  band {
+    set band [lindex $arrangement_trunk 1]
+    set low [expr {$band == 0 ? $core_y0 : [tcl::mathfunc::max {*}[lmap box [lsearch -all -inline -index 0 $macro_boxes [expr {$band - 1}]] {lindex $box 4}]]}]
+    set high [expr {$band == [llength $rows] ? $core_top : [tcl::mathfunc::min {*}[lmap box [lsearch -all -inline -index 0 $macro_boxes $band] {lindex $box 2}]]}]
+    set trunk_point [list [expr {$core_x0 + $core_width / 2}] [expr {($low + $high) / 2}]]
+  }
+  gap {
+    set trunk_point [dict get $gap_centres [lindex $arrangement_trunk 1] [lindex $arrangement_trunk 2]]
+  }
+}
+odb::dbStringProperty_create $block trunk_point $trunk_point
+puts [format "trunk point: %.1f %.1f um" {*}$trunk_point]
 
 # Taps, with rows cut around each macro and its halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins by interface side
-set row_spans {}
-foreach r {0 1 2 3} {
-  set boxes [lsearch -all -inline -index 0 $macro_boxes $r]
-  lappend row_spans [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]] \
-    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]]
-}
-set centre_band [list [lindex $row_spans 1 1] [lindex $row_spans 2 0]]
-proc ports {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [$::block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
-  }
-  return $names
-}
-proc pin_region {names side low high} {
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $low $high]
-}
-
-pin_region [ports {otn_rx_* otn_tx_*}] left $core_y0 $core_top
-for {set r 0} {$r < $lanes} {incr r} {
-  set names {}
-  for {set bit [expr {32 * $r}]} {$bit < 32 * $r + 32} {incr bit} {
-    lappend names "fab_rx_data\[$bit\]" "fab_tx_data\[$bit\]"
-  }
-  pin_region $names right {*}[lindex $row_spans $r]
-}
-pin_region [ports {fab_rx_valid fab_rx_ready fab_rx_sop fab_rx_eop fab_rx_bytes* \
-  fab_tx_valid fab_tx_ready fab_tx_sop fab_tx_eop fab_tx_bytes* core_clk core_rst_n}] right {*}$centre_band
-pin_region [ports {apb_*}] top $core_x0 $core_east
-pin_region [ports {scan_* test_mode}] bottom $core_x0 $core_east
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing -min_distance_in_tracks
+source [file dirname [info script]]/pins.tcl
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def

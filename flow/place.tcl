@@ -11,8 +11,12 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Global placement at the slow corner
-global_placement -timing_driven -density $place_density
+# Pins beside the logic that they serve: a first placement without them, then the
+# pins again within their sides, then the timing-driven placement
+global_placement -skip_io -density $place_density
+source [file dirname [info script]]/pins.tcl
+
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 # Slew, load and fanout repair, then setup repair at ss ahead of the clock tree. Setup
@@ -73,7 +77,7 @@ foreach {layer share} $layer_adjustment {
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
 check_routability -allow_congestion -report_file $report_dir/crowded.rpt
 
-# Track budget of a cut through the middle of each SRAM row
+# North-south budget of a cut through the middle of each SRAM row
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -149,6 +153,63 @@ foreach {key boxes} $rows_seen {
   }
   puts $budget [format "cut at y %.1f um: %.0f um of channel, %d vertical tracks after straps, %d nets cross" \
     [expr {double($y) / $dbu}] [expr {double($channel) / $dbu}] $tracks $crossing]
+}
+close $budget
+
+# East-west budget of a cut through the middle of each SRAM column
+set net_spans {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend xs [[$bterm getBBox] xMin]
+  }
+  if {[llength $xs] > 1} {
+    lappend net_spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  }
+}
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set key ""
+    foreach existing [dict keys $columns] {
+      if {abs($existing - $centre) < 100 * $dbu} {
+        set key $existing
+      }
+    }
+    if {$key eq ""} {
+      set key $centre
+    }
+    dict lappend columns $key $box
+  }
+}
+set budget [open $report_dir/cut_budget.rpt a]
+foreach x [lsort -integer [dict keys $columns]] {
+  set blocked 0
+  foreach box [dict get $columns $x] {
+    set blocked [expr {$blocked + [$box getDY]}]
+  }
+  set free [expr {[$core getDY] - $blocked}]
+  set tracks 0
+  foreach layer_name {met1 met3} {
+    set tracks [expr {$tracks + $free / [[$tech findLayer $layer_name] getPitchY]}]
+  }
+  set crossing 0
+  foreach span $net_spans {
+    if {[lindex $span 0] < $x && [lindex $span 1] > $x} {
+      incr crossing
+    }
+  }
+  puts $budget [format "cut at x %.1f um: %.0f um of band, %d horizontal tracks, %d nets cross" \
+    [expr {double($x) / $dbu}] [expr {double($free) / $dbu}] $tracks $crossing]
 }
 close $budget
 set budget [open $report_dir/cut_budget.rpt]

@@ -18,25 +18,59 @@ set site unithd
 set row_height 2.72
 set site_width 0.46
 set core_margin 10.0
-# 55% is asked for; at 55% the bands overflowed after the clock tree (route-03)
-set target_utilization 0.48
-# Width over height. At 1.3 the bands get 317 um of height in all, too little
-# for the buses along the rows, so global routing overflowed; 1.2 routes
-set target_aspect 1.2
-set die_area_limit 7.0e6
+set target_utilization 0.55
+set target_aspect 1.25
+set die_area_limit 5.2e6
 
-# Floorplan: SRAM rows, one per lane from south to north
+# Floorplan: SRAM arrangement. Rows from south to north, each an orientation and
+# its items west to east: J.BANK.LANE (jitter buffer), A.LANE (assembly buffer), a
+# gap in um, or * for an equal share of the width that the row leaves. A macro
+# may carry its own orientation (J.0.0/MX). Bands
+# share the height that the rows leave, south to north. The clock trunk stands
+# in gap item ITEM (counted from 0) of row ROW, or in the middle of band BAND
 set lanes 4
-set row_orientation {R0 MX R0 MX}
 set macro_halo 10.0
-set edge_channel_width 60.0
-
-# 60 um between macros overflowed at the inner cuts, 80 still did; 100 gives the cut budget room
-set channel_width 100.0
-
-# Share of the height left by the rows: south, lane 0/1, centre, lane 2/3, north.
-# The inner bands carry the buses of two rows each, the outer bands of one
-set band_share {0.14 0.20 0.32 0.20 0.14}
+set arrangement [expr {[info exists ::env(ODUSAR_ARRANGEMENT)] ? $::env(ODUSAR_ARRANGEMENT) : "split_banks"}]
+set arrangements {
+  grid4 {
+    rows {
+      {R0 * 60 J.0.0 100 J.1.0 100 A.0 60}
+      {MX * 60 J.0.1 100 J.1.1 100 A.1 60}
+      {R0 * 60 J.0.2 100 J.1.2 100 A.2 60}
+      {MX * 60 J.0.3 100 J.1.3 100 A.3 60}
+    }
+    bands {0.14 0.20 0.32 0.20 0.14}
+    trunk {band 2}
+  }
+  split_banks {
+    rows {
+      {R0 150 J.0.0 * J.1.0 100 A.0 60}
+      {MX 150 J.0.1 * J.1.1 100 A.1 60}
+      {R0 150 J.0.2 * J.1.2 100 A.2 60}
+      {MX 150 J.0.3 * J.1.3 100 A.3 60}
+    }
+    bands {0.14 0.20 0.32 0.20 0.14}
+    trunk {band 2}
+  }
+  rows3 {
+    rows {
+      {R0 0 J.0.1 * J.0.2 * J.0.3 * A.0 0}
+      {R0 * J.0.0/MX * J.1.3 * A.1 * A.2 *}
+      {MX 0 J.1.0 * J.1.1 * J.1.2 * A.3 0}
+    }
+    bands {0.08 0.42 0.42 0.08}
+    trunk {gap 1 4}
+  }
+}
+foreach {key value} [dict get $arrangements $arrangement] {
+  set arrangement_$key $value
+}
+if {[info exists ::env(ODUSAR_ASPECT)]} {
+  set target_aspect $::env(ODUSAR_ASPECT)
+}
+if {[info exists ::env(ODUSAR_UTILIZATION)]} {
+  set target_utilization $::env(ODUSAR_UTILIZATION)
+}
 
 # Global routing gcells are 6.9 um; SRAM top edges 0.8 um above a gcell line route best
 set gcell_pitch 6.9
@@ -89,6 +123,14 @@ set met4_offset 13.57
 set met5_pitch 27.2
 set met5_offset 13.6
 set macro_grid_halo 2.0
+
+# Clock tree: a branch built by hand gets taps at the centre of its sinks in each
+# tile of this pitch, groups under this many sinks join the nearest tap, and
+# clkbuf_16 drives at most this far on the branch wires
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_pitch 420.0
+set clock_tap_min_loads 16
+set clock_repeater_reach 700.0
 
 # Placement
 set signal_layers met1-met4
