@@ -22,34 +22,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Centre band: the gap between the second and third SRAM rows
-set macro_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict set macro_rows [$box yMin] [$box yMax]
-  }
-}
-set bottoms [lsort -integer [dict keys $macro_rows]]
-set row_bottoms {}
-foreach bottom $bottoms {
-  if {[llength $row_bottoms] == 0 || $bottom - [lindex $row_bottoms end] > 100 * $dbu} {
-    lappend row_bottoms $bottom
-  }
-}
-set band_low 0
-foreach bottom $bottoms {
-  if {$bottom < [lindex $row_bottoms 2]} {
-    set band_low [expr {max($band_low, [dict get $macro_rows $bottom])}]
-  }
-}
-set band_high [lindex $row_bottoms 2]
+# Trunk point, chosen by the floorplan
 set core [$block getCoreArea]
-set trunk_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set trunk_y [expr {($band_low + $band_high) / 2}]
-puts [format "centre band: y %.1f to %.1f um, trunk at %.1f %.1f um" \
-  [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}] \
-  [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]]
+set property [odb::dbStringProperty_find $block trunk_point]
+if {$property eq "NULL"} {
+  error "the floorplan left no trunk point on the block"
+}
+set trunk_point [$property getValue]
+set trunk_x [expr {round([lindex $trunk_point 0] * $dbu)}]
+set trunk_y [expr {round([lindex $trunk_point 1] * $dbu)}]
+puts [format "trunk at %.1f %.1f um" {*}$trunk_point]
 
 # Regional gates
 set gate_master sky130_fd_sc_hd__sdlclkp_4
@@ -71,14 +53,16 @@ foreach inst [$block getInsts] {
 }
 puts "local gates: [llength $local_gates]"
 
-# Gates in a block of four rows around the trunk point, clock pins inward
-set columns [expr {int(ceil([llength $gates] / 4.0))}]
+# Gates in a block two columns wide around the trunk point, narrow enough for a
+# channel between macros
+set columns 2
+set gate_rows [expr {int(ceil([llength $gates] / double($columns)))}]
 set gate_width [[[lindex $gates 0] getMaster] getWidth]
 set row_pitch [expr {round($row_height * $dbu)}]
 set site_pitch [expr {round($site_width * $dbu)}]
 set x0 [expr {$trunk_x - $columns * ($gate_width + 2 * $site_pitch) / 2}]
 set x0 [expr {$x0 - ($x0 - [$core xMin]) % $site_pitch}]
-set y0 [expr {$trunk_y - 2 * $row_pitch}]
+set y0 [expr {$trunk_y - $gate_rows / 2 * $row_pitch}]
 set y0 [expr {$y0 - ($y0 - [$core yMin]) % $row_pitch}]
 set index 0
 foreach gate $gates {
@@ -100,7 +84,7 @@ foreach inst [$block getInsts] {
     lappend neighbours $inst
   }
 }
-set y [expr {$y0 + 4 * $row_pitch}]
+set y [expr {$y0 + $gate_rows * $row_pitch}]
 set x $x0
 foreach inst $neighbours {
   $inst setLocation $x $y
@@ -146,6 +130,13 @@ detailed_placement
 foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
+
+# The local gates' branch: a tap beside the word gates, fed by repeaters from
+# the root, so that no long wire into the branch is left to the delay cells
+source [file dirname [info script]]/clock_branches.tcl
+build_branch [[$block findInst [get_name $local_root]] findITerm X] 0
+set_placement_padding -masters $padded_masters -left 1 -right 1
+detailed_placement
 estimate_parasitics -placement
 
 # Trees below the gates and the free root, and for the line and APB clocks. The
@@ -164,17 +155,23 @@ foreach iterm [$local_root getITerms] {
     lappend branch_roots $iterm
   }
 }
-set tree_nets [lmap iterm $branch_roots {[$iterm getNet] getName}]
+set tree_nets {}
+foreach iterm $branch_roots {
+  if {[[$iterm getInst] getName] ne [get_name $local_root]} {
+    lappend tree_nets [[$iterm getNet] getName]
+  }
+}
 foreach gate $local_gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 lappend tree_nets otn_rx_clk otn_tx_clk apb_clk
 # Only the largest clock buffer, because the branches span the die from the
-# centre and smaller cells made them a level or two deeper. Edges of 0.18 ns
+# centre and smaller cells made them a level or two deeper. Edges of 0.17 ns
 # at ss: once routed, an aim of 0.25 ns left 128 clock pins over sign-off's
-# 0.15 ns at typical (route-03), and 0.2 ns left 9 at 0.155 ns (route-04)
+# 0.15 ns at typical (route-03), 0.2 ns left 9 at 0.155 ns (route-04), and
+# 0.18 ns left one at 0.1503 ns (route-07)
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer \
-  -buf_list {sky130_fd_sc_hd__clkbuf_16} -max_slew 0.18 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_16} -max_slew 0.17 \
   -max_skew 0.2 -no_gate_clones -no_tree_balance
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $padded_masters -left 1 -right 1
@@ -359,17 +356,15 @@ puts "balance: $delay_count delay cells"
 # Trunk nets at double width and spacing, and the hand-built cells kept as they are
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets [list core_clk]
-foreach buffer [list $input_buffer $root] {
-  foreach iterm [[$block findInst [get_name $buffer]] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend trunk_nets [[$iterm getNet] getName]
-    }
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(input|root|free_root|local_root|repeater|branch|quadrant)} [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm X] getNet] getName]
   }
 }
 foreach net [lsort -unique $trunk_nets] {
   assign_ndr -ndr clock_trunk -net $net
 }
-puts "trunk nets with the double rule: [lsort -unique $trunk_nets]"
+puts "nets with the double rule: [llength [lsort -unique $trunk_nets]]"
 set hand_cells [concat [lmap gate $gates {$gate getName}] [get_name $root] [get_name $free_root]]
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {
