@@ -103,7 +103,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/log.txt
 
 # Layout steps, each from the checkpoint of the one before
-LAYOUT_STEPS := floorplan scan_swap pdn place cts route final
+LAYOUT_STEPS := floorplan scan_swap pdn place cts route eco final
 step_scripts = $(wildcard flow/$(1).tcl $(addprefix flow/,$(shell grep -ho '[A-Za-z0-9_]*\.tcl' flow/$(1).tcl 2>/dev/null)) \
   $(PNR_HOOKS)/$(1)_*.tcl)
 

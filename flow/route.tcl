@@ -34,14 +34,13 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on global routes
+# Slew and hold repair on global routes. Setup waits for the routed wires: at
+# 55% the setup repair here added enough buffers to overflow the incremental
+# route (route-08, 2,712 gcell edges short), and the estimate on global routes
+# read 2 ns worse than the extracted wires do
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.08
-
-# Hold buffers on the scan hops cost setup elsewhere, so setup gets a second pass
-repair_timing -setup -skip_last_gasp
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental

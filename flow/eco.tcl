@@ -1,0 +1,151 @@
+# ECO on the routed design: upsize the weak buffers and inverters on the paths
+# that still miss setup on extracted wires at ss, then legalize and route only
+# the nets of the changed cells
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+read_db $::env(IN)
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+set fast_libs [list \
+  $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $view_dir/$jitter_macro.lib \
+  $view_dir/$assembly_macro.lib]
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(ODUSAR_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir [file rootname $::env(OUT)]_reports
+file mkdir $report_dir
+
+# The strongest cell of each buffer and inverter family, and the slew above which
+# a cell on a failing path is taken to drive more wire than it should
+set strongest {
+  buf sky130_fd_sc_hd__buf_16
+  clkbuf sky130_fd_sc_hd__clkbuf_16
+  inv sky130_fd_sc_hd__inv_16
+  clkinv sky130_fd_sc_hd__clkinv_16
+}
+set eco_slew 0.3
+set eco_endpoints 100
+
+proc extract {} {
+  extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+}
+
+# Cells to upsize: on each failing path, every buffer or inverter whose output
+# slew is over the limit
+proc weak_cells {} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $::eco_endpoints -slack_max 0.0 -corner slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_([0-9]+)$} $master -> family drive]} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$drive >= 12 || $slew < $::eco_slew} {
+        continue
+      }
+      dict set cells [get_full_name $inst] [dict get $::strongest $family]
+    }
+  }
+  return $cells
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  extract
+  set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -group_path_count 1 -corner slow] {get_property $path slack}]]
+  set cells [weak_cells]
+  puts [format "eco round %d: worst setup %.3f ns, %d cells to upsize" $round $worst [dict size $cells]]
+  if {$worst >= 0 || [dict size $cells] == 0} {
+    break
+  }
+
+  # Only the changed cells may move
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental -allow_congestion
+  set touched {}
+  dict for {name master} $cells {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster $master]
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+  set_placement_padding -masters $padded_masters -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of every net on a changed cell are routed again
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
+}
+
+# Fill where cells moved, supplies, and a clean route
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+detailed_route -check_only -output_drc $report_dir/eco_check.rpt
+set check_file [open $report_dir/eco_check.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $check_file]]
+close $check_file
+puts "router markers: $markers"
+if {$markers > 0} {
+  error "$markers router markers remain, see $report_dir/eco_check.rpt"
+}
+check_antennas -report_file $report_dir/antenna.rpt
+
+write_db $::env(OUT)
+write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v
+
+# Timing after the ECO at ss and ff
+extract
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 3
+  report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 3
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 3 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/hold.rpt
