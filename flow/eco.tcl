@@ -122,7 +122,7 @@ for {set round 1} {$round <= 3} {incr round} {
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
-detailed_route -check_only -output_drc $report_dir/eco_check.rpt
+drt::check_drc -output_file $report_dir/eco_check.rpt
 set check_file [open $report_dir/eco_check.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $check_file]]
 close $check_file

@@ -92,7 +92,7 @@ puts "unrouted nets: [llength $unrouted]"
 if {[llength $unrouted] > 0} {
   error "unrouted nets: [lrange $unrouted 0 9]"
 }
-detailed_route -check_only -output_drc $report_dir/route_check.rpt
+drt::check_drc -output_file $report_dir/route_check.rpt
 set check_file [open $report_dir/route_check.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $check_file]]
 close $check_file
