@@ -723,6 +723,21 @@ module odusar_tb;
       fail($sformatf("path 0: PATH_STATUS %08x, transmit Cm 15100 in the sync state was due", value));
     end
     expect_register(LINE_STATUS, 1, 32'h1, "LINE_STATUS");
+
+    // TX_CM_NOMINAL changed while paths 0 and 1 carry ODU-AIS: the multiframe
+    // after the change must still follow the Cm of 15100 that its JC bytes
+    // announced. The bench takes the new nominal once slot 2's JC bytes of
+    // the current multiframe are out, since they still carry the old one.
+    apply('0, 8'h03);
+    wait_tx_multiframes(2);
+    write_register(TX_CM_NOMINAL, 32'(NOMINAL_CM));
+    send_apply('0, 8'h03);
+    do @(u_monitor.frames); while (u_monitor.mfas % 8 != 2);
+    tx_nominal = NOMINAL_CM;
+    wait_tx_multiframes(2);
+    if (u_monitor.announced[1] != NOMINAL_CM) fail($sformatf("path 1 announces Cm %0d after TX_CM_NOMINAL changed",
+                                                            u_monitor.announced[1]));
+    apply('0, 8'h01);
     test_underruns();
   endtask
 
