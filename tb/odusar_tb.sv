@@ -1552,9 +1552,49 @@ module odusar_tb;
     expect_gates_off("after a core reset with no path provisioned");
   endtask
 
+  // Path 1 is provisioned at half the ODU0 rate just before a boundary, and
+  // TX_CM_NOMINAL goes back to NOMINAL_CM just after it, with far-end packets
+  // at NOMINAL_CM from then on. Until the slot carries data its read point must
+  // move at the new nominal, so the fill holds and the path reaches the centre
+  // state once only. The bench takes the new nominal once slot 2's JC bytes of
+  // this multiframe, which still announce the old one, are out.
+  task automatic nominal_change_before_slot();
+    logic [31:0] value;
+    real boundary;
+    real first;
+    tx_nominal = NOMINAL_CM / 2;
+    wait_tx_frame_seven(boundary);
+    apply('0, 8'h02);
+    do @(u_monitor.frames); while (u_monitor.mfas % 8 != 0);
+    write_register(TX_CM_NOMINAL, 32'(NOMINAL_CM));
+    send_apply('0, 8'h02);
+    first = $realtime + 200.0;
+    u_fabric.start_generator(1, 16'd500, first);
+    do @(u_monitor.frames); while (u_monitor.mfas % 8 != 2);
+    tx_nominal = NOMINAL_CM;
+
+    // Prefill takes 4 packets and the centre state 32, so packet 28 is well inside it
+    wait_until(first + 28.0 * u_fabric.generate_period + u_fabric.delay_ns[1] + 500.0);
+    read_register(path_register(TX_RESYNCS, 1), value);
+    if (value != 0) fail($sformatf("path 1: %0d resynchronizations after TX_CM_NOMINAL changed", value));
+    read_register(path_register(PATH_STATUS, 1), value);
+    check_status_word(1, value);
+    if (value[31:30] != 2'd2) begin
+      fail($sformatf("path 1: transmit state %0d at packet 28 after the change, the centre state was due",
+                     value[31:30]));
+    end
+
+    // Removed before its slot starts; the slot carries its one multiframe of ODU-AIS
+    u_fabric.generate_on[1] = 0;
+    #(u_fabric.delay_ns[1] + 2000.0);
+    apply('0, '0);
+    do @(u_monitor.frames); while (u_monitor.mfas % 8 != 0);
+  endtask
+
   task automatic test_delay_variation();
     real boundary;
     real start;
+    nominal_change_before_slot();
     wait_tx_frame_seven(boundary);
     apply('0, 8'h0F);
     start = boundary + 85000.0;
