@@ -228,13 +228,16 @@ the design.
        gives idle power; 24 core-register reads early in the run with every
        gate off; every slot sent empty with ``Cm`` 0, no packet, counters 0
    * - registers
-     - APB registers
+     - APB registers, To the line
      - reset values; read and write; every word address, mapped or not;
        writes to read-only and unmapped addresses and misaligned accesses
        with ``PSLVERR`` and no effect; ``APPLY`` busy and ready; an apply while
        busy; values written after an apply wait for the next; snapshot reads
-       within 16 cycles; then 10 us of a 14 ns core clock, too slow for the
-       line, after which ``TX_UNDERRUNS`` must have counted and stay still
+       within 16 cycles; ``TX_CM_NOMINAL`` changed from 15,100 to 15,168 while
+       paths 0 and 1 carry ODU-AIS, after which the next multiframe must still
+       place its bytes by the 15,100 that its JC bytes announced; then 10 us
+       of a 14 ns core clock, too slow for the line, after which
+       ``TX_UNDERRUNS`` must have counted and stay still
    * - provisioning
      - To the fabric, To the line, Where requests meet
      - paths added and removed one at a time and together; a transmit path
@@ -296,8 +299,14 @@ the design.
        out its address, so that the 24 reads fall before, across and after
        the change; each read must show one side of it whole
    * - delay_variation
-     - From the fabric
-     - far-end packets delayed by 4.5 to 14.5 us with both extremes inside
+     - From the fabric, To the line
+     - first path 1 alone, provisioned with ``TX_CM_NOMINAL`` at 7,584 just
+       before a boundary, and the nominal set back to 15,168 just after it,
+       with far-end packets at 15,168 from then on: before its slot carries
+       data the read point must move at the new nominal, so ``TX_RESYNCS``
+       stays 0 and the path is in the centre state at packet 28; the slot's
+       one multiframe at 7,584 must follow that ``Cm``; then far-end packets
+       delayed by 4.5 to 14.5 us with both extremes inside
        the centre state and again in the run state, with no loss or
        resynchronization; then two paths 4 us beyond either extreme, which
        must resynchronize; the move of every path
@@ -427,10 +436,11 @@ Results
 -------
 
 All twelve runs pass on the RTL in Verilator (sign-off's bench check, 18 of
-18 items, in mutants-01). The workload delivers 9,955 Mb/s in its slower
+18 items, in mutants-02). The workload delivers 9,955 Mb/s in its slower
 direction (9,955.2 receive, about 9,955 transmit) over 50,315 core cycles.
-The runs take 22.9 s of Verilator time together, measured while the mutant
-check ran beside them:
+The runs take 33.5 s of Verilator time together in the bench check of
+mutants-02, against 30.0 s for the same check before registers and
+delay_variation took their ``TX_CM_NOMINAL`` changes:
 
 .. list-table::
    :header-rows: 1
@@ -438,29 +448,29 @@ check ran beside them:
    * - run
      - s
    * - workload
-     - 1.3
-   * - idle
-     - 0.5
-   * - registers
-     - 0.7
-   * - provisioning
      - 2.6
-   * - resets
-     - 3.1
-   * - reset_cycles
+   * - idle
+     - 0.8
+   * - registers
      - 2.4
+   * - provisioning
+     - 3.1
+   * - resets
+     - 4.5
+   * - reset_cycles
+     - 3.2
    * - fabric_errors
-     - 1.0
+     - 1.6
    * - line_errors
-     - 1.3
+     - 2.1
    * - backpressure
-     - 1.3
+     - 1.2
    * - status_reads
-     - 0.7
+     - 1.1
    * - delay_variation
-     - 0.5
+     - 1.7
    * - model_cases
-     - 7.5
+     - 9.1
 
 Every read that must find all gates off waited 8 cycles, in idle, after every
 path was removed in provisioning and after the core reset in backpressure.
@@ -514,6 +524,12 @@ added for it over its draws, and what each caught:
    * - the state before the packet that ends it (status_reads)
      - path 3's state taken from a late packet, which ends prefill at the
        late copy of packet 1 (control draw)
+   * - ``TX_CM_NOMINAL`` changed while a slot carries data (registers,
+       delay_variation)
+     - path 1's ``active_force`` stuck at 0 where the mapper returns its
+       sigma-delta parameters to nominal, so that a slot carrying data is
+       spread by ``TX_CM_NOMINAL`` and not by the ``Cm`` it announced
+       (control draw)
 
 The clock-request mutants change no port or register value, only when the
 status gate starts for a read. The bench sees them because a read with every
@@ -522,8 +538,8 @@ gate off waits 8 APB cycles and one with any gate on waits 7 (the
 design check rejects a bench that reaches inside the design, so the gates
 could not be watched directly.
 
-On the present bench (mutants-01, 675 s) the check catches
-29 of the 30 mutants drawn over all modules and 17 of the 20 in control
+On the present bench (mutants-02, 680 s) the check catches
+29 of the 30 mutants drawn over all modules and 18 of the 20 in control
 logic, both above their bars. Four more of the draw over all modules were proved
 equivalent and three set aside as idle RAM pins or scan mode. One survives,
 and no bench can reach it:
@@ -543,12 +559,58 @@ and no bench can reach it:
   ``Fmin``, the move and every port and register are unchanged. fabric_errors
   exercises the branch with a late packet in the centre state on every path.
 
-In control logic three survive without a test yet: ``active_force`` of path 1
-stuck at 0 as the condition that returns the mapper's sigma-delta parameters
-to nominal (the parameters are loaded again at the boundary where the slot
-starts, before any byte depends on them), the packetizer's egress header
-register loaded on every cycle, and ``line_run`` stuck at 1 in the rx FIFO
-write. An earlier draw also held a counter mutant no bench reaches: bit 13
+In the control draw one more was proved equivalent. Path 1's
+``active_force`` stuck at 0 in the mapper now fails delay_variation. The
+mutant loads the nominal parameters in every cycle but the boundary, which
+is the same as the design while the slot is empty and differs only while it
+carries data with a ``Cm`` other than ``TX_CM_NOMINAL``. The earlier runs did
+not fail on it. delay_variation now starts with
+one multiframe of path 1 at 7,584 while the nominal is already 15,168, and
+its stuff bytes then carry ODU-AIS; registers makes the same change from
+15,100 and fails as well with the mutant applied by hand to a copy of
+the RTL. The same step in delay_variation also checks the
+reverse case, in which the parameters kept their old nominal while the slot
+is still empty (the *Tukums-ODUSAR transmit path*, section Cm and the slot's
+start and stop). Applied by hand, that fault resynchronized path 1 in the
+centre state, because the read point moved at half the far end's rate.
+
+Two survive in control logic, and neither can change a port or register:
+
+* ``packetizer``: ``lane_fields_q`` loaded in every cycle instead of only
+  when the header item leaves the issue stage. The register is read only by
+  the header word, which enters the egress FIFO while the header item is in
+  the lane stage. Without the mutant it holds the fields selected while the
+  header was in the issue registers, and with it those selected one cycle
+  later, while the issue registers hold the next item. That item always
+  belongs to the same packet. A start sets ``sending_q``, so in the next
+  cycle the issue path is ``current_path_q``, the header's own path, whether
+  a payload read issues or credit holds it back. The half changes only when
+  the packet's last word issues. The fields are the path's header record for
+  that half, which is written only at the first word of a packet into a half
+  with no unsent packet, and the half is marked unsent from the packet's
+  completion until its last word issues. The record is therefore the same in
+  both cycles, and a core reset clears the pipeline and the records
+  together. Every header word on fab_tx is unchanged.
+* ``line_rx``: ``line_run`` stuck at 1 in the rx FIFO write enable. A word
+  that passes the other terms is then written into the storage while
+  ``line_run`` is low. On every edge without ``line_run`` the write pointer
+  and its Gray copy are cleared, and that branch comes before the write, so
+  the pointer never moves. The words go into entry 0, or on the first such
+  edge into the entry at the old pointer. Nothing else uses the enable
+  (``row_aligned`` and ``frame_data_enable`` have terms of their own). The
+  core half reads an entry only after the synchronized write pointer has
+  passed it, and the pointer passes entry ``k`` only on a write with
+  ``line_run`` high, which writes entry ``k`` again first. While ``line_run``
+  is low the core half is cleared as well. In a core reset this holds at once,
+  and in a receive reset ``port_valid`` is held low until the core half has
+  seen ``line_up`` fall, which the minimum reset lengths make sure of. No
+  stale entry is read, and the frame pulse in the first cycles after a
+  receive reset is written but never taken, as the interface gives. The
+  storage is not cleared in the design for the same reason (the
+  *Tukums-ODUSAR clocks, resets and crossings*, section Reset of a crossing
+  half).
+
+An earlier draw also held a counter mutant no bench reaches: bit 13
 of a high half inverted in its increment, which needs 65,536 events, over
 1.1 million core cycles for the fastest counter (``TX_LATE``).
 
