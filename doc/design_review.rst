@@ -328,3 +328,24 @@ Found in layout and sign-off
        the *Tukums-ODUSAR verification*, section Results
      - ``test=fabric_errors``, late packets in the centre state (exists);
        survives in mutants-01
+   * - path 1's mapper parameters returned to nominal while its slot
+       carried data, so a slot whose ``Cm`` in force differed from
+       ``TX_CM_NOMINAL`` was spread by the nominal, which no run had
+       (mutant check)
+     - medium
+     - a change of ``TX_CM_NOMINAL`` while slots carry data; the next
+       multiframe must still follow the ``Cm`` its JC bytes announced
+     - ``test=registers`` and ``test=delay_variation`` (exist); mutants-02
+   * - the packetizer's header fields loaded in every cycle (mutant check)
+     - none
+     - none: the cycle after the header selects the same packet's record,
+       which cannot change before its last word issues; the analysis is in
+       the *Tukums-ODUSAR verification*, section Results
+     - survives in mutants-02
+   * - rx FIFO words written while the line half is stopped (mutant check)
+     - none
+     - none: the write pointer stays cleared, and every entry is written
+       again before the core half can read it; the analysis is in the
+       *Tukums-ODUSAR verification*, section Results
+     - ``test=resets`` and ``test=reset_cycles`` (exist); survives in
+       mutants-02
