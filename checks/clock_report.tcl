@@ -20,8 +20,8 @@ if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set source "SPEF [file tail $::env(SPEF)]"
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+  source [file dirname [info script]]/../flow/extraction.tcl
+  extract_routed $::env(EXTRACT_RULES)
   set spef [file rootname $::env(REPORT)].spef
   write_spef $spef
   read_spef $spef

@@ -14,7 +14,7 @@ extraction_rules = $(RULES_DIR)/rules.openrcx.sky130A.$(if $(findstring ss_,$(1)
 # The views are written by the router from its own database, on the shared thread count
 HANDOFF_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_ENV = IN=$(HANDOFF_DB) ODUSAR_VIEWS=$(VIEWS) ODUSAR_THREADS=$(THREADS)
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/extraction.tcl
 
 HANDOFF_GDS := $(HANDOFF)/$(DESIGN).gds
 HANDOFF_LEF := $(HANDOFF)/$(DESIGN).lef

@@ -108,7 +108,8 @@ write_def [file rootname $::env(OUT)].def
 write_verilog [file rootname $::env(OUT)].v
 
 # Timing on extracted wires at ss and ff
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+source [file dirname [info script]]/extraction.tcl
+extract_routed $slow_extraction_rules $report_dir/route_ss.spef
 report_design_area
 foreach corner {slow fast} {
   puts "corner $corner"
