@@ -200,10 +200,14 @@ model:
 	$(MAKE) -C model
 
 # Sign-off of the final layout, recorded in runs/signoff.csv, then the project's
-# own checks on its parasitics
+# own checks on its parasitics, and the hand-off views with their read-back. Each
+# runs whatever the one before gave; the target fails if any of them failed
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
-	$(MAKE) own_checks PARASITICS=build/signoff/$(DESIGN)/parasitics
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
+	$(MAKE) own_checks PARASITICS=build/signoff/$(DESIGN)/parasitics || status=1; \
+	$(MAKE) handoff_check || status=1; \
+	exit $$status
 
 # CI: the bench's checks, the flow as far as its scripts go, the floorplan check, early sign-off
 # and equivalence
