@@ -77,6 +77,105 @@ provisioned.
 In test mode every gate passes its clock and each ``reset_sync`` passes its
 reset port straight through.
 
+Clock distribution
+------------------
+
+``core_clk`` enters on the east edge at the height of the trunk point, the
+middle of the centre band. A ``clkbuf_16`` 30 um inside the pin drives the
+trunk west to the root, another ``clkbuf_16`` 20 um east of the trunk point.
+The root drives the 13 regional gates, which stand in two columns beside it,
+and two more roots: ``clock_free_root`` for the ungated registers and
+``clock_local_root`` for the tx FIFO's word gates. Below each regional gate
+and below ``clock_free_root`` the tree builder makes a tree of ``clkbuf_16``
+cells to 0.17 ns of slew at ss, and the tree step then balances the branches
+by delay cells just below each gate. The word gates' branch is built by the
+layout script itself: ``clkbuf_16`` repeaters along the wire from the root,
+a tap at the centre of each group of word gates, and the tree builder only
+below each word gate. The flow scripts are ``flow/cts.tcl`` and
+``flow/clock_branches.tcl``, and the figures below are those of route-09 at
+ss without derate (``make clock_report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - arrival at ss
+   * - pin to the input buffer's output
+     - ``clkbuf_16`` driving 1.27 mm of trunk
+     - 0.60 ns
+   * - trunk to the regional gates' clock pins
+     - the root ``clkbuf_16``
+     - 1.22 ns, all 13 within 6 ps
+   * - regional gate
+     - ``sdlclkp_4``
+     - 1.75 ns at its output
+   * - gate to the sinks
+     - balance cells, then 8 to 11 ``clkbuf_16`` levels
+     - 5.68 to 6.39 ns
+   * - ungated branch
+     - ``clock_free_root``, balance cell, tree
+     - 5.67 to 6.09 ns
+   * - word gates' branch
+     - repeaters and taps to the word gates, then their trees
+     - word gates at 3.72 ns, sinks 5.53 to 5.93 ns
+
+The budget that the specification sets is 4.0 ns of insertion and 0.6 ns of
+skew. At ss one ``clkbuf_16`` stage costs 0.25 ns lightly loaded and 0.4 to
+0.55 ns at the end of a long wire. Each regional gate's registers lie all
+over the die, because every unit holds its share of each path, so every
+branch must reach from the centre to the die's corners, about 2.3 mm away
+in Manhattan distance. With the trunk (1.22 ns), the gate (0.53 ns), ideal
+repeaters every 0.5 mm (five stages, about 1.6 ns) and a local tree of three
+levels for some 1,400 sinks (about 0.9 ns), a branch needs about 4.3 ns at
+ss. The limit can therefore not be met at ss with the gates at the centre as
+the plan places them, and the tree builder's binary trees add three to five
+levels more. At tt the same trees take 3.57 ns and meet it.
+
+The routed trees also spread more than their estimates at the tree step,
+because the estimates there use the platform's typical wire figures, while
+sign-off extracts the routed wires by the slow corner's rules. Routed, the branches land between 5.53 and
+6.39 ns, 0.86 ns of skew, though no branch spreads by more than 0.45 ns on
+its own. A trim of the early branches on the routed database (route-10)
+brought that to 0.67 ns but moved too many capture clocks and broke setup
+and hold, so it is not part of the flow.
+
+.. list-table:: Attempts at core_clk insertion and skew (ss)
+   :header-rows: 1
+
+   * - attempt
+     - insertion
+     - skew
+     - cause of the miss
+   * - tree builder, branches balanced to the slowest (route-07)
+     - 6.79 ns
+     - 1.14 ns
+     - the word-gate branch, balanced on estimates, came out 0.4 to 0.6 ns
+       late once routed
+   * - taps and quadrant drivers for every branch (tree step only)
+     - 6.93 ns
+     - 3.2 ns
+     - each planned stage costs a ``clkbuf_16`` delay, and the tree builder
+       below the taps still made deep trees
+   * - trees at 0.25 ns of slew (tree step only)
+     - 5.21 ns
+     -
+     - clock pins at 0.244 ns of slew at ss, over sign-off's 150 ps at tt
+   * - trees at 0.17 ns, planned word-gate branch (route-09)
+     - 6.39 ns
+     - 0.86 ns
+     - depth, as above
+   * - route-09 with a skew trim on the routed database (route-10)
+     - 6.39 ns
+     - 0.67 ns
+     - one buffer is too coarse a step, and hold broke between branches
+
+The regional gate enables launch from registers on the ungated branch,
+about 5.7 to 6.1 ns after the pin, and are captured at the gates' clock pins
+1.22 ns after the pin of the next edge, so they get about 5 ns. Each is a
+single register driving its gate by wire, and sign-off's slack check meets
+them. A shorter tree would give them its saving as margin.
+
 Crossings
 ---------
 

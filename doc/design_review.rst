@@ -349,3 +349,34 @@ Found in layout and sign-off
        *Tukums-ODUSAR verification*, section Results
      - ``test=resets`` and ``test=reset_cycles`` (exist); survives in
        mutants-02
+   * - every outline up to route-07 kept one SRAM arrangement (a grid of
+       rows by lane with a line column) and changed only its sizes, so at
+       55% and about 1.3:1 every east-west bus and clock branch still passed
+       in five bands 398 um high in all, and global routing overflowed
+     - high
+     - three arrangements studied at 55% to global route after the tree
+       (``grid4``, ``rows3``, ``split_banks``); ``split_banks`` at 1.25:1,
+       with the mapper between the two jitter banks, routes with no marker
+       at 5.183 mm2
+     - place-12 to place-16, route-08, route-09; sign-off's goals check
+       (run, passed from signoff-04)
+   * - below each regional gate the tree builder made 8 to 11 ``clkbuf_16``
+       levels balanced to the slowest branch on placement estimates, and
+       the routed trees spread further (core_clk insertion 6.79 ns, skew
+       1.14 ns at ss on route-07)
+     - high
+     - trees at 0.17 ns of slew, the word-gate branch as placed taps and
+       quadrant drivers, and a skew trim on the routed database measured by
+       sign-off's own extraction; insertion stays open, because a tree from
+       the centre of a 2.5 mm die reaches its corners in about 4.3 ns at ss
+       even with ideal repeaters (the *Tukums-ODUSAR clocks, resets and
+       crossings*, section Clock distribution)
+     - ``make clock_report`` (exists); route-09, route-10; the pending list
+   * - the sign-off configuration's reason said the SRAM address and mask
+       pins were held to 0.5 ns, but the constraints set 1.5 ns on the whole
+       design, so the macros were timed far outside their 0.04 ns tables
+     - medium
+     - sign-off reads the macros' run-time views, whose input pins carry a
+       0.5 ns limit, because the timer takes no limit on pins of one cell
+       alone; the flow repairs every SRAM input to it
+     - sign-off's electrical check (run, passed from signoff-04)

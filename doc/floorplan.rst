@@ -3,34 +3,39 @@ Tukums-ODUSAR floorplan
 
 The twelve SRAMs of ``odusar`` stand in four rows, one row per 32-bit lane,
 with lane 0 in the south. Each row holds, west to east, the jitter buffer's
-bank 0 macro of that lane, its bank 1 macro and the assembly buffer's macro of
-that lane. The rows keep to the east edge. West of them a line column of
-309 um runs the full height of the core, beside the otn pins. The rest of the
-logic lies in five bands between and around the rows, each running from the
-line column to the fabric edge (east), and in the channels between the
-macros. The layout scripts are ``flow/floorplan.tcl``, ``flow/pdn.tcl``,
-``flow/scan_swap.tcl``, ``flow/place.tcl`` with ``flow/scan_stitch.tcl``, and
-``flow/check_floorplan.tcl``; every number below is one of their settings in
-``flow/settings.tcl`` or comes from the run named with it.
+bank 0 macro of that lane, then a centre region, then the bank 1 macro and
+the assembly buffer's macro of that lane. A line strip of 150 um runs the full
+height of the core at the west edge, beside the otn pins. The rest of the
+logic lies in the centre region between the two jitter banks, in five bands
+between and around the rows, and in the channels between the macros. The
+layout scripts are ``flow/floorplan.tcl`` with ``flow/pins.tcl``,
+``flow/pdn.tcl``, ``flow/scan_swap.tcl``, ``flow/place.tcl`` with
+``flow/scan_stitch.tcl``, and ``flow/check_floorplan.tcl``. Every number below
+is one of their settings in ``flow/settings.tcl`` or comes from the run named
+with it.
+
+.. image:: ../runs/route-09.png
 
 Arrangement
 -----------
 
-The arrangement follows the data flow. Only the fabric side is sliced by lane:
-``fab_rx_data`` and ``fab_tx_data`` bits ``32r+31`` to ``32r`` have their pins
-on the east edge beside row ``r``, so the depacketizer's writes and the
-egress's reads of lane ``r`` stay at that row's height. The line side needs
-whole words, because a slot's two bytes in a word lie two lanes apart (byte
-``k`` in lane 3 or 2, byte ``k+8`` in lane 1 or 0). The line column gives it
-room beside all four lanes at once, and its lane buses run north and south in
-the column, which no macro blocks. In place-07 the mapper, line_tx and the
-justification filter settle in the column, and the demapper and line_rx
-spread from its lower half into the bands and channels. The picture of that
-run (``runs/place-07.png``) colours each unit's registers.
+The arrangement follows the data flow. Each SRAM has a write port and a read
+port, with the write pins on the bottom edge and the read pins on the top edge
+in R0 (MX mirrors that). The depacketizer writes the jitter buffer from the
+fabric side, one lane per fabric word, and the mapper reads whole words of one
+bank towards the line side. The demapper writes the assembly buffer with whole
+words, and the packetizer reads it towards the fabric pins on the east edge.
+A macro blocks met1 to met4, so every wire between the west and the east
+passes in a band between the rows, and every wire between rows passes in a
+channel.
 
-The macros keep their port 0 (write) pins on the bottom edge and port 1 (read)
-pins on the top edge in R0; MX mirrors that. Alternating the rows makes two
-rows face each band with the same port:
+We call this arrangement ``split_banks``. The mapper settles in the centre
+region, where the read ports of both banks face it, so no read bus of one bank
+crosses the other bank's column. The assembly buffer's reads reach the east
+pins without crossing the jitter buffer. The price is that the line side's
+words cross the bank 0 column on their way between the line strip and the
+centre. Rows alternate R0 and MX, so that two rows face each inner band with
+the same port:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +51,7 @@ rows face each band with the same port:
    * - 1
      - MX
      - band between rows 0 and 1: reads
-     - centre band: writes of lanes 1 and 2, clock root
+     - centre band: writes of lanes 1 and 2, clock trunk
    * - 2
      - R0
      - centre band: writes
@@ -56,9 +61,42 @@ rows face each band with the same port:
      - band between rows 2 and 3: reads
      - north band: writes of lane 3, APB
 
-The macros are found by their master names and ordered by the ``g_bank`` and
-``g_lane`` indices in their instance names, so the script holds for any
-instance path that keeps those generate names.
+The arrangement is a setting. ``flow/settings.tcl`` describes each one as rows
+of items (a macro by bank and lane, a gap in um, or a share of what the row
+leaves) with the bands' shares of the height, and ``flow/floorplan.tcl``
+places whatever arrangement is named. The macros are found by their master
+names and ordered by the ``g_bank`` and ``g_lane`` indices in their instance
+names, so the script holds for any instance path that keeps those generate
+names.
+
+Three arrangements were compared at the 55% starting utilization, each run
+through placement, the clock tree and global routing after the tree
+(place-12 to place-16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - description
+     - result at global route after the tree
+   * - ``grid4``
+     - columns of bank 0, bank 1 and the assembly buffer against the east
+       edge, a line column on the west (the outline up to route-07)
+     - 762 gcell edges short at 1.30:1, 349 at 1.25:1
+   * - ``rows3``
+     - three rows of four macros, the outer rows against the north and south
+       edges, so that the logic gets two inner bands of about 290 um
+     - 62,759 edges short at 1.35:1, in the 30 um gaps of the outer rows
+   * - ``split_banks``
+     - as above
+     - 6,478 short at 1.30:1 (before placement was made routability
+       driven), 13 at 1.25:1, then routed with no marker
+
+At 1.25:1, ``split_banks`` carries 687 and 645 nets across its outer column
+cuts, against 838 and 749 for ``grid4``, because the mapper's reads no longer
+cross a macro column. Rotated macros were not tried, since their met4 supply
+pins would need a grid of their own, and neither were otn pins on the north or
+south edge.
 
 Outline
 -------
@@ -66,74 +104,42 @@ Outline
 Utilization is the area of the standard cells over the core area that the
 macros and their halos leave. The outline is computed from the netlist's cell
 area with every flop already counted as its scan twin, so that standard cells
-fill 48% of that area at the start of placement (55% is asked for; see
-below). The core then gets the width
-over height of ``target_aspect``, the rows go to its east edge, and the line
-column takes the width that is left. For the netlist of place-02 to place-08:
+fill 55% of that area at the start of placement. The core then gets the width
+over height of ``target_aspect``, and the centre region takes the width that
+the row's fixed items leave. For the netlist of route-09:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - cells after the scan swap (21,518 flops)
-     - 1,000,856 um2
+   * - cells after the scan swap
+     - 984,731 um2
    * - macros (8 x 683.1 x 416.54, 4 x 479.78 x 397.5)
      - 3,039,158 um2
-   * - halos of 10 um
-     - 250,925 um2
-   * - area left for cells, at 55%
-     - 1,819,738 um2
-   * - core, 5.11 mm2 at a width over height of 1.2
-     - 2,476.64 x 2,064.48 um
+   * - core at 55%, width over height 1.25
+     - 2,520.34 x 2,018.24 um
    * - die, with a 10 um margin
-     - 2,496.88 x 2,086.24 um, 5.21 mm2
-   * - row, with its channels and a site per macro
-     - 2,167.36 um
-   * - line column
-     - 309.1 um
+     - 2,540.58 x 2,040.00 um, 5.183 mm2
+   * - line strip, west of bank 0
+     - 150 um
+   * - centre region, between the banks' halos
+     - 344 um
+   * - channel between bank 1 and the assembly buffer
+     - 100 um
+   * - channel east of the assembly buffer
+     - 60 um
 
-The outline asked for is about 1.3:1, and we give 1.2:1. The rows tie both
-sides: the core is 1,846 um of macros plus the channels wide, and 1,666 um of
-macros plus the bands high. At 5.11 mm2 and 1.3:1 that leaves 317 um of
-height for all five bands, halos included, and every bus along a row must pass
-there, because the macros block met1 to met4. Global routing then left 404 to
-1,176 gcell edges short of tracks in three runs, spread over all five bands
-(place-05). At 1.25:1 the bands get 358 um and 26 edges were short (place-06).
-Keeping the middle half of each band free of cells brought 1.3:1 down to 12
-and 25 short edges in two placer draws, but the third left 2,572 (place-08).
-At 1.2:1 the bands get 398 um, no edge is short in three draws, and the wire
-is the shortest of all the outlines tried (place-07). A taller outline is no
-way out: 1.3:1 with the height the larger side needs a core about 1,980 um
-wide, less than a row of three macros with its channels. Turning the assembly
-buffer macros by 90 degrees would bring the row to 2,004 um, but their met4
-supply pins would then run along the met5 straps instead of across them, so
-the grid could not reach them. The earlier outline, with the rows setting the
-width, was 1.09:1 (place-04). The die stays well within its 7 mm2.
-
-The starting utilization is 52%, not the 55% asked for, for the same reason.
-At 55% the layout of the final RTL (reset stages, one-hot status select and
-the tx FIFO's word gates) stopped in global routing after the clock tree,
-with 26 gcell edges short at the mouth of the channel between the lane 3
-banks. The router counted 2,257 nets that must cross the bank 1 column
-against 1,623 tracks in the bands (route-03). Soft blockages that keep
-placement out of the channels, with 22% of the spare height for each inner
-band, still left 2,234 nets over 1,788 tracks, and a lower placement density
-left 1,261 edges short. At 52% the core was 2,494.12 x 2,080.80 um, the
-bands got 17 um more height, and that netlist routed with no marker
-(route-03 to route-06).
-
-The margin was thin. Writing the tx FIFO storage as a packed array, which
-changes no logic but renames 2,080 registers, moved placement enough that
-global routing after the clock tree overflowed again at 52% (937 gcell edges
-short), and at 50% (164). So the outline now starts at 48%: the core is
-2,531.84 x 2,110.72 um, the die 2,552.08 x 2,132.48 um (5.44 mm2), and the
-design routes with no marker (route-07).
-
-The spare height (398 um) is shared 14, 20, 32, 20 and 14% among the bands
+The die area stays within the specification's 5.2 mm2. The height that the
+rows leave (about 350 um) is shared 14, 20, 32, 20 and 14% among the bands
 from south to north. The bands between rows carry the reads or writes of two
 lanes each, and the outer bands those of one lane. The centre band also holds
-the clock root beside the east pins.
+the clock trunk.
+
+Up to route-07 the outline was that of ``grid4`` at 48% and 1.2:1 (5.44 mm2).
+At 55% that arrangement overflowed in every band along the macro edges
+(route-03 to route-06, place-12, place-15), because every east to west bus,
+the mapper's reads included, passed in five bands of 45 to 100 um.
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um, the global
 routing gcell, because SRAM columns placed so on this kit routed and others
@@ -144,80 +150,65 @@ edge; with the present bands that never happens.
 Channels and keep-outs
 ----------------------
 
-.. list-table::
-   :header-rows: 1
+The channels and the centre region keep tapped rows (taps every 14 um) and take
+cells like the bands, so the drivers of the SRAM address pins on the macros'
+side edges and the lane repeaters stand in them. Each macro has a halo of
+10 um, where rows are cut back, so no cell blocks the macros' pin edges and
+rings. Soft placement blockages in the channels were tried up to place-03.
+Global placement counts them as blocked, so it lost a quarter of its area and
+packed the bands at a density of 0.99, which overflowed there (place-04).
 
-   * - item
-     - size
-     - reason
-   * - channel between macros
-     - 100 um
-     - 60 um overflowed at the inner cuts (place-a, place-b), 80 um still did (place-e)
-   * - channel at the west and east edges
-     - 60 um
-     - the line and fabric buses enter the bands beside the rows
-   * - line column, west of the rows
-     - 309.1 um
-     - what the outline leaves; the line side and its lane buses
-   * - halo around each macro
-     - 10 um
-     - rows are cut back there, so no cell blocks the macros' pin edges and rings
+Track budget across the cuts
+----------------------------
 
-The channels keep tapped rows (taps every 14 um) and take cells like the
-bands, so the drivers of the SRAM address pins on the macros' side edges and
-the lane repeaters stand in them. They carried soft placement blockages up to
-place-03. Global placement counts those as blocked, so it lost a quarter of
-its area and packed the bands at a density of 0.99, which overflowed there
-(place-04). Without them it starts at 56%.
-
-Track budget across a row
--------------------------
-
-A cut through the middle of a row crosses 631 um that no macro blocks: the
-line column, the two edge channels and the two inner channels. The macros
-block met1 to met4, and signals may not use met5. The vertical layers give
-1,372 met2 and 686 met4 tracks there, and the met4 straps take 137, which
-leaves 1,921. Global routing reduces met2 by 35% and met4 by 10%, so about
-1,370 tracks are counted on. ``flow/place.tcl`` counts the nets whose pins lie
-on both sides of each cut after placement:
+``flow/place.tcl`` counts the nets whose pins lie on both sides of a cut
+through the middle of each SRAM row (running east to west) and each macro
+column (running north to south) after placement. A row cut crosses only the
+line strip, the centre region and the channels, and a column cut only the
+bands. The macros block met1 to met4, and signals may not use met5:
 
 .. list-table::
    :header-rows: 1
 
-   * - cut (run place-07)
-     - width
+   * - cut (route-09, after placement)
+     - open width
      - tracks after straps
      - nets across
-   * - row 0, y 278 um
-     - 631 um
-     - 1,921
-     - 978
-   * - row 1, y 768 um
-     - 631 um
-     - 1,921
-     - 1,133
-   * - row 2, y 1,306 um
-     - 631 um
-     - 1,921
-     - 1,062
-   * - row 3, y 1,796 um
-     - 631 um
-     - 1,921
-     - 1,170
+   * - row 0, y 271 um
+     - 674 um
+     - 2,053 vertical
+     - 934
+   * - row 1, y 754 um
+     - 674 um
+     - 2,053 vertical
+     - 1,246
+   * - row 2, y 1,279 um
+     - 674 um
+     - 2,053 vertical
+     - 1,100
+   * - row 3, y 1,762 um
+     - 674 um
+     - 2,053 vertical
+     - 1,110
+   * - bank 0 column, x 502 um
+     - 352 um
+     - 1,552 horizontal
+     - 687
+   * - bank 1 column, x 1,549 um
+     - 352 um
+     - 1,552 horizontal
+     - 818
+   * - assembly column, x 2,231 um
+     - 428 um
+     - 1,888 horizontal
+     - 645
 
-The inner cuts carry the jitter buffer's read data and addresses of two lanes,
-the packetizer's and demapper's words for the far lanes, the scan enable tree,
-the clock gates' branches and the scan chains, and the repair buffers on these
-buses. With the outline of place-03 the same cuts had 322 um and 982 tracks
-for up to 846 nets, and the channels there were no longer where routing
-overflowed once they were 100 um wide.
-
-The horizontal layers are the tighter budget in this outline. A north to south
-cut through a macro column crosses only the bands: 398 um, of which 80 um are
-halos, with met1 at a pitch of 0.34 um and met3 at 0.68 um. Global routing in
-place-07 leaves 6% of the die above what detailed routing fills with ease,
-most of it in the centre band and the band between rows 2 and 3, with no gcell
-edge short of tracks.
+Global routing reduces met2 by 35% and met4 by 10%, so about two thirds of
+the vertical tracks are counted on. The row cuts carry the jitter buffer's read
+data and addresses of two lanes, the packetizer's and demapper's words for the
+far lanes, the scan enable tree, the clock branches and the scan chains. The
+column cuts are the tighter budget for their width, with met1 at a pitch of
+0.34 um and met3 at 0.68 um, and the bank 1 column carries the most.
 
 Pins
 ----
@@ -230,13 +221,16 @@ Pins
      - place
    * - ``otn_rx_*``, ``otn_tx_*``
      - west
-     - along the line column, at least one met3 track apart
-   * - ``fab_rx_data``, ``fab_tx_data`` bits ``32r+31`` to ``32r``
+     - along the line strip, at least one met3 track apart
+   * - ``fab_rx_data``, ``fab_tx_data``
      - east
-     - beside row ``r``
-   * - other ``fab_*``, ``core_clk``, ``core_rst_n``
+     - where the pin placer finds the shortest wires
+   * - other ``fab_*``, ``core_rst_n``
      - east
-     - centre band, beside the clock root
+     - within 150 um of the clock trunk's height
+   * - ``core_clk``
+     - east
+     - within 20 um of the clock trunk's height
    * - ``apb_*``
      - north
      - anywhere along the edge
@@ -244,6 +238,11 @@ Pins
      - south
      - each scan pin at the end of its chain, after stitching
 
+The pins are placed twice, at the floorplan and again after the first global
+placement, so that the second time they follow the cells that they serve. An
+edge span that a macro closes, because it stands within 30 um of the edge, gets
+no pin. ``core_clk`` enters at the height of the trunk point (1,006.9 um in
+route-09), so the trunk runs straight west from the pin along the centre band.
 Pins on the west and east edges are on met3, those on the north and south
 edges on met2. The placement step moves every ``scan_in[i]`` and
 ``scan_out[i]`` below the first and last flop of chain ``i``, at least two
