@@ -96,9 +96,7 @@ foreach row_spec $arrangement_rows {
       set inst [dict get $macro_of $key]
       set w [um [[$inst getMaster] getWidth]]
       set h [um [[$inst getMaster] getHeight]]
-      # A site after each macro, and one that snapping its west edge to the site
-      # grid may take, so that the gaps east of it keep their width
-      set fixed [expr {$fixed + $w + 2 * $site_width}]
+      set fixed [expr {$fixed + $w + $site_width}]
       set height [expr {max($height, $h)}]
       set macro_area [expr {$macro_area + $w * $h}]
       set halo_area [expr {$halo_area + ($w + 2 * $macro_halo) * ($h + 2 * $macro_halo) - $w * $h}]
