@@ -137,8 +137,12 @@ foreach row_spec $arrangement_rows {
     set west [$box xMax]
     set gap 0.0
   }
-  if {$gap > 0 && [um [expr {[$core xMax] - $west}]] < $gap - 0.01} {
-    fail "east gap of row $r is under $gap um"
+  # The floorplan snaps each macro's west edge up to the site grid, so the gap
+  # after the last one may come out up to a site short for each macro in the row
+  set snapping [expr {[llength $tops] * $site_width}]
+  if {$gap > 0 && [um [expr {[$core xMax] - $west}]] < $gap - $snapping - 0.01} {
+    fail [format "east gap of row %d is %.2f um, under %.0f less %.2f of snapping" \
+      $r [um [expr {[$core xMax] - $west}]] $gap $snapping]
   }
   set previous_top [tcl::mathfunc::max {*}$tops]
   incr r
