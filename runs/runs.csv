@@ -29,3 +29,13 @@ route-04,route,0.226,0.000,0.071,0,0,5286588
 route-05,route,-0.016,-0.016,0.028,0,0,5286588
 route-06,route,0.333,0.000,0.030,0,0,5286588
 route-07,route,0.031,0.000,0.055,0,0,5442300
+place-12,global_route,,,,762,,5178448
+place-13,global_route,,,,6478,,5178448
+place-14,global_route,,,,62759,,5183516
+place-15,global_route,,,,349,,5182783
+place-16,route,-1.320,,,13,0,5182783
+route-08,global_route,,,,2712,,5182783
+route-09,route,0.009,0.000,0.059,101,0,5182783
+route-10,route,-0.492,,-0.024,101,0,5182783
+route-11,route,0.010,0.000,0.059,101,0,5182783
+route-12,route,-0.351,,0.091,0,0,5182783
