@@ -205,7 +205,7 @@ model:
 signoff: gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
-	$(MAKE) own_checks PARASITICS=build/signoff/$(DESIGN)/parasitics || status=1; \
+	$(MAKE) -k own_checks PARASITICS=build/signoff/$(DESIGN)/parasitics || status=1; \
 	$(MAKE) handoff_check || status=1; \
 	exit $$status
 
