@@ -14,7 +14,7 @@ layout scripts are ``flow/floorplan.tcl`` with ``flow/pins.tcl``,
 is one of their settings in ``flow/settings.tcl`` or comes from the run named
 with it.
 
-.. image:: ../runs/route-09.png
+.. image:: ../runs/route-11.png
 
 Arrangement
 -----------
@@ -306,24 +306,25 @@ Checks
 
 ``flow/check_floorplan.tcl`` reads a placed checkpoint (``IN``) with these
 settings and exits 1 on any failure; ``make check`` runs it on the placement.
-It checks the utilization (at least one point under the starting target, at most 68% once placed, the figure
-up to which this kit has routed clean), the die area and the core's width over
-height, that no cell stands in a macro halo, each macro's row, order,
-orientation, channel widths and top edge, each pin's edge and the fabric data
-pins' rows, that signals end at the limits' top layer and the grid uses met1,
-met4 and met5 with block pins on met5, and each chain's domain, length,
-continuity through buffers and inverter pairs, and last flop, and that
-``scan_en`` drives no more than 40 pins directly. It was seen to fail on a
-wrong orientation setting (check-01).
+It checks the utilization (at least one point under the starting target, at
+most 68% once placed, the figure up to which this kit has routed clean), the
+die area and the core's width over height, that no cell stands in a macro
+halo, each macro's row, order, orientation and top edge, the fixed gaps of
+the arrangement, each pin's edge, that signals end at the limits' top layer
+and the grid uses met1, met4 and met5 with block pins on met5, and each
+chain's domain, length, continuity through buffers and inverter pairs, and
+last flop, and that ``scan_en`` drives no more than 40 pins directly.
 
-On place-07 the check passes, at 67.6% once placed. Slew and setup repair
-still add 24% to the cell area, most of it buffers and larger drivers for the
-0.5 ns slew limit that the constraints put on every ``core_clk`` data path.
-The worst path at ss after placement, with the constraints' derates and
-uncertainty, runs from ``u_depacketizer.port_whole`` to
-``u_depacketizer.g_path[5].last_fill`` through 28 cells and meets with
-0.88 ns to spare. The paths that missed in place-02 and place-03
-(``u_justification.s4_rate`` to ``u_justification.s5_rate``, 29 gates, and
-``u_packetizer.g_path[4].write_half_q`` to ``u_packetizer.write_data_q``,
-14 gates) now meet. All figures at placement rest on the SRAMs' typical view
-and are estimates for paths through them.
+The floorplan snaps each macro's west edge up to the site grid, and the row's
+share does not leave room for that, so the gap after the last macro of a row
+comes out up to a site short for each macro in the row: 59.34 um of 60 um east
+of the assembly buffer. The check allows that much. Reserving the room in the
+floorplan moved the layout, which then missed timing (route-12), so the
+rounding stays as a known weakness of the script.
+
+The check was seen to fail on a wrong orientation setting (check-01), on a
+width over height of 1.35 against the placement's 1.25, and on a copy of the
+placement with one assembly buffer macro moved 5 um east (an east gap of
+54.34 um, and 124 cells in its halo). On route-11 it passes, at 60.4% once
+placed. All timing figures at placement rest on the SRAMs' typical view and
+are estimates for paths through them.

@@ -3,7 +3,7 @@ Tukums-ODUSAR integration notes
 
 ``odusar`` is one hard block in sky130hd with its 12 SRAM macros inside. A
 chip places it whole, feeds its grid on met5 and connects its four clock
-domains. The layout figures below are those of run route-09 (SRAM arrangement
+domains. The layout figures below are those of release 1.0, layout route-11 (SRAM arrangement
 ``split_banks``, 55% starting utilization, core width over height 1.25). The
 ports and registers are specified in the *Tukums-ODUSAR interface*, and the
 design behind them in the *Tukums-ODUSAR specification*.
@@ -33,7 +33,7 @@ edges are on met3 (0.8 x 0.3 um), those on the north and south edges on met2
      - edge
      - layer
      - pins
-     - place (route-09)
+     - place (route-11)
    * - ``otn_rx_*``
      - ``otn_rx_data[127:0]``, ``otn_rx_valid``, ``otn_rx_fp`` (in)
      - west
@@ -127,7 +127,7 @@ met1 to met4. The fabric control pins (valid, ready, sop, eop, bytes) and
 ``core_rst_n`` lie within 150 um of the same height. Within these rules the
 pin placer chooses each position, so other runs can move pins along their
 edge, and the abstract LEF of the run delivered is the reference. Note that
-in route-09 the fabric data pins are spread along the whole east edge and are
+in route-11 the fabric data pins are spread along the whole east edge and are
 not grouped by lane. Each ``scan_in[i]`` and ``scan_out[i]`` is moved below
 the first and last flop of chain ``i`` when the chains are stitched. The
 rules are described in the *Tukums-ODUSAR floorplan*, section Pins.
@@ -168,7 +168,7 @@ sees no other supply.
 
 The two nets alternate, so a met5 strap stands every 13.6 um. Over each macro
 the met5 straps drop onto its met4 supply pins. The met5 straps are the
-block's supply pins. In route-09 there are 74 of each net, each from x 10.12
+block's supply pins. In route-11 there are 74 of each net, each from x 10.12
 to 2,530.46, with ``VSS`` at y 23.68 + 27.2 k and ``VDD`` at y 37.28 + 27.2 k
 (k = 0 to 73).
 
@@ -181,7 +181,8 @@ each net over the block's pins on their top layer, that is along every met5
 strap at once. It takes the power of the functional mode at tt_025C_1v80,
 adds 3.0 mW for each 512x32 macro and 2.0 mW for each 256x32 macro, and holds
 each rail's drop to 2%. The block's figure is therefore the drop of its own
-grid below the straps and says nothing about the package (run signoff-03).
+grid below the straps, 0.04% (0.77 mV) in release 1.0, and says nothing
+about the package (run signoff-05).
 The chip's drop up to the straps adds to it, and must fit in the chip's own
 share of the supply budget.
 
@@ -460,7 +461,7 @@ on its own phase.
 
    * - chains
      - clock
-     - flops each (route-09)
+     - flops each (route-11)
    * - 0 to 12
      - ``core_clk``
      - 1,537 (chains 0, 1, 3, 5, 7, 9 and 11) or 1,538 (chains 2, 4, 6, 8,
@@ -477,8 +478,7 @@ on its own phase.
 
 The chains hold 21,627 flops in all, at most 2,000 in a chain, and none ends
 on the first stage of a synchronizer. The scan shift
-simulation through every chain passed on route-07 (run signoff-03). It has
-not been run on route-09. Stitching is described in the *Tukums-ODUSAR
+simulation through every chain passed on route-11 (run signoff-05). Stitching is described in the *Tukums-ODUSAR
 floorplan*, section Scan.
 
 Hand-off views
@@ -486,8 +486,9 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into
 ``build/odusar/handoff/``, and ``make handoff_check`` reads each one back. No
-view is committed. The views recorded so far (run handoff-01) were written
-from route-07, and those of route-09 come from the same targets.
+view is committed. The views of release 1.0 were written from route-11 and each
+was read back (run signoff-05); handoff-01 shows each read-back failing on a
+broken copy.
 
 .. list-table::
    :header-rows: 1
@@ -537,9 +538,9 @@ because the driving cell would otherwise be counted into every arc. The
 models keep the clock insertion delay in their clock tree arcs and carry no
 OCV derate on their clock-to-output arcs. A reader of the models must
 therefore propagate the clocks and apply the mode's derates (0.95 early and
-1.05 late on cells and nets). Read so, the models of route-07 agreed with flat
-timing within 30 ps at every corner and in both modes, on every data port
-that the read-back compares (run handoff-01).
+1.05 late on cells and nets). Read so, the models of route-11 agreed with flat
+timing within 31 ps at every corner and in both modes, on every data port
+that the read-back compares (run signoff-05).
 
 Memories
 --------
