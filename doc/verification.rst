@@ -487,7 +487,8 @@ of a room limit, where it allows either outcome.
 
 Sign-off's mutant check (``--only bench,mutants``) caught 25 of the 30
 mutants drawn over all modules on the bench of signoff-03, where 26 are
-needed, and 16 of the 20 in control logic, where 14 are needed. The checks
+needed, and 16 of the 20 in control logic, where 14 are needed. On the bench
+of release 1.0 it caught 29 of 30 and 18 of 20 (signoff-05). The checks
 added for it over its draws, and what each caught:
 
 .. list-table::
@@ -708,11 +709,11 @@ single supply (VDD and VSS), so the figures are also those of that rail.
 
 The results on the route-02 layout, and the inputs on which each check was
 seen to fail, are in the run record *checks-01: the own checks on route-02*.
-On route-07, the layout of this landing, with the parasitics of signoff-03:
+On route-11, the layout of release 1.0, with the parasitics of signoff-05:
 ``scan_flush`` and ``xcheck`` pass (16 chains, 21,627 scan flops), idle power
-is 12.9% of full load, and ``clock_report`` fails on core_clk (insertion
-6.79 ns and skew 1.14 ns at ss, skew 0.64 ns and one clock pin at 150.1 ps
-at tt), with the 13 regional gates within 0.002 ns at every corner. The
+is 12.6% of full load, and ``clock_report`` fails on core_clk at ss alone
+(insertion 6.40 ns and skew 0.86 ns), with the 13 regional gates within
+0.006 ns at every corner and the worst clock pin at 126.8 ps at tt. The
 run records *clocks-01* and *power-01* give the figures per corner. Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there.
