@@ -84,6 +84,27 @@ $(CLOCK_RUNS:%=clock_run.%): clock_run.%: $(SRAM_LIBS)
 	  SLEW_LIMIT=$(or $(SLEW_LIMIT.$(run_corner)),-) \
 	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(CHECKS)/clock/$*.log
 
+# The clock report must fail on its edge check once an inverter of core_clk is taken
+# out. It reads the changed layout with the router's own extraction, because the
+# sign-off SPEF no longer matches it.
+POLARITY_DIR = $(CHECKS)/clock_polarity
+POLARITY_RUN := ss_100C_1v60.func
+
+clock_polarity_test: LAYOUT_THREADS = $(THREADS)
+
+.PHONY: clock_polarity_test
+clock_polarity_test: $(SRAM_LIBS)
+	$(call need,$(FINAL_DB))
+	@mkdir -p $(POLARITY_DIR)
+	rm -f $(POLARITY_DIR)/$(DESIGN).odb $(POLARITY_DIR)/clock/$(POLARITY_RUN).*
+	IN=$(FINAL_DB) OUT=$(POLARITY_DIR)/$(DESIGN).odb ODUSAR_VIEWS=$(VIEWS) ODUSAR_THREADS=$(THREADS) $(PNR_RUN) checks/clock_polarity_test.tcl 2>&1 | tee $(POLARITY_DIR)/edit.log
+	@if $(MAKE) --no-print-directory clock_run.$(POLARITY_RUN) FINAL_DB=$(POLARITY_DIR)/$(DESIGN).odb PARASITICS= \
+	  CHECKS=$(POLARITY_DIR); then \
+	  echo "CLOCK POLARITY TEST FAIL: the clock report passed with an inverter taken out"; exit 1; fi
+	@grep "arrives inverted at" $(POLARITY_DIR)/clock/$(POLARITY_RUN).txt || \
+	  { echo "CLOCK POLARITY TEST FAIL: the clock report failed, but not on the clock edge"; exit 1; }
+	@echo "CLOCK POLARITY TEST PASS"
+
 # Idle and full-load standard-cell power, both from gate-level activity of the bench
 # over its last multiframe: 8 frames of 1020 words at 11.95 ns
 TYPICAL_SPEF ?= $(PARASITICS)/tt_025C_1v80.spef

@@ -1,4 +1,4 @@
-# Clock insertion, skew, regional gate arrivals and clock slew of the final layout, one corner and mode
+# Clock insertion, skew, edge, stages, regional gate arrivals and clock slew of the final layout, one corner and mode
 source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count $threads
 
@@ -88,6 +88,203 @@ foreach {clock insertion_limit} $::env(INSERTION_LIMITS) {
   }
   if {$skew > $::env(SKEW_LIMIT)} {
     fail [format "%s skew %.3f ns over %g ns" $clock $skew $::env(SKEW_LIMIT)]
+  }
+}
+
+# Sense of a cell from one input, by the Liberty function of its outputs: pass,
+# invert, gate (a clock gate's CLK), enable (its other pins) or none
+proc clock_sense {inst iterm} {
+  set master [[$inst getMaster] getName]
+  set input [[$iterm getMTerm] getName]
+  if {[dict exists $::senses $master/$input]} {
+    return [dict get $::senses $master/$input]
+  }
+  set port [get_property [get_pins [$inst getName]/$input] liberty_port]
+  set cell [get_property $port lib_cell]
+  if {[get_property $cell is_clock_gate]} {
+    set sense [expr {[get_property $port is_clock] ? "gate" : "enable"}]
+  } else {
+    set sense none
+  }
+  set kept {}
+  set functions {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal]} {
+      continue
+    }
+    set name [[$output getMTerm] getName]
+    set output_port [get_property [get_pins [$inst getName]/$name] liberty_port]
+    set function [string map {( {} ) {} " " {}} [get_property $output_port function]]
+    lappend functions "$name = $function"
+    if {$sense eq "gate"} {
+      lappend kept $name
+    } elseif {$function eq $input} {
+      set sense pass
+      lappend kept $name
+    } elseif {$function eq "!$input"} {
+      set sense invert
+      lappend kept $name
+    }
+  }
+  set result [list $sense $kept]
+  if {$sense eq "none"} {
+    set result [list none [join $functions ", "]]
+  }
+  dict set ::senses $master/$input $result
+  return $result
+}
+proc clock_carried {inst clock} {
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+      if {$clock in [lmap carried [get_property $pin clocks] {get_name $carried}]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc listed {names} {
+  set shown [lrange $names 0 4]
+  if {[llength $names] > 5} {
+    lappend shown "..."
+  }
+  return [join $shown ", "]
+}
+
+# Clock edge at sinks and gates. Every gate's CLK pin and every sink must be an even
+# count of inversions from the port, because the gate's latch is open while CLK is low.
+set senses {}
+set net_sense {}
+set net_from {}
+set net_marks {}
+set sink_sense {}
+say ""
+say [format "%-11s %10s %10s %8s %10s %10s %10s" clock "even sinks" "odd sinks" missed "even gates" "odd gates" \
+  "other pins"]
+foreach {clock insertion_limit} $::env(INSERTION_LIMITS) {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "$clock edge walk has no port net to start from"
+    continue
+  }
+  set start [$port getNet]
+  dict set net_sense $start 0
+  dict set net_from $start {}
+  dict set net_marks $start {}
+  set todo [list $start]
+  set sinks_even 0
+  set gates_even 0
+  set inverted_sinks {}
+  set inverted_gates {}
+  set other 0
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    set sense [dict get $net_sense $net]
+    set marks [dict get $net_marks $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *__diode_* $master]} {
+        continue
+      }
+      set pin_name [bare [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[dict exists $::clock_of $pin_name] && [dict get $::clock_of $pin_name] eq $clock} {
+        dict set sink_sense $pin_name [list $sense $net]
+        if {$sense} {
+          lappend inverted_sinks $pin_name
+        } else {
+          incr sinks_even
+        }
+        continue
+      }
+      lassign [clock_sense $inst $iterm] kind outputs
+      set cell_name [bare [$inst getName]]
+      switch $kind {
+        none {
+          if {[clock_carried $inst $clock]} {
+            fail "$clock passes $cell_name ($master), which is no buffer, inverter or clock gate: $outputs"
+          } else {
+            incr other
+          }
+          continue
+        }
+        enable {
+          fail "$clock reaches the enable pin $pin_name of a clock gate"
+          continue
+        }
+        gate {
+          if {$sense} {
+            lappend inverted_gates $pin_name
+          } else {
+            incr gates_even
+          }
+        }
+      }
+      set output_sense [expr {$kind eq "invert" ? !$sense : $sense}]
+
+      # Stage marks for the table below: the root, the gate or the root that stands in
+      # for one, and the last tap under it
+      set cell_marks $marks
+      set output_pin [$inst getName]/[lindex $outputs 0]
+      set gate_like [expr {$kind eq "gate" || [string match clock_free_root* $cell_name] ||
+        [string match clock_local_root* $cell_name]}]
+      if {![dict exists $cell_marks gate]} {
+        if {$gate_like} {
+          dict set cell_marks gate [list [$inst getName]/[[$iterm getMTerm] getName] $sense $output_pin $output_sense]
+        } elseif {[string match clock_root* $cell_name] && ![dict exists $cell_marks root]} {
+          dict set cell_marks root [list $output_pin $output_sense]
+        }
+      } elseif {[string match clock_tap* $cell_name]} {
+        dict set cell_marks tap [list $output_pin $output_sense]
+      }
+
+      foreach output $outputs {
+        set next [[$inst findITerm $output] getNet]
+        if {$next eq "NULL"} {
+          continue
+        }
+        if {[dict exists $net_sense $next]} {
+          if {[dict get $net_sense $next] != $output_sense} {
+            fail "$clock reaches net [bare [$next getName]] both true and inverted"
+          }
+          continue
+        }
+        dict set net_sense $next $output_sense
+        dict set net_from $next $iterm
+        dict set net_marks $next $cell_marks
+        lappend todo $next
+      }
+    }
+  }
+
+  set missed {}
+  set total 0
+  dict for {pin_name pin_clock} $::clock_of {
+    if {$pin_clock eq $clock} {
+      incr total
+      if {![dict exists $sink_sense $pin_name]} {
+        lappend missed $pin_name
+      }
+    }
+  }
+  set reached [expr {$sinks_even + [llength $inverted_sinks]}]
+  set gates [expr {$gates_even + [llength $inverted_gates]}]
+  say [format "%-11s %10d %10d %8d %10d %10d %10d" $clock $sinks_even [llength $inverted_sinks] [llength $missed] \
+    $gates_even [llength $inverted_gates] $other]
+  figure inverted.$clock [expr {[llength $inverted_sinks] + [llength $inverted_gates]}]
+  figure missed.$clock [llength $missed]
+  if {[llength $inverted_sinks] + [llength $inverted_gates] > 0} {
+    fail [format "%s arrives inverted at %d of %d sinks and %d of %d gate CLK pins: %s" $clock \
+      [llength $inverted_sinks] $reached [llength $inverted_gates] $gates \
+      [listed [concat [lsort -dictionary $inverted_gates] [lsort -dictionary $inverted_sinks]]]]
+  }
+  if {[llength $missed] > 0} {
+    fail [format "%s edge walk from its port misses %d of %d sinks: %s" $clock [llength $missed] $total \
+      [listed [lsort -dictionary $missed]]]
   }
 }
 
@@ -207,6 +404,130 @@ if {[llength $local_rows] > 0} {
   say [format "%d local gates: sinks %.3f to %.3f ns, %.3f ns" [llength $local_rows] $low $high [expr {$high - $low}]]
   figure local_gates [llength $local_rows]
   figure local_spread [format %.3f [expr {$high - $low}]]
+}
+
+# Stages of core_clk. Each sink's chain is split at the root's output, the gate's CLK
+# pin, the gate's output and the last tap's output. Arrivals are for the port's rising
+# edge, which is a fall wherever the count of inversions is odd. A part whose end is
+# not on the chain shows "-", and the next part then counts from the end before it.
+proc edge_arrival {pin_name sense} {
+  set key $pin_name/$sense
+  if {![dict exists $::edge_arrivals $key]} {
+    if {[dict exists $::sink_of $pin_name]} {
+      set pin [dict get $::sink_of $pin_name]
+    } else {
+      set pin [get_pins $pin_name]
+    }
+    dict set ::edge_arrivals $key [get_property $pin [expr {$sense ? "arrival_max_fall" : "arrival_max_rise"}]]
+  }
+  return [dict get $::edge_arrivals $key]
+}
+set edge_arrivals {}
+set parts {root "pin to root" gate_clk "root to gate CLK" gate "gate" tap "gate to tap" sink "tap to sink"}
+set port_arrival [get_property [get_ports core_clk] arrival_max_rise]
+set staged 0
+set latest {{} {} {- - - - -}}
+set latest_arrival -1e9
+dict for {pin_name entry} $sink_sense {
+  if {[dict get $::clock_of $pin_name] ne "core_clk"} {
+    continue
+  }
+  lassign $entry sense net
+  set marks [dict get $net_marks $net]
+  set ends {}
+  if {[dict exists $marks root]} {
+    dict set ends root [dict get $marks root]
+  }
+  if {[dict exists $marks gate]} {
+    lassign [dict get $marks gate] gate_input input_sense gate_output output_sense
+    dict set ends gate_clk [list $gate_input $input_sense]
+    dict set ends gate [list $gate_output $output_sense]
+  }
+  if {[dict exists $marks tap]} {
+    dict set ends tap [dict get $marks tap]
+  }
+  dict set ends sink [list $pin_name $sense]
+  set previous $port_arrival
+  set delays {}
+  foreach {part label} $parts {
+    if {![dict exists $ends $part]} {
+      lappend delays -
+      continue
+    }
+    set arrival [edge_arrival {*}[dict get $ends $part]]
+    set own [expr {$arrival - $previous}]
+    set previous $arrival
+    lappend delays $own
+    if {![info exists part_count($part)]} {
+      set part_count($part) 0
+      set end_range($part) [list $arrival $arrival]
+      set own_range($part) [list $own $own]
+    }
+    incr part_count($part)
+    lassign $end_range($part) low high
+    set end_range($part) [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    lassign $own_range($part) low high
+    set own_range($part) [list [expr {min($low, $own)}] [expr {max($high, $own)}]]
+  }
+  incr staged
+  if {$previous > $latest_arrival} {
+    set latest_arrival $previous
+    set latest [list $pin_name $net $delays]
+  }
+}
+
+say ""
+say [format "%-18s %6s %9s %9s %9s %9s %9s" "core_clk stage" sinks "end min" "end max" "own min" "own max" latest]
+set index 0
+foreach {part label} $parts {
+  set latest_delay [lindex $latest 2 $index]
+  set shown -
+  if {$latest_delay ne "-"} {
+    set shown [format %.3f $latest_delay]
+  }
+  figure stage.[string map {" " _} $label] $shown
+  if {[info exists part_count($part)]} {
+    say [format "%-18s %6d %9.3f %9.3f %9.3f %9.3f %9s" $label $part_count($part) {*}$end_range($part) \
+      {*}$own_range($part) $shown]
+  } else {
+    say [format "%-18s %6d %9s %9s %9s %9s %9s" $label 0 - - - - $shown]
+  }
+  incr index
+}
+set taps 0
+foreach inst [$block getInsts] {
+  if {[string match clock_tap* [$inst getName]]} {
+    incr taps
+  }
+}
+figure taps $taps
+say [format "%d of %d core_clk sinks staged, %d taps (clock_tap*) in the layout" $staged \
+  [llength [sinks core_clk]] $taps]
+
+# Chain of the latest sink, walked back net by net from the sink to the port
+if {[lindex $latest 0] ne ""} {
+  lassign $latest pin_name net
+  set chain {}
+  while {[dict get $net_from $net] ne ""} {
+    set input [dict get $net_from $net]
+    set inst [$input getInst]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] eq $net} {
+        set chain [linsert $chain 0 [list [$inst getName]/[[$output getMTerm] getName] [dict get $net_sense $net] \
+          [[$inst getMaster] getName]]]
+      }
+    }
+    set net [$input getNet]
+  }
+  say [format "latest core_clk sink %s at %.3f ns, from the port:" $pin_name $latest_arrival]
+  say [format "  %9.3f rise  core_clk (port)" $port_arrival]
+  foreach link $chain {
+    lassign $link output sense master
+    say [format "  %9.3f %-4s  %-48s %s" [edge_arrival $output $sense] [expr {$sense ? "fall" : "rise"}] \
+      [bare $output] [string map {sky130_fd_sc_hd__ {}} $master]]
+  }
+  set sense [lindex [dict get $sink_sense $pin_name] 0]
+  say [format "  %9.3f %-4s  %s" $latest_arrival [expr {$sense ? "fall" : "rise"}] $pin_name]
 }
 
 # Slew at every pin of each clock's tree: the clock pins of its registers, SRAMs

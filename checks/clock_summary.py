@@ -28,7 +28,7 @@ def main():
     header = ["corner", "mode"]
     for clock in CLOCKS:
         header += [f"{clock} max", "skew"]
-    header += ["gates", "pin slew (ps)", "tree slew (ps)", "verdict"]
+    header += ["gates", "pin slew (ps)", "tree slew (ps)", "odd pins", "taps", "verdict"]
     rows = [header]
     problems = []
     for run in args.runs:
@@ -36,7 +36,7 @@ def main():
         path = os.path.join(args.dir, f"{run}.figures")
         figures = read_figures(path) if os.path.exists(path) else None
         if figures is None or "verdict" not in figures:
-            rows.append([corner, mode] + ["-"] * (2 * len(CLOCKS) + 3) + ["NOT RUN"])
+            rows.append([corner, mode] + ["-"] * (2 * len(CLOCKS) + 5) + ["NOT RUN"])
             problems.append(f"{run}: not run, or stopped before its verdict")
             continue
         row = [corner, mode]
@@ -45,14 +45,18 @@ def main():
         slew = figures.get("slew", "-")
         if "slew_limit" in figures:
             slew += f" / {figures['slew_limit']}"
-        row += [figures.get("spread", "-"), slew, figures.get("tree_slew", "-"), figures["verdict"]]
+        inverted = [int(figures[f"inverted.{clock}"]) for clock in CLOCKS if f"inverted.{clock}" in figures]
+        odd = str(sum(inverted)) if inverted else "-"
+        row += [figures.get("spread", "-"), slew, figures.get("tree_slew", "-"), odd, figures.get("taps", "-"),
+                figures["verdict"]]
         rows.append(row)
         problems += [f"{run}: {failure}" for failure in figures["failure"]]
         if figures["verdict"] != "PASS" and not figures["failure"]:
             problems.append(f"{run}: {figures['verdict']}")
 
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
-    print("Clock report summary: arrivals in ns, gates is the regional gates' spread, pin slew is judged at the clock pins")
+    print("Clock report summary: arrivals in ns, gates is the regional gates' spread, pin slew is judged at the clock pins,")
+    print("odd pins are sinks and gate CLK pins behind an odd count of inversions")
     for row in rows:
         print("  ".join(cell.ljust(width) if column < 2 else cell.rjust(width)
                         for column, (cell, width) in enumerate(zip(row, widths))))
