@@ -380,3 +380,101 @@ Found in layout and sign-off
        0.5 ns limit, because the timer takes no limit on pins of one cell
        alone; the flow repairs every SRAM input to it
      - sign-off's electrical check (run, passed from signoff-04)
+
+Release 1.1 clock distribution
+------------------------------
+
+Release 1.0 misses the specification's core_clk insertion and skew at ss, and
+release 1.1 changes only the core_clk distribution. The first row is the
+fault in the clocking document that led to the new plan. The next four came
+from the review of that plan, made as above by a reader who had the
+requirements, the plan and the landed clock scripts, documents and run
+records. The last two came from the release 1.0 layout. The fixes of the
+first six are being built for release 1.1, so their last column names the run
+or check that will cover them, and no result is claimed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - the budget in the *Tukums-ODUSAR clocks, resets and crossings*,
+       section Clock distribution, was built on ``clkbuf_16`` stages only.
+       Held to 0.17 ns of slew at ss, one stage drives only about 0.1 pF
+       (about 450 um of met3 and its loads), which costs 0.7 to 0.8 ns per
+       mm, while a ``clkinv_16`` every 415 um of met3 or 600 um of met4 costs
+       0.3 to 0.45 ns per mm. The 1.22 ns from the pin to the gates was taken
+       as given, though one ``clkbuf_16`` drives the 1.27 mm trunk unrepeated
+       (0.60 ns)
+     - high
+     - inverter-repeated stages from the pin to the taps, with a corrected
+       budget of about 2.9 to 3.6 ns from the pin to a sink at the far
+       corner, in place of the document's 4.3 ns with ideal repeaters
+     - being built for release 1.1, to be covered by ``make clock_report`` at
+       ss, tt and ff in both modes on each routed attempt (planned)
+   * - inversions across the gate. With inverters on the trunk and an
+       inverting root, every gate's CLK pin would see the inverted clock. The
+       latch is open while CLK is low, so it would open while core_clk is
+       high, and the enable path from a leaf (launched about 3.2 ns after the
+       pin) would keep about 0.8 ns instead of about 6 ns. A true CLK with a
+       single inverter after the gate puts every gated register on the
+       falling edge, and every path to or from the ungated registers becomes
+       a 5 ns path
+     - high
+     - an even count of inversions from the pin to each gate's CLK pin, the
+       root included, and from each GCLK to each sink, stated per segment
+     - being built for release 1.1, to be covered by the clock report's edge
+       check on every sink and sign-off's slack on the gate enables in both
+       modes (planned)
+   * - skew trim after the routed repair. The ECO step only upsizes for setup
+       and has no hold repair. route-10's 28-cell trim there took setup from
+       +0.009 to -0.492 ns and hold from +0.059 to -0.024 ns, and a trim at a
+       tap moves every capture clock below it
+     - high
+     - trim by resizing tap inverters in the route step before the routed
+       repair, or in the ECO step only with hold repair after it
+     - being built for release 1.1, to be covered by the whole sign-off on
+       the trimmed layout (planned)
+   * - the clock rule (double width and double spacing, three tracks) on
+       every planned net. 70 ribs would take 210 of about 414 met3 tracks at
+       the bank 1 column cut, which already carries 818 nets, and 42 of 72
+       tracks in the outer bands. A regular H lands its arms on macro rows
+     - medium-high
+     - the rule on the trunk and the long repeated segments only, the clock
+       tracks added to each cut's budget before a structure is chosen, and
+       arms and taps in the bands, channels and centre region
+     - being built for release 1.1, to be covered by the cut count and
+       overflow of each attempt at global route after the tree (planned)
+   * - budget lines understated. The gate driving one ``clkinv_16`` takes
+       0.47 ns, not 0.35. East-west runs are on met3, where 0.15 ns of slew
+       needs a stage about every 415 um. The tree builder adds its own root
+       buffer and has no depth limit, so the local trees take 1.05 to 1.4 ns
+     - medium
+     - the budget corrected (aim 3.6 ns), registers clustered per gate as the
+       base case, and the sinks per tap set from a measured local tree
+     - being built for release 1.1, to be covered by the clock report's
+       per-stage table at ss on each attempt (planned)
+   * - route-11's global route dropped the clock rule from 228 nets to relieve
+       congestion and planned them as default wires. Every one is a clock
+       net, the trunk among them: 221 of the tree builder's 259 nets with a
+       rule and 7 of the 8 trunk nets
+     - medium
+     - the planned nets routed first so that the global router keeps their
+       rule. The route step counts the nets whose rule was dropped, and none
+       may be a planned net
+     - being built for release 1.1, to be covered by that count in the route
+       step on each attempt (planned)
+   * - the SRAM views that the layout and sign-off read replace the kit's
+       0.04 ns transition limit on the address and mask pins by 0.5 ns. On
+       route-11 the worst SRAM input slew is 0.423 ns at ss and 0.251 ns at
+       tt, and the worst address pin 0.390 ns at ss
+     - medium
+     - none in the layout, because no cell of the kit meets 0.04 ns at ss.
+       The replacement is listed among the known weaknesses with each
+       release's figures, and paths through the macros rest on their typical
+       view only
+     - sign-off's electrical check against 0.5 ns (run, passed in
+       signoff-05), and the worst SRAM input slew measured on each release
