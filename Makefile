@@ -104,8 +104,14 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Layout steps, each from the checkpoint of the one before
 LAYOUT_STEPS := floorplan scan_swap pdn place cts route eco final
-step_scripts = $(wildcard flow/$(1).tcl $(addprefix flow/,$(shell grep -ho '[A-Za-z0-9_]*\.tcl' flow/$(1).tcl 2>/dev/null)) \
+step_scripts = $(wildcard $(call step_script,$(1)) $(addprefix flow/,$(shell grep -ho '[A-Za-z0-9_]*\.tcl' $(call step_script,$(1)) 2>/dev/null)) \
   $(PNR_HOOKS)/$(1)_*.tcl)
+
+# The planned core_clk distribution (CLOCK_PLAN=express or spine) replaces the
+# tree step of release 1.0; give it a BUILD of its own
+CLOCK_PLAN ?=
+cts_script := $(if $(CLOCK_PLAN),flow/cts_planned.tcl)
+step_script = $(or $($(1)_script),flow/$(1).tcl)
 
 define layout_step
 $(1)_in := $(2)
@@ -113,12 +119,12 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 .PHONY: $(1)
 
 $(BUILD)/$(1)/inputs.sha: FORCE | $(2) $(SRAM_LIBS) $(SRAM_LEFS)
-	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(PNR_RUN))
+	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(strip $$(PNR_RUN) $$(if $$($(1)_script),$(CLOCK_PLAN))))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
-	@test -f flow/$(1).tcl || { echo "$(1): not built yet, flow/$(1).tcl is missing"; exit 1; }
+	@test -f $$(call step_script,$(1)) || { echo "$(1): not built yet, $$(call step_script,$(1)) is missing"; exit 1; }
 	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_HOOKS=$(PNR_HOOKS) ODUSAR_THREADS=$(LAYOUT_THREADS) \
-	  $$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/log.txt
+	  $(if $(CLOCK_PLAN),ODUSAR_CLOCK_STRUCTURE=$(CLOCK_PLAN)) $$(PNR_RUN) $$(call step_script,$(1)) 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
 previous := $(NETLIST)

@@ -28,6 +28,7 @@ foreach {layer share} $layer_adjustment {
 set report_dir [file rootname $::env(OUT)]_reports
 file mkdir $report_dir
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+run_hook route_global_check
 estimate_parasitics -global_routing
 puts "global route, before repair"
 report_worst_slack -max -digits 3

@@ -1,0 +1,660 @@
+# core_clk distribution above the local trees: an inverter trunk from the pin, an
+# inverting root beside the regional gates, and below each gate (and below the roots
+# of the ungated and word-gate branches) a lead inverter, inverter repeaters and taps
+# at the centres of the gate's sink clusters. The tree builder later makes only the
+# trees below the taps.
+
+set db [ord::get_db]
+set clock_cell_count 0
+set cell_prefix clock
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc mean_point {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc median3 {a b c} {
+  return [lindex [lsort -real [list $a $b $c]] 1]
+}
+
+# Macro keep-outs and the core, in um
+set core_box [$block getCoreArea]
+set core_limits [list [expr {[$core_box xMin] / double($dbu)}] [expr {[$core_box yMin] / double($dbu)}] \
+  [expr {[$core_box xMax] / double($dbu)}] [expr {[$core_box yMax] / double($dbu)}]]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+  }
+}
+
+# Free strips between the macro columns and bands between the macro rows, from
+# the macros' extents: the spine runs up the widest strip, the ribs along the bands
+proc free_gaps {intervals low high} {
+  set gaps {}
+  set edge $low
+  foreach interval [lsort -real -index 0 $intervals] {
+    lassign $interval start end
+    if {$start > $edge} {
+      lappend gaps [list $edge $start]
+    }
+    set edge [expr {max($edge, $end)}]
+  }
+  if {$high > $edge} {
+    lappend gaps [list $edge $high]
+  }
+  return $gaps
+}
+set strips [free_gaps [lmap box $keepouts {list [lindex $box 0] [lindex $box 2]}] \
+  [lindex $core_limits 0] [lindex $core_limits 2]]
+set bands [free_gaps [lmap box $keepouts {list [lindex $box 1] [lindex $box 3]}] \
+  [lindex $core_limits 1] [lindex $core_limits 3]]
+set widest [lindex [lsort -real -decreasing -index 2 [lmap strip $strips {
+  list {*}$strip [expr {[lindex $strip 1] - [lindex $strip 0]}]
+}]] 0]
+set clock_spine_x [expr {([lindex $widest 0] + [lindex $widest 1]) / 2.0}]
+set clock_spine_width [lindex $widest 2]
+set clock_bands [lmap band $bands {expr {([lindex $band 0] + [lindex $band 1]) / 2.0}}]
+puts [format "clock spine at x %.1f um in a strip %.1f um wide, bands at y %s um" $clock_spine_x $clock_spine_width \
+  [join [lmap band $clock_bands {format %.1f $band}] {, }]]
+
+# A point moved out of any macro's halo to the nearest free edge, and into the core
+proc clear_point {point} {
+  lassign $point x y
+  lassign $::core_limits core_x0 core_y0 core_x1 core_y1
+  set x [expr {min(max($x, $core_x0 + 5.0), $core_x1 - 15.0)}]
+  set y [expr {min(max($y, $core_y0 + 5.0), $core_y1 - 5.0)}]
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - 2.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2.0}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - 2.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 2.0}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] shift x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc input_of {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+proc iterm_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# A new clock cell at a free point, driving LOADS from INPUT_NET
+proc clock_cell {master prefix point input_net loads} {
+  set index [incr ::clock_cell_count]
+  lassign [clear_point $point] x y
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] ${prefix}_$index]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${prefix}_net_$index]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [output_of $inst] connect $net
+  if {$input_net ne ""} {
+    [input_of $inst] connect $input_net
+  }
+  lappend ::planned_cells $inst
+  return $inst
+}
+
+# A cell of another kind in the place of one, on the same nets and name
+proc replace_cell {inst master} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set output_net [[output_of $inst] getNet]
+  set input_net [[input_of $inst] getNet]
+  set ::planned_cells [lsearch -all -inline -not -exact $::planned_cells $inst]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [output_of $inst] connect $output_net
+  if {$input_net ne "NULL"} {
+    [input_of $inst] connect $input_net
+  }
+  lappend ::planned_cells $inst
+  return $inst
+}
+
+# A cell taken out of the clock path again, its loads back on its input net
+proc remove_ahead {inst} {
+  set input_net [[input_of $inst] getNet]
+  set output_net [[output_of $inst] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  set ::planned_cells [lsearch -all -inline -not -exact $::planned_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# Sinks below a net in clusters: each unit's sinks split at the median of the
+# wider side down to clock_tap_sinks within clock_tap_extent um. A cluster of
+# fewer than clock_tap_min_sinks joins the nearest larger cluster of the net
+# within half that extent
+proc split_sinks {members} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $members]
+  if {$count == 1 || ($count <= $::clock_tap_sinks && $width + $height <= $::clock_tap_extent)} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $members]
+  set half [expr {$count / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc sink_clusters {net} {
+  set units {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set unit [lindex [split [[$iterm getInst] getName] .] 0]
+    dict lappend units $unit [list {*}[iterm_point $iterm] $iterm]
+  }
+  set clusters {}
+  foreach unit [lsort [dict keys $units]] {
+    lappend clusters {*}[split_sinks [dict get $units $unit]]
+  }
+  set large [lmap cluster $clusters {expr {[llength $cluster] >= $::clock_tap_min_sinks ? $cluster : [continue]}}]
+  if {[llength $large] == 0} {
+    return [list [concat {*}$clusters]]
+  }
+  set centres [lmap cluster $large {mean_point $cluster}]
+  set small {}
+  foreach cluster $clusters {
+    if {[llength $cluster] >= $::clock_tap_min_sinks} {
+      continue
+    }
+    set here [mean_point $cluster]
+    lassign [lindex [lsort -real -index 1 [lmap centre $centres index [lsearch -all $centres *] {
+      list $index [manhattan $here $centre]
+    }]] 0] best distance
+    if {$distance <= $::clock_tap_extent / 2} {
+      lset large $best [concat [lindex $large $best] $cluster]
+    } else {
+      lappend small $cluster
+    }
+  }
+  return [concat $large $small]
+}
+
+# Plan nodes: kind (tap or node), point, children
+proc plan_node {kind point children {inst ""}} {
+  set id [incr ::plan_count]
+  set ::plan($id) [dict create kind $kind point $point children $children inst $inst]
+  return $id
+}
+
+proc subtree_point {id} {
+  return [dict get $::plan($id) point]
+}
+
+# Tree per gate: a shortest-path tree from the source. Taps are joined nearest
+# first, each to the point of the tree that keeps its path from the source
+# shortest and, among those, adds the least wire, so that every tap is reached
+# on a monotone path and paths share their way out of the centre
+proc plan_tree {origin taps} {
+  set root [plan_node node $origin {}]
+  set joints [list [list $root 0.0]]
+  set order [lsort -real -index 1 [lmap tap $taps {list $tap [manhattan $origin [subtree_point $tap]]}]]
+  foreach entry $order {
+    set tap [lindex $entry 0]
+    set here [subtree_point $tap]
+    set best ""
+    set best_cost {}
+    foreach joint $joints {
+      lassign $joint node path
+      set added [manhattan [subtree_point $node] $here]
+      set cost [list [expr {round(($path + $added) / 25.0)}] $added]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
+          ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+        set best $joint
+        set best_cost $cost
+      }
+    }
+    lassign $best node path
+
+    # The tap hangs on a branch point of its own at its place
+    set joint [plan_node node $here [list $tap]]
+    dict lappend ::plan($node) children $joint
+    lappend joints [list $joint [expr {$path + [manhattan [subtree_point $node] $here]}]]
+  }
+  return $root
+}
+
+# Express lines: the taps grouped by k-means into regions of about
+# clock_region_taps, one repeated line from the source to each region's centre,
+# and the region's taps fanned out from there
+proc plan_express {origin taps} {
+  set count [expr {max(1, int(ceil([llength $taps] / double($::clock_region_taps))))}]
+  set points [lmap tap $taps {subtree_point $tap}]
+
+  # Seeds: the tap farthest from the source, then each next farthest from all seeds
+  set centres [list [lindex [lsort -real -decreasing -index 1 [lmap point $points {list $point [manhattan $origin $point]}]] 0 0]]
+  while {[llength $centres] < $count} {
+    set far [lindex [lsort -real -decreasing -index 1 [lmap point $points {
+      list $point [tcl::mathfunc::min {*}[lmap centre $centres {manhattan $centre $point}]]
+    }]] 0 0]
+    lappend centres $far
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach tap $taps point $points {
+      set nearest [lindex [lsort -real -index 1 [lmap centre $centres index [lsearch -all $centres *] {
+        list $index [manhattan $centre $point]
+      }]] 0 0]
+      lset members $nearest [concat [lindex $members $nearest] [list $tap]]
+    }
+    set members [lmap group $members {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set group
+    }]
+    set moved [lmap group $members {mean_point [lmap tap $group {subtree_point $tap}]}]
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+    set count [llength $centres]
+  }
+  return [lmap group $members centre $centres {plan_node node $centre $group}]
+}
+
+# Spines and ribs: a spine up and down the centre region with a branch point at
+# each band, ribs along the bands east and west with a point at each tap
+proc plan_spine {origin taps} {
+  set spine_x $::clock_spine_x
+  set half_width [expr {$::clock_spine_width / 2.0}]
+  set by_band {}
+  foreach tap $taps {
+    lassign [subtree_point $tap] x y
+    set band [lindex [lsort -real -index 1 [lmap band_y $::clock_bands {list $band_y [expr {abs($band_y - $y)}]}]] 0 0]
+    if {abs($x - $spine_x) <= $half_width} {
+      set side centre
+    } elseif {$x < $spine_x} {
+      set side west
+    } else {
+      set side east
+    }
+    dict lappend by_band $band [list $side $tap]
+  }
+  set origin_y [lindex $origin 1]
+  set south {}
+  set north {}
+  foreach band [lsort -real [dict keys $by_band]] {
+    if {$band < $origin_y - 1.0} {
+      lappend south $band
+    } else {
+      lappend north $band
+    }
+  }
+  set chains {}
+  foreach bands [list [lreverse $south] $north] {
+    set next ""
+    foreach band [lreverse $bands] {
+      set children {}
+      foreach side {west east} {
+        set rib_taps [lmap entry [dict get $by_band $band] {
+          expr {[lindex $entry 0] eq $side ? [lindex $entry 1] : [continue]}
+        }]
+        if {[llength $rib_taps] > 0} {
+          lappend children [plan_rib $band $side $rib_taps]
+        }
+      }
+      foreach entry [dict get $by_band $band] {
+        if {[lindex $entry 0] eq "centre"} {
+          lappend children [lindex $entry 1]
+        }
+      }
+      if {$next ne ""} {
+        lappend children $next
+      }
+      set next [plan_node node [list $spine_x $band] $children]
+    }
+    if {$next ne ""} {
+      lappend chains $next
+    }
+  }
+  return $chains
+}
+
+proc plan_rib {band side taps} {
+  set sign [expr {$side eq "west" ? -1 : 1}]
+  set step $::clock_stage_met3
+  set points {}
+  foreach tap $taps {
+    set reach [expr {$sign * ([lindex [subtree_point $tap] 0] - $::clock_spine_x)}]
+    set index [expr {max(1, round($reach / $step))}]
+    dict lappend points $index $tap
+  }
+  set last [tcl::mathfunc::max {*}[dict keys $points]]
+  set next ""
+  for {set index $last} {$index >= 1} {incr index -1} {
+    set children [expr {[dict exists $points $index] ? [dict get $points $index] : {}}]
+    if {$next ne ""} {
+      lappend children $next
+    }
+    set x [expr {$::clock_spine_x + $sign * $index * $step}]
+    if {$index == $last && [dict exists $points $index]} {
+      set x [lindex [mean_point [lmap tap [dict get $points $index] {subtree_point $tap}]] 0]
+    }
+    set next [plan_node node [list $x $band] $children]
+  }
+  return $next
+}
+
+# Branch points with more than three edges get branch points of their own at
+# the same place, each with a share of the edges by direction, so that no
+# driver takes more than three inputs
+proc limit_fanout {id} {
+  if {[dict get $::plan($id) kind] eq "tap"} {
+    return
+  }
+  set children [dict get $::plan($id) children]
+  if {[llength $children] > 3} {
+    set point [dict get $::plan($id) point]
+    set sorted [lsort -real -index 1 [lmap child $children {
+      lassign [subtree_point $child] x y
+      list $child [expr {atan2($y - [lindex $point 1], $x - [lindex $point 0])}]
+    }]]
+    set groups {}
+    set size [expr {int(ceil([llength $sorted] / 3.0))}]
+    for {set k 0} {$k < [llength $sorted]} {incr k $size} {
+      set members [lmap entry [lrange $sorted $k [expr {$k + $size - 1}]] {lindex $entry 0}]
+      lappend groups [expr {[llength $members] == 1 ? [lindex $members 0] : [plan_node node $point $members]}]
+    }
+    dict set ::plan($id) children $groups
+    set children $groups
+  }
+  foreach child $children {
+    limit_fanout $child
+  }
+}
+
+# Repeaters on an edge, then the child. Branch points carry no cell: each
+# driver's stage (wire and the inputs that it drives) is shared among the
+# edges below a branch point, and a repeater starts a new stage where an edge
+# uses up its share. The count of inverters from the branch source to each tap
+# output is kept even
+proc stage_count {from to} {
+  set dx [expr {abs([lindex $to 0] - [lindex $from 0])}]
+  set dy [expr {abs([lindex $to 1] - [lindex $from 1])}]
+  return [expr {$dx / $::clock_stage_met3 + $dy / $::clock_stage_met4}]
+}
+
+# A point on the L from one place to another, along the leg that meets fewer
+# macros first
+proc blocked_length {from corner to} {
+  set blocked 0
+  foreach {a b} [list $from $corner $corner $to] {
+    for {set k 1} {$k < 20} {incr k} {
+      set x [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $k / 20.0}]
+      set y [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $k / 20.0}]
+      foreach box $::keepouts {
+        if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
+          incr blocked
+          break
+        }
+      }
+    }
+  }
+  return $blocked
+}
+
+proc along {from to share} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {$share * ($dx + $dy)}]
+  set x_first [expr {[blocked_length $from [list $x1 $y0] $to] <= [blocked_length $from [list $x0 $y1] $to]}]
+  if {$x_first} {
+    if {$length <= $dx} {
+      return [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $length}] $y0]
+    }
+    return [list $x1 [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($length - $dx)}]]
+  }
+  if {$length <= $dy} {
+    return [list $x0 [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * $length}]]
+  }
+  return [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($length - $dy)}] $y1]
+}
+
+# Share of a stage that the inputs at the ends of these edges take: a tap's
+# small inverter, or a repeater
+proc pin_stages {children} {
+  set total 0.0
+  foreach child $children {
+    set small [expr {[dict get $::plan($child) kind] eq "tap" &&
+      [[dict get $::plan($child) inst] getMaster] eq [$::db findMaster $::clock_tap_inverter]}]
+    set total [expr {$total + ($small ? $::clock_tap_pin_stage : $::clock_pin_stage)}]
+  }
+  return $total
+}
+
+proc realize {id from net parity budget} {
+  set kind [dict get $::plan($id) kind]
+  set point [dict get $::plan($id) point]
+  set stages [stage_count $from $point]
+
+  # Shares of the edge at which repeaters stand
+  set shares {}
+  if {$budget < $::clock_least_share && ($kind eq "node" || $stages > $budget)} {
+    set budget 0.0
+    set stages [expr {max($stages, 1e-3)}]
+  }
+  if {$stages > $budget} {
+    set reach $budget
+    while {$reach < $stages} {
+      lappend shares [expr {$reach / $stages}]
+      set reach [expr {$reach + 1.0}]
+    }
+    set left [expr {1.0 - ($stages - [lindex $shares end] * $stages)}]
+  } else {
+    set left [expr {$budget - $stages}]
+  }
+  # A tap that would see the inverted clock becomes a buffer of the same strength
+  if {$kind eq "tap" && ($parity + [llength $shares] + 1) % 2 == 1} {
+    dict set ::plan($id) inst [replace_cell [dict get $::plan($id) inst] [dict get $::tap_buffers \
+      [[[dict get $::plan($id) inst] getMaster] getName]]]
+  }
+
+  # Repeaters from the far end back, so that each drives the one placed before it
+  set loads {}
+  if {$kind eq "tap"} {
+    set loads [list [input_of [dict get $::plan($id) inst]]]
+  }
+  set first_net ""
+  if {$kind eq "node"} {
+    if {[llength $shares] == 0} {
+      set first_net $net
+    } else {
+      set last [clock_cell $::clock_inverter ${::cell_prefix}_arm [along $from $point [lindex $shares end]] "" {}]
+      set first_net [[output_of $last] getNet]
+      set loads [list [input_of $last]]
+      set shares [lrange $shares 0 end-1]
+    }
+  }
+  foreach share [lreverse $shares] {
+    set repeater [clock_cell $::clock_inverter ${::cell_prefix}_arm [along $from $point $share] "" $loads]
+    set loads [list [input_of $repeater]]
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  set repeaters [expr {[llength $shares] + ($kind eq "node" && $first_net ne $net)}]
+  set parity [expr {$parity + $repeaters}]
+  lappend ::planned_edges [list $from $point $repeaters]
+  if {$kind eq "tap"} {
+    return
+  }
+
+  set children [dict get $::plan($id) children]
+  set share [expr {max(0.0, $left + $::clock_pin_stage - [pin_stages $children]) / [llength $children]}]
+  foreach child $children {
+    realize $child $point $first_net $parity $share
+  }
+}
+
+# One branch: taps at the centres of its clusters, the plan above them, and a
+# lead inverter beside the source
+proc build_distribution {source_iterm structure} {
+  set net [$source_iterm getNet]
+  set origin [iterm_point $source_iterm]
+  set taps {}
+  set sizes {}
+  foreach cluster [sink_clusters $net] {
+    set point [mean_point $cluster]
+    set loads [lmap member $cluster {lindex $member 2}]
+    set xs [lmap member $cluster {lindex $member 0}]
+    set ys [lmap member $cluster {lindex $member 1}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+
+    # A small cluster is driven by its tap alone, a larger one by a local tree below a small tap
+    if {[llength $loads] <= $::clock_direct_sinks && $extent <= $::clock_direct_extent} {
+      set inst [clock_cell $::clock_inverter ${::cell_prefix}_tap $point "" $loads]
+    } else {
+      set inst [clock_cell $::clock_tap_inverter ${::cell_prefix}_tap $point "" $loads]
+      if {$::cell_prefix eq "clock"} {
+        lappend ::tap_nets [[[output_of $inst] getNet] getName]
+      }
+    }
+    lappend taps [plan_node tap $point {} $inst]
+    lappend sizes [llength $loads]
+  }
+
+  set lead [clock_cell $::clock_inverter ${::cell_prefix}_lead $origin $net {}]
+  set lead_net [[output_of $lead] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $lead} {
+      error "[[$iterm getInst] getName] is left on the source net of [[$source_iterm getInst] getName]"
+    }
+  }
+  if {$structure eq "tree"} {
+    set tops [dict get $::plan([plan_tree $origin $taps]) children]
+  } elseif {$structure eq "express"} {
+    set tops [plan_express $origin $taps]
+  } else {
+    set tops [plan_spine $origin $taps]
+  }
+  set top [plan_node node $origin $tops]
+  limit_fanout $top
+  set tops [dict get $::plan($top) children]
+  set share [expr {max(0.0, 1.0 + $::clock_pin_stage - [pin_stages $tops]) / [llength $tops]}]
+  foreach top $tops {
+    realize $top $origin $lead_net 1 $share
+  }
+  puts [format "branch %s: %d taps of %d to %d sinks" [[$source_iterm getInst] getName] [llength $taps] \
+    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes]]
+}
+
+# Reset distribution: the source of each large reset tree is the first cell
+# ahead of its reset pins that is not a buffer. Its buffers are taken out, so
+# that a planned distribution of the same kind as the clock's replaces them
+proc reset_sources {least} {
+  set counts {}
+  foreach inst [$::block getInsts] {
+    foreach name {RESET_B SET_B} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_through_buffers [$iterm getNet]]
+      if {$driver ne ""} {
+        dict incr counts $driver
+      }
+    }
+  }
+  return [dict keys [dict filter $counts script {driver count} {expr {$count >= $least}}]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc driver_through_buffers {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc collapse_buffers {source_iterm} {
+  set removed 0
+  set todo [list [$source_iterm getNet]]
+  set buffers {}
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend buffers [$iterm getInst]
+        lappend todo [[output_of [$iterm getInst]] getNet]
+      }
+    }
+  }
+  foreach inst $buffers {
+    remove_ahead $inst
+    incr removed
+  }
+  return $removed
+}
