@@ -38,8 +38,10 @@ if {$input in {{} NULL} || $output in {{} NULL}} {
 # The input net is routed again, because the extraction refuses an open net.
 global_route -start_incremental -allow_congestion
 set moved 0
+$inverter setDoNotTouch 0
 foreach iterm [$output getITerms] {
   if {[$iterm getInst] ne $inverter} {
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $input
     incr moved
