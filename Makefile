@@ -215,6 +215,13 @@ signoff: gds
 	$(MAKE) handoff_check || status=1; \
 	exit $$status
 
+# core_clk distribution budget from the ss Liberty and the kit's max extraction rules
+.PHONY: clock_budget
+clock_budget:
+	python3 checks/clock_budget.py --liberty $(SLOW_LIB) \
+	  --rules $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	  --out doc/clock_budget.inc.rst
+
 # CI: the bench's checks, the flow as far as its scripts go, the floorplan check, early sign-off
 # and equivalence
 ci:

@@ -6,7 +6,6 @@
 
 set db [ord::get_db]
 set clock_cell_count 0
-set cell_prefix clock
 
 proc to_dbu {value} {
   return [expr {round($value * $::dbu)}]
@@ -434,42 +433,16 @@ proc stage_count {from to} {
   return [expr {$dx / $::clock_stage_met3 + $dy / $::clock_stage_met4}]
 }
 
-# A point on the L from one place to another, along the leg that meets fewer
-# macros first
-proc blocked_length {from corner to} {
-  set blocked 0
-  foreach {a b} [list $from $corner $corner $to] {
-    for {set k 1} {$k < 20} {incr k} {
-      set x [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $k / 20.0}]
-      set y [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $k / 20.0}]
-      foreach box $::keepouts {
-        if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
-          incr blocked
-          break
-        }
-      }
-    }
-  }
-  return $blocked
-}
-
 proc along {from to share} {
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr {abs($x1 - $x0)}]
   set dy [expr {abs($y1 - $y0)}]
   set length [expr {$share * ($dx + $dy)}]
-  set x_first [expr {[blocked_length $from [list $x1 $y0] $to] <= [blocked_length $from [list $x0 $y1] $to]}]
-  if {$x_first} {
-    if {$length <= $dx} {
-      return [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $length}] $y0]
-    }
-    return [list $x1 [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($length - $dx)}]]
+  if {$length <= $dx} {
+    return [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $length}] $y0]
   }
-  if {$length <= $dy} {
-    return [list $x0 [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * $length}]]
-  }
-  return [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($length - $dy)}] $y1]
+  return [list $x1 [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($length - $dx)}]]
 }
 
 # Share of a stage that the inputs at the ends of these edges take: a tap's
@@ -521,14 +494,14 @@ proc realize {id from net parity budget} {
     if {[llength $shares] == 0} {
       set first_net $net
     } else {
-      set last [clock_cell $::clock_inverter ${::cell_prefix}_arm [along $from $point [lindex $shares end]] "" {}]
+      set last [clock_cell $::clock_inverter clock_arm [along $from $point [lindex $shares end]] "" {}]
       set first_net [[output_of $last] getNet]
       set loads [list [input_of $last]]
       set shares [lrange $shares 0 end-1]
     }
   }
   foreach share [lreverse $shares] {
-    set repeater [clock_cell $::clock_inverter ${::cell_prefix}_arm [along $from $point $share] "" $loads]
+    set repeater [clock_cell $::clock_inverter clock_arm [along $from $point $share] "" $loads]
     set loads [list [input_of $repeater]]
   }
   foreach iterm $loads {
@@ -564,18 +537,16 @@ proc build_distribution {source_iterm structure} {
 
     # A small cluster is driven by its tap alone, a larger one by a local tree below a small tap
     if {[llength $loads] <= $::clock_direct_sinks && $extent <= $::clock_direct_extent} {
-      set inst [clock_cell $::clock_inverter ${::cell_prefix}_tap $point "" $loads]
+      set inst [clock_cell $::clock_inverter clock_tap $point "" $loads]
     } else {
-      set inst [clock_cell $::clock_tap_inverter ${::cell_prefix}_tap $point "" $loads]
-      if {$::cell_prefix eq "clock"} {
-        lappend ::tap_nets [[[output_of $inst] getNet] getName]
-      }
+      set inst [clock_cell $::clock_tap_inverter clock_tap $point "" $loads]
+      lappend ::tap_nets [[[output_of $inst] getNet] getName]
     }
     lappend taps [plan_node tap $point {} $inst]
     lappend sizes [llength $loads]
   }
 
-  set lead [clock_cell $::clock_inverter ${::cell_prefix}_lead $origin $net {}]
+  set lead [clock_cell $::clock_inverter clock_lead $origin $net {}]
   set lead_net [[output_of $lead] getNet]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [$iterm getInst] ne $lead} {
@@ -600,9 +571,8 @@ proc build_distribution {source_iterm structure} {
     [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes]]
 }
 
-# Reset distribution: the source of each large reset tree is the first cell
-# ahead of its reset pins that is not a buffer. Its buffers are taken out, so
-# that a planned distribution of the same kind as the clock's replaces them
+# Reset trees: the source of each large tree is the first cell ahead of its
+# reset pins that is not a buffer
 proc reset_sources {least} {
   set counts {}
   foreach inst [$::block getInsts] {

@@ -22,12 +22,12 @@ set clock_direct_sinks 24
 set clock_direct_extent 250.0
 set clock_tap_pin_stage 0.09
 set clock_trunk_stage 260.0
-set clock_region_taps 8
+set clock_region_taps 12
 set clock_tap_sinks 150
 set clock_tap_min_sinks 24
 set clock_tap_extent 400.0
 set clock_ruled_length 1e6
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 
-# Reset trees of at least this many reset pins are planned like the clock's
+# Reset trees of at least this many reset pins are rebuilt from their centre
 set reset_tree_least 200

@@ -161,22 +161,25 @@ foreach source $branch_sources {
 # directly; its root buffer only served to find the branch's sinks
 remove_ahead $local_root
 
-# Reset trees of the same kind: the buffer chains that repair made at placement
-# took up to 38 cells from the test-mode reset mux to a far register
-set cell_prefix reset
-set reset_cells_before [llength $planned_cells]
-foreach source [reset_sources $reset_tree_least] {
+# Reset trees: the buffer chains that repair made at placement took up to 38
+# cells from each test-mode reset mux at the centre to a far register. Each
+# large tree's buffers are taken out and its source moves to the centre of its
+# reset pins, where repair builds the tree again. A planned distribution of
+# the clock's kind from there overflowed global routing across the centre
+# region (route-15)
+set reset_sources [reset_sources $reset_tree_least]
+foreach source $reset_sources {
   set removed [collapse_buffers $source]
-  puts "reset tree of [[$source getInst] getName]: $removed buffers taken out"
-  build_distribution $source express
-}
-set cell_prefix clock
-set reset_cells [lrange $planned_cells $reset_cells_before end]
-set planned_cells [lrange $planned_cells 0 [expr {$reset_cells_before - 1}]]
-puts "reset distribution: [llength $reset_cells] cells"
-set reset_kept [lmap inst $reset_cells {expr {[string match reset_tap_* [$inst getName]] ? [continue] : [$inst getName]}}]
-if {[llength $reset_kept] > 0} {
-  set_dont_touch [get_cells $reset_kept]
+  set points {}
+  foreach iterm [[$source getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend points [iterm_point $iterm]
+    }
+  }
+  lassign [clear_point [mean_point $points]] x y
+  [$source getInst] setLocation [to_dbu $x] [to_dbu $y]
+  puts [format "reset tree of %s: %d buffers taken out, source moved to %.0f %.0f um" \
+    [[$source getInst] getName] $removed $x $y]
 }
 
 # The word gates hang on their taps' outputs; the tree builder works below the gates
@@ -247,7 +250,7 @@ proc mean_latency {pins} {
 unset_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
 set branch_roots {}
 foreach inst $planned_cells {
-  if {[string match clock_tap_* [$inst getName]] && [lsearch -exact $local_taps [[[output_of $inst] getNet] getName]] < 0} {
+  if {[string match clock_tap_* [$inst getName]]} {
     lappend branch_roots [output_of $inst]
   }
 }
