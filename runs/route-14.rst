@@ -82,4 +82,48 @@ the centre strip, back east to x 1,926 um, back west and then east again
 along the bottom band. route-15 replaces the large reset trees by planned
 distributions of the same kind as the clock's.
 
-Not run: sign-off and the own checks other than the clock report.
+Sign-off's slack and electrical groups (``signoff run --only
+slack,electrical``) confirm the misses with their own extraction:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 2 pins over; worst rebuffer9015/A 1.745 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst ...g_lane[3].u_sram.u_macro/dout1[11] 41.68 fF (at most 27.56)
+   FAIL  slack        42 of 45 items passed
+         fail recovery/func/ss_100C_1v60: -1.8556 ns, u_status_reset.released to u_status.path_high[5][1][5]/RESET_B
+         fail setup/func/ss_100C_1v60: -0.48246 ns, u_gmp_mapper.g_path[3].want to ...g_lane[3].macro_read_addr[4]/D
+
+On sign-off's parasitics the clock report gives these figures, a little
+different from the router's extraction above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core_clk insertion
+     - skew
+     - clock pin slew
+   * - ss
+     - 5.02 ns
+     - 0.687 ns
+     - 225.5 ps
+   * - tt
+     - 2.88 ns
+     - 0.435 ns
+     - 150.6 ps, over the 150 ps limit
+   * - ff
+     - 1.95 ns
+     - 0.301 ns
+     - 109.0 ps
+
+.. code-block:: text
+
+   core_clk stage      sinks   end min   end max   own min   own max    latest
+   pin to root         20011     1.197     1.197     1.197     1.197     1.197
+   root to gate CLK    20011     1.202     2.841     0.006     1.644     0.014
+   gate                20011     1.502     3.249     0.300     0.480     0.469
+   gate to tap         17931     3.620     5.016     1.953     3.433     2.630
+   tap to sink         20011     4.334     5.020     0.000     1.750     0.711
+
+Not run: the rest of sign-off and the own checks other than the clock report.
