@@ -120,17 +120,17 @@ ss without derate (``make clock_report``).
      - repeaters and taps to the word gates, then their trees
      - word gates at 3.72 ns, sinks 5.53 to 5.93 ns
 
-The budget that the specification sets is 4.0 ns of insertion and 0.6 ns of
-skew. At ss one ``clkbuf_16`` stage costs 0.25 ns lightly loaded and 0.4 to
-0.55 ns at the end of a long wire. Each regional gate's registers lie all
-over the die, because every unit holds its share of each path, so every
-branch must reach from the centre to the die's corners, about 2.3 mm away
-in Manhattan distance. With the trunk (1.22 ns), the gate (0.53 ns), ideal
-repeaters every 0.5 mm (five stages, about 1.6 ns) and a local tree of three
-levels for some 1,400 sinks (about 0.9 ns), a branch needs about 4.3 ns at
-ss. The limit can therefore not be met at ss with the gates at the centre as
-the plan places them, and the tree builder's binary trees add three to five
-levels more. At tt the same trees take 3.57 ns and meet it.
+The specification sets 4.0 ns of insertion and 0.6 ns of skew, and release
+1.0 misses both at ss. An earlier version of this section concluded that a
+tree from the centre to the die's corners needs about 4.3 ns at ss even with
+ideal repeaters. That budget counted ``clkbuf_16`` stages only. Held to
+0.17 ns of slew, a ``clkbuf_16`` drives about 450 um of met3 and costs 0.7 to
+0.8 ns per mm, while a ``clkinv_16`` costs about half of that, and the trunk's
+single ``clkbuf_16`` was taken as given. The budget below is generated from
+the ss Liberty and the kit's max extraction rules by
+``checks/clock_budget.py`` (``make clock_budget``).
+
+.. include:: clock_budget.inc.rst
 
 The routed trees also spread more than their estimates at the tree step,
 because the estimates there use the platform's typical wire figures, while
@@ -169,6 +169,75 @@ and hold, so it is not part of the flow.
      - 6.39 ns
      - 0.67 ns
      - one buffer is too coarse a step, and hold broke between branches
+
+Planned distribution
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/cts_planned.tcl`` replaces the trees above the local trees by placed
+and routed inverter structure, built by ``flow/clock_distribution.tcl`` from
+queries on the placed design (``make final CLOCK_PLAN=express``, in a build
+folder of its own). Five ``clkinv_16`` carry the trunk from the pin to an
+inverting root beside the gates, so that the gates' clock pins see an even
+count of inversions. A lead ``clkinv_16`` stands beside each gate (and beside
+the ungated branch's root buffer). Each gate's sinks are grouped by unit and
+then into clusters of at most 150 sinks within 400 um, with a tap at each
+cluster's centre: a ``clkinv_16`` that drives up to 24 sinks alone, or a
+``clkinv_4`` with a local tree from the tree builder below it. Repeaters
+stand where a driver's stage (400 um of wire and one ``clkinv_16`` input) is
+used up, with no more than three edges at a branch point, and a tap that
+would see the inverted clock becomes a buffer. Delay cells ahead of the early
+taps then balance the branches. The clock report's edge check confirms an
+even count at every sink and gate clock pin, and its negative test (``make
+clock_polarity_test``) fails the report on a layout with one repeater taken
+out.
+
+Two shapes were compared at the tree step and at global route (cts-02): an
+express line per region of taps, and a spine up the centre region with ribs
+along the bands. The spine uses less wire and fewer tracks across the row
+cuts, but detours to the far corners and came out 0.28 ns later, so the
+express shape was routed.
+
+.. list-table:: core_clk at ss, no derate
+   :header-rows: 1
+
+   * - layout
+     - insertion
+     - skew
+     - sign-off
+   * - route-11, release 1.0 (tree builder), sign-off's SPEF
+     - 6.40 ns
+     - 0.86 ns
+     - SIGNOFF PASS (signoff-05)
+   * - route-14, express, the router's extraction
+     - 5.03 ns
+     - 0.62 ns
+     - setup missed by 2.84 ns after the ECO
+   * - route-15 and route-16, reset trees planned or rebuilt
+     - not routed
+     - not routed
+     - global routing overflowed
+   * - route-17, express in regions of twelve taps
+     - not routed
+     - not routed
+     - global routing overflowed
+
+The latest sink of route-14 shows where the budget over-runs: 1.25 ns from
+the pin to the root (0.6 ns planned), 0.48 ns in the gate, 3.28 ns from the
+gate to the tap with the balance cells (1.0 ns planned), and a tap that drives
+the sink alone. About forty taps a gate need a branch point every few
+hundred microns, and three ``clkinv_16`` inputs fill a stage, so the fan-out
+costs a stage at almost every branch point. The pin stays on the east edge,
+because a pin on the south or north edge at the root's x would reach the root
+only through the centre region and the centre band, about 1.2 mm, against
+1.26 mm now.
+
+route-14 missed setup on the test-mode reset paths, which repair at placement
+had built as chains of up to 48 buffers from the reset muxes at the centre,
+and on core_clk paths by 0.48 ns. Planned reset trees (route-15), reset trees
+rebuilt from the centre of their pins (route-16) and fewer, longer lines
+(route-17) each took more tracks across the centre region than it has, and
+global routing stopped. The planned distribution is therefore not the
+default, and release 1.0's trees remain the signed-off layout.
 
 The regional gate enables launch from registers on the ungated branch,
 about 5.7 to 6.1 ns after the pin, and are captured at the gates' clock pins

@@ -384,14 +384,13 @@ Found in layout and sign-off
 Release 1.1 clock distribution
 ------------------------------
 
-Release 1.0 misses the specification's core_clk insertion and skew at ss, and
-release 1.1 changes only the core_clk distribution. The first row is the
-fault in the clocking document that led to the new plan. The next four came
-from the review of that plan, made as above by a reader who had the
-requirements, the plan and the landed clock scripts, documents and run
-records. The last two came from the release 1.0 layout. The fixes of the
-first six are being built for release 1.1, so their last column names the run
-or check that will cover them, and no result is claimed yet.
+Release 1.0 misses the specification's core_clk insertion and skew at ss.
+The first row is the fault in the clocking document that led to a new plan
+for the distribution. The next four are the findings C1 to C4 of the review
+of that plan, and the last two came from the release 1.0 layout. The planned
+distribution was built and routed (cts-02, route-14 to route-17) but did not
+close timing, so release 1.0's layout stays the signed-off one, and the last
+column says what each run showed.
 
 .. list-table::
    :header-rows: 1
@@ -413,8 +412,11 @@ or check that will cover them, and no result is claimed yet.
      - inverter-repeated stages from the pin to the taps, with a corrected
        budget of about 2.9 to 3.6 ns from the pin to a sink at the far
        corner, in place of the document's 4.3 ns with ideal repeaters
-     - being built for release 1.1, to be covered by ``make clock_report`` at
-       ss, tt and ff in both modes on each routed attempt (planned)
+     - the budget regenerated from the Liberty and the kit's max rules
+       (3.89 ns, ``make clock_budget``). Routed (route-14) the distribution
+       reached 5.03 ns at ss by the router's extraction: the gate-to-tap part
+       took about 3.3 ns with the balance cells, because fan-out to about 40
+       taps a gate costs a stage at nearly every branch point
    * - inversions across the gate. With inverters on the trunk and an
        inverting root, every gate's CLK pin would see the inverted clock. The
        latch is open while CLK is low, so it would open while core_clk is
@@ -426,9 +428,10 @@ or check that will cover them, and no result is claimed yet.
      - high
      - an even count of inversions from the pin to each gate's CLK pin, the
        root included, and from each GCLK to each sink, stated per segment
-     - being built for release 1.1, to be covered by the clock report's edge
-       check on every sink and sign-off's slack on the gate enables in both
-       modes (planned)
+     - the clock report's edge check: route-14 has no sink or gate clock pin
+       behind an odd count at any corner, and ``make clock_polarity_test``
+       fails the report with one repeater taken out. Sign-off's slack on the
+       gate enables was not run on a planned layout
    * - skew trim after the routed repair. The ECO step only upsizes for setup
        and has no hold repair. route-10's 28-cell trim there took setup from
        +0.009 to -0.492 ns and hold from +0.059 to -0.024 ns, and a trim at a
@@ -436,8 +439,9 @@ or check that will cover them, and no result is claimed yet.
      - high
      - trim by resizing tap inverters in the route step before the routed
        repair, or in the ECO step only with hold repair after it
-     - being built for release 1.1, to be covered by the whole sign-off on
-       the trimmed layout (planned)
+     - not built: no planned layout closed timing far enough to reach a
+       trim. The route step's own clock repair (before the routed timing
+       repair) leaves the planned cells alone
    * - the clock rule (double width and double spacing, three tracks) on
        every planned net. 70 ribs would take 210 of about 414 met3 tracks at
        the bank 1 column cut, which already carries 818 nets, and 42 of 72
@@ -446,8 +450,11 @@ or check that will cover them, and no result is claimed yet.
      - the rule on the trunk and the long repeated segments only, the clock
        tracks added to each cut's budget before a structure is chosen, and
        arms and taps in the bands, channels and centre region
-     - being built for release 1.1, to be covered by the cut count and
-       overflow of each attempt at global route after the tree (planned)
+     - cts-02: the rule is kept on the trunk only, and the planned nets take
+       41 to 88 tracks across the row cuts (express) or 20 to 30 (spine).
+       Global routing of the routed attempts still overflowed across the
+       centre region once the reset trees were rebuilt (route-15 to
+       route-17)
    * - budget lines understated. The gate driving one ``clkinv_16`` takes
        0.47 ns, not 0.35. East-west runs are on met3, where 0.15 ns of slew
        needs a stage about every 415 um. The tree builder adds its own root
@@ -455,8 +462,9 @@ or check that will cover them, and no result is claimed yet.
      - medium
      - the budget corrected (aim 3.6 ns), registers clustered per gate as the
        base case, and the sinks per tap set from a measured local tree
-     - being built for release 1.1, to be covered by the clock report's
-       per-stage table at ss on each attempt (planned)
+     - the per-stage table: local trees of 0.6 ns below 291 taps and none
+       below 214 that drive their sinks alone (route-14). Registers were
+       clustered only where the taps stand, not moved in placement
    * - route-11's global route dropped the clock rule from 228 nets to relieve
        congestion and planned them as default wires. Every one is a clock
        net, the trunk among them: 221 of the tree builder's 259 nets with a
@@ -465,8 +473,11 @@ or check that will cover them, and no result is claimed yet.
      - the planned nets routed first so that the global router keeps their
        rule. The route step counts the nets whose rule was dropped, and none
        may be a planned net
-     - being built for release 1.1, to be covered by that count in the route
-       step on each attempt (planned)
+     - the route step counts them (``dropped_rules.rpt``). On release 1.0's
+       layout at this commit 194 nets, 188 of them clock nets; on route-14 287,
+       all clock nets of the local trees, none of them a planned net. Routing
+       the ruled nets first by the router's priority setting changed nothing
+       at global route (cts-02), so it was not kept
    * - the SRAM views that the layout and sign-off read replace the kit's
        0.04 ns transition limit on the address and mask pins by 0.5 ns. On
        route-11 the worst SRAM input slew is 0.423 ns at ss and 0.251 ns at
