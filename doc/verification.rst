@@ -684,11 +684,25 @@ and on any input it cannot read, and ``make own_checks`` runs all four.
        slew at every clock pin, then a summary of the six runs
      - insertion over 4.0 ns (core) or 3.5 ns (line clocks), skew over
        0.6 ns in a domain, regional gate arrivals spread over 0.25 ns, a
-       clock pin over 150 ps at tt, or a run without its SPEF or verdict
+       clock pin over 150 ps at tt, a sink or gate clock pin reached from
+       its port through an odd count of inversions or not reached at all, or
+       a run without its SPEF or verdict
+   * - ``clock_polarity_test``
+     - takes the first repeater of the core_clk distribution out of the final
+       database, routes the joined net again and runs ``clock_report`` at ss
+     - the report passes, or the layout has no repeater to take out
    * - ``idle_power``
      - gate-level runs of the bench's idle and workload tests on the final
        netlist, then standard-cell power at tt from their activity
      - idle over 15% of full load
+
+The edge check counts inversions by each cell's Liberty function, walking
+from each clock port through buffers, inverters and clock gates, and the
+report adds a table of core_clk by part (pin to root, root to gate, gate,
+gate to tap, tap to sink) with the latest sink's chain. On route-14 the
+polarity test takes ``clock_arm_100`` out and the report fails with 10 sinks
+behind an odd count. On release 1.0's layout it fails, as it must, for want
+of an inverter in the distribution.
 
 Insertion is the latest clock arrival at a register or SRAM clock pin, and
 skew is the latest minus the earliest in the domain. Both are read without
