@@ -216,7 +216,8 @@ express shape was routed.
      - not routed
      - not routed
      - global routing overflowed
-   * - route-17, express in regions of twelve taps
+   * - route-17 and route-18, express in regions of twelve taps, with and
+       without rebuilt reset trees
      - not routed
      - not routed
      - global routing overflowed
@@ -236,7 +237,8 @@ had built as chains of up to 48 buffers from the reset muxes at the centre,
 and on core_clk paths by 0.48 ns. Planned reset trees (route-15), reset trees
 rebuilt from the centre of their pins (route-16) and fewer, longer lines
 (route-17) each took more tracks across the centre region than it has, and
-global routing stopped. The planned distribution is therefore not the
+global routing stopped. So did route-18, which kept route-14's reset trees,
+so the distribution itself sits at the edge of what that region carries. The planned distribution is therefore not the
 default, and release 1.0's trees remain the signed-off layout.
 
 The regional gate enables launch from registers on the ungated branch,

@@ -388,7 +388,7 @@ Release 1.0 misses the specification's core_clk insertion and skew at ss.
 The first row is the fault in the clocking document that led to a new plan
 for the distribution. The next four are the findings C1 to C4 of the review
 of that plan, and the last two came from the release 1.0 layout. The planned
-distribution was built and routed (cts-02, route-14 to route-17) but did not
+distribution was built and routed (cts-02, route-14 to route-18) but did not
 close timing, so release 1.0's layout stays the signed-off one, and the last
 column says what each run showed.
 
@@ -453,8 +453,8 @@ column says what each run showed.
      - cts-02: the rule is kept on the trunk only, and the planned nets take
        41 to 88 tracks across the row cuts (express) or 20 to 30 (spine).
        Global routing of the routed attempts still overflowed across the
-       centre region once the reset trees were rebuilt (route-15 to
-       route-17)
+       centre region in route-15 to route-18, with the reset trees rebuilt
+       and without
    * - budget lines understated. The gate driving one ``clkinv_16`` takes
        0.47 ns, not 0.35. East-west runs are on met3, where 0.15 ns of slew
        needs a stage about every 415 um. The tree builder adds its own root
