@@ -10,7 +10,8 @@ takes ``CLOCK_PLAN`` into the tree step's hash only, and the planned
 distribution's scripts, which the default flow does not read). The route
 step ran again, because it now counts the nets whose double rule global
 routing drops. It gave the same database as route-11, so the ECO and final
-steps were kept, and the whole run took 73 minutes (00:19 to 01:32).
+steps were kept. Sign-off itself took 40 minutes and the whole run, with the
+own checks and the hand-off views, 70 minutes (00:17 to 01:27).
 
 .. code-block:: text
 
