@@ -208,10 +208,10 @@ express shape was routed.
      - 6.40 ns
      - 0.86 ns
      - SIGNOFF PASS (signoff-05)
-   * - route-14, express, the router's extraction
-     - 5.03 ns
-     - 0.62 ns
-     - setup missed by 2.84 ns after the ECO
+   * - route-14, express, sign-off's SPEF
+     - 5.02 ns
+     - 0.69 ns
+     - recovery missed by 2.84 ns, setup by 0.48 ns
    * - route-15 and route-16, reset trees planned or rebuilt
      - not routed
      - not routed
@@ -222,10 +222,10 @@ express shape was routed.
      - not routed
      - global routing overflowed
 
-The latest sink of route-14 shows where the budget over-runs: 1.25 ns from
-the pin to the root (0.6 ns planned), 0.48 ns in the gate, 3.28 ns from the
-gate to the tap with the balance cells (1.0 ns planned), and a tap that drives
-the sink alone. About forty taps a gate need a branch point every few
+The latest sink of route-14 on sign-off's parasitics shows where the budget
+over-runs: 1.20 ns from the pin to the root (0.6 ns planned), 0.47 ns in the
+gate, 2.63 ns from the gate to the tap with the balance cells (1.0 ns
+planned), and 0.71 ns in the local tree (1.2 ns planned). About forty taps a gate need a branch point every few
 hundred microns, and three ``clkinv_16`` inputs fill a stage, so the fan-out
 costs a stage at almost every branch point. The pin stays on the east edge,
 because a pin on the south or north edge at the root's x would reach the root

@@ -414,8 +414,8 @@ column says what each run showed.
        corner, in place of the document's 4.3 ns with ideal repeaters
      - the budget regenerated from the Liberty and the kit's max rules
        (3.89 ns, ``make clock_budget``). Routed (route-14) the distribution
-       reached 5.03 ns at ss by the router's extraction: the gate-to-tap part
-       took about 3.3 ns with the balance cells, because fan-out to about 40
+       reached 5.02 ns at ss on sign-off's parasitics: the gate-to-tap part
+       took 2.63 ns with the balance cells, because fan-out to about 40
        taps a gate costs a stage at nearly every branch point
    * - inversions across the gate. With inverters on the trunk and an
        inverting root, every gate's CLK pin would see the inverted clock. The
