@@ -1,11 +1,13 @@
 # core_clk distribution above the local trees: an inverter trunk from the pin, an
 # inverting root beside the regional gates, and below each gate (and below the roots
 # of the ungated and word-gate branches) a lead inverter, inverter repeaters and taps
-# at the centres of the gate's sink clusters. The tree builder later makes only the
-# trees below the taps.
+# at the centres of the gate's sink clusters, with leaf inverters below the larger
+# taps.
 
 set db [ord::get_db]
 set clock_cell_count 0
+set part_prefix clock
+set leaf_taps {}
 
 proc to_dbu {value} {
   return [expr {round($value * $::dbu)}]
@@ -158,6 +160,16 @@ proc replace_cell {inst master} {
   return $inst
 }
 
+# The word gates' taps are balanced below the gates
+proc drives_gate {inst} {
+  foreach iterm [[[output_of $inst] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A cell taken out of the clock path again, its loads back on its input net
 proc remove_ahead {inst} {
   set input_net [[input_of $inst] getNet]
@@ -177,19 +189,24 @@ proc remove_ahead {inst} {
 # wider side down to clock_tap_sinks within clock_tap_extent um. A cluster of
 # fewer than clock_tap_min_sinks joins the nearest larger cluster of the net
 # within half that extent
-proc split_sinks {members} {
+proc split_sinks {members {most ""} {extent ""}} {
+  if {$most eq ""} {
+    set most $::clock_tap_sinks
+    set extent $::clock_tap_extent
+  }
   set xs [lmap member $members {lindex $member 0}]
   set ys [lmap member $members {lindex $member 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [llength $members]
-  if {$count == 1 || ($count <= $::clock_tap_sinks && $width + $height <= $::clock_tap_extent)} {
+  if {$count == 1 || ($count <= $most && $width + $height <= $extent)} {
     return [list $members]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $members]
   set half [expr {$count / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $most $extent] \
+    [split_sinks [lrange $sorted $half end] $most $extent]]
 }
 
 proc sink_clusters {net} {
@@ -207,7 +224,7 @@ proc sink_clusters {net} {
   }
   set large [lmap cluster $clusters {expr {[llength $cluster] >= $::clock_tap_min_sinks ? $cluster : [continue]}}]
   if {[llength $large] == 0} {
-    return [list [concat {*}$clusters]]
+    return $clusters
   }
   set centres [lmap cluster $large {mean_point $cluster}]
   set small {}
@@ -427,22 +444,82 @@ proc limit_fanout {id} {
 # edges below a branch point, and a repeater starts a new stage where an edge
 # uses up its share. The count of inverters from the branch source to each tap
 # output is kept even
+# Edge paths: the L or the Z through a strip or band that crosses the least macro
+# area, then the shortest. A straight L across an SRAM made the router detour,
+# and the stage behind it ran 0.2 to 0.5 ns slower than planned (route-19)
+proc blocked_length {a b} {
+  lassign $a x0 y0
+  lassign $b x1 y1
+  set inside 0.0
+  foreach box $::keepouts {
+    lassign $box bx0 by0 bx1 by1
+    if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1} {
+      set inside [expr {$inside + max(0.0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+    } elseif {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1} {
+      set inside [expr {$inside + max(0.0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+    }
+  }
+  return $inside
+}
+
+proc path_length {path} {
+  set length 0.0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + [manhattan $a $b]}]
+  }
+  return $length
+}
+
+proc edge_path {from to} {
+  set key [list $from $to]
+  if {[info exists ::edge_paths($key)]} {
+    return $::edge_paths($key)
+  }
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set candidates [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  foreach strip $::strips {
+    set x [expr {([lindex $strip 0] + [lindex $strip 1]) / 2.0}]
+    lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
+  }
+  foreach band $::bands {
+    set y [expr {([lindex $band 0] + [lindex $band 1]) / 2.0}]
+    lappend candidates [list $from [list $x0 $y] [list $x1 $y] $to]
+  }
+  set best ""
+  set best_cost 0.0
+  foreach path $candidates {
+    set blocked 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      set blocked [expr {$blocked + [blocked_length $a $b]}]
+    }
+    set cost [expr {10.0 * $blocked + [path_length $path]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $path
+      set best_cost $cost
+    }
+  }
+  set ::edge_paths($key) $best
+  return $best
+}
+
 proc stage_count {from to} {
-  set dx [expr {abs([lindex $to 0] - [lindex $from 0])}]
-  set dy [expr {abs([lindex $to 1] - [lindex $from 1])}]
-  return [expr {$dx / $::clock_stage_met3 + $dy / $::clock_stage_met4}]
+  return [expr {[path_length [edge_path $from $to]] / $::clock_stage_met3}]
 }
 
 proc along {from to share} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
-  set length [expr {$share * ($dx + $dy)}]
-  if {$length <= $dx} {
-    return [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $length}] $y0]
+  set path [edge_path $from $to]
+  set left [expr {$share * [path_length $path]}]
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set step [manhattan $a $b]
+    if {$left <= $step && $step > 0.0} {
+      set fraction [expr {$left / $step}]
+      return [list [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}] \
+        [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set left [expr {$left - $step}]
   }
-  return [list $x1 [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($length - $dx)}]]
+  return $to
 }
 
 # Share of a stage that the inputs at the ends of these edges take: a tap's
@@ -478,8 +555,10 @@ proc realize {id from net parity budget} {
   } else {
     set left [expr {$budget - $stages}]
   }
-  # A tap that would see the inverted clock becomes a buffer of the same strength
-  if {$kind eq "tap" && ($parity + [llength $shares] + 1) % 2 == 1} {
+  # A tap that would see the inverted clock becomes a buffer of the same strength. A tap
+  # over leaf inverters must put out the inverted clock
+  set leaves [expr {$kind eq "tap" && [dict exists $::leaf_taps [[dict get $::plan($id) inst] getName]]}]
+  if {$kind eq "tap" && ($parity + [llength $shares] + 1 + $leaves) % 2 == 1} {
     dict set ::plan($id) inst [replace_cell [dict get $::plan($id) inst] [dict get $::tap_buffers \
       [[[dict get $::plan($id) inst] getMaster] getName]]]
   }
@@ -494,14 +573,14 @@ proc realize {id from net parity budget} {
     if {[llength $shares] == 0} {
       set first_net $net
     } else {
-      set last [clock_cell $::clock_inverter clock_arm [along $from $point [lindex $shares end]] "" {}]
+      set last [clock_cell $::clock_inverter ${::part_prefix}_arm [along $from $point [lindex $shares end]] "" {}]
       set first_net [[output_of $last] getNet]
       set loads [list [input_of $last]]
       set shares [lrange $shares 0 end-1]
     }
   }
   foreach share [lreverse $shares] {
-    set repeater [clock_cell $::clock_inverter clock_arm [along $from $point $share] "" $loads]
+    set repeater [clock_cell $::clock_inverter ${::part_prefix}_arm [along $from $point $share] "" $loads]
     set loads [list [input_of $repeater]]
   }
   foreach iterm $loads {
@@ -521,32 +600,60 @@ proc realize {id from net parity budget} {
   }
 }
 
+# Taps over one cluster: a clkinv_16 alone over a small, close one, else a small
+# tap over leaf inverters. A small cluster that is spread, or one that would need
+# more leaves than a tap can drive, is halved
+proc cluster_taps {cluster} {
+  set loads [lmap member $cluster {lindex $member 2}]
+  set xs [lmap member $cluster {lindex $member 0}]
+  set ys [lmap member $cluster {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups {}
+  if {[llength $loads] > $::clock_direct_sinks} {
+    set groups [split_sinks $cluster $::clock_leaf_sinks $::clock_leaf_extent]
+  }
+  if {([llength $loads] <= $::clock_direct_sinks && $width + $height > $::clock_direct_extent) ||
+      [llength $groups] > $::clock_tap_leaves} {
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $cluster]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cluster_taps [lrange $sorted 0 [expr {$half - 1}]]] [cluster_taps [lrange $sorted $half end]]]
+  }
+  if {[llength $loads] <= $::clock_direct_sinks} {
+    set point [mean_point $cluster]
+    set inst [clock_cell $::clock_inverter ${::part_prefix}_tap $point "" $loads]
+    return [list [list $inst $point [llength $loads]]]
+  }
+  set leaf_inputs {}
+  set leaf_points {}
+  foreach group $groups {
+    set leaf [clock_cell $::clock_leaf_inverter ${::part_prefix}_leaf [mean_point $group] "" [lmap member $group {lindex $member 2}]]
+    lappend leaf_inputs [input_of $leaf]
+    lappend leaf_points [mean_point $group]
+  }
+  set point [mean_point $leaf_points]
+  set inst [clock_cell $::clock_tap_inverter ${::part_prefix}_tap $point "" $leaf_inputs]
+  dict set ::leaf_taps [$inst getName] 1
+  return [list [list $inst $point [llength $loads]]]
+}
+
 # One branch: taps at the centres of its clusters, the plan above them, and a
-# lead inverter beside the source
+# lead inverter beside the source. The tree builder's local trees below small
+# taps took two clkbuf_16 levels, 0.7 ns (route-14), so leaf inverters replace them
 proc build_distribution {source_iterm structure} {
   set net [$source_iterm getNet]
   set origin [iterm_point $source_iterm]
   set taps {}
   set sizes {}
   foreach cluster [sink_clusters $net] {
-    set point [mean_point $cluster]
-    set loads [lmap member $cluster {lindex $member 2}]
-    set xs [lmap member $cluster {lindex $member 0}]
-    set ys [lmap member $cluster {lindex $member 1}]
-    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-
-    # A small cluster is driven by its tap alone, a larger one by a local tree below a small tap
-    if {[llength $loads] <= $::clock_direct_sinks && $extent <= $::clock_direct_extent} {
-      set inst [clock_cell $::clock_inverter clock_tap $point "" $loads]
-    } else {
-      set inst [clock_cell $::clock_tap_inverter clock_tap $point "" $loads]
-      lappend ::tap_nets [[[output_of $inst] getNet] getName]
+    foreach tap [cluster_taps $cluster] {
+      lassign $tap inst point size
+      lappend taps [plan_node tap $point {} $inst]
+      lappend sizes $size
     }
-    lappend taps [plan_node tap $point {} $inst]
-    lappend sizes [llength $loads]
   }
 
-  set lead [clock_cell $::clock_inverter clock_lead $origin $net {}]
+  set lead [clock_cell $::clock_inverter ${::part_prefix}_lead $origin $net {}]
   set lead_net [[output_of $lead] getNet]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [$iterm getInst] ne $lead} {
@@ -607,24 +714,4 @@ proc driver_through_buffers {net} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-}
-
-proc collapse_buffers {source_iterm} {
-  set removed 0
-  set todo [list [$source_iterm getNet]]
-  set buffers {}
-  while {[llength $todo] > 0} {
-    set todo [lassign $todo net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
-        lappend buffers [$iterm getInst]
-        lappend todo [[output_of [$iterm getInst]] getNet]
-      }
-    }
-  }
-  foreach inst $buffers {
-    remove_ahead $inst
-    incr removed
-  }
-  return $removed
 }

@@ -18,6 +18,7 @@ foreach lib $fast_libs {
 }
 read_sdc $::env(ODUSAR_SDC)
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -105,7 +106,6 @@ puts "registers moved beside the gates: [llength $neighbours]"
 source [file dirname [info script]]/clock_distribution.tcl
 set planned_cells {}
 set planned_edges {}
-set tap_nets {}
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
 set pin_point [list [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2.0 / $dbu}] \
@@ -152,43 +152,41 @@ puts "trunk: $trunk_inverters inverters to the gates, root included"
 # Distribution below each regional gate and each branch root
 set structure [expr {[info exists ::env(ODUSAR_CLOCK_STRUCTURE)] ? $::env(ODUSAR_CLOCK_STRUCTURE) : $clock_structure}]
 puts "distribution: $structure"
-set branch_sources [concat [lmap gate $gates {$gate findITerm GCLK}] [list [output_of $free_root] [output_of $local_root]]]
+set branch_sources [concat [lmap gate $gates {$gate findITerm GCLK}] [list [output_of $free_root] [output_of $local_root]] \
+  [lmap gate $local_gates {$gate findITerm GCLK}]]
 foreach source $branch_sources {
   build_distribution $source $structure
 }
 
-# The word gates' branch is the longest, so its lead takes the root's net
-# directly; its root buffer only served to find the branch's sinks
-remove_ahead $local_root
-
-# Reset trees: the buffer chains that repair made at placement took up to 38
-# cells from each test-mode reset mux at the centre to a far register. Each
-# large tree's buffers are taken out and its source moves to the centre of its
-# reset pins, where repair builds the tree again. A planned distribution of
-# the clock's kind from there overflowed global routing across the centre
-# region (route-15)
+# Reset trees of 200 pins and more, and the core reset port's net behind its port
+# buffer, stay as placement built them. Later repair strung up to 19 more buffers
+# into them against crosstalk, which no limit asks for, and recovery was missed by
+# 4.8 ns once routed (route-19). Trees rebuilt by the tree builder or planned as
+# the clock overflowed global routing (cts-03)
 set reset_sources [reset_sources $reset_tree_least]
+set port_buffer [[lindex [lmap iterm [[[$block findBTerm core_rst_n] getNet] getITerms] {$iterm getInst}] 0] getName]
+lappend reset_sources [output_of [$block findInst $port_buffer]]
+set reset_tree_nets {}
 foreach source $reset_sources {
-  set removed [collapse_buffers $source]
-  set points {}
-  foreach iterm [[$source getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend points [iterm_point $iterm]
+  set todo [list [$source getNet]]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    lappend reset_tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend todo [[output_of [$iterm getInst]] getNet]
+      }
     }
   }
-  lassign [clear_point [mean_point $points]] x y
-  [$source getInst] setLocation [to_dbu $x] [to_dbu $y]
-  puts [format "reset tree of %s: %d buffers taken out, source moved to %.0f %.0f um" \
-    [[$source getInst] getName] $removed $x $y]
 }
+set reset_tree_nets [lsort -unique $reset_tree_nets]
+puts "reset trees: [llength $reset_sources], [llength $reset_tree_nets] nets"
 
-# The word gates hang on their taps' outputs; the tree builder works below the gates
-set local_taps {}
-foreach gate $local_gates {
-  lappend local_taps [[[$gate findITerm CLK] getNet] getName]
-}
-set tap_nets [lmap net $tap_nets {expr {[lsearch -exact $local_taps $net] >= 0 ? [continue] : $net}}]
-puts "planned cells: [llength $planned_cells], taps with a local tree: [llength $tap_nets]"
+# The word gates' branch takes the root's net directly; its root buffer only
+# served to find the branch's sinks
+remove_ahead $local_root
+
+puts "planned cells: [llength $planned_cells]"
 set_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
@@ -197,12 +195,8 @@ foreach gate $gates {
 }
 estimate_parasitics -placement
 
-# Trees below the taps and the word gates, and for the line and APB clocks
-set tree_nets $tap_nets
-foreach gate $local_gates {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-lappend tree_nets otn_rx_clk otn_tx_clk apb_clk
+# Trees for the line and APB clocks
+set tree_nets {otn_rx_clk otn_tx_clk apb_clk}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer \
   -buf_list $clock_tree_cells -max_slew 0.17 \
   -max_skew 0.2 -no_gate_clones -no_tree_balance
@@ -219,7 +213,7 @@ proc branch_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|sdlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[branch_sinks [$output getNet]]
@@ -250,7 +244,7 @@ proc mean_latency {pins} {
 unset_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
 set branch_roots {}
 foreach inst $planned_cells {
-  if {[string match clock_tap_* [$inst getName]]} {
+  if {[string match clock_tap_* [$inst getName]] && ![drives_gate $inst]} {
     lappend branch_roots [output_of $inst]
   }
 }
@@ -262,11 +256,10 @@ foreach iterm $branch_roots {
 # behind a gate. Each round measures the cells in place and keeps the mean,
 # because a weak cell on a branch's root net adds far more than its table
 set delay_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 1.40
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.95
-  sky130_fd_sc_hd__clkdlybuf4s18_1 0.90
-  sky130_fd_sc_hd__clkbuf_2 0.30
-  sky130_fd_sc_hd__clkbuf_4 0.25
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.05
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.65
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.51
+  sky130_fd_sc_hd__clkbuf_2 0.33
 }
 proc cell_delay {inst} {
   set name [$inst getName]
@@ -411,6 +404,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells [lsort -unique $hand_cells]]
+set_dont_touch [get_nets $reset_tree_nets]
 
 # Timing repair on the built tree at ss and ff, the port budgets now counted
 # from the mean clock arrival
