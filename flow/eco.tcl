@@ -41,19 +41,31 @@ set eco_slew 0.3
 # typical view only
 set eco_setup_margin 0.1
 set eco_endpoints 100
+set eco_hold_margin 0.05
+set clock_pin_slew_aim 0.215
 
 # The wires are extracted by OpenROAD from a DEF, as sign-off extracts them. The
 # router's own extraction read setup 0.105 ns better than sign-off on route-09,
 # and clock branches up to 0.3 ns apart from it (route-10)
 source [file dirname [info script]]/extraction.tcl
-proc extract {} {
+set fast_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+proc extract {{with_fast 0}} {
   set def $::report_dir/eco_extract.def
   set spef $::report_dir/eco_ss.spef
   write_def $def
   exec env IN=$def OUT=$spef EXTRACT_RULES=$::slow_extraction_rules \
     openroad -no_init -no_splash -threads $::threads -exit [file dirname $::eco_script]/extract_def.tcl \
     >& $::report_dir/eco_extract.log
-  read_spef $spef
+  if {!$with_fast} {
+    read_spef $spef
+    return
+  }
+  set fast_spef $::report_dir/eco_ff.spef
+  exec env IN=$def OUT=$fast_spef EXTRACT_RULES=$::fast_extraction_rules \
+    openroad -no_init -no_splash -threads $::threads -exit [file dirname $::eco_script]/extract_def.tcl \
+    >& $::report_dir/eco_extract_ff.log
+  read_spef -corner slow $spef
+  read_spef -corner fast $fast_spef
 }
 set eco_script [info script]
 
@@ -82,39 +94,29 @@ proc weak_cells {} {
   return $cells
 }
 
-for {set round 1} {$round <= 3} {incr round} {
-  extract
-  set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -group_path_count 1 -corner slow] {get_property $path slack}]]
-  set cells [weak_cells]
-  puts [format "eco round %d: worst setup %.3f ns, %d cells to upsize" $round $worst [dict size $cells]]
-  if {$worst >= $eco_setup_margin || [dict size $cells] == 0} {
-    break
-  }
-
-  # Only the changed cells may move
+# Only the changed cells may move
+proc eco_open {} {
   remove_fillers
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
   global_route -start_incremental -allow_congestion
-  set touched {}
-  dict for {name master} $cells {
-    set inst [$block findInst $name]
-    $inst swapMaster [$db findMaster $master]
+}
+
+# Legal places for the changed cells, and new wires for every net on them
+proc eco_close {touched name} {
+  foreach inst $touched {
     $inst setPlacementStatus PLACED
-    lappend touched $inst
   }
-  set_placement_padding -masters $padded_masters -left 1 -right 1
+  set_placement_padding -masters $::padded_masters -left 1 -right 1
   detailed_placement
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
-
-  # Wires of every net on a changed cell are routed again
   set nets {}
   foreach inst $touched {
     foreach iterm [$inst getITerms] {
@@ -130,7 +132,95 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
+  detailed_route -output_drc $::report_dir/eco_drc_$name.rpt -verbose 1
+}
+
+# On request (CLOCK_TRIM=1), with the planned core_clk distribution: the skew trim
+# on extracted wires, twice, then hold repair on the trimmed clock before any setup
+# repair. On route-20 it took skew at ss from 0.83 to 0.91 ns, so it is off by default
+if {[info exists ::env(ODUSAR_CLOCK_TRIM)] && $::env(ODUSAR_CLOCK_TRIM) && [llength [get_cells -quiet clock_tap_*]] > 0} {
+  source [file dirname $eco_script]/clock_trim.tcl
+  for {set trim 1} {$trim <= 2} {incr trim} {
+    extract
+    eco_open
+    eco_close [trim_clock_branches] trim_$trim
+  }
+  extract 1
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  eco_open
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend touched $inst
+    }
+  }
+  puts "eco hold repair: [llength $touched] cells new or resized"
+  eco_close $touched hold
+}
+
+# Register and macro clock pins of core_clk whose slew at ss is over the aim get a
+# larger leaf or tap, because sign-off holds them to 150 ps at tt, about 0.67
+# times the slew at ss (route-21: 237.6 ps at ss, 150.5 ps at tt)
+if {[llength [get_cells -quiet clock_tap_*]] > 0} {
+  extract
+  set larger {
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {!([string match clock_leaf_* $name] || [string match clock_tap_* $name]) || ![dict exists $larger $master]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [string match clock_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $clock_pin_slew_aim} {
+      lappend touched $inst
+    }
+  }
+  puts "clock pins over [format %.3f $clock_pin_slew_aim] ns at ss: [llength $touched] leaves and taps to upsize"
+  if {[llength $touched] > 0} {
+    eco_open
+    foreach inst $touched {
+      unset_dont_touch [get_cells [$inst getName]]
+      $inst swapMaster [$db findMaster [dict get $larger [[$inst getMaster] getName]]]
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    eco_close $touched clock_pins
+  }
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  extract
+  set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -group_path_count 1 -corner slow] {get_property $path slack}]]
+  set cells [weak_cells]
+  puts [format "eco round %d: worst setup %.3f ns, %d cells to upsize" $round $worst [dict size $cells]]
+  if {$worst >= $eco_setup_margin || [dict size $cells] == 0} {
+    break
+  }
+  eco_open
+  set touched {}
+  dict for {name master} $cells {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster $master]
+    lappend touched $inst
+  }
+  eco_close $touched $round
 }
 
 # Fill where cells moved, supplies, and a clean route
