@@ -16,7 +16,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -skip_io -density $place_density
 source [file dirname [info script]]/pins.tcl
 
+# Register groups for the planned clock taps, held through the timing-driven placement
+set register_groups [expr {[info exists ::env(ODUSAR_REGISTER_GROUPS)] && $::env(ODUSAR_REGISTER_GROUPS)}]
+if {$register_groups} {
+  source [file dirname [info script]]/register_clusters.tcl
+}
 global_placement -timing_driven -routability_driven -density $place_density
+if {$register_groups} {
+  release_register_groups
+}
 estimate_parasitics -placement
 
 # Slew, load and fanout repair, then setup repair at ss ahead of the clock tree. Setup
