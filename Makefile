@@ -107,10 +107,17 @@ LAYOUT_STEPS := floorplan scan_swap pdn place cts route eco final
 step_scripts = $(wildcard $(call step_script,$(1)) $(addprefix flow/,$(shell grep -ho '[A-Za-z0-9_]*\.tcl' $(call step_script,$(1)) 2>/dev/null)) \
   $(PNR_HOOKS)/$(1)_*.tcl)
 
-# The planned core_clk distribution (CLOCK_PLAN=express or spine) replaces the
-# tree step of release 1.0; give it a BUILD of its own
-CLOCK_PLAN ?=
+# The planned core_clk distribution of release 1.1 (CLOCK_PLAN=express, or spine)
+# replaces the tree step of release 1.0, which CLOCK_PLAN= builds in a BUILD of its own
+CLOCK_PLAN ?= express
 cts_script := $(if $(CLOCK_PLAN),flow/cts_planned.tcl)
+
+# REGISTER_GROUPS=1 holds each gate's registers in groups at placement, and
+# CLOCK_TRIM=1 trims the planned distribution's skew in the ECO step
+REGISTER_GROUPS ?=
+place_script := $(if $(REGISTER_GROUPS),flow/place.tcl)
+CLOCK_TRIM ?=
+eco_script := $(if $(CLOCK_TRIM),flow/eco.tcl)
 step_script = $(or $($(1)_script),flow/$(1).tcl)
 
 define layout_step
@@ -119,12 +126,12 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 .PHONY: $(1)
 
 $(BUILD)/$(1)/inputs.sha: FORCE | $(2) $(SRAM_LIBS) $(SRAM_LEFS)
-	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(strip $$(PNR_RUN) $$(if $$($(1)_script),$(CLOCK_PLAN))))
+	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(strip $$(PNR_RUN) $$(if $$($(1)_script),$(CLOCK_PLAN) $(REGISTER_GROUPS) $(CLOCK_TRIM))))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@test -f $$(call step_script,$(1)) || { echo "$(1): not built yet, $$(call step_script,$(1)) is missing"; exit 1; }
 	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_HOOKS=$(PNR_HOOKS) ODUSAR_THREADS=$(LAYOUT_THREADS) \
-	  $(if $(CLOCK_PLAN),ODUSAR_CLOCK_STRUCTURE=$(CLOCK_PLAN)) $$(PNR_RUN) $$(call step_script,$(1)) 2>&1 | tee $(BUILD)/$(1)/log.txt
+	  $(if $(CLOCK_PLAN),ODUSAR_CLOCK_STRUCTURE=$(CLOCK_PLAN)) $(if $(REGISTER_GROUPS),ODUSAR_REGISTER_GROUPS=$(REGISTER_GROUPS)) $(if $(CLOCK_TRIM),ODUSAR_CLOCK_TRIM=$(CLOCK_TRIM)) $$(PNR_RUN) $$(call step_script,$(1)) 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
 previous := $(NETLIST)
