@@ -13,7 +13,7 @@ proc draw {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set groups {trunk 3 root 3 free_root 3 local_root 3 lead 0 arm 0 tap 1 balance 2}
+  set groups {trunk 3 root 3 free_root 3 local_root 3 lead 0 arm 0 tap 1 leaf 1 balance 2}
   foreach inst [$block getInsts] {
     if {[regexp {^clock_([a-z_]+)_[0-9]+$} [$inst getName] -> kind] && [dict exists $groups $kind]} {
       gui::highlight_inst [$inst getName] [dict get $groups $kind]

@@ -39,3 +39,6 @@ route-09,route,0.009,0.000,0.059,101,0,5182783
 route-10,route,-0.492,,-0.024,101,0,5182783
 route-11,route,0.010,0.000,0.059,101,0,5182783
 route-12,route,-0.351,,0.091,0,0,5182783
+route-19,route,-4.761,,0.092,31,0,5182783
+route-20,route,-3.051,,0.086,359,0,5182783
+route-21,route,0.102,0.000,0.087,38,0,5182783
