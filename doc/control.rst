@@ -80,6 +80,8 @@ reset port straight through.
 Clock distribution
 ------------------
 
+Release 1.0's distribution is described first, and release 1.1's planned
+distribution, which replaces it above the registers, in the next section.
 ``core_clk`` enters on the east edge at the height of the trunk point, the
 middle of the centre band. A ``clkbuf_16`` 30 um inside the pin drives the
 trunk west to the root, another ``clkbuf_16`` 20 um east of the trunk point.
@@ -173,77 +175,104 @@ and hold, so it is not part of the flow.
 Planned distribution
 ~~~~~~~~~~~~~~~~~~~~
 
-``flow/cts_planned.tcl`` replaces the trees above the local trees by placed
-and routed inverter structure, built by ``flow/clock_distribution.tcl`` from
-queries on the placed design (``make final CLOCK_PLAN=express``, in a build
-folder of its own). Five ``clkinv_16`` carry the trunk from the pin to an
+Release 1.1 replaces the trees above the registers by placed and routed
+inverter structure. ``flow/cts_planned.tcl`` builds it with
+``flow/clock_distribution.tcl`` from queries on the placed design, and it is
+the flow's default (``CLOCK_PLAN=express``; ``CLOCK_PLAN=`` builds release
+1.0's trees). Three ``clkinv_16`` carry the trunk from the pin to an
 inverting root beside the gates, so that the gates' clock pins see an even
-count of inversions. A lead ``clkinv_16`` stands beside each gate (and beside
-the ungated branch's root buffer). Each gate's sinks are grouped by unit and
-then into clusters of at most 150 sinks within 400 um, with a tap at each
-cluster's centre: a ``clkinv_16`` that drives up to 24 sinks alone, or a
-``clkinv_4`` with a local tree from the tree builder below it. Repeaters
-stand where a driver's stage (400 um of wire and one ``clkinv_16`` input) is
-used up, with no more than three edges at a branch point, and a tap that
-would see the inverted clock becomes a buffer. Delay cells ahead of the early
-taps then balance the branches. The clock report's edge check confirms an
-even count at every sink and gate clock pin, and its negative test (``make
-clock_polarity_test``) fails the report on a layout with one repeater taken
-out.
+count of inversions. The root drives the 13 regional gates, the root buffer
+of the ungated branch and the word gates' branch. A lead ``clkinv_16`` stands
+beside each gate and each of the tx FIFO's word gates.
 
-Two shapes were compared at the tree step and at global route (cts-02): an
-express line per region of taps, and a spine up the centre region with ribs
-along the bands. The spine uses less wire and fewer tracks across the row
-cuts, but detours to the far corners and came out 0.28 ns later, so the
-express shape was routed.
+Each gate's sinks are grouped by unit and then into clusters of at most 100
+sinks within 300 um. A cluster of up to 24 sinks within 250 um gets a
+``clkinv_16`` tap of its own. A larger one gets a ``clkinv_8`` tap over
+``clkinv_8`` leaf inverters, each driving at most 20 sinks within 120 um, and
+a cluster that would need more than six leaves is halved. The taps of each
+gate are grouped by k-means into regions of about twelve, and one repeated
+line runs from the lead to each region's centre. Repeaters stand where a
+driver's stage (500 um of wire and one ``clkinv_16`` input) is used up, with
+no more than three edges at a branch point. Each edge takes the L, or the Z
+through a strip or band, that crosses the least macro area, because a
+straight L across an SRAM made the router detour and its stage ran 0.2 to
+0.5 ns slow (route-19). A tap that would see the wrong edge becomes a buffer
+of the same strength. The tree step estimates clock wires at 0.232 Ω/um and
+0.274 fF/um, the slow rules' figures for minimum width over the layer below,
+and balances the taps by one delay cell of the ``_2`` kind ahead of each
+early tap. The tree builder now makes only the line and APB clock trees.
 
-.. list-table:: core_clk at ss, no derate
+The large reset trees (200 pins and more, and the tree of ``core_rst_n``
+behind its port buffer) stay as placement built them, and their nets are
+kept from later repair. Without that, repair strung buffers into them against
+crosstalk, which no limit asks for, and recovery was missed by 4.8 ns in shift
+mode once routed (route-19). Trees rebuilt by the tree builder met recovery at
+the tree step, but more repair buffers and the port's chain left a 3.1 ns
+miss (route-20), and rebuilding the port's tree too, or planning the reset
+trees as the clock, overflowed global routing (cts-03).
+
+The clock report's edge check confirms an even count at every sink and gate
+clock pin, and its negative test (``make clock_polarity_test``) fails the
+report on a layout with one repeater taken out.
+
+.. list-table:: core_clk at ss on sign-off's parasitics, no derate
    :header-rows: 1
 
    * - layout
      - insertion
      - skew
      - sign-off
-   * - route-11, release 1.0 (tree builder), sign-off's SPEF
+   * - route-11, release 1.0 (tree builder)
      - 6.40 ns
      - 0.86 ns
      - SIGNOFF PASS (signoff-05)
-   * - route-14, express, sign-off's SPEF
+   * - route-14, express, ``clkinv_4`` taps over the tree builder's local trees
      - 5.02 ns
      - 0.69 ns
      - recovery missed by 2.84 ns, setup by 0.48 ns
-   * - route-15 and route-16, reset trees planned or rebuilt
+   * - route-15 to route-18, reset trees planned or rebuilt, regions of twelve taps
      - not routed
      - not routed
      - global routing overflowed
-   * - route-17 and route-18, express in regions of twelve taps, with and
-       without rebuilt reset trees
-     - not routed
-     - not routed
-     - global routing overflowed
+   * - route-19, leaf inverters, three trunk inverters, slow-rule estimates
+     - 4.68 ns
+     - 0.83 ns
+     - recovery missed by 4.76 ns
+   * - route-20, edges around the SRAMs, reset trees rebuilt, skew trim in the ECO step
+     - 4.70 ns
+     - 0.91 ns
+     - recovery missed by 3.05 ns, clock pin slew 152.6 ps at tt
+   * - route-21, release 1.1 candidate, reset trees kept from repair
+     - 4.31 ns
+     - 0.53 ns
+     - signoff-07
 
-The latest sink of route-14 on sign-off's parasitics shows where the budget
-over-runs: 1.20 ns from the pin to the root (0.6 ns planned), 0.47 ns in the
-gate, 2.63 ns from the gate to the tap with the balance cells (1.0 ns
-planned), and 0.71 ns in the local tree (1.2 ns planned). About forty taps a gate need a branch point every few
-hundred microns, and three ``clkinv_16`` inputs fill a stage, so the fan-out
-costs a stage at almost every branch point. The pin stays on the east edge,
-because a pin on the south or north edge at the root's x would reach the root
-only through the centre region and the centre band, about 1.2 mm, against
-1.26 mm now.
+At tt route-21 has 2.50 ns of insertion and 0.36 ns of skew, and at ff
+1.71 ns and 0.27 ns. Its latest sink at ss still over-runs the budget in two
+parts: 1.11 ns from the pin to the root (0.6 ns planned) and 2.64 ns from the
+ungated branch's root to its tap (1.0 ns planned), which is seven repeaters
+over 2.3 mm and a 0.50 ns balance cell. The leaves take 0.25 ns of the
+1.2 ns planned below the taps. Routed, the branches lie at 3.78 to 4.29 ns by
+tap, and the latest branch without a balance cell is at 4.23 ns, so the
+remaining 0.31 ns cannot come from balancing. About forty taps a gate still
+need a branch point every few hundred microns, and three ``clkinv_16``
+inputs fill a stage. The pin stays on the east edge, because a pin on the
+south or north edge at the root's x would reach the root only through the
+centre region and the centre band, about 1.2 mm, against 1.26 mm now.
 
-route-14 missed setup on the test-mode reset paths, which repair at placement
-had built as chains of up to 48 buffers from the reset muxes at the centre,
-and on core_clk paths by 0.48 ns. Planned reset trees (route-15), reset trees
-rebuilt from the centre of their pins (route-16) and fewer, longer lines
-(route-17) each took more tracks across the centre region than it has, and
-global routing stopped. So did route-18, which kept route-14's reset trees,
-so the distribution itself sits at the edge of what that region carries. The planned distribution is therefore not the
-default, and release 1.0's trees remain the signed-off layout.
+Two further steps were tried and are off by default. Register groups at
+placement (``REGISTER_GROUPS=1``, ``flow/register_clusters.tcl``) cut the
+taps from 1,106 to 788 and the tree step's latest sink from 3.91 to 3.64 ns,
+but put more registers beside the gates, where global routing then
+overflowed (cts-03). A skew trim on the ECO step's extraction
+(``CLOCK_TRIM=1``, ``flow/clock_trim.tcl``) replaced balance cells and
+repaired hold after them, but priced the new cells by their own delay only
+and raised skew from 0.83 to 0.91 ns (route-20).
 
 The regional gate enables launch from registers on the ungated branch,
-about 5.7 to 6.1 ns after the pin, and are captured at the gates' clock pins
-1.22 ns after the pin of the next edge, so they get about 5 ns. Each is a
+about 3.8 to 4.3 ns after the pin in release 1.1 (5.7 to 6.1 ns in release
+1.0), and are captured at the gates' clock pins 1.12 ns after the pin of the
+next edge, so they get about 6.5 ns. Each is a
 single register driving its gate by wire, and sign-off's slack check meets
 them. A shorter tree would give them its saving as margin.
 

@@ -388,9 +388,9 @@ Release 1.0 misses the specification's core_clk insertion and skew at ss.
 The first row is the fault in the clocking document that led to a new plan
 for the distribution. The next four are the findings C1 to C4 of the review
 of that plan, and the last two came from the release 1.0 layout. The planned
-distribution was built and routed (cts-02, route-14 to route-18) but did not
-close timing, so release 1.0's layout stays the signed-off one, and the last
-column says what each run showed.
+distribution was built and routed (cts-02, cts-03, route-14 to route-21).
+route-21 meets skew at every corner and signs off, and misses insertion at ss
+by 0.31 ns. The last column says what each run showed.
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +413,13 @@ column says what each run showed.
        budget of about 2.9 to 3.6 ns from the pin to a sink at the far
        corner, in place of the document's 4.3 ns with ideal repeaters
      - the budget regenerated from the Liberty and the kit's max rules
-       (3.89 ns, ``make clock_budget``). Routed (route-14) the distribution
-       reached 5.02 ns at ss on sign-off's parasitics: the gate-to-tap part
-       took 2.63 ns with the balance cells, because fan-out to about 40
-       taps a gate costs a stage at nearly every branch point
+       (3.89 ns, ``make clock_budget``). Routed, the distribution reached
+       5.02 ns at ss on sign-off's parasitics (route-14) and 4.31 ns with
+       leaf inverters, three trunk inverters and edges around the SRAMs
+       (route-21). There the trunk takes 1.11 ns (0.6 ns planned) and the
+       part from the ungated root to the latest tap 2.64 ns (1.0 ns planned),
+       because fan-out to about 40 taps a gate costs a stage at nearly every
+       branch point
    * - inversions across the gate. With inverters on the trunk and an
        inverting root, every gate's CLK pin would see the inverted clock. The
        latch is open while CLK is low, so it would open while core_clk is
@@ -428,10 +431,10 @@ column says what each run showed.
      - high
      - an even count of inversions from the pin to each gate's CLK pin, the
        root included, and from each GCLK to each sink, stated per segment
-     - the clock report's edge check: route-14 has no sink or gate clock pin
-       behind an odd count at any corner, and ``make clock_polarity_test``
-       fails the report with one repeater taken out. Sign-off's slack on the
-       gate enables was not run on a planned layout
+     - the clock report's edge check: route-14 and route-21 have no sink or
+       gate clock pin behind an odd count at any corner, and ``make
+       clock_polarity_test`` fails the report with one repeater taken out.
+       Sign-off's slack on route-21 meets the gate enables
    * - skew trim after the routed repair. The ECO step only upsizes for setup
        and has no hold repair. route-10's 28-cell trim there took setup from
        +0.009 to -0.492 ns and hold from +0.059 to -0.024 ns, and a trim at a
@@ -439,9 +442,11 @@ column says what each run showed.
      - high
      - trim by resizing tap inverters in the route step before the routed
        repair, or in the ECO step only with hold repair after it
-     - not built: no planned layout closed timing far enough to reach a
-       trim. The route step's own clock repair (before the routed timing
-       repair) leaves the planned cells alone
+     - a trim by tap resizing on the route step's global-route estimates made
+       the latest branch later in each of four rounds, and was dropped. A trim
+       in the ECO step on its extraction, with hold repair after it
+       (``CLOCK_TRIM=1``), raised ss skew from 0.83 to 0.91 ns (route-20), so
+       it is off. route-21 meets 0.6 ns without a trim (0.53 ns at ss)
    * - the clock rule (double width and double spacing, three tracks) on
        every planned net. 70 ribs would take 210 of about 414 met3 tracks at
        the bank 1 column cut, which already carries 818 nets, and 42 of 72
@@ -454,7 +459,10 @@ column says what each run showed.
        41 to 88 tracks across the row cuts (express) or 20 to 30 (spine).
        Global routing of the routed attempts still overflowed across the
        centre region in route-15 to route-18, with the reset trees rebuilt
-       and without
+       and without. route-19 and route-21 end global routing about as crowded
+       as release 1.0 (route-21: 6,353 tracks over 115% and 38 gcell edges
+       short, against 6,052 and 21), route-20 more so, and all three route
+       clean
    * - budget lines understated. The gate driving one ``clkinv_16`` takes
        0.47 ns, not 0.35. East-west runs are on met3, where 0.15 ns of slew
        needs a stage about every 415 um. The tree builder adds its own root
@@ -463,8 +471,11 @@ column says what each run showed.
      - the budget corrected (aim 3.6 ns), registers clustered per gate as the
        base case, and the sinks per tap set from a measured local tree
      - the per-stage table: local trees of 0.6 ns below 291 taps and none
-       below 214 that drive their sinks alone (route-14). Registers were
-       clustered only where the taps stand, not moved in placement
+       below 214 that drive their sinks alone (route-14); leaf inverters
+       instead of local trees take 0.25 ns (route-21). Register groups in
+       placement (``REGISTER_GROUPS=1``) cut the taps from 1,106 to 788 but
+       overflowed global routing beside the gates (cts-03), so the released
+       layout is not built on them, against the plan's base case
    * - route-11's global route dropped the clock rule from 228 nets to relieve
        congestion and planned them as default wires. Every one is a clock
        net, the trunk among them: 221 of the tree builder's 259 nets with a
@@ -475,13 +486,16 @@ column says what each run showed.
        may be a planned net
      - the route step counts them (``dropped_rules.rpt``). On release 1.0's
        layout at this commit 194 nets, 188 of them clock nets; on route-14 287,
-       all clock nets of the local trees, none of them a planned net. Routing
+       all clock nets of the local trees, none of them a planned net; on
+       route-21 none. Routing
        the ruled nets first by the router's priority setting changed nothing
        at global route (cts-02), so it was not kept
    * - the SRAM views that the layout and sign-off read replace the kit's
        0.04 ns transition limit on the address and mask pins by 0.5 ns. On
        route-11 the worst SRAM input slew is 0.423 ns at ss and 0.251 ns at
-       tt, and the worst address pin 0.390 ns at ss
+       tt, and the worst address pin 0.390 ns at ss. On route-21 the worst is
+       ``addr1[0]`` of ``u_jitter_buffer.g_bank[0].g_lane[2]``, at 0.406 ns at
+       ss and 0.244 ns at tt
      - medium
      - none in the layout, because no cell of the kit meets 0.04 ns at ss.
        The replacement is listed among the known weaknesses with each

@@ -728,6 +728,11 @@ On route-11, the layout of release 1.0, with the parasitics of signoff-05:
 is 12.6% of full load, and ``clock_report`` fails on core_clk at ss alone
 (insertion 6.40 ns and skew 0.86 ns), with the 13 regional gates within
 0.006 ns at every corner and the worst clock pin at 126.8 ps at tt. The
-run records *clocks-01* and *power-01* give the figures per corner. Since
+run records *clocks-01* and *power-01* give the figures per corner. On
+route-21, the layout of release 1.1, with the parasitics of signoff-07, the
+same checks pass but for ``clock_report`` at ss, where core_clk insertion is
+4.31 ns against 4.0 ns. Skew is 0.53 ns at ss, idle power 13.5% of full load,
+the worst clock pin 146.5 ps at tt, and no sink or gate clock pin is behind an
+odd count (run record *signoff-07*). Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there.
