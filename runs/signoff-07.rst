@@ -42,3 +42,12 @@ Own checks on sign-off's parasitics:
 
 ``make signoff`` therefore ended with an error from the clock report's listed
 miss, after ``SIGNOFF PASS``. The shift mode's figures equal func's.
+
+A clean clone at ac76f89 (06:22 to 07:29, ``make signoff`` from synthesis on)
+built the same layout: its ECO DEF is byte for byte the working build's, and
+its sign-off ended ``SIGNOFF PASS odusar: 28 passed`` with the same figures
+(the lock check is not applicable there, since the clone has no locked copy
+beside it). Its own checks and hand-off read-back gave the results above,
+again failing only on the clock report's listed miss at ss. ``.ci/run`` on a
+fresh clone of 7fdad04 with an empty ``HOME`` passed in 28.3 minutes, its
+slack run giving setup +0.10229 ns and hold +0.086965 ns.
