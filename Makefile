@@ -113,7 +113,7 @@ CLOCK_PLAN ?= express
 cts_script := $(if $(CLOCK_PLAN),flow/cts_planned.tcl)
 
 # REGISTER_GROUPS=1 holds each gate's registers in groups at placement, and
-# CLOCK_TRIM=1 trims the planned distribution's skew in the ECO step
+# CLOCK_TRIM=1 trims early branches of the planned distribution too in the ECO step, not only late ones
 REGISTER_GROUPS ?=
 place_script := $(if $(REGISTER_GROUPS),flow/place.tcl)
 CLOCK_TRIM ?=

@@ -71,8 +71,9 @@ set widest [lindex [lsort -real -decreasing -index 2 [lmap strip $strips {
 set clock_spine_x [expr {([lindex $widest 0] + [lindex $widest 1]) / 2.0}]
 set clock_spine_width [lindex $widest 2]
 set clock_bands [lmap band $bands {expr {([lindex $band 0] + [lindex $band 1]) / 2.0}}]
-puts [format "clock spine at x %.1f um in a strip %.1f um wide, bands at y %s um" $clock_spine_x $clock_spine_width \
-  [join [lmap band $clock_bands {format %.1f $band}] {, }]]
+puts [format "clock spine at x %.1f um in a strip %.1f um wide, bands at y %s um, strips at x %s um" $clock_spine_x \
+  $clock_spine_width [join [lmap band $clock_bands {format %.1f $band}] {, }] \
+  [join [lmap strip $strips {format %.1f-%.1f {*}$strip}] {, }]]
 
 # A point moved out of any macro's halo to the nearest free edge, and into the core
 proc clear_point {point} {
@@ -325,7 +326,64 @@ proc plan_express {origin taps} {
     set centres $moved
     set count [llength $centres]
   }
-  return [lmap group $members centre $centres {plan_node node $centre $group}]
+  return [lmap group $members centre $centres {plan_node node [region_hub $origin $group $centre] $group}]
+}
+
+# A region's branch point: of the centre, the taps' points and a grid over the
+# taps' extent, the point whose latest tap is reached soonest from the source,
+# with a little weight on the wire to the taps. At the centre, a region's taps
+# nearer the source were reached out and back (route-21: a tap 0.73 mm from its
+# gate over about 3 mm, and the packetizer gate's latest tap 1.82 mm from it
+# over 2.6 mm)
+proc edge_cost {from to} {
+  edge_path $from $to
+  return $::edge_costs([list $from $to])
+}
+
+proc region_hub {origin taps centre} {
+  set extras [lmap tap $taps {
+    expr {[dict exists $::leaf_taps [[dict get $::plan($tap) inst] getName]] ? $::clock_hub_leaf_length : 0.0}
+  }]
+  return [hub_point $origin [lmap tap $taps {subtree_point $tap}] $centre $extras]
+}
+
+# EXTRAS: what each point's own cells cost after it, as a length of wire
+proc hub_point {origin points centre {extras {}}} {
+  if {[llength $extras] == 0} {
+    set extras [lrepeat [llength $points] 0.0]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set candidates [concat [list $centre] $points]
+  set steps $::clock_hub_grid
+  for {set i 0} {$i <= $steps} {incr i} {
+    for {set j 0} {$j <= $steps} {incr j} {
+      lappend candidates [list [expr {$x0 + ($x1 - $x0) * $i / double($steps)}] [expr {$y0 + ($y1 - $y0) * $j / double($steps)}]]
+    }
+  }
+  set best ""
+  set best_cost 0.0
+  foreach candidate $candidates {
+    set hub [clear_point $candidate]
+    set lead [edge_cost $origin $hub]
+    set latest 0.0
+    set wire 0.0
+    foreach point $points extra $extras {
+      set cost [edge_cost $hub $point]
+      set latest [expr {max($latest, $lead + $cost + $extra)}]
+      set wire [expr {$wire + $cost}]
+    }
+    set cost [expr {$latest + $::clock_hub_wire_weight * $wire / [llength $points]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $hub
+      set best_cost $cost
+    }
+  }
+  return $best
 }
 
 # Spines and ribs: a spine up and down the centre region with a branch point at
@@ -500,6 +558,7 @@ proc edge_path {from to} {
     }
   }
   set ::edge_paths($key) $best
+  set ::edge_costs($key) $best_cost
   return $best
 }
 
@@ -556,8 +615,21 @@ proc realize {id from net parity budget} {
     set left [expr {$budget - $stages}]
   }
   # A tap that would see the inverted clock becomes a buffer of the same strength. A tap
-  # over leaf inverters must put out the inverted clock
+  # over leaf inverters must put out the inverted clock. A tap over gates, and a tap
+  # without leaves below a gate, gets one more repeater on its edge instead: a
+  # clkbuf_16 takes 0.15 to 0.2 ns more than an inverter, and those branches were
+  # the latest (route-21, and the tree step after it). The ungated branch keeps its
+  # buffers, since its cells run at idle too
   set leaves [expr {$kind eq "tap" && [dict exists $::leaf_taps [[dict get $::plan($id) inst] getName]]}]
+  if {$kind eq "tap" && ($parity + [llength $shares] + 1 + $leaves) % 2 == 1 &&
+      ([drives_gate [dict get $::plan($id) inst]] || (!$leaves && $::branch_gated))} {
+    set count [expr {[llength $shares] + 1}]
+    set first [expr {$stages > 0.0 ? min($budget / $stages, 1.0 / $count) : 0.0}]
+    set shares {}
+    for {set k 0} {$k < $count} {incr k} {
+      lappend shares [expr {$first + $k * (1.0 - $first) / $count}]
+    }
+  }
   if {$kind eq "tap" && ($parity + [llength $shares] + 1 + $leaves) % 2 == 1} {
     dict set ::plan($id) inst [replace_cell [dict get $::plan($id) inst] [dict get $::tap_buffers \
       [[[dict get $::plan($id) inst] getMaster] getName]]]
@@ -642,6 +714,7 @@ proc cluster_taps {cluster} {
 # taps took two clkbuf_16 levels, 0.7 ns (route-14), so leaf inverters replace them
 proc build_distribution {source_iterm structure} {
   set net [$source_iterm getNet]
+  set ::branch_gated [string match *__sdlclkp_* [[[$source_iterm getInst] getMaster] getName]]
   set origin [iterm_point $source_iterm]
   set taps {}
   set sizes {}

@@ -5,18 +5,19 @@
 # a stage that each further clkinv_16 input takes and the least share of a
 # stage worth passing on below a branch point, taps of at most this many sinks within
 # this half-perimeter with leaf inverters over groups of at most clock_leaf_sinks,
-# and the double rule on nets of this length and more
+# and the double rule on nets of this length and more. Stages of 600 um took the
+# tree step's latest word-gate branch from 3.81 to 3.59 ns against 500 um (cts-04)
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_structure express
-set clock_stage_met3 500.0
+set clock_stage_met3 600.0
 set clock_pin_stage 0.35
 set clock_least_share 0.15
 set clock_tap_inverter sky130_fd_sc_hd__clkinv_8
 set clock_leaf_inverter sky130_fd_sc_hd__clkinv_8
 set tap_buffers {
   sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
 }
 set clock_direct_sinks 24
@@ -24,6 +25,16 @@ set clock_direct_extent 250.0
 set clock_tap_pin_stage 0.19
 set clock_trunk_stage 480.0
 set clock_region_taps 12
+# A region's branch point is sought on a grid of this many steps over its taps' extent,
+# and its cost counts the mean wire to its taps at this weight. The word gates'
+# branches, small and dense, take regions of clock_local_region_taps and a weight
+# of their own
+set clock_hub_grid 6
+set clock_hub_wire_weight 0.0
+set clock_local_region_taps 6
+set clock_local_hub_wire_weight 0.25
+# A tap over leaf inverters counts as this much more wire, its leaf stage
+set clock_hub_leaf_length 300.0
 set clock_tap_sinks 100
 set clock_tap_min_sinks 24
 set clock_tap_extent 300.0
@@ -34,9 +45,11 @@ set clock_ruled_length 1e6
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 
 # Clock wires are estimated with the slow extraction rules at minimum width over the
-# layer below (kohm/um, pF/um), because the platform's figures are 1.3 to 1.9 times low
+# layer below (kohm/um, pF/um), on the layers that carry the clock nets' estimates,
+# because the platform's figures are 1.3 to 1.9 times low
 set clock_wire_resistance 2.32e-4
 set clock_wire_capacitance 2.74e-4
+set clock_estimate_layers {met3 met4}
 
 # Reset trees of at least this many pins are kept from repair after placement
 set reset_tree_least 200

@@ -1,15 +1,22 @@
 # core_clk skew trim on extracted wires, for the ECO step. Each tap's balance
 # cells are taken out or replaced so that its branch arrives with the latest
-# branch that has none. The tree step balanced on placement estimates, and
+# branch that has none (with trim_late_only, only for the branches after it).
+# The tree step balanced on placement estimates, and
 # routed branches came out 0.3 to 0.8 ns later than planned, unevenly (route-19)
 
 set trim_cells {
   sky130_fd_sc_hd__clkbuf_2 0.33
   sky130_fd_sc_hd__clkdlybuf4s15_2 0.51
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.58
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.65
   sky130_fd_sc_hd__clkdlybuf4s50_2 1.05
 }
 set trim_tolerance 0.06
+
+# Late only: only branches that arrive after the latest branch without balance
+# cells are edited, so that no branch comes later and none earlier than it was
+set trim_late_only 0
+set trim_late_tolerance 0.02
 
 proc trim_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -51,7 +58,10 @@ proc trim_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# The cells, from none to two, whose delays sum nearest to the need
+# The cells, from none to two, whose delays sum nearest to the need; in the late-only
+# trim, the largest sum that does not pass the need, since a branch left after the
+# latest branch without balance cells sets the insertion, while one left early of
+# it only adds to a skew that has room
 proc trim_choice {need} {
   set options [list [list {} 0.0]]
   dict for {master delay} $::trim_cells {
@@ -63,6 +73,12 @@ proc trim_choice {need} {
   set best ""
   foreach option $options {
     set error [expr {abs($need - [lindex $option 1])}]
+    if {$::trim_late_only} {
+      if {[lindex $option 1] > $need + 0.01} {
+        continue
+      }
+      set error [expr {$need - [lindex $option 1]}]
+    }
     if {$best eq "" || $error < $best_error} {
       set best $option
       set best_error $error
@@ -129,8 +145,18 @@ proc trim_clock_branches {} {
   foreach branch $branches {
     lassign $branch tap ahead mean added
     set need [expr {$target - ($mean - $added)}]
-    if {abs($target - $mean) <= $::trim_tolerance} {
+    set tolerance [expr {$::trim_late_only ? $::trim_late_tolerance : $::trim_tolerance}]
+    if {abs($target - $mean) <= $tolerance || ($::trim_late_only && $mean <= $target)} {
       continue
+    }
+    # The cells in place may run slower or faster than their kind on average,
+    # from their load and input slew: the need is scaled by that ratio
+    set table 0.0
+    foreach cell $ahead {
+      set table [expr {$table + [dict get $::trim_cells [[$cell getMaster] getName]]}]
+    }
+    if {$table > 0.0 && $added > 0.0} {
+      set need [expr {$need * $table / $added}]
     }
     set choice [trim_choice $need]
     if {$choice eq [lmap cell $ahead {[$cell getMaster] getName}]} {
@@ -176,6 +202,7 @@ proc trim_clock_branches {} {
   }
   set_dont_touch [get_cells [concat [lmap branch $branches {[lindex $branch 0] getName}] \
     [lmap cell $touched {expr {[string match clock_balance_* [$cell getName]] ? [$cell getName] : [continue]}}]]]
+  set ::trim_edited $edited
   puts [format "clock trim: %d branches %.3f to %.3f ns, target %.3f ns, %d edited" \
     [llength $branches] $early $late $target $edited]
   return [lsort -unique $touched]

@@ -18,7 +18,12 @@ foreach lib $fast_libs {
 }
 read_sdc $::env(ODUSAR_SDC)
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+# The clock layers' figures at the slow rules. The estimate of a clock net follows
+# the clock layers' set_layer_rc and leaves a set_wire_rc with values aside: so set
+# in route-21's tree step, the figures stayed the platform's
+foreach layer $clock_estimate_layers {
+  set_layer_rc -layer $layer -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -112,6 +117,46 @@ set pin_point [list [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox
   [expr {([[$clock_port getBBox] yMin] + [[$clock_port getBBox] yMax]) / 2.0 / $dbu}]]
 set um_x [expr {double($trunk_x) / $dbu}]
 set um_y [expr {double($trunk_y) / $dbu}]
+
+# The word gates stand where their registers are reached soonest from the root,
+# in an array of two columns at the mean of their points, each with room for its
+# lead beside it. Placed beside their enable logic at the north-west corner, they
+# sent their clock 0.5 mm north of their registers and back (route-21); moved one
+# by one to the same point, legalisation scattered them and their leads over 150 um
+set hubs {}
+foreach gate $local_gates {
+  set points [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? [continue] : [iterm_point $iterm]}
+  }]
+  if {[llength $points] > 0} {
+    lappend hubs [hub_point [list [expr {$um_x - 20}] $um_y] $points [mean_point $points]]
+  }
+}
+set moved_gates 0
+if {[llength $hubs] > 0} {
+  lassign [clear_point [mean_point $hubs]] hub_x hub_y
+  set lead_width [[$db findMaster $clock_inverter] getWidth]
+  set pitch_x [expr {$gate_width + $lead_width + 4 * $site_pitch}]
+  set word_rows [expr {int(ceil([llength $local_gates] / double($columns)))}]
+  set x0 [expr {[to_dbu $hub_x] - $columns * $pitch_x / 2}]
+  set x0 [expr {$x0 - ($x0 - [$core xMin]) % $site_pitch}]
+  set y0 [expr {[to_dbu $hub_y] - $word_rows / 2 * $row_pitch}]
+  set y0 [expr {$y0 - ($y0 - [$core yMin]) % $row_pitch}]
+  foreach gate $local_gates {
+    set x [expr {$x0 + ($moved_gates % $columns) * $pitch_x}]
+    set y [expr {$y0 + ($moved_gates / $columns) * $row_pitch}]
+    $gate setOrient [expr {(($y - [$core yMin]) / $row_pitch) % 2 ? "MX" : "R0"}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+  }
+  puts [format "word gates: %d in an array at %.1f %.1f um" $moved_gates $hub_x $hub_y]
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+detailed_placement
+foreach gate $local_gates {
+  $gate setPlacementStatus FIRM
+}
 set free_loads {}
 set local_loads {}
 foreach iterm [$clock_net getITerms] {
@@ -155,7 +200,13 @@ puts "distribution: $structure"
 set branch_sources [concat [lmap gate $gates {$gate findITerm GCLK}] [list [output_of $free_root] [output_of $local_root]] \
   [lmap gate $local_gates {$gate findITerm GCLK}]]
 foreach source $branch_sources {
+  set saved [list $clock_region_taps $clock_hub_wire_weight]
+  if {[lsearch -exact $local_gates [$source getInst]] >= 0} {
+    set clock_region_taps $clock_local_region_taps
+    set clock_hub_wire_weight $clock_local_hub_wire_weight
+  }
   build_distribution $source $structure
+  lassign $saved clock_region_taps clock_hub_wire_weight
 }
 
 # Reset trees of 200 pins and more, and the core reset port's net behind its port
@@ -185,6 +236,10 @@ puts "reset trees: [llength $reset_sources], [llength $reset_tree_nets] nets"
 # The word gates' branch takes the root's net directly; its root buffer only
 # served to find the branch's sinks
 remove_ahead $local_root
+
+# The ungated branch's lead takes the root's net directly too: its root buffer
+# added 0.31 ns to a branch that the balance then had to wait for (route-21)
+remove_ahead $free_root
 
 puts "planned cells: [llength $planned_cells]"
 set_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
@@ -275,6 +330,7 @@ proc by_delay {cells} {
   return [lsort -real -decreasing -index 1 $pairs]
 }
 set balance_tolerance 0.08
+set balance_over 0.02
 set db [ord::get_db]
 set target [tcl::mathfunc::max {*}[lmap pins $branch_pins {mean_latency $pins}]]
 set branch_cells [lrepeat [llength $branch_roots] {}]
@@ -337,14 +393,15 @@ for {set round 0} {$round < 24} {incr round} {
     }
 
     # Early: the cell that comes nearest the target without passing it by
-    # more than the tolerance
+    # more than balance_over, because a branch balanced past the target had
+    # been the latest once routed (route-21, and the first layout after it)
     if {$short < $balance_tolerance} {
       continue
     }
     set cell ""
     foreach pair [by_delay $delay_cells] {
       lassign $pair master delay
-      if {$delay <= $short + $balance_tolerance} {
+      if {$delay <= $short + $balance_over} {
         set cell $master
         break
       }

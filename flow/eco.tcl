@@ -41,7 +41,11 @@ set eco_slew 0.3
 # typical view only
 set eco_setup_margin 0.1
 set eco_endpoints 100
-set eco_hold_margin 0.05
+# Hold repair after the clock trim mends misses only: with any margin at or above
+# zero the repair also pads every endpoint that meets hold narrowly, and at 0.05 ns
+# it added 989 buffers to a layout where no endpoint missed (the first layout
+# after route-21)
+set eco_hold_margin -0.0005
 set clock_pin_slew_aim 0.215
 
 # The wires are extracted by OpenROAD from a DEF, as sign-off extracts them. The
@@ -135,16 +139,28 @@ proc eco_close {touched name} {
   detailed_route -output_drc $::report_dir/eco_drc_$name.rpt -verbose 1
 }
 
-# On request (CLOCK_TRIM=1), with the planned core_clk distribution: the skew trim
-# on extracted wires, twice, then hold repair on the trimmed clock before any setup
-# repair. On route-20 it took skew at ss from 0.83 to 0.91 ns, so it is off by default
-if {[info exists ::env(ODUSAR_CLOCK_TRIM)] && $::env(ODUSAR_CLOCK_TRIM) && [llength [get_cells -quiet clock_tap_*]] > 0} {
+# With the planned core_clk distribution: the trim of the balance cells on extracted
+# wires, twice, then hold repair on the trimmed clock before any setup repair. By
+# default only the branches that arrive after the latest branch without balance
+# cells are trimmed, because the balance cells' delays grow once routed and such a
+# branch was the latest sink (route-21 and the first layouts after it). The whole
+# trim (CLOCK_TRIM=1), early branches too, took skew at ss from 0.83 to 0.91 ns on
+# route-20, so it stays an option
+if {[llength [get_cells -quiet clock_tap_*]] > 0} {
   source [file dirname $eco_script]/clock_trim.tcl
+  set trim_late_only [expr {!([info exists ::env(ODUSAR_CLOCK_TRIM)] && $::env(ODUSAR_CLOCK_TRIM))}]
+  set trimmed 0
   for {set trim 1} {$trim <= 2} {incr trim} {
     extract
     eco_open
     eco_close [trim_clock_branches] trim_$trim
+    incr trimmed $trim_edited
+    if {$trim_edited == 0} {
+      break
+    }
   }
+}
+if {[llength [get_cells -quiet clock_tap_*]] > 0 && $trimmed > 0} {
   extract 1
   set masters {}
   foreach inst [$block getInsts] {
