@@ -98,6 +98,26 @@ proc weak_cells {} {
   return $cells
 }
 
+# The cells' masters, and the cells that are new or of another master since
+proc master_snapshot {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc changed_cells {masters} {
+  set touched {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend touched $inst
+    }
+  }
+  return $touched
+}
+
 # Only the changed cells may move
 proc eco_open {} {
   remove_fillers
@@ -162,19 +182,10 @@ if {[llength [get_cells -quiet clock_tap_*]] > 0} {
 }
 if {[llength [get_cells -quiet clock_tap_*]] > 0 && $trimmed > 0} {
   extract 1
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  set masters [master_snapshot]
   eco_open
   repair_timing -hold -hold_margin $eco_hold_margin
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend touched $inst
-    }
-  }
+  set touched [changed_cells $masters]
   puts "eco hold repair: [llength $touched] cells new or resized"
   eco_close $touched hold
 }
@@ -238,6 +249,17 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   eco_close $touched $round
 }
+
+# Slew and capacitance at both corners once more, because the upsizing can load a
+# weak driver past its limits (route-25: a buf_16 behind a nor4b_1 put 19.25 fF on
+# its output against 18.32 fF, and 1.503 ns of slew against 1.486 ns)
+extract 1
+set masters [master_snapshot]
+eco_open
+repair_design
+set touched [changed_cells $masters]
+puts "eco electrical repair: [llength $touched] cells new or resized"
+eco_close $touched electrical
 
 # Fill where cells moved, supplies, and a clean route
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
