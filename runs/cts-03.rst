@@ -187,3 +187,7 @@ jitter buffer around its SRAMs, and the small units on the ungated branch.
 
 Not run on these attempts: routing, sign-off and the clock report on
 extracted wires, except for W (route-19).
+
+Correction, from cts-04: the clock wire figures named above were set by
+``set_wire_rc -clock``, which the placement estimate leaves aside, so the tree
+steps of this record estimated clock wires with the platform's figures.

@@ -69,3 +69,7 @@ Repair after placement added the others, most of them against crosstalk on
 nets ahead of reset pins, which no limit asks for.
 
 Not run: the rest of sign-off and the other own checks.
+
+Correction, from cts-04: the clock wire figures named above were set by
+``set_wire_rc -clock``, which the placement estimate leaves aside, so the tree
+steps of this record estimated clock wires with the platform's figures.

@@ -42,3 +42,7 @@ route-12,route,-0.351,,0.091,0,0,5182783
 route-19,route,-4.761,,0.092,31,0,5182783
 route-20,route,-3.051,,0.086,359,0,5182783
 route-21,route,0.102,0.000,0.087,38,0,5182783
+route-22,route,0.107,,0.088,467,0,5182783
+route-23,route,0.124,,0.093,482,0,5182783
+route-24,route,0.108,,0.016,475,0,5182783
+route-25,route,0.132,0.000,0.011,475,0,5182783
