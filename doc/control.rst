@@ -181,26 +181,51 @@ inverter structure. ``flow/cts_planned.tcl`` builds it with
 the flow's default (``CLOCK_PLAN=express``; ``CLOCK_PLAN=`` builds release
 1.0's trees). Three ``clkinv_16`` carry the trunk from the pin to an
 inverting root beside the gates, so that the gates' clock pins see an even
-count of inversions. The root drives the 13 regional gates, the root buffer
-of the ungated branch and the word gates' branch. A lead ``clkinv_16`` stands
-beside each gate and each of the tx FIFO's word gates.
+count of inversions; one inverter alone drove the 1.3 mm at 0.43 ns of slew
+and broke the gates' clock pin slew at tt (route-22). The root drives the 13
+regional gates and the leads of the ungated branch and of the word gates'
+branch. Since route-22 the ungated branch has no ``clkbuf_16`` root of its
+own, which had cost it 0.31 ns. A lead ``clkinv_16`` stands beside each gate.
+The tx FIFO's 16 word gates stand in an array of two columns at the point
+from which their registers are reached soonest from the root; beside their
+enable logic at the north-west corner they had sent their clock 0.5 mm north
+of their registers and back (route-21).
 
 Each gate's sinks are grouped by unit and then into clusters of at most 100
 sinks within 300 um. A cluster of up to 24 sinks within 250 um gets a
 ``clkinv_16`` tap of its own. A larger one gets a ``clkinv_8`` tap over
 ``clkinv_8`` leaf inverters, each driving at most 20 sinks within 120 um, and
 a cluster that would need more than six leaves is halved. The taps of each
-gate are grouped by k-means into regions of about twelve, and one repeated
-line runs from the lead to each region's centre. Repeaters stand where a
-driver's stage (500 um of wire and one ``clkinv_16`` input) is used up, with
-no more than three edges at a branch point. Each edge takes the L, or the Z
-through a strip or band, that crosses the least macro area, because a
-straight L across an SRAM made the router detour and its stage ran 0.2 to
+gate are grouped by k-means into regions of about twelve (six for the word
+gates), and one repeated line runs from the lead to each region's branch
+point. That point is the one, of the region's centre, its taps and a grid
+over their extent, from which the region's latest tap is reached soonest; at
+the centre, taps nearer the gate were reached out and back. Repeaters stand
+where a driver's stage (600 um of wire and one ``clkinv_16`` input) is used
+up, with no more than three edges at a branch point. Each edge takes the L,
+or the Z through a strip or band, that crosses the least macro area, because
+a straight L across an SRAM made the router detour and its stage ran 0.2 to
 0.5 ns slow (route-19). A tap that would see the wrong edge becomes a buffer
-of the same strength. The tree step estimates clock wires at 0.232 Ω/um and
-0.274 fF/um, the slow rules' figures for minimum width over the layer below,
-and balances the taps by one delay cell of the ``_2`` kind ahead of each
-early tap. The tree builder now makes only the line and APB clock trees.
+(``clkbuf_16`` for the ``clkinv_8`` taps); below a gate, a tap without
+leaves and the local root's tap get one more repeater on their edge instead,
+since a buffer costs 0.15 to 0.2 ns more than an inverter. The tree step
+estimates clock wires at 0.232 Ω/um and 0.274 fF/um, the slow rules' figures
+for minimum width over the layer below, set on met3 and met4 by
+``set_layer_rc``. Before route-22 the flow set them by ``set_wire_rc``, which
+the estimate leaves aside, so the tree steps of route-19 to route-21 used the
+platform's figures (cts-04). It balances the taps by delay cells of the
+``_2`` kind ahead of each early tap, never more than 0.02 ns past the
+latest branch. The tree builder now makes only the line and APB clock
+trees.
+
+The balance cells run slower once routed than the tree step measures them,
+so a balanced branch had been the latest sink (route-21, route-23). The ECO
+step therefore trims, on its own extraction, the balance cells of every
+branch that arrives more than 0.02 ns after the latest branch without any:
+each takes the largest set of one or two delay cells that does not pass what
+it needs, priced by the cells in place (``flow/clock_trim.tcl``). Hold is
+repaired after the trim, for misses only. The whole trim of early branches
+too (``CLOCK_TRIM=1``) stays an option; on route-20 it raised skew.
 
 The large reset trees (200 pins and more, and the tree of ``core_rst_n``
 behind its port buffer) stay as placement built them, and their nets are
@@ -242,37 +267,59 @@ report on a layout with one repeater taken out.
      - 4.70 ns
      - 0.91 ns
      - recovery missed by 3.05 ns, clock pin slew 152.6 ps at tt
-   * - route-21, release 1.1 candidate, reset trees kept from repair
+   * - route-21, release 1.1, reset trees kept from repair
      - 4.31 ns
      - 0.53 ns
      - signoff-07
+   * - route-22, branch points at the latest tap, one trunk inverter
+     - 4.05 ns (ECO's extraction)
+     - 0.57 ns
+     - not signed off; gates' clock pins 165 ps at tt
+   * - route-23, three trunk inverters, estimates by layer
+     - 4.08 ns (ECO's extraction)
+     - 0.53 ns
+     - not signed off; a routed balance cell set the latest sink
+   * - route-25, 600 um stages, late balance cells trimmed in the ECO step
+     - 3.94 ns (ECO's extraction)
+     - 0.51 ns
+     - electrical failed at one ``nor4b_1`` (signoff-08)
+   * - route-26, release 1.2, a slew and capacitance repair in the ECO step
+     - 3.93 ns
+     - 0.49 ns
+     - signoff-09
 
-At tt route-21 has 2.50 ns of insertion and 0.36 ns of skew, and at ff
-1.71 ns and 0.27 ns. Its latest sink at ss still over-runs the budget in two
-parts: 1.11 ns from the pin to the root (0.6 ns planned) and 2.64 ns from the
-ungated branch's root to its tap (1.0 ns planned), which is seven repeaters
-over 2.3 mm and a 0.50 ns balance cell. The leaves take 0.25 ns of the
-1.2 ns planned below the taps. Routed, the branches lie at 3.78 to 4.29 ns by
-tap, and the latest branch without a balance cell is at 4.23 ns, so the
-remaining 0.31 ns cannot come from balancing. About forty taps a gate still
-need a branch point every few hundred microns, and three ``clkinv_16``
-inputs fill a stage. The pin stays on the east edge, because a pin on the
-south or north edge at the root's x would reach the root only through the
-centre region and the centre band, about 1.2 mm, against 1.26 mm now.
+At tt route-26 has 2.26 ns of insertion and 0.32 ns of skew, and at ff
+1.55 ns and 0.24 ns. Its latest sink at ss, a tx FIFO register behind word
+gate 13 and a 0.52 ns balance cell that the trim left within its tolerance,
+at 3.93 ns, still over-runs three parts of the budget: 1.12 ns from
+the pin to the root (0.6 ns planned), 0.90 ns from the root to the word gate
+(0.25 ns planned) and 1.40 ns from the gate to the tap (1.0 ns planned),
+while its tap drives it directly, well inside the 1.2 ns planned below the
+taps; only the sum meets it.
+route-21's latest sink had taken 2.64 ns from the ungated branch's root to
+its tap, over 2.3 mm and a 0.50 ns balance cell. Three changes brought the
+branches in: branch points placed for the latest tap rather than at a
+region's centre, the word gates at their registers, and inverters in place of
+buffers below the gates (cts-04). The estimates by layer let the tree step
+balance on figures within 0.1 to 0.17 ns of the routed ones, and the trim of
+late balance cells takes what is left. The pin stays on the east edge,
+because a pin on the south or north edge at the root's x would reach the root
+only through the centre region and the centre band, about 1.2 mm, against
+1.26 mm now.
 
 Two further steps were tried and are off by default. Register groups at
 placement (``REGISTER_GROUPS=1``, ``flow/register_clusters.tcl``) cut the
 taps from 1,106 to 788 and the tree step's latest sink from 3.91 to 3.64 ns,
 but put more registers beside the gates, where global routing then
-overflowed (cts-03). A skew trim on the ECO step's extraction
-(``CLOCK_TRIM=1``, ``flow/clock_trim.tcl``) replaced balance cells and
-repaired hold after them, but priced the new cells by their own delay only
-and raised skew from 0.83 to 0.91 ns (route-20).
+overflowed (cts-03). The whole skew trim on the ECO step's extraction, early branches too
+(``CLOCK_TRIM=1``, ``flow/clock_trim.tcl``), replaced balance cells and
+repaired hold after them, but priced the new cells by their kind's mean delay
+only and raised skew from 0.83 to 0.91 ns (route-20).
 
 The regional gate enables launch from registers on the ungated branch,
-about 3.8 to 4.3 ns after the pin in release 1.1 (5.7 to 6.1 ns in release
-1.0), and are captured at the gates' clock pins 1.12 ns after the pin of the
-next edge, so they get about 6.5 ns. Each is a
+about 3.4 to 3.9 ns after the pin in release 1.2 (3.8 to 4.3 ns in release
+1.1, 5.7 to 6.1 ns in release 1.0), and are captured at the gates' clock pins
+about 1.15 ns after the pin of the next edge, so they get about 7 ns. Each is a
 single register driving its gate by wire, and sign-off's slack check meets
 them. A shorter tree would give them its saving as margin.
 

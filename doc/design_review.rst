@@ -388,9 +388,10 @@ Release 1.0 misses the specification's core_clk insertion and skew at ss.
 The first row is the fault in the clocking document that led to a new plan
 for the distribution. The next four are the findings C1 to C4 of the review
 of that plan, and the last two came from the release 1.0 layout. The planned
-distribution was built and routed (cts-02, cts-03, route-14 to route-21).
-route-21 meets skew at every corner and signs off, and misses insertion at ss
-by 0.31 ns. The last column says what each run showed.
+distribution was built and routed (cts-02 to cts-04, route-14 to route-26).
+route-21 (release 1.1) met skew at every corner and signed off, and missed
+insertion at ss by 0.31 ns; route-26 (release 1.2) meets both at every corner
+and signs off. The last column says what each run showed.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +420,12 @@ by 0.31 ns. The last column says what each run showed.
        (route-21). There the trunk takes 1.11 ns (0.6 ns planned) and the
        part from the ungated root to the latest tap 2.64 ns (1.0 ns planned),
        because fan-out to about 40 taps a gate costs a stage at nearly every
-       branch point
+       branch point. route-26 reaches 3.93 ns at ss (2.26 at tt,
+       1.55 at ff) with branch points placed for each region's latest tap,
+       the word gates at their registers and inverters in place of buffers
+       below the gates (cts-04); on its latest sink the trunk still takes
+       1.12 ns, the line to a word gate 0.90 ns and the gate-to-tap part
+       1.40 ns, so the parts are not met one by one
    * - inversions across the gate. With inverters on the trunk and an
        inverting root, every gate's CLK pin would see the inverted clock. The
        latch is open while CLK is low, so it would open while core_clk is
@@ -431,10 +437,10 @@ by 0.31 ns. The last column says what each run showed.
      - high
      - an even count of inversions from the pin to each gate's CLK pin, the
        root included, and from each GCLK to each sink, stated per segment
-     - the clock report's edge check: route-14 and route-21 have no sink or
-       gate clock pin behind an odd count at any corner, and ``make
+     - the clock report's edge check: route-14, route-21 and route-26 have no
+       sink or gate clock pin behind an odd count at any corner, and ``make
        clock_polarity_test`` fails the report with one repeater taken out.
-       Sign-off's slack on route-21 meets the gate enables
+       Sign-off's slack on route-21 and route-26 meets the gate enables
    * - skew trim after the routed repair. The ECO step only upsizes for setup
        and has no hold repair. route-10's 28-cell trim there took setup from
        +0.009 to -0.492 ns and hold from +0.059 to -0.024 ns, and a trim at a
@@ -446,7 +452,13 @@ by 0.31 ns. The last column says what each run showed.
        the latest branch later in each of four rounds, and was dropped. A trim
        in the ECO step on its extraction, with hold repair after it
        (``CLOCK_TRIM=1``), raised ss skew from 0.83 to 0.91 ns (route-20), so
-       it is off. route-21 meets 0.6 ns without a trim (0.53 ns at ss)
+       it is off. route-21 met 0.6 ns without a trim (0.53 ns at ss). Since
+       route-25 the ECO step trims only the branches that arrive after the
+       latest branch without balance cells, each to the largest set of delay
+       cells that does not pass its need, and repairs hold after it for
+       misses only: on route-26 it edited 47 and then 2 branches, took the
+       latest at ss from about 4.02 to 3.94 ns on its extraction, and hold
+       repair found no miss. Sign-off's hold on route-26 is +0.011 ns
    * - the clock rule (double width and double spacing, three tracks) on
        every planned net. 70 ribs would take 210 of about 414 met3 tracks at
        the bank 1 column cut, which already carries 818 nets, and 42 of 72
@@ -462,7 +474,8 @@ by 0.31 ns. The last column says what each run showed.
        and without. route-19 and route-21 end global routing about as crowded
        as release 1.0 (route-21: 6,353 tracks over 115% and 38 gcell edges
        short, against 6,052 and 21), route-20 more so, and all three route
-       clean
+       clean. route-26 starts more crowded (9,097 tracks and 475 edges) and
+       routes clean too; no net's rule was dropped
    * - budget lines understated. The gate driving one ``clkinv_16`` takes
        0.47 ns, not 0.35. East-west runs are on met3, where 0.15 ns of slew
        needs a stage about every 415 um. The tree builder adds its own root
@@ -472,7 +485,8 @@ by 0.31 ns. The last column says what each run showed.
        base case, and the sinks per tap set from a measured local tree
      - the per-stage table: local trees of 0.6 ns below 291 taps and none
        below 214 that drive their sinks alone (route-14); leaf inverters
-       instead of local trees take 0.25 ns (route-21). Register groups in
+       instead of local trees take 0.25 ns (route-21) and 0.00 to 0.23 ns
+       (route-26). Register groups in
        placement (``REGISTER_GROUPS=1``) cut the taps from 1,106 to 788 but
        overflowed global routing beside the gates (cts-03), so the released
        layout is not built on them, against the plan's base case
@@ -487,7 +501,7 @@ by 0.31 ns. The last column says what each run showed.
      - the route step counts them (``dropped_rules.rpt``). On release 1.0's
        layout at this commit 194 nets, 188 of them clock nets; on route-14 287,
        all clock nets of the local trees, none of them a planned net; on
-       route-21 none. Routing
+       route-21 and route-26 none. Routing
        the ruled nets first by the router's priority setting changed nothing
        at global route (cts-02), so it was not kept
    * - the SRAM views that the layout and sign-off read replace the kit's
@@ -495,7 +509,8 @@ by 0.31 ns. The last column says what each run showed.
        route-11 the worst SRAM input slew is 0.423 ns at ss and 0.251 ns at
        tt, and the worst address pin 0.390 ns at ss. On route-21 the worst is
        ``addr1[0]`` of ``u_jitter_buffer.g_bank[0].g_lane[2]``, at 0.406 ns at
-       ss and 0.244 ns at tt
+       ss and 0.244 ns at tt; on route-26 ``csb1`` of ``u_jitter_buffer.g_bank[0].g_lane[0]`` (by sign-off's electrical check), at 0.394 ns at ss and
+       0.225 ns at tt
      - medium
      - none in the layout, because no cell of the kit meets 0.04 ns at ss.
        The replacement is listed among the known weaknesses with each
@@ -503,3 +518,22 @@ by 0.31 ns. The last column says what each run showed.
        view only
      - sign-off's electrical check against 0.5 ns (run, passed in
        signoff-05), and the worst SRAM input slew measured on each release
+   * - the tree step set the slow rules' clock wire figures by
+       ``set_wire_rc -clock``, which the placement estimate leaves aside, so
+       route-19 to route-21 were balanced on the platform's figures and their
+       records said otherwise. A 494 um arm net read 0.0962 pF of wire with
+       and without the setting
+     - medium
+     - the figures set on met3 and met4 by ``set_layer_rc`` in the tree step
+     - cts-04: the same net then read 0.2228 pF with the test figures, and
+       the tree step's latest branch came within 0.1 ns (route-23) and
+       0.17 ns (route-24) of the routed one, against 0.5 ns before
+   * - the ECO step's setup rounds upsize a weak buffer to the family's
+       strongest cell without looking at its driver. On route-25 a
+       ``buf_16`` behind a ``nor4b_1`` put 19.25 fF on its output against
+       18.32 fF, and sign-off's electrical check failed (signoff-08)
+     - medium
+     - a slew and capacitance repair on both corners after the setup
+       rounds, with its cells routed again
+     - route-26: the repair inserted one buffer, and sign-off's electrical
+       check passes (signoff-09)

@@ -3,11 +3,12 @@ Tukums-ODUSAR integration notes
 
 ``odusar`` is one hard block in sky130hd with its 12 SRAM macros inside. A
 chip places it whole, feeds its grid on met5 and connects its four clock
-domains. The layout figures below are those of release 1.1, layout route-21 (SRAM arrangement
-``split_banks``, 55% starting utilization, core width over height 1.25).
-route-21 keeps release 1.0's floorplan, pins, grid, placement and scan chains
-(route-11), so the figures of those parts hold for both releases; only the
-clock distribution, routing and the ECO differ. The
+domains. The layout figures below are those of release 1.2, layout route-26
+(SRAM arrangement ``split_banks``, 55% starting utilization, core width over
+height 1.25). route-26 keeps release 1.0's floorplan, pins, grid, placement
+and scan chains (route-11), as release 1.1 (route-21) did, so the figures of
+those parts hold for all three releases; only the clock distribution,
+routing and the ECO differ. The
 ports and registers are specified in the *Tukums-ODUSAR interface*, and the
 design behind them in the *Tukums-ODUSAR specification*.
 
@@ -184,8 +185,8 @@ each net over the block's pins on their top layer, that is along every met5
 strap at once. It takes the power of the functional mode at tt_025C_1v80,
 adds 3.0 mW for each 512x32 macro and 2.0 mW for each 256x32 macro, and holds
 each rail's drop to 2%. The block's figure is therefore the drop of its own
-grid below the straps, 0.045% (0.81 mV) in release 1.1 (0.04% in release
-1.0), and says nothing about the package (run signoff-07).
+grid below the straps, 0.044% (0.79 mV) in release 1.2 (0.045% in release 1.1, 0.04% in
+release 1.0), and says nothing about the package (run signoff-09).
 The chip's drop up to the straps adds to it, and must fit in the chip's own
 share of the supply budget.
 
@@ -259,7 +260,8 @@ the chip drives nothing for them but ``test_mode``.
 
 The tx word FIFO also has 16 local gates, one for each word
 (``u_line_tx.g_word[w].u_word_gate``), on a branch of their own off the
-root. The enables and their timing are described in the *Tukums-ODUSAR
+root; since release 1.2 they stand in an array beside their registers at the
+west edge, about (150, 1,660) um, not beside their enable logic. The enables and their timing are described in the *Tukums-ODUSAR
 clocks, resets and crossings*, section Regional gates.
 
 Resets
@@ -481,8 +483,8 @@ on its own phase.
 
 The chains hold 21,627 flops in all, at most 2,000 in a chain, and none ends
 on the first stage of a synchronizer. The scan shift
-simulation through every chain passed on route-11 (run signoff-05) and on
-route-21 (run signoff-07). Stitching is described in the *Tukums-ODUSAR
+simulation through every chain passed on route-11 (run signoff-05), on
+route-21 (run signoff-07) and on route-26 (run signoff-09). Stitching is described in the *Tukums-ODUSAR
 floorplan*, section Scan.
 
 Hand-off views
@@ -490,9 +492,9 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into
 ``build/odusar/handoff/``, and ``make handoff_check`` reads each one back. No
-view is committed. The views of release 1.1 were written from route-21 and each
-was read back (run signoff-07), as release 1.0's were from route-11 (run
-signoff-05); handoff-01 shows each read-back failing on a broken copy.
+view is committed. The views of release 1.2 were written from route-26 and
+each was read back (run signoff-09), as release 1.1's were from route-21 (run
+signoff-07) and release 1.0's from route-11 (run signoff-05); handoff-01 shows each read-back failing on a broken copy.
 
 .. list-table::
    :header-rows: 1
@@ -542,10 +544,10 @@ because the driving cell would otherwise be counted into every arc. The
 models keep the clock insertion delay in their clock tree arcs and carry no
 OCV derate on their clock-to-output arcs. A reader of the models must
 therefore propagate the clocks and apply the mode's derates (0.95 early and
-1.05 late on cells and nets). Read so, the models of route-21 agreed with flat
-timing within 30 ps at every corner and in both modes, on every data port
-that the read-back compares (run signoff-07), and route-11's within 31 ps
-(run signoff-05).
+1.05 late on cells and nets). Read so, the models of route-26 agreed with flat
+timing within 30 ps at every corner and in both modes, on every data
+port that the read-back compares (run signoff-09), route-21's within 30 ps
+(run signoff-07) and route-11's within 31 ps (run signoff-05).
 
 Memories
 --------

@@ -733,6 +733,10 @@ route-21, the layout of release 1.1, with the parasitics of signoff-07, the
 same checks pass but for ``clock_report`` at ss, where core_clk insertion is
 4.31 ns against 4.0 ns. Skew is 0.53 ns at ss, idle power 13.5% of full load,
 the worst clock pin 146.5 ps at tt, and no sink or gate clock pin is behind an
-odd count (run record *signoff-07*). Since
+odd count (run record *signoff-07*). On route-26, the layout of release 1.2,
+with the parasitics of signoff-09, all four pass: core_clk insertion is
+3.93 ns at ss with 0.49 ns of skew, idle power 13.4% of full load,
+the worst clock pin 125.8 ps at tt, and no sink or gate clock pin is behind
+an odd count (run record *signoff-09*). Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there.

@@ -46,3 +46,4 @@ route-22,route,0.107,,0.088,467,0,5182783
 route-23,route,0.124,,0.093,482,0,5182783
 route-24,route,0.108,,0.016,475,0,5182783
 route-25,route,0.132,0.000,0.011,475,0,5182783
+route-26,route,0.132,0.000,0.011,475,0,5182783
