@@ -48,6 +48,15 @@ Own checks on sign-off's parasitics:
 
 The shift mode's clock figures equal func's. ``make signoff`` exited 0, every part having passed.
 
+A clean clone at f4186ee (the scripts of 967d5c1 and the emptied pending
+list; 11:39 to 13:05, ``make signoff THREADS=6`` from synthesis on) built the
+same layout: its ECO and final DEFs are byte for byte the working build's.
+Its sign-off ended ``SIGNOFF PASS odusar: 28 passed`` with the same figures
+(the lock check is not applicable there, since the clone has no locked copy
+beside it), its clock report passed all six runs with the figures above, the
+other own checks and every hand-off read-back passed, and ``make signoff``
+exited 0.
+
 ``.ci/run`` on a fresh clone of 967d5c1 with an empty ``HOME`` passed in
 51.8 minutes, over the 30-minute aim and within the 180-minute limit, while
 this sign-off and a clean-clone build ran beside it; its slack run gave setup
