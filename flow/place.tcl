@@ -11,6 +11,10 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Sites kept for the spare islands through both global placements
+source [file dirname [info script]]/spare_islands.tcl
+keep_spare_sites
+
 # Pins beside the logic that they serve: a first placement without them, then the
 # pins again within their sides, then the timing-driven placement
 global_placement -skip_io -density $place_density
@@ -25,6 +29,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 if {$register_groups} {
   release_register_groups
 }
+
+# Spare islands, ahead of repair and the scan stitch, so that their flops join the chains
+build_spare_islands
 estimate_parasitics -placement
 
 # Slew, load and fanout repair, then setup repair at ss ahead of the clock tree. Setup

@@ -151,6 +151,22 @@ set place_density 0.58
 set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set placed_utilization_limit 0.68
 
+# Spare islands: sites chosen from candidates on a lattice until every sampled row
+# point lies within the reach of one. Each island is a block of rows of the cells
+# below (role and cell), with room for the taps in them
+set spare_island_pitch 150.0
+set spare_island_reach 145.0
+set spare_candidate_step 30.0
+set spare_sample_step 10.0
+set spare_sample_rows 4
+set spare_island_width 23.0
+set spare_island_rows {
+  {flop_0 sdfrtp_1 nand2_0 nand2_2 nand2_1 nand2_2 inv_0 inv_2 inv_1 inv_2}
+  {flop_1 sdfrtp_1 nor2_0 nor2_2 tie conb_1 nor2_1 nor2_2}
+  {mux2 mux2_2 a21oi a21oi_2 o21ai o21ai_2 xor2 xor2_1 buf buf_4 delay dlygate4sd3_1}
+}
+set spare_clock_neighbours 24
+
 # Scan chains by clock port, at most this many flops each
 set scan_chains {
   core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12}
