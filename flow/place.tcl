@@ -25,7 +25,14 @@ set register_groups [expr {[info exists ::env(ODUSAR_REGISTER_GROUPS)] && $::env
 if {$register_groups} {
   source [file dirname [info script]]/register_clusters.tcl
 }
-global_placement -timing_driven -routability_driven -density $place_density
+# The routability-driven placement sees the global route's layer adjustments, so
+# that it spreads the cells where the derated tracks run short, and its swelling
+# is capped so that it can't pack the rest of the core. Without them the global
+# route after the tree step was 346 gcell edges short, with them 119
+foreach {layer share} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_placement -timing_driven -routability_driven -density $place_density -routability_max_density $place_max_density
 if {$register_groups} {
   release_register_groups
 }
@@ -85,10 +92,7 @@ foreach clock [all_clocks] {
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/hold.rpt
 report_failing_paths -format tsv -max_count 200 -file $report_dir/failing_paths.tsv
 
-# Congestion at placement, with adjustments that the placer must not see, or it swells its cells
-foreach {layer share} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $share
-}
+# Congestion at placement
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
 check_routability -allow_congestion -report_file $report_dir/crowded.rpt
 

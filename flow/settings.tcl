@@ -144,6 +144,7 @@ set dont_use_cells {
   sky130_fd_sc_hd__lpflow_*
 }
 set place_density 0.58
+set place_max_density 0.8
 
 # Cells kept one site from their neighbours, because they break npc.2 beside
 # some: conb_1 (beside o21ai_0 and and3_1) and and2_0 (beside o21ai_0, the one
