@@ -151,6 +151,7 @@ set core_east [expr {$core_x0 + $core_width}]
 set y [expr {$core_y0 + [lindex $bands 0]}]
 set macro_boxes {}
 set gap_centres {}
+set gap_spans {}
 set r 0
 foreach row $rows {
   lassign $row items fixed shares height
@@ -167,6 +168,7 @@ foreach row $rows {
       gap {
         set width [expr {[lindex $item 0] eq "share" ? $share : [lindex $item 1]}]
         dict set gap_centres $r $k [list [expr {$x + $width / 2}] [expr {$top - $height / 2}]]
+        dict set gap_spans $r $k [list $x [expr {$x + $width}]]
         set x [expr {$x + $width}]
       }
       macro {
@@ -198,7 +200,12 @@ switch [lindex $arrangement_trunk 0] {
     set band [lindex $arrangement_trunk 1]
     set low [expr {$band == 0 ? $core_y0 : [tcl::mathfunc::max {*}[lmap box [lsearch -all -inline -index 0 $macro_boxes [expr {$band - 1}]] {lindex $box 4}]]}]
     set high [expr {$band == [llength $rows] ? $core_top : [tcl::mathfunc::min {*}[lmap box [lsearch -all -inline -index 0 $macro_boxes $band] {lindex $box 2}]]}]
-    set trunk_point [list [expr {$core_x0 + $core_width / 2}] [expr {($low + $high) / 2}]]
+    set trunk_x [expr {$core_x0 + $core_width / 2}]
+    if {[llength $arrangement_trunk] > 2} {
+      lassign [dict get $gap_spans 0 [lindex $arrangement_trunk 2]] west east
+      set trunk_x [expr {$west + [lindex $arrangement_trunk 3] * ($east - $west)}]
+    }
+    set trunk_point [list $trunk_x [expr {($low + $high) / 2}]]
   }
   gap {
     set trunk_point [dict get $gap_centres [lindex $arrangement_trunk 1] [lindex $arrangement_trunk 2]]

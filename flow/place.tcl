@@ -11,14 +11,38 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Sites kept for the spare islands through both global placements
+# Sites kept for the spare islands through global placement
 source [file dirname [info script]]/spare_islands.tcl
 keep_spare_sites
 
-# Pins beside the logic that they serve: a first placement without them, then the
-# pins again within their sides, then the timing-driven placement
-global_placement -skip_io -density $place_density
-source [file dirname [info script]]/pins.tcl
+# Pins as release 1.2 left them, scan ports included, since the block's outline and
+# pins are frozen for the chip. Release 1.2 had placed them beside the logic that
+# they serve, after a first placement. The database takes a fixed pin as FIRM,
+# which DEF writes as FIXED
+source [file dirname [info script]]/pin_places.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set restored 0
+foreach {name layer x0 y0 x1 y1 status} $pin_places {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of the frozen pins is not a port"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+  incr restored
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no frozen pin"
+  }
+}
+set frozen_pins 1
+puts "pins restored: $restored"
 
 # Register groups for the planned clock taps, held through the timing-driven placement
 set register_groups [expr {[info exists ::env(ODUSAR_REGISTER_GROUPS)] && $::env(ODUSAR_REGISTER_GROUPS)}]

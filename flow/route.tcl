@@ -20,22 +20,32 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Global route. The adjustments stay out of placement, where the placer would
-# read them and swell its cells. Overflow stops the step here
+# Global route, with no congestion allowance. The gcell edges short of free
+# tracks, before and after the repairs, go to overflow.rpt, which the own check
+# route_overflow holds at zero
 foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
 set report_dir [file rootname $::env(OUT)]_reports
 file mkdir $report_dir
-# The planned clock distribution ends global routing about as crowded as release
-# 1.0 (one tenth of the die over what detailed routing fills easily, some twenty
-# gcell edges short), but past the router's own limit, so it goes on to detailed
-# routing with that overflow
-if {[llength [get_cells -quiet clock_tap_*]] > 0} {
-  global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion
-} else {
-  global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+file delete -force $report_dir/overflow.rpt
+set overflow_checks 0
+proc check_overflow {stage} {
+  set ::route_overflow_stage $stage
+  run_hook route_overflow
+  incr ::overflow_checks
+  set lines 0
+  if {[file exists $::report_dir/overflow.rpt]} {
+    set file [open $::report_dir/overflow.rpt]
+    set lines [llength [split [string trim [read $file]] \n]]
+    close $file
+  }
+  if {$lines != $::overflow_checks} {
+    error "the global route's overflow $stage was not read"
+  }
 }
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+check_overflow "before repair"
 run_hook route_global_check
 estimate_parasitics -global_routing
 puts "global route, before repair"
@@ -53,6 +63,7 @@ repair_timing -hold -hold_margin 0.08
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental
+check_overflow "after repair"
 estimate_parasitics -global_routing
 puts "global route, after repair"
 report_worst_slack -max -digits 3

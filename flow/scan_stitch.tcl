@@ -217,7 +217,10 @@ dict for {index order} $chains {
   $out_port connect $previous
   puts [format "scan chain %2d: %s, %d flops" $index [dict get $domain_of [[lindex $order 0] getName]] [llength $order]]
 
-  # Scan pins move to the chain's ends on the south edge
+  # Scan pins move to the chain's ends on the south edge, unless the pins are frozen
+  if {[info exists frozen_pins] && $frozen_pins} {
+    continue
+  }
   foreach {port inst} [list $in_port [lindex $order 0] $out_port [lindex $order end]] {
     set x [expr {double([free_south_x [lindex [centre $inst] 0]]) / $dbu}]
     place_pin -pin_name [$port getName] -layer $pin_layer_vertical -location [list $x 0] \

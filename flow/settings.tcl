@@ -27,7 +27,8 @@ set die_area_limit 5.2e6
 # gap in um, or * for an equal share of the width that the row leaves. A macro
 # may carry its own orientation (J.0.0/MX). Bands
 # share the height that the rows leave, south to north. The clock trunk stands
-# in gap item ITEM (counted from 0) of row ROW, or in the middle of band BAND
+# in gap item ITEM (counted from 0) of row ROW, or in band BAND, in the middle of
+# the core or at a share SHARE of the width of gap item ITEM
 set lanes 4
 set macro_halo 10.0
 set arrangement [expr {[info exists ::env(ODUSAR_ARRANGEMENT)] ? $::env(ODUSAR_ARRANGEMENT) : "split_banks"}]
@@ -50,7 +51,10 @@ set arrangements {
       {MX 150 J.0.3 * J.1.3 100 A.3 60}
     }
     bands {0.14 0.20 0.32 0.20 0.14}
-    trunk {band 2}
+    # Root and gates in the centre region's east part, not at the core's middle,
+    # which is the mouth of the centre band at bank 1's west edge: there the
+    # gates' branches and enables overflowed global routing
+    trunk {band 2 2 0.85}
   }
   rows3 {
     rows {
@@ -167,6 +171,7 @@ set spare_island_rows {
   {mux2 mux2_2 a21oi a21oi_2 o21ai o21ai_2 xor2 xor2_1 buf buf_4 delay dlygate4sd3_1}
 }
 set spare_clock_neighbours 24
+set spare_hub_clearance 100.0
 
 # Scan chains by clock port, at most this many flops each
 set scan_chains {

@@ -96,13 +96,16 @@ proc keep_spare_sites {} {
     }
   }
 
-  # Candidates and the row points that each reaches
+  # Candidates and the row points that each reaches, none beside the clock root
+  # and gates, whose sites the tree step needs
+  set hub [lmap value [[odb::dbStringProperty_find $block trunk_point] getValue] {expr {round($value * $dbu)}}]
+  set clearance [expr {round($::spare_hub_clearance * $dbu)}]
   set candidates {}
   set fine [expr {round($::spare_candidate_step * $dbu)}]
   for {set y [$core yMin]} {$y < [$core yMax]} {incr y $fine} {
     for {set x [$core xMin]} {$x < [$core xMax]} {incr x $fine} {
       set site [spare_site_near $spans [list $x $y] $width $height [expr {$fine / 2}]]
-      if {$site ne ""} {
+      if {$site ne "" && abs([lindex $site 0] - [lindex $hub 0]) + abs([lindex $site 1] - [lindex $hub 1]) > $clearance} {
         dict set candidates $site {}
       }
     }
