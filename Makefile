@@ -142,7 +142,7 @@ GDS := $(BUILD)/final/$(DESIGN).gds
 CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 
-gds: $(GDS) $(BUILD)/final/$(DESIGN).png
+gds: $(GDS) $(BUILD)/final/$(DESIGN).png $(BUILD)/route/$(DESIGN)_congestion.png
 
 $(GDS): $(BUILD)/final/$(DESIGN).def flow/gds_merge.py $(SRAM_LEFS)
 	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out=$@ -rd top=$(DESIGN) \
@@ -152,6 +152,12 @@ $(GDS): $(BUILD)/final/$(DESIGN).def flow/gds_merge.py $(SRAM_LEFS)
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/settings.tcl
 	IN=$< OUT=$@ ODUSAR_VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $@ +dither -colors 32 $@
+
+# Congestion map of the route step's last global route: the gcell edges over their
+# derated tracks, over the die and the SRAMs
+$(BUILD)/route/$(DESIGN)_congestion.png: $(BUILD)/route/$(DESIGN).def flow/congestion_picture.py
+	python3 flow/congestion_picture.py $(BUILD)/route/$(DESIGN)_reports/congestion.rpt --def $< \
+	  $(addprefix --lef ,$(SRAM_LEFS)) --out $@
 
 # Floorplan and scan check of the placed design
 check: $(BUILD)/place/$(DESIGN).odb
@@ -212,12 +218,16 @@ $(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
 model:
 	$(MAKE) -C model
 
-# Sign-off of the final layout, recorded in runs/signoff.csv, then the project's
-# own checks on its parasitics, and the hand-off views with their read-back. Each
-# runs whatever the one before gave; the target fails if any of them failed
+# Sign-off of the final layout, then the project's own checks on its parasitics,
+# and the hand-off views with their read-back. Each runs whatever the one before
+# gave; the target fails if any of them failed. RECORD=1 writes the run's figures
+# to runs/signoff.csv, and RELEASE=1 applies the release bars
+RECORD ?=
+RELEASE ?=
+
 signoff: gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) -k own_checks PARASITICS=build/signoff/$(DESIGN)/parasitics || status=1; \
 	$(MAKE) handoff_check || status=1; \
 	exit $$status

@@ -137,5 +137,14 @@ idle_power: $(SRAM_LIBS) $(ACTIVITY_FILES)
 	  ACTIVITY_DIR=$(CHECKS)/power REPORT=$(CHECKS)/power/power_report.txt IDLE_LIMIT=$(IDLE_POWER_LIMIT) \
 	  $(PNR_RUN) checks/power.tcl 2>&1 | tee $(CHECKS)/power/log.txt
 
+# The route step's global routes, before and after its repairs, end with no gcell
+# edge short of free tracks
+ROUTE_OVERFLOW ?= $(BUILD)/route/$(DESIGN)_reports/overflow.rpt
+
+.PHONY: route_overflow
+route_overflow:
+	$(call need,$(ROUTE_OVERFLOW))
+	python3 checks/route_overflow.py $(ROUTE_OVERFLOW)
+
 .PHONY: own_checks
-own_checks: scan_flush xcheck clock_report idle_power
+own_checks: scan_flush xcheck clock_report idle_power route_overflow
