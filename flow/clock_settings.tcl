@@ -6,11 +6,14 @@
 # stage worth passing on below a branch point, taps of at most this many sinks within
 # this half-perimeter with leaf inverters over groups of at most clock_leaf_sinks,
 # and the double rule on nets of this length and more. Stages of 600 um took the
-# tree step's latest word-gate branch from 3.81 to 3.59 ns against 500 um (cts-04)
+# tree step's latest word-gate branch from 3.81 to 3.59 ns against 500 um (cts-04).
+# At the slow corner a clkinv_16 stage is mostly the cell's own delay (0.25 ns),
+# while 750 um of wire adds some 0.05 ns, so 750 um stages took the latest tap
+# from 4.13 to 4.02 ns on the same placement, and 900 um gained nothing more
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_structure express
-set clock_stage_met3 600.0
+set clock_stage_met3 750.0
 set clock_pin_stage 0.35
 set clock_least_share 0.15
 set clock_tap_inverter sky130_fd_sc_hd__clkinv_8
