@@ -31,16 +31,21 @@ foreach name $changed {
 }
 puts "changed nets: [llength $changed]"
 
-# Scratch design from DEF, since the router crashed on a database whose nets
-# had been made special. Every net but the changed ones becomes a special net
-# with its wires as special shapes, which the router neither moves nor rips up
+# On a routed database the router moves neighbouring wires and clock trunks
+# to make way, whatever their wire type or dont_touch. So the changed nets are
+# routed in a scratch design, read from DEF because this method crashes when it
+# starts from a database, where every other net is a special net with its wires
+# as special shapes that the router leaves alone
 write_def $report_dir/patched.def
 exec python3 $flow_dir/eco_special.py --def $report_dir/patched.def --nets $::env(ECO_NETS) \
   --lef $tech_lef --out $report_dir/held.def >@ stdout 2>@ stderr
 
-exec env IN=$report_dir/held.def OUT=$report_dir/routed.def \
+if {[catch {exec env IN=$report_dir/held.def OUT=$report_dir/routed.def \
   [info nameofexecutable] -no_init -no_splash -threads $threads -exit $flow_dir/eco_scratch.tcl \
-  >& $report_dir/scratch.log
+  >& $report_dir/scratch.log}]} {
+  puts [exec tail -20 $report_dir/scratch.log]
+  error "the scratch route failed, see $report_dir/scratch.log"
+}
 puts [exec grep -E {^scratch } $report_dir/scratch.log]
 
 # The changed nets' wires into this database
@@ -151,6 +156,8 @@ source $flow_dir/extraction.tcl
 extract_routed $slow_extraction_rules $report_dir/eco_ss.spef
 foreach corner {slow fast} {
   puts "corner $corner"
+  report_worst_slack -corner $corner -max -digits 3
+  report_worst_slack -corner $corner -min -digits 3
   report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 3
   report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 3
 }

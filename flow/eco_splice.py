@@ -14,13 +14,14 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 with open(args.nets) as nets_file:
-    changed = [line.strip() for line in nets_file if line.strip()]
+    changed = list(dict.fromkeys(line.strip() for line in nets_file if line.strip()))
 design = Def(args.def_path)
 routed = Def(args.routed)
 
 patched_entries = {}
+listed = set(changed)
 for name, begin, end in design.entries("NETS"):
-    if name in changed:
+    if name in listed:
         patched_entries[name] = design.lines[begin:end]
 routed_entries = {}
 for name, begin, end in routed.entries("NETS"):
@@ -47,6 +48,8 @@ if faults:
 with open(args.out, "w") as out:
     for name in changed:
         header, routing = split_entry(routed_entries[name])
+        if not routing:
+            continue
         rule = header_attribute(header, "NONDEFAULTRULE") or "-"
         out.write("net %s\n" % name)
         for layer, taper, items in wire_statements(routing):
