@@ -156,8 +156,12 @@ source $flow_dir/extraction.tcl
 extract_routed $slow_extraction_rules $report_dir/eco_ss.spef
 foreach corner {slow fast} {
   puts "corner $corner"
-  report_worst_slack -corner $corner -max -digits 3
-  report_worst_slack -corner $corner -min -digits 3
+  foreach delay {max min} {
+    set slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -group_path_count 1 -corner $corner] {
+      get_property $path slack
+    }]]
+    puts [format "worst %s slack at %s: %.3f ns" $delay $corner $slack]
+  }
   report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 3
   report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 3
 }
