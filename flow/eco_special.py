@@ -13,7 +13,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-GRID = 5
+MANUFACTURING_GRID = 5
 
 widths, via_layers = read_lef(args.lef)
 design = Def(args.def_path)
@@ -49,12 +49,12 @@ for name, begin, end in design.entries("NETS"):
             # overlapping halves that are even one way and stay on the 5 nm grid
             pieces = [(x1, y1, x2, y2)]
             if (x2 - x1) % 2 and (y2 - y1) % 2:
-                if x2 - x1 >= 2 * GRID:
-                    pieces = [(x1, y1, x2 - GRID, y2), (x1 + GRID, y1, x2, y2)]
-                elif y2 - y1 >= 2 * GRID:
-                    pieces = [(x1, y1, x2, y2 - GRID), (x1, y1 + GRID, x2, y2)]
+                if x2 - x1 >= 2 * MANUFACTURING_GRID:
+                    pieces = [(x1, y1, x2 - MANUFACTURING_GRID, y2), (x1 + MANUFACTURING_GRID, y1, x2, y2)]
+                elif y2 - y1 >= 2 * MANUFACTURING_GRID:
+                    pieces = [(x1, y1, x2, y2 - MANUFACTURING_GRID), (x1, y1 + MANUFACTURING_GRID, x2, y2)]
                 else:
-                    pieces = [(x1, y1, x2 + GRID, y2)]
+                    pieces = [(x1, y1, x2 + MANUFACTURING_GRID, y2)]
             for piece in pieces:
                 text.append("\n      + RECT %s ( %d %d ) ( %d %d )" % ((layer,) + piece))
         else:
