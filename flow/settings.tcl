@@ -28,7 +28,10 @@ set die_area_limit 5.2e6
 # may carry its own orientation (J.0.0/MX). Bands
 # share the height that the rows leave, south to north. The clock trunk stands
 # in gap item ITEM (counted from 0) of row ROW, or in band BAND, in the middle of
-# the core or at a share SHARE of the width of gap item ITEM
+# the core or at a share SHARE of the width of gap item ITEM. split_banks has its
+# root and gates in the centre region's east part, not at the core's middle,
+# which is the mouth of the centre band at bank 1's west edge: there the gates'
+# branches and enables overflowed global routing
 set lanes 4
 set macro_halo 10.0
 set arrangement [expr {[info exists ::env(ODUSAR_ARRANGEMENT)] ? $::env(ODUSAR_ARRANGEMENT) : "split_banks"}]
@@ -51,9 +54,6 @@ set arrangements {
       {MX 150 J.0.3 * J.1.3 100 A.3 60}
     }
     bands {0.14 0.20 0.32 0.20 0.14}
-    # Root and gates in the centre region's east part, not at the core's middle,
-    # which is the mouth of the centre band at bank 1's west edge: there the
-    # gates' branches and enables overflowed global routing
     trunk {band 2 2 0.85}
   }
   rows3 {
