@@ -197,10 +197,9 @@ proc spare_clock_port {net} {
   return ""
 }
 
-# The islands on the kept sites. A spare flop takes the line or APB clock where
-# a quarter of the flops around it have it, else core_clk, always on the port's
-# own net, so that a core_clk spare hangs on the ungated branch of the planned
-# distribution
+# The islands on the kept sites. Spare flops take their island's clock on the
+# port's own net, so that a core_clk spare hangs on the ungated branch of the
+# planned distribution
 proc build_spare_islands {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -228,15 +227,13 @@ proc build_spare_islands {} {
     }
   }
 
-  set count [llength $::spare_sites]
-  set digits [expr {$count >= 100 ? 3 : 2}]
-  set index 0
-  set clocks {}
+  # Domain of each island: the line or APB clock where a quarter of the flops
+  # around it have it, else core_clk. A clock that no island takes so goes to
+  # the island with the most of its flops around it, so that every domain has spares
+  set ports {}
+  set all_votes {}
   foreach site $::spare_sites {
     lassign $site x0 y0
-    set prefix [format "spare_%0${digits}d" $index]
-
-    # Domain of the nearest flops
     set near [lrange [lsort -integer -index 0 [lmap flop $flops {
       list [expr {abs([lindex $flop 0] - $x0) + abs([lindex $flop 1] - $y0)}] [lindex $flop 2]
     }]] 0 [expr {$::spare_clock_neighbours - 1}]]
@@ -252,6 +249,37 @@ proc build_spare_islands {} {
         set most $count
       }
     }
+    lappend ports $port
+    lappend all_votes $votes
+  }
+  foreach name [lsort -unique [lmap flop $flops {spare_clock_port [[lindex $flop 2] getNet]}]] {
+    if {$name eq "core_clk" || [lsearch -exact $ports $name] >= 0} {
+      continue
+    }
+    set best -1
+    set best_count 0
+    set index 0
+    foreach votes $all_votes port $ports {
+      set count [expr {[dict exists $votes $name] ? [dict get $votes $name] : 0}]
+      if {$port eq "core_clk" && $count > $best_count} {
+        set best $index
+        set best_count $count
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "no spare island lies near a flop of $name"
+    }
+    lset ports $best $name
+  }
+
+  set count [llength $::spare_sites]
+  set digits [expr {$count >= 100 ? 3 : 2}]
+  set index 0
+  set clocks {}
+  foreach site $::spare_sites port $ports {
+    lassign $site x0 y0
+    set prefix [format "spare_%0${digits}d" $index]
     dict incr clocks $port
     set clock_net [[$block findBTerm $port] getNet]
 
