@@ -157,6 +157,41 @@ detailed_placement
 foreach gate $local_gates {
   $gate setPlacementStatus FIRM
 }
+
+# Room around the word gates for their leads and first repeaters, kept free of
+# other cells until the distribution is built. In the crowded line strip,
+# legalisation had put ten of the sixteen leads 200 to 270 um from their gates,
+# and a clearing of 25 um still eight
+set local_clearing ""
+if {$moved_gates > 0} {
+  set margin [to_dbu $clock_local_clearance]
+  set clear_x0 [expr {max([$core xMin], $x0 - $margin)}]
+  set clear_y0 [expr {max([$core yMin], $y0 - $margin)}]
+  set clear_x1 [expr {min([$core xMax], $x0 + $columns * $pitch_x + $margin)}]
+  set clear_y1 [expr {min([$core yMax], $y0 + $word_rows * $row_pitch + $margin)}]
+  set local_clearing [odb::dbBlockage_create $block $clear_x0 $clear_y0 $clear_x1 $clear_y1]
+
+  # Cells in the box go to its nearest edge, and legalisation places them outside
+  set evicted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $clear_x0 || [$box xMin] >= $clear_x1 || [$box yMax] <= $clear_y0 || [$box yMin] >= $clear_y1} {
+      continue
+    }
+    set moves [list [list [expr {[$box xMax] - $clear_x0}] [expr {$clear_x0 - [$box getDX]}] [$box yMin]] \
+      [list [expr {$clear_x1 - [$box xMin]}] $clear_x1 [$box yMin]] \
+      [list [expr {[$box yMax] - $clear_y0}] [$box xMin] [expr {$clear_y0 - [$box getDY]}]] \
+      [list [expr {$clear_y1 - [$box yMin]}] [$box xMin] $clear_y1]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    $inst setLocation $x $y
+    incr evicted
+  }
+  detailed_placement
+  puts "word gates: $evicted cells moved out of their clearing"
+}
 set free_loads {}
 set local_loads {}
 foreach iterm [$clock_net getITerms] {
@@ -243,6 +278,9 @@ remove_ahead $free_root
 
 puts "planned cells: [llength $planned_cells]"
 set_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
+if {$local_clearing ne ""} {
+  odb::dbBlockage_destroy $local_clearing
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 foreach gate $gates {
