@@ -157,10 +157,13 @@ set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set placed_utilization_limit 0.68
 
 # Spare islands: sites chosen from candidates on a lattice until every sampled row
-# point lies within the reach of one. Each island is a block of rows of the cells
-# below (role and cell), with room for the taps in them
+# point lies within the reach of one. The reach is counted to an island's edge, so
+# it is 15 um short of the 150 um aim, which the spare check counts from cell
+# centre to cell centre (157 um at a reach of 145). Each island is a block of rows
+# of the cells below (role and cell), with room for the taps in them. Islands are
+# numbered west to east in rows of spare_island_pitch, south to north
+set spare_island_reach 135.0
 set spare_island_pitch 150.0
-set spare_island_reach 145.0
 set spare_candidate_step 30.0
 set spare_sample_step 10.0
 set spare_sample_rows 4
@@ -171,6 +174,7 @@ set spare_island_rows {
   {mux2 mux2_2 a21oi a21oi_2 o21ai o21ai_2 xor2 xor2_1 buf buf_4 delay dlygate4sd3_1}
 }
 set spare_clock_neighbours 24
+set spare_line_clocks {otn_rx_clk otn_tx_clk}
 set spare_hub_clearance 100.0
 
 # Scan chains by clock port, at most this many flops each

@@ -227,9 +227,21 @@ proc build_spare_islands {} {
     }
   }
 
-  # Domain of each island: the line or APB clock where a quarter of the flops
-  # around it have it, else core_clk. A clock that no island takes so goes to
-  # the island with the most of its flops around it, so that every domain has spares
+  # Domain of each island. In the line strip, west of every macro, the line clock
+  # of the nearest line flop; elsewhere the APB clock where a quarter of the flops
+  # around it have it, else core_clk. A clock that no island takes so goes to the
+  # island with the most of its flops around it, so that every domain has spares
+  set strip_east [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [continue]}
+  }]]
+  set width [expr {round($::spare_island_width * $dbu)}]
+  set line_flops {}
+  foreach flop $flops {
+    set name [spare_clock_port [[lindex $flop 2] getNet]]
+    if {$name in $::spare_line_clocks} {
+      lappend line_flops [list [lindex $flop 0] [lindex $flop 1] $name]
+    }
+  }
   set ports {}
   set all_votes {}
   foreach site $::spare_sites {
@@ -242,11 +254,17 @@ proc build_spare_islands {} {
       dict incr votes [spare_clock_port [[lindex $entry 1] getNet]]
     }
     set port core_clk
-    set most 0
-    dict for {name count} $votes {
-      if {$name ne "core_clk" && $count > $most && $count * 4 >= $::spare_clock_neighbours} {
-        set port $name
-        set most $count
+    if {$x0 + $width <= $strip_east} {
+      set port [lindex [lsort -integer -index 0 [lmap flop $line_flops {
+        list [expr {abs([lindex $flop 0] - $x0) + abs([lindex $flop 1] - $y0)}] [lindex $flop 2]
+      }]] 0 1]
+    } else {
+      set most 0
+      dict for {name count} $votes {
+        if {$name ne "core_clk" && $name ni $::spare_line_clocks && $count > $most && $count * 4 >= $::spare_clock_neighbours} {
+          set port $name
+          set most $count
+        }
       }
     }
     lappend ports $port
