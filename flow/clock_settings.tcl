@@ -39,6 +39,10 @@ set clock_local_hub_wire_weight 0.25
 # The word gates' array is kept clear of other cells this far around, in um, while
 # their leads and first repeaters are placed
 set clock_local_clearance 50.0
+# and moved up or down by at most this many rows to stand this far, in um, from
+# the spare islands
+set clock_local_search_rows 60
+set clock_local_island_margin 15.0
 # A tap over leaf inverters counts as this much more wire, its leaf stage
 set clock_hub_leaf_length 300.0
 set clock_tap_sinks 100

@@ -142,6 +142,49 @@ if {[llength $hubs] > 0} {
   set x0 [expr {$x0 - ($x0 - [$core xMin]) % $site_pitch}]
   set y0 [expr {[to_dbu $hub_y] - $word_rows / 2 * $row_pitch}]
   set y0 [expr {$y0 - ($y0 - [$core yMin]) % $row_pitch}]
+
+  # The array within the rows and clear of the spare islands, which are fixed:
+  # with an island beside it, the clearing below had no room for the gates'
+  # leads, and legalisation put one 700 um away
+  set array_width [expr {$columns * $pitch_x}]
+  set array_height [expr {$word_rows * $row_pitch}]
+  set island_margin [to_dbu $clock_local_island_margin]
+  set spare_boxes [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? [$inst getBBox] : [continue]}}]
+  set row_segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set placed_array ""
+  for {set step 0} {$step <= 2 * $clock_local_search_rows && $placed_array eq ""} {incr step} {
+    set y [expr {$y0 + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $row_pitch}]
+    if {![dict exists $row_segments $y]} {
+      continue
+    }
+    foreach segment [dict get $row_segments $y] {
+      lassign $segment west east
+      if {$east - $west < $array_width || $x0 + $array_width / 2 < $west || $x0 + $array_width / 2 > $east} {
+        continue
+      }
+      set x [expr {min(max($x0, $west), $east - $array_width)}]
+      set x [expr {$x - ($x - [$core xMin]) % $site_pitch}]
+      set clear 1
+      foreach box $spare_boxes {
+        if {[$box xMax] > $x - $island_margin && [$box xMin] < $x + $array_width + $island_margin &&
+            [$box yMax] > $y - $island_margin && [$box yMin] < $y + $array_height + $island_margin} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set placed_array [list $x $y]
+      }
+    }
+  }
+  if {$placed_array eq ""} {
+    error "no place for the word gates' array near [format {%.1f %.1f} $hub_x $hub_y] um clear of the spare islands"
+  }
+  lassign $placed_array x0 y0
   foreach gate $local_gates {
     set x [expr {$x0 + ($moved_gates % $columns) * $pitch_x}]
     set y [expr {$y0 + ($moved_gates / $columns) * $row_pitch}]
@@ -150,7 +193,8 @@ if {[llength $hubs] > 0} {
     $gate setPlacementStatus PLACED
     incr moved_gates
   }
-  puts [format "word gates: %d in an array at %.1f %.1f um" $moved_gates $hub_x $hub_y]
+  puts [format "word gates: %d in an array at %.1f %.1f um, their hub at %.1f %.1f um" $moved_gates \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $hub_x $hub_y]
 }
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
@@ -158,11 +202,10 @@ foreach gate $local_gates {
   $gate setPlacementStatus FIRM
 }
 
-# Room around the word gates for their leads and first repeaters, kept free of
-# other cells until the distribution is built. In the crowded line strip,
-# legalisation had put ten of the sixteen leads 200 to 270 um from their gates,
-# and a clearing of 25 um still eight
-set local_clearing ""
+# Room around the word gates for their leads and first repeaters: the other cells
+# move out of a clearing before the distribution is built. In the crowded line
+# strip, legalisation had put ten of the sixteen leads 200 to 270 um from their
+# gates
 if {$moved_gates > 0} {
   set margin [to_dbu $clock_local_clearance]
   set clear_x0 [expr {max([$core xMin], $x0 - $margin)}]
@@ -190,6 +233,7 @@ if {$moved_gates > 0} {
     incr evicted
   }
   detailed_placement
+  odb::dbBlockage_destroy $local_clearing
   puts "word gates: $evicted cells moved out of their clearing"
 }
 set free_loads {}
@@ -278,9 +322,6 @@ remove_ahead $free_root
 
 puts "planned cells: [llength $planned_cells]"
 set_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
-if {$local_clearing ne ""} {
-  odb::dbBlockage_destroy $local_clearing
-}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 foreach gate $gates {

@@ -85,8 +85,9 @@ proc keep_spare_sites {} {
   set samples {}
   set step [expr {round($::spare_sample_step * $dbu)}]
   set row_index 0
-  foreach y [lsort -integer [dict keys $spans]] {
-    if {[incr row_index] % $::spare_sample_rows} {
+  set row_ys [lsort -integer [dict keys $spans]]
+  foreach y $row_ys {
+    if {[incr row_index] % $::spare_sample_rows && $y != [lindex $row_ys 0] && $y != [lindex $row_ys end]} {
       continue
     }
     foreach span [dict get $spans $y] {
