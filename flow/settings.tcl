@@ -157,17 +157,17 @@ set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set placed_utilization_limit 0.68
 
 # Spare islands: sites chosen from candidates on a lattice until every sampled row
-# point lies within the reach of one. The reach is counted to an island's edge,
-# and the spare check counts its 150 um aim from cell centre to cell centre, so
-# every row is sampled and the reach is 7 um short of the aim: sampled at every
-# fourth row at a reach of 145 um, one cell stood 157 um away. Each island is a block of rows
+# point lies within the reach of one. The reach is counted to an island's edge
+# at every fourth row, and the spare check counts its 150 um aim from cell centre
+# to cell centre, so the reach is 15 um short of the aim: at 145 um one cell stood
+# 157 um away. Each island is a block of rows
 # of the cells below (role and cell), with room for the taps in them. Islands are
 # numbered west to east in rows of spare_island_pitch, south to north
-set spare_island_reach 143.0
+set spare_island_reach 135.0
 set spare_island_pitch 150.0
 set spare_candidate_step 30.0
-set spare_sample_step 5.0
-set spare_sample_rows 1
+set spare_sample_step 10.0
+set spare_sample_rows 4
 set spare_island_width 23.0
 set spare_island_rows {
   {flop_0 sdfrtp_1 nand2_0 nand2_2 nand2_1 nand2_2 inv_0 inv_2 inv_1 inv_2}

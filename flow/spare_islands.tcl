@@ -85,9 +85,8 @@ proc keep_spare_sites {} {
   set samples {}
   set step [expr {round($::spare_sample_step * $dbu)}]
   set row_index 0
-  set row_ys [lsort -integer [dict keys $spans]]
-  foreach y $row_ys {
-    if {[incr row_index] % $::spare_sample_rows && $y != [lindex $row_ys 0] && $y != [lindex $row_ys end]} {
+  foreach y [lsort -integer [dict keys $spans]] {
+    if {[incr row_index] % $::spare_sample_rows} {
       continue
     }
     foreach span [dict get $spans $y] {
