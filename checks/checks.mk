@@ -1,4 +1,4 @@
-# Own checks beside sign-off: scan shift, unknown outputs after reset, clock tree, idle power
+# Own checks beside sign-off: scan shift, unknown outputs after reset, clock tree, idle power, spare islands
 
 FINAL_DIR ?= $(BUILD)/final
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
@@ -137,5 +137,24 @@ idle_power: $(SRAM_LIBS) $(ACTIVITY_FILES)
 	  ACTIVITY_DIR=$(CHECKS)/power REPORT=$(CHECKS)/power/power_report.txt IDLE_LIMIT=$(IDLE_POWER_LIMIT) \
 	  $(PNR_RUN) checks/power.tcl 2>&1 | tee $(CHECKS)/power/log.txt
 
+# Spare islands of the final layout: reach from every logic cell, the islands by region
+# and unit, free met2 and met3 tracks around each, and every island's cells, ties,
+# clocks and chain
+SPARE_REACH_LIMIT := 150
+SPARE_UNIT_RADIUS := 75
+SPARE_TRACK_MARGIN := 10
+
+spare_check: LAYOUT_THREADS = $(THREADS)
+
+.PHONY: spare_check
+spare_check:
+	$(call need,$(FINAL_DB))
+	@mkdir -p $(CHECKS)/spares
+	rm -f $(CHECKS)/spares/report.txt
+	IN=$(FINAL_DB) REPORT=$(CHECKS)/spares/report.txt ODUSAR_VIEWS=$(VIEWS) ODUSAR_THREADS=$(THREADS) \
+	  REACH_LIMIT=$(SPARE_REACH_LIMIT) UNIT_RADIUS=$(SPARE_UNIT_RADIUS) TRACK_MARGIN=$(SPARE_TRACK_MARGIN) \
+	  $(PNR_RUN) checks/spare_islands.tcl 2>&1 | tee $(CHECKS)/spares/log.txt
+	grep -q "^SPARE ISLANDS PASS" $(CHECKS)/spares/report.txt
+
 .PHONY: own_checks
-own_checks: scan_flush xcheck clock_report idle_power
+own_checks: scan_flush xcheck clock_report idle_power spare_check
