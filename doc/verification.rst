@@ -647,11 +647,11 @@ estimate while a path's slot is empty.
 Own checks
 ----------
 
-Four checks that sign-off does not make run from make on the final layout.
+Five checks that sign-off does not make run from make on the final layout.
 They read ``build/odusar/final`` and the SPEF that sign-off's slack check
-extracts, and variables (``FINAL_DIR``, ``PARASITICS``, ``TYPICAL_SPEF``)
-can point them elsewhere. Each exits non-zero on a miss
-and on any input it cannot read, and ``make own_checks`` runs all four.
+extracts, and variables (``FINAL_DIR``, ``FINAL_DB``, ``PARASITICS``,
+``TYPICAL_SPEF``) can point them elsewhere. Each exits non-zero on a miss
+and on any input it cannot read, and ``make own_checks`` runs all five.
 
 .. list-table::
    :header-rows: 1
@@ -695,6 +695,42 @@ and on any input it cannot read, and ``make own_checks`` runs all four.
      - gate-level runs of the bench's idle and workload tests on the final
        netlist, then standard-cell power at tt from their activity
      - idle over 15% of full load
+   * - ``spare_check``
+     - reads the final database and writes ``spares/report.txt``: the
+       distance from every logic cell to the nearest spare cell, centre to
+       centre; the islands and their free spares of each kind by region and
+       by unit; the met2 and met3 tracks left free across each island's
+       outline grown by 10 um; each island's cells, ties, flop clocks and
+       scan hops
+     - a logic cell more than 150 um from every island; a gap in the
+       islands' numbers, a cell missing from the mix or of another master; a
+       free spare's input off its island's low net; a spare flop clocked
+       through a clock gate, or from the wrong port for its place (a line
+       clock in the line strip, ``apb_clk`` at ``u_apb_regs``, ``core_clk``
+       elsewhere); a spare flop whose SCD or Q is off its chain. On a copy
+       of the 1.3 placement at 8541cff with island 057 taken out, it
+       failed on ``island 057 is missing`` and on a logic cell 269.0 um
+       from the nearest island (155.7 um before)
+
+Logic cells for the spare check are all standard cells but taps, fill,
+decap, diodes and the spares. Its regions come from the SRAMs' places. The
+line strip is the core west of the bank 0 column, the bands are the heights
+between and around the macro rows (south band, band 0-1, centre band, band
+2-3, north band), and within a row's height the centre region lies between
+the two jitter buffer banks, the channel between bank 1 and the assembly
+buffer, and the east edge east of it. A cell belongs to the top-level unit
+in its name. Synthesis names most combinational cells anew, so each of them
+takes the unit most common among the cells on its nets, ring by ring
+outwards from the named cells, with nets of more than 16 pins left out. An
+island belongs to the unit with the most logic cells within 75 um of it. A
+combinational spare is free while its output drives nothing, and a spare
+flop while its D is still on the low net, so spares that an ECO uses are
+counted and not failed. The router keeps met2 on the layout's track grid but
+not met3, so a free track is counted wherever a wire at the layer's pitch
+can pass the whole window without coming within the layer's spacing of a
+wire, via, special wire, pin or obstruction, and the free share of the
+grid's track length is given beside it. The track figures are reported and
+not judged.
 
 The edge check counts inversions by each cell's Liberty function, walking
 from each clock port through buffers, inverters and clock gates, and the
