@@ -456,9 +456,19 @@ foreach index $numbers {
       fail "[$inst getName] is no role of the island mix"
     }
   }
+  # Clocks by place. Line logic that spills out of the line strip takes its own
+  # clock as well, so an island that belongs to a line unit may take either.
   set region [dict get $island_region $index]
-  set expected_clocks [expr {$region eq "line strip" ? {otn_rx_clk otn_tx_clk} :
-    ([dict get $island_unit $index] eq "u_apb_regs" ? {apb_clk} : {core_clk})}]
+  set unit [dict get $island_unit $index]
+  if {$unit eq "u_apb_regs"} {
+    set expected_clocks {apb_clk}
+  } elseif {$region eq "line strip"} {
+    set expected_clocks {otn_rx_clk otn_tx_clk}
+  } elseif {$unit in {u_line_rx u_line_tx}} {
+    set expected_clocks {core_clk otn_rx_clk otn_tx_clk}
+  } else {
+    set expected_clocks {core_clk}
+  }
   set clocks {}
   dict for {role cell} $island_mix {
     set name ${prefix}_$role
@@ -536,7 +546,7 @@ foreach index $numbers {
     } else {
       lappend clocks $found
       if {$found ni $expected_clocks} {
-        fail "$name in the $region ([dict get $island_unit $index]) is on $found, not [join $expected_clocks { or }]"
+        fail "$name in the $region ($unit) is on $found, not [join $expected_clocks { or }]"
       }
       if {$inversions % 2} {
         fail "$name sees $found through $inversions inverters"
