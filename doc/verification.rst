@@ -706,7 +706,8 @@ and on any input it cannot read, and ``make own_checks`` runs all five.
        islands' numbers, a cell missing from the mix or of another master; a
        free spare's input off its island's low net; a spare flop clocked
        through a clock gate, or from the wrong port for its place (a line
-       clock in the line strip, ``apb_clk`` at ``u_apb_regs``, ``core_clk``
+       clock in the line strip, ``apb_clk`` at ``u_apb_regs``, either a line
+       clock or ``core_clk`` at ``u_line_rx`` and ``u_line_tx``, ``core_clk``
        elsewhere); a spare flop whose SCD or Q is off its chain. On a copy
        of the 1.3 placement at 8541cff with island 057 taken out, it
        failed on ``island 057 is missing`` and on a logic cell 269.0 um
