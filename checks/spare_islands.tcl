@@ -200,6 +200,7 @@ foreach inst $logic {
     lappend unnamed $inst
   }
 }
+set named [expr {[llength $logic] - [llength $unnamed]}]
 set net_size {}
 for {set ring 1} {$ring <= 12 && [llength $unnamed] > 0} {incr ring} {
   set found {}
@@ -241,6 +242,8 @@ for {set ring 1} {$ring <= 12 && [llength $unnamed] > 0} {incr ring} {
 foreach inst $unnamed {
   dict set unit_of $inst "(none)"
 }
+say [format "units: %d logic cells by their names, %d by their nets, %d with none" $named \
+  [expr {[llength $logic] - $named - [llength $unnamed]}] [llength $unnamed]]
 
 # Island outlines and cell centres
 set centres {}
@@ -291,7 +294,7 @@ foreach inst $logic {
       continue
     }
     set distance [nearest $x $y [dict get $centres $index]]
-    if {$distance <= $radius} {
+    if {$distance <= $radius && [dict get $unit_of $inst] ne "(none)"} {
       dict incr near_units [list $index [dict get $unit_of $inst]]
     }
     if {$distance < $best} {
