@@ -459,6 +459,7 @@ foreach index $numbers {
       fail "[$inst getName] is no role of the island mix"
     }
   }
+
   # Clocks by place. Line logic that spills out of the line strip takes its own
   # clock as well, so an island that belongs to a line unit may take either.
   set region [dict get $island_region $index]
@@ -531,19 +532,19 @@ foreach index $numbers {
     if {[$reset getNet] eq "NULL" || (!$in_use && [$reset getNet] ne $high)} {
       fail "$name RESET_B is on [net_name $reset], not ${prefix}_high"
     }
-    lassign [source_of [[$inst findITerm SCE] getNet]] kind found inversions
-    if {$kind ne "port" || $found ne $scan_enable_port || $inversions % 2} {
+    lassign [source_of [[$inst findITerm SCE] getNet]] reached found inversions
+    if {$reached ne "port" || $found ne $scan_enable_port || $inversions % 2} {
       fail "$name SCE is not driven from $scan_enable_port through buffers"
     }
 
     # Clock from its port through buffers and inverters only, never a clock gate
-    lassign [source_of [[$inst findITerm CLK] getNet]] kind found inversions
-    if {$kind eq "pin"} {
+    lassign [source_of [[$inst findITerm CLK] getNet]] reached found inversions
+    if {$reached eq "pin"} {
       set driver [$found getInst]
       set what [expr {[regexp $gate_pattern [[$driver getMaster] getName]] ? "is gated by" : "passes"}]
       fail "$name clock $what [bare [$driver getName]] ([[$driver getMaster] getName])"
       lappend clocks gated
-    } elseif {$kind eq "none"} {
+    } elseif {$reached eq "none"} {
       fail "$name clock comes from no port"
       lappend clocks none
     } else {
