@@ -709,9 +709,9 @@ and on any input it cannot read, and ``make own_checks`` runs all five.
        clock in the line strip, ``apb_clk`` at ``u_apb_regs``, either a line
        clock or ``core_clk`` at ``u_line_rx`` and ``u_line_tx``, ``core_clk``
        elsewhere); a spare flop whose SCD or Q is off its chain. On a copy
-       of the 1.3 placement at 8541cff with island 057 taken out, it
-       failed on ``island 057 is missing`` and on a logic cell 269.0 um
-       from the nearest island (155.7 um before)
+       of a preliminary routed 1.3 base (63188f1, 117 islands) with island
+       057 taken out, it failed on ``island 057 is missing`` and on a logic
+       cell 268.8 um from the nearest island (157.1 um before)
 
 Logic cells for the spare check are all standard cells but taps, fill,
 decap, diodes and the spares. Its regions come from the SRAMs' places. The
