@@ -227,9 +227,9 @@ proc build_spare_islands {} {
     }
   }
 
-  # Domain of each island. In the line strip, west of every macro, the line clock
-  # of the nearest line flop; elsewhere the APB clock where a quarter of the flops
-  # around it have it, else core_clk. A clock that no island takes so goes to the
+  # Domain of each island. In the line strip, with its centre west of every
+  # macro, the line clock of the nearest line flop; elsewhere the APB clock where
+  # a quarter of the flops around it have it, else core_clk. A clock that no island takes so goes to the
   # island with the most of its flops around it, so that every domain has spares
   set strip_east [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [continue]}
@@ -254,7 +254,7 @@ proc build_spare_islands {} {
       dict incr votes [spare_clock_port [[lindex $entry 1] getNet]]
     }
     set port core_clk
-    if {$x0 + $width <= $strip_east} {
+    if {$x0 + $width / 2 < $strip_east} {
       set port [lindex [lsort -integer -index 0 [lmap flop $line_flops {
         list [expr {abs([lindex $flop 0] - $x0) + abs([lindex $flop 1] - $y0)}] [lindex $flop 2]
       }]] 0 1]
