@@ -138,13 +138,15 @@ idle_power: $(SRAM_LIBS) $(ACTIVITY_FILES)
 	  $(PNR_RUN) checks/power.tcl 2>&1 | tee $(CHECKS)/power/log.txt
 
 # The route step's global routes, before and after its repairs, end with no gcell
-# edge short of free tracks
-ROUTE_OVERFLOW ?= $(BUILD)/route/$(DESIGN)_reports/overflow.rpt
+# edge short of free tracks, read from the step's log
+ROUTE_LOG ?= $(BUILD)/route/log.txt
 
 .PHONY: route_overflow
 route_overflow:
-	$(call need,$(ROUTE_OVERFLOW))
-	python3 checks/route_overflow.py $(ROUTE_OVERFLOW)
+	$(call need,$(ROUTE_LOG))
+	@mkdir -p $(CHECKS)/route
+	$(ROUTE_LOG_READ) $(ROUTE_LOG) > $(CHECKS)/route/overflow.rpt
+	python3 checks/route_overflow.py $(CHECKS)/route/overflow.rpt 2>&1 | tee $(CHECKS)/route/overflow.txt
 
 # Spare islands of the final layout: reach from every logic cell, the islands by region
 # and unit, free met2 and met3 tracks around each, and every island's cells, ties,

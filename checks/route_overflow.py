@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Judge the route step's overflow record: both global routes, before and after the
-repairs, must end with no gcell edge short of free tracks."""
+repairs, must end with no gcell edge short of free tracks. The nets whose double
+rule was dropped are reported."""
 
 import re
 import sys
@@ -10,8 +11,13 @@ STAGES = ("before repair", "after repair")
 if len(sys.argv) != 2:
     sys.exit("usage: route_overflow.py OVERFLOW_REPORT")
 figures = {}
+dropped = None
 for number, line in enumerate(open(sys.argv[1]), 1):
     if not line.strip():
+        continue
+    rule = re.fullmatch(r"rules dropped: (\d+) nets, (\d+) of them planned clock nets ?(.*)", line.strip())
+    if rule:
+        dropped = line.strip()
         continue
     match = re.fullmatch(r"(.+): (\d+) gcell edges short of free tracks, (\d+) tracks over 115%", line.strip())
     if not match:
@@ -26,5 +32,8 @@ for stage in STAGES:
     print(f"global route {stage}: {short} gcell edges short of free tracks, {over} tracks over 115%")
     if short > 0:
         status = 1
+if dropped is None:
+    sys.exit("ROUTE OVERFLOW FAIL: no count of the dropped rules")
+print(dropped)
 print("ROUTE OVERFLOW " + ("FAIL" if status else "PASS"))
 sys.exit(status)

@@ -20,32 +20,14 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Global route, with no congestion allowance. The gcell edges short of free
-# tracks, before and after the repairs, go to overflow.rpt, which the own check
-# route_overflow holds at zero
+# Global route, with no congestion allowance. The own check route_overflow reads
+# the gcell edges short of free tracks before and after the repairs from the log
 foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
 set report_dir [file rootname $::env(OUT)]_reports
 file mkdir $report_dir
-file delete -force $report_dir/overflow.rpt
-set overflow_checks 0
-proc check_overflow {stage} {
-  set ::route_overflow_stage $stage
-  run_hook route_overflow
-  incr ::overflow_checks
-  set lines 0
-  if {[file exists $::report_dir/overflow.rpt]} {
-    set file [open $::report_dir/overflow.rpt]
-    set lines [llength [split [string trim [read $file]] \n]]
-    close $file
-  }
-  if {$lines != $::overflow_checks} {
-    error "the global route's overflow $stage was not read"
-  }
-}
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
-check_overflow "before repair"
 run_hook route_global_check
 estimate_parasitics -global_routing
 puts "global route, before repair"
@@ -63,7 +45,6 @@ repair_timing -hold -hold_margin 0.08
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental
-check_overflow "after repair"
 estimate_parasitics -global_routing
 puts "global route, after repair"
 report_worst_slack -max -digits 3
