@@ -11,13 +11,15 @@ SYNTH_RUN = $(SYNTH) --run-record $(BUILD)/synth/run.json $(SYNTH_SCRIPT)
 LINT_RUN = $(SYNTH) lint --rules chip --threads $(THREADS)
 LINT_OURS = $(CELL_DIR)/verilog/sky130_fd_sc_hd__blackbox.v $(SRAM_MODELS)
 
-# Place and route: laypnr takes OpenROAD's command line and Tcl. Its output is line
-# buffered, so that a step's hooks read their own global route's lines in the log
+# Place and route: laypnr takes OpenROAD's command line and Tcl
 PNR = laypnr
-PNR_RUN = stdbuf -oL -eL $(PNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 # laypnr's own commands for a layout step, sourced by the step as STEP_NAME.tcl
 PNR_HOOKS = tools/hooks
+
+# The route step's overflow and dropped rules, from laypnr's messages in its log
+ROUTE_LOG_READ = python3 tools/route_log.py
 
 # Simulation: poppy compiles and runs in one call, four-state
 SIM = poppy
