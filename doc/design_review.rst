@@ -537,3 +537,80 @@ and signs off. The last column says what each run showed.
        rounds, with its cells routed again
      - route-26: the repair inserted one buffer, and sign-off's electrical
        check passes (signoff-09)
+
+Release 1.3 ECO-ready base
+--------------------------
+
+Release 1.2 meets every limit but cannot take a late functional change
+without a new layout: it has no spare cells, and its global route ended 475
+gcell edges short. The plan for release 1.3 adds spare islands, routing
+headroom and a metal-only ECO stage, and keeps the RTL, the outline, the
+macro places, the pins and the planned clock distribution. Its review found
+E1 to E5 below. The runs are in ``runs/`` (place-17, cts-05, route-30,
+eco-a and eco-b), and the ECO stage is described in the *Tukums-ODUSAR ECO
+stage* document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1. The taps of the 13 regional gates, the 16 word gates and the
+       ungated branch stand side by side, so "the nearest tap" gives a spare
+       flop an arbitrary gate. A status bit on a flop under path 5's gate
+       never updates while path 5 is off, equivalence sees an enable that the
+       RTL lacks, and moving its clock pin by metal adds a sink to the
+       distribution
+     - high
+     - every core_clk spare flop's clock pin is on the core_clk port's own
+       net, so the tree step makes it a sink of the ungated branch, balanced
+       with the other sinks; an ECO that wants a gated register takes the
+       region's enable through the island's ``mux2``
+     - the spare check traces every core_clk spare flop's clock back to the
+       port through buffers and inverters only (``make spare_check``);
+       rehearsal (b) checks its new bit with the paths' gates off (eco-b)
+   * - E2. The changed RTL synthesised against the whole library gives
+       ``nand3``, ``a22oi``, ``o211ai``, ``mux4`` and the like, none of which
+       is one island cell
+     - high
+     - the changed cones are synthesised with every cell but the island kinds
+       dont_use; an enable register maps onto a spare flop and a ``mux2``
+     - both rehearsals mapped with no cell outside the islands (eco-a, eco-b)
+   * - E3. route-26 starts 475 gcell edges short (worst 147% at the mouth of
+       the band between rows 0 and 1 at bank 1's west edge), the plan keeps
+       all that made it and adds about 1,000 cells with their tie, clock and
+       scan nets, and the route step stops on overflow without the allowance
+     - high
+     - the placer sees the global route's layer adjustments with its
+       swelling capped, and the root and gates move out of the centre band's
+       mouth into the centre region; route-26's layer adjustments stay; the
+       route step runs without the allowance and ``make route_overflow``
+       reads the short edges of both its global routes
+     - place-17 and route-30: the short edges after the tree step fell from
+       346 to 14 (19 in route-30's route step), but not to zero; the figure
+       stands in ``signoff/pending``. The free met2 and met3 tracks around
+       each island are in the spare check's report
+   * - E4. A net whose pins change is rerouted whole; crossing the SRAM rows
+       it uses met2 or met4 in the channels, so an existing met4 run is
+       removed, and a held met4 fails the frozen check even when the new
+       route fits
+     - medium-high
+     - changed nets may use met1 to met4; via4 and met5 are held with the
+       base layers; every ECO records the masks that it changed
+     - sign-off's frozen check on both rehearsals, and each one's
+       ``masks.txt`` (eco-a, eco-b)
+   * - E5. A one-gate path from a spare ``sdfrtp_1`` arrives about 0.25 ns
+       after its clock at ff, core_clk skew at ff is 0.235 ns, the base's
+       tightest hop has 0.011 ns, and a metal-only ECO cannot add a delay
+       cell
+     - medium-high
+     - one ``dlygate4sd3_1`` in every island; the ECO's hold repair takes
+       spares only
+     - hold at ff in rehearsal (b)'s sign-off (eco-b)
+
+The plan's estimate of about 80 islands on a 150 um grid does not reach the
+thin bands: the cover needs 128 islands for the spare check's 150 um (the
+*Tukums-ODUSAR floorplan*, section Spare islands).

@@ -238,15 +238,66 @@ Pins
      - south
      - each scan pin at the end of its chain, after stitching
 
-The pins are placed twice, at the floorplan and again after the first global
-placement, so that the second time they follow the cells that they serve. An
-edge span that a macro closes, because it stands within 30 um of the edge, gets
-no pin. ``core_clk`` enters at the height of the trunk point (1,006.9 um in
-route-09), so the trunk runs straight west from the pin along the centre band.
-Pins on the west and east edges are on met3, those on the north and south
-edges on met2. The placement step moves every ``scan_in[i]`` and
-``scan_out[i]`` below the first and last flop of chain ``i``, at least two
-tracks from any other pin.
+Up to release 1.2 the pins were placed twice, at the floorplan and again
+after a first global placement, so that the second time they followed the
+cells that they serve, and the placement step moved every ``scan_in[i]`` and
+``scan_out[i]`` below the first and last flop of chain ``i``. Release 1.2's
+pins are the block's pins for the chip, so from release 1.3 on the placement
+step restores all 657 signal pins as route-26 left them, from
+``flow/pin_places.tcl``, which ``flow/pin_places.py`` wrote from route-26's
+DEF. An edge span that a macro closes, because it stands within 30 um of the
+edge, has no pin. ``core_clk`` enters at the height of the trunk point
+(1,006.9 um), so the trunk runs straight west from the pin along the centre
+band. Pins on the west and east edges are on met3, those on the north and
+south edges on met2.
+
+Spare islands
+-------------
+
+From release 1.3 the base carries spare cells for metal-only ECOs, in 128
+islands of 15 cells each, about 23 by 8 um in three rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of an island
+     - use
+   * - 2 ``sdfrtp_1``, reset tied inactive, D tied low
+     - new state, on the island's clock, already in a scan chain
+   * - 2 ``nand2_2``, 2 ``nor2_2``, 2 ``inv_2``
+     - small functions
+   * - 1 ``mux2_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_1``
+     - selects, enables and compares
+   * - 1 ``buf_4``
+     - driving a rewired net or a long ECO wire
+   * - 1 ``dlygate4sd3_1``
+     - hold repair of a new path
+   * - 1 ``conb_1``
+     - the ties (``spare_NNN_low`` and ``spare_NNN_high``)
+
+Instances are named ``spare_NNN_ROLE``, numbered from the south-west. The
+placement step keeps each island's site by a hard placement blockage through
+global placement, then places the cells FIRM on it, ahead of repair and the
+scan stitch (``flow/spare_islands.tcl``). Combinational spares and ties are
+dont_touch; the spare flops are not, because the tree step must reach them.
+A spare flop's clock pin is on its clock port's own net, so a core_clk spare
+is a sink of the ungated branch and runs whatever the regional gates do. An
+island whose centre lies in the line strip takes the line clock of its
+nearest line flop, and the island nearest the APB registers takes
+``apb_clk``: route-30 has 103 core_clk islands, 10 on ``otn_rx_clk``, 14 on
+``otn_tx_clk`` and 1 on ``apb_clk``.
+
+The sites are chosen by a greedy cover: of candidates on a 30 um lattice, the
+one that brings the most sampled row points within 135 um of its edge, until
+every point is reached; none stands within 100 um of the clock root and
+gates. The bands are 33 to 87 um tall, so a square grid of 150 um would leave
+band points out of reach, and the cover needs 128 islands rather than the
+plan's estimate of 80. They add about 19,700 um2, 2.0% of the cells after
+the scan swap, so the starting utilization rises from 55.0% to 56.1% while
+the outline, and the die of 5.183 mm2, stay as frozen. The spare check
+(``make spare_check``) measures the reach from every logic cell, aim 150 um
+from cell centre to cell centre, the islands and free spares by region and
+unit, and the free met2 and met3 tracks around each island.
 
 Power grid
 ----------
@@ -278,19 +329,19 @@ half in bands, so that both ends of a chain lie near the south edge.
 
    * - chains
      - clock
-     - flops each (place-07)
+     - flops each (route-30, spares included)
    * - 0 to 12
      - ``core_clk``
-     - 1,525 or 1,526
+     - 1,553 or 1,554
    * - 13
      - ``otn_rx_clk``
-     - 1,208
+     - 1,228
    * - 14
      - ``otn_tx_clk``
-     - 308
+     - 336
    * - 15
      - ``apb_clk``
-     - 124
+     - 126
 
 A chain holds at most 2,000 flops. It never ends on the first stage of a
 synchronizer, found by name (``stage[0]`` of a ``sync_bits``, ``first`` of a
