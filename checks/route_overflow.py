@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Judge the route step's overflow record: both global routes, before and after the
-repairs, must end with no gcell edge short of free tracks. The nets whose double
+"""Judge the route step's overflow record: the global routes before and after the
+repairs, and the last one ahead of detailed routing, must end with no gcell edge
+short of free tracks. The nets whose double
 rule was dropped are reported."""
 
 import re
 import sys
 
-STAGES = ("before repair", "after repair")
+STAGES = ("before repair", "after repair", "before detailed routing")
 
 if len(sys.argv) != 2:
     sys.exit("usage: route_overflow.py OVERFLOW_REPORT")
