@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Read laypnr's route step log into the project's overflow record: the gcell
 edges short of free tracks and the tracks over 115% of the global route before
-and after the repairs (the last GRT-9012 line ahead of the step's own markers),
-and the nets whose double rule the router dropped (GRT-0273)."""
+and after the repairs (the last GRT-9012 line ahead of the step's own markers)
+and ahead of detailed routing (ahead of the first DRT line), and the nets whose
+double rule the router dropped (GRT-0273)."""
 
 import re
 import sys
@@ -15,6 +16,10 @@ last = None
 found = {}
 dropped = []
 for line in lines:
+    if line.startswith("[INFO DRT-") and "before detailed routing" not in found:
+        if last is None:
+            sys.exit("no GRT-9012 line ahead of detailed routing")
+        found["before detailed routing"] = last
     if line.startswith("[WARNING GRT-9012]"):
         match = re.search(r"With (\d+) tracks over 115% and (\d+) gcell edges short of free tracks", line)
         if not match:
@@ -27,7 +32,7 @@ for line in lines:
     match = re.match(r"\[WARNING GRT-0273\] Disabled NDR.*for net: (\S+)$", line)
     if match:
         dropped.append(match.group(1))
-for stage in markers.values():
+for stage in list(markers.values()) + ["before detailed routing"]:
     if stage not in found:
         sys.exit(f"no global route {stage} in {sys.argv[1]}")
     short, over = found[stage]
