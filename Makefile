@@ -221,7 +221,8 @@ model:
 # Sign-off of the final layout, then the project's own checks on its parasitics,
 # and the hand-off views with their read-back. Each runs whatever the one before
 # gave; the target fails if any of them failed. RECORD=1 writes the run's figures
-# to runs/signoff.csv, and RELEASE=1 applies the release bars
+# to runs/signoff.csv, and RELEASE=1 applies the release bars, each in a run of
+# its own, since sign-off takes the two together as an error
 RECORD ?=
 RELEASE ?=
 
