@@ -307,6 +307,43 @@ because a pin on the south or north edge at the root's x would reach the root
 only through the centre region and the centre band, about 1.2 mm, against
 1.26 mm now.
 
+Release 1.3 keeps this distribution and adds the spare islands' 206
+core_clk spare flops to the ungated branch, whose clock pins sit on the
+core_clk port's own net, so that they run whatever the gates do. Three
+things changed around it. The trunk point moved from the core's middle to
+0.85 of the centre region's width (1,152.6 um), because the root and the 13
+gates had stood in the mouth of the centre band at bank 1's west edge, where
+global routing overflowed; the trunk is 110 um longer. The repeater stages
+are 750 um, since at ss a ``clkinv_16`` stage is mostly its own 0.25 ns and
+600 um of met3 adds some 0.05 ns. And the word gates' array now stands within
+its rows and 15 um clear of the spare islands, and the cells within 50 um of
+it move out before the distribution is built, because the line strip filled
+up to 93% in the tree step and legalisation had put leads up to 700 um from
+their gates (cts-05). route-30 still misses at ss, with 4.21 ns of insertion
+and 0.67 ns of skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the latest sink's chain at ss
+     - route-26 (release 1.2)
+     - route-30 (release 1.3)
+   * - pin to root
+     - 1.115 ns
+     - 1.214 ns
+   * - root to word gate
+     - 0.901 ns
+     - 0.991 ns
+   * - word gate
+     - 0.513 ns
+     - 0.660 ns
+   * - gate to tap
+     - 1.400 ns, 0.52 ns of it a balance cell
+     - 1.348 ns, 0.40 ns of it a balance cell
+   * - insertion, skew
+     - 3.931 ns, 0.494 ns
+     - 4.214 ns, 0.667 ns
+
 Two further steps were tried and are off by default. Register groups at
 placement (``REGISTER_GROUPS=1``, ``flow/register_clusters.tcl``) cut the
 taps from 1,106 to 788 and the tree step's latest sink from 3.91 to 3.64 ns,

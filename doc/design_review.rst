@@ -613,4 +613,7 @@ stage* document.
 
 The plan's estimate of about 80 islands on a 150 um grid does not reach the
 thin bands: the cover needs 128 islands for the spare check's 150 um (the
-*Tukums-ODUSAR floorplan*, section Spare islands).
+*Tukums-ODUSAR floorplan*, section Spare islands). The review had found idle
+power near 13.6% with ungated spare flops; route-30 reads 17.7%, because the
+ungated branch's repeaters and taps that reach 206 spare flops over the die
+run at idle too, and that figure stands in ``signoff/pending``.

@@ -647,11 +647,12 @@ estimate while a path's slot is empty.
 Own checks
 ----------
 
-Five checks that sign-off does not make run from make on the final layout.
+Seven checks that sign-off does not make run from make on the final layout.
 They read ``build/odusar/final`` and the SPEF that sign-off's slack check
 extracts, and variables (``FINAL_DIR``, ``FINAL_DB``, ``PARASITICS``,
 ``TYPICAL_SPEF``) can point them elsewhere. Each exits non-zero on a miss
-and on any input it cannot read, and ``make own_checks`` runs all five.
+and on any input it cannot read, and ``make own_checks`` runs all of them
+but ``clock_polarity_test``.
 
 .. list-table::
    :header-rows: 1
@@ -695,6 +696,16 @@ and on any input it cannot read, and ``make own_checks`` runs all five.
      - gate-level runs of the bench's idle and workload tests on the final
        netlist, then standard-cell power at tt from their activity
      - idle over 15% of full load
+   * - ``route_overflow``
+     - reads the route step's whole log after the step and writes
+       ``route/overflow.rpt``: the gcell edges short of free tracks and the
+       tracks over 115% of the global route before its repairs, after them
+       and ahead of detailed routing, and the nets whose double rule the
+       router dropped
+     - any of the three global routes has a gcell edge short of free
+       tracks, or a figure is missing or cannot be read. On route-26 it
+       fails with 475 and 598 short edges, and on a record without the
+       second route it fails for want of it
    * - ``spare_check``
      - reads the final database and writes ``spares/report.txt``: the
        distance from every logic cell to the nearest spare cell, centre to
@@ -774,6 +785,11 @@ odd count (run record *signoff-07*). On route-26, the layout of release 1.2,
 with the parasitics of signoff-09, all four pass: core_clk insertion is
 3.93 ns at ss with 0.49 ns of skew, idle power 13.4% of full load,
 the worst clock pin 125.8 ps at tt, and no sink or gate clock pin is behind
-an odd count (run record *signoff-09*). Since
+an odd count (run record *signoff-09*). On route-30, the layout of release
+1.3, with the parasitics of signoff-10, ``scan_flush`` (16 chains, 21,883
+scan flops with the 256 spares), ``xcheck`` and ``spare_check`` pass;
+``clock_report`` fails at ss, where core_clk insertion is 4.214 ns and skew
+0.667 ns, ``idle_power`` fails at 17.7% of full load, and ``route_overflow``
+fails with 19 and 36 short edges (run record *route-30*). Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there.

@@ -47,3 +47,7 @@ route-23,route,0.124,,0.093,482,0,5182783
 route-24,route,0.108,,0.016,475,0,5182783
 route-25,route,0.132,0.000,0.011,475,0,5182783
 route-26,route,0.132,0.000,0.011,475,0,5182783
+route-27,route,0.160,0.000,0.023,130,0,5182783
+route-28,route,,,,,,5182783
+route-29,cts,,,,7308,,5182783
+route-30,route,0.317,0.000,0.015,19,0,5182783
