@@ -547,8 +547,8 @@ gcell edges short. The plan for release 1.3 adds spare islands, routing
 headroom and a metal-only ECO stage, and keeps the RTL, the outline, the
 macro places, the pins and the planned clock distribution. Its review found
 E1 to E5 below. The runs are in ``runs/`` (place-17, cts-05, route-30,
-eco-a and eco-b), and the ECO stage is described in the *Tukums-ODUSAR ECO
-stage* document.
+eco-a and eco-b), and the ECO stage is described in the *Tukums-ODUSAR
+metal-only ECO*.
 
 .. list-table::
    :header-rows: 1
