@@ -49,3 +49,28 @@ Own checks on sign-off's parasitics, run one by one in the same build:
 The misses are listed in ``signoff/pending`` with their causes
 (``core_clk_insertion``, ``core_clk_skew``, ``idle_power``,
 ``route_overflow``), and route-30's record gives the latest sink's chain.
+
+Clean clone with the release bars
+---------------------------------
+
+A clone of the branch at commit b96a012, with ``build/`` linked to an empty
+folder, ran ``make gds THREADS=6`` from synthesis (16:44 to 17:03) and built
+route-30's ECO and final DEFs byte for byte (sha256 ``f1f9895d...``). It was
+then brought to commit 2402f89, which adds the record above, the pending rows
+and documents and changes no step's inputs, and ran ``make signoff RELEASE=1
+THREADS=6`` (17:26 to 18:18):
+
+.. code-block:: text
+
+   signoff run signoff/odusar.toml -j 6 --release
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS odusar: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   setup_slack_ns=0.31669 hold_slack_ns=0.014544 power_mw=350.82
+
+The lock check does not apply outside the project folder. The release bars
+passed with the four pending rows in place, since each is an own check's key.
+The own checks read as in the working build: scan flush, xcheck and the spare
+check pass, and the clock report (ss, both modes), idle power (17.7%) and
+``route_overflow`` (19, 36 and 36 short edges) fail. Every hand-off view was
+written and read back (``timing model: PASS`` for each model, ``constraints:
+PASS`` for both modes). ``make signoff`` exited 1 on those three own checks.
