@@ -36,3 +36,8 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV)
 # Simulation activity as SAIF: the bench's design scope, the file, and the window's start in ps
 SIM_ACTIVITY = --activity-scope odusar_tb.dut --activity
 SIM_ACTIVITY_FROM = --activity-from
+
+# ECO: gatesyn maps an ECO's changed cones onto the spare islands' kinds of cells
+ECO_SYNTH_SCRIPT = tools/eco_synth.tcl
+ECO_SYNTH_RUN = $(SYNTH) $(ECO_SYNTH_SCRIPT)
+ECO_SPARE_CELLS = $(addprefix sky130_fd_sc_hd__,nand2_2 nor2_2 inv_2 mux2_2 a21oi_2 o21ai_2 xor2_1 buf_4 conb_1)
