@@ -255,3 +255,4 @@ clean:
 
 include checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -1,0 +1,131 @@
+# Metal-only ECO on the routed base: the RTL patch on a copy, its synthesis, the
+# changed cones on spare cells, the route of the changed nets, GDS and sign-off.
+# Rehearsals a and b run with `make eco_rehearsals`; `make signoff` applies none.
+
+ECO_REHEARSALS := a b
+ECO_ROOT := build/eco
+
+# The routed base: the final folder of this build, or one given (ECO_BASE=...)
+ECO_BASE ?= $(BUILD)/final
+ECO_BASE_DB = $(ECO_BASE)/$(DESIGN).odb
+ECO_BASE_DEF = $(ECO_BASE)/$(DESIGN).def
+ECO_BASE_NETLIST = $(ECO_BASE)/$(DESIGN).v
+
+# Patched copy of the sources, with a design file that names the copy
+ECO_SOURCES := $(RTL) $(BENCH_FILES) $(call design,d["bench"]["data"]) $(SRAM_MODELS) design.json
+eco_src = $(ECO_ROOT)/$(1)/src
+eco_rtl = $(addprefix $(call eco_src,$(1))/,$(RTL))
+
+$(ECO_ROOT)/%/src/design.json: eco/%.patch $(ECO_SOURCES) doc/interface.rst
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(ECO_SOURCES) doc/interface.rst $(@D)
+	patch -p1 -d $(@D) --no-backup-if-mismatch < $<
+	python3 -c 'import json, sys; prefix = sys.argv[1] + "/"; d = json.load(open("design.json")); \
+	  d["files"] = [prefix + f for f in d["files"]]; \
+	  d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	  d["bench"]["data"] = [prefix + f for f in d["bench"]["data"]]; \
+	  d["model"] = prefix + d["model"]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(@D)
+
+.PRECIOUS: $(ECO_ROOT)/%/src/design.json $(ECO_ROOT)/%/synth/inputs.sha
+
+# Synthesis of the whole patched RTL, as the base's: sign-off's reference for equivalence
+$(ECO_ROOT)/%/synth/inputs.sha: FORCE $(ECO_ROOT)/%/src/design.json | $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call inputs_hash,$(call eco_rtl,$*) $(SYNTH_SCRIPT) $(SDC) $(SLOW_LIB) $(SRAM_LIBS),$(SYNTH_RUN))
+
+$(ECO_ROOT)/%/synth/$(DESIGN).v: $(ECO_ROOT)/%/synth/inputs.sha
+	rm -rf $(@D)/stages
+	ODUSAR_TOP=$(DESIGN) ODUSAR_OUT=$(@D) ODUSAR_THREADS=$(THREADS) ODUSAR_RTL="$(call eco_rtl,$*)" \
+	  ODUSAR_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ODUSAR_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  ODUSAR_SDC=$(SDC) ODUSAR_SDC_DIR=/opt/signoff \
+	  $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) 2>&1 | tee $(@D)/log.txt
+
+# The bench on the patched copy
+.PHONY: $(ECO_REHEARSALS:%=eco_bench_%)
+$(ECO_REHEARSALS:%=eco_bench_%): eco_bench_%: $(ECO_ROOT)/%/src/design.json
+	@mkdir -p $(ECO_ROOT)/$*/bench
+	for test in $(BENCH_TESTS); do \
+	  $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(call eco_rtl,$*) $(SRAM_MODELS) $(CELL_DIR)/verilog/primitives.v \
+	    $(CELL_DIR)/verilog/sky130_fd_sc_hd.v $(addprefix $(call eco_src,$*)/,$(BENCH_FILES)) \
+	    --top $(BENCH_TOP) --seed $(SEED) +test=$$test 2>&1 | tee $(ECO_ROOT)/$*/bench/$$test.log || exit 1; \
+	  grep -q "^BENCH PASS" $(ECO_ROOT)/$*/bench/$$test.log || exit 1; \
+	done
+
+# The patched bench must fail on the base's RTL in the test that checks the change
+ECO_BENCH_TEST.a := line_errors
+ECO_BENCH_TEST.b := idle
+
+.PHONY: $(ECO_REHEARSALS:%=eco_bench_base_%)
+$(ECO_REHEARSALS:%=eco_bench_base_%): eco_bench_base_%: $(ECO_ROOT)/%/src/design.json
+	@mkdir -p $(ECO_ROOT)/$*/bench
+	-$(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(RTL) $(SRAM_MODELS) $(CELL_DIR)/verilog/primitives.v \
+	  $(CELL_DIR)/verilog/sky130_fd_sc_hd.v $(addprefix $(call eco_src,$*)/,$(BENCH_FILES)) \
+	  --top $(BENCH_TOP) --seed $(SEED) +test=$(ECO_BENCH_TEST.$*) > $(ECO_ROOT)/$*/bench/base_rtl.log 2>&1
+	@if ! grep -q "^BENCH FAIL" $(ECO_ROOT)/$*/bench/base_rtl.log; then \
+	  echo "ECO BENCH CHECK FAIL: the patched bench passed $(ECO_BENCH_TEST.$*) on the base RTL"; exit 1; fi
+	grep "BENCH FAIL" $(ECO_ROOT)/$*/bench/base_rtl.log
+	@echo "ECO BENCH CHECK PASS: the patched bench fails $(ECO_BENCH_TEST.$*) on the base RTL"
+
+# Changed cones against the base netlist, cut at the nets that the base already has
+ECO_LIBERTY := $(SLOW_LIB) $(SRAM_LIBS)
+
+$(ECO_ROOT)/%/cones/cone.v: $(ECO_ROOT)/%/synth/$(DESIGN).v $(ECO_BASE_NETLIST) flow/eco_cones.py
+	@mkdir -p $(@D)
+	python3 flow/eco_cones.py diff --liberty $(ECO_LIBERTY) --base $(ECO_BASE_NETLIST) --new $< --out $(@D) \
+	  2>&1 | tee $(@D)/log.txt
+
+# The cones on the spare kinds only
+$(ECO_ROOT)/%/cones/cells.txt: $(ECO_ROOT)/%/cones/cone.v $(ECO_SYNTH_SCRIPT)
+	ECO_OUT=$(@D) ECO_CONE=$< ECO_LIBERTY=$(SLOW_LIB) ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
+	  $(ECO_SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
+	python3 flow/eco_cones.py cells --liberty $(SLOW_LIB) --netlist $(@D)/cone_mapped.v --out $@
+
+# Mapping onto the base's spares: the patched database and its changed nets
+$(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/cones/cells.txt flow/eco_spares.tcl $(ECO_BASE_DB) | $(SRAM_LIBS)
+	IN=$(ECO_BASE_DB) OUT=$@ ECO_NAME=$* ECO_MAP=$(ECO_ROOT)/$*/cones/cone.map ECO_CELLS=$< \
+	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
+	  $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_ROOT)/$*/spares.log
+
+# Route of the changed nets alone, every other net held
+ECO_ROUTE_SCRIPT ?= flow/eco_route.tcl
+
+$(ECO_ROOT)/%/final/$(DESIGN).odb: $(ECO_ROOT)/%/patched.odb $(ECO_ROUTE_SCRIPT) | $(SRAM_LIBS) $(SRAM_LEFS)
+	@test -f $(ECO_ROUTE_SCRIPT) || { echo "eco: $(ECO_ROUTE_SCRIPT) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	IN=$< OUT=$@ ECO_NETS=$(ECO_ROOT)/$*/changed_nets.txt ECO_BASE_DEF=$(ECO_BASE_DEF) \
+	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
+	  $(PNR_RUN) $(ECO_ROUTE_SCRIPT) 2>&1 | tee $(@D)/log.txt
+
+$(ECO_ROOT)/%/final/$(DESIGN).def: $(ECO_ROOT)/%/final/$(DESIGN).odb ;
+
+$(ECO_ROOT)/%/final/$(DESIGN).gds: $(ECO_ROOT)/%/final/$(DESIGN).def flow/gds_merge.py $(SRAM_LEFS)
+	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out=$@ -rd top=$(DESIGN) \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(@D)/gds.txt
+
+.PRECIOUS: $(ECO_ROOT)/%/synth/$(DESIGN).v $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt \
+  $(ECO_ROOT)/%/patched.odb $(ECO_ROOT)/%/final/$(DESIGN).odb $(ECO_ROOT)/%/final/$(DESIGN).def
+
+# A rehearsal: the layout, the equivalence of the patched database, sign-off's
+# frozen, equivalence, timing and DRC groups, and the clock report
+ECO_SIGNOFF_GROUPS ?= frozen,equiv,slack,drc
+
+.PHONY: $(ECO_REHEARSALS:%=eco_%) $(ECO_REHEARSALS:%=eco_signoff_%) $(ECO_REHEARSALS:%=eco_clock_report_%) eco_rehearsals
+$(ECO_REHEARSALS:%=eco_%): eco_%: $(ECO_ROOT)/%/final/$(DESIGN).gds
+
+$(ECO_REHEARSALS:%=eco_signoff_%): eco_signoff_%: $(ECO_ROOT)/%/final/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)-eco.toml -D variant=$* --only $(ECO_SIGNOFF_GROUPS) -j $(THREADS) \
+	  --out build/signoff-eco-$*
+
+$(ECO_REHEARSALS:%=eco_clock_report_%): eco_clock_report_%:
+	$(MAKE) clock_report FINAL_DB=$(ECO_ROOT)/$*/final/$(DESIGN).odb CHECKS=$(ECO_ROOT)/$*/checks \
+	  PARASITICS=build/signoff-eco-$*/parasitics
+
+eco_rehearsals:
+	status=0; \
+	for rehearsal in $(ECO_REHEARSALS); do \
+	  $(MAKE) eco_bench_$$rehearsal eco_$$rehearsal eco_signoff_$$rehearsal || status=1; \
+	  $(MAKE) eco_clock_report_$$rehearsal || status=1; \
+	done; \
+	exit $$status
