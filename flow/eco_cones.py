@@ -647,6 +647,7 @@ def diff(arguments):
     lines = []
     outputs = []
     names = {}
+    by_function = {}
 
     def wire(net):
         if net not in names:
@@ -669,6 +670,9 @@ def diff(arguments):
             names[net] = name
             input_nets[name] = ("net", candidates)
             return name
+        if net not in tainted and events(signature) >= MIN_EVENTS and (MASK ^ signature) in by_signature:
+            names[net] = "(~%s)" % base_input(MASK ^ signature)
+            return names[net]
         if net not in new.driver:
             raise SystemExit("net %s has no driver and no equal in the base" % net)
         instance, pin = new.driver[net]
@@ -684,12 +688,48 @@ def diff(arguments):
         if cell["buses"] or cell["latch"] or cell["gate"]:
             raise SystemExit("net %s comes from %s, which has no equal in the base" % (net, instance))
         own = wire(net)
-        pin_names = {}
-        for input_pin in cell["inputs"]:
-            pin_names[input_pin] = frontier(pins.get(input_pin, "1'b0"))
-        lines.append("  assign %s = %s;" % (own, verilog_expression(cell["outputs"][pin], pin_names)))
+        lines.append("  assign %s = %s;" % (own, cell_expression(instance, pin)))
         gates[instance] = cell_name
         return own
+
+    def base_input(signature):
+        if signature not in by_function:
+            name = "in%d" % len(input_nets)
+            by_function[signature] = name
+            input_nets[name] = ("net", by_signature[signature])
+        return by_function[signature]
+
+    # A part of a cell's function that a base net already computes, or its
+    # complement, is taken from that net: the cell then needs fewer of its
+    # inputs, which may lie far off (a provisioning bit from the APB region
+    # where the base has the OR of it beside the register)
+    def cell_expression(instance, pin):
+        cell_name, pins = new.netlist.instances[instance]
+        cell = cells[cell_name]
+        expression = Expression(cell["outputs"][pin])
+        values = {name: new.net_value(pins.get(name, "1'b0")) for name in cell["inputs"]}
+        behind_new = {name for name in cell["inputs"] if new.resolve(pins.get(name, "1'b0")) in tainted}
+
+        def render(node, top):
+            kind, value = node
+            if kind == "name":
+                return frontier(pins.get(value, "1'b0"))
+            if kind == "const":
+                return "1'b" + value
+            if not top and kind != "not" and not (expression.names(node) & behind_new):
+                signature = eval(expression.emit(node, lambda name: "v[%r]" % name, "python"),
+                                 {"v": values, "MASK": MASK})
+                if events(signature) >= MIN_EVENTS:
+                    if signature in by_signature:
+                        return base_input(signature)
+                    if (MASK ^ signature) in by_signature:
+                        return "(~%s)" % base_input(MASK ^ signature)
+            parts = [render(child, False) for child in value]
+            if kind == "not":
+                return "(~%s)" % parts[0]
+            return "(" + {"or": "|", "and": "&", "xor": "^"}[kind].join(parts) + ")"
+
+        return render(expression.tree, True)
 
     def function_of(instance, expression_kind):
         cell_name, pins = new.netlist.instances[instance]
