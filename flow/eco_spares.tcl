@@ -300,12 +300,11 @@ proc input_point {input toward} {
   return [lindex [lsort -integer -index 0 [lmap point $points {list [distance $point $toward] $point}]] 0 1]
 }
 
-set cell_spares {}
-set cell_order [lsort [dict keys $cells]]
-foreach name $cell_order {
-  set cell [dict get $cells $name]
-  set master [lindex $cell 0]
-  if {$master eq "sky130_fd_sc_hd__conb_1"} {
+# Each cell's aim: the mean of the outputs that it reaches, its base inputs,
+# and the spares already taken by the cells that it shares a net with
+set cell_points {}
+dict for {name cell} $cells {
+  if {[lindex $cell 0] eq "sky130_fd_sc_hd__conb_1"} {
     continue
   }
   set downstream {}
@@ -323,8 +322,52 @@ foreach name $cell_order {
       lappend points [input_point $net $toward]
     }
   }
-  lassign [nearest_spare $master [mean_point $points]] spare island
-  dict set cell_spares $name [list $spare $island]
+  dict set cell_points $name $points
+}
+
+proc aim {name} {
+  set points [dict get $::cell_points $name]
+  foreach {pin direction net} [lrange [dict get $::cells $name] 1 end] {
+    foreach other [concat [expr {[dict exists $::drivers $net] ? [list [dict get $::drivers $net]] : {}}] \
+        [expr {[dict exists $::loads $net] ? [dict get $::loads $net] : {}}]] {
+      set other_name [lindex $other 0]
+      if {$other_name ne $name && [dict exists $::cell_spares $other_name]} {
+        lappend points [centre [lindex [dict get $::cell_spares $other_name] 0]]
+      }
+    }
+  }
+  return [mean_point $points]
+}
+
+# The closest pair of cell and free spare goes first, so that no cell is left
+# with the far spares that the others passed over
+proc free_spares {master} {
+  return [lmap entry [dict get $::spares $master] {
+    expr {[dict exists $::used [[lindex $entry 0] getName]] || ![spare_free {*}$entry] ? [continue] : $entry}
+  }]
+}
+set cell_spares {}
+set waiting [dict keys $cell_points]
+while {[llength $waiting] > 0} {
+  set best {}
+  set best_distance 1e18
+  foreach name $waiting {
+    set point [aim $name]
+    foreach entry [free_spares [lindex [dict get $cells $name] 0]] {
+      set d [distance [centre [lindex $entry 0]] $point]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best [list $name $entry]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare left for [lindex $waiting 0]"
+  }
+  lassign $best name entry
+  dict set used [[lindex $entry 0] getName] 1
+  dict set cell_spares $name $entry
+  set waiting [lsearch -all -inline -exact -not $waiting $name]
 }
 
 # Nets of the patch
@@ -501,7 +544,33 @@ dict for {name entry} $registers {
   $spare rename $name
 }
 
-# Sweep: cells left without loads are disconnected where they stand
+# Sweep: cells left without loads are disconnected where they stand, their
+# inputs on the nearest low tie, because the router and sign-off take an input
+# on no net for a fault
+set low_ties {}
+dict for {island entry} $islands {
+  lappend low_ties [lindex $entry 1]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && ![string match spare_* [$inst getName]]} {
+    set low [[$inst findITerm LO] getNet]
+    if {$low ne "NULL"} {
+      lappend low_ties $low
+    }
+  }
+}
+proc nearest_low {point} {
+  set best NULL
+  set best_distance 1e18
+  foreach net $::low_ties {
+    set d [net_distance $net $point]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best $net
+    }
+  }
+  return $best
+}
 set swept 0
 set destroyed {}
 while {[llength $old_nets] > 0} {
@@ -523,15 +592,18 @@ while {[llength $old_nets] > 0} {
         || [string match *df* $master_name] || [string match *dl* $master_name] || [string match *conb* $master_name]} {
       continue
     }
+    set low [nearest_low [centre $driver_inst]]
     foreach iterm [signal_iterms_of $driver_inst] {
       set input_net [$iterm getNet]
-      if {$input_net eq "NULL"} {
+      if {$input_net eq "NULL" || $input_net eq $low} {
         continue
       }
-      changed $input_net
-      $iterm disconnect
       if {[$iterm isInputSignal]} {
+        reconnect $iterm $low
         lappend old_nets [$input_net getName]
+      } else {
+        changed $input_net
+        $iterm disconnect
       }
     }
     incr swept
@@ -545,7 +617,7 @@ while {[llength $old_nets] > 0} {
     odb::dbNet_destroy $net
   }
 }
-say "sweep: $swept cells disconnected, [llength $destroyed] nets left empty and removed"
+say "sweep: $swept cells disconnected with their inputs on low ties, [llength $destroyed] nets left empty and removed"
 
 say "spares used: [expr {[dict size $cell_spares] + [dict size $register_spares]}]"
 dict for {name entry} $cell_spares {
