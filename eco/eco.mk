@@ -45,11 +45,14 @@ $(ECO_ROOT)/%/synth/$(DESIGN).v: $(ECO_ROOT)/%/synth/inputs.sha
 .PHONY: $(ECO_REHEARSALS:%=eco_bench_%)
 $(ECO_REHEARSALS:%=eco_bench_%): eco_bench_%: $(ECO_ROOT)/%/src/design.json
 	@mkdir -p $(ECO_ROOT)/$*/bench
-	for test in $(BENCH_TESTS); do \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(ECO_ROOT)/$*/src/design.json | while read -r plusargs; do \
+	  test=$${plusargs%% *}; test=$${test#+test=}; \
 	  $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(call eco_rtl,$*) $(SRAM_MODELS) $(CELL_DIR)/verilog/primitives.v \
 	    $(CELL_DIR)/verilog/sky130_fd_sc_hd.v $(addprefix $(call eco_src,$*)/,$(BENCH_FILES)) \
-	    --top $(BENCH_TOP) --seed $(SEED) +test=$$test 2>&1 | tee $(ECO_ROOT)/$*/bench/$$test.log || exit 1; \
-	  grep -q "^BENCH PASS" $(ECO_ROOT)/$*/bench/$$test.log || exit 1; \
+	    --top $(BENCH_TOP) --seed $(SEED) $$plusargs > $(ECO_ROOT)/$*/bench/$$test.log 2>&1; \
+	  grep -q "^BENCH PASS" $(ECO_ROOT)/$*/bench/$$test.log || { echo "$$test: BENCH FAIL"; exit 1; }; \
+	  echo "$$test: BENCH PASS"; \
 	done
 
 # The patched bench must fail on the base's RTL in the test that checks the change
