@@ -340,8 +340,9 @@ def seeded(name):
 class Model:
     """Signatures of every net of a netlist, registers and macros cut open."""
 
-    def __init__(self, netlist, cells, fixed=None):
+    def __init__(self, netlist, cells, fixed=None, states=None):
         self.fixed = fixed or {}
+        self.states = states or {}
         self.netlist = netlist
         self.cells = cells
         self.driver = {}
@@ -387,7 +388,7 @@ class Model:
         for name, (cell_name, pins) in self.netlist.instances.items():
             cell = self.cells[cell_name]
             if cell["ff"] or cell["latch"] or cell["gate"]:
-                state = self.source(name + "/IQ")
+                state = self.source(self.states.get(name, name) + "/IQ")
                 for pin, net in pins.items():
                     if pin in cell["outputs"]:
                         function = cell["outputs"][pin] or "IQ"
@@ -457,7 +458,7 @@ class Model:
         cell_name, pins = self.netlist.instances[instance]
         ff = self.cells[cell_name]["ff"]
         values = {pin: self.net_value(pins.get(pin, "1'b0")) for pin in self.cells[cell_name]["inputs"]}
-        values[ff["states"][0]] = self.source(instance + "/IQ") if state is None else state
+        values[ff["states"][0]] = self.source(self.states.get(instance, instance) + "/IQ") if state is None else state
         values[ff["states"][1]] = MASK ^ values[ff["states"][0]]
         return eval(python_expression(ff["next"]), {"v": values, "MASK": MASK})
 
@@ -515,8 +516,22 @@ def events(signature):
 def diff(arguments):
     cells = liberty_cells(arguments.liberty)
     widths = bus_widths(arguments.liberty)
-    base = Model(Netlist(arguments.base, cells, widths), cells)
-    new = Model(Netlist(arguments.new, cells, widths), cells)
+    base_netlist = Netlist(arguments.base, cells, widths)
+    new_netlist = Netlist(arguments.new, cells, widths)
+
+    # A register of a patched base may stand on a spare that kept its name: it
+    # is known by its output net
+    base_by_output = {}
+    for name, (cell_name, pins) in base_netlist.instances.items():
+        if cells[cell_name]["ff"] and "Q" in pins:
+            base_by_output[pins["Q"]] = name
+    same = {}
+    for name, (cell_name, pins) in new_netlist.instances.items():
+        if cells[cell_name]["ff"] and name not in base_netlist.instances and pins.get("Q") in base_by_output:
+            same[name] = base_by_output[pins["Q"]]
+    base = Model(base_netlist, cells, states={base_name: name for name, base_name in same.items()})
+    new = Model(new_netlist, cells)
+    base_name = lambda name: same.get(name, name)
     report = open(arguments.out + "/diff.txt", "w")
 
     def say(line):
@@ -538,7 +553,7 @@ def diff(arguments):
 
     # Registers of the new netlist only
     new_registers = [name for name, (cell_name, pins) in sorted(new.netlist.instances.items())
-                     if cells[cell_name]["ff"] and name not in base.netlist.instances]
+                     if cells[cell_name]["ff"] and base_name(name) not in base.netlist.instances]
 
     # A new register that only ever holds its reset value is a constant, as the
     # base's synthesis may have made it
@@ -606,15 +621,15 @@ def diff(arguments):
         if cell["ff"]:
             if name in new_registers or name + "/IQ" in fixed:
                 continue
-            base_cell = cells[base.netlist.instances[name][0]]
+            base_cell = cells[base.netlist.instances[base_name(name)][0]]
             if not base_cell["ff"]:
                 raise SystemExit("%s is a register in the new netlist only" % name)
             used = Expression(cell["ff"]["next"]).names()
-            if new.next_state(name) != base.next_state(name) or \
+            if new.next_state(name) != base.next_state(base_name(name)) or \
                     any(new.resolve(pins.get(pin, "1'b0")) in tainted for pin in used if pin in pins):
                 targets.append(("next", name))
             for which in ("clear", "preset"):
-                if new.async_value(name, which) != base.async_value(name, which):
+                if new.async_value(name, which) != base.async_value(base_name(name), which):
                     raise SystemExit("%s: its %s changed, which the ECO does not rewire" % (name, which))
         elif cell["buses"] or cell["gate"]:
             if name not in base.netlist.instances:
@@ -631,7 +646,7 @@ def diff(arguments):
             targets.append(("port", port))
     for name in base.netlist.instances:
         if cells[base.netlist.instances[name][0]]["ff"] and name not in new.netlist.instances \
-                and not name.startswith("spare_"):
+                and name not in same.values() and not name.startswith("spare_"):
             say("register %s is in the base only; it is left as it is" % name)
 
     say("changed: %d endpoints, %d new registers" % (len(targets), len(new_registers)))
@@ -639,6 +654,11 @@ def diff(arguments):
         say("  changed " + " ".join(target[:3]))
     for name in new_registers:
         say("  new register %s (%s)" % (name, new.netlist.instances[name][0]))
+    if arguments.expect_none:
+        if targets or new_registers:
+            raise SystemExit("ECO CHECK FAIL: the netlists differ")
+        say("ECO CHECK PASS: no register, port or macro pin differs")
+        return
 
     # Cones, cut at base nets
     inputs = {}  # new net -> input name
@@ -841,6 +861,8 @@ def main():
     command.add_argument("--new", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--candidates", type=int, default=64)
+    command.add_argument("--expect-none", action="store_true",
+                         help="only compare, and fail if anything differs (a patched base against the new netlist)")
     command = commands.add_parser("cells")
     command.add_argument("--liberty", nargs="+", required=True)
     command.add_argument("--netlist", required=True)
