@@ -1,4 +1,4 @@
-# ECO on spare cells: the changed cones on the base's nearest free spares, no cell moved, added or removed
+# ECO on spare cells: the changed cones on the base's nearest free spares, no cell moved, added, removed or renamed
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
@@ -540,8 +540,15 @@ dict for {name entry} $registers {
     reconnect [$spare findITerm RESET_B] [base_net $clear $point $island]
   }
   changed [[$spare findITerm Q] getNet]
-  say "  [$spare getName] renamed $name"
-  $spare rename $name
+
+  # The spare keeps its instance name, so that the placement and the base
+  # layers stay as they were, and the register is known by its output net
+  if {[info exists ::env(ECO_RENAME_REGISTERS)] && $::env(ECO_RENAME_REGISTERS)} {
+    say "  [$spare getName] renamed $name"
+    $spare rename $name
+  } else {
+    say "  $name is [$spare getName], output net $q_name"
+  }
 }
 
 # Sweep: cells left without loads are disconnected where they stand, their
@@ -572,7 +579,7 @@ proc nearest_low {point} {
   return $best
 }
 set swept 0
-set destroyed {}
+set emptied {}
 while {[llength $old_nets] > 0} {
   set net [$block findNet [lindex $old_nets 0]]
   set old_nets [lrange $old_nets 1 end]
@@ -608,16 +615,14 @@ while {[llength $old_nets] > 0} {
     }
     incr swept
   }
+  # An emptied net stays, without pins or wires, and is listed with the
+  # changed nets, so that the route step can tell it from a net it lost
   if {[llength [signal_iterms $net]] == 0 && [llength [$net getBTerms]] == 0} {
-    lappend destroyed [$net getName]
-    dict unset changed [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    odb::dbNet_destroy $net
+    lappend emptied [$net getName]
+    changed $net
   }
 }
-say "sweep: $swept cells disconnected with their inputs on low ties, [llength $destroyed] nets left empty and removed"
+say "sweep: $swept cells disconnected with their inputs on low ties, [llength $emptied] nets left empty"
 
 say "spares used: [expr {[dict size $cell_spares] + [dict size $register_spares]}]"
 dict for {name entry} $cell_spares {
@@ -647,8 +652,8 @@ dict for {output target} $targets {
     lappend endpoints "$name/$pin"
   }
 }
-dict for {name entry} $registers {
-  lappend endpoints "$name/D"
+dict for {name entry} $register_spares {
+  lappend endpoints "[[lindex $entry 0] getName]/D"
 }
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 
@@ -728,7 +733,7 @@ foreach entry $new_pins {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-say "changed nets: [dict size $changed], [llength $destroyed] removed, $wires of them had wires"
+say "changed nets: [dict size $changed], [llength $emptied] of them empty, $wires of them had wires"
 say [format "longest new connection (Manhattan, cell centres): %.1f um, %s" [expr {double($longest) / $dbu}] $longest_pin]
 set nets_file [open $out_dir/changed_nets.txt w]
 puts $nets_file [join [lsort [dict keys $changed]] \n]
@@ -737,3 +742,5 @@ close $report
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__diode_2} \
+  [file rootname $::env(OUT)].v
