@@ -89,6 +89,8 @@ $(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/cones/cells.txt flow/eco_spares.tcl $(E
 	IN=$(ECO_BASE_DB) OUT=$@ ECO_NAME=$* ECO_MAP=$(ECO_ROOT)/$*/cones/cone.map ECO_CELLS=$< \
 	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
 	  $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_ROOT)/$*/spares.log
+	python3 flow/eco_cones.py diff --expect-none --liberty $(ECO_LIBERTY) --base $(ECO_ROOT)/$*/patched.v \
+	  --new $(ECO_ROOT)/$*/synth/$(DESIGN).v --out $(@D) 2>&1 | tee $(ECO_ROOT)/$*/patched_check.txt
 
 # Route of the changed nets alone, every other net held
 ECO_ROUTE_SCRIPT ?= flow/eco_route.tcl
