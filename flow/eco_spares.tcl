@@ -618,11 +618,11 @@ while {[llength $old_nets] > 0} {
   # An emptied net stays, without pins or wires, and is listed with the
   # changed nets, so that the route step can tell it from a net it lost
   if {[llength [signal_iterms $net]] == 0 && [llength [$net getBTerms]] == 0} {
-    lappend emptied [$net getName]
+    dict set emptied [$net getName] 1
     changed $net
   }
 }
-say "sweep: $swept cells disconnected with their inputs on low ties, [llength $emptied] nets left empty"
+say "sweep: $swept cells disconnected with their inputs on low ties, [dict size $emptied] nets left empty"
 
 say "spares used: [expr {[dict size $cell_spares] + [dict size $register_spares]}]"
 dict for {name entry} $cell_spares {
@@ -733,7 +733,7 @@ foreach entry $new_pins {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-say "changed nets: [dict size $changed], [llength $emptied] of them empty, $wires of them had wires"
+say "changed nets: [dict size $changed], [dict size $emptied] of them empty, $wires of them had wires"
 say [format "longest new connection (Manhattan, cell centres): %.1f um, %s" [expr {double($longest) / $dbu}] $longest_pin]
 set nets_file [open $out_dir/changed_nets.txt w]
 puts $nets_file [join [lsort [dict keys $changed]] \n]
