@@ -112,9 +112,10 @@ $(ECO_ROOT)/%/final/$(DESIGN).gds: $(ECO_ROOT)/%/final/$(DESIGN).def flow/gds_me
 .PRECIOUS: $(ECO_ROOT)/%/synth/$(DESIGN).v $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt \
   $(ECO_ROOT)/%/patched.odb $(ECO_ROOT)/%/final/$(DESIGN).odb $(ECO_ROOT)/%/final/$(DESIGN).def
 
-# A rehearsal: the layout, the equivalence of the patched database, sign-off's
-# frozen, equivalence, timing and DRC groups, and the clock report
-ECO_SIGNOFF_GROUPS ?= frozen,equiv,slack,drc
+# A rehearsal: the layout, sign-off's frozen, equivalence, structure, timing
+# and DRC groups, and the clock report. The goals group needs the bench's and
+# the layout's figures, so it runs only in a whole sign-off
+ECO_SIGNOFF_GROUPS ?= frozen,equiv,structure,slack,drc
 
 .PHONY: $(ECO_REHEARSALS:%=eco_%) $(ECO_REHEARSALS:%=eco_signoff_%) $(ECO_REHEARSALS:%=eco_clock_report_%) eco_rehearsals
 $(ECO_REHEARSALS:%=eco_%): eco_%: $(ECO_ROOT)/%/final/$(DESIGN).gds
