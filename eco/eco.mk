@@ -28,8 +28,6 @@ $(ECO_ROOT)/%/src/design.json: eco/%.patch $(ECO_SOURCES) doc/interface.rst
 	  d["model"] = prefix + d["model"]; \
 	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(@D)
 
-.PRECIOUS: $(ECO_ROOT)/%/src/design.json $(ECO_ROOT)/%/synth/inputs.sha
-
 # Synthesis of the whole patched RTL, as the base's: sign-off's reference for equivalence
 $(ECO_ROOT)/%/synth/inputs.sha: FORCE $(ECO_ROOT)/%/src/design.json | $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call inputs_hash,$(call eco_rtl,$*) $(SYNTH_SCRIPT) $(SDC) $(SLOW_LIB) $(SRAM_LIBS),$(SYNTH_RUN))
@@ -109,8 +107,19 @@ $(ECO_ROOT)/%/final/$(DESIGN).gds: $(ECO_ROOT)/%/final/$(DESIGN).def flow/gds_me
 	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" \
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(@D)/gds.txt
 
-.PRECIOUS: $(ECO_ROOT)/%/synth/$(DESIGN).v $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt \
-  $(ECO_ROOT)/%/patched.odb $(ECO_ROOT)/%/final/$(DESIGN).odb $(ECO_ROOT)/%/final/$(DESIGN).def
+# Routed length of the changed nets, in the base and after the ECO, longest first
+$(ECO_ROOT)/%/wires.txt: $(ECO_ROOT)/%/final/$(DESIGN).odb flow/eco_wires.tcl
+	IN=$(ECO_BASE_DB) OUT=$@.base ECO_NETS=$(ECO_ROOT)/$*/changed_nets.txt $(PNR_RUN) flow/eco_wires.tcl
+	IN=$< OUT=$@.eco ECO_NETS=$(ECO_ROOT)/$*/changed_nets.txt $(PNR_RUN) flow/eco_wires.tcl
+	{ echo "net base_um eco_um"; join <(sort $@.base) <(sort $@.eco) | sort -k3 -g -r; } > $@
+	rm $@.base $@.eco
+	head -4 $@
+
+ECO_STEPS = $(ECO_ROOT)/%/src/design.json $(ECO_ROOT)/%/synth/inputs.sha $(ECO_ROOT)/%/synth/$(DESIGN).v \
+  $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt $(ECO_ROOT)/%/patched.odb \
+  $(ECO_ROOT)/%/final/$(DESIGN).odb $(ECO_ROOT)/%/final/$(DESIGN).def
+.NOTINTERMEDIATE: $(ECO_STEPS)
+.PRECIOUS: $(ECO_STEPS)
 
 # A rehearsal: the layout, sign-off's frozen, equivalence, structure, timing
 # and DRC groups, and the clock report. The goals group needs the bench's and
@@ -118,7 +127,7 @@ $(ECO_ROOT)/%/final/$(DESIGN).gds: $(ECO_ROOT)/%/final/$(DESIGN).def flow/gds_me
 ECO_SIGNOFF_GROUPS ?= frozen,equiv,structure,slack,drc
 
 .PHONY: $(ECO_REHEARSALS:%=eco_%) $(ECO_REHEARSALS:%=eco_signoff_%) $(ECO_REHEARSALS:%=eco_clock_report_%) eco_rehearsals
-$(ECO_REHEARSALS:%=eco_%): eco_%: $(ECO_ROOT)/%/final/$(DESIGN).gds
+$(ECO_REHEARSALS:%=eco_%): eco_%: $(ECO_ROOT)/%/final/$(DESIGN).gds $(ECO_ROOT)/%/wires.txt
 
 $(ECO_REHEARSALS:%=eco_signoff_%): eco_signoff_%: $(ECO_ROOT)/%/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN)-eco.toml -D variant=$* --only $(ECO_SIGNOFF_GROUPS) -j $(THREADS) \
