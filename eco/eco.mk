@@ -130,8 +130,8 @@ ECO_SIGNOFF_GROUPS ?= frozen,equiv,structure,slack,drc
 $(ECO_REHEARSALS:%=eco_%): eco_%: $(ECO_ROOT)/%/final/$(DESIGN).gds $(ECO_ROOT)/%/wires.txt
 
 $(ECO_REHEARSALS:%=eco_signoff_%): eco_signoff_%: $(ECO_ROOT)/%/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN)-eco.toml -D variant=$* --only $(ECO_SIGNOFF_GROUPS) -j $(THREADS) \
-	  --out build/signoff-eco-$*
+	signoff run signoff/$(DESIGN)-eco.toml -D variant=$* -D base=$(ECO_BASE) --only $(ECO_SIGNOFF_GROUPS) \
+	  -j $(THREADS) --out build/signoff-eco-$*
 
 $(ECO_REHEARSALS:%=eco_clock_report_%): eco_clock_report_%:
 	$(MAKE) clock_report FINAL_DB=$(ECO_ROOT)/$*/final/$(DESIGN).odb CHECKS=$(ECO_ROOT)/$*/checks \
