@@ -133,6 +133,17 @@ $(ECO_REHEARSALS:%=eco_signoff_%): eco_signoff_%: $(ECO_ROOT)/%/final/$(DESIGN).
 	signoff run signoff/$(DESIGN)-eco.toml -D variant=$* -D base=$(ECO_BASE) --only $(ECO_SIGNOFF_GROUPS) \
 	  -j $(THREADS) --out build/signoff-eco-$*
 
+# Setup and hold of the new endpoints on sign-off's parasitics, at ss and ff in the functional mode
+.PHONY: $(ECO_REHEARSALS:%=eco_timing_%)
+$(ECO_REHEARSALS:%=eco_timing_%): eco_timing_%: | $(SRAM_LIBS)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  IN=$(ECO_ROOT)/$*/final/$(DESIGN).odb LIBERTY=$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib \
+	    ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=constraints/func.sdc SPEF=build/signoff-eco-$*/parasitics/$$corner.spef \
+	    ECO_ENDPOINTS=$(ECO_ROOT)/$*/endpoints.txt OUT=$(ECO_ROOT)/$*/timing_$$corner.txt \
+	    $(PNR_RUN) flow/eco_timing.tcl > $(ECO_ROOT)/$*/timing_$$corner.log 2>&1 || exit 1; \
+	  echo $$corner; cat $(ECO_ROOT)/$*/timing_$$corner.txt; \
+	done
+
 $(ECO_REHEARSALS:%=eco_clock_report_%): eco_clock_report_%:
 	$(MAKE) clock_report FINAL_DB=$(ECO_ROOT)/$*/final/$(DESIGN).odb CHECKS=$(ECO_ROOT)/$*/checks \
 	  PARASITICS=build/signoff-eco-$*/parasitics
@@ -141,6 +152,6 @@ eco_rehearsals:
 	status=0; \
 	for rehearsal in $(ECO_REHEARSALS); do \
 	  $(MAKE) eco_bench_$$rehearsal eco_$$rehearsal eco_signoff_$$rehearsal || status=1; \
-	  $(MAKE) eco_clock_report_$$rehearsal || status=1; \
+	  $(MAKE) eco_clock_report_$$rehearsal eco_timing_$$rehearsal || status=1; \
 	done; \
 	exit $$status

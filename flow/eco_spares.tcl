@@ -655,6 +655,9 @@ dict for {output target} $targets {
 dict for {name entry} $register_spares {
   lappend endpoints "[[lindex $entry 0] getName]/D"
 }
+set endpoints_file [open $out_dir/endpoints.txt w]
+puts $endpoints_file [join $endpoints \n]
+close $endpoints_file
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 
 proc endpoint_slack {pin_name path_delay corner} {
