@@ -65,6 +65,15 @@ proc net_distance {net point} {
   return $best
 }
 
+# Of equal base nets, one that gains a pin is routed again whole, so its wire
+# counts against it beside the distance to its nearest pin
+set reroute_weight [expr {[info exists ::env(ECO_REROUTE_WEIGHT)] ? $::env(ECO_REROUTE_WEIGHT) : 0.5}]
+proc candidate_cost {net point} {
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  return [expr {[net_distance $net $point] + $::reroute_weight * $length}]
+}
+
 # Clock port behind a clock pin's net, through buffers and inverters; a clock gate
 # on the way returns the gate
 proc clock_source {net} {
@@ -287,7 +296,7 @@ proc input_point {input toward} {
     if {$net eq "NULL"} {
       continue
     }
-    set d [net_distance $net $toward]
+    set d [candidate_cost $net $toward]
     if {$d < $best_distance} {
       set best_distance $d
       set best $net
@@ -416,7 +425,7 @@ proc base_net {net point island} {
       if {$candidate eq "NULL"} {
         continue
       }
-      set d [net_distance $candidate $point]
+      set d [candidate_cost $candidate $point]
       if {$d < $best_distance} {
         set best_distance $d
         set best $candidate
@@ -580,6 +589,10 @@ proc nearest_low {point} {
 }
 set swept 0
 set emptied {}
+if {[info exists ::env(ECO_SWEEP)] && !$::env(ECO_SWEEP)} {
+  say "sweep: off, cells left without loads stay wired"
+  set old_nets {}
+}
 while {[llength $old_nets] > 0} {
   set net [$block findNet [lindex $old_nets 0]]
   set old_nets [lrange $old_nets 1 end]
