@@ -90,22 +90,10 @@ $(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/cones/cells.txt flow/eco_spares.tcl $(E
 	python3 flow/eco_cones.py diff --expect-none --liberty $(ECO_LIBERTY) --base $(ECO_ROOT)/$*/patched.v \
 	  --new $(ECO_ROOT)/$*/synth/$(DESIGN).v --out $(@D) 2>&1 | tee $(ECO_ROOT)/$*/patched_check.txt
 
-# Route of the changed nets alone, every other net held
-ECO_ROUTE_SCRIPT ?= flow/eco_route.tcl
+$(ECO_ROOT)/%/changed_nets.txt: $(ECO_ROOT)/%/patched.odb ;
 
-$(ECO_ROOT)/%/final/$(DESIGN).odb: $(ECO_ROOT)/%/patched.odb $(ECO_ROUTE_SCRIPT) | $(SRAM_LIBS) $(SRAM_LEFS)
-	@test -f $(ECO_ROUTE_SCRIPT) || { echo "eco: $(ECO_ROUTE_SCRIPT) is missing"; exit 1; }
-	@mkdir -p $(@D)
-	IN=$< OUT=$@ ECO_NETS=$(ECO_ROOT)/$*/changed_nets.txt ECO_BASE_DEF=$(ECO_BASE_DEF) \
-	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
-	  $(PNR_RUN) $(ECO_ROUTE_SCRIPT) 2>&1 | tee $(@D)/log.txt
-
-$(ECO_ROOT)/%/final/$(DESIGN).def: $(ECO_ROOT)/%/final/$(DESIGN).odb ;
-
-$(ECO_ROOT)/%/final/$(DESIGN).gds: $(ECO_ROOT)/%/final/$(DESIGN).def flow/gds_merge.py $(SRAM_LEFS)
-	klayout -zz -r flow/gds_merge.py -rd in_def=$< -rd out=$@ -rd top=$(DESIGN) \
-	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" \
-	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" 2>&1 | tee $(@D)/gds.txt
+# Route of the changed nets alone, every other net held, and the GDS
+include eco/route.mk
 
 # Routed length of the changed nets, in the base and after the ECO, longest first
 $(ECO_ROOT)/%/wires.txt: $(ECO_ROOT)/%/final/$(DESIGN).odb flow/eco_wires.tcl
@@ -116,8 +104,7 @@ $(ECO_ROOT)/%/wires.txt: $(ECO_ROOT)/%/final/$(DESIGN).odb flow/eco_wires.tcl
 	head -4 $@
 
 ECO_STEPS = $(ECO_ROOT)/%/src/design.json $(ECO_ROOT)/%/synth/inputs.sha $(ECO_ROOT)/%/synth/$(DESIGN).v \
-  $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt $(ECO_ROOT)/%/patched.odb \
-  $(ECO_ROOT)/%/final/$(DESIGN).odb $(ECO_ROOT)/%/final/$(DESIGN).def
+  $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt $(ECO_ROOT)/%/patched.odb
 .NOTINTERMEDIATE: $(ECO_STEPS)
 .PRECIOUS: $(ECO_STEPS)
 
