@@ -71,20 +71,31 @@ $(ECO_REHEARSALS:%=eco_bench_base_%): eco_bench_base_%: $(ECO_ROOT)/%/src/design
 # Changed cones against the base netlist, cut at the nets that the base already has
 ECO_LIBERTY := $(SLOW_LIB) $(SRAM_LIBS)
 
-$(ECO_ROOT)/%/cones/cone.v: $(ECO_ROOT)/%/synth/$(DESIGN).v $(ECO_BASE_NETLIST) flow/eco_cones.py
+# Each step below is redone when the content of what it reads changes, the base
+# included, as the layout steps are
+$(ECO_ROOT)/%/cones/inputs.sha: FORCE | $(ECO_ROOT)/%/synth/$(DESIGN).v
+	$(call inputs_hash,$(ECO_ROOT)/$*/synth/$(DESIGN).v $(ECO_BASE_NETLIST) flow/eco_cones.py $(ECO_SYNTH_SCRIPT) \
+	  $(ECO_LIBERTY),$(ECO_SYNTH_RUN) $(ECO_SPARE_CELLS))
+
+$(ECO_ROOT)/%/cones/cone.v: $(ECO_ROOT)/%/cones/inputs.sha
 	@mkdir -p $(@D)
-	python3 flow/eco_cones.py diff --liberty $(ECO_LIBERTY) --base $(ECO_BASE_NETLIST) --new $< --out $(@D) \
+	python3 flow/eco_cones.py diff --liberty $(ECO_LIBERTY) --base $(ECO_BASE_NETLIST) \
+	  --new $(ECO_ROOT)/$*/synth/$(DESIGN).v --out $(@D) \
 	  2>&1 | tee $(@D)/log.txt
 
 # The cones on the spare kinds only
-$(ECO_ROOT)/%/cones/cells.txt: $(ECO_ROOT)/%/cones/cone.v $(ECO_SYNTH_SCRIPT)
+$(ECO_ROOT)/%/cones/cells.txt: $(ECO_ROOT)/%/cones/cone.v
 	ECO_OUT=$(@D) ECO_CONE=$< ECO_LIBERTY=$(SLOW_LIB) ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
 	  $(ECO_SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
 	python3 flow/eco_cones.py cells --liberty $(SLOW_LIB) --netlist $(@D)/cone_mapped.v --out $@
 
 # Mapping onto the base's spares: the patched database and its changed nets
-$(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/cones/cells.txt flow/eco_spares.tcl $(ECO_BASE_DB) | $(SRAM_LIBS)
-	IN=$(ECO_BASE_DB) OUT=$@ ECO_NAME=$* ECO_MAP=$(ECO_ROOT)/$*/cones/cone.map ECO_CELLS=$< \
+$(ECO_ROOT)/%/spares.sha: FORCE | $(ECO_ROOT)/%/cones/cells.txt $(SRAM_LIBS)
+	$(call inputs_hash,$(ECO_ROOT)/$*/cones/cells.txt $(ECO_ROOT)/$*/cones/cone.map flow/eco_spares.tcl \
+	  flow/settings.tcl $(FLOW_SDC) $(SRAM_LIBS) $(ECO_BASE_DB),$(PNR_RUN))
+
+$(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/spares.sha
+	IN=$(ECO_BASE_DB) OUT=$@ ECO_NAME=$* ECO_MAP=$(ECO_ROOT)/$*/cones/cone.map ECO_CELLS=$(ECO_ROOT)/$*/cones/cells.txt \
 	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
 	  $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_ROOT)/$*/spares.log
 	python3 flow/eco_cones.py diff --expect-none --liberty $(ECO_LIBERTY) --base $(ECO_ROOT)/$*/patched.v \
@@ -104,7 +115,8 @@ $(ECO_ROOT)/%/wires.txt: $(ECO_ROOT)/%/final/$(DESIGN).odb flow/eco_wires.tcl
 	head -4 $@
 
 ECO_STEPS = $(ECO_ROOT)/%/src/design.json $(ECO_ROOT)/%/synth/inputs.sha $(ECO_ROOT)/%/synth/$(DESIGN).v \
-  $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt $(ECO_ROOT)/%/patched.odb
+  $(ECO_ROOT)/%/cones/inputs.sha $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt $(ECO_ROOT)/%/spares.sha \
+  $(ECO_ROOT)/%/patched.odb
 .NOTINTERMEDIATE: $(ECO_STEPS)
 .PRECIOUS: $(ECO_STEPS)
 
