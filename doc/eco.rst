@@ -108,12 +108,15 @@ core_clk spare flop hangs on the ungated branch, so the RTL of a new register
 must use the ungated clock (``clk_free``); a register behind a regional gate
 is refused, since it would need the region's enable on the island's
 ``mux2``, which the script does not build yet. The spare flop keeps its
-instance name, so that placement and the base layers stay as they were, and
-its output net takes the RTL's net name (``u_status.frame_error_seen``), by
-which the equivalence check and the script's own check match the register.
-Its ``RESET_B`` moves from the high tie to the nearest copy of its reset net.
-``ECO_RENAME_REGISTERS=1`` gives the spare the RTL instance name as well, at
-the cost of a removed and an added cell in the frozen check.
+instance name and its output net keeps the scan chain's name, so that
+placement, the base layers and the names of the held nets stay as they were;
+``registers.txt`` records which spare holds which register (on the
+preliminary 1.3 base, ``u_status.frame_error_seen`` on ``spare_112_flop_1``).
+Sign-off's equivalence check matches the register by its function, and the
+script's own check by that record. Its ``RESET_B`` moves from the high tie to
+the nearest copy of its reset net. ``ECO_RENAME_REGISTERS=1`` gives the spare
+the RTL instance name instead; the route step's mask record then counts a
+removed and an added cell, and every net on the flop as changed.
 
 Each new gate aims at the mean of the endpoints that it reaches, its input
 nets and the spares already taken by the gates it shares a net with, and the

@@ -99,6 +99,7 @@ $(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/spares.sha
 	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
 	  $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_ROOT)/$*/spares.log
 	python3 flow/eco_cones.py diff --expect-none --liberty $(ECO_LIBERTY) --base $(ECO_ROOT)/$*/patched.v \
+	  --registers $(ECO_ROOT)/$*/registers.txt \
 	  --new $(ECO_ROOT)/$*/synth/$(DESIGN).v --out $(@D) 2>&1 | tee $(ECO_ROOT)/$*/patched_check.txt
 
 $(ECO_ROOT)/%/changed_nets.txt: $(ECO_ROOT)/%/patched.odb ;

@@ -529,6 +529,11 @@ def diff(arguments):
     for name, (cell_name, pins) in new_netlist.instances.items():
         if cells[cell_name]["ff"] and name not in base_netlist.instances and pins.get("Q") in base_by_output:
             same[name] = base_by_output[pins["Q"]]
+    if arguments.registers:
+        for line in open(arguments.registers):
+            if line.split():
+                name, spare = line.split()
+                same[name] = spare
     base = Model(base_netlist, cells, states={base_name: name for name, base_name in same.items()})
     new = Model(new_netlist, cells)
     base_name = lambda name: same.get(name, name)
@@ -861,6 +866,7 @@ def main():
     command.add_argument("--new", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--candidates", type=int, default=64)
+    command.add_argument("--registers", help="new registers and the spares that hold them, a pair a line")
     command.add_argument("--expect-none", action="store_true",
                          help="only compare, and fail if anything differs (a patched base against the new netlist)")
     command = commands.add_parser("cells")

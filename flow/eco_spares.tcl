@@ -436,7 +436,7 @@ proc base_net {net point island} {
   return [eco_net $net]
 }
 
-# A new register's output net, named as the RTL names it
+# A new register's output net: the spare's own, or one of the RTL's name
 proc register_q {spare name} {
   set q [$spare findITerm Q]
   set net [$q getNet]
@@ -447,8 +447,6 @@ proc register_q {spare name} {
       set net [odb::dbNet_create $::block $q_name]
     }
     $q connect $net
-  } elseif {[$net getName] ne $q_name && [$::block findNet $q_name] eq "NULL"} {
-    $net rename $q_name
   }
   return $net
 }
@@ -538,7 +536,8 @@ dict for {output target} $targets {
   reconnect $iterm $net
 }
 
-# New registers: D from the cone, the reset from its net, and the RTL name
+# New registers: D from the cone and the reset from its net
+set registers_file [open $out_dir/registers.txt w]
 dict for {name entry} $registers {
   lassign $entry output clear clock q_name
   lassign [dict get $register_spares $name] spare island
@@ -550,15 +549,18 @@ dict for {name entry} $registers {
   }
   changed [[$spare findITerm Q] getNet]
 
-  # The spare keeps its instance name, so that the placement and the base
-  # layers stay as they were, and the register is known by its output net
+  # The spare keeps its instance name and its output net keeps the scan
+  # chain's, so that placement, base layers and the held nets stay as they
+  # were; registers.txt records which spare holds which register
   if {[info exists ::env(ECO_RENAME_REGISTERS)] && $::env(ECO_RENAME_REGISTERS)} {
     say "  [$spare getName] renamed $name"
     $spare rename $name
   } else {
-    say "  $name is [$spare getName], output net $q_name"
+    say "  $name is [$spare getName], output net [[[$spare findITerm Q] getNet] getName]"
   }
+  puts $registers_file "$name [$spare getName]"
 }
+close $registers_file
 
 # Sweep: cells left without loads are disconnected where they stand, their
 # inputs on the nearest low tie, because the router and sign-off take an input
