@@ -145,6 +145,17 @@ Setup at ss of the same endpoints is printed. Every net whose pins changed
 ``changed_nets.txt``; the route step routes each of them whole, on met1 to
 met4, and leaves via4, met5, placement and fill as they were.
 
+Rehearsals
+----------
+
+Both rehearsals ran on scratch bases before the release 1.3 base was routed
+(run records eco-a and eco-b). Rehearsal (b), a new status register, mapped
+onto 8 spares of one island pair, routed clean and passed sign-off's frozen,
+equivalence, structure, timing and DRC groups. Rehearsal (a), a change on all
+eight paths, mapped onto 17 spares and proved equivalent, but its changed
+nets, each routed again whole, did not route clean in the centre region's
+crowded gcells.
+
 Limits
 ------
 
@@ -156,4 +167,7 @@ Limits
   a preset, new SRAMs or clock gates, and new registers behind a regional
   gate are refused with a message.
 * The spare synthesis maps for area, not for the wire lengths between
-  islands.
+  islands, and the mapping knows nothing of congestion.
+* Every base net that gains or loses a pin is routed again whole, sweeps
+  included, so a change in a crowded region moves far more wire than it
+  adds.
