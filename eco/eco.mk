@@ -89,13 +89,16 @@ $(ECO_ROOT)/%/cones/cells.txt: $(ECO_ROOT)/%/cones/cone.v
 	  $(ECO_SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
 	python3 flow/eco_cones.py cells --liberty $(SLOW_LIB) --netlist $(@D)/cone_mapped.v --out $@
 
-# Mapping onto the base's spares: the patched database and its changed nets
+# Mapping onto the base's spares: the patched database and its changed nets.
+# ECO_AVOID_SPARES names spares that the route step found shut in by held metal
+ECO_AVOID_SPARES ?=
 $(ECO_ROOT)/%/spares.sha: FORCE | $(ECO_ROOT)/%/cones/cells.txt $(SRAM_LIBS)
 	$(call inputs_hash,$(ECO_ROOT)/$*/cones/cells.txt $(ECO_ROOT)/$*/cones/cone.map flow/eco_spares.tcl \
-	  flow/settings.tcl $(FLOW_SDC) $(SRAM_LIBS) $(ECO_BASE_DB),$(PNR_RUN))
+	  flow/settings.tcl $(FLOW_SDC) $(SRAM_LIBS) $(ECO_BASE_DB),$(PNR_RUN) $(ECO_AVOID_SPARES))
 
 $(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/spares.sha
 	IN=$(ECO_BASE_DB) OUT=$@ ECO_NAME=$* ECO_MAP=$(ECO_ROOT)/$*/cones/cone.map ECO_CELLS=$(ECO_ROOT)/$*/cones/cells.txt \
+	  ECO_AVOID_SPARES="$(ECO_AVOID_SPARES)" \
 	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
 	  $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_ROOT)/$*/spares.log
 	python3 flow/eco_cones.py diff --expect-none --liberty $(ECO_LIBERTY) --base $(ECO_ROOT)/$*/patched.v \

@@ -124,7 +124,16 @@ foreach inst [$block getInsts] {
 }
 say "spare islands: [dict size $islands]"
 
+# Spares that the route step found shut in by held metal (DRT-0073), kept out
+set avoided [expr {[info exists ::env(ECO_AVOID_SPARES)] ? $::env(ECO_AVOID_SPARES) : {}}]
+if {[llength $avoided] > 0} {
+  say "spares kept out: $avoided"
+}
+
 proc spare_free {inst island} {
+  if {[lsearch -exact $::avoided [$inst getName]] >= 0} {
+    return 0
+  }
   set low [$::block findNet spare_${island}_low]
   if {[string match *sdfrtp* [[$inst getMaster] getName]]} {
     return [expr {[[$inst findITerm D] getNet] eq $low}]
