@@ -89,16 +89,26 @@ $(ECO_ROOT)/%/cones/cells.txt: $(ECO_ROOT)/%/cones/cone.v
 	  $(ECO_SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
 	python3 flow/eco_cones.py cells --liberty $(SLOW_LIB) --netlist $(@D)/cone_mapped.v --out $@
 
+# Spares of the base with a pin mostly under other nets' met1, which the route
+# step may find no access to (DRT-0073). ECO_SHUT_IN_FILTER=1 keeps them out of
+# the mapping: on rehearsal (a) it kept out 485 of 1,920 spares, among them
+# some that route, and sent gates 1 mm away, so it is off by default
+ECO_SHUT_IN_FILTER ?=
+
+$(ECO_ROOT)/%/shut_in.txt: $(ECO_BASE_DEF) flow/eco_shut_in.py
+	@mkdir -p $(@D)
+	python3 flow/eco_shut_in.py --def $(ECO_BASE_DEF) --lef $(CELL_LEF) --cover 0.3 --out $@
+
 # Mapping onto the base's spares: the patched database and its changed nets.
-# ECO_AVOID_SPARES names spares that the route step found shut in by held metal
+# ECO_AVOID_SPARES names more spares that the route step found shut in
 ECO_AVOID_SPARES ?=
-$(ECO_ROOT)/%/spares.sha: FORCE | $(ECO_ROOT)/%/cones/cells.txt $(SRAM_LIBS)
-	$(call inputs_hash,$(ECO_ROOT)/$*/cones/cells.txt $(ECO_ROOT)/$*/cones/cone.map flow/eco_spares.tcl \
-	  flow/settings.tcl $(FLOW_SDC) $(SRAM_LIBS) $(ECO_BASE_DB),$(PNR_RUN) $(ECO_AVOID_SPARES))
+$(ECO_ROOT)/%/spares.sha: FORCE $(ECO_ROOT)/%/shut_in.txt | $(ECO_ROOT)/%/cones/cells.txt $(SRAM_LIBS)
+	$(call inputs_hash,$(ECO_ROOT)/$*/cones/cells.txt $(ECO_ROOT)/$*/cones/cone.map $(ECO_ROOT)/$*/shut_in.txt flow/eco_spares.tcl \
+	  flow/settings.tcl $(FLOW_SDC) $(SRAM_LIBS) $(ECO_BASE_DB),$(PNR_RUN) $(ECO_AVOID_SPARES) $(ECO_SHUT_IN_FILTER))
 
 $(ECO_ROOT)/%/patched.odb: $(ECO_ROOT)/%/spares.sha
 	IN=$(ECO_BASE_DB) OUT=$@ ECO_NAME=$* ECO_MAP=$(ECO_ROOT)/$*/cones/cone.map ECO_CELLS=$(ECO_ROOT)/$*/cones/cells.txt \
-	  ECO_AVOID_SPARES="$(ECO_AVOID_SPARES)" \
+	  ECO_AVOID_SPARES="$(ECO_AVOID_SPARES)" ECO_SHUT_IN=$(if $(ECO_SHUT_IN_FILTER),$(ECO_ROOT)/$*/shut_in.txt) \
 	  ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_THREADS=$(LAYOUT_THREADS) \
 	  $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_ROOT)/$*/spares.log
 	python3 flow/eco_cones.py diff --expect-none --liberty $(ECO_LIBERTY) --base $(ECO_ROOT)/$*/patched.v \
@@ -120,6 +130,7 @@ $(ECO_ROOT)/%/wires.txt: $(ECO_ROOT)/%/final/$(DESIGN).odb flow/eco_wires.tcl
 
 ECO_STEPS = $(ECO_ROOT)/%/src/design.json $(ECO_ROOT)/%/synth/inputs.sha $(ECO_ROOT)/%/synth/$(DESIGN).v \
   $(ECO_ROOT)/%/cones/inputs.sha $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt $(ECO_ROOT)/%/spares.sha \
+  $(ECO_ROOT)/%/shut_in.txt \
   $(ECO_ROOT)/%/patched.odb
 .NOTINTERMEDIATE: $(ECO_STEPS)
 .PRECIOUS: $(ECO_STEPS)

@@ -130,6 +130,15 @@ if {[llength $avoided] > 0} {
   say "spares kept out: $avoided"
 }
 
+# and those with a pin mostly under other nets' met1 (eco_shut_in.py)
+if {[info exists ::env(ECO_SHUT_IN)] && $::env(ECO_SHUT_IN) ne ""} {
+  set shut_file [open $::env(ECO_SHUT_IN)]
+  set shut [regexp -all -inline {\S+} [read $shut_file]]
+  close $shut_file
+  lappend avoided {*}$shut
+  say "spares kept out as shut in: [llength $shut]"
+}
+
 proc spare_free {inst island} {
   if {[lsearch -exact $::avoided [$inst getName]] >= 0} {
     return 0
