@@ -148,13 +148,16 @@ met4, and leaves via4, met5, placement and fill as they were.
 Rehearsals
 ----------
 
-Both rehearsals ran on scratch bases before the release 1.3 base was routed
-(run records eco-a and eco-b). Rehearsal (b), a new status register, mapped
-onto 8 spares of one island pair, routed clean and passed sign-off's frozen,
-equivalence, structure, timing and DRC groups. Rehearsal (a), a change on all
-eight paths, mapped onto 17 spares and proved equivalent, but its changed
-nets, each routed again whole, did not route clean in the centre region's
-crowded gcells.
+Both rehearsals ran on a copy of the release 1.3 base and, before it was
+routed, on two scratch bases (run records eco-a and eco-b). Rehearsal (b), a
+new status register, mapped onto 8 spares of one island pair, routed clean
+and passed sign-off's frozen, equivalence, structure, timing and DRC groups.
+Rehearsal (a), a change on all eight paths, mapped onto 17 spares and proved
+equivalent, but its changed nets, each routed again whole, did not route
+clean through the ``gmp_demapper`` registers' crowded gcells, and three spare
+outputs on the release base lay under other nets' met1 with no access left
+(``ECO_AVOID_SPARES`` keeps such spares out once the route step names them;
+``flow/eco_shut_in.py`` looks for them ahead, too broadly so far).
 
 Limits
 ------
@@ -167,7 +170,9 @@ Limits
   a preset, new SRAMs or clock gates, and new registers behind a regional
   gate are refused with a message.
 * The spare synthesis maps for area, not for the wire lengths between
-  islands, and the mapping knows nothing of congestion.
+  islands, and the mapping knows nothing of congestion. It reports the setup
+  of the new endpoints and mends only hold; rehearsal (a) on the release base
+  showed -0.98 ns at one endpoint on estimated wires.
 * Every base net that gains or loses a pin is routed again whole, sweeps
   included, so a change in a crowded region moves far more wire than it
   adds.
