@@ -51,3 +51,5 @@ route-27,route,0.160,0.000,0.023,130,0,5182783
 route-28,route,,,,,,5182783
 route-29,cts,,,,7308,,5182783
 route-30,route,0.317,0.000,0.015,19,0,5182783
+eco-a,eco,,,,,1052,5182783
+eco-b,eco,0.317,0.000,0.015,,0,5182783
