@@ -600,8 +600,10 @@ metal-only ECO*.
      - medium-high
      - changed nets may use met1 to met4; via4 and met5 are held with the
        base layers; every ECO records the masks that it changed
-     - sign-off's frozen check on both rehearsals, and each one's
-       ``masks.txt`` (eco-a, eco-b)
+     - sign-off's frozen check and ``masks.txt``: rehearsal (b) on the
+       release base changed li1 to met4 only and passed (eco-b); rehearsal
+       (a) passed on a scratch base, and on the release base did not route
+       (1,052 router markers, eco-a)
    * - E5. A one-gate path from a spare ``sdfrtp_1`` arrives about 0.25 ns
        after its clock at ff, core_clk skew at ff is 0.235 ns, the base's
        tightest hop has 0.011 ns, and a metal-only ECO cannot add a delay
@@ -609,7 +611,9 @@ metal-only ECO*.
      - medium-high
      - one ``dlygate4sd3_1`` in every island; the ECO's hold repair takes
        spares only
-     - hold at ff in rehearsal (b)'s sign-off (eco-b)
+     - hold at ff in rehearsal (b)'s sign-off: its new endpoints have
+       0.336 ns and more, so no delay cell was needed; the repair from a
+       spare delay cell was tried on a scratch base only (eco-b)
 
 The plan's estimate of about 80 islands on a 150 um grid does not reach the
 thin bands: the cover needs 128 islands for the spare check's 150 um (the

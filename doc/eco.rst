@@ -1,7 +1,7 @@
 Tukums-ODUSAR metal-only ECO
 ============================
 
-From release 1.3 the routed layout holds about 80 spare islands, and a late
+From release 1.3 the routed layout holds 128 spare islands, and a late
 functional change is made on that database in the metal layers only. The
 base's RTL and scripts stay as they are, so ``make`` still rebuilds the base
 byte for byte; the change is a patch in ``eco/`` that make applies to a copy
