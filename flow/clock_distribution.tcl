@@ -217,15 +217,23 @@ proc sink_clusters {net} {
       continue
     }
     set unit [lindex [split [[$iterm getInst] getName] .] 0]
+    if {[is_spare_sink $iterm]} {
+      set unit spare
+    }
     dict lappend units $unit [list {*}[iterm_point $iterm] $iterm]
   }
   set clusters {}
+  set spare_clusters {}
   foreach unit [lsort [dict keys $units]] {
-    lappend clusters {*}[split_sinks [dict get $units $unit]]
+    if {$unit eq "spare"} {
+      set spare_clusters [split_sinks [dict get $units $unit] $::clock_spare_tap_sinks $::clock_spare_tap_extent]
+    } else {
+      lappend clusters {*}[split_sinks [dict get $units $unit]]
+    }
   }
   set large [lmap cluster $clusters {expr {[llength $cluster] >= $::clock_tap_min_sinks ? $cluster : [continue]}}]
   if {[llength $large] == 0} {
-    return $clusters
+    return [concat $clusters $spare_clusters]
   }
   set centres [lmap cluster $large {mean_point $cluster}]
   set small {}
@@ -243,7 +251,13 @@ proc sink_clusters {net} {
       lappend small $cluster
     }
   }
-  return [concat $large $small]
+  return [concat $large $small $spare_clusters]
+}
+
+# Spare islands' flops: their own clusters over a wider extent, since they load
+# a tap with little more than its wire
+proc is_spare_sink {iterm} {
+  return [string match spare_* [[$iterm getInst] getName]]
 }
 
 # Plan nodes: kind (tap or node), point, children
@@ -677,6 +691,11 @@ proc realize {id from net parity budget} {
 # more leaves than a tap can drive, is halved
 proc cluster_taps {cluster} {
   set loads [lmap member $cluster {lindex $member 2}]
+  if {[is_spare_sink [lindex $loads 0]]} {
+    set point [mean_point $cluster]
+    set inst [clock_cell $::clock_inverter ${::part_prefix}_tap $point "" $loads]
+    return [list [list $inst $point [llength $loads]]]
+  }
   set xs [lmap member $cluster {lindex $member 0}]
   set ys [lmap member $cluster {lindex $member 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -718,6 +737,13 @@ proc build_distribution {source_iterm structure} {
   set origin [iterm_point $source_iterm]
   set taps {}
   set sizes {}
+
+  # Spare flops within clock_spare_join of a register of the branch leave the net
+  # for now, and join that register's tap or leaf once the branch is built
+  set joins [spare_joins $net]
+  foreach join $joins {
+    [lindex $join 0] disconnect
+  }
   foreach cluster [sink_clusters $net] {
     foreach tap [cluster_taps $cluster] {
       lassign $tap inst point size
@@ -747,8 +773,46 @@ proc build_distribution {source_iterm structure} {
   foreach top $tops {
     realize $top $origin $lead_net 1 $share
   }
-  puts [format "branch %s: %d taps of %d to %d sinks" [[$source_iterm getInst] getName] [llength $taps] \
-    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes]]
+  foreach join $joins {
+    lassign $join spare register
+    $spare connect [$register getNet]
+  }
+  puts [format "branch %s: %d taps of %d to %d sinks, %d spare flops beside its registers" \
+    [[$source_iterm getInst] getName] [llength $taps] \
+    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] [llength $joins]]
+}
+
+# Pairs of a spare flop's clock pin and the nearest register clock pin of the same
+# net, where that lies within clock_spare_join um. Each island clustered on its own
+# took a tap and its repeaters: the ungated branch grew from 138 taps to 326, and the
+# clock's idle power from 20.0 to 32.8 mW (route-30)
+proc spare_joins {net} {
+  set spares {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_spare_sink $iterm]} {
+      lappend spares [list {*}[iterm_point $iterm] $iterm]
+    } else {
+      lappend registers [list {*}[iterm_point $iterm] $iterm]
+    }
+  }
+  set joins {}
+  foreach spare $spares {
+    set best ""
+    foreach register $registers {
+      set distance [manhattan $spare $register]
+      if {$distance <= $::clock_spare_join && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance [lindex $register 2]]
+      }
+    }
+    if {$best ne ""} {
+      lappend joins [list [lindex $spare 2] [lindex $best 1]]
+    }
+  }
+  return $joins
 }
 
 # Reset trees: the source of each large tree is the first cell ahead of its
@@ -787,4 +851,92 @@ proc driver_through_buffers {net} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
+}
+
+# Planned cells on the free sites nearest their planned points, held there FIRM,
+# so that legalisation moves the other cells instead. Legalised with the rest, a
+# repeater in the crowded line strip went 714 um, beyond an SRAM, and its tap
+# became the latest of the tree step by 0.2 ns (cts-06)
+proc hold_planned_cells {cells search_rows} {
+  set block $::block
+  set row_pitch [expr {round($::row_height * $::dbu)}]
+  set site_pitch [expr {round($::site_width * $::dbu)}]
+  set segments {}
+  set orients {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set orients [$box yMin] [$row getOrient]
+  }
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y [dict keys $segments] {
+      if {$y < [$box yMax] && $y + $row_pitch > [$box yMin]} {
+        dict lappend occupied $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set moved 0
+  set farthest 0.0
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] want_x want_y
+    set best ""
+    set rows [lsort -integer -index 1 [lmap y [dict keys $segments] {
+      expr {abs($y - $want_y) <= $search_rows * $row_pitch ? [list $y [expr {abs($y - $want_y)}]] : [continue]}
+    }]]
+    foreach entry $rows {
+      lassign $entry y dy
+      if {$best ne "" && $dy >= [lindex $best 0]} {
+        break
+      }
+      set taken [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
+      foreach segment [dict get $segments $y] {
+        lassign $segment seg_x0 seg_x1
+        set start $seg_x0
+        foreach interval [concat $taken [list [list $seg_x1 $seg_x1]]] {
+          lassign $interval x0 x1
+          if {$x1 <= $start} {
+            continue
+          }
+          set end [expr {min($x0, $seg_x1)}]
+          if {$end - $start >= $width} {
+            set x [expr {min(max($want_x, $start), $end - $width)}]
+            set x [expr {$seg_x0 + ($x - $seg_x0) / $site_pitch * $site_pitch}]
+            if {$x < $start} {
+              incr x $site_pitch
+            }
+            if {$x + $width <= $end} {
+              set cost [expr {$dy + abs($x - $want_x)}]
+              if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x $y]
+              }
+            }
+          }
+          set start [expr {max($start, $x1)}]
+          if {$start >= $seg_x1} {
+            break
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best cost x y
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    incr moved
+    set farthest [expr {max($farthest, double($cost) / $::dbu)}]
+  }
+  puts [format "planned cells held: %d, the farthest %.1f um from its planned point" $moved $farthest]
 }

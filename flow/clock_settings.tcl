@@ -26,7 +26,10 @@ set tap_buffers {
 set clock_direct_sinks 24
 set clock_direct_extent 250.0
 set clock_tap_pin_stage 0.19
-set clock_trunk_stage 480.0
+# The trunk's stages: with 1450 um the pin's inverter drives the whole way to the
+# root, and the gates' clock came at 0.975 ns against 1.164 ns with three trunk
+# inverters of 480 um on the same placement (cts-06)
+set clock_trunk_stage 1450.0
 set clock_region_taps 12
 # A region's branch point is sought on a grid of this many steps over its taps' extent,
 # and its cost counts the mean wire to its taps at this weight. The word gates'
@@ -37,8 +40,9 @@ set clock_hub_wire_weight 0.0
 set clock_local_region_taps 6
 set clock_local_hub_wire_weight 0.25
 # The word gates' array is kept clear of other cells this far around, in um, while
-# their leads and first repeaters are placed
-set clock_local_clearance 50.0
+# their leads are placed. A clearing of 50 um pushed 445 cells into the crowded line
+# strip round it; the leads and the other planned cells are now held on free sites
+set clock_local_clearance 5.0
 # and moved up or down by at most this many rows to stand this far, in um, from
 # the spare islands
 set clock_local_search_rows 60
@@ -48,6 +52,17 @@ set clock_hub_leaf_length 300.0
 set clock_tap_sinks 100
 set clock_tap_min_sinks 24
 set clock_tap_extent 300.0
+# A spare flop within clock_spare_join um of a register of its branch takes that
+# register's tap or leaf; the others form taps of their own of at most
+# clock_spare_tap_sinks within clock_spare_tap_extent um, since they load a tap with
+# little more than its wire. Clustered alone, each island took a tap of its own and
+# its repeaters, and the ungated branch's cells took 28.4 mW at the tree step; so
+# they took 18.1 mW (cts-06)
+set clock_spare_join 250.0
+set clock_spare_tap_sinks 12
+set clock_spare_tap_extent 450.0
+# Planned cells are held on free sites within this many rows of their planned points
+set clock_hold_rows 40
 set clock_leaf_sinks 20
 set clock_leaf_extent 120.0
 set clock_tap_leaves 6

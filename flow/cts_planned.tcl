@@ -320,7 +320,76 @@ remove_ahead $local_root
 # added 0.31 ns to a branch that the balance then had to wait for (route-21)
 remove_ahead $free_root
 
+# Each word gate's lead on the nearest free sites beside its gate, held there. Left
+# to legalisation in the crowded line strip, eight of the sixteen leads stood 166 to
+# 239 um from their gates, on nets of 192 to 292 um, and the gate's stage took
+# 0.66 ns at ss (route-30). The gates were legalised round the well taps, so the
+# sites are sought, not assumed
+if {$moved_gates > 0} {
+  set search [to_dbu 40.0]
+  set window_x0 [expr {$x0 - $search}]
+  set window_y0 [expr {$y0 - $search}]
+  set window_x1 [expr {$x0 + $columns * $pitch_x + $search}]
+  set window_y1 [expr {$y0 + $word_rows * $row_pitch + $search}]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $window_x0 && [$box xMin] < $window_x1 && [$box yMax] > $window_y0 && [$box yMin] < $window_y1} {
+      lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set lead_width [[$db findMaster $clock_inverter] getWidth]
+  foreach gate $local_gates {
+    set lead ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set lead [$iterm getInst]
+      }
+    }
+    set gate_box [$gate getBBox]
+    set best ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set row_y [$row_box yMin]
+      if {abs($row_y - [$gate_box yMin]) > $search} {
+        continue
+      }
+      for {set x [expr {[$row_box xMin] + (max($window_x0, [$row_box xMin]) - [$row_box xMin]) / $site_pitch * $site_pitch}]} \
+          {$x + $lead_width <= min($window_x1, [$row_box xMax])} {incr x $site_pitch} {
+        set cost [expr {abs($row_y - [$gate_box yMin]) + min(abs($x - [$gate_box xMax]), abs($x + $lead_width - [$gate_box xMin]))}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          continue
+        }
+        set free 1
+        foreach box $held {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx1 > $x - $site_pitch && $bx0 < $x + $lead_width + $site_pitch && $by1 > $row_y && $by0 < $row_y + $row_pitch} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $cost $x $row_y [$row getOrient]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free sites for [$lead getName] beside [$gate getName]"
+    }
+    lassign $best cost x y orient
+    $lead setOrient $orient
+    $lead setLocation $x $y
+    $lead setPlacementStatus FIRM
+    lappend held [list $x $y [expr {$x + $lead_width}] [expr {$y + $row_pitch}]]
+    puts [format "word gates: %s %.1f um from %s" [$lead getName] [expr {double($cost) / $dbu}] [$gate getName]]
+  }
+}
+
 puts "planned cells: [llength $planned_cells]"
+hold_planned_cells $planned_cells $clock_hold_rows
 set_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
@@ -429,6 +498,7 @@ for {set round 0} {$round < 24} {incr round} {
   }
 
   set changed 0
+  set new_cells {}
   for {set branch 0} {$branch < [llength $branch_roots]} {incr branch} {
     set branch_root [lindex $branch_roots $branch]
     set short [expr {$target - [lindex $latencies $branch]}]
@@ -462,6 +532,8 @@ for {set round 0} {$round < 24} {incr round} {
       }
       if {$best_master ne ""} {
         $best_cell swapMaster [$db findMaster $best_master]
+        $best_cell setPlacementStatus PLACED
+        lappend new_cells $best_cell
       } else {
         remove_ahead $best_cell
         lset branch_cells $branch [lsearch -all -inline -not -exact $cells $best_cell]
@@ -494,8 +566,10 @@ for {set round 0} {$round < 24} {incr round} {
     set input [input_of $tap]
     set inst [clock_cell $cell clock_balance [iterm_point $input] [$input getNet] [list $input]]
     lset branch_cells $branch [concat $cells [list $inst]]
+    lappend new_cells $inst
     incr changed
   }
+  hold_planned_cells $new_cells $clock_hold_rows
   puts [format "balance round %d: branches %.3f to %.3f ns against %.3f, %d changes" \
     $round [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target $changed]
   if {$changed == 0} {
