@@ -856,7 +856,8 @@ proc driver_through_buffers {net} {
 # Planned cells on the free sites nearest their planned points, held there FIRM,
 # so that legalisation moves the other cells instead. Legalised with the rest, a
 # repeater in the crowded line strip went 714 um, beyond an SRAM, and its tap
-# became the latest of the tree step by 0.2 ns (cts-06)
+# became the latest of the tree step by 0.2 ns (cts-06). Only cells left at their
+# planned points are taken, and the sites of FIRM and FIXED cells count as taken
 proc hold_planned_cells {cells search_rows} {
   set block $::block
   set row_pitch [expr {round($::row_height * $::dbu)}]
@@ -939,4 +940,28 @@ proc hold_planned_cells {cells search_rows} {
     set farthest [expr {max($farthest, double($cost) / $::dbu)}]
   }
   puts [format "planned cells held: %d, the farthest %.1f um from its planned point" $moved $farthest]
+}
+
+# Planned cells that legalisation moved more than clock_hold_distance um from their
+# planned points go back to the free sites nearest those points, held FIRM, and
+# legalisation moves the other cells round them
+proc hold_moved_cells {cells points} {
+  set moved {}
+  foreach inst $cells point $points {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $point want_x want_y
+    if {abs($x - $want_x) + abs($y - $want_y) > $::clock_hold_distance * $::dbu} {
+      $inst setLocation $want_x $want_y
+      lappend moved $inst
+    }
+  }
+  puts "planned cells moved far by legalisation: [llength $moved]"
+  if {[llength $moved] > 0} {
+    hold_planned_cells $moved $::clock_hold_rows
+    set_placement_padding -masters $::padded_masters -left 1 -right 1
+    detailed_placement
+  }
 }

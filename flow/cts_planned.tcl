@@ -389,10 +389,11 @@ if {$moved_gates > 0} {
 }
 
 puts "planned cells: [llength $planned_cells]"
-hold_planned_cells $planned_cells $clock_hold_rows
+set planned_points [lmap inst $planned_cells {$inst getLocation}]
 set_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
+hold_moved_cells $planned_cells $planned_points
 foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
@@ -569,7 +570,7 @@ for {set round 0} {$round < 24} {incr round} {
     lappend new_cells $inst
     incr changed
   }
-  hold_planned_cells $new_cells $clock_hold_rows
+  set new_points [lmap inst $new_cells {$inst getLocation}]
   puts [format "balance round %d: branches %.3f to %.3f ns against %.3f, %d changes" \
     $round [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target $changed]
   if {$changed == 0} {
@@ -577,6 +578,7 @@ for {set round 0} {$round < 24} {incr round} {
   }
   set_placement_padding -masters $padded_masters -left 1 -right 1
   detailed_placement
+  hold_moved_cells $new_cells $new_points
   estimate_parasitics -placement
 }
 set delay_count 0
