@@ -26,10 +26,12 @@ set tap_buffers {
 set clock_direct_sinks 24
 set clock_direct_extent 250.0
 set clock_tap_pin_stage 0.19
-# The trunk's stages: with 1450 um the pin's inverter drives the whole way to the
-# root, and the gates' clock came at 0.975 ns against 1.164 ns with three trunk
-# inverters of 480 um on the same placement (cts-06)
-set clock_trunk_stage 1450.0
+# The trunk's stages. With 1450 um the pin's inverter drove the whole way to the
+# root, and the tree step's estimate put the gates' clock at 0.975 ns against
+# 1.164 ns with three inverters of 480 um (cts-06). But the router dropped that
+# net's double rule in the crowded centre band, and on sign-off's parasitics the
+# pin to the root took 1.250 ns against 1.214 ns with three stages (route-32)
+set clock_trunk_stage 480.0
 set clock_region_taps 12
 # A region's branch point is sought on a grid of this many steps over its taps' extent,
 # and its cost counts the mean wire to its taps at this weight. The word gates'
