@@ -943,9 +943,23 @@ proc hold_planned_cells {cells search_rows} {
 }
 
 # Planned cells that legalisation moved more than clock_hold_distance um from their
-# planned points go back to the free sites nearest those points, held FIRM, and
-# legalisation moves the other cells round them
-proc hold_moved_cells {cells points} {
+# planned points. Every cell then goes back to where it stood before that
+# legalisation, those cells are held FIRM on the free sites nearest their planned
+# points, and legalisation runs again, so that the other cells spread round them
+# at once. Moved back one by one after legalisation, they pushed ordinary cells
+# out of the full line strip, one flop 440 um, and its tap's clock pins broke the
+# slew limit at tt (route-32)
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend snapshot [list $inst {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $snapshot
+}
+
+proc hold_moved_cells {cells points snapshot} {
   set moved {}
   foreach inst $cells point $points {
     if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -954,14 +968,19 @@ proc hold_moved_cells {cells points} {
     lassign [$inst getLocation] x y
     lassign $point want_x want_y
     if {abs($x - $want_x) + abs($y - $want_y) > $::clock_hold_distance * $::dbu} {
-      $inst setLocation $want_x $want_y
       lappend moved $inst
     }
   }
   puts "planned cells moved far by legalisation: [llength $moved]"
-  if {[llength $moved] > 0} {
-    hold_planned_cells $moved $::clock_hold_rows
-    set_placement_padding -masters $::padded_masters -left 1 -right 1
-    detailed_placement
+  if {[llength $moved] == 0} {
+    return
   }
+  foreach entry $snapshot {
+    lassign $entry inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+  hold_planned_cells $moved $::clock_hold_rows
+  set_placement_padding -masters $::padded_masters -left 1 -right 1
+  detailed_placement
 }

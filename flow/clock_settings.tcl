@@ -63,10 +63,11 @@ set clock_tap_extent 300.0
 set clock_spare_join 250.0
 set clock_spare_tap_sinks 12
 set clock_spare_tap_extent 450.0
-# Planned cells that legalisation moves more than clock_hold_distance um go back to
-# free sites within clock_hold_rows rows of their planned points, held there. Holding
-# every planned cell added 2% of placed wire and took global routing from 19 to 47
-# gcell edges short; holding only those moved far kept 19 (cts-06)
+# Planned cells that legalisation moves more than clock_hold_distance um are held on
+# free sites within clock_hold_rows rows of their planned points, and legalisation
+# runs again from where it started. Holding every planned cell added 2% of placed
+# wire and took global routing from 19 to 47 gcell edges short; holding only those
+# moved far kept 19 (cts-06)
 set clock_hold_rows 40
 set clock_hold_distance 25.0
 set clock_leaf_sinks 20

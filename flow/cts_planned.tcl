@@ -391,9 +391,10 @@ if {$moved_gates > 0} {
 puts "planned cells: [llength $planned_cells]"
 set planned_points [lmap inst $planned_cells {$inst getLocation}]
 set_dont_touch [get_cells [lmap inst $planned_cells {$inst getName}]]
+set snapshot [placement_snapshot]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
-hold_moved_cells $planned_cells $planned_points
+hold_moved_cells $planned_cells $planned_points $snapshot
 foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
@@ -571,6 +572,7 @@ for {set round 0} {$round < 24} {incr round} {
     incr changed
   }
   set new_points [lmap inst $new_cells {$inst getLocation}]
+  set snapshot [placement_snapshot]
   puts [format "balance round %d: branches %.3f to %.3f ns against %.3f, %d changes" \
     $round [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target $changed]
   if {$changed == 0} {
@@ -578,7 +580,7 @@ for {set round 0} {$round < 24} {incr round} {
   }
   set_placement_padding -masters $padded_masters -left 1 -right 1
   detailed_placement
-  hold_moved_cells $new_cells $new_points
+  hold_moved_cells $new_cells $new_points $snapshot
   estimate_parasitics -placement
 }
 set delay_count 0
