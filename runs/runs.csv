@@ -53,3 +53,6 @@ route-29,cts,,,,7308,,5182783
 route-30,route,0.317,0.000,0.015,19,0,5182783
 eco-a,eco,,,,,1052,5182783
 eco-b,eco,0.317,0.000,0.015,,0,5182783
+route-31,route,,,,47,,5182783
+route-32,route,0.269,0.000,0.018,15,0,5182783
+route-33,route,,,,38,,5182783
