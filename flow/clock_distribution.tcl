@@ -960,27 +960,35 @@ proc placement_snapshot {} {
 }
 
 proc hold_moved_cells {cells points snapshot} {
-  set moved {}
-  foreach inst $cells point $points {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
+  # Each pass holds the cells that the last legalisation moved far, since a cell
+  # left free beside the held ones could lose its place in the next: a tap moved
+  # 25 um in the first pass went 220 um in the second (route-34)
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved {}
+    foreach inst $cells point $points {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign $point want_x want_y
+      if {abs($x - $want_x) + abs($y - $want_y) > $::clock_hold_distance * $::dbu} {
+        lappend moved $inst
+      }
     }
-    lassign [$inst getLocation] x y
-    lassign $point want_x want_y
-    if {abs($x - $want_x) + abs($y - $want_y) > $::clock_hold_distance * $::dbu} {
-      lappend moved $inst
+    puts "planned cells moved far by legalisation: [llength $moved] (pass $pass)"
+    if {[llength $moved] == 0} {
+      return
     }
+    foreach entry $snapshot {
+      lassign $entry inst x y orient
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+      }
+    }
+    hold_planned_cells $moved $::clock_hold_rows
+    set_placement_padding -masters $::padded_masters -left 1 -right 1
+    detailed_placement
   }
-  puts "planned cells moved far by legalisation: [llength $moved]"
-  if {[llength $moved] == 0} {
-    return
-  }
-  foreach entry $snapshot {
-    lassign $entry inst x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-  }
-  hold_planned_cells $moved $::clock_hold_rows
-  set_placement_padding -masters $::padded_masters -left 1 -right 1
-  detailed_placement
+  puts "planned cells: legalisation still moved some far after four passes"
 }

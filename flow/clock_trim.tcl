@@ -62,7 +62,7 @@ proc trim_arrival {pin} {
 # trim, the largest sum that does not pass the need, since a branch left after the
 # latest branch without balance cells sets the insertion, while one left early of
 # it only adds to a skew that has room
-proc trim_choice {need late_only} {
+proc trim_choice {need} {
   set options [list [list {} 0.0]]
   dict for {master delay} $::trim_cells {
     lappend options [list [list $master] $delay]
@@ -73,7 +73,7 @@ proc trim_choice {need late_only} {
   set best ""
   foreach option $options {
     set error [expr {abs($need - [lindex $option 1])}]
-    if {$late_only} {
+    if {$::trim_late_only} {
       if {[lindex $option 1] > $need + 0.01} {
         continue
       }
@@ -145,14 +145,8 @@ proc trim_clock_branches {} {
   foreach branch $branches {
     lassign $branch tap ahead mean added
     set need [expr {$target - ($mean - $added)}]
-
-    # A branch that an earlier trim edited is set again either way: its wires were
-    # routed again, and on route-32 a tap whose input net had been routed round the
-    # crowded channel lost its 0.65 ns balance cell in the first trim, came 0.3 ns
-    # ahead of every other sink once rerouted, and set the skew
-    set late_only [expr {$::trim_late_only && ![dict exists $::trim_edited_taps [$tap getName]]}]
-    set tolerance [expr {$late_only ? $::trim_late_tolerance : $::trim_tolerance}]
-    if {abs($target - $mean) <= $tolerance || ($late_only && $mean <= $target)} {
+    set tolerance [expr {$::trim_late_only ? $::trim_late_tolerance : $::trim_tolerance}]
+    if {abs($target - $mean) <= $tolerance || ($::trim_late_only && $mean <= $target)} {
       continue
     }
     # The cells in place may run slower or faster than their kind on average,
@@ -164,7 +158,7 @@ proc trim_clock_branches {} {
     if {$table > 0.0 && $added > 0.0} {
       set need [expr {$need * $table / $added}]
     }
-    set choice [trim_choice $need $late_only]
+    set choice [trim_choice $need]
     if {$choice eq [lmap cell $ahead {[$cell getMaster] getName}]} {
       continue
     }
@@ -204,7 +198,6 @@ proc trim_clock_branches {} {
       lappend touched $driver
     }
     lappend touched $tap
-    dict set ::trim_edited_taps [$tap getName] 1
     incr edited
   }
   set_dont_touch [get_cells [concat [lmap branch $branches {[lindex $branch 0] getName}] \
@@ -215,4 +208,3 @@ proc trim_clock_branches {} {
   return [lsort -unique $touched]
 }
 set trim_count 0
-set trim_edited_taps {}

@@ -500,7 +500,6 @@ for {set round 0} {$round < 24} {incr round} {
   }
 
   set changed 0
-  set new_cells {}
   for {set branch 0} {$branch < [llength $branch_roots]} {incr branch} {
     set branch_root [lindex $branch_roots $branch]
     set short [expr {$target - [lindex $latencies $branch]}]
@@ -535,7 +534,6 @@ for {set round 0} {$round < 24} {incr round} {
       if {$best_master ne ""} {
         $best_cell swapMaster [$db findMaster $best_master]
         $best_cell setPlacementStatus PLACED
-        lappend new_cells $best_cell
       } else {
         remove_ahead $best_cell
         lset branch_cells $branch [lsearch -all -inline -not -exact $cells $best_cell]
@@ -568,10 +566,12 @@ for {set round 0} {$round < 24} {incr round} {
     set input [input_of $tap]
     set inst [clock_cell $cell clock_balance [iterm_point $input] [$input getNet] [list $input]]
     lset branch_cells $branch [concat $cells [list $inst]]
-    lappend new_cells $inst
     incr changed
   }
-  set new_points [lmap inst $new_cells {$inst getLocation}]
+  # Every planned cell is watched, not only the new ones: a new balance cell at a
+  # tap's input had made legalisation move the tap instead, one in the line strip
+  # 150 um from its sinks (route-34)
+  set round_points [lmap inst $planned_cells {$inst getLocation}]
   set snapshot [placement_snapshot]
   puts [format "balance round %d: branches %.3f to %.3f ns against %.3f, %d changes" \
     $round [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target $changed]
@@ -580,7 +580,7 @@ for {set round 0} {$round < 24} {incr round} {
   }
   set_placement_padding -masters $padded_masters -left 1 -right 1
   detailed_placement
-  hold_moved_cells $new_cells $new_points $snapshot
+  hold_moved_cells $planned_cells $round_points $snapshot
   estimate_parasitics -placement
 }
 set delay_count 0

@@ -130,8 +130,12 @@ proc eco_open {} {
 }
 
 # Legal places for the changed cells, and new wires for every net on them
-proc eco_close {touched name} {
-  foreach inst $touched {
+# LEGALISE: the cells that may move, all the touched cells by default
+proc eco_close {touched name {legalise all}} {
+  if {$legalise eq "all"} {
+    set legalise $touched
+  }
+  foreach inst $legalise {
     $inst setPlacementStatus PLACED
   }
   set_placement_padding -masters $::padded_masters -left 1 -right 1
@@ -173,7 +177,13 @@ if {[llength [get_cells -quiet clock_tap_*]] > 0} {
   for {set trim 1} {$trim <= 2} {incr trim} {
     extract
     eco_open
-    eco_close [trim_clock_branches] trim_$trim
+    # Only the new balance cells move. With the taps free as well, legalisation moved
+    # a tap in the full line strip 245 um from its sinks, and its clock pins missed
+    # the slew limit at tt (route-34)
+    set touched [trim_clock_branches]
+    eco_close $touched trim_$trim [lmap inst $touched {
+      expr {[string match clock_balance_trim_* [$inst getName]] ? $inst : [continue]}
+    }]
     incr trimmed $trim_edited
     if {$trim_edited == 0} {
       break
