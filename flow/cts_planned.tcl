@@ -568,9 +568,8 @@ for {set round 0} {$round < 24} {incr round} {
     lset branch_cells $branch [concat $cells [list $inst]]
     incr changed
   }
-  # Every planned cell is watched, not only the new ones: a new balance cell at a
-  # tap's input had made legalisation move the tap instead, one in the line strip
-  # 150 um from its sinks (route-34)
+  # Every planned cell is watched, not only the new ones, because a planned cell
+  # left free beside a new or held one can be the one that legalisation moves
   set round_points [lmap inst $planned_cells {$inst getLocation}]
   set snapshot [placement_snapshot]
   puts [format "balance round %d: branches %.3f to %.3f ns against %.3f, %d changes" \

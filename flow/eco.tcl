@@ -177,9 +177,9 @@ if {[llength [get_cells -quiet clock_tap_*]] > 0} {
   for {set trim 1} {$trim <= 2} {incr trim} {
     extract
     eco_open
-    # Only the new balance cells move. With the taps free as well, legalisation moved
-    # a tap in the full line strip 245 um from its sinks, and its clock pins missed
-    # the slew limit at tt (route-34)
+    # Only the new balance cells move. They are made at their tap's place, and with
+    # the tap free as well legalisation may move the tap instead, as the tree step's
+    # second legalisation moved a word-gate tap 220 um from its sinks (route-34)
     set touched [trim_clock_branches]
     eco_close $touched trim_$trim [lmap inst $touched {
       expr {[string match clock_balance_trim_* [$inst getName]] ? $inst : [continue]}
