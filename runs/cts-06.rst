@@ -237,6 +237,14 @@ tap without balance cells.
      - --
      - 24
      - 19
+   * - L3
+     - H4, legalised in up to four passes until no planned cell moves over
+       25 um (454, 268, 101 and 75 cells held), every planned cell watched in
+       each balance round
+     - 4.019
+     - --
+     - 24
+     - 16
 
 Notes:
 
@@ -246,6 +254,13 @@ Notes:
 * In H4, 10 flops moved more than 150 um from place-17: the reset
   synchronizer and the enable registers, which the step moves beside the
   gates. route-32's tree step had 36 such flops, and G's 60.
+* In H4 a word-gate tap moved 24.8 um in the first legalisation, under the
+  threshold, and then 220 um in the second (route-34). L3 held it beside its
+  sinks, but 40 flops then moved more than 150 um. Most were tx FIFO flops
+  pushed out of the line strip north of bank 0's lane 2, up to 454 um. The
+  strip there cannot hold its registers and the word gates' branches at
+  once. L3 was kept because its clock pins stay within the slew aim, and it
+  was built as route-35.
 
 H4, with three trunk stages and the ECO step's second trim free to set a
 branch that the first edited (600f845), is committed as 92de45e and built

@@ -56,3 +56,4 @@ eco-b,eco,0.317,0.000,0.015,,0,5182783
 route-31,route,,,,47,,5182783
 route-32,route,0.269,0.000,0.018,15,0,5182783
 route-33,route,,,,38,,5182783
+route-34,route,,,,20,,5182783
