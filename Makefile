@@ -117,7 +117,10 @@ cts_script := $(if $(CLOCK_PLAN),flow/cts_planned.tcl)
 REGISTER_GROUPS ?=
 place_script := $(if $(REGISTER_GROUPS),flow/place.tcl)
 CLOCK_TRIM ?=
-eco_script := $(if $(CLOCK_TRIM),flow/eco.tcl)
+# CLOCK_REWORK=1 builds the tree step and ECO trim of cts-06 (spare flops on their
+# registers' taps, held clock cells), which no build has yet signed off
+CLOCK_REWORK ?=
+eco_script := $(if $(CLOCK_TRIM)$(CLOCK_REWORK),flow/eco.tcl)
 step_script = $(or $($(1)_script),flow/$(1).tcl)
 
 define layout_step
@@ -126,12 +129,12 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 .PHONY: $(1)
 
 $(BUILD)/$(1)/inputs.sha: FORCE | $(2) $(SRAM_LIBS) $(SRAM_LEFS)
-	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(strip $$(PNR_RUN) $$(if $$($(1)_script),$(CLOCK_PLAN) $(REGISTER_GROUPS) $(CLOCK_TRIM))))
+	$$(call inputs_hash,$$(call step_scripts,$(1)) $(MODE_SDCS) $$(SRAM_LIBS) $$(SRAM_LEFS) $(2),$$(strip $$(PNR_RUN) $$(if $$($(1)_script),$(CLOCK_PLAN) $(REGISTER_GROUPS) $(CLOCK_TRIM) $(CLOCK_REWORK))))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	@test -f $$(call step_script,$(1)) || { echo "$(1): not built yet, $$(call step_script,$(1)) is missing"; exit 1; }
 	ODUSAR_BUILD=$(BUILD) IN=$(2) OUT=$$@ ODUSAR_VIEWS=$(VIEWS) ODUSAR_SDC=$(FLOW_SDC) ODUSAR_HOOKS=$(PNR_HOOKS) ODUSAR_THREADS=$(LAYOUT_THREADS) \
-	  $(if $(CLOCK_PLAN),ODUSAR_CLOCK_STRUCTURE=$(CLOCK_PLAN)) $(if $(REGISTER_GROUPS),ODUSAR_REGISTER_GROUPS=$(REGISTER_GROUPS)) $(if $(CLOCK_TRIM),ODUSAR_CLOCK_TRIM=$(CLOCK_TRIM)) $$(PNR_RUN) $$(call step_script,$(1)) 2>&1 | tee $(BUILD)/$(1)/log.txt
+	  $(if $(CLOCK_PLAN),ODUSAR_CLOCK_STRUCTURE=$(CLOCK_PLAN)) $(if $(REGISTER_GROUPS),ODUSAR_REGISTER_GROUPS=$(REGISTER_GROUPS)) $(if $(CLOCK_TRIM),ODUSAR_CLOCK_TRIM=$(CLOCK_TRIM)) $(if $(CLOCK_REWORK),ODUSAR_CLOCK_REWORK=$(CLOCK_REWORK)) $$(PNR_RUN) $$(call step_script,$(1)) 2>&1 | tee $(BUILD)/$(1)/log.txt
 endef
 
 previous := $(NETLIST)

@@ -217,7 +217,7 @@ proc sink_clusters {net} {
       continue
     }
     set unit [lindex [split [[$iterm getInst] getName] .] 0]
-    if {[is_spare_sink $iterm]} {
+    if {$::clock_spare_clusters && [is_spare_sink $iterm]} {
       set unit spare
     }
     dict lappend units $unit [list {*}[iterm_point $iterm] $iterm]
@@ -691,7 +691,7 @@ proc realize {id from net parity budget} {
 # more leaves than a tap can drive, is halved
 proc cluster_taps {cluster} {
   set loads [lmap member $cluster {lindex $member 2}]
-  if {[is_spare_sink [lindex $loads 0]]} {
+  if {$::clock_spare_clusters && [is_spare_sink [lindex $loads 0]]} {
     set point [mean_point $cluster]
     set inst [clock_cell $::clock_inverter ${::part_prefix}_tap $point "" $loads]
     return [list [list $inst $point [llength $loads]]]
@@ -787,6 +787,9 @@ proc build_distribution {source_iterm structure} {
 # took a tap and its repeaters: the ungated branch grew from 138 taps to 326, and the
 # clock's idle power from 20.0 to 32.8 mW (route-30)
 proc spare_joins {net} {
+  if {$::clock_spare_join <= 0.0} {
+    return {}
+  }
   set spares {}
   set registers {}
   foreach iterm [$net getITerms] {
@@ -960,6 +963,9 @@ proc placement_snapshot {} {
 }
 
 proc hold_moved_cells {cells points snapshot} {
+  if {$::clock_hold_distance <= 0.0} {
+    return
+  }
   # Each pass holds the cells that the last legalisation moved far, since a cell
   # left free beside the held ones could lose its place in the next: a tap moved
   # 25 um in the first pass went 220 um in the second (route-34)

@@ -42,9 +42,8 @@ set clock_hub_wire_weight 0.0
 set clock_local_region_taps 6
 set clock_local_hub_wire_weight 0.25
 # The word gates' array is kept clear of other cells this far around, in um, while
-# their leads are placed. A clearing of 50 um pushed 445 cells into the crowded line
-# strip round it; the leads and the other planned cells are now held on free sites
-set clock_local_clearance 5.0
+# their leads and first repeaters are placed
+set clock_local_clearance 50.0
 # and moved up or down by at most this many rows to stand this far, in um, from
 # the spare islands
 set clock_local_search_rows 60
@@ -54,22 +53,33 @@ set clock_hub_leaf_length 300.0
 set clock_tap_sinks 100
 set clock_tap_min_sinks 24
 set clock_tap_extent 300.0
-# A spare flop within clock_spare_join um of a register of its branch takes that
-# register's tap or leaf; the others form taps of their own of at most
-# clock_spare_tap_sinks within clock_spare_tap_extent um, since they load a tap with
-# little more than its wire. Clustered alone, each island took a tap of its own and
-# its repeaters, and the ungated branch's cells took 28.4 mW at the tree step; so
-# they took 18.1 mW (cts-06)
-set clock_spare_join 250.0
+# The reworked tree step of cts-06 (CLOCK_REWORK=1, ODUSAR_CLOCK_REWORK), off by
+# default: it met idle power (route-32) but no build of it passed sign-off
+# (route-32, route-34, route-35), so release 1.3's tree step stays the default.
+# With it:
+# - a spare flop within clock_spare_join um of a register of its branch takes that
+#   register's tap or leaf, and the others form taps of their own of at most
+#   clock_spare_tap_sinks within clock_spare_tap_extent um. Clustered island by
+#   island, each took a tap and its repeaters, and the ungated branch's cells took
+#   28.4 mW at the tree step against 18.1 mW so (cts-06);
+# - each word gate's lead is held on the free sites beside its gate;
+# - planned cells that legalisation moves more than clock_hold_distance um are held
+#   on free sites within clock_hold_rows rows of their planned points, and
+#   legalisation runs again from where it started. Holding every planned cell
+#   added 2% of placed wire and took global routing from 19 to 47 gcell edges
+#   short; holding only those moved far kept 19 (cts-06);
+# - the word gates' clearing is 5 um, since the leads are held.
+set clock_rework [expr {[info exists ::env(ODUSAR_CLOCK_REWORK)] && $::env(ODUSAR_CLOCK_REWORK) eq "1"}]
+set clock_spare_join [expr {$clock_rework ? 250.0 : 0.0}]
+set clock_spare_clusters $clock_rework
 set clock_spare_tap_sinks 12
 set clock_spare_tap_extent 450.0
-# Planned cells that legalisation moves more than clock_hold_distance um are held on
-# free sites within clock_hold_rows rows of their planned points, and legalisation
-# runs again from where it started. Holding every planned cell added 2% of placed
-# wire and took global routing from 19 to 47 gcell edges short; holding only those
-# moved far kept 19 (cts-06)
+set clock_local_leads_held $clock_rework
 set clock_hold_rows 40
-set clock_hold_distance 25.0
+set clock_hold_distance [expr {$clock_rework ? 25.0 : 0.0}]
+if {$clock_rework} {
+  set clock_local_clearance 5.0
+}
 set clock_leaf_sinks 20
 set clock_leaf_extent 120.0
 set clock_tap_leaves 6

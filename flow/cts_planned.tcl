@@ -325,7 +325,7 @@ remove_ahead $free_root
 # 239 um from their gates, on nets of 192 to 292 um, and the gate's stage took
 # 0.66 ns at ss (route-30). The gates were legalised round the well taps, so the
 # sites are sought, not assumed
-if {$moved_gates > 0} {
+if {$moved_gates > 0 && $clock_local_leads_held} {
   set search [to_dbu 40.0]
   set window_x0 [expr {$x0 - $search}]
   set window_y0 [expr {$y0 - $search}]

@@ -177,13 +177,18 @@ if {[llength [get_cells -quiet clock_tap_*]] > 0} {
   for {set trim 1} {$trim <= 2} {incr trim} {
     extract
     eco_open
-    # Only the new balance cells move. They are made at their tap's place, and with
-    # the tap free as well legalisation may move the tap instead, as the tree step's
-    # second legalisation moved a word-gate tap 220 um from its sinks (route-34)
+    # With CLOCK_REWORK=1 only the new balance cells move. They are made at their
+    # tap's place, and with the tap free as well legalisation may move the tap
+    # instead, as the tree step's second legalisation moved a word-gate tap 220 um
+    # from its sinks (route-34)
     set touched [trim_clock_branches]
-    eco_close $touched trim_$trim [lmap inst $touched {
-      expr {[string match clock_balance_trim_* [$inst getName]] ? $inst : [continue]}
-    }]
+    if {[info exists ::env(ODUSAR_CLOCK_REWORK)] && $::env(ODUSAR_CLOCK_REWORK) eq "1"} {
+      eco_close $touched trim_$trim [lmap inst $touched {
+        expr {[string match clock_balance_trim_* [$inst getName]] ? $inst : [continue]}
+      }]
+    } else {
+      eco_close $touched trim_$trim
+    }
     incr trimmed $trim_edited
     if {$trim_edited == 0} {
       break
