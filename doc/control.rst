@@ -344,6 +344,69 @@ and 0.67 ns of skew:
      - 3.931 ns, 0.494 ns
      - 4.214 ns, 0.667 ns
 
+After release 1.3, a rework of the tree step and the ECO step's trim was
+built five times, route-31 to route-35. Two of these builds stopped at the
+route step's first global route. The rework is kept behind
+``CLOCK_REWORK=1`` (cts-06), and release 1.3's tree step stays the default. It changes four
+things:
+
+* **The spare flops' clock.** A core_clk spare flop within 250 um of a
+  register of the ungated branch joins that register's tap or leaf once the
+  branch is built. The others, 28 of 206 on place-17, form taps of their own
+  of at most 12 within 450 um. Clustered island by island, as in release
+  1.3, they had given the ungated branch 326 taps against release 1.2's 138,
+  and 12.8 mW more clock power at idle. They stay on the ungated branch.
+* **The word gates' leads.** Each lead stands on the free sites nearest its
+  gate and is held FIRM there. Legalisation had put eight of the sixteen
+  leads 166 to 239 um away, and the gate's stage had taken 0.66 ns at ss.
+* **Held clock cells.** A planned cell that legalisation moves more than
+  25 um from its planned point is held FIRM on the free sites nearest that
+  point. Legalisation then runs again from the placement before it, in up to
+  four passes, and in every balance round. Legalised with the rest, a
+  repeater in the full line strip had gone 714 um, beyond an SRAM.
+* **The ECO step's trim.** Only the trim's new balance cells may move. They
+  are made at their tap's place, and with the tap free, legalisation could
+  move the tap instead. route-34's tree step had moved a word-gate tap
+  220 um from its sinks that way.
+
+.. list-table:: The rework's builds, on sign-off's parasitics
+   :header-rows: 1
+
+   * - build
+     - insertion, skew at ss
+     - idle power
+     - sign-off
+   * - route-30 (release 1.3)
+     - 4.214 ns, 0.667 ns
+     - 17.7%
+     - passes
+   * - route-32 (one trunk stage, cells moved back after legalisation)
+     - 4.112 ns, 0.768 ns
+     - 14.6%
+     - clock pin slew at tt, 187.9 ps
+   * - route-34 (second legalisation, either-way trim)
+     - 4.384 ns, 0.820 ns
+     - --
+     - stopped; 160.7 ps at tt by the clock report
+   * - route-35 (passes of legalisation, late-only trim)
+     - 4.227 ns, 0.643 ns
+     - 14.7%
+     - setup at ss, -0.721 ns (slack group alone); 174.9 ps at tt by the
+       clock report
+
+The gains were real: 10 mW less idle clock power, and 0.22 ns less in the
+word gate's stage. Each build lost them somewhere else:
+
+* **The trunk.** A single trunk stage was faster by the tree step's estimate,
+  but it lost its double rule in the centre band.
+* **The line strip.** North of bank 0's lane 2, the strip cannot hold its
+  tx FIFO registers and the word gates' branches at once. Holding the clock
+  cells there pushed registers out by up to 454 um.
+* **Setup.** On route-35 the worst path in ``gmp_demapper`` path 4 carried
+  2.4 ns of hold buffers.
+* **The balance target.** The express plan's balance target moved by about
+  0.1 ns with the set of taps alone.
+
 Two further steps were tried and are off by default. Register groups at
 placement (``REGISTER_GROUPS=1``, ``flow/register_clusters.tcl``) cut the
 taps from 1,106 to 788 and the tree step's latest sink from 3.91 to 3.64 ns,

@@ -620,4 +620,9 @@ thin bands: the cover needs 128 islands for the spare check's 150 um (the
 *Tukums-ODUSAR floorplan*, section Spare islands). The review had found idle
 power near 13.6% with ungated spare flops; route-30 reads 17.7%, because the
 ungated branch's repeaters and taps that reach 206 spare flops over the die
-run at idle too, and that figure stands in ``signoff/pending``.
+run at idle too, and that figure stands in ``signoff/pending``. With the
+reworked tree step (``CLOCK_REWORK=1``, cts-06), a spare flop within 250 um
+of an ungated register takes that register's tap and stays on the ungated
+branch as E1 asks. Idle power was then 14.6% and 14.7% (route-32,
+route-35), but neither build passed sign-off, so the release keeps
+route-30.

@@ -790,6 +790,12 @@ an odd count (run record *signoff-09*). On route-30, the layout of release
 scan flops with the 256 spares), ``xcheck`` and ``spare_check`` pass;
 ``clock_report`` fails at ss, where core_clk insertion is 4.214 ns and skew
 0.667 ns, ``idle_power`` fails at 17.7% of full load, and ``route_overflow``
-fails with 19 and 36 short edges (run record *route-30*). Since
+fails with 19 and 36 short edges (run record *route-30*). On the builds
+of the reworked tree step (``CLOCK_REWORK=1``), ``idle_power`` passes at
+14.6% (route-32, signoff-11's parasitics) and 14.7% (route-35, the
+parasitics of a run of sign-off's slack group alone). ``clock_report``
+fails on both, at ss and on clock pin slew at tt (194.3 and 174.9 ps), and
+on route-32 ``scan_flush``, ``xcheck`` and ``spare_check`` pass (run records
+*route-32* and *route-35*). Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there.

@@ -1,6 +1,10 @@
 route-32: spare flops on their registers' taps; sign-off fails on clock slew at tt
 ==================================================================================
 
+.. image:: route-32.png
+   :width: 400
+
+
 Commit c3c1ac7, built by ``make gds`` at 8 threads from route-30's placement
 (place-17). It uses the tree step of cts-06 H2:
 
