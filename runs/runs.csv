@@ -58,4 +58,4 @@ route-32,route,0.269,0.000,0.018,15,0,5182783
 route-33,route,,,,38,,5182783
 route-34,route,,,,20,,5182783
 route-35,route,-0.721,,0.009,18,,5182783
-route-36,route,0.317,0.000,0.015,19,0,5182783
+route-36,route,,,,19,,5182783
