@@ -347,15 +347,16 @@ and 0.67 ns of skew:
 After release 1.3, a rework of the tree step and the ECO step's trim was
 built five times, route-31 to route-35. Two of these builds stopped at the
 route step's first global route. The rework is kept behind
-``CLOCK_REWORK=1`` (cts-06), and release 1.3's tree step stays the default. It changes four
-things:
+``CLOCK_REWORK=1`` (cts-06), and release 1.3's tree step stays the default.
+It changes four things:
 
 * **The spare flops' clock.** A core_clk spare flop within 250 um of a
   register of the ungated branch joins that register's tap or leaf once the
   branch is built. The others, 28 of 206 on place-17, form taps of their own
   of at most 12 within 450 um. Clustered island by island, as in release
   1.3, they had given the ungated branch 326 taps against release 1.2's 138,
-  and 12.8 mW more clock power at idle. They stay on the ungated branch.
+  and its cells took 27.5 mW at tt against 15.4 mW (route-30 and route-26,
+  sign-off's parasitics). They stay on the ungated branch.
 * **The word gates' leads.** Each lead stands on the free sites nearest its
   gate and is held FIRM there. Legalisation had put eight of the sixteen
   leads 166 to 239 um away, and the gate's stage had taken 0.66 ns at ss.
