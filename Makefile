@@ -186,12 +186,27 @@ BENCH_SOURCES = $(RTL) $(SRAM_MODELS) $(CELL_DIR)/verilog/primitives.v $(CELL_DI
 BENCH_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(BENCH_ARGS)))
 SEED ?= 1
 
+# Each run of design.json with all its plusargs, joined by @ so that a run keeps
+# its own (model_cases's watchdog). A run passes only if its log says BENCH PASS,
+# because the simulator exits 0 on a run that prints BENCH FAIL
+BENCH_RUNS := $(call design,["@".join(a.split()) for a in d["bench"]["plusargs"]])
+
 bench:
 	@mkdir -p $(BUILD)/bench
-	for test in $(BENCH_TESTS); do \
-	  $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_SOURCES) --top $(BENCH_TOP) --seed $(SEED) +test=$$test \
-	    2>&1 | tee $(BUILD)/bench/$$test.log || exit 1; \
-	done
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr @ ' '); test=$${args%% *}; test=$${test#+test=}; \
+	  case " $(BENCH_TESTS) " in *" $$test "*) ;; *) continue ;; esac; \
+	  echo "bench: $$test ($$args)"; \
+	  $(SIM_RUN) -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_SOURCES) --top $(BENCH_TOP) --seed $(SEED) $$args \
+	    > $(BUILD)/bench/$$test.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BUILD)/bench/$$test.log && ! grep -q "BENCH FAIL" $(BUILD)/bench/$$test.log; then \
+	    echo "bench: $$test passed"; \
+	  else \
+	    echo "bench: $$test FAILED (see $(BUILD)/bench/$$test.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Equivalence of the synthesized netlist and the RTL
 EQUIV_NETLIST ?= $(NETLIST)
