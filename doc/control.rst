@@ -394,6 +394,11 @@ It changes four things:
      - 14.7%
      - setup at ss, -0.721 ns (slack group alone); 174.9 ps at tt by the
        clock report
+   * - route-37 (the spare joins alone, on route-30's tree step)
+     - 4.610 ns, 1.070 ns
+     - 14.7%
+     - slack group passes (+0.230 ns); skew 0.707 ns at tt by the clock
+       report
 
 The gains were real: 10 mW less idle clock power, and 0.22 ns less in the
 word gate's stage. Each build lost them somewhere else:
@@ -407,6 +412,10 @@ word gate's stage. Each build lost them somewhere else:
   2.4 ns of hold buffers.
 * **The balance target.** The express plan's balance target moved by about
   0.1 ns with the set of taps alone.
+* **A crowded crossing.** On route-37 one arm's net through the crossing of
+  the centre band and the bank 1 channel reached its load with 0.86 ns of
+  slew. That made the packetizer's south-east taps 0.45 ns late, and no trim
+  can take time out of an unbalanced tap.
 
 Two further steps were tried and are off by default. Register groups at
 placement (``REGISTER_GROUPS=1``, ``flow/register_clusters.tcl``) cut the

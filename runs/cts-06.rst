@@ -245,6 +245,14 @@ tap without balance cells.
      - --
      - 24
      - 16
+   * - M
+     - route-30's tree step with only the spare flops joined to their
+       registers' taps (within 250 um, the rest in taps of at most 12 within
+       450 um); 154 ungated taps
+     - 4.045
+     - --
+     - --
+     - --
 
 Notes:
 
@@ -261,6 +269,11 @@ Notes:
   strip there cannot hold its registers and the word gates' branches at
   once. L3 was kept because its clock pins stay within the slew aim, and it
   was built as route-35.
+
+M changed the branches from 3.699 to 4.112 ns (route-30's tree step) to 3.695
+to 4.124 ns, and the distribution's legalisation moved a cell at most 261 um,
+against 247 um. route-37 built M, on a branch of its own (61c03a6). Its routed clock came out
+worse than route-30's, so M is not the default.
 
 H4, with three trunk stages and the ECO step's second trim free to set a
 branch that the first edited (600f845), is committed as 92de45e and built

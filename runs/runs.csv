@@ -59,3 +59,4 @@ route-33,route,,,,38,,5182783
 route-34,route,,,,20,,5182783
 route-35,route,-0.721,,0.009,18,,5182783
 route-36,route,,,,19,,5182783
+route-37,route,0.230,,0.036,11,,5182783
