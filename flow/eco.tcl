@@ -170,8 +170,289 @@ proc eco_close {touched name {legalise all}} {
 # branch was the latest sink (route-21 and the first layouts after it). The whole
 # trim (CLOCK_TRIM=1), early branches too, took skew at ss from 0.83 to 0.91 ns on
 # route-20, so it stays an option
+# Reroute given nets in a session opened by eco_open, with no cell moved. A hook
+# of the router in use, where the folder holds one, may end the session's global
+# route in its own way
+proc eco_reroute {nets name {hook ""}} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$hook ne "" && [info exists ::env(ODUSAR_HOOKS)] && [file exists [file join $::env(ODUSAR_HOOKS) $hook.tcl]]} {
+    run_hook $hook
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
+  detailed_route -output_drc $::report_dir/eco_drc_$name.rpt -verbose 1
+}
+
 if {[llength [get_cells -quiet clock_tap_*]] > 0} {
   source [file dirname $eco_script]/clock_trim.tcl
+}
+
+# A clock gate's lead and its first repeaters are planned beside the gate, but the
+# tree step's legalisation had put eight of the sixteen word gates' leads and their
+# first repeaters 169 to 241 um south of the gates, so that each of those branches
+# went south and back north again: the latest sink of route-30, 4.21 ns at ss, was
+# behind such a lead, and a word gate with its lead beside it reached its latest
+# sink 0.2 ns earlier. After the route, the ground beside the gates has free sites,
+# so such a lead and the repeaters beside it are moved back to their gate, keeping
+# their arrangement, and legalised there with every other cell held. First
+# repeaters of a lead that stood beside its gate had been put as far south (word
+# gate 3, 210 um), and go back beside the lead
+set clock_resite_distance 100.0
+set clock_resite_group 50.0
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_loads {inst pattern} {
+  set loads {}
+  set output [clock_output $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+proc resite_gate_leads {} {
+  set moves {}
+  foreach gate [$::block getInsts] {
+    if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
+      continue
+    }
+    foreach lead [clock_loads $gate clock_lead_*] {
+      if {[distance $gate $lead] <= $::clock_resite_distance} {
+        continue
+      }
+      set group [list $lead]
+      foreach arm [clock_loads $lead clock_arm_*] {
+        if {[distance $lead $arm] <= $::clock_resite_group} {
+          lappend group $arm
+        }
+      }
+      lassign [$gate getLocation] gx gy
+      lassign [$lead getLocation] lx ly
+      foreach cell $group {
+        lassign [$cell getLocation] x y
+        lappend moves [list $cell $gate $x $y [expr {$gx + $x - $lx}] [expr {$gy + $y - $ly}]]
+      }
+    }
+  }
+  # First repeaters left far from a lead that stood beside its gate
+  foreach gate [$::block getInsts] {
+    if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
+      continue
+    }
+    foreach lead [clock_loads $gate clock_lead_*] {
+      if {[distance $gate $lead] > $::clock_resite_distance} {
+        continue
+      }
+      lassign [$lead getLocation] lx ly
+      foreach arm [clock_loads $lead clock_arm_*] {
+        if {[distance $gate $arm] > $::clock_resite_distance} {
+          lassign [$arm getLocation] x y
+          lappend moves [list $arm $gate $x $y $lx $ly]
+        }
+      }
+    }
+  }
+  return $moves
+}
+if {[llength [get_cells -quiet clock_tap_*]] > 0 && $clock_resite_distance > 0} {
+  set moves [resite_gate_leads]
+  if {[llength $moves] > 0} {
+    eco_open
+    set moved {}
+    foreach move $moves {
+      lassign $move cell gate x y nx ny
+      unset_dont_touch [get_cells [$cell getName]]
+      $cell setPlacementStatus PLACED
+      $cell setLocation $nx $ny
+      lappend moved $cell
+    }
+    eco_close $moved resite
+    foreach move $moves {
+      lassign $move cell gate x y
+      lassign [$cell getLocation] nx ny
+      puts [format "clock resite: %s from %.1f %.1f to %.1f %.1f, %.1f um from %s" [$cell getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$nx / 1000.0}] [expr {$ny / 1000.0}] \
+        [distance $cell $gate] [$gate getName]]
+      set_dont_touch [get_cells [$cell getName]]
+    }
+  }
+  puts "clock resite: [llength $moves] cells moved back to their gates"
+}
+
+# Planned clock nets that the router led far round their pins' half-perimeter are
+# routed again. The router's hook takes their global routes as if the gcells had
+# room, so that the detailed route starts from the direct way. On route-30 with its word gates'
+# leads moved back, 70 such nets held 40.6 mm of wire, and routing them so took
+# the packetizer gate's south-east taps 0.06 ns earlier, the trunk's middle net
+# from 657 to 515 um, with no router marker left
+set clock_detour_ratio 1.15
+set clock_detour_least 150.0
+proc clock_half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+proc detoured_clock_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {![regexp {^clock_(trunk|root|lead|arm)_net_} [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set half [clock_half_perimeter $net]
+    set length [expr {[[$net getWire] getLength] / 1000.0}]
+    if {$half >= $::clock_detour_least && $length > $::clock_detour_ratio * $half + 20.0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc clock_wire_length {nets} {
+  set total 0.0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      set total [expr {$total + [[$net getWire] getLength] / 1000.0}]
+    }
+  }
+  return $total
+}
+if {[llength [get_cells -quiet clock_tap_*]] > 0 && $clock_detour_ratio > 0} {
+  set nets [detoured_clock_nets]
+  if {[llength $nets] > 0} {
+    set before [clock_wire_length $nets]
+    eco_open
+    eco_reroute $nets detours eco_detours
+    puts [format "clock detours: %d nets routed again, %.0f um of wire before, %.0f um after" \
+      [llength $nets] $before [clock_wire_length $nets]]
+  }
+}
+
+# A tap over leaf inverters is a clkbuf_16 stage (0.33 ns at ss) ahead of its
+# leaves. Where such a tap's branch arrives after every branch that has no leaves
+# (route-30 with its word gates' leads moved back: the packetizer gate's five
+# south-east taps at 4.03 to 4.10 ns, the next branch at 3.95 ns), its leaves are
+# driven straight from the tap's input net and the tap goes. The leaves invert as
+# before and the tap did not, so every sink keeps its edge
+set clock_collapse_margin 0.01
+proc tap_branch {tap} {
+  set pins [trim_sinks [[trim_output $tap] getNet]]
+  if {[llength $pins] == 0} {
+    return {}
+  }
+  set mean 0.0
+  foreach pin $pins {
+    set mean [expr {$mean + [trim_arrival $pin]}]
+  }
+  set mean [expr {$mean / [llength $pins]}]
+  set added 0.0
+  set input [$tap findITerm A]
+  while {1} {
+    set driver [trim_driver [$input getNet]]
+    if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} {
+      break
+    }
+    set added [expr {$added + [trim_arrival [get_pins [$driver getName]/X]] - [trim_arrival [get_pins [$driver getName]/A]]}]
+    set input [$driver findITerm A]
+  }
+  set loads {}
+  set leafy [string match *__clkbuf_* [[$tap getMaster] getName]]
+  foreach iterm [[[trim_output $tap] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![string match clock_leaf_* [[$iterm getInst] getName]]} {
+      set leafy 0
+    }
+    lappend loads [$iterm getInst]
+  }
+  return [list [expr {$mean - $added}] $leafy $loads]
+}
+if {[llength [get_cells -quiet clock_tap_*]] > 0 && $clock_collapse_margin >= 0} {
+  extract
+  set bound 0.0
+  set leafy_taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_tap_* [$inst getName]]} {
+      continue
+    }
+    set branch [tap_branch $inst]
+    if {$branch eq ""} {
+      continue
+    }
+    lassign $branch intrinsic leafy loads
+    if {$leafy} {
+      lappend leafy_taps [list $inst $intrinsic $loads]
+    } else {
+      set bound [expr {max($bound, $intrinsic)}]
+    }
+  }
+  set collapsed {}
+  foreach entry $leafy_taps {
+    lassign $entry tap intrinsic loads
+    if {$intrinsic > $bound + $clock_collapse_margin} {
+      lappend collapsed $entry
+    }
+  }
+  if {[llength $collapsed] > 0} {
+    eco_open
+    set nets {}
+    foreach entry $collapsed {
+      lassign $entry tap intrinsic loads
+      set input_net [[$tap findITerm A] getNet]
+      set output_net [[trim_output $tap] getNet]
+      unset_dont_touch [get_cells [concat [list [$tap getName]] [lmap leaf $loads {$leaf getName}]]]
+      foreach leaf $loads {
+        set iterm [$leaf findITerm A]
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      puts [format "clock collapse: %s at %.3f ns (branches without leaves to %.3f ns), %d leaves on %s" \
+        [$tap getName] $intrinsic $bound [llength $loads] [$input_net getName]]
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $output_net
+      set_dont_touch [get_cells [lmap leaf $loads {$leaf getName}]]
+      lappend nets $input_net
+    }
+    eco_reroute $nets collapse
+  }
+  puts "clock collapse: [llength $collapsed] taps over leaves taken out"
+}
+
+if {[llength [get_cells -quiet clock_tap_*]] > 0} {
   set trim_late_only [expr {!([info exists ::env(ODUSAR_CLOCK_TRIM)] && $::env(ODUSAR_CLOCK_TRIM))}]
   set trimmed 0
   for {set trim 1} {$trim <= 2} {incr trim} {
