@@ -53,15 +53,17 @@ set clock_hub_leaf_length 300.0
 set clock_tap_sinks 100
 set clock_tap_min_sinks 24
 set clock_tap_extent 300.0
-# The reworked tree step of cts-06 (CLOCK_REWORK=1, ODUSAR_CLOCK_REWORK), off by
-# default: it met idle power (route-32) but no build of it passed sign-off
-# (route-32, route-34, route-35), so release 1.3's tree step stays the default.
-# With it:
-# - a spare flop within clock_spare_join um of a register of its branch takes that
-#   register's tap or leaf, and the others form taps of their own of at most
-#   clock_spare_tap_sinks within clock_spare_tap_extent um. Clustered island by
-#   island, each took a tap and its repeaters, and the ungated branch's cells took
-#   28.4 mW at the tree step against 18.1 mW so (cts-06);
+# The spare flops' clock: a spare flop within clock_spare_join um of a register of
+# its branch takes that register's tap or leaf, and the others form taps of their
+# own of at most clock_spare_tap_sinks within clock_spare_tap_extent um. Clustered
+# island by island, each took a tap and its repeaters, and the ungated branch's
+# cells took 28.4 mW at the tree step against 18.1 mW so (cts-06). Alone it took
+# idle power from 17.7% to 14.7% but left a packetizer arm detoured round the
+# crowded crossing (route-37); the ECO step now routes such nets again.
+#
+# The rest of the reworked tree step of cts-06 (CLOCK_REWORK=1,
+# ODUSAR_CLOCK_REWORK) is off by default: no build of it passed sign-off
+# (route-32, route-34, route-35). With it:
 # - each word gate's lead is held on the free sites beside its gate;
 # - planned cells that legalisation moves more than clock_hold_distance um are held
 #   on free sites within clock_hold_rows rows of their planned points, and
@@ -70,8 +72,8 @@ set clock_tap_extent 300.0
 #   short; holding only those moved far kept 19 (cts-06);
 # - the word gates' clearing is 5 um, since the leads are held.
 set clock_rework [expr {[info exists ::env(ODUSAR_CLOCK_REWORK)] && $::env(ODUSAR_CLOCK_REWORK) eq "1"}]
-set clock_spare_join [expr {$clock_rework ? 250.0 : 0.0}]
-set clock_spare_clusters $clock_rework
+set clock_spare_join 250.0
+set clock_spare_clusters 1
 set clock_spare_tap_sinks 12
 set clock_spare_tap_extent 450.0
 set clock_local_leads_held $clock_rework
