@@ -131,7 +131,7 @@ $(ECO_ROOT)/%/wires.txt: $(ECO_ROOT)/%/final/$(DESIGN).odb flow/eco_wires.tcl
 ECO_STEPS = $(ECO_ROOT)/%/src/design.json $(ECO_ROOT)/%/synth/inputs.sha $(ECO_ROOT)/%/synth/$(DESIGN).v \
   $(ECO_ROOT)/%/cones/inputs.sha $(ECO_ROOT)/%/cones/cone.v $(ECO_ROOT)/%/cones/cells.txt $(ECO_ROOT)/%/spares.sha \
   $(ECO_ROOT)/%/shut_in.txt \
-  $(ECO_ROOT)/%/patched.odb
+  $(ECO_ROOT)/%/patched.odb $(ECO_ROOT)/%/changed_nets.txt
 .NOTINTERMEDIATE: $(ECO_STEPS)
 .PRECIOUS: $(ECO_STEPS)
 
