@@ -280,3 +280,6 @@ branch that the first edited (600f845), is committed as 92de45e and built
 as route-34. route-33 was J's build, which stopped at the route step's first
 global route with 38 gcell edges short and the router's overflow left
 (GRT-0116).
+
+M is the tree step's default since 6960b50, with the ECO step's clock stages
+of route-38 after it (route-39, release 1.3.1).

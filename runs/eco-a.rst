@@ -124,6 +124,36 @@ routed wires. The same reporting copy on the release base left 1,052 markers
 a whole sign-off of the release base held the machine. The eco-a row of
 ``runs.csv`` gives only those 1,052 markers.
 
+Release 1.3.1 base
+------------------
+
+On 26 December ``make eco_bench_a eco_a`` ran again with route-39's final
+layout as the base (commit 6960b50's build, 8 threads). The patched bench
+passed its twelve runs. The mapping took 17 spares, with 58 changed nets
+(12 left empty) and a longest new connection of 863 um
+(``spare_066_nand2_0/B`` on ``_005585_``); the stage's own check passed.
+The route step did not close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ECO_AVOID_SPARES``
+     - changed nets
+     - route step
+   * - none
+     - 58
+     - DRT-0073: no access to ``spare_064_nand2_0/Y`` (and one ``nor2`` output)
+   * - route-30's three (``spare_064_nand2_0``, ``spare_066_nand2_0``,
+       ``spare_066_nor2_1``)
+     - 59
+     - DRT-0073: ``spare_064_nor2_1/Y``
+   * - those and ``spare_064_nor2_1``
+     - 59
+     - 1,727, 1,330 and 1,256 router markers in the scratch route's three
+       passes, 6 antenna faults; stopped before writing the layout
+
+So rehearsal (a) has no routed timing or sign-off on release 1.3.1 either.
+
 What it shows
 -------------
 

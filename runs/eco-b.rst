@@ -178,6 +178,48 @@ slew at tt; the preliminary base's insertion is not final, 4.245 ns at ss),
 and on the router's extraction each ECO layout gave its base's figures to
 the picosecond.
 
+Release 1.3.1 base
+------------------
+
+On 26 December the rehearsal ran again with route-39's final layout as the
+base (commit 6960b50's build, 8 threads): ``make eco_bench_b eco_b``, then
+``make eco_signoff_b eco_clock_report_b eco_timing_b``. The patched bench
+passed its twelve runs. The mapping took the same 8 spares (islands 121 and
+122) with 20 changed nets, the longest new connection 334.7 um
+(``spare_122_a21oi/B1`` on ``net16284``); hold at ff on estimated wires left
+neither new endpoint under 0.05 ns, so no delay cell was used. The route
+closed in its first scratch pass with no router marker, and the masks
+changed were li1 to met4 only (via4 and met5 none). The longest rerouted net
+is ``net16284``, 448 um in the base and 1,046 um after the ECO.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   FAIL  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.084214 ns, u_status.line_event[0]$_DFF_PP0_/Q to
+              u_status.line_low[0][15]$_DFFE_PP0P_/D; 2 of 45387 endpoints miss, by 0.09787 ns in all
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL odusar-eco-b (not signed off): 4 passed; failed: slack
+
+**Rehearsal (b) fails sign-off's slack group on release 1.3.1.** The two
+failing paths run through ``rebuffer16284``, a ``buf_2``, whose net gained
+the spare ``a21oi``'s input and was routed again whole at 1,046 um: it now
+drives 251.9 fF with a 1.91 ns slew and takes 1.63 ns at ss. On route-30 the
+same change passed with setup +0.317 ns in the base; route-39's base has
++0.108 ns. The mapping mends hold only, and the route of whole nets makes a
+net that gains one pin far longer than it was: both are known limits of the
+stage (the *Tukums-ODUSAR metal-only ECO*, section Limits), and this
+rehearsal shows them cost a setup miss. The miss stays listed; nothing of the
+base or of the rehearsal was changed to remove it.
+
+The new endpoints on sign-off's parasitics (``make eco_timing_b``, func):
+``u_status.read_data[1]`` setup +5.715 ns at ss and hold +0.334 ns at ff,
+``spare_121_flop_1`` +3.577 ns and +0.591 ns. The clock report on the ECO
+layout passes every run with the base's core_clk figures (3.976 ns and
+0.476 ns at ss; skew at tt and ff 1 ps lower).
+
 Not checked
 -----------
 

@@ -54,3 +54,7 @@ further.
 
 The change is not merged. The default flow keeps route-30's tree step
 (route-36), and the spare joins stay part of ``CLOCK_REWORK=1``.
+
+Later: the spare joins became the default at 6960b50, together with the ECO
+step's detour stage, which routes such a net again from a direct global
+route (route-39).

@@ -60,3 +60,7 @@ route-34,route,,,,20,,5182783
 route-35,route,-0.721,,0.009,18,,5182783
 route-36,route,,,,19,,5182783
 route-37,route,0.230,,0.036,11,,5182783
+route-38,route,0.229,,0.016,19,,5182783
+route-39,route,0.108,0.000,0.011,11,0,5182783
+eco-a-39,eco,,,,,1256,5182783
+eco-b-39,eco,-0.084,-0.098,,,0,5182783

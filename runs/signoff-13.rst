@@ -1,4 +1,4 @@
-signoff-11: release 1.3.1, route-39
+signoff-13: release 1.3.1, route-39
 ===================================
 
 ``make signoff RECORD=1`` (``signoff run signoff/odusar.toml -j 4 --record``,
