@@ -417,6 +417,61 @@ word gate's stage. Each build lost them somewhere else:
   slew. That made the packetizer's south-east taps 0.45 ns late, and no trim
   can take time out of an unbalanced tap.
 
+Release 1.3.1 closes the clock at the ECO step, on the routed layout, where
+the causes could be read off sign-off's own parasitics (route-38), and takes
+the spare joins of the rework as the tree step's default:
+
+* **Leads back to their gates.** A gate's lead more than 100 um from its gate
+  moves back beside it with the first repeaters that stand beside the lead,
+  and a first repeater more than 100 um from the gate of a lead that stands
+  beside it moves to the lead. Only the moved cells are legalised; every
+  other cell is held. On the routed layout the ground beside the word gates
+  is free, because the word gates' 50 um clearing had kept the leads out
+  while they were legalised and the cells it pushed away did not come back.
+  This took route-30's latest sink from 4.214 to 4.133 ns.
+* **Detours.** The planned clock nets routed over 1.15 times their pins'
+  half-perimeter plus 20 um (86 on route-30) lose their wires and are routed
+  again from global routes made as if no gcell were full, every other net
+  kept. The trunk's middle net went from 657 to 515 um; the detailed route
+  still snakes through the crowded centre band, so the rest gained little.
+* **Taps over leaves.** A ``clkbuf_16`` tap over leaf inverters whose branch
+  arrives after every branch without leaves loses its buffer, and its leaves
+  are driven from the tap's input net. The buffer took 0.33 ns at ss; a leaf
+  inverts and the buffer did not, so every sink keeps its edge. On route-30
+  and on route-39 these were the packetizer gate's five south-east taps.
+* **Spare joins.** A core_clk spare flop within 250 um of a register of the
+  ungated branch joins that register's tap or leaf, the others forming taps
+  of at most 12 within 450 um, as in the rework. Alone (route-37) they met
+  idle power but left a packetizer arm routed 2.4 mm for 0.75 mm; the detour
+  stage now routes such a net again.
+
+.. list-table:: The ECO step's clock stages, on sign-off's parasitics
+   :header-rows: 1
+
+   * - build
+     - insertion, skew at ss
+     - idle power
+     - setup, hold (sign-off)
+   * - route-30 (release 1.3)
+     - 4.214 ns, 0.667 ns
+     - 17.7%
+     - +0.317 ns, +0.015 ns
+   * - route-38 (route-30's route, the new ECO step)
+     - 3.943 ns, 0.446 ns
+     - 17.8%
+     - +0.229 ns, +0.016 ns (slack group alone)
+   * - route-39 (spare joins, the new ECO step; release 1.3.1)
+     - 3.976 ns, 0.476 ns
+     - 14.8%
+     - +0.108 ns, +0.011 ns
+
+route-39's latest sink at ss, 3.976 ns, is behind a ``clkbuf_16`` tap of
+``gmp_demapper`` path 4's gate in the bank 1 channel (``clock_tap_1186``),
+whose arms run through the crowded crossing. The ECO step's first trim set
+the target at 4.064 ns with derates; its reroutes made that branch the latest
+without balance cells, at 4.162 ns with derates, so the second trim edited
+nothing. The margin to 4.0 ns is 24 ps.
+
 Two further steps were tried and are off by default. Register groups at
 placement (``REGISTER_GROUPS=1``, ``flow/register_clusters.tcl``) cut the
 taps from 1,106 to 788 and the tree step's latest sink from 3.91 to 3.64 ns,

@@ -547,7 +547,7 @@ gcell edges short. The plan for release 1.3 adds spare islands, routing
 headroom and a metal-only ECO stage, and keeps the RTL, the outline, the
 macro places, the pins and the planned clock distribution. Its review found
 E1 to E5 below. The runs are in ``runs/`` (place-17, cts-05, route-30,
-eco-a and eco-b), and the ECO stage is described in the *Tukums-ODUSAR
+route-39, eco-a and eco-b), and the ECO stage is described in the *Tukums-ODUSAR
 metal-only ECO*.
 
 .. list-table::
@@ -589,9 +589,9 @@ metal-only ECO*.
        mouth into the centre region; route-26's layer adjustments stay; the
        route step runs without the allowance and ``make route_overflow``
        reads the short edges of both its global routes
-     - place-17 and route-30: the short edges after the tree step fell from
-       346 to 14 (19 in route-30's route step), but not to zero; the figure
-       stands in ``signoff/pending``. The free met2 and met3 tracks around
+     - place-17, route-30 and route-39: the short edges after the tree step
+       fell from 346 to 14 (19 in route-30's route step, 11 in route-39's),
+       but not to zero; the figure stands in ``signoff/pending``. The free met2 and met3 tracks around
        each island are in the spare check's report
    * - E4. A net whose pins change is rerouted whole; crossing the SRAM rows
        it uses met2 or met4 in the channels, so an existing met4 run is
@@ -601,9 +601,9 @@ metal-only ECO*.
      - changed nets may use met1 to met4; via4 and met5 are held with the
        base layers; every ECO records the masks that it changed
      - sign-off's frozen check and ``masks.txt``: rehearsal (b) on the
-       release base changed li1 to met4 only and passed (eco-b); rehearsal
-       (a) passed on a scratch base, and on the release base did not route
-       (1,052 router markers, eco-a)
+       release bases changed li1 to met4 only and passed (eco-b); rehearsal
+       (a) passed on a scratch base, and on the release bases did not route
+       (1,052 router markers on route-30, 1,256 on route-39, eco-a)
    * - E5. A one-gate path from a spare ``sdfrtp_1`` arrives about 0.25 ns
        after its clock at ff, core_clk skew at ff is 0.235 ns, the base's
        tightest hop has 0.011 ns, and a metal-only ECO cannot add a delay
@@ -612,7 +612,8 @@ metal-only ECO*.
      - one ``dlygate4sd3_1`` in every island; the ECO's hold repair takes
        spares only
      - hold at ff in rehearsal (b)'s sign-off: its new endpoints have
-       0.336 ns and more, so no delay cell was needed; the repair from a
+       0.336 ns and more on route-30 and 0.334 ns and more on route-39, so
+       no delay cell was needed; the repair from a
        spare delay cell was tried on a scratch base only (eco-b)
 
 The plan's estimate of about 80 islands on a 150 um grid does not reach the
@@ -624,5 +625,6 @@ run at idle too, and that figure stands in ``signoff/pending``. With the
 reworked tree step (``CLOCK_REWORK=1``, cts-06), a spare flop within 250 um
 of an ungated register takes that register's tap and stays on the ungated
 branch as E1 asks. Idle power was then 14.6% and 14.7% (route-32,
-route-35), but neither build passed sign-off, so the release keeps
-route-30.
+route-35), but neither build passed sign-off. Release 1.3.1 (route-39) takes
+those spare joins with release 1.3's tree step otherwise, and reads 14.8%
+with sign-off passing.

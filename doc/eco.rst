@@ -148,15 +148,20 @@ met4, and leaves via4, met5, placement and fill as they were.
 Rehearsals
 ----------
 
-Both rehearsals ran on a copy of the release 1.3 base and, before it was
-routed, on two scratch bases (run records eco-a and eco-b). Rehearsal (b), a
-new status register, mapped onto 8 spares of one island pair, routed clean
-and passed sign-off's frozen, equivalence, structure, timing and DRC groups.
+Both rehearsals ran on a copy of the release 1.3 base, again on a copy of
+the release 1.3.1 base, and, before release 1.3 was routed, on two scratch
+bases (run records eco-a and eco-b). Rehearsal (b), a
+new status register, mapped onto 8 spares of one island pair and routed
+clean on both release bases. On release 1.3 it passed sign-off's frozen,
+equivalence, structure, timing and DRC groups; on release 1.3.1 it missed
+setup at ss by 0.084 ns, because a ``buf_2``'s net that gained the spare's
+input was routed again whole, from 448 to 1,046 um.
 Rehearsal (a), a change on all eight paths, mapped onto 17 spares and proved
 equivalent, but its changed nets, each routed again whole, did not route
-clean through the ``gmp_demapper`` registers' crowded gcells, and three spare
-outputs on the release base lay under other nets' met1 with no access left
-(``ECO_AVOID_SPARES`` keeps such spares out once the route step names them;
+clean through the ``gmp_demapper`` registers' crowded gcells (1,052 router
+markers on release 1.3, 1,256 on release 1.3.1), and three spare outputs on
+release 1.3 and four on release 1.3.1 lay under other nets' met1 with no
+access left (``ECO_AVOID_SPARES`` keeps such spares out once the route step names them;
 ``flow/eco_shut_in.py`` looks for them ahead, too broadly so far).
 
 Limits

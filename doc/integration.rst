@@ -12,16 +12,18 @@ routing and the ECO differ. The
 ports and registers are specified in the *Tukums-ODUSAR interface*, and the
 design behind them in the *Tukums-ODUSAR specification*.
 
-Release 1.3 (route-30) is the base for a metal-only ECO and is not signed
-off: it misses core_clk insertion (4.21 ns) and skew (0.67 ns) at ss and idle
-power (17.7% of full load), which release 1.2 meets. It keeps release 1.2's
+Release 1.3.1 (route-39) is the base for a metal-only ECO. Sign-off passes
+and it meets core_clk insertion (3.98 ns) and skew (0.48 ns) at ss and idle
+power (14.8% of full load); its global route still ends 27 gcell edges short
+ahead of detailed routing, which closes every marker. Release 1.3 (route-30)
+missed the clock and idle power aims as well. Both keep release 1.2's
 outline, macro places and every pin shape, so a chip built around release
-1.2 takes release 1.3's views without a change at the block's edge. Its
+1.2 takes release 1.3.1's views without a change at the block's edge. Its
 netlist holds 128 spare islands (``spare_NNN_*``, 1,920 cells): their
 combinational cells are tied and their 256 flops are scan chain members, so
 the chains are 21,883 flops long in all (chain lengths in the *Tukums-ODUSAR
 floorplan*, section Scan). Clock and power figures below are release 1.2's
-unless release 1.3 is named.
+unless release 1.3 or 1.3.1 is named.
 
 Outline
 -------

@@ -796,6 +796,11 @@ of the reworked tree step (``CLOCK_REWORK=1``), ``idle_power`` passes at
 parasitics of a run of sign-off's slack group alone). ``clock_report``
 fails on both, at ss and on clock pin slew at tt (194.3 and 174.9 ps), and
 on route-32 ``scan_flush``, ``xcheck`` and ``spare_check`` pass (run records
-*route-32* and *route-35*). Since
+*route-32* and *route-35*). On route-39, the layout of release 1.3.1,
+with the parasitics of signoff-13, every own check passes but
+``route_overflow`` (11 and 27 short edges): core_clk insertion is 3.976 ns
+at ss with 0.476 ns of skew, idle power 14.8% of full load, the worst clock
+pin 138.4 ps at tt, and no sink or gate clock pin is behind an odd count
+(run record *route-39*). Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there.
