@@ -53,3 +53,27 @@ alone.
 The one miss is listed in ``signoff/pending`` (``route_overflow``) with its
 cause.
 
+Clean clone with the release bars
+---------------------------------
+
+A fresh clone of commit 95dcbd1, with an empty HOME, ran ``.ci/run``
+(03:09 to 03:51, 41.9 minutes, beside the record run above); its build
+gave route-39's cts, route, ECO and final DEFs and final netlist byte for byte
+(final DEF sha256 ``216a980a...``). The clone was then brought to commit
+bc1fd17, which adds the record above and the pending rows and changes no
+step's inputs, and ran ``make signoff RELEASE=1`` (04:01 to 04:35 for sign-off
+itself):
+
+.. code-block:: text
+
+   signoff run signoff/odusar.toml -j 4 --release
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS odusar: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   setup_slack_ns=0.10802 hold_slack_ns=0.011173 power_mw=341.53
+
+The lock check does not apply outside the project folder. The own checks on
+the clone read as in the working build: scan flush, xcheck, the clock report
+(every corner and mode), idle power (14.8%) and the spare check pass, and
+``route_overflow`` (11, 27 and 27 short edges) fails. Every hand-off view was
+written and read back. ``make signoff`` exited 1 on ``route_overflow``
+alone.
