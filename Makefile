@@ -261,7 +261,7 @@ clock_budget:
 # CI: the bench's checks, the flow as far as its scripts go, the floorplan check, early sign-off
 # and equivalence
 ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) $(LAST_STEP)
 	$(if $(filter place,$(READY_STEPS)),$(MAKE) check)
 	$(MAKE) early

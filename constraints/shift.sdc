@@ -96,11 +96,26 @@ set_false_path -hold -from $resets
 set first_stages [get_pins {*_sync.stage[0]*/D}]
 
 # Synchronizer first stages take a foreign clock's register or an asynchronous
-# level; one core_clk period bounds the skew between pointer bits
+# level, so they get a bound of one core_clk period in place of a budget. The
+# word FIFO pointers have tighter bounds below.
 set_max_delay 10.0 -ignore_clock_latency -to $first_stages
 
 # The first stages resolve whatever arrives, so the crossing has no hold check
 set_false_path -hold -to $first_stages
+
+# Word FIFO pointers. The rx FIFO's eight entries leave 7.8 ns of its loop for
+# the wire delay of both pointer crossings together (the *Tukums-ODUSAR
+# clocks, resets and crossings*, section FIFO depths), so each gets 3.5 ns.
+set_max_delay 3.5 -ignore_clock_latency -from [get_cells {u_line_rx.write_gray*}] -to [get_pins {u_line_rx.u_write_gray_sync.stage[0]*/D}]
+set_max_delay 3.5 -ignore_clock_latency -from [get_cells {u_line_rx.read_gray*}] -to [get_pins {u_line_rx.u_read_gray_sync.stage[0]*/D}]
+
+# Each pointer's bits must all arrive within one period of their source clock,
+# less the launch and capture skew (0.6 ns each at most), so that the reader
+# never takes two changed bits at once. The rx bounds above are well under
+# that, and the tx pointers get 8.0 ns, under both the 10 ns core period and
+# the 11.95 ns line period with that skew.
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_line_tx.write_gray*}] -to [get_pins {u_line_tx.u_write_gray_sync.stage[0]*/D}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_line_tx.read_gray*}] -to [get_pins {u_line_tx.u_read_gray_sync.stage[0]*/D}]
 
 # rx word FIFO: the core reads an entry only after its write pointer has passed
 # the synchronizer, so the storage holds still while it is read

@@ -610,8 +610,15 @@ change, on the next edge if the first one resolves to the old value.
 
 Eight entries give 8 x 11.95 = 95.6 ns, so the writer never finds the FIFO
 full while the demapper pops. The 7.8 ns to spare must cover the wire delay
-of both pointer crossings together, so those two crossings need a tighter
-bound than the 10 ns of the other crossings.
+of both pointer crossings together, so each of those two crossings is bounded
+at 3.5 ns, against 10 ns for the other crossings.
+
+Every Gray pointer's bits must reach the first synchronizer stage within one
+period of the source clock, less the launch and capture skew, so that the
+reader never takes two changed bits at once. With 0.6 ns of skew on each side
+that leaves 8.8 ns for the pointers launched on ``core_clk``, so the tx FIFO's
+pointers are bounded at 8.0 ns, and the rx FIFO's 3.5 ns bounds are well
+within it.
 
 For the tx FIFO the loop from a read to a new word at the reader is given in
 the *Tukums-ODUSAR transmit path*, section tx FIFO refill loop: 117.8 ns, or
