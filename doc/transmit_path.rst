@@ -186,7 +186,8 @@ An ODU0 client runs at 155.52 MB/s, so a word of 16 bytes lasts 102.9 ns, a
 packet 1.646 us and a region of 128 words 13.2 us. The fill at a header is the
 low point of the path's saw tooth, since the packet's own 16 words land after
 it. The centre of 56 words is the middle of the 0 to 112 words that a header
-can find while its packet still fits.
+can find while its packet still fits. The read timing takes the lowest 3 of
+them, so the low side limits the variation.
 
 .. list-table::
    :header-rows: 1
@@ -202,23 +203,28 @@ can find while its packet still fits.
      - 112 words
      - 128 - 16
    * - lowest header fill (run state)
-     - 0 words
-     - the staging covers the 17 cycles to the packet's end
+     - 3 words
+     - the region and the staging cover the 31 cycles to the packet's first
+       read
    * - header fill after the centre move
      - 56 +/- V/2
      - ``floor((Fmin + Fmax) / 2) - 56``
    * - tolerated variation ``V``
-     - 110 words, 11.3 us
-     - 2 x 56, less half a word of rounding and a word of read phase
+     - 104 words, 10.7 us
+     - 2 x (56 - 3), less half a word of rounding and a word of read phase
    * - required
      - 10 us
      - interface, section From the fabric (fab_rx)
 
-The lowest header fill needs a word of explanation. The mapper finds a path
-empty only when the region holds no word and the staging is down to one
-word, so a header that finds the region empty is still in time. From the
-header to the packet's last word 17 cycles pass, in which a path consumes at
-most 34 bytes, less than the staging holds.
+The lowest header fill needs a word of explanation. A packet's words can be
+read only from its last word on, 17 cycles after the header, and the path's
+next read slot and the read itself take up to 14 cycles more. In those 31
+cycles the line takes 26 words, up to 52 bytes of the slot. After slots
+that found the region empty and read nothing, the staging and the head may
+hold as little as one whole word and one byte, 17 bytes, when the header
+arrives. Three region words cover the rest and two do not, so a header fill
+of 2 words or less can end in an underflow, as Read slots and staging
+describes.
 
 With the 32 packets of the centre state at 1.65 us each, the variation must
 show both its extremes within about 53 us. The filter then holds the mean
@@ -347,10 +353,30 @@ The staging holds three words and a head of two bytes. The transmit word
 takes the slot's bytes from the head, and the head refills from the read
 position in the first two words. The long multiplexer from 32 bytes to 2 is
 thus kept out of the path from the FIFO's room to the transmit word. When the first
-word is used up the words move down one cycle later. At that moment the
-other two words and the head hold at least 32 bytes, 16 transmit words,
-while the next read arrives at most 13 cycles later (8 to the path's slot, 5
-to the staging), so the head cannot run short in the run state.
+word is used up the words move down one cycle later. While the region holds
+words the staging is topped up in every slot, so the other two words and the
+head then hold at least 32 bytes, 16 transmit words, and the next read
+arrives at most 13 cycles later (8 to the path's slot, 5 to the staging).
+
+Near empty that no longer holds. A slot that finds the region empty reads
+nothing, and the staging may be down to two words, the first of them partly
+used, when the next packet's words become readable. Their first read comes
+in the next slot at the earliest and reaches the staging up to 13 cycles
+later, and at two bytes a transmit word the head can run out before it. The
+mapper therefore finds a path empty in the run state in two ways:
+
+* in its read slot, when the region holds no word and the staging is down
+  to one word
+* in any transmit word, when the slot needs a client byte that the head does
+  not hold, once the head has held bytes since the last flush
+
+Either way the path sends ODU-AIS from then on, takes no more grants and
+pulses ``underflow``, and the depacketizer puts it in the sync state on the
+next edge, which flushes what is still staged. The slot check finds most
+underflows early. The head check makes sure that a late word never resumes
+the client stream after ODU-AIS bytes. Before the first word of a run, and
+where the slot starts to carry data, the head is empty after a flush, and
+those ODU-AIS bytes come ahead of the client data.
 
 A flush empties the staging and drops the path's reads in flight. It comes
 on leaving the centre and run states, and one cycle after a read point load

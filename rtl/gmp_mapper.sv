@@ -458,6 +458,8 @@ module gmp_mapper
     logic          shift;
     logic [1:0]    needed;
     logic          head_ready;
+    logic          head_filled;
+    logic          head_short;
     logic          consume;
     logic [1:0]    kept;
     logic [1:0]    supply;
@@ -512,12 +514,15 @@ module gmp_mapper
       if (!path_rst_n[p]) begin
         head <= '0;
         head_count <= '0;
+        head_filled <= 1'b0;
         position <= '0;
       end else if (flush[p]) begin
         head_count <= '0;
+        head_filled <= 1'b0;
         position <= '0;
       end else begin
         head_count <= kept + moved;
+        head_filled <= head_filled || (head_count != 2'd0);
         position <= {1'b0, position[3:0]} + 5'(moved);
         if (kept == 2'd0) begin
           head[0] <= source_first;
@@ -579,10 +584,10 @@ module gmp_mapper
         positive <= (fill != 9'd0) && !fill[8];
         far_below <= (signed'(fill) <= -9'sd64);
         low <= !stage_valid[1] || (!stage_valid[2] && shift);
-        empty_pulse <= empty_found[p];
+        empty_pulse <= empty_found[p] || head_short;
         if (!reading) begin
           hold_empty <= 1'b0;
-        end else if (empty_found[p]) begin
+        end else if (empty_found[p] || head_short) begin
           hold_empty <= 1'b1;
         end
         if (read_load[p]) begin
@@ -595,6 +600,13 @@ module gmp_mapper
       end
     end
 
+    // A head that runs short once client bytes have flowed is an underflow as
+    // well. The slot check misses a region that is empty at one slot, with two
+    // words still staged, and refilled before the next, whose word then comes
+    // after the head has run out.
+    assign head_short = advance && !at_ovh && run_state[p] && active_force[p] && (needed != 2'd0) && !head_ready
+                     && head_filled && !flush[p] && !hold_empty;
+
     assign fill = write_pointer[p] - rptr;
     assign read_pointer[p] = rptr;
     assign want_word[p] = want;
@@ -604,12 +616,13 @@ module gmp_mapper
     assign underflow_hold[p] = hold_empty;
     assign underflow[p] = empty_pulse;
 
-    // Slot bytes of the next word: ODU-AIS outside the run state and when the head is short
+    // Slot bytes of the next word: ODU-AIS outside the run state, before the
+    // first word of a run and from an underflow on
     logic send_data;
     logic [7:0] first_data;
     logic [7:0] second_data;
 
-    assign send_data = (buffer_state[p] == 2'd3) && head_ready && !moved_point;
+    assign send_data = (buffer_state[p] == 2'd3) && head_ready && !moved_point && !hold_empty;
     assign first_data = send_data ? head[0] : 8'hFF;
     assign second_data = send_data ? (decision[1] ? head[1] : head[0]) : 8'hFF;
     assign slot_first[p] = (active_force[p] && decision[1]) ? first_data : 8'h00;
