@@ -89,6 +89,14 @@ neither is a ``Cn`` with a bad CRC-5, so the path keeps the value in force.
 Either fault gives one ``jc_error`` pulse for the frame, and only for a path
 that is provisioned or running.
 
+The next ``Cn`` of each slot is a register on ``clk_free``. The slot's JC
+bytes also come while the path's clock is stopped, for instance while the
+path is provisioned in neither direction, and a run whose first ``Cn`` fails
+its CRC-5 must start with the slot's last good one. The next ``Cm`` and its
+sums stay on ``clk_path[p]``, because a run starts only from a good ``Cm`` of
+the watched multiframe, which is decoded while the path is provisioned and
+its clock runs.
+
 The three sums are worked out once a multiframe in the decoder, so the
 accumulator loop holds nothing but its own adders:
 
@@ -311,14 +319,14 @@ Clocks and requests
    * - clock
      - logic
    * - ``clk_free``
-     - input flags and overhead bytes, frame tracking, JC decode, start and
-       stop, ``data_enable``, the ``fab_tx`` registers, ``pkt_sent``, all
-       clock requests
+     - input flags and overhead bytes, frame tracking, JC decode, the next
+       ``Cn`` of each slot, start and stop, ``data_enable``, the ``fab_tx``
+       registers, ``pkt_sent``, all clock requests
    * - demapper ``clk_unit``
      - the slot bytes of the input word
    * - ``clk_path[p]``
-     - next and in-force ``Cm``, accumulator, decisions, compaction, client
-       word, packet counting and stored headers
+     - next ``Cm`` with its sums, in-force ``Cm`` and ``Cn``, accumulator,
+       decisions, compaction, client word, packet counting and stored headers
    * - packetizer ``clk_unit``
      - unsent flags, pending writes, write port, queue, egress issue, lane
        registers, egress FIFO, assembly buffer

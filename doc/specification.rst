@@ -120,9 +120,10 @@ mapper and status, 13 in all at ``PATHS`` = 8. All are ``clock_gate``
 instances (``sky130_fd_sc_hd__sdlclkp_4``) with the test enable on
 ``test_mode``, placed together beside the clock root. Logic that must never
 stop runs on the ungated branch ``clk_free``: receive frame and multiframe
-tracking, JC decode, the transmit frame generator, both word-FIFO core halves,
-the registers that drive ``fab_tx_valid`` and ``fab_rx_ready``, the APB
-handshake core half, the gate enable registers and the reset synchronizer.
+tracking, JC decode with each slot's last good ``Cn``, the transmit frame
+generator, both word-FIFO core halves, the registers that drive
+``fab_tx_valid`` and ``fab_rx_ready``, the APB handshake core half, the gate
+enable registers and the reset synchronizer.
 
 Each gate's enable is a register on ``clk_free``, set one cycle ahead from a
 decode of the provisioning copy and of the units' requests to stay on, so a

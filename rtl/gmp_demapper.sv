@@ -437,20 +437,26 @@ module gmp_demapper
     always_ff @(posedge clk_path[p] or negedge path_rst_n[p]) begin
       if (!path_rst_n[p]) begin
         next_cm_q <= '0;
-        next_cn_q <= '0;
         next_step_q <= '0;
         next_step_less_q <= '0;
         next_remainder_q <= '0;
-      end else if (decode_here[p]) begin
-        if (derive_cm_good_q) begin
-          next_cm_q <= derive_cm_q;
-          next_step_q <= derive_step;
-          next_step_less_q <= derive_step_less;
-          next_remainder_q <= derive_remainder_q;
-        end
-        if (derive_cn_good_q) begin
-          next_cn_q <= derive_cn_q;
-        end
+      end else if (decode_here[p] && derive_cm_good_q) begin
+        next_cm_q <= derive_cm_q;
+        next_step_q <= derive_step;
+        next_step_less_q <= derive_step_less;
+        next_remainder_q <= derive_remainder_q;
+      end
+    end
+
+    // Cn is kept on the ungated clock, because the slot's JC bytes also come while
+    // the path's clock is stopped, and a run whose first Cn fails its CRC starts
+    // with the slot's last good one. A starting run's Cm is always decoded while
+    // the path is provisioned.
+    always_ff @(posedge clk_free or negedge rst_n) begin
+      if (!rst_n) begin
+        next_cn_q <= '0;
+      end else if (decode_here[p] && derive_cn_good_q) begin
+        next_cn_q <= derive_cn_q;
       end
     end
 
