@@ -22,7 +22,7 @@ are specified in the *Tukums-ODUSAR interface*.
        gated regions
    * - ``otn_rx_clk``
      - 11.95 ns
-     - ``line_rx``: port registers, row counter, write side and storage of the
+     - ``line_rx``: port registers, row tracking, write side and storage of the
        rx word FIFO
    * - ``otn_tx_clk``
      - 11.95 ns
@@ -737,7 +737,7 @@ Receive line reset alone
    * - when
      - what happens
    * - t = 0
-     - Port registers, row counter and alignment, write pointer and data
+     - Port registers, row tracking and alignment, write pointer and data
        enable are cleared.
    * - 2 to 3 ``core_clk`` edges
      - ``word_valid`` is low and ``line_down`` is high. On the next edge the

@@ -281,14 +281,17 @@ multiframe boundary: the packet it was filling is discarded, and completed
 packets are still sent. On loss of frame every running path stops in the same
 way and starts again by the same rule.
 
-The receive side is in frame while word 0 of every row comes after 0 or 238
-payload words and ``otn_rx_fp`` is high on every fourth one. It is out of
+The receive side takes the first word after a cycle with ``otn_rx_valid`` low
+as word 0 of a row. It is in frame while word 0 of every row comes after 0 or
+238 payload words and ``otn_rx_fp`` is high on every fourth one. It is out of
 frame from the first word that breaks this, or after 1,300 core cycles with no
 frame pulse, and ``RX_FRAME_ERRORS`` counts one (a receive line reset counts
-too). It is in frame again at the next frame pulse after the word that broke
-the rule. Packets completed inside a row of the wrong length, before the loss
-of frame is seen at the next overhead word, are sent with their bytes
-shifted.
+too). While a receive path is provisioned, a short row is thus found at the
+next row's word 0 and a long row at its 239th payload word. With none
+provisioned, either is found by the end of the following row. It is in frame
+again at the next frame pulse after the word that broke the rule. Packets
+completed inside a row of the wrong length, before the loss of frame is seen,
+are sent with their bytes shifted.
 
 From the fabric (fab_rx)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -55,21 +55,28 @@ in cycle 5.
 Frames and multiframes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``line_rx`` flags word 0 of every row as overhead, and with no receive path
-provisioned it writes only those words. The tracker counts payload words
-between overhead words and the row within the frame. It goes in frame at an
-overhead word with the frame pulse. From then on every overhead word must
-follow 0 or 238 payload words and carry the frame pulse exactly when it
-starts row 1, and a 239th payload word is never allowed. The first word that
-breaks this takes the receive side out of frame, as do 1,300 core cycles
-without a frame pulse and ``line_down`` (the line side in reset). Each of
-these counts one ``frame_error``. The word that breaks the rule does not lock
-again, even when it carries the frame pulse, so the receive side is in frame
-again at the next pulse after it. Note that a missing frame pulse is caught at
-once by the row rule. The timeout only fires when words stop arriving.
+``line_rx`` flags word 0 of every row, the first word after the FEC gap, as
+overhead, and with no receive path provisioned it writes only those words. The
+tracker counts payload words between overhead words and the row within the
+frame. It goes in frame at an overhead word with the frame pulse. From then on
+every overhead word must follow 0 or 238 payload words and carry the frame
+pulse exactly when it starts row 1, and a 239th payload word is never allowed.
+The first word that breaks this takes the receive side out of frame, as do
+1,300 core cycles without a frame pulse and ``line_down`` (the line side in
+reset). Each of these counts one ``frame_error``. The word that breaks the
+rule does not lock again, even when it carries the frame pulse, so the receive
+side is in frame again at the next pulse after it. Note that a missing frame
+pulse is caught at once by the row rule. The timeout only fires when words
+stop arriving.
 
 The row count keeps its two end states (0 and 238 words) in registers of
 their own, so the frame checks start from flags and not from a compare.
+
+While no payload is written, only overhead words reach the demapper, and a
+row of the wrong length would go unseen. ``line_rx`` therefore counts the
+words of every row and writes the 239th payload word of a long row anyway, and word 0 after a short
+row as a payload word. Either way the next overhead word fails the row rule,
+so the fault is counted by the end of the following row.
 
 Row 1 of a frame carries MFAS. A frame with MFAS[2:0] = 0 starts a
 multiframe. A multiframe counts as whole when we were in frame through all of
@@ -400,10 +407,12 @@ Status outputs
 Special cases
 -------------
 
-A row that lacks a payload word is found only at its next overhead word. The
-bytes of the row after the gap have already gone into client words by then,
-so a packet that completes inside such a row leaves with shifted bytes. The
-packet being filled is discarded with the loss of frame.
+A row of the wrong length is found where it ends. A row that lacks a payload
+word is found at the next row's word 0, and a row with one too many at its
+239th payload word. The bytes after the missing or extra word have already
+gone into client words by then, so a packet that completes inside such a row
+leaves with shifted bytes. The packet being filled is discarded with the loss
+of frame.
 
 The start bit marks sequence number 0 only. When that packet is dropped, no
 packet of the run carries the bit.

@@ -68,9 +68,9 @@ justification filter, tx word FIFO (core_clk to otn_tx_clk), otn_tx port
 registers.
 
 The rx word FIFO entry is 130 bits: the word, a frame-pulse flag and an
-overhead flag that marks word 0 of each row. line_rx counts words from each
-frame pulse to mark the overhead words. With no receive path provisioned it
-writes only the overhead words, so frame tracking and JC decode go on while
+overhead flag that marks word 0 of each row. line_rx takes the first word
+after each FEC gap as word 0. With no receive path provisioned it writes
+only the overhead words, so frame tracking and JC decode go on while
 the rest of the receive side is stopped. It switches between the two only at
 a frame pulse, so a row always carries 0 or 238 payload words, and the
 demapper tells from the count which kind of row it received.
@@ -111,7 +111,7 @@ Clocks and gating
 -----------------
 
 core_clk runs all processing. otn_rx_clk and otn_tx_clk run only the port
-registers, the row counters and the line halves of the word FIFOs; apb_clk
+registers, the row tracking and the line halves of the word FIFOs; apb_clk
 runs only the APB completer and its registers.
 
 The core clock is gated in regions. There is one regional gate per path

@@ -424,13 +424,12 @@ or duplicate packet that resynchronizes, the fourth in a row, counts in
 ``TX_RESYNCS`` and not in ``TX_LATE``. ``RX_FRAME_ERRORS`` counts the moves
 from in frame to out of frame, so a receive side that has never been in frame
 counts nothing; every run starts its line within 13 us of reset, so this is
-not exercised. A row of the wrong length before row 3 shifts the overhead
-word that the receiver reads until the next frame pulse shows the fault, so
-that frame's JC bytes count once in ``RX_JC_ERRORS``. Valid gaps inside a row
-are tolerated, because the in-frame rule counts words. The interface does
-not say what ``apb_prdata`` shows between transfers, and the bench holds it
-to change only in the cycle in which ``apb_pready`` rises, so that it keeps
-the last response's data in between.
+not exercised. A row of the wrong length before row 3 takes the receive side
+out of frame before that frame's JC bytes are complete, so they are not
+counted in ``RX_JC_ERRORS``. The interface does not say what ``apb_prdata``
+shows between transfers, and the bench holds it to change only in the cycle
+in which ``apb_pready`` rises, so that it keeps the last response's data in
+between.
 
 Results
 -------

@@ -1,12 +1,14 @@
 // Receive port registers, row tracking and the rx word FIFO
 //
-// Framer words are registered, word 0 of each row is marked as overhead, and
-// the words are written into an 8-deep FIFO whose storage runs on otn_rx_clk.
-// Payload words are written only while the core's data enable, taken at the
-// last frame pulse, is high. The core reads the FIFO show-ahead through Gray
-// pointers. Each side takes only its own reset; the other side's reset comes
-// in as a synchronized level that blocks and then clears this side, and the
-// pointers pass one stage more, so the block is always in place first.
+// Framer words are registered, the first word after each FEC gap is marked as
+// overhead (word 0 of its row), and the words are written into an 8-deep FIFO
+// whose storage runs on otn_rx_clk. Payload words are written only while the
+// core's data enable, taken at the last frame pulse, is high, but a row of the
+// wrong length leaves a word that fails the demapper's row check either way.
+// The core reads the FIFO show-ahead through Gray pointers. Each side takes only its own
+// reset. The other side's reset comes in as a synchronized level that blocks
+// and then clears this side, and the pointers pass one stage more, so the
+// block is always in place first.
 module line_rx (
   input  logic         otn_rx_clk,
   input  logic         otn_rx_rst_n,
@@ -40,10 +42,13 @@ module line_rx (
   logic [127:0]            port_data;
   logic                    port_valid;
   logic                    port_fp;
+  logic                    after_gap;
   logic [7:0]              row_word;
-  logic                    row_start;
+  logic                    row_short;
+  logic                    row_long;
   logic                    row_aligned;
   logic                    overhead;
+  logic                    entry_overhead;
   logic                    data_enable_sync;
   logic                    frame_data_enable;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -124,32 +129,40 @@ module line_rx (
     end
   end
 
-  // Row word counter, aligned by the first frame pulse; row_start marks a count of 0
-  assign overhead = port_fp | row_start;
+  // Word 0 of a row follows the FEC gap. It is not counted from the frame
+  // pulse, so that the demapper's row check finds a row of the wrong length
+  // where it ends rather than at the next frame pulse.
+  assign overhead = port_fp | after_gap;
 
+  always_ff @(posedge otn_rx_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      after_gap <= 1'b1;
+    end else begin
+      after_gap <= ~port_valid;
+    end
+  end
+
+  // Row length, for rows whose payload is not written. The 239th payload
+  // word of a long row is written anyway, and word 0 after a short row is
+  // written as payload, so that the demapper's row check still fails.
+  assign row_short = after_gap & row_aligned & (row_word < 8'(ROW_WORDS - 1));
+  assign row_long = ~after_gap & (row_word == 8'(ROW_WORDS - 1));
+  assign entry_overhead = overhead & ~(row_short & ~frame_data_enable);
+
+  always_ff @(posedge otn_rx_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      row_word <= 8'd0;
+    end else if (port_valid) begin
+      row_word <= after_gap ? 8'd0 : row_word + 8'd1;
+    end
+  end
+
+  // Alignment at the first frame pulse
   always_ff @(posedge otn_rx_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       row_aligned <= 1'b0;
     end else if (port_valid && port_fp) begin
       row_aligned <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge otn_rx_clk or negedge line_rst_n) begin
-    if (!line_rst_n) begin
-      row_word <= 8'd0;
-      row_start <= 1'b1;
-    end else if (port_valid) begin
-      if (port_fp) begin
-        row_word <= 8'd1;
-        row_start <= 1'b0;
-      end else if (row_word == 8'(ROW_WORDS - 1)) begin
-        row_word <= 8'd0;
-        row_start <= 1'b1;
-      end else begin
-        row_word <= row_word + 8'd1;
-        row_start <= 1'b0;
-      end
     end
   end
 
@@ -167,7 +180,7 @@ module line_rx (
   // FIFO write
   assign fifo_full = write_gray == {~read_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
                                     read_gray_sync[POINTER_BITS-3:0]};
-  assign write_enable = line_run & port_valid & (row_aligned | port_fp) & (overhead | frame_data_enable) & ~fifo_full;
+  assign write_enable = line_run & port_valid & (row_aligned | port_fp) & (overhead | frame_data_enable | row_long) & ~fifo_full;
   assign write_pointer_next = write_pointer + POINTER_BITS'(1);
 
   always_ff @(posedge otn_rx_clk or negedge line_rst_n) begin
@@ -185,7 +198,7 @@ module line_rx (
 
   always_ff @(posedge otn_rx_clk) begin
     if (write_enable) begin
-      storage[write_pointer[INDEX_BITS-1:0]] <= {port_fp, overhead, port_data};
+      storage[write_pointer[INDEX_BITS-1:0]] <= {port_fp, entry_overhead, port_data};
     end
   end
 
