@@ -637,7 +637,11 @@ synchronizer that its own reset clears, and runs only while it is high:
 event. On every edge without ``run`` the half is cleared synchronously:
 pointers, Gray registers, head, toggles, the provisioning copy and the line
 state go to their reset values. The storage is not cleared, since no entry is
-read before it is written again.
+read before it is written again. The other held data of the crossings (the
+send copy and read address on ``apb_clk``, the holding register on
+``core_clk``) take no reset at all. The other half can still take them in the
+cycles before it sees the reset, and each is written again before its next
+request or acknowledge toggles.
 
 A reset of one half clears its pointers and its ``up`` register in the same
 instant. The pointers and toggles pass three synchronizer stages and ``up``
@@ -687,8 +691,9 @@ Core reset alone
        edge, the head and pointers are cleared and the state returns to hunt.
    * - 2 to 3 ``apb_clk`` edges
      - ``APPLY`` reads core not ready and not busy. A core-register read in
-       progress ends at once with ``PSLVERR``. The toggles are cleared and a
-       resend is marked.
+       progress ends at once with ``PSLVERR``, unless the core half returned
+       its acknowledge before the reset and the read has already ended with
+       the value. The toggles are cleared and a resend is marked.
    * - the port rises
      - The synchronizer's ``rst_n`` rises on the second ``core_clk`` edge,
        and the reset stages of every unit on the third. On the fourth the core
@@ -887,9 +892,12 @@ to ``apb_prdata`` and ``apb_pslverr`` and the access ends.
 
 The access thus waits at most 8 cycles, within the 16 that the interface
 allows. If the core goes down meanwhile, the APB side sees it after at most
-three edges and ends the access with ``PSLVERR``. ``read_done`` is high for
-one status edge only and ``read_strobe`` falls on the edge that takes it, so
-a stopped status clock never leaves a stale ``read_done`` for the next read.
+three edges and ends the access with ``PSLVERR``. An acknowledge that the core
+half returned before its reset can still arrive first, and the access then
+ends with the value from the holding register, which the core reset leaves
+alone. ``read_done`` is high for one status edge only and ``read_strobe``
+falls on the edge that takes it, so a stopped status clock never leaves a
+stale ``read_done`` for the next read.
 
 The table assumes the status gate off. While any other gate runs, the status
 gate is already on when ``read_strobe`` rises, its first edge comes one cycle

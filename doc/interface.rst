@@ -545,6 +545,8 @@ Where requests meet
      - the value before that cycle's event (above)
    * - apply while an apply is in flight
      - ``PSLVERR``, no effect; the first apply completes
+   * - core reset while a core-register read waits
+     - ``PSLVERR``, or the register's value if the core copied it before the reset
    * - two paths complete packets in one cycle
      - lower path first, both sent
    * - packet arrives for a path being deprovisioned

@@ -228,15 +228,20 @@ module apb_regs #(
     end
   end
 
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      send_rx <= '0;
-      send_tx <= '0;
-      send_cm <= 14'(CM_NOMINAL);
-    end else if (issue_apply || issue_resend) begin
+  // The send copy and the read address take no reset, because the core half
+  // may still copy them in the cycles before it sees an APB reset. Each is
+  // written before its request toggles.
+  always_ff @(posedge apb_clk) begin
+    if (issue_apply || issue_resend) begin
       send_rx <= prov_rx_reg;
       send_tx <= prov_tx_reg;
       send_cm <= cm_nominal_reg;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (access_start && !apb_pwrite && core_address && core_ready) begin
+      read_addr_hold <= apb_paddr;
     end
   end
 
@@ -248,7 +253,6 @@ module apb_regs #(
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
       read_request <= 1'b0;
-      read_addr_hold <= '0;
     end else begin
       case (access_state)
         IDLE: begin
@@ -256,7 +260,6 @@ module apb_regs #(
             if (!apb_pwrite && core_address && core_ready) begin
               access_state <= CORE_WAIT;
               read_request <= ~read_request;
-              read_addr_hold <= apb_paddr;
             end else begin
               access_state <= RESPOND;
               apb_pready <= 1'b1;
@@ -355,8 +358,6 @@ module apb_regs #(
       read_ack <= 1'b0;
       read_strobe <= 1'b0;
       read_addr <= '0;
-      hold_data <= '0;
-      hold_error <= 1'b0;
     end else if (!core_run) begin
       read_ack <= 1'b0;
       read_strobe <= 1'b0;
@@ -364,12 +365,20 @@ module apb_regs #(
       if (read_done) begin
         read_strobe <= 1'b0;
         read_ack <= ~read_ack;
-        hold_data <= read_data;
-        hold_error <= read_error;
       end
     end else if (read_request_sync != read_ack) begin
       read_strobe <= 1'b1;
       read_addr <= read_addr_hold;
+    end
+  end
+
+  // The holding register takes no reset. An acknowledge returned just before
+  // a core reset is still in the APB side's synchronizer when the reset comes,
+  // and the access then ends with this value.
+  always_ff @(posedge clk) begin
+    if (core_run && read_strobe && read_done) begin
+      hold_data <= read_data;
+      hold_error <= read_error;
     end
   end
 
