@@ -297,7 +297,11 @@ the design.
        packet that makes each change waits before its last word, which goes
        in 2 to 9 core cycles after a ``PATH_STATUS`` read of its path puts
        out its address, so that the 24 reads fall before, across and after
-       the change; each read must show one side of it whole
+       the change; each read must show one side of it whole; then, with no
+       path provisioned, a core reset in each of 74 steps of 3 ns from just
+       before the setup edge of a ``TX_MALFORMED`` read to past its end, the
+       counter at 1 each time, and every read must end with ``PSLVERR`` or
+       give 1
    * - delay_variation
      - From the fabric, To the line
      - first path 1 alone, provisioned with ``TX_CM_NOMINAL`` at 7,584 just

@@ -388,8 +388,10 @@ module fabric_model (
       end
     end
 
-    // fab_rx_ready stays high but for ODU-AIS fill and reset
-    if (!core_in_reset && $realtime > core_release_time + 400.0 && check_rx_ready) begin
+    // fab_rx_ready stays high but for ODU-AIS fill and reset. The reset may
+    // fall just before this edge, ahead of core_in_reset.
+    if (!core_in_reset && last_core_reset < core_release_time && $realtime > core_release_time + 400.0
+        && check_rx_ready) begin
       if (rx_ready !== 1'b1 || (cycle % 1000 == 0 && fault("fab_rx_ready"))) begin
         ready_low_run++;
         if (cycle > ais_window_until && ready_low_run == 1) begin

@@ -776,10 +776,10 @@ module odusar_tb;
   task automatic pulse_core_reset(input real length);
     real start;
     start = $realtime;
+    last_core_reset = start;
     core_rst_n = 0;
     #0.5;
     core_in_reset = 1;
-    last_core_reset = start;
     for (int p = 0; p < PATHS; p++) begin
       if (rx_running[p] || rx_prov[p]) begin
         rx_restart_allowed[p] = 1;
@@ -1429,6 +1429,60 @@ module odusar_tb;
     #5000.0;
     for (int p = 0; p < PATHS; p++) check_path_status(p, 0, 1);
     check_counters('1, 0, 1);
+
+    // No traffic and no path for the core resets
+    for (int p = 0; p < PATHS; p++) u_fabric.generate_on[p] = 0;
+    u_fabric.flush();
+    wait (!u_fabric.sending);
+    apply('0, '0);
+    core_reset_across_read();
+  endtask
+
+  // TX_MALFORMED holds 1, and a core reset falls during a read of it, from
+  // just before the setup edge to past the end of the read in 3 ns steps.
+  // Each read must end with PSLVERR or give 1.
+  task automatic core_reset_across_read();
+    fabric_record_t record;
+    longint delivered;
+    logic [31:0] value;
+    bit error;
+    real offset;
+    int errors_seen;
+    int counts_seen;
+    errors_seen = 0;
+    counts_seen = 0;
+    record = far_packet(0, 16'd0, 1);
+    record[0][127:120] = 8'h02;
+    for (int step = 0; step < 74; step++) begin
+      delivered = u_fabric.delivered;
+      u_fabric.send_record(record, PACKET_WORDS, 0);
+      wait (u_fabric.delivered > delivered);
+      #100.0;
+      expect_register(TX_MALFORMED, 1, 32'hFFFFFFFF, "TX_MALFORMED before a core reset");
+
+      // psel rises 1 ns after an edge, so the setup edge comes one APB period less 1 ns later
+      offset = 3.0 * step - (APB_PERIOD_NS - 1.0);
+      fork
+        u_apb.read(TX_MALFORMED, value, error);
+        begin
+          @(posedge apb_psel);
+          #(3.0 * step);
+          pulse_core_reset(400.0);
+        end
+      join
+      if (error) begin
+        errors_seen++;
+      end else if (value == 1) begin
+        counts_seen++;
+      end else begin
+        fail($sformatf("TX_MALFORMED read with a core reset %0.2f ns after its setup edge gave %0d and no PSLVERR, where the count 1 or PSLVERR was due",
+                       offset, value));
+      end
+      wait_core_ready();
+    end
+    $display("bench: %0d TX_MALFORMED reads across a core reset, %0d ended with PSLVERR and %0d gave the count",
+             errors_seen + counts_seen, errors_seen, counts_seen);
+    if (errors_seen == 0 || counts_seen == 0) fail("bench: the core resets did not fall across the reads");
   endtask
 
   task automatic test_line_errors();
@@ -1499,6 +1553,7 @@ module odusar_tb;
     check_counters('1, 1, 0);
     expect_frame_errors();
   endtask
+
 
   task automatic test_backpressure();
     real rx_boundary;
