@@ -70,7 +70,9 @@ time, the client index of the first data byte, ``Cm`` and ``Cn`` as the
 receiver must hold them, and whether the multiframe was received whole and
 gave a good ``Cm``. Where a test spoils a JC byte, the source holds ``Cm`` and
 ``Cn`` unchanged for the multiframe that the spoilt bytes announce, so that a
-receiver that keeps its previous values also carries the right data.
+receiver that keeps its previous values also carries the right data. A ``Cn``
+whose CRC-5 alone is spoilt goes out with its new value, and the record keeps
+the slot's last good ``Cn``, which the receiver must put in its headers.
 
 Checkers
 --------
@@ -242,7 +244,11 @@ the design.
      - To the fabric, To the line, Where requests meet
      - paths added and removed one at a time and together; a transmit path
        started and stopped with no receive frames; a receive start one
-       multiframe late after a bad ``Cm``; a path removed while its packet
+       multiframe late after a bad ``Cm``; path 3 added just before the
+       multiframe that it watches, whose JC bytes carry a new ``Cn`` with a
+       bad CRC-5, while its slot's ``Cn`` changes every multiframe, so that its
+       run must carry the last good ``Cn``, received while the path was not
+       provisioned; a path removed while its packet
        crawls in on fab_rx and while fab_tx is slowed across its stop; at the
        end every path removed, and every gate off two line multiframes later
    * - resets

@@ -55,9 +55,10 @@ module odu2_source (
   int     cn_now[SLOTS];
   int     cm_next[SLOTS];
   int     cn_next[SLOTS];
+  int     cn_sent[SLOTS];
   int     phase[SLOTS];
   longint index[SLOTS];
-  bit     hold_next[SLOTS];
+  bit     cn_kept[SLOTS];
   logic [47:0] jc_sent[SLOTS];
 
   initial begin
@@ -67,9 +68,10 @@ module odu2_source (
       cn_now[s] = 0;
       cm_next[s] = NOMINAL_CM;
       cn_next[s] = 0;
+      cn_sent[s] = 0;
       phase[s] = 0;
       index[s] = 0;
-      hold_next[s] = 0;
+      cn_kept[s] = 0;
     end
     data = '0;
     valid = 0;
@@ -93,10 +95,9 @@ module odu2_source (
     return 0;
   endfunction
 
-  function automatic bit jc_fault_due(input longint number, input int slot);
-    for (int i = 0; i < faults.size(); i++) begin
-      if (faults[i].kind inside {CM_CRC, CN_CRC, BOTH_CRC, CM_RANGE} && faults[i].at == number && faults[i].slot == slot)
-        return 1;
+  function automatic bit fault_due(input fault_kind_e kind, input longint number, input int slot);
+    foreach (faults[i]) begin
+      if (faults[i].kind == kind && faults[i].at == number && faults[i].slot == slot) return 1;
     end
     return 0;
   endfunction
@@ -122,25 +123,35 @@ module odu2_source (
   endfunction
 
   // Multiframe start: the Cm announced last multiframe takes effect and the
-  // next one is chosen, held where a JC fault will hide it from the receiver
+  // next one is chosen, held where a JC fault will hide it from the receiver.
+  // A Cn with a bad CRC-5 goes out with its new value while the record keeps
+  // the last good one, which is what the receiver must hold.
   function automatic void start_multiframe();
     source_mf_t record;
     rate_step_t step;
+    bit cm_fault;
+    bit cn_fault;
     for (int s = 0; s < SLOTS; s++) begin
       if (started) begin
         cm_now[s] = cm_next[s];
         cn_now[s] = cn_next[s];
       end
-      hold_next[s] = jc_fault_due(multiframe, s);
-      if (hold_next[s]) begin
+      record.cn_kept = started && cn_kept[s];
+      cm_fault = fault_due(CM_CRC, multiframe, s) || fault_due(BOTH_CRC, multiframe, s)
+                 || fault_due(CM_RANGE, multiframe, s);
+      cn_fault = fault_due(CN_CRC, multiframe, s) || fault_due(BOTH_CRC, multiframe, s);
+      if (cm_fault) begin
         cm_next[s] = cm_now[s];
         cn_next[s] = cn_now[s];
+        cn_sent[s] = cn_now[s];
       end else begin
         step = rate_step(phase[s], rate[s], PSERVER);
         cm_next[s] = step.cm;
-        cn_next[s] = step.cn;
+        cn_next[s] = cn_fault ? cn_now[s] : step.cn;
+        cn_sent[s] = step.cn;
         phase[s] = step.phase;
       end
+      cn_kept[s] = cn_fault;
       record.number = multiframe;
       record.start = $realtime;
       record.start_word = line_words;
@@ -162,11 +173,11 @@ module odu2_source (
     int last;
     word_data = '0;
     slot = frame_in_mf;
-    jc = jc_encode(cm_next[slot], cn_next[slot]);
+    jc = jc_encode(cm_next[slot], cn_sent[slot]);
     last = source_log[slot].size() - 1;
     if (row == 0) begin
       if (take_fault(CM_RANGE, multiframe, -1, -1, slot)) begin
-        jc = jc_encode(PSERVER + 68, cn_next[slot]);
+        jc = jc_encode(PSERVER + 68, cn_sent[slot]);
         rx_jc_errors[slot]++;
         source_log[slot][last].next_jc_good = 0;
       end else if (take_fault(CM_CRC, multiframe, -1, -1, slot)) begin

@@ -1178,10 +1178,15 @@ module odusar_tb;
     wait_until(boundary + 2000.0);
     apply(8'h07, 8'h07);
 
-    // Frames arrive; slot 1's first Cm fails its CRC-8, so path 1 starts a multiframe after paths 0 and 2
+    // Frames arrive; slot 1's first Cm fails its CRC-8, so path 1 starts a
+    // multiframe after paths 0 and 2. Slot 4's Cn changes every multiframe.
+    u_source.rate[3] = 1024 * NOMINAL_CM + 300;
     start_source($realtime + 1500.0);
     first = first_source_multiframe();
     u_source.schedule(u_source.CM_CRC, first, -1, -1, 1);
+    fork
+      kept_cn_at_start(3, first + 1);
+    join_none
 
     // Paths 3 and 4 added together just before the next boundary
     wait_source_multiframe(first, MULTIFRAME_NS - 3000.0);
@@ -1232,6 +1237,24 @@ module odusar_tb;
     apply('0, '0);
     wait_tx_multiframes(2);
     expect_gates_off("after every path was removed");
+  endtask
+
+  // Path 3 is added just before the multiframe that it watches, whose JC
+  // bytes for its slot carry a good Cm and a new Cn with a bad CRC-5. The
+  // run's first packet must carry the slot's last good Cn, which came in the
+  // multiframe before, while the path was not provisioned.
+  task automatic kept_cn_at_start(input int path, input longint watched);
+    int starts;
+    int kept;
+    starts = rx_starts[path];
+    u_source.schedule(u_source.CN_CRC, watched, -1, -1, path);
+    wait_source_multiframe(watched, 0.0);
+    kept = u_source.cn_now[path];
+    wait (rx_starts[path] > starts);
+    if (rx_start_cn[path] != kept) begin
+      fail($sformatf("path %0d: the run starts with header Cn %0d, but its Cm came with a Cn that failed its CRC-5, so the slot's last good Cn %0d was due",
+                     path, rx_start_cn[path], kept));
+    end
   endtask
 
   task automatic test_fabric_errors();

@@ -72,6 +72,7 @@ package odusar_tb_pkg;
     longint first;
     int     cm;
     int     cn;
+    bit     cn_kept;
     bit     clean;
     bit     next_jc_good;
   } source_mf_t;
@@ -154,6 +155,7 @@ package odusar_tb_pkg;
   longint rx_last_word = -1;
   int     rx_last_path = -1;
   int     rx_jc_errors[PATHS];
+  int     rx_start_cn[PATHS];
 
   function automatic bit mf_eligible(input int slot, input int k, input real after, input bit late);
     source_mf_t record;
@@ -236,6 +238,7 @@ package odusar_tb_pkg;
       end
       if (header.sequence_number != 0) fail($sformatf("path %0d: start packet with sequence %0d", path, header.sequence_number));
       rx_check_start(path, words[1]);
+      rx_start_cn[path] = int'(header.cn);
       rx_running[path] = 1;
       rx_restart_allowed[path] = 0;
       rx_stop_kind[path] = 0;
@@ -298,7 +301,10 @@ package odusar_tb_pkg;
       int cm_expected;
       cm_expected = source_log[path][k].cm;
       if (fault("rx_header_cm")) cm_expected++;
-      if (int'(header.cm) != cm_expected || int'(header.cn) != source_log[path][k].cn) begin
+      if (int'(header.cm) == cm_expected && int'(header.cn) != source_log[path][k].cn && source_log[path][k].cn_kept) begin
+        fail($sformatf("path %0d sequence %0d: header Cn %0d, where the Cn sent with Cm %0d failed its CRC-5, so the slot's last good Cn %0d was due",
+                       path, header.sequence_number, header.cn, cm_expected, source_log[path][k].cn));
+      end else if (int'(header.cm) != cm_expected || int'(header.cn) != source_log[path][k].cn) begin
         fail($sformatf("path %0d sequence %0d: header Cm %0d Cn %0d, the line gave Cm %0d Cn %0d", path,
                        header.sequence_number, header.cm, header.cn, cm_expected, source_log[path][k].cn));
       end
