@@ -282,12 +282,17 @@ the design.
    * - line_errors
      - ODU2 line format, Justification control, To the fabric
      - every path with a constant ``Cn`` of 300 + 16 ``p``, so that bit 8 of
-       the header field is set; JC CRC errors on ``Cm`` and ``Cn``, a ``Cm`` above 15,232, valid gaps
-       inside rows; loss of frame by a missing frame pulse, a pulse out of
-       place, a short and a long row, and no pulse for over 1,300 core cycles;
-       ``Cm`` held, data intact, counters, and the restart by the start rule;
-       fab_tx stalls across the first loss, so that completed packets still
-       wait in egress while their paths stop
+       the header field is set; JC CRC errors on ``Cm`` and ``Cn``, a ``Cm``
+       above 15,232; loss of frame by a missing frame pulse, a pulse out of
+       place, short and long rows 2 and 3, and no pulse for over 1,300 core
+       cycles; ``Cm`` held, data intact, counters, and the restart by the
+       start rule; fab_tx stalls across the first loss, so that completed
+       packets still wait in egress while their paths stop; then a short and a
+       long row 1, each with every path running. For each row of the wrong
+       length, ``LINE_STATUS`` reads in frame 450 ns before the word that
+       breaks the row rule, out of frame with ``RX_FRAME_ERRORS`` one higher
+       150 ns after it, and in frame again after the next frame pulse with no
+       second count, and no packet carries a byte from that word on
    * - backpressure
      - To the fabric
      - 8 paths completing packets on the same word; fab_tx_ready low 0.25 us
@@ -434,13 +439,12 @@ or duplicate packet that resynchronizes, the fourth in a row, counts in
 ``TX_RESYNCS`` and not in ``TX_LATE``. ``RX_FRAME_ERRORS`` counts the moves
 from in frame to out of frame, so a receive side that has never been in frame
 counts nothing; every run starts its line within 13 us of reset, so this is
-not exercised. A row of the wrong length before row 3 shifts the overhead
-word that the receiver reads until the next frame pulse shows the fault, so
-that frame's JC bytes count once in ``RX_JC_ERRORS``. Valid gaps inside a row
-are tolerated, because the in-frame rule counts words. The interface does
-not say what ``apb_prdata`` shows between transfers, and the bench holds it
-to change only in the cycle in which ``apb_pready`` rises, so that it keeps
-the last response's data in between.
+not exercised. A row of the wrong length before row 3 takes the receive side
+out of frame before that frame's JC bytes are complete, so they are not
+counted in ``RX_JC_ERRORS``. The interface does not say what ``apb_prdata``
+shows between transfers, and the bench holds it to change only in the cycle
+in which ``apb_pready`` rises, so that it keeps the last response's data in
+between.
 
 Results
 -------

@@ -33,7 +33,6 @@ module odu2_source (
   bit          enable = 0;
   int          mfas_start = 0;
   int          pause_cycles = 0;
-  bit          gaps = 0;
   int          rate[SLOTS];
   line_fault_t faults[$];
 
@@ -49,6 +48,12 @@ module odu2_source (
   bit     pausing = 0;
   real    pause_from = 0.0;
   real    pulse_time = 0.0;
+
+  // Row of the wrong length: when the word that breaks the row rule goes out,
+  // and the client bytes of each slot sent before it
+  int     row_faults = 0;
+  real    break_time = 0.0;
+  longint break_index[SLOTS];
 
   // Per slot GMP state
   int     cm_now[SLOTS];
@@ -112,14 +117,14 @@ module odu2_source (
     disturb($realtime, $realtime + frames_sure * FRAME_NS, $realtime + frames_late * FRAME_NS);
   endfunction
 
-  // A row of the wrong length before row 3 moves the receiver's overhead
-  // word, so it reads the frame's JC bytes from payload and counts a JC error
-  // before the next frame pulse shows the fault
-  function automatic void row_fault_spoils_jc(input int slot);
-    if (row < 2) begin
-      rx_jc_errors[slot]++;
-      source_log[slot][source_log[slot].size() - 1].next_jc_good = 0;
-    end
+  // The word that breaks the row rule goes out break_cycles after the row's
+  // word 0, and the receiver is out of frame from there to the next frame pulse
+  function automatic void row_fault_seen(input int break_cycles);
+    real to_pulse;
+    to_pulse = (real'(4 - row) * 255.0 * 11.95 - 1.0) / FRAME_NS;
+    line_fault_seen(to_pulse, to_pulse);
+    break_time = $realtime + 1.0 + real'(break_cycles) * 11.95;
+    row_faults++;
   endfunction
 
   // Multiframe start: the Cm announced last multiframe takes effect and the
@@ -232,17 +237,6 @@ module odu2_source (
     return word_data;
   endfunction
 
-  // Valid gaps inside rows, made up from the FEC gap so a row still takes 255 cycles
-  function automatic bit gap_here();
-    if (!gaps) return 0;
-    case (row)
-      0: return cycle == 1;
-      1: return cycle == 120 || cycle == 121;
-      2: return cycle == 0;
-      default: return word == 238 && cycle == 238;
-    endcase
-  endfunction
-
   always @(posedge clk) begin
     if (!enable) begin
       valid <= #1 0;
@@ -276,15 +270,13 @@ module odu2_source (
         row_words = 239;
         if (take_fault(SHORT_ROW, frame, row, -1, -1)) begin
           row_words = 238;
-          line_fault_seen(1.0, 2.0);
-          row_fault_spoils_jc(frame_in_mf);
+          row_fault_seen(255);
         end else if (take_fault(LONG_ROW, frame, row, -1, -1)) begin
           row_words = 240;
-          line_fault_seen(1.0, 2.0);
-          row_fault_spoils_jc(frame_in_mf);
+          row_fault_seen(239);
         end
       end
-      emit = (word < row_words) && !gap_here();
+      emit = word < row_words;
       pulse = 0;
       word_data = '0;
       if (emit) begin
@@ -305,8 +297,10 @@ module odu2_source (
         end
         if (word == 237 && row_words == 238) begin
           // The row ends one word short: the last word's bytes are spent unsent
+          break_index = index;
           void'(payload_word(frame_in_mf, 238));
         end
+        if (word == 239) break_index = index;
         word <= word + 1;
         line_words <= line_words + 1;
       end

@@ -1519,7 +1519,6 @@ module odusar_tb;
     apply('1, '0);
     start_source($realtime + 1500.0);
     first = first_source_multiframe();
-    u_source.gaps = 1;
 
     // JC faults: in the multiframe that decides the start, then on running paths
     u_source.schedule(u_source.CM_CRC, first, -1, -1, 2);
@@ -1531,14 +1530,12 @@ module odusar_tb;
     wait_rx_running(8'hFB, 220.0);
     wait_rx_running(8'h04, 110.0);
     wait_source_multiframe(first + 2, 2.5 * FRAME_NS);
-    u_source.gaps = 0;
 
-    // Loss of frame five ways
+    // Loss of frame by a missing pulse, a pulse out of place, short and long
+    // rows, and no pulse
     frame = u_source.frame + 1;
     u_source.schedule(u_source.MISSING_FP, frame, -1, -1, -1);
     u_source.schedule(u_source.EXTRA_FP, frame + 2, 1, 100, -1);
-    u_source.schedule(u_source.SHORT_ROW, frame + 4, 1, -1, -1);
-    u_source.schedule(u_source.LONG_ROW, frame + 6, 2, -1, -1);
     for (int p = 0; p < PATHS; p++) begin
       rx_restart_allowed[p] = 1;
     end
@@ -1562,11 +1559,15 @@ module odusar_tb;
     wait (u_source.frame == frame + 2);
     #(FRAME_NS * 0.5);
     expect_register(LINE_STATUS, 0, 32'h1, "LINE_STATUS after a frame pulse out of place");
+    wrong_length_row(frame + 4, 1, 0, '0);
+    wrong_length_row(frame + 5, 2, 0, '0);
+    wrong_length_row(frame + 6, 2, 1, '0);
+    wrong_length_row(frame + 7, 1, 1, '0);
     wait (u_source.frame == frame + 9);
     u_source.pause_cycles = 1300;
     #(1300.0 * 11.95 + 1000.0);
-    frame_errors_low = 5;
-    frame_errors_high = 5;
+    frame_errors_low += 3;
+    frame_errors_high += 3;
     expect_frame_errors();
 
     // Every path starts again by the start rule
@@ -1575,6 +1576,79 @@ module odusar_tb;
     #(2.0 * FRAME_NS);
     check_counters('1, 1, 0);
     expect_frame_errors();
+
+    // Short and long first rows with every path running
+    wrong_length_row(u_source.frame + 1, 0, 0, '1);
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    wait_restart('1, starts, 230.0);
+    wrong_length_row(u_source.frame + 1, 0, 1, '1);
+    check_counters('1, 1, 0);
+    expect_frame_errors();
+  endtask
+
+  // One row of the wrong length in a frame ahead. The receive side must be in
+  // frame up to the word that breaks the row rule, out of frame with one more
+  // frame error just after it, and in frame again after the next frame pulse.
+  // The paths that run must send no packet with bytes from that word on.
+  task automatic wrong_length_row(input longint frame, input int row, input bit long_row, input logic [PATHS-1:0] paths);
+    string name;
+    string word;
+    logic [31:0] errors;
+    logic [31:0] value;
+    int faults;
+    real broken;
+    name = $sformatf("%s row %0d", long_row ? "long" : "short", row + 1);
+    word = long_row ? "its 239th payload word" : "the next row's word 0";
+    read_register(RX_FRAME_ERRORS, errors);
+    faults = u_source.row_faults;
+    u_source.schedule(long_row ? u_source.LONG_ROW : u_source.SHORT_ROW, frame, row, -1, -1);
+    wait (u_source.row_faults > faults);
+    broken = u_source.break_time;
+    for (int p = 0; p < PATHS; p++) begin
+      if (!paths[p]) continue;
+      rx_restart_allowed[p] = 1;
+      rx_stop_kind[p] = 2;
+      rx_stop_after[p] = broken;
+    end
+
+    wait_until(broken - 450.0);
+    read_register(LINE_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("%s: LINE_STATUS reads out of frame 450 ns before %s, with every row so far of the right length", name, word));
+    end
+
+    // The snapshot comes at least 190 ns after the word, which reaches the
+    // demapper through the rx FIFO in about 80 ns
+    wait_until(broken + 150.0);
+    read_register(LINE_STATUS, value);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("%s: LINE_STATUS reads in frame 150 ns after %s, but the receive side is out of frame from the word that breaks the row rule",
+                     name, word));
+    end
+    read_register(RX_FRAME_ERRORS, value);
+    if (value != errors + 1) begin
+      fail($sformatf("%s: RX_FRAME_ERRORS reads %0d 150 ns after %s, %0d was due", name, value, word, errors + 1));
+    end
+    frame_errors_low++;
+    frame_errors_high++;
+
+    #3000.0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (paths[p] && rx_verified_to[p] > u_source.break_index[p]) begin
+        fail($sformatf("%s: path %0d sent client bytes up to %0d, but must stop before byte %0d, the first not received before %s",
+                       name, p, rx_verified_to[p] - 1, u_source.break_index[p], word));
+      end
+    end
+
+    wait (u_source.frame > frame);
+    #1000.0;
+    read_register(LINE_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("%s: LINE_STATUS reads out of frame 1 us after the next frame pulse", name));
+    read_register(RX_FRAME_ERRORS, value);
+    if (value != errors + 1) begin
+      fail($sformatf("%s: RX_FRAME_ERRORS reads %0d after the next frame pulse, %0d was due", name, value, errors + 1));
+    end
+    $display("bench: %s in frame %0d, %s at %0.1f ns", name, frame, word, broken);
   endtask
 
 
