@@ -1597,8 +1597,13 @@ module odusar_tb;
     logic [31:0] value;
     int faults;
     real broken;
-    name = $sformatf("%s row %0d", long_row ? "long" : "short", row + 1);
-    word = long_row ? "its 239th payload word" : "the next row's word 0";
+    if (long_row) begin
+      name = $sformatf("long row %0d", row + 1);
+      word = "its 239th payload word";
+    end else begin
+      name = $sformatf("short row %0d", row + 1);
+      word = "the next row's word 0";
+    end
     read_register(RX_FRAME_ERRORS, errors);
     faults = u_source.row_faults;
     u_source.schedule(long_row ? u_source.LONG_ROW : u_source.SHORT_ROW, frame, row, -1, -1);
