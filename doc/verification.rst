@@ -70,7 +70,9 @@ time, the client index of the first data byte, ``Cm`` and ``Cn`` as the
 receiver must hold them, and whether the multiframe was received whole and
 gave a good ``Cm``. Where a test spoils a JC byte, the source holds ``Cm`` and
 ``Cn`` unchanged for the multiframe that the spoilt bytes announce, so that a
-receiver that keeps its previous values also carries the right data.
+receiver that keeps its previous values also carries the right data. A ``Cn``
+whose CRC-5 alone is spoilt goes out with its new value, and the record keeps
+the slot's last good ``Cn``, which the receiver must put in its headers.
 
 Checkers
 --------
@@ -242,7 +244,11 @@ the design.
      - To the fabric, To the line, Where requests meet
      - paths added and removed one at a time and together; a transmit path
        started and stopped with no receive frames; a receive start one
-       multiframe late after a bad ``Cm``; a path removed while its packet
+       multiframe late after a bad ``Cm``; path 3 added just before the
+       multiframe that it watches, whose JC bytes carry a new ``Cn`` with a
+       bad CRC-5, while its slot's ``Cn`` changes every multiframe, so that its
+       run must carry the last good ``Cn``, received while the path was not
+       provisioned; a path removed while its packet
        crawls in on fab_rx and while fab_tx is slowed across its stop; at the
        end every path removed, and every gate off two line multiframes later
    * - resets
@@ -276,12 +282,17 @@ the design.
    * - line_errors
      - ODU2 line format, Justification control, To the fabric
      - every path with a constant ``Cn`` of 300 + 16 ``p``, so that bit 8 of
-       the header field is set; JC CRC errors on ``Cm`` and ``Cn``, a ``Cm`` above 15,232, valid gaps
-       inside rows; loss of frame by a missing frame pulse, a pulse out of
-       place, a short and a long row, and no pulse for over 1,300 core cycles;
-       ``Cm`` held, data intact, counters, and the restart by the start rule;
-       fab_tx stalls across the first loss, so that completed packets still
-       wait in egress while their paths stop
+       the header field is set; JC CRC errors on ``Cm`` and ``Cn``, a ``Cm``
+       above 15,232; loss of frame by a missing frame pulse, a pulse out of
+       place, short and long rows 2 and 3, and no pulse for over 1,300 core
+       cycles; ``Cm`` held, data intact, counters, and the restart by the
+       start rule; fab_tx stalls across the first loss, so that completed
+       packets still wait in egress while their paths stop; then a short and a
+       long row 1, each with every path running. For each row of the wrong
+       length, ``LINE_STATUS`` reads in frame 450 ns before the word that
+       breaks the row rule, out of frame with ``RX_FRAME_ERRORS`` one higher
+       150 ns after it, and in frame again after the next frame pulse with no
+       second count, and no packet carries a byte from that word on
    * - backpressure
      - To the fabric
      - 8 paths completing packets on the same word; fab_tx_ready low 0.25 us
@@ -297,7 +308,11 @@ the design.
        packet that makes each change waits before its last word, which goes
        in 2 to 9 core cycles after a ``PATH_STATUS`` read of its path puts
        out its address, so that the 24 reads fall before, across and after
-       the change; each read must show one side of it whole
+       the change; each read must show one side of it whole; then, with no
+       path provisioned, a core reset in each of 74 steps of 3 ns from just
+       before the setup edge of a ``TX_MALFORMED`` read to past its end, the
+       counter at 1 each time, and every read must end with ``PSLVERR`` or
+       give 1
    * - delay_variation
      - From the fabric, To the line
      - first path 1 alone, provisioned with ``TX_CM_NOMINAL`` at 7,584 just

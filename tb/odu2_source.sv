@@ -33,7 +33,6 @@ module odu2_source (
   bit          enable = 0;
   int          mfas_start = 0;
   int          pause_cycles = 0;
-  bit          gaps = 0;
   int          rate[SLOTS];
   line_fault_t faults[$];
 
@@ -50,14 +49,21 @@ module odu2_source (
   real    pause_from = 0.0;
   real    pulse_time = 0.0;
 
+  // Row of the wrong length: when the word that breaks the row rule goes out,
+  // and the client bytes of each slot sent before it
+  int     row_faults = 0;
+  real    break_time = 0.0;
+  longint break_index[SLOTS];
+
   // Per slot GMP state
   int     cm_now[SLOTS];
   int     cn_now[SLOTS];
   int     cm_next[SLOTS];
   int     cn_next[SLOTS];
+  int     cn_sent[SLOTS];
   int     phase[SLOTS];
   longint index[SLOTS];
-  bit     hold_next[SLOTS];
+  bit     cn_kept[SLOTS];
   logic [47:0] jc_sent[SLOTS];
 
   initial begin
@@ -67,9 +73,10 @@ module odu2_source (
       cn_now[s] = 0;
       cm_next[s] = NOMINAL_CM;
       cn_next[s] = 0;
+      cn_sent[s] = 0;
       phase[s] = 0;
       index[s] = 0;
-      hold_next[s] = 0;
+      cn_kept[s] = 0;
     end
     data = '0;
     valid = 0;
@@ -93,10 +100,9 @@ module odu2_source (
     return 0;
   endfunction
 
-  function automatic bit jc_fault_due(input longint number, input int slot);
-    for (int i = 0; i < faults.size(); i++) begin
-      if (faults[i].kind inside {CM_CRC, CN_CRC, BOTH_CRC, CM_RANGE} && faults[i].at == number && faults[i].slot == slot)
-        return 1;
+  function automatic bit fault_due(input fault_kind_e kind, input longint number, input int slot);
+    foreach (faults[i]) begin
+      if (faults[i].kind == kind && faults[i].at == number && faults[i].slot == slot) return 1;
     end
     return 0;
   endfunction
@@ -111,36 +117,46 @@ module odu2_source (
     disturb($realtime, $realtime + frames_sure * FRAME_NS, $realtime + frames_late * FRAME_NS);
   endfunction
 
-  // A row of the wrong length before row 3 moves the receiver's overhead
-  // word, so it reads the frame's JC bytes from payload and counts a JC error
-  // before the next frame pulse shows the fault
-  function automatic void row_fault_spoils_jc(input int slot);
-    if (row < 2) begin
-      rx_jc_errors[slot]++;
-      source_log[slot][source_log[slot].size() - 1].next_jc_good = 0;
-    end
+  // The word that breaks the row rule goes out break_cycles after the row's
+  // word 0, and the receiver is out of frame from there to the next frame pulse
+  function automatic void row_fault_seen(input int break_cycles);
+    real to_pulse;
+    to_pulse = (real'(4 - row) * 255.0 * 11.95 - 1.0) / FRAME_NS;
+    line_fault_seen(to_pulse, to_pulse);
+    break_time = $realtime + 1.0 + real'(break_cycles) * 11.95;
+    row_faults++;
   endfunction
 
   // Multiframe start: the Cm announced last multiframe takes effect and the
-  // next one is chosen, held where a JC fault will hide it from the receiver
+  // next one is chosen, held where a JC fault will hide it from the receiver.
+  // A Cn with a bad CRC-5 goes out with its new value while the record keeps
+  // the last good one, which is what the receiver must hold.
   function automatic void start_multiframe();
     source_mf_t record;
     rate_step_t step;
+    bit cm_fault;
+    bit cn_fault;
     for (int s = 0; s < SLOTS; s++) begin
       if (started) begin
         cm_now[s] = cm_next[s];
         cn_now[s] = cn_next[s];
       end
-      hold_next[s] = jc_fault_due(multiframe, s);
-      if (hold_next[s]) begin
+      record.cn_kept = started && cn_kept[s];
+      cm_fault = fault_due(CM_CRC, multiframe, s) || fault_due(BOTH_CRC, multiframe, s)
+                 || fault_due(CM_RANGE, multiframe, s);
+      cn_fault = fault_due(CN_CRC, multiframe, s) || fault_due(BOTH_CRC, multiframe, s);
+      if (cm_fault) begin
         cm_next[s] = cm_now[s];
         cn_next[s] = cn_now[s];
+        cn_sent[s] = cn_now[s];
       end else begin
         step = rate_step(phase[s], rate[s], PSERVER);
         cm_next[s] = step.cm;
-        cn_next[s] = step.cn;
+        cn_next[s] = cn_fault ? cn_now[s] : step.cn;
+        cn_sent[s] = step.cn;
         phase[s] = step.phase;
       end
+      cn_kept[s] = cn_fault;
       record.number = multiframe;
       record.start = $realtime;
       record.start_word = line_words;
@@ -162,11 +178,11 @@ module odu2_source (
     int last;
     word_data = '0;
     slot = frame_in_mf;
-    jc = jc_encode(cm_next[slot], cn_next[slot]);
+    jc = jc_encode(cm_next[slot], cn_sent[slot]);
     last = source_log[slot].size() - 1;
     if (row == 0) begin
       if (take_fault(CM_RANGE, multiframe, -1, -1, slot)) begin
-        jc = jc_encode(PSERVER + 68, cn_next[slot]);
+        jc = jc_encode(PSERVER + 68, cn_sent[slot]);
         rx_jc_errors[slot]++;
         source_log[slot][last].next_jc_good = 0;
       end else if (take_fault(CM_CRC, multiframe, -1, -1, slot)) begin
@@ -221,17 +237,6 @@ module odu2_source (
     return word_data;
   endfunction
 
-  // Valid gaps inside rows, made up from the FEC gap so a row still takes 255 cycles
-  function automatic bit gap_here();
-    if (!gaps) return 0;
-    case (row)
-      0: return cycle == 1;
-      1: return cycle == 120 || cycle == 121;
-      2: return cycle == 0;
-      default: return word == 238 && cycle == 238;
-    endcase
-  endfunction
-
   always @(posedge clk) begin
     if (!enable) begin
       valid <= #1 0;
@@ -265,15 +270,13 @@ module odu2_source (
         row_words = 239;
         if (take_fault(SHORT_ROW, frame, row, -1, -1)) begin
           row_words = 238;
-          line_fault_seen(1.0, 2.0);
-          row_fault_spoils_jc(frame_in_mf);
+          row_fault_seen(255);
         end else if (take_fault(LONG_ROW, frame, row, -1, -1)) begin
           row_words = 240;
-          line_fault_seen(1.0, 2.0);
-          row_fault_spoils_jc(frame_in_mf);
+          row_fault_seen(239);
         end
       end
-      emit = (word < row_words) && !gap_here();
+      emit = word < row_words;
       pulse = 0;
       word_data = '0;
       if (emit) begin
@@ -294,8 +297,10 @@ module odu2_source (
         end
         if (word == 237 && row_words == 238) begin
           // The row ends one word short: the last word's bytes are spent unsent
+          break_index = index;
           void'(payload_word(frame_in_mf, 238));
         end
+        if (word == 239) break_index = index;
         word <= word + 1;
         line_words <= line_words + 1;
       end

@@ -776,10 +776,10 @@ module odusar_tb;
   task automatic pulse_core_reset(input real length);
     real start;
     start = $realtime;
+    last_core_reset = start;
     core_rst_n = 0;
     #0.5;
     core_in_reset = 1;
-    last_core_reset = start;
     for (int p = 0; p < PATHS; p++) begin
       if (rx_running[p] || rx_prov[p]) begin
         rx_restart_allowed[p] = 1;
@@ -1178,10 +1178,15 @@ module odusar_tb;
     wait_until(boundary + 2000.0);
     apply(8'h07, 8'h07);
 
-    // Frames arrive; slot 1's first Cm fails its CRC-8, so path 1 starts a multiframe after paths 0 and 2
+    // Frames arrive; slot 1's first Cm fails its CRC-8, so path 1 starts a
+    // multiframe after paths 0 and 2. Slot 4's Cn changes every multiframe.
+    u_source.rate[3] = 1024 * NOMINAL_CM + 300;
     start_source($realtime + 1500.0);
     first = first_source_multiframe();
     u_source.schedule(u_source.CM_CRC, first, -1, -1, 1);
+    fork
+      kept_cn_at_start(3, first + 1);
+    join_none
 
     // Paths 3 and 4 added together just before the next boundary
     wait_source_multiframe(first, MULTIFRAME_NS - 3000.0);
@@ -1232,6 +1237,24 @@ module odusar_tb;
     apply('0, '0);
     wait_tx_multiframes(2);
     expect_gates_off("after every path was removed");
+  endtask
+
+  // Path 3 is added just before the multiframe that it watches, whose JC
+  // bytes for its slot carry a good Cm and a new Cn with a bad CRC-5. The
+  // run's first packet must carry the slot's last good Cn, which came in the
+  // multiframe before, while the path was not provisioned.
+  task automatic kept_cn_at_start(input int path, input longint watched);
+    int starts;
+    int kept;
+    starts = rx_starts[path];
+    u_source.schedule(u_source.CN_CRC, watched, -1, -1, path);
+    wait_source_multiframe(watched, 0.0);
+    kept = u_source.cn_now[path];
+    wait (rx_starts[path] > starts);
+    if (rx_start_cn[path] != kept) begin
+      fail($sformatf("path %0d: the run starts with header Cn %0d, but its Cm came with a Cn that failed its CRC-5, so the slot's last good Cn %0d was due",
+                     path, rx_start_cn[path], kept));
+    end
   endtask
 
   task automatic test_fabric_errors();
@@ -1429,6 +1452,60 @@ module odusar_tb;
     #5000.0;
     for (int p = 0; p < PATHS; p++) check_path_status(p, 0, 1);
     check_counters('1, 0, 1);
+
+    // No traffic and no path for the core resets
+    for (int p = 0; p < PATHS; p++) u_fabric.generate_on[p] = 0;
+    u_fabric.flush();
+    wait (!u_fabric.sending);
+    apply('0, '0);
+    core_reset_across_read();
+  endtask
+
+  // TX_MALFORMED holds 1, and a core reset falls during a read of it, from
+  // just before the setup edge to past the end of the read in 3 ns steps.
+  // Each read must end with PSLVERR or give 1.
+  task automatic core_reset_across_read();
+    fabric_record_t record;
+    longint delivered;
+    logic [31:0] value;
+    bit error;
+    real offset;
+    int errors_seen;
+    int counts_seen;
+    errors_seen = 0;
+    counts_seen = 0;
+    record = far_packet(0, 16'd0, 1);
+    record[0][127:120] = 8'h02;
+    for (int step = 0; step < 74; step++) begin
+      delivered = u_fabric.delivered;
+      u_fabric.send_record(record, PACKET_WORDS, 0);
+      wait (u_fabric.delivered > delivered);
+      #100.0;
+      expect_register(TX_MALFORMED, 1, 32'hFFFFFFFF, "TX_MALFORMED before a core reset");
+
+      // psel rises 1 ns after an edge, so the setup edge comes one APB period less 1 ns later
+      offset = 3.0 * step - (APB_PERIOD_NS - 1.0);
+      fork
+        u_apb.read(TX_MALFORMED, value, error);
+        begin
+          @(posedge apb_psel);
+          #(3.0 * step);
+          pulse_core_reset(400.0);
+        end
+      join
+      if (error) begin
+        errors_seen++;
+      end else if (value == 1) begin
+        counts_seen++;
+      end else begin
+        fail($sformatf("TX_MALFORMED read with a core reset %0.2f ns after its setup edge gave %0d and no PSLVERR, where the count 1 or PSLVERR was due",
+                       offset, value));
+      end
+      wait_core_ready();
+    end
+    $display("bench: %0d TX_MALFORMED reads across a core reset, %0d ended with PSLVERR and %0d gave the count",
+             errors_seen + counts_seen, errors_seen, counts_seen);
+    if (errors_seen == 0 || counts_seen == 0) fail("bench: the core resets did not fall across the reads");
   endtask
 
   task automatic test_line_errors();
@@ -1442,7 +1519,6 @@ module odusar_tb;
     apply('1, '0);
     start_source($realtime + 1500.0);
     first = first_source_multiframe();
-    u_source.gaps = 1;
 
     // JC faults: in the multiframe that decides the start, then on running paths
     u_source.schedule(u_source.CM_CRC, first, -1, -1, 2);
@@ -1454,14 +1530,12 @@ module odusar_tb;
     wait_rx_running(8'hFB, 220.0);
     wait_rx_running(8'h04, 110.0);
     wait_source_multiframe(first + 2, 2.5 * FRAME_NS);
-    u_source.gaps = 0;
 
-    // Loss of frame five ways
+    // Loss of frame by a missing pulse, a pulse out of place, short and long
+    // rows, and no pulse
     frame = u_source.frame + 1;
     u_source.schedule(u_source.MISSING_FP, frame, -1, -1, -1);
     u_source.schedule(u_source.EXTRA_FP, frame + 2, 1, 100, -1);
-    u_source.schedule(u_source.SHORT_ROW, frame + 4, 1, -1, -1);
-    u_source.schedule(u_source.LONG_ROW, frame + 6, 2, -1, -1);
     for (int p = 0; p < PATHS; p++) begin
       rx_restart_allowed[p] = 1;
     end
@@ -1485,11 +1559,15 @@ module odusar_tb;
     wait (u_source.frame == frame + 2);
     #(FRAME_NS * 0.5);
     expect_register(LINE_STATUS, 0, 32'h1, "LINE_STATUS after a frame pulse out of place");
+    wrong_length_row(frame + 4, 1, 0, '0);
+    wrong_length_row(frame + 5, 2, 0, '0);
+    wrong_length_row(frame + 6, 2, 1, '0);
+    wrong_length_row(frame + 7, 1, 1, '0);
     wait (u_source.frame == frame + 9);
     u_source.pause_cycles = 1300;
     #(1300.0 * 11.95 + 1000.0);
-    frame_errors_low = 5;
-    frame_errors_high = 5;
+    frame_errors_low += 3;
+    frame_errors_high += 3;
     expect_frame_errors();
 
     // Every path starts again by the start rule
@@ -1498,7 +1576,86 @@ module odusar_tb;
     #(2.0 * FRAME_NS);
     check_counters('1, 1, 0);
     expect_frame_errors();
+
+    // Short and long first rows with every path running
+    wrong_length_row(u_source.frame + 1, 0, 0, '1);
+    for (int p = 0; p < PATHS; p++) starts[p] = rx_starts[p];
+    wait_restart('1, starts, 230.0);
+    wrong_length_row(u_source.frame + 1, 0, 1, '1);
+    check_counters('1, 1, 0);
+    expect_frame_errors();
   endtask
+
+  // One row of the wrong length in a frame ahead. The receive side must be in
+  // frame up to the word that breaks the row rule, out of frame with one more
+  // frame error just after it, and in frame again after the next frame pulse.
+  // The paths that run must send no packet with bytes from that word on.
+  task automatic wrong_length_row(input longint frame, input int row, input bit long_row, input logic [PATHS-1:0] paths);
+    string name;
+    string word;
+    logic [31:0] errors;
+    logic [31:0] value;
+    int faults;
+    real broken;
+    if (long_row) begin
+      name = $sformatf("long row %0d", row + 1);
+      word = "its 239th payload word";
+    end else begin
+      name = $sformatf("short row %0d", row + 1);
+      word = "the next row's word 0";
+    end
+    read_register(RX_FRAME_ERRORS, errors);
+    faults = u_source.row_faults;
+    u_source.schedule(long_row ? u_source.LONG_ROW : u_source.SHORT_ROW, frame, row, -1, -1);
+    wait (u_source.row_faults > faults);
+    broken = u_source.break_time;
+    for (int p = 0; p < PATHS; p++) begin
+      if (!paths[p]) continue;
+      rx_restart_allowed[p] = 1;
+      rx_stop_kind[p] = 2;
+      rx_stop_after[p] = broken;
+    end
+
+    wait_until(broken - 450.0);
+    read_register(LINE_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("%s: LINE_STATUS reads out of frame 450 ns before %s, with every row so far of the right length", name, word));
+    end
+
+    // The snapshot comes at least 190 ns after the word, which reaches the
+    // demapper through the rx FIFO in about 80 ns
+    wait_until(broken + 150.0);
+    read_register(LINE_STATUS, value);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("%s: LINE_STATUS reads in frame 150 ns after %s, but the receive side is out of frame from the word that breaks the row rule",
+                     name, word));
+    end
+    read_register(RX_FRAME_ERRORS, value);
+    if (value != errors + 1) begin
+      fail($sformatf("%s: RX_FRAME_ERRORS reads %0d 150 ns after %s, %0d was due", name, value, word, errors + 1));
+    end
+    frame_errors_low++;
+    frame_errors_high++;
+
+    #3000.0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (paths[p] && rx_verified_to[p] > u_source.break_index[p]) begin
+        fail($sformatf("%s: path %0d sent client bytes up to %0d, but must stop before byte %0d, the first not received before %s",
+                       name, p, rx_verified_to[p] - 1, u_source.break_index[p], word));
+      end
+    end
+
+    wait (u_source.frame > frame);
+    #1000.0;
+    read_register(LINE_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("%s: LINE_STATUS reads out of frame 1 us after the next frame pulse", name));
+    read_register(RX_FRAME_ERRORS, value);
+    if (value != errors + 1) begin
+      fail($sformatf("%s: RX_FRAME_ERRORS reads %0d after the next frame pulse, %0d was due", name, value, errors + 1));
+    end
+    $display("bench: %s in frame %0d, %s at %0.1f ns", name, frame, word, broken);
+  endtask
+
 
   task automatic test_backpressure();
     real rx_boundary;
