@@ -354,9 +354,16 @@ count is the number of packets dropped as late since the last packet written;
 every written packet and every resynchronization clears it, and a packet with
 the start bit is never counted as late. A resynchronization clears the buffer,
 counts one in ``TX_RESYNCS`` and enters the prefill state with the packet
-written as the first. The buffer also resynchronizes, to the sync state, when
-the mapper needs a word and finds it empty in the run state. In the sync and
-prefill states nothing is read. The fill that a sequence decision uses counts
+written as the first. ``TX_RESYNCS`` also counts each fall to the sync state
+at an underflow, in the run state or at a fill of -64 in the centre state. A
+first packet taken in the sync state and a deprovisioning count nothing. The
+buffer also resynchronizes, to the sync state, when the mapper needs a word and
+finds it empty in the run state. The bytes already read from the buffer but
+not yet sent, less than two buffer words, are then dropped and ODU-AIS follows
+at once. A packet being written when the path underflows is written to its end
+and becomes the first packet of a new prefill, counted in ``TX_PACKETS`` and
+not again in ``TX_RESYNCS``. In the sync and prefill states nothing is read.
+The fill that a sequence decision uses counts
 every word of the packets decided before it, lost packets' ODU-AIS included,
 whether or not their writes have finished. Provisioning is checked at the
 header and again at the packet's last word.
@@ -459,7 +466,7 @@ which ``apb_pready`` rises.
      - ``PROV_TX``
      - RW
      - 0
-     - bit ``p``: path ``p`` transmits
+     - bit ``p``: path ``p`` transmits (bits ``PATHS`` and up read 0)
    * - 0x018
      - ``TX_CM_NOMINAL``
      - RW
@@ -469,7 +476,7 @@ which ``apb_pready`` rises.
      - ``APPLY``
      - RW
      - 0
-     - write 1 to bit 0 to send ``PROV_RX``, ``PROV_TX`` and ``TX_CM_NOMINAL`` to the core; read: bit 0 busy, bit 1 core ready
+     - write 1 to bit 0 to send ``PROV_RX``, ``PROV_TX`` and ``TX_CM_NOMINAL`` to the core; read: bit 0 busy (also while the registers are sent again after a core reset), bit 1 core ready
 
 A write to ``APPLY`` while busy or while the core is not ready ends with
 ``apb_pslverr`` and has no effect; after a core reset the values are sent

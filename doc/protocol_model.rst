@@ -81,9 +81,14 @@ settle what it leaves open.
 9. In the run state the mapper reads only words that the buffer holds, that
    is, whose write ended in an earlier cycle. It finds the buffer empty when
    it needs a word and none is held. The underflow takes effect in the next
-   cycle: the path goes to sync, the rest of a packet being written is
-   discarded, and a header decided in that cycle is taken in sync as the
-   first packet. In the centre state the mapper reads nothing. Its read point
+   cycle, when the path goes to sync and the mapper stops reading. A header
+   decided from that cycle on is taken in sync as the first packet. A packet
+   decided earlier is written, or dropped as late, as decided. One that is
+   being written goes on to its end, with the ODU-AIS of its gap, and at its
+   last word becomes the first packet of a new prefill with the read point at
+   its first word. It counts in ``TX_PACKETS``, and its lost packets stay
+   counted in ``TX_LOST``. By rule 8 nothing of that prefill reaches the
+   client. In the centre state the mapper reads nothing. Its read point
    moves at the line rate, and the path underflows to sync in the same way
    when the mapper needs a word and finds the fill at -64 or lower.
 10. A resynchronization clears the buffer by setting the read point to the
@@ -381,8 +386,8 @@ Run times
 
 ``make model`` on two threads took 9 min 45 s. The passing runs explore the
 same states every time, and their times varied by up to 21 s over three
-runs. The pipeline model is the longest, at 191 to 212 s, so it is the one
-to cut down first if it grows. A counterexample run stops at its first
+runs. The pipeline model is the longest, at 191 to 212 s on two threads and
+435 s on one, so it is the one to cut down first if it grows. A counterexample run stops at its first
 error, so its state count and time vary from run to run with the two
 threads. ``pipeline_decision_on_written`` can stop at either of its two
 assertions, and the Makefile accepts both.
@@ -408,8 +413,8 @@ assertions, and the Makefile accepts both.
      - 88 s
    * - ``pipeline``
      - pass
-     - 19,459,126
-     - 203 s
+     - 19,471,322
+     - 435 s on one thread
    * - ``messages_without_late_rule``
      - counterexample
      - 79,582

@@ -341,14 +341,22 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
     stage[1].valid := false;
     undefine stage[1].ahead;
 
-    -- an underflow found in the last cycle takes effect first
+    -- an underflow found in the last cycle takes effect first. A packet
+    -- being written goes on to its end, which starts a new prefill.
     cleared := false;
     restart := false;
     moved := false;
     shift := 0;
     if underflow_seen then
-      go_sync();
-      cleared := true;
+      if writing then
+        if state = CENTRE then
+          leave_centre();
+        endif;
+        state := SYNC;
+      else
+        go_sync();
+        cleared := true;
+      endif;
       underflow_seen := false;
     endif;
     if underflow_found then
@@ -374,7 +382,10 @@ ruleset send: boolean; class: class_t; start: boolean; read: boolean do
           if payload_left = 0 then
             assert packet_words = packet_expect "packet written with the wrong number of words";
             drop_packet();
-            if state = CENTRE & !isundefined(move) then
+            if state = SYNC then
+              restart := true;
+              state := PREFILL;
+            elsif state = CENTRE & !isundefined(move) then
               if move_fits then
                 shift := move;
                 moved := true;
