@@ -475,7 +475,7 @@ which ``apb_pready`` rises.
      - ``TX_CM_NOMINAL``
      - RW
      - 15,168
-     - bits 13:0, nominal transmit ``Cm``
+     - bits 13:0, nominal transmit ``Cm`` (outside the run state a value above 15,232 acts as 15,232)
    * - 0x01C
      - ``APPLY``
      - RW
