@@ -40,7 +40,10 @@ test enable on ``test_mode``. Each gate has an enable register on
 ``clk_free`` that drives it by wire and nothing else, so the decode gets a
 full cycle and the register-to-gate path none. The decode is registered one
 cycle ahead, so a region's clock starts on the second edge after its decode
-goes high.
+goes high. Logic on ``clk_free`` sees a provisioning bit one cycle before
+that edge, so the depacketizer's framing takes a rising ``prov_tx`` bit one
+cycle late. A header that it accepts then always finds the decision stages
+clocked on the edge that loads them.
 
 .. list-table:: Gates and their enable decode
    :header-rows: 1

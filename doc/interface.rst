@@ -546,6 +546,8 @@ Where requests meet
      - lower path first, both sent
    * - packet arrives for a path being deprovisioned
      - written if the apply has not reached the core, else discarded and counted in ``TX_DISCARDED``
+   * - packet arrives for a path being provisioned
+     - written if the core's copy of ``PROV_TX`` holds the path's bit in the cycle in which fab_rx takes the header; a header taken earlier is discarded and counted in ``TX_DISCARDED``, except that one held in the port (``fab_rx_ready`` low) past that cycle may be written
    * - packet arrives during the ODU-AIS fill of another packet
      - waits (``fab_rx_ready`` low)
    * - late packet with the start bit

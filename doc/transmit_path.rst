@@ -31,8 +31,9 @@ own state behind ``clk_path[p]``.
    * - clock
      - logic
    * - ``clk_free``
-     - fab_rx port register, packet framing and the discard decision,
-       ``fab_rx_ready``, the malformed and discarded pulses, frame generator,
+     - fab_rx port register, packet framing and the discard decision, the
+       framing's copy of ``prov_tx`` a cycle late, ``fab_rx_ready``, the
+       malformed and discarded pulses, frame generator,
        the slot's provisioning flags, transmit word register, all clock
        requests
    * - ``clk_depack``
@@ -90,7 +91,11 @@ header is bad as well, the word counts two malformed packets, and the second
 pulse follows a cycle later. Words after a malformed packet are dropped without a count up to the next
 ``sop``. The provisioning of the header's path is taken at the header, and a
 packet is discarded if its path is not provisioned at the header or at the
-last word.
+last word. At the header a provisioning bit counts from the second cycle in
+which it is set. The same bit turns on the depacketizer's gate, whose first
+edge comes on the second clock edge after the bit changes (*Tukums-ODUSAR
+clocks, resets and crossings*, section Regional gates), so a header taken in
+the first cycle would be accepted by the framing and never reach stage A.
 
 Decision pipeline
 ~~~~~~~~~~~~~~~~~

@@ -77,6 +77,7 @@ module depacketizer
 
   // Padded copies, indexed by a 3-bit path
   logic [7:0]             prov_any;
+  logic [7:0]             prov_header;
   logic [7:0]             underflow_any;
 
   assign prov_any = 8'(prov_tx);
@@ -100,6 +101,21 @@ module depacketizer
   assign fab_rx_ready = ready;
   assign take = fab_rx_valid && ready;
   assign consume = port_valid && !stall;
+
+  // A header takes a rising provisioning bit one cycle late. Accepted in the
+  // first cycle, it would find the unit's gate, which the same bit starts,
+  // still off on the edge that loads stage A.
+  logic [PATHS-1:0] prov_tx_last;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      prov_tx_last <= '0;
+    end else begin
+      prov_tx_last <= prov_tx;
+    end
+  end
+
+  assign prov_header = 8'(prov_tx & prov_tx_last);
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,7 +194,7 @@ module depacketizer
         word_count <= 5'd1;
         last_due <= 1'b0;
         packet_path <= header_path;
-        packet_accept <= prov_any[header_path];
+        packet_accept <= prov_header[header_path];
       end else if (in_packet) begin
         in_packet <= !bad_word && !port_eop;
         skipping <= bad_word;
