@@ -391,8 +391,12 @@ delay that varies by up to 10 us peak to peak, whose extremes occur within the
 that first appears later, ends in a resynchronization.
 
 While fab_rx accepts ODU-AIS fill, ``fab_rx_ready`` is low for at most
-1 + 16 ``d`` cycles, so at most 49, within the bound of 64. Otherwise ``fab_rx_ready`` is low only while the core is in reset and
-for a few cycles after.
+1 + 16 ``d`` cycles, so at most 49, within the bound of 64. A ``sop`` that
+comes within two words after a header waits until that header's decision has
+acted, so ``fab_rx_ready`` is also low for up to two cycles after a header
+that such a ``sop`` cuts short, and where that packet has a gap the
+1 + 16 ``d`` cycles include them. Otherwise ``fab_rx_ready`` is low only
+while the core is in reset and for a few cycles after.
 
 To the line (otn_tx)
 ~~~~~~~~~~~~~~~~~~~~

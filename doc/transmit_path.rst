@@ -102,7 +102,12 @@ Decision pipeline
 
 A header that passes the checks goes down three stages on ``clk_depack``.
 The payload follows the header by one word a cycle, and the first payload
-word is written in the cycle of the decision.
+word is written in the cycle of the decision. A ``sop`` waits in the port
+register while a header is in stage A or B, so that every header reads its
+path's state after the decision of the packet before it has acted, that
+packet's ODU-AIS fill and resynchronization included. The port is stopped a
+cycle ahead from the ``sop`` as it is taken, so ``fab_rx_ready`` is low for
+one or two cycles when a ``sop`` follows a header within two words.
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +150,15 @@ ODU-AIS fill
 A gap of ``d`` packets means the region has gone ``16 d`` words without a
 write. At the usual header fill of 56 words, a gap of three leaves 8 words,
 which the mapper reads in 0.8 us. The fill therefore starts at the decision.
-``fab_rx_ready`` goes low in the next cycle, the word already taken waits in
-the port register, and after one cycle for the payload word still in stage A
-the fill writes one ODU-AIS word a cycle. Each lost packet's 16 words count
-as written, and its sequence number as expected, in the cycle of the last of
-them, so the mapper can read the first ones 20 cycles after the header.
-``fab_rx_ready`` is low for ``1 + 16 d`` cycles, at most 49.
+``fab_rx_ready`` goes low in the next cycle and the word already taken waits
+in the port register. The fill writes one ODU-AIS word a cycle, from the
+decision cycle if no payload word is written then, and skips the one cycle
+in which the payload word taken before the stop is written. Each lost
+packet's 16 words count as written, and its sequence number as expected, in
+the cycle of the last of them, so the mapper can read the first ones at most
+20 cycles after the header. ``fab_rx_ready`` is low for at most ``1 + 16 d``
+cycles, 49 at most, also when a ``sop`` that waits in the port has stopped
+it before the decision.
 
 A packet that turns out malformed after its gap was decided leaves the
 ODU-AIS it caused in place. Its own sequence number then counts as lost too

@@ -566,7 +566,9 @@ module depacketizer
   logic [5:0] fill_count;
   logic       fill_last;
   logic       fill_start;
+  logic       fill_first;
   logic       fill_slot_done;
+  logic       header_wait;
   logic       underflow_seen;
   logic       end_now;
   logic       commit;
@@ -588,11 +590,20 @@ module depacketizer
   // word already in the port register waits there, and each lost packet's
   // 16 words count as written as soon as they are, because after a gap the
   // buffer is short by the lost packets and would run empty before the end.
+  // The first ODU-AIS word goes in the decision cycle when no payload word
+  // needs port 0 then, and a cycle is skipped for a payload word after it.
   assign fill_start = b_header && (decision == ACT_GAP) && packet_accept;
+  assign fill_first = fill_start && !a_payload;
   assign fill_slot_done = filling && !fill_wait && (fill_count[3:0] == 4'd15);
   assign fill_last = fill_slot_done && (fill_count[5:4] == 2'(c_lost - 2'd1));
-  assign stall = filling;
-  assign stall_next = fill_start || (filling && !fill_last);
+
+  // A sop waits in the port while a header is in stage A or B, so that no
+  // header is read before the decision of the packet it ends has acted. The
+  // port is stopped a cycle ahead, from the sop as it is taken.
+  assign header_wait = port_sop && (a_header || b_header);
+  assign stall = filling || header_wait;
+  assign stall_next = fill_start || (filling && !fill_last)
+                   || (((take && fab_rx_sop) || (port_valid && port_sop && stall)) && (ev_header || a_header));
 
   assign end_now = ev_end && end_accepted;
   assign commit = end_now;
@@ -606,8 +617,8 @@ module depacketizer
       fill_count <= '0;
     end else if (fill_start) begin
       filling <= 1'b1;
-      fill_wait <= 1'b1;
-      fill_count <= '0;
+      fill_wait <= ev_payload;
+      fill_count <= 6'(fill_first);
     end else if (filling) begin
       fill_wait <= 1'b0;
       if (fill_last) begin
@@ -626,17 +637,21 @@ module depacketizer
   assign write_slot = b_header ? decision_slot[2:0] : c_slot[2:0];
   assign write_ok = b_header ? (decision != ACT_LATE) : (c_action != ACT_LATE);
 
+  // Port 0 never writes the fill and a payload word in one cycle, so the data
+  // select is the registered a_payload
+  assign jb_write_path = b_header ? b_path : c_path;
+  assign jb_write_data = a_payload ? a_data : ODU_AIS_WORD;
+
   always_comb begin
-    if (filling && !fill_wait) begin
+    if (fill_first) begin
       jb_write_en = 1'b1;
-      jb_write_path = c_path;
+      jb_write_word = {b_slot[2:0], 4'd0};
+    end else if (filling && !fill_wait) begin
+      jb_write_en = 1'b1;
       jb_write_word = {3'(c_slot - 5'(c_lost) + 5'(fill_count[5:4])), fill_count[3:0]};
-      jb_write_data = ODU_AIS_WORD;
     end else begin
       jb_write_en = a_payload && write_ok && packet_accept;
-      jb_write_path = b_header ? b_path : c_path;
       jb_write_word = {write_slot, a_index};
-      jb_write_data = a_data;
     end
   end
 
