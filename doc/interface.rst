@@ -371,6 +371,15 @@ bad byte count in its eighth word, 16 words of ODU-AIS are written for 10,
 and a good copy of 11 that follows is written as the next packet with
 ``d`` = 0.
 
+A resynchronization decided at the header stands in the same way when the
+packet turns out to be malformed. At the word that shows the packet
+malformed, the buffer is cleared, ``TX_RESYNCS`` counts one and the path goes
+to the sync state, since there is no packet to take as the first. For
+example, when the header of packet 40 finds the buffer too full and a
+``sop`` ends the packet after its fourth word, ``TX_RESYNCS`` counts one at
+that ``sop``, no word of the buffer from before packet 40 is sent any more,
+and a good copy of 40 that follows is accepted as the path's first packet.
+
 In the centre state the read point moves at the line rate without reading
 the buffer, and may pass the write point: the fill (words decided less words
 read) is counted signed. A packet there is written unless it would take the

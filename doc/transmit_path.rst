@@ -134,8 +134,10 @@ cycles after the header, well before its last word at 16 cycles.
 A packet takes effect at its last word. The path's state, expected number,
 write slot, late count and centre record are written in that cycle, so a
 header in the next cycle reads them already. A late packet changes only the
-late count. Every write pointer is a multiple of 16 words (a slot), since
-every packet and every ODU-AIS fill adds whole slots.
+late count. A malformed packet's resynchronization acts at the word that
+ends it, as described under Resynchronization below. Every write pointer is
+a multiple of 16 words (a slot), since every packet and every ODU-AIS fill
+adds whole slots.
 
 The decisions are those of the interface, with three changes. A gap in the
 prefill state resynchronizes, as the *Tukums-ODUSAR protocol model*, section
@@ -163,6 +165,26 @@ it before the decision.
 A packet that turns out malformed after its gap was decided leaves the
 ODU-AIS it caused in place. Its own sequence number then counts as lost too
 when the next packet arrives.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+A packet whose header decides to resynchronize is written at the path's write
+slot, and in the run state that slot may still hold unread words, up to 16 of
+them at a header fill of 127 words. Its last word loads the read point with
+the start of its slot, which clears the buffer, and the flush that follows
+drops the mapper's staging and its reads in flight. A word that the packet
+wrote over reaches the staging at the earliest a cycle after the write and
+waits there behind two staged words, about 20 cycles, so with its words back
+to back the packet ends before any such word reaches the slot.
+
+A packet that turns out malformed has written over the same words, so its
+resynchronization stands. At the word that ends the packet, or when its
+decision reaches stage C if that word came in the first two cycles, the read
+point is loaded with the write point, the path goes to sync and
+``TX_RESYNCS`` counts one. A header taken in that cycle finds its path in
+sync. The next packet of the path is then accepted as the first, whatever
+its sequence number.
 
 Jitter buffer
 -------------
@@ -500,7 +522,9 @@ Known limits
    * - case
      - outcome
    * - a packet whose header decides to resynchronize while the region holds
-       more than 112 words, and which then turns out malformed
-     - its first words have overwritten up to 16 of the oldest unread words
+       more than 112 words, and whose words pause for about 20 cycles or more
+       before its last word or the word that ends it
+     - the mapper can send some of the packet's words in place of the oldest
+       unread words
    * - a fabric that reorders a path's packets
      - the overtaken packets are lost, as the interface gives

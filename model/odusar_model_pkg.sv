@@ -294,12 +294,13 @@ package odusar_model_pkg;
     return next;
   endfunction
 
-  // A packet found malformed after its header: the decision stands for the
-  // ODU-AIS fill of its gap alone, since the header has no other effect
+  // A packet found malformed after its header: the ODU-AIS fill of its gap
+  // stands, and so does a resynchronization, which leaves the path in sync
   function automatic jb_model_t jb_discard(input jb_model_t model, input jb_decision_t decision);
     jb_model_t next;
     next = model;
     if (decision.action == JB_FILL) next.expected = model.expected + 16'(decision.lost);
+    if (decision.action == JB_RESYNC) next = jb_reset();
     return next;
   endfunction
 

@@ -5,6 +5,8 @@
 // the sequence decision gives the region slot that its payload words are
 // written to as they arrive. The decision takes effect at the packet's last
 // word, or after the ODU-AIS fill of lost packets, while fab_rx_ready is low.
+// A gap's fill and a resynchronization also stand when the packet turns out
+// malformed.
 module depacketizer
   import odusar_pkg::*;
 #(
@@ -154,6 +156,9 @@ module depacketizer
   logic [1:0] malformed_events;
   logic       end_accepted;
   logic [1:0] malformed_pending;
+  logic       cut;
+  logic       discard_resync;
+  logic [2:0] c_path;
 
   assign header_path = port_data[HDR_PATH_MSB-5 -: 3];
   assign header_ok = port_sop && port_whole && !port_eop
@@ -165,6 +170,7 @@ module depacketizer
   assign ev_payload = consume && !port_sop && in_packet && !bad_word;
   assign ev_end = ev_payload && port_eop;
   assign end_accepted = packet_accept && still_provisioned;
+  assign cut = consume && in_packet && (port_sop || bad_word);
 
   always_comb begin
     malformed_events = '0;
@@ -288,7 +294,7 @@ module depacketizer
       end
       if (ev_header) begin
         a_path <= header_path;
-        a_state <= header_state;
+        a_state <= (discard_resync && (c_path == header_path)) ? SYNC : header_state;
         a_expected <= header_expected;
         a_slot <= header_slot;
         a_read_pointer <= header_read_pointer;
@@ -397,7 +403,6 @@ module depacketizer
   // ---------------------------------------------------------------------
 
   logic [2:0]   c_action;
-  logic [2:0]   c_path;
   logic [1:0]   c_state;
   logic [4:0]   c_slot;
   logic [1:0]   c_lost;
@@ -569,6 +574,7 @@ module depacketizer
   logic       fill_first;
   logic       fill_slot_done;
   logic       header_wait;
+  logic       cut_waiting;
   logic       underflow_seen;
   logic       end_now;
   logic       commit;
@@ -655,13 +661,29 @@ module depacketizer
     end
   end
 
+  // A resynchronization decided at the header stands when the packet is cut
+  // or turns out malformed, because its first words may already have gone
+  // over the oldest unread ones: the buffer is cleared and the path goes to
+  // sync. A packet cut before its decision reached stage C acts then.
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_waiting <= 1'b0;
+    end else begin
+      cut_waiting <= (cut && (a_header || b_header)) || (cut_waiting && !c_ready);
+    end
+  end
+
+  assign discard_resync = packet_accept && (c_action == ACT_RESYNC)
+                       && ((cut && !a_header && !b_header) || (cut_waiting && c_ready));
+
   // Read point commands to the mapper, in the cycle of the write
   for (genvar p = 0; p < PATHS; p++) begin : g_read_command
-    assign read_load[p] = commit && (c_path == 3'(p)) && (commit_action != ACT_LATE) && commit_first;
+    assign read_load[p] = (commit && (c_path == 3'(p)) && (commit_action != ACT_LATE) && commit_first)
+                       || (discard_resync && (c_path == 3'(p)));
     assign read_move[p] = commit && (c_path == 3'(p)) && (commit_action != ACT_LATE) && !commit_first && k_move;
   end
 
-  assign read_value = commit_first ? {c_slot, 4'd0} : k_move_words;
+  assign read_value = (commit && !commit_first) ? k_move_words : {c_slot, 4'd0};
 
   // Per-path state
   for (genvar p = 0; p < PATHS; p++) begin : g_path
@@ -700,6 +722,9 @@ module depacketizer
         fill_min <= k_fill_min;
         fill_max <= k_fill_max;
         last_fill <= c_fill;
+      end else if (discard_resync && (c_path == 3'(p))) begin
+        path_state <= SYNC;
+        late <= '0;
       end else if (fill_slot_done && (c_path == 3'(p))) begin
         slot <= slot + 5'd1;
         expected <= expected + 16'd1;
@@ -737,7 +762,8 @@ module depacketizer
         pkt_late[p] <= commit && (c_path == 3'(p)) && (commit_action == ACT_LATE);
         pkt_lost[p] <= filling && !fill_wait && (fill_count[3:0] == 4'd15) && (c_path == 3'(p));
         path_resync[p] <= (underflow[p] && prov_tx[p])
-                       || (commit && (c_path == 3'(p)) && (commit_action == ACT_RESYNC) && !underflow_seen && !underflow[p]);
+                       || (((commit && (commit_action == ACT_RESYNC)) || discard_resync)
+                           && (c_path == 3'(p)) && !underflow_seen && !underflow[p]);
       end
     end
   end
