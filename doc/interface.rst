@@ -382,6 +382,15 @@ bad byte count in its eighth word, 16 words of ODU-AIS are written for 10,
 and a good copy of 11 that follows is written as the next packet with
 ``d`` = 0.
 
+A resynchronization decided at the header stands in the same way when the
+packet turns out to be malformed. At the word that shows the packet
+malformed, the buffer is cleared, ``TX_RESYNCS`` counts one and the path goes
+to the sync state, since there is no packet to take as the first. For
+example, when the header of packet 40 finds the buffer too full and a
+``sop`` ends the packet after its fourth word, ``TX_RESYNCS`` counts one at
+that ``sop``, no word of the buffer from before packet 40 is sent any more,
+and a good copy of 40 that follows is accepted as the path's first packet.
+
 In the centre state the read point moves at the line rate without reading
 the buffer, and may pass the write point: the fill (words decided less words
 read) is counted signed. A packet there is written unless it would take the
@@ -402,8 +411,12 @@ delay that varies by up to 10 us peak to peak, whose extremes occur within the
 that first appears later, ends in a resynchronization.
 
 While fab_rx accepts ODU-AIS fill, ``fab_rx_ready`` is low for at most
-1 + 16 ``d`` cycles, so at most 49, within the bound of 64. Otherwise ``fab_rx_ready`` is low only while the core is in reset and
-for a few cycles after.
+1 + 16 ``d`` cycles, so at most 49, within the bound of 64. A ``sop`` that
+comes within two words after a header waits until that header's decision has
+acted, so ``fab_rx_ready`` is also low for up to two cycles after a header
+that such a ``sop`` cuts short, and where that packet has a gap the
+1 + 16 ``d`` cycles include them. Otherwise ``fab_rx_ready`` is low only
+while the core is in reset and for a few cycles after.
 
 To the line (otn_tx)
 ~~~~~~~~~~~~~~~~~~~~
@@ -559,6 +572,8 @@ Where requests meet
      - lower path first, both sent
    * - packet arrives for a path being deprovisioned
      - written if the apply has not reached the core, else discarded and counted in ``TX_DISCARDED``
+   * - packet arrives for a path being provisioned
+     - written if the core's copy of ``PROV_TX`` holds the path's bit in the cycle in which fab_rx takes the header; a header taken earlier is discarded and counted in ``TX_DISCARDED``, except that one held in the port (``fab_rx_ready`` low) past that cycle may be written
    * - packet arrives during the ODU-AIS fill of another packet
      - waits (``fab_rx_ready`` low)
    * - late packet with the start bit

@@ -31,8 +31,9 @@ own state behind ``clk_path[p]``.
    * - clock
      - logic
    * - ``clk_free``
-     - fab_rx port register, packet framing and the discard decision,
-       ``fab_rx_ready``, the malformed and discarded pulses, frame generator,
+     - fab_rx port register, packet framing and the discard decision, the
+       framing's copy of ``prov_tx`` a cycle late, ``fab_rx_ready``, the
+       malformed and discarded pulses, frame generator,
        the slot's provisioning flags, transmit word register, all clock
        requests
    * - ``clk_depack``
@@ -90,14 +91,23 @@ header is bad as well, the word counts two malformed packets, and the second
 pulse follows a cycle later. Words after a malformed packet are dropped without a count up to the next
 ``sop``. The provisioning of the header's path is taken at the header, and a
 packet is discarded if its path is not provisioned at the header or at the
-last word.
+last word. At the header a provisioning bit counts from the second cycle in
+which it is set. The same bit turns on the depacketizer's gate, whose first
+edge comes on the second clock edge after the bit changes (*Tukums-ODUSAR
+clocks, resets and crossings*, section Regional gates), so a header taken in
+the first cycle would be accepted by the framing and never reach stage A.
 
 Decision pipeline
 ~~~~~~~~~~~~~~~~~
 
 A header that passes the checks goes down three stages on ``clk_depack``.
 The payload follows the header by one word a cycle, and the first payload
-word is written in the cycle of the decision.
+word is written in the cycle of the decision. A ``sop`` waits in the port
+register while a header is in stage A or B, so that every header reads its
+path's state after the decision of the packet before it has acted, that
+packet's ODU-AIS fill and resynchronization included. The port is stopped a
+cycle ahead from the ``sop`` as it is taken, so ``fab_rx_ready`` is low for
+one or two cycles when a ``sop`` follows a header within two words.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +134,10 @@ cycles after the header, well before its last word at 16 cycles.
 A packet takes effect at its last word. The path's state, expected number,
 write slot, late count and centre record are written in that cycle, so a
 header in the next cycle reads them already. A late packet changes only the
-late count. Every write pointer is a multiple of 16 words (a slot), since
-every packet and every ODU-AIS fill adds whole slots.
+late count. A malformed packet's resynchronization acts at the word that
+ends it, as described under Resynchronization below. Every write pointer is
+a multiple of 16 words (a slot), since every packet and every ODU-AIS fill
+adds whole slots.
 
 The decisions are those of the interface, with three changes. A gap in the
 prefill state resynchronizes, as the *Tukums-ODUSAR protocol model*, section
@@ -140,16 +152,39 @@ ODU-AIS fill
 A gap of ``d`` packets means the region has gone ``16 d`` words without a
 write. At the usual header fill of 56 words, a gap of three leaves 8 words,
 which the mapper reads in 0.8 us. The fill therefore starts at the decision.
-``fab_rx_ready`` goes low in the next cycle, the word already taken waits in
-the port register, and after one cycle for the payload word still in stage A
-the fill writes one ODU-AIS word a cycle. Each lost packet's 16 words count
-as written, and its sequence number as expected, in the cycle of the last of
-them, so the mapper can read the first ones 20 cycles after the header.
-``fab_rx_ready`` is low for ``1 + 16 d`` cycles, at most 49.
+``fab_rx_ready`` goes low in the next cycle and the word already taken waits
+in the port register. The fill writes one ODU-AIS word a cycle, from the
+decision cycle if no payload word is written then, and skips the one cycle
+in which the payload word taken before the stop is written. Each lost
+packet's 16 words count as written, and its sequence number as expected, in
+the cycle of the last of them, so the mapper can read the first ones at most
+20 cycles after the header. ``fab_rx_ready`` is low for at most ``1 + 16 d``
+cycles, 49 at most, also when a ``sop`` that waits in the port has stopped
+it before the decision.
 
 A packet that turns out malformed after its gap was decided leaves the
 ODU-AIS it caused in place. Its own sequence number then counts as lost too
 when the next packet arrives.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+A packet whose header decides to resynchronize is written at the path's write
+slot, and in the run state that slot may still hold unread words, up to 16 of
+them at a header fill of 127 words. Its last word loads the read point with
+the start of its slot, which clears the buffer, and the flush that follows
+drops the mapper's staging and its reads in flight. A word that the packet
+wrote over reaches the staging at the earliest a cycle after the write and
+waits there behind two staged words, about 20 cycles, so with its words back
+to back the packet ends before any such word reaches the slot.
+
+A packet that turns out malformed has written over the same words, so its
+resynchronization stands. At the word that ends the packet, or when its
+decision reaches stage C if that word came in the first two cycles, the read
+point is loaded with the write point, the path goes to sync and
+``TX_RESYNCS`` counts one. A header taken in that cycle finds its path in
+sync. The next packet of the path is then accepted as the first, whatever
+its sequence number.
 
 Jitter buffer
 -------------
@@ -513,7 +548,9 @@ Known limits
    * - case
      - outcome
    * - a packet whose header decides to resynchronize while the region holds
-       more than 112 words, and which then turns out malformed
-     - its first words have overwritten up to 16 of the oldest unread words
+       more than 112 words, and whose words pause for about 20 cycles or more
+       before its last word or the word that ends it
+     - the mapper can send some of the packet's words in place of the oldest
+       unread words
    * - a fabric that reorders a path's packets
      - the overtaken packets are lost, as the interface gives

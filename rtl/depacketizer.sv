@@ -5,6 +5,8 @@
 // the sequence decision gives the region slot that its payload words are
 // written to as they arrive. The decision takes effect at the packet's last
 // word, or after the ODU-AIS fill of lost packets, while fab_rx_ready is low.
+// A gap's fill and a resynchronization also stand when the packet turns out
+// malformed.
 module depacketizer
   import odusar_pkg::*;
 #(
@@ -77,6 +79,7 @@ module depacketizer
 
   // Padded copies, indexed by a 3-bit path
   logic [7:0]             prov_any;
+  logic [7:0]             prov_header;
   logic [7:0]             underflow_any;
 
   assign prov_any = 8'(prov_tx);
@@ -100,6 +103,21 @@ module depacketizer
   assign fab_rx_ready = ready;
   assign take = fab_rx_valid && ready;
   assign consume = port_valid && !stall;
+
+  // A header takes a rising provisioning bit one cycle late. Accepted in the
+  // first cycle, it would find the unit's gate, which the same bit starts,
+  // still off on the edge that loads stage A.
+  logic [PATHS-1:0] prov_tx_last;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      prov_tx_last <= '0;
+    end else begin
+      prov_tx_last <= prov_tx;
+    end
+  end
+
+  assign prov_header = 8'(prov_tx & prov_tx_last);
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,6 +156,9 @@ module depacketizer
   logic [1:0] malformed_events;
   logic       end_accepted;
   logic [1:0] malformed_pending;
+  logic       cut;
+  logic       discard_resync;
+  logic [2:0] c_path;
 
   assign header_path = port_data[HDR_PATH_MSB-5 -: 3];
   assign header_ok = port_sop && port_whole && !port_eop
@@ -149,6 +170,7 @@ module depacketizer
   assign ev_payload = consume && !port_sop && in_packet && !bad_word;
   assign ev_end = ev_payload && port_eop;
   assign end_accepted = packet_accept && still_provisioned;
+  assign cut = consume && in_packet && (port_sop || bad_word);
 
   always_comb begin
     malformed_events = '0;
@@ -178,7 +200,7 @@ module depacketizer
         word_count <= 5'd1;
         last_due <= 1'b0;
         packet_path <= header_path;
-        packet_accept <= prov_any[header_path];
+        packet_accept <= prov_header[header_path];
       end else if (in_packet) begin
         in_packet <= !bad_word && !port_eop;
         skipping <= bad_word;
@@ -272,7 +294,7 @@ module depacketizer
       end
       if (ev_header) begin
         a_path <= header_path;
-        a_state <= header_state;
+        a_state <= (discard_resync && (c_path == header_path)) ? SYNC : header_state;
         a_expected <= header_expected;
         a_slot <= header_slot;
         a_read_pointer <= header_read_pointer;
@@ -381,7 +403,6 @@ module depacketizer
   // ---------------------------------------------------------------------
 
   logic [2:0]   c_action;
-  logic [2:0]   c_path;
   logic [1:0]   c_state;
   logic [4:0]   c_slot;
   logic [1:0]   c_lost;
@@ -550,7 +571,10 @@ module depacketizer
   logic [5:0] fill_count;
   logic       fill_last;
   logic       fill_start;
+  logic       fill_first;
   logic       fill_slot_done;
+  logic       header_wait;
+  logic       cut_waiting;
   logic       underflow_seen;
   logic       end_now;
   logic       commit;
@@ -572,11 +596,20 @@ module depacketizer
   // word already in the port register waits there, and each lost packet's
   // 16 words count as written as soon as they are, because after a gap the
   // buffer is short by the lost packets and would run empty before the end.
+  // The first ODU-AIS word goes in the decision cycle when no payload word
+  // needs port 0 then, and a cycle is skipped for a payload word after it.
   assign fill_start = b_header && (decision == ACT_GAP) && packet_accept;
+  assign fill_first = fill_start && !a_payload;
   assign fill_slot_done = filling && !fill_wait && (fill_count[3:0] == 4'd15);
   assign fill_last = fill_slot_done && (fill_count[5:4] == 2'(c_lost - 2'd1));
-  assign stall = filling;
-  assign stall_next = fill_start || (filling && !fill_last);
+
+  // A sop waits in the port while a header is in stage A or B, so that no
+  // header is read before the decision of the packet it ends has acted. The
+  // port is stopped a cycle ahead, from the sop as it is taken.
+  assign header_wait = port_sop && (a_header || b_header);
+  assign stall = filling || header_wait;
+  assign stall_next = fill_start || (filling && !fill_last)
+                   || (((take && fab_rx_sop) || (port_valid && port_sop && stall)) && (ev_header || a_header));
 
   assign end_now = ev_end && end_accepted;
   assign commit = end_now;
@@ -590,8 +623,8 @@ module depacketizer
       fill_count <= '0;
     end else if (fill_start) begin
       filling <= 1'b1;
-      fill_wait <= 1'b1;
-      fill_count <= '0;
+      fill_wait <= ev_payload;
+      fill_count <= 6'(fill_first);
     end else if (filling) begin
       fill_wait <= 1'b0;
       if (fill_last) begin
@@ -610,27 +643,47 @@ module depacketizer
   assign write_slot = b_header ? decision_slot[2:0] : c_slot[2:0];
   assign write_ok = b_header ? (decision != ACT_LATE) : (c_action != ACT_LATE);
 
+  // Port 0 never writes the fill and a payload word in one cycle, so the data
+  // select is the registered a_payload
+  assign jb_write_path = b_header ? b_path : c_path;
+  assign jb_write_data = a_payload ? a_data : ODU_AIS_WORD;
+
   always_comb begin
-    if (filling && !fill_wait) begin
+    if (fill_first) begin
       jb_write_en = 1'b1;
-      jb_write_path = c_path;
+      jb_write_word = {b_slot[2:0], 4'd0};
+    end else if (filling && !fill_wait) begin
+      jb_write_en = 1'b1;
       jb_write_word = {3'(c_slot - 5'(c_lost) + 5'(fill_count[5:4])), fill_count[3:0]};
-      jb_write_data = ODU_AIS_WORD;
     end else begin
       jb_write_en = a_payload && write_ok && packet_accept;
-      jb_write_path = b_header ? b_path : c_path;
       jb_write_word = {write_slot, a_index};
-      jb_write_data = a_data;
     end
   end
 
+  // A resynchronization decided at the header stands when the packet is cut
+  // or turns out malformed, because its first words may already have gone
+  // over the oldest unread ones: the buffer is cleared and the path goes to
+  // sync. A packet cut before its decision reached stage C acts then.
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_waiting <= 1'b0;
+    end else begin
+      cut_waiting <= (cut && (a_header || b_header)) || (cut_waiting && !c_ready);
+    end
+  end
+
+  assign discard_resync = packet_accept && (c_action == ACT_RESYNC)
+                       && ((cut && !a_header && !b_header) || (cut_waiting && c_ready));
+
   // Read point commands to the mapper, in the cycle of the write
   for (genvar p = 0; p < PATHS; p++) begin : g_read_command
-    assign read_load[p] = commit && (c_path == 3'(p)) && (commit_action != ACT_LATE) && commit_first;
+    assign read_load[p] = (commit && (c_path == 3'(p)) && (commit_action != ACT_LATE) && commit_first)
+                       || (discard_resync && (c_path == 3'(p)));
     assign read_move[p] = commit && (c_path == 3'(p)) && (commit_action != ACT_LATE) && !commit_first && k_move;
   end
 
-  assign read_value = commit_first ? {c_slot, 4'd0} : k_move_words;
+  assign read_value = (commit && !commit_first) ? k_move_words : {c_slot, 4'd0};
 
   // Per-path state
   for (genvar p = 0; p < PATHS; p++) begin : g_path
@@ -669,6 +722,9 @@ module depacketizer
         fill_min <= k_fill_min;
         fill_max <= k_fill_max;
         last_fill <= c_fill;
+      end else if (discard_resync && (c_path == 3'(p))) begin
+        path_state <= SYNC;
+        late <= '0;
       end else if (fill_slot_done && (c_path == 3'(p))) begin
         slot <= slot + 5'd1;
         expected <= expected + 16'd1;
@@ -706,7 +762,8 @@ module depacketizer
         pkt_late[p] <= commit && (c_path == 3'(p)) && (commit_action == ACT_LATE);
         pkt_lost[p] <= filling && !fill_wait && (fill_count[3:0] == 4'd15) && (c_path == 3'(p));
         path_resync[p] <= (underflow[p] && prov_tx[p])
-                       || (commit && (c_path == 3'(p)) && (commit_action == ACT_RESYNC) && !underflow_seen && !underflow[p]);
+                       || (((commit && (commit_action == ACT_RESYNC)) || discard_resync)
+                           && (c_path == 3'(p)) && !underflow_seen && !underflow[p]);
       end
     end
   end
