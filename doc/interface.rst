@@ -358,7 +358,8 @@ count is the number of packets dropped as late since the last packet written;
 every written packet and every resynchronization clears it, and a packet with
 the start bit is never counted as late. A resynchronization clears the buffer,
 counts one in ``TX_RESYNCS`` and enters the prefill state with the packet
-written as the first. ``TX_RESYNCS`` also counts each fall to the sync state
+written as the first. Reading stops at the header's decision, so the slot
+carries ODU-AIS while the packet is written. ``TX_RESYNCS`` also counts each fall to the sync state
 at an underflow, in the run state or at a fill of -64 in the centre state. A
 first packet taken in the sync state and a deprovisioning count nothing. The
 buffer also resynchronizes, to the sync state, when the mapper needs a word and

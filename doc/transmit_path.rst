@@ -171,12 +171,12 @@ Resynchronization
 
 A packet whose header decides to resynchronize is written at the path's write
 slot, and in the run state that slot may still hold unread words, up to 16 of
-them at a header fill of 127 words. Its last word loads the read point with
-the start of its slot, which clears the buffer, and the flush that follows
-drops the mapper's staging and its reads in flight. A word that the packet
-wrote over reaches the staging at the earliest a cycle after the write and
-waits there behind two staged words, about 20 cycles, so with its words back
-to back the packet ends before any such word reaches the slot.
+them at a header fill of 127 words. From the decision the mapper therefore
+sees the path in prefill, so it stops reading, drops its staging and sends
+ODU-AIS, while ``PATH_STATUS`` keeps the path's own state until the packet
+ends. Its last word loads the read point with the start of its slot, which
+clears the buffer, and the path enters prefill. No word that the packet wrote
+over can reach the line, however its words are spaced.
 
 A packet that turns out malformed has written over the same words, so its
 resynchronization stands. At the word that ends the packet, or when its
@@ -547,10 +547,5 @@ Known limits
 
    * - case
      - outcome
-   * - a packet whose header decides to resynchronize while the region holds
-       more than 112 words, and whose words pause for about 20 cycles or more
-       before its last word or the word that ends it
-     - the mapper can send some of the packet's words in place of the oldest
-       unread words
    * - a fabric that reorders a path's packets
      - the overtaken packets are lost, as the interface gives

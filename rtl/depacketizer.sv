@@ -676,6 +676,25 @@ module depacketizer
   assign discard_resync = packet_accept && (c_action == ACT_RESYNC)
                        && ((cut && !a_header && !b_header) || (cut_waiting && c_ready));
 
+  // The mapper stops reading a path from its resynchronization's decision,
+  // because the packet's words go over the oldest unread ones from then on.
+  // It sees the path in prefill until the packet ends or is discarded, which
+  // is when the path's own state moves on.
+  logic       resync_writing;
+  logic [2:0] resync_path;
+
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      resync_writing <= 1'b0;
+      resync_path <= '0;
+    end else if (b_header && (decision == ACT_RESYNC) && packet_accept) begin
+      resync_writing <= 1'b1;
+      resync_path <= b_path;
+    end else if (ev_end || discard_resync) begin
+      resync_writing <= 1'b0;
+    end
+  end
+
   // Read point commands to the mapper, in the cycle of the write
   for (genvar p = 0; p < PATHS; p++) begin : g_read_command
     assign read_load[p] = (commit && (c_path == 3'(p)) && (commit_action != ACT_LATE) && commit_first)
@@ -744,7 +763,7 @@ module depacketizer
     assign path_fill_min[p] = fill_min;
     assign path_fill_max[p] = fill_max;
     assign header_fill[p] = last_fill;
-    assign buffer_state[p] = path_state;
+    assign buffer_state[p] = (resync_writing && (resync_path == 3'(p))) ? PREFILL : path_state;
     assign running[p] = (path_state == RUN);
     assign write_pointer[p] = {slot, 4'd0};
   end
