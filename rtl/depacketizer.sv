@@ -732,6 +732,9 @@ module depacketizer
         path_state <= SYNC;
       end else if (mine && (commit_action == ACT_LATE)) begin
         late <= k_late;
+        if (underflow[p]) begin
+          path_state <= SYNC;
+        end
       end else if (mine) begin
         path_state <= commit_first ? PREFILL : k_state;
         expected <= k_expected;
