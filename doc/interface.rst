@@ -580,7 +580,12 @@ Where requests meet
    * - late packet with the start bit
      - the start bit wins: resynchronize
    * - deprovision and provision of one path in two applies within a multiframe
-     - each takes effect at its own boundary; a receive path that was never stopped is not restarted
+     - each takes effect at its own boundary; a receive path that was never
+       stopped is not restarted, and the transmit slot carries ODU-AIS until the
+       path runs again. With a boundary between the applies, the transmit slot
+       is also empty for the multiframe after the second apply's boundary. The
+       path's client bytes of that multiframe are dropped, and data resumes
+       after a few bytes of ODU-AIS.
 
 Resets
 ------
