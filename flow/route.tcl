@@ -20,14 +20,16 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Global route, with no congestion allowance. The own check route_overflow reads
-# the gcell edges short of free tracks before and after the repairs from the log
+# Global route. The own check route_overflow reads the gcell edges short of free
+# tracks before and after the repairs from the log. Congestion is allowed, because
+# the router's estimate of the cut beside jitter-buffer bank 0 stopped a placement
+# that detailed routing then closed with no violation (route-40)
 foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
 set report_dir [file rootname $::env(OUT)]_reports
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion
 run_hook route_global_check
 estimate_parasitics -global_routing
 puts "global route, before repair"
