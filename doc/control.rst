@@ -43,9 +43,7 @@ cycle ahead, so a region's clock starts on the second edge after its decode
 goes high. Logic on ``clk_free`` sees a provisioning bit one cycle before
 that edge, so the depacketizer's framing takes a rising ``prov_tx`` bit one
 cycle late. A header that it accepts then always finds the decision stages
-clocked on the edge that loads them. The demapper's JC error pulse likewise
-takes a rising ``prov_rx`` bit one cycle late, because ``clk_status``, whose
-enable follows the others, starts a cycle later still.
+clocked on the edge that loads them.
 
 .. list-table:: Gates and their enable decode
    :header-rows: 1

@@ -369,7 +369,6 @@ module gmp_demapper
 
   for (genvar p = 0; p < PATHS; p++) begin : g_control
     logic [2:0] tail_q;
-    logic       prov_last_q;
 
     assign decode_here[p] = derive_q && (derive_slot_q == 3'(p));
 
@@ -381,13 +380,8 @@ module gmp_demapper
         jc_error_q[p] <= 1'b0;
         path_request_q[p] <= 1'b0;
         tail_q <= '0;
-        prov_last_q <= 1'b0;
       end else begin
-        // A JC error counts from the second cycle of the provisioning, because
-        // the status clock starts only then when every gate was off
-        prov_last_q <= prov_rx[p];
-        jc_error_q[p] <= decode_here[p] && !(derive_cm_good_q && derive_cn_good_q)
-                      && ((prov_rx[p] && prov_last_q) || running_q[p]);
+        jc_error_q[p] <= decode_here[p] && !(derive_cm_good_q && derive_cn_good_q) && (prov_rx[p] || running_q[p]);
 
         if (lose) begin
           watching_q[p] <= 1'b0;
