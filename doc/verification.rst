@@ -169,7 +169,10 @@ a gap in prefill resynchronizes, a packet that takes the fill above 128
 words (192 in the centre state) resynchronizes, a fill at or below 0 (-64 in
 the centre state) before a header means that the path ran empty, and the
 32nd centre packet moves the read point or, above 112 - 16 ``d`` after the
-move, starts a new prefill. Where the estimate lies within 4 words of one of
+move, starts a new prefill. Reading stops at a resynchronization's
+decision, so the data checker lets the slot turn to ODU-AIS from the header
+of a packet that resynchronizes, or may, in the centre or run state. Where
+the estimate lies within 4 words of one of
 these limits, the bench allows either outcome: one more resynchronization,
 the ODU-AIS fill or not in ``TX_LOST``, data from any later word, and no move
 check until the next sure restart. delay_variation holds paths 0 and 1 to the

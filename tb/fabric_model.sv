@@ -375,6 +375,11 @@ module fabric_model (
     far_header_seen(int'(header.path));
     decision = jb_decide(far_model[header.path], header.start, header.sequence_number, 1000);
     if (decision.action == JB_FILL) ais_window_until = cycle + 64 + PACKET_WORDS + 8;
+
+    // Reading stops at a resynchronization's decision, so ODU-AIS may follow from here
+    if (words[0][129] && far_header_resync(int'(header.path), header)) begin
+      tx_allow_realign(int'(header.path), far_total(int'(header.path)), 0);
+    end
   endfunction
 
   always @(posedge clk) begin

@@ -506,6 +506,24 @@ package odusar_tb_pkg;
     return decision;
   endfunction
 
+  // Decision at a header, without changing the bench's state: 1 for a
+  // resynchronization in the centre or run state, or for a packet near the
+  // room limit that may be one
+  function automatic bit far_header_resync(input int path, input header_t header);
+    jb_decision_t decision;
+    longint fill;
+    longint limit;
+    if (tx_prov_unsure[path] || !tx_prov_core[path]) return 0;
+    if (far_model[path].state != JB_CENTRE && far_model[path].state != JB_RUN) return 0;
+    decision = jb_decide(far_model[path], header.start, header.sequence_number, 1000);
+    if (decision.action == JB_RESYNC) return 1;
+    if (decision.action != JB_WRITE && decision.action != JB_FILL) return 0;
+    if (read_moving[path] && line_gap[path]) return 0;
+    fill = far_total(path) - read_estimate(path, header_line_bytes[path]);
+    limit = (far_model[path].state == JB_CENTRE) ? 192 : 128;
+    return fill + 16 * (decision.lost + 1) > limit - fill_band[path];
+  endfunction
+
   // A malformed packet whose header the block took still has the ODU-AIS fill
   // of its gap written, because the sequence decision is made at the header
   function automatic void far_malformed_gap(input fabric_record_t record, input int length);
