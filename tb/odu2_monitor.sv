@@ -58,6 +58,7 @@ module odu2_monitor (
   bit           force_wait[PATHS];
   longint       matched_words[PATHS];
   longint       client_bytes[PATHS];
+  longint       waiting_bytes[PATHS];
   int           mismatches[PATHS];
 
   // Per multiframe accounting
@@ -208,6 +209,7 @@ module odu2_monitor (
       return;
     end
     collect[path].push_back(value);
+    waiting_bytes[path]++;
     if (collect[path].size() == 16) begin
       if (search(path)) begin
         mode[path] = STRICT;

@@ -1452,6 +1452,9 @@ module odusar_tb;
     #5000.0;
     for (int p = 0; p < PATHS; p++) check_path_status(p, 0, 1);
     check_counters('1, 0, 1);
+    resync_with_pause(1, 20);
+    resync_with_pause(3, 40);
+    resync_with_pause(5, 60);
 
     // No traffic and no path for the core resets
     for (int p = 0; p < PATHS; p++) u_fabric.generate_on[p] = 0;
@@ -1506,6 +1509,76 @@ module odusar_tb;
     $display("bench: %0d TX_MALFORMED reads across a core reset, %0d ended with PSLVERR and %0d gave the count",
              errors_seen + counts_seen, errors_seen, counts_seen);
     if (errors_seen == 0 || counts_seen == 0) fail("bench: the core resets did not fall across the reads");
+  endtask
+
+  // Far-end packet of a path sent at once, ahead of other paths' packets
+  task automatic send_early(input int path);
+    real delay;
+    int accepted;
+    accepted = far_accepted[path];
+    delay = u_fabric.delay_ns[path];
+    u_fabric.delay_ns[path] = 0.0;
+    u_fabric.make_packet(path);
+    u_fabric.delay_ns[path] = delay;
+    u_fabric.queue[path][0].urgent = 1;
+    wait (far_accepted[path] > accepted);
+  endtask
+
+  // A running path's far end sends early until a header finds the buffer too
+  // full. That packet resynchronizes and its words go over the oldest unread
+  // ones, so its last word is held for some cycles: the slot must carry the
+  // client's bytes in order, then only ODU-AIS, and the path ends in prefill.
+  task automatic resync_with_pause(input int path, input int pause);
+    logic [31:0] resyncs;
+    logic [31:0] value;
+    longint fill;
+    longint waiting;
+    int mismatches;
+    read_register(path_register(TX_RESYNCS, path), resyncs);
+    u_fabric.generate_on[path] = 0;
+    wait (u_fabric.queue[path].size() == 0 && !(u_fabric.sending && u_fabric.send_path == path));
+
+    // Packets that fit with the bench's margin, until the next header finds 119 words or more
+    forever begin
+      @(posedge core_clk);
+      fill = far_total(path) - read_estimate(path, tx_line_bytes[path]);
+      if (fill >= 119) break;
+      if (fill <= 106) send_early(path);
+    end
+    if (u_monitor.mode[path] != 1) fail($sformatf("path %0d: no client data before the early packets", path));
+    mismatches = u_monitor.mismatches[path];
+    waiting = u_monitor.waiting_bytes[path];
+    $display("bench: path %0d: header fill about %0d words, last word held %0d cycles", path, fill, pause);
+
+    u_fabric.add_action(path, u_fabric.generate_count[path], u_fabric.PAUSE_END, 0);
+    fork
+      send_early(path);
+      begin
+        wait (u_fabric.end_waiting && u_fabric.send_path == path);
+        repeat (pause) @(posedge core_clk);
+
+        // ODU-AIS reaches the line within about 0.4 us of the header
+        if (pause >= 60 && u_monitor.mode[path] != 0) begin
+          fail($sformatf("path %0d: client data on the slot while a resynchronizing packet's last word is held %0d cycles", path,
+                         pause));
+        end
+        u_fabric.end_release = 1;
+      end
+    join
+    #3000.0;
+
+    if (u_monitor.mismatches[path] != mismatches || u_monitor.waiting_bytes[path] != waiting) begin
+      fail($sformatf("path %0d: %0d slot bytes out of order and %0d client bytes after ODU-AIS around a resynchronization whose last word was held %0d cycles",
+                     path, u_monitor.mismatches[path] - mismatches, u_monitor.waiting_bytes[path] - waiting, pause));
+    end
+    if (u_monitor.mode[path] != 0) fail($sformatf("path %0d: no ODU-AIS after a resynchronization", path));
+    read_register(path_register(TX_RESYNCS, path), value);
+    if (value != resyncs + 1) begin
+      fail($sformatf("path %0d: TX_RESYNCS went from %0d to %0d over one resynchronization", path, resyncs, value));
+    end
+    read_register(path_register(PATH_STATUS, path), value);
+    if (value[31:30] != 2'd1) fail($sformatf("path %0d: transmit state %0d after a resynchronization, prefill was due",
+                                             path, value[31:30]));
   endtask
 
   task automatic test_line_errors();
