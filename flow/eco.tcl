@@ -557,6 +557,36 @@ set touched [changed_cells $masters]
 puts "eco electrical repair: [llength $touched] cells new or resized"
 eco_close $touched electrical
 
+# Nets of the repaired cells that the router led far round their pins are routed
+# again from direct global routes, as the detoured clock nets are, because the ECO
+# route holds every other net. On route-41 a slew buffer's net in the crowded
+# centre band came out at 2,314 um for 622 um of half-perimeter, and its path missed
+# setup at ss by 1.38 ns after every setup round had passed
+set signal_detour_ratio 1.5
+set signal_detour_least 100.0
+set detoured {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set half [clock_half_perimeter $net]
+    set length [expr {[[$net getWire] getLength] / 1000.0}]
+    if {$half >= $signal_detour_least && $length > $signal_detour_ratio * $half + 50.0} {
+      dict set detoured [$net getName] $net
+    }
+  }
+}
+if {[dict size $detoured] > 0} {
+  set nets [dict values $detoured]
+  set before [clock_wire_length $nets]
+  eco_open
+  eco_reroute $nets signal_detours eco_detours
+  puts [format "signal detours: %d nets routed again, %.0f um of wire before, %.0f um after" \
+    [llength $nets] $before [clock_wire_length $nets]]
+}
+
 # Fill where cells moved, supplies, and a clean route
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
