@@ -55,7 +55,10 @@ set clock_tap_min_sinks 24
 set clock_tap_extent 300.0
 # The spare flops' clock: a spare flop within clock_spare_join um of a register of
 # its branch takes that register's tap or leaf, and the others form taps of their
-# own of at most clock_spare_tap_sinks within clock_spare_tap_extent um. Clustered
+# own of at most clock_spare_tap_sinks within clock_spare_tap_extent um. The join
+# distance keeps a tap's net with its joined spares within about the tap extent: at
+# 250 um an ungated tap's net spread to 569 um of wire and its farthest spare flops'
+# clock pins reached 185.7 ps at tt against 150 ps (route-41). Clustered
 # island by island, each took a tap and its repeaters, and the ungated branch's
 # cells took 28.4 mW at the tree step against 18.1 mW so (cts-06). Alone it took
 # idle power from 17.7% to 14.7% but left a packetizer arm detoured round the
@@ -72,7 +75,7 @@ set clock_tap_extent 300.0
 #   short; holding only those moved far kept 19 (cts-06);
 # - the word gates' clearing is 5 um, since the leads are held.
 set clock_rework [expr {[info exists ::env(ODUSAR_CLOCK_REWORK)] && $::env(ODUSAR_CLOCK_REWORK) eq "1"}]
-set clock_spare_join 250.0
+set clock_spare_join 150.0
 set clock_spare_clusters 1
 set clock_spare_tap_sinks 12
 set clock_spare_tap_extent 450.0

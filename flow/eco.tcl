@@ -208,6 +208,7 @@ if {[llength [get_cells -quiet clock_tap_*]] > 0} {
 # gate 3, 210 um), and go back beside the lead
 set clock_resite_distance 100.0
 set clock_resite_group 50.0
+set clock_stray_margin 200.0
 proc clock_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -276,11 +277,62 @@ proc resite_gate_leads {} {
       }
     }
   }
+  # Repeaters that legalisation left far off the way from their driver to their
+  # loads go to the middle of that way. On route-41 an arm of word gate 7's branch
+  # stood 715 um east of the gate, between two nets of 1,257 and 1,056 um, and its
+  # sinks were the latest of core_clk
+  set moving [lmap move $moves {lindex $move 0}]
+  foreach cell [$::block getInsts] {
+    if {![regexp {^clock_(lead|arm)_} [$cell getName]] || [lsearch -exact $moving $cell] >= 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $cell} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          lappend loads [$other getInst]
+        } elseif {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign [$load getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    lassign [$driver getLocation] dx dy
+    lassign [$cell getLocation] x y
+    set direct [expr {(abs($dx - $cx) + abs($dy - $cy)) / 1000.0}]
+    set through [expr {(abs($dx - $x) + abs($dy - $y) + abs($x - $cx) + abs($y - $cy)) / 1000.0}]
+    if {$through > 2.0 * $direct + $::clock_stray_margin} {
+      lappend moves [list $cell $driver $x $y [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
+    }
+  }
   return $moves
 }
+# A second pass takes the repeaters whose drivers the first one moved
 if {[llength [get_cells -quiet clock_tap_*]] > 0 && $clock_resite_distance > 0} {
-  set moves [resite_gate_leads]
-  if {[llength $moves] > 0} {
+  foreach pass {1 2} {
+    set moves [resite_gate_leads]
+    if {[llength $moves] == 0} {
+      break
+    }
     eco_open
     set moved {}
     foreach move $moves {
@@ -290,7 +342,7 @@ if {[llength [get_cells -quiet clock_tap_*]] > 0 && $clock_resite_distance > 0} 
       $cell setLocation $nx $ny
       lappend moved $cell
     }
-    eco_close $moved resite
+    eco_close $moved resite_$pass
     foreach move $moves {
       lassign $move cell gate x y
       lassign [$cell getLocation] nx ny
@@ -299,8 +351,8 @@ if {[llength [get_cells -quiet clock_tap_*]] > 0 && $clock_resite_distance > 0} 
         [distance $cell $gate] [$gate getName]]
       set_dont_touch [get_cells [$cell getName]]
     }
+    puts "clock resite, pass $pass: [llength $moves] cells moved back to their gates or their ways"
   }
-  puts "clock resite: [llength $moves] cells moved back to their gates"
 }
 
 # Planned clock nets that the router led far round their pins' half-perimeter are
