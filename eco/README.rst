@@ -27,4 +27,7 @@ describes the stage, and ``eco.mk`` holds its make rules.
        the bit set, reads it cleared, and checks that the gates stayed off
 
 The rehearsals are not released: ``make eco_rehearsals`` runs both, and
-``make signoff`` applies neither.
+``make signoff`` applies neither. Both were written for the RTL and layout of
+release 1.3.1 and run at its commit, f2bcb28 (tag ``v1.3.1``). Release 1.4
+changed the RTL and was laid out anew, so on later commits ``a.patch`` no
+longer applies to ``gmp_demapper`` and neither rehearsal has been run.
