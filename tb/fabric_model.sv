@@ -47,7 +47,9 @@ module fabric_model (
 
   // chain: the record follows the last word of its path's record before at once;
   // urgent: the record goes ahead of every other path's once it is due;
-  // pause_end: the last word waits until the test sets end_release
+  // pause_end: the last word waits until the test sets end_release;
+  // next_path: 1 + the path whose queue head follows at once, due or held or not;
+  // hold_after: its path is held once the record is out
   typedef struct {
     fabric_record_t words;
     int             length;
@@ -55,6 +57,8 @@ module fabric_model (
     bit             chain;
     bit             urgent;
     bit             pause_end;
+    int             next_path;
+    bit             hold_after;
   } record_t;
 
   // Control from the tests
@@ -67,6 +71,7 @@ module fabric_model (
   real     profile_count[PATHS][$];
   real     profile_delay[PATHS][$];
   bit      slow_path[PATHS];
+  bit      hold[PATHS];
   action_t actions[$];
   bit      check_rx_ready = 1;
 
@@ -105,7 +110,11 @@ module fabric_model (
   int      chain_path = -1;
   longint  ais_window_until = 0;
   int      ready_low_run = 0;
+  int      ready_low_longest = 0;
+  int      follow_path = -1;
+  real     header_time = 0.0;
   longint  delivered = 0;
+  longint  delivered_path[PATHS];
   bit      end_waiting = 0;
   bit      end_release = 0;
 
@@ -113,6 +122,8 @@ module fabric_model (
     for (int p = 0; p < PATHS; p++) begin
       delay_ns[p] = 2000.0;
       slow_path[p] = 0;
+      hold[p] = 0;
+      delivered_path[p] = 0;
       generate_on[p] = 0;
       generate_next[p] = 0.0;
       generate_count[p] = 0;
@@ -352,14 +363,15 @@ module fabric_model (
   function automatic int pick();
     int chosen;
     real earliest;
+    if (follow_path >= 0 && queue[follow_path].size() > 0) return follow_path;
     if (chain_path >= 0 && queue[chain_path].size() > 0 && queue[chain_path][0].chain) return chain_path;
     for (int p = 0; p < PATHS; p++) begin
-      if (queue[p].size() > 0 && queue[p][0].urgent && queue[p][0].ready <= $realtime) return p;
+      if (queue[p].size() > 0 && queue[p][0].urgent && queue[p][0].ready <= $realtime && !hold[p]) return p;
     end
     chosen = -1;
     earliest = 1.0e18;
     for (int p = 0; p < PATHS; p++) begin
-      if (queue[p].size() > 0 && queue[p][0].ready <= $realtime && queue[p][0].ready < earliest) begin
+      if (queue[p].size() > 0 && queue[p][0].ready <= $realtime && queue[p][0].ready < earliest && !hold[p]) begin
         chosen = p;
         earliest = queue[p][0].ready;
       end
@@ -392,6 +404,7 @@ module fabric_model (
     if (!core_in_reset && $realtime > core_release_time + 400.0 && check_rx_ready) begin
       if (rx_ready !== 1'b1 || (cycle % 1000 == 0 && fault("fab_rx_ready"))) begin
         ready_low_run++;
+        if (ready_low_run > ready_low_longest) ready_low_longest = ready_low_run;
         if (cycle > ais_window_until && ready_low_run == 1) begin
           fail("fab_rx_ready low with no ODU-AIS fill in progress");
         end
@@ -405,13 +418,19 @@ module fabric_model (
 
     // Word accepted
     if (rx_valid === 1'b1 && rx_ready === 1'b1 && sending) begin
-      if (send_index == 0) header_taken(current.words);
+      if (send_index == 0) begin
+        header_time = $realtime;
+        header_taken(current.words);
+      end
       send_index++;
       if (send_index == current.length) begin
         sending = 0;
         if (current.pause_end) end_release = 0;
+        if (current.hold_after) hold[send_path] = 1;
         chain_path = send_path;
+        follow_path = current.next_path - 1;
         delivered++;
+        delivered_path[send_path]++;
         far_end_delivered(current.words, current.length);
       end
     end
@@ -422,6 +441,7 @@ module fabric_model (
     if (!sending) begin
       send_path = pick();
       chain_path = -1;
+      follow_path = -1;
       if (send_path >= 0) begin
         current = queue[send_path].pop_front();
         sending = 1;
@@ -479,6 +499,32 @@ module fabric_model (
     record.ready = ready;
     record.chain = chain;
     enqueue(path, record);
+  endfunction
+
+  // A queued record of a path is cut after its first kept words, with no
+  // eop, so that the sop of the record that follows it ends it: its own whole
+  // copy when next_path is the path, else the head of next_path's queue
+  function automatic void cut_at(input int path, input int index, input int kept, input int next_path);
+    record_t whole;
+    whole = queue[path][index];
+    whole.chain = 0;
+    whole.next_path = 0;
+    queue[path][index].length = kept;
+    queue[path][index].next_path = next_path + 1;
+    if (next_path == path) queue[path].insert(index + 1, whole);
+  endfunction
+
+  // A queued record made malformed, with its whole copy behind it at once,
+  // or held until the test lets it go
+  function automatic void spoil_at(input int path, input int index, input action_e action, input bit copy_follows);
+    record_t whole;
+    whole = queue[path][index];
+    whole.chain = 0;
+    whole.next_path = 0;
+    queue[path][index] = malformed(queue[path][index], action);
+    if (copy_follows) queue[path][index].next_path = path + 1;
+    else queue[path][index].hold_after = 1;
+    queue[path].insert(index + 1, whole);
   endfunction
 
   function automatic void flush();

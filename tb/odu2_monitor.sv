@@ -59,6 +59,7 @@ module odu2_monitor (
   longint       matched_words[PATHS];
   longint       client_bytes[PATHS];
   int           mismatches[PATHS];
+  int           breaks[PATHS];
 
   // Per multiframe accounting
   bit     mf_whole[PATHS];
@@ -88,6 +89,7 @@ module odu2_monitor (
       matched_words[p] = 0;
       client_bytes[p] = 0;
       mismatches[p] = 0;
+      breaks[p] = 0;
       ais_bytes[p] = 0;
       filter_known[p] = 1;
       filter[p].acc = 0;
@@ -182,6 +184,7 @@ module odu2_monitor (
         end
         return;
       end
+      breaks[path]++;
       if (tx_realign[path]) begin
         tx_realign[path] = 0;
         enter_wait(path, tx_realign_floor[path], tx_realign_any_offset[path]);

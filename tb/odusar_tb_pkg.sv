@@ -500,35 +500,49 @@ package odusar_tb_pkg;
     return decision;
   endfunction
 
-  // A malformed packet whose header the block took still has the ODU-AIS fill
-  // of its gap written, because the sequence decision is made at the header
+  // A malformed packet whose header the block took still has its header's
+  // decision carried out where that decision does not wait for the packet's
+  // end: the ODU-AIS fill of its gap is written, and a packet that does not
+  // fit resynchronizes the path to sync
   function automatic void far_malformed_gap(input fabric_record_t record, input int length);
     header_t header;
     int path;
     jb_decision_t decision;
     longint fill;
     longint limit;
-    if (length < 2 || record[0][134:130] != 5'd16 || !record[0][129] || record[0][128]) return;
+    longint words;
+    if (length < 1 || record[0][134:130] != 5'd16 || !record[0][129] || record[0][128]) return;
     header = header_parse(record[0][127:0]);
     if (header.format != 8'h01 || int'(header.path) >= PATHS) return;
     path = int'(header.path);
     if (tx_prov_unsure[path] || !tx_prov_core[path]) return;
     decision = jb_decide(far_model[path], header.start, header.sequence_number, 1000);
-    if (decision.action != JB_FILL) return;
+    if (decision.action != JB_FILL && decision.action != JB_WRITE) return;
+    if (far_model[path].state == JB_PREFILL) return;
 
     // Room as for a whole packet, whose words count though they are discarded
     fill = far_total(path) - read_estimate(path, header_line_bytes[path]);
     limit = (far_model[path].state == JB_CENTRE) ? 192 : 128;
+    words = 16 * (decision.lost + 1);
     if (!(read_moving[path] && line_gap[path])) begin
       if (fill <= ((far_model[path].state == JB_RUN) ? 0 : -64) + fill_band[path]) begin
-        far_unsure(path, decision.lost, $sformatf("malformed packet's gap at fill %0d, an underflow may come first", fill));
+        far_unsure(path, decision.lost, $sformatf("malformed packet at fill %0d, an underflow may come first", fill));
         return;
       end
-      if (fill + 16 * (decision.lost + 1) > limit + fill_band[path]) return;
-      if (fill + 16 * (decision.lost + 1) > limit - fill_band[path]) begin
-        far_unsure(path, decision.lost, $sformatf("malformed packet's gap at fill %0d near the limit of %0d", fill, limit));
+      if (fill + words > limit + fill_band[path]) begin
+        $display("bench: path %0d: malformed packet %0d at fill %0d does not fit, so the path goes to sync", path,
+                 header.sequence_number, fill);
+        exp_tx_resyncs[path]++;
+        far_model[path] = jb_reset();
+        far_restart(path, far_total(path));
+        tx_allow_realign(path, far_total(path), 0);
+        return;
+      end
+      if (fill + words > limit - fill_band[path]) begin
+        far_unsure(path, decision.lost, $sformatf("malformed packet at fill %0d near the limit of %0d", fill, limit));
       end
     end
+    if (decision.action != JB_FILL) return;
 
     $display("bench: path %0d: malformed packet %0d after a gap of %0d, its ODU-AIS fill is written", path,
              header.sequence_number, decision.lost);
