@@ -1025,6 +1025,127 @@ module odusar_tb;
     #5000.0;
     check_counters(8'h03, 1, 1);
     expect_frame_errors();
+    // The header in each of the two core cycles after the core's copy can change
+    provide_again_at_header(0, 1, 3);
+    wait_tx_data(8'h03, 150.0);
+    provide_again_at_header(0, 1, 4);
+    packet_after_core_reset(1);
+  endtask
+
+  // Both running transmit paths are removed, so that the depacketizer's
+  // clock stops, and provided again 1 us later, with the first path's next
+  // header taken in the given core cycle after the apply's first core edge.
+  // That packet must be written as the first of a new prefill or discarded,
+  // the other path's counts must not move, and nothing that either buffer
+  // held before may reach the line.
+  task automatic provide_again_at_header(input int path, input int other, input int cycles);
+    logic [31:0] packets_first[2];
+    logic [31:0] packets_last[2];
+    logic [31:0] discarded_first;
+    logic [31:0] discarded_last;
+    logic [31:0] value;
+    longint delivered;
+    real setup;
+    real done;
+    real first_edge;
+    real header;
+    int written;
+    int discarded;
+    hold_quiet(path, other);
+    read_register(path_register(TX_PACKETS, path), packets_first[0]);
+    read_register(path_register(TX_PACKETS, other), packets_first[1]);
+    read_register(TX_DISCARDED, discarded_first);
+    tx_allow_realign(path, far_total(path), 0);
+    tx_allow_realign(other, far_total(other), 0);
+    apply(8'h03, 8'h00);
+    #1000.0;
+
+    write_register(PROV_TX, 32'h3);
+    apply_edge(20, setup, first_edge);
+    header = first_edge + core_period * real'(cycles);
+    wait (u_fabric.queue[path].size() > 0);
+    u_fabric.queue[path][0].ready = header - 1.5 * core_period;
+    u_fabric.queue[path][0].hold_after = 1;
+    delivered = u_fabric.delivered_path[path];
+    fork
+      timed_apply(8'h03, setup, done);
+      begin
+        wait_until(header - 2.0 * core_period);
+        u_fabric.hold[path] = 0;
+        wait (u_fabric.delivered_path[path] > delivered);
+      end
+    join
+    note_apply(8'h03, 8'h03, setup, done);
+    #1500.0;
+    read_register(path_register(TX_PACKETS, path), packets_last[0]);
+    read_register(path_register(TX_PACKETS, other), packets_last[1]);
+    read_register(TX_DISCARDED, discarded_last);
+    read_register(path_register(PATH_STATUS, path), value);
+    written = int'(packets_last[0] - packets_first[0]);
+    discarded = int'(discarded_last - discarded_first);
+    $display("bench: path %0d provided again, header %0d core cycles after the apply's first core edge: %0d written, %0d discarded",
+             path, cycles, written, discarded);
+    if (written + discarded != 1 || written < 0 || discarded < 0) begin
+      fail($sformatf("path %0d: a well-formed packet met its provisioning and was written %0d times and discarded %0d times, once in all was due",
+                     path, written, discarded));
+    end
+    if (written == 1 && value[31:30] != 2'd1) begin
+      fail($sformatf("path %0d: transmit state %0d after its first packet was written, prefill was due", path,
+                     value[31:30]));
+    end
+    if (packets_last[1] != packets_first[1]) begin
+      fail($sformatf("path %0d: TX_PACKETS +%0d with none of its packets delivered, while path %0d was provided again",
+                     other, packets_last[1] - packets_first[1], path));
+    end
+    u_fabric.hold[path] = 0;
+    u_fabric.hold[other] = 0;
+    #3000.0;
+    for (int p = 0; p < 2; p++) begin
+      if (u_monitor.mode[p] == 1) begin
+        fail($sformatf("path %0d: client data on the line after the path was removed and provided again", p));
+      end
+    end
+  endtask
+
+  // Core resets with a packet of a provisioned path right behind the release,
+  // while the provisioning is sent again, in a different core cycle each time
+  task automatic packet_after_core_reset(input int path);
+    logic [31:0] packets[2];
+    logic [31:0] discarded;
+    logic [31:0] value;
+    longint delivered;
+    real release_time;
+    u_fabric.loopback = 0;
+    u_fabric.flush();
+    #2000.0;
+    for (int step = 0; step < 16; step++) begin
+      delivered = u_fabric.delivered_path[path];
+      @(posedge core_clk);
+      #(0.5 + 0.6 * real'(step));
+      release_time = $realtime + 400.0;
+      u_fabric.send_at(far_packet(path, 16'(step), 1), PACKET_WORDS, path,
+                       release_time + 70.0 + 3.3 * real'(step), 0);
+      pulse_core_reset(400.0);
+      wait (u_fabric.delivered_path[path] > delivered);
+      wait_core_ready();
+      #500.0;
+      read_register(path_register(TX_PACKETS, path), packets[0]);
+      read_register(path_register(TX_PACKETS, 1 - path), packets[1]);
+      read_register(TX_DISCARDED, discarded);
+      read_register(path_register(PATH_STATUS, path), value);
+      $display("bench: path %0d: header %0.0f ns after a core reset: %0d written, %0d discarded", path,
+               u_fabric.header_time - release_time, packets[0], discarded);
+      if (packets[0] + discarded != 1) begin
+        fail($sformatf("path %0d: a well-formed packet right after a core reset was written %0d times and discarded %0d times, once in all was due",
+                       path, packets[0], discarded));
+      end
+      if (packets[0] == 1 && value[31:30] != 2'd1) begin
+        fail($sformatf("path %0d: transmit state %0d after its first packet was written, prefill was due", path,
+                       value[31:30]));
+      end
+      if (packets[1] != 0) fail($sformatf("path %0d: TX_PACKETS %0d from a packet of path %0d", 1 - path, packets[1], path));
+      #1000.0;
+    end
   endtask
 
   // A well-formed far-end packet for the bench's own use
@@ -1165,12 +1286,98 @@ module odusar_tb;
     if (source_log[0][last].start + offset > $realtime) #(source_log[0][last].start + offset - $realtime);
   endtask
 
+  // An apply whose write starts on the next apb_clk edge after a wait of
+  // whole cycles, and the core_clk edge at which the core can first have
+  // taken it: the first one after the write's access edge
+  task automatic apply_edge(input int cycles_ahead, output real setup, output real first_core_edge);
+    real access;
+    @(posedge apb_clk);
+    setup = $realtime + real'(cycles_ahead) * APB_PERIOD_NS;
+    access = setup + APB_PERIOD_NS;
+    first_core_edge = 2.3 + core_period * $ceil((access - 2.3) / core_period + 0.001);
+  endtask
+
+  // The bench notes the apply only once the packet that meets it is in,
+  // since that packet may find either provisioning
+  task automatic timed_apply(input logic [PATHS-1:0] tx, input real setup, output real done);
+    bit error;
+    for (int p = 0; p < PATHS; p++) if (tx[p] != tx_prov_core[p]) tx_prov_unsure[p] = 1;
+    wait_until(setup - 5.0);
+    u_apb.write(APPLY, 32'h1, error);
+    if (error) fail("APPLY write ended with PSLVERR");
+    applies_since_reset++;
+    wait_apply_done(done);
+  endtask
+
+  // With no path provisioned for transmit, a packet of path 7 and 17 cycles
+  // later one of path 1 or 2, while an apply provisions that path. The
+  // header meets the apply in a different core cycle each time. Every packet
+  // must be written or discarded, and no other path may count it.
+  task automatic provision_at_header();
+    logic [31:0] packets_before[3];
+    logic [31:0] packets_after[3];
+    logic [31:0] discarded_before;
+    logic [31:0] discarded_after;
+    logic [31:0] value;
+    real setup;
+    real done;
+    real first_edge;
+    real header;
+    int path;
+    int written;
+    int discarded;
+    longint delivered;
+    for (int step = 0; step < 8; step++) begin
+      path = 1 + step % 2;
+      delivered = u_fabric.delivered_path[path];
+      write_register(PROV_TX, 32'(1 << path));
+      for (int p = 0; p < 3; p++) read_register(path_register(TX_PACKETS, p), packets_before[p]);
+      read_register(TX_DISCARDED, discarded_before);
+
+      // Path 1's or 2's packet follows path 7's at once
+      apply_edge(12, setup, first_edge);
+      header = first_edge + core_period * real'(step - 2);
+      u_fabric.send_at(far_packet(path, 16'(step), 1), PACKET_WORDS, path, header + 1.0e6, 0);
+      u_fabric.send_at(far_packet(7, 16'(step), 1), PACKET_WORDS, 7, header - 18.5 * core_period, 0);
+      u_fabric.queue[7][u_fabric.queue[7].size() - 1].next_path = path + 1;
+      timed_apply(PATHS'(1 << path), setup, done);
+      wait (u_fabric.delivered_path[path] > delivered);
+      note_apply('0, PATHS'(1 << path), setup, done);
+      #500.0;
+
+      for (int p = 0; p < 3; p++) read_register(path_register(TX_PACKETS, p), packets_after[p]);
+      read_register(TX_DISCARDED, discarded_after);
+      read_register(path_register(PATH_STATUS, path), value);
+      written = int'(packets_after[path] - packets_before[path]);
+      discarded = int'(discarded_after - discarded_before) - 1;
+      $display("bench: path %0d: header %0d core cycles after the apply's first core edge: %0d written, %0d discarded",
+               path, step - 2, written, discarded);
+      if (written + discarded != 1 || written < 0 || discarded < 0) begin
+        fail($sformatf("path %0d: a well-formed packet met its provisioning and was written %0d times and discarded %0d times, once in all was due",
+                       path, written, discarded));
+      end
+      if (written == 1 && value[31:30] != 2'd1) begin
+        fail($sformatf("path %0d: transmit state %0d after its first packet was written, prefill was due", path,
+                       value[31:30]));
+      end
+      for (int p = 0; p < 3; p++) begin
+        if (p != path && packets_after[p] != packets_before[p]) begin
+          fail($sformatf("path %0d: TX_PACKETS +%0d from a packet of path %0d", p, packets_after[p] - packets_before[p],
+                         path));
+        end
+      end
+      apply('0, '0);
+      #1000.0;
+    end
+  endtask
+
   task automatic test_provisioning();
     real boundary;
     longint first;
     int starts[PATHS];
     u_fabric.loopback = 1;
     for (int p = 0; p < PATHS; p++) u_fabric.delay_ns[p] = 1500.0;
+    provision_at_header();
 
     // With no receive frames: path 6 transmits for one multiframe and stops
     wait_tx_frame_seven(boundary);
@@ -1354,7 +1561,180 @@ module odusar_tb;
       if (u_monitor.mode[p] != 1) fail($sformatf("path %0d not sending client data at the end", p));
       if (u_monitor.ais_bytes[p] == 0) fail($sformatf("path %0d sent no ODU-AIS", p));
     end
+    gap_packet_cut(6, 7);
+    full_packet_malformed(4, 0);
+    full_packet_malformed(5, 1);
+    full_packet_malformed(3, 13);
     check_counters('1, 0, 1);
+  endtask
+
+  // Counters of two transmit paths, read while the fabric holds both, and the
+  // bench's own counts at the same moment
+
+  typedef struct {
+    logic [31:0] packets[2];
+    logic [31:0] lost[2];
+    logic [31:0] resyncs[2];
+    int          model_packets[2];
+    int          model_lost[2];
+    int          model_resyncs[2];
+  } pair_counts_t;
+
+  task automatic hold_quiet(input int first, input int second);
+    u_fabric.hold[first] = 1;
+    u_fabric.hold[second] = 1;
+    while (u_fabric.sending && (u_fabric.send_path == first || u_fabric.send_path == second)) @(posedge core_clk);
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic read_pair(input int paths[2], output pair_counts_t counts);
+    for (int i = 0; i < 2; i++) begin
+      read_register(path_register(TX_PACKETS, paths[i]), counts.packets[i]);
+      read_register(path_register(TX_LOST, paths[i]), counts.lost[i]);
+      read_register(path_register(TX_RESYNCS, paths[i]), counts.resyncs[i]);
+      counts.model_packets[i] = exp_tx_packets[paths[i]];
+      counts.model_lost[i] = exp_tx_lost[paths[i]];
+      counts.model_resyncs[i] = exp_tx_resyncs[paths[i]];
+    end
+  endtask
+
+  // A packet after a loss of one is cut by a sop in the first or second cycle
+  // after its header, by the next packet of another path or by its own whole
+  // copy. Its 16 words of ODU-AIS go to its own path, its own number becomes
+  // the expected one, and the next header is decided on its own path's state.
+  task automatic gap_packet_cut(input int path, input int other);
+    int paths[2];
+    pair_counts_t earlier;
+    pair_counts_t later;
+    int next_path;
+    int kept;
+    int low;
+    paths = '{path, other};
+    for (int round = 0; round < 4; round++) begin
+      kept = 1 + round % 2;
+      next_path = (round < 2) ? other : path;
+      hold_quiet(path, other);
+      wait (u_fabric.queue[path].size() >= 2 && u_fabric.queue[other].size() >= 1);
+      read_pair(paths, earlier);
+
+      void'(u_fabric.queue[path].pop_front());
+      u_fabric.cut_at(path, 0, kept, next_path);
+      $display("bench: path %0d: packet after a loss cut %0d cycles after its header by path %0d", path, kept, next_path);
+      u_fabric.ready_low_longest = 0;
+      u_fabric.hold[path] = 0;
+      wait (u_fabric.sending && u_fabric.send_path == next_path && u_fabric.send_index > 0);
+      u_fabric.hold[other] = 0;
+      repeat (40) @(posedge core_clk);
+      low = u_fabric.ready_low_longest;
+      if (low > 17) begin
+        fail($sformatf("fab_rx_ready low for %0d cycles after a cut packet with a gap of one, at most 17 are allowed",
+                       low));
+      end
+
+      // Past the next packet of the cut one's path, which fills its own number when the copy does not follow
+      #(2.0 * u_fabric.generate_period);
+      hold_quiet(path, other);
+      read_pair(paths, later);
+      u_fabric.hold[path] = 0;
+      u_fabric.hold[other] = 0;
+      for (int i = 0; i < 2; i++) begin
+        if (later.lost[i] - earlier.lost[i] != 32'(later.model_lost[i] - earlier.model_lost[i])) begin
+          fail($sformatf("path %0d: TX_LOST +%0d where +%0d was due: a lost packet's ODU-AIS belongs to its own path, and the expected number moves to the cut packet's own",
+                         paths[i], later.lost[i] - earlier.lost[i], later.model_lost[i] - earlier.model_lost[i]));
+        end
+        if (later.packets[i] - earlier.packets[i] != 32'(later.model_packets[i] - earlier.model_packets[i])) begin
+          fail($sformatf("path %0d: TX_PACKETS +%0d where +%0d was due after a cut packet with a gap",
+                         paths[i], later.packets[i] - earlier.packets[i], later.model_packets[i] - earlier.model_packets[i]));
+        end
+        if (later.resyncs[i] != earlier.resyncs[i] || later.model_resyncs[i] != earlier.model_resyncs[i]) begin
+          fail($sformatf("path %0d: TX_RESYNCS +%0d after a cut packet with a gap, the model gave +%0d", paths[i],
+                         later.resyncs[i] - earlier.resyncs[i], later.model_resyncs[i] - earlier.model_resyncs[i]));
+        end
+      end
+      if (later.model_lost[0] - earlier.model_lost[0] != (next_path == path ? 1 : 2)) begin
+        fail("bench: the cut packet's loss was not taken as planned");
+      end
+    end
+  endtask
+
+  // Early packets raise a run-state path's header fill until a header finds
+  // no room and resynchronizes. That packet turns out malformed by a bad
+  // byte count in its eighth word (way 0) or by an 18th word (way 1), and its
+  // copy is held back for 1.5 us, or it is cut by the sop of its copy after
+  // that many words (way 13 or so). The path must go to sync, and none of
+  // its words may reach the line.
+  task automatic full_packet_malformed(input int path, input int way);
+    logic [31:0] resyncs;
+    logic [31:0] value;
+    int packets;
+    int total;
+    int early;
+    int mismatches;
+    longint fill;
+    longint floor;
+    bit copy_follows;
+    copy_follows = (way > 1);
+    hold_quiet(path, path);
+    read_register(path_register(TX_RESYNCS, path), resyncs);
+    read_register(path_register(PATH_STATUS, path), value);
+    if (value[31:30] != 2'd3) fail($sformatf("bench: path %0d is not in the run state before its early packets", path));
+
+    // Whole packets ahead of time, then the malformed one at a header fill
+    // of about 120 words, clear of the bench's estimate on both sides. Each
+    // packet adds 16 words less the 1.65 that the line reads in its 17 cycles.
+    do begin
+      @(posedge core_clk);
+      fill = far_total(path) - read_estimate(path, tx_line_bytes[path]);
+      early = int'((11850 - 100 * fill + 1434) / 1435);
+    end while (fill > 60 || 100 * fill + 1435 * early > 12100);
+    while (u_fabric.queue[path].size() < early + 1) begin
+      u_fabric.make_packet(path);
+      u_fabric.generate_next[path] += u_fabric.generate_period;
+    end
+    for (int i = 0; i <= early; i++) u_fabric.queue[path][i].ready = $realtime;
+    for (int i = 0; i <= early; i++) u_fabric.queue[path][i].urgent = 1;
+    if (way == 0) u_fabric.spoil_at(path, early, u_fabric.BAD_BYTES, 0);
+    else if (way == 1) u_fabric.spoil_at(path, early, u_fabric.LONG, 0);
+    else u_fabric.cut_at(path, early, way, path);
+    floor = far_total(path) + 16 * (early + 1);
+    tx_allow_realign(path, floor, 0);
+    packets = exp_tx_packets[path];
+    total = exp_tx_resyncs[path];
+    mismatches = u_monitor.mismatches[path];
+    $display("bench: path %0d: %0d early packets from a fill of %0d words, then a malformed one", path, early, fill);
+    u_fabric.hold[path] = 0;
+
+    // With no copy behind it, the path waits in sync
+    if (!copy_follows) begin
+      wait (u_fabric.hold[path]);
+      #1500.0;
+      read_register(path_register(PATH_STATUS, path), value);
+      if (value[31:30] != 2'd0) begin
+        fail($sformatf("path %0d: transmit state %0d after a malformed packet whose header found no room, sync was due",
+                       path, value[31:30]));
+      end
+      u_fabric.hold[path] = 0;
+    end
+    wait (exp_tx_packets[path] >= packets + early + 1);
+    #1000.0;
+    read_register(path_register(TX_RESYNCS, path), value);
+    if (value - resyncs != 1 || exp_tx_resyncs[path] - total != 1) begin
+      fail($sformatf("path %0d: TX_RESYNCS +%0d, the model +%0d, where the malformed packet's header found no room and its copy was the first of a new prefill",
+                     path, value - resyncs, exp_tx_resyncs[path] - total));
+    end
+    read_register(path_register(PATH_STATUS, path), value);
+    if (value[31:30] != 2'd1) begin
+      fail($sformatf("path %0d: transmit state %0d after the copy of a malformed packet that resynchronized, prefill was due",
+                     path, value[31:30]));
+    end
+    #1000.0;
+    if (u_monitor.mode[path] == 1) begin
+      fail($sformatf("path %0d: the slot still carries client data after a resynchronization", path));
+    end
+    if (u_monitor.mismatches[path] != mismatches) begin
+      fail($sformatf("path %0d: the slot carried other bytes than the client's in order or ODU-AIS after a malformed packet that found no room",
+                     path));
+    end
   endtask
 
   // PATH_STATUS reads across the cycle in which a path enters or leaves the
@@ -1630,7 +2010,70 @@ module odusar_tb;
       read_register(path_register(TX_RESYNCS, p), value);
       if (value == 0) fail($sformatf("path %0d did not resynchronize beyond the stated variation", p));
     end
+    late_packet_sweep(0);
     check_counters(8'h0F, 0, 1);
+  endtask
+
+  // A run-state path's far end falls silent until its buffer is nearly
+  // empty, then two packets come at once, each time 10 ns later than the
+  // last, until the buffer runs empty first. The far end stays two packets
+  // behind during the sweep, so that each step drains from about 36 words.
+  // The slot must carry the client stream unbroken, or ODU-AIS after a
+  // resynchronization to sync.
+  task automatic late_packet_sweep(input int path);
+    logic [31:0] resyncs_start;
+    logic [31:0] resyncs_end;
+    logic [31:0] value;
+    longint fill;
+    real resume;
+    bit broken;
+    int breaks;
+    int step;
+    broken = 0;
+    u_fabric.hold[path] = 1;
+    for (step = 0; step < 80 && !broken; step++) begin
+      read_register(path_register(TX_RESYNCS, path), resyncs_start);
+      breaks = u_monitor.breaks[path];
+      do begin
+        @(posedge core_clk);
+        fill = far_total(path) - read_estimate(path, tx_line_bytes[path]);
+      end while (fill > 4);
+      resume = $realtime + 10.0 * step;
+      tx_allow_realign(path, far_total(path) + 1, 0);
+      wait (u_fabric.queue[path].size() >= 3);
+      u_fabric.queue[path][1].hold_after = 1;
+
+      // Nothing else on fab_rx around the resume time
+      for (int p = 0; p < PATHS; p++) if (p != path) u_fabric.hold[p] = 1;
+      wait_until(resume);
+      u_fabric.hold[path] = 0;
+      #100.0;
+      for (int p = 0; p < PATHS; p++) if (p != path) u_fabric.hold[p] = 0;
+
+      wait (u_fabric.hold[path]);
+      #1500.0;
+      read_register(path_register(TX_RESYNCS, path), resyncs_end);
+      broken = (u_monitor.breaks[path] != breaks);
+      if (broken) begin
+        read_register(path_register(PATH_STATUS, path), value);
+        $display("bench: path %0d: the buffer ran empty with the packets %0.0f ns after a fill of 4 words", path,
+                 10.0 * step);
+        if (resyncs_end - resyncs_start != 1) begin
+          fail($sformatf("path %0d: the slot left the client stream with TX_RESYNCS +%0d, a run-state buffer that runs empty must resynchronize once",
+                         path, resyncs_end - resyncs_start));
+        end
+        if (value[31:30] == 2'd3) fail($sformatf("path %0d: still in the run state after its buffer ran empty", path));
+        exp_tx_resyncs[path]++;
+      end else begin
+        tx_realign[path] = 0;
+        if (resyncs_end != resyncs_start) begin
+          fail($sformatf("path %0d: TX_RESYNCS +%0d while the slot carried the client stream unbroken", path,
+                         resyncs_end - resyncs_start));
+        end
+      end
+    end
+    u_fabric.hold[path] = 0;
+    if (!broken) fail($sformatf("bench: path %0d never ran empty in the sweep", path));
   endtask
 
   // Protocol model counterexamples, one after another, each on a path of its own
