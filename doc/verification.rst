@@ -253,14 +253,23 @@ the design.
        run must carry the last good ``Cn``, received while the path was not
        provisioned; a path removed while its packet
        crawls in on fab_rx and while fab_tx is slowed across its stop; at the
-       end every path removed, and every gate off two line multiframes later
+       end every path removed, and every gate off two line multiframes later.
+       At the start, with no transmit path provisioned, a packet of path 7 and
+       at once one of path 1 or 2 while an apply provisions it, the header
+       swept over 8 core cycles round the apply: each packet must be written
+       (its own ``TX_PACKETS``, prefill) or discarded, and counted nowhere else
    * - resets
      - Resets
      - each reset alone in mid-traffic at its minimum length; an APB access
        in the first cycle after each; a fabric word offered through a core
        reset; the frame pulse in the first otn_rx_clk cycle after a receive
        reset ignored; APB resets after an odd and after an even number of
-       applies; traffic back after each
+       applies; traffic back after each; then two running paths removed and
+       provided again 1 us later with path 0's header in core cycle 3, then
+       4, after the apply, which must be written or discarded with no old
+       buffer data on either slot; and 16 core resets of 400 ns, each with a
+       packet for path 1 taken 88 to 132 ns after the release, which must be
+       written or discarded
    * - reset_cycles
      - Resets
      - receive resets over the phases of an rx FIFO transfer, transmit resets
@@ -281,7 +290,16 @@ the design.
        ODU-AIS fill, and packets for a path not provisioned; then, on paths 3
        and 1, a gap of three sent when the buffer is down to about 6 words,
        which must not run the line empty; the ODU-AIS fill on the line, the
-       move of every path and every counter
+       move of every path and every counter. Then packet 6 of a path after a
+       loss of one, cut by a ``sop`` in the first or second cycle after its
+       header, from another path's packet or from its own good copy: its
+       ODU-AIS in its own slot, its own ``TX_LOST`` moved, the other path
+       untouched and ``fab_rx_ready`` low for at most 17 cycles; and on paths
+       4, 5 and 3, early packets until a header finds no room in a packet
+       that turns out malformed (a bad byte count, an 18th word, or a cut by
+       its copy after 13 words): the path in sync, ``TX_RESYNCS`` one higher,
+       prefill after the copy, and only client data in order or ODU-AIS on
+       the line
    * - line_errors
      - ODU2 line format, Justification control, To the fabric
      - every path with a constant ``Cn`` of 300 + 16 ``p``, so that bit 8 of
@@ -331,7 +349,11 @@ the design.
        delayed by 4.5 to 14.5 us with both extremes inside
        the centre state and again in the run state, with no loss or
        resynchronization; then two paths 4 us beyond either extreme, which
-       must resynchronize; the move of every path
+       must resynchronize; the move of every path; then path 0 drained to
+       about 4 words and its next two packets sent 10 ns later at each step
+       until the buffer runs empty: at every step the stream goes on
+       unbroken with ``TX_RESYNCS`` unchanged, or it breaks with
+       ``TX_RESYNCS`` one higher and the path out of the run state
    * - model_cases
      - From the fabric
      - the nine protocol model cases one after another: restart_in_prefill
