@@ -329,11 +329,13 @@ the design.
        packet that makes each change waits before its last word, which goes
        in 2 to 9 core cycles after a ``PATH_STATUS`` read of its path puts
        out its address, so that the 24 reads fall before, across and after
-       the change; each read must show one side of it whole; then on paths
-       1, 3 and 5 in turn, early packets until a header finds about 120 words
-       and resynchronizes, its last word held 20, 40 or 60 cycles, with the
-       slot carrying the client's bytes in order and then only ODU-AIS,
-       ``TX_RESYNCS`` counting one and the path in prefill; then, with no
+       the change; each read must show one side of it whole; then on every
+       path in turn, early packets until a header finds about 120 words and
+       resynchronizes, its last word held 60 cycles on even paths and 40 on
+       odd ones, with the slot carrying the client's bytes in order and then
+       only ODU-AIS, ``TX_RESYNCS`` counting one and the path in prefill,
+       while every path still running keeps its client bytes in order with
+       no break and no ODU-AIS; then, with no
        path provisioned, a core reset in each of 74 steps of 3 ns from just
        before the setup edge of a ``TX_MALFORMED`` read to past its end, the
        counter at 1 each time, and every read must end with ``PSLVERR`` or

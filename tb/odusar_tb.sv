@@ -1832,9 +1832,7 @@ module odusar_tb;
     #5000.0;
     for (int p = 0; p < PATHS; p++) check_path_status(p, 0, 1);
     check_counters('1, 0, 1);
-    resync_with_pause(1, 20);
-    resync_with_pause(3, 40);
-    resync_with_pause(5, 60);
+    for (int p = 0; p < PATHS; p++) resync_with_pause(p, (p % 2 == 0) ? 60 : 40);
 
     // No traffic and no path for the core resets
     for (int p = 0; p < PATHS; p++) u_fabric.generate_on[p] = 0;
@@ -1908,15 +1906,28 @@ module odusar_tb;
   // full. That packet resynchronizes and its words go over the oldest unread
   // ones, so its last word is held for some cycles: the slot must carry the
   // client's bytes in order, then only ODU-AIS, and the path ends in prefill.
+  // The paths still generating keep their client bytes in order throughout,
+  // with no break, because reading stops for the resynchronizing path alone.
   task automatic resync_with_pause(input int path, input int pause);
     logic [31:0] resyncs;
     logic [31:0] value;
     longint fill;
     longint waiting;
     int mismatches;
+    bit running[PATHS];
+    int breaks[PATHS];
     read_register(path_register(TX_RESYNCS, path), resyncs);
     u_fabric.generate_on[path] = 0;
     wait (u_fabric.queue[path].size() == 0 && !(u_fabric.sending && u_fabric.send_path == path));
+
+    // Other running paths
+    for (int p = 0; p < PATHS; p++) begin
+      running[p] = (p != path) && u_fabric.generate_on[p];
+      breaks[p] = u_monitor.breaks[p];
+      if (running[p] && u_monitor.mode[p] != 1) begin
+        fail($sformatf("path %0d: no client data before the resynchronization of path %0d", p, path));
+      end
+    end
 
     // Packets that fit with the bench's margin, until the next header finds 119 words or more
     forever begin
@@ -1959,6 +1970,13 @@ module odusar_tb;
     read_register(path_register(PATH_STATUS, path), value);
     if (value[31:30] != 2'd1) fail($sformatf("path %0d: transmit state %0d after a resynchronization, prefill was due",
                                              path, value[31:30]));
+
+    for (int p = 0; p < PATHS; p++) begin
+      if (running[p] && (u_monitor.mode[p] != 1 || u_monitor.breaks[p] != breaks[p])) begin
+        fail($sformatf("path %0d: %0d breaks in the slot's client bytes during the resynchronization of path %0d", p,
+                       u_monitor.breaks[p] - breaks[p], path));
+      end
+    end
   endtask
 
   task automatic test_line_errors();
