@@ -609,17 +609,6 @@ set touched [changed_cells $masters]
 puts "eco electrical repair: [llength $touched] cells new or resized"
 eco_close $touched electrical
 
-# Hold once more after the setup rounds and the electrical repair, because their
-# upsizing speeds up short paths too (route-42: -0.037 ns at ff after them)
-extract 1
-set masters [master_snapshot]
-eco_open
-repair_timing -hold -hold_margin $eco_hold_margin
-set hold_touched [changed_cells $masters]
-puts "eco final hold repair: [llength $hold_touched] cells new or resized"
-eco_close $hold_touched hold_final
-set touched [concat $touched $hold_touched]
-
 # Nets of the repaired cells that the router led far round their pins are routed
 # again from direct global routes, as the detoured clock nets are, because the ECO
 # route holds every other net. On route-41 a slew buffer's net in the crowded
