@@ -1,8 +1,10 @@
 Tukums-ODUSAR metal-only ECO
 ============================
 
-From release 1.3 the routed layout holds 128 spare islands, and a late
-functional change is made on that database in the metal layers only. The
+From release 1.3 the routed layout holds spare islands (128 in releases 1.3
+and 1.3.1, 129 in release 1.4), and a late functional change is made on that
+database in the metal layers only. The rehearsals below were made on release
+1.3.1 and run at its commit (f2bcb28). The
 base's RTL and scripts stay as they are, so ``make`` still rebuilds the base
 byte for byte; the change is a patch in ``eco/`` that make applies to a copy
 of the sources, and a scripted stage on the base's final database.

@@ -12,25 +12,25 @@ routing and the ECO differ. The
 ports and registers are specified in the *Tukums-ODUSAR interface*, and the
 design behind them in the *Tukums-ODUSAR specification*.
 
-Release 1.3.1 (route-39) is the base for a metal-only ECO. Sign-off passes
-and it meets core_clk insertion (3.98 ns) and skew (0.48 ns) at ss and idle
-power (14.8% of full load); its global route still ends 27 gcell edges short
-ahead of detailed routing, which closes every marker. Release 1.3 (route-30)
-missed the clock and idle power aims as well. Both keep release 1.2's
-outline, macro places and every pin shape, so a chip built around release
-1.2 takes release 1.3.1's views without a change at the block's edge. Its
-netlist holds 128 spare islands (``spare_NNN_*``, 1,920 cells): their
-combinational cells are tied and their 256 flops are scan chain members, so
-the chains are 21,883 flops long in all (chain lengths in the *Tukums-ODUSAR
-floorplan*, section Scan). Clock and power figures below are release 1.2's
-unless release 1.3 or 1.3.1 is named.
+Release 1.4 (route-42) carries the RTL repairs and was laid out anew.
+Sign-off's figures and the own checks are given in the README; idle power
+(15.7% of full load) misses its limit. Its netlist holds 129 spare islands
+(``spare_NNN_*``, 1,935 cells): their combinational cells are tied and their
+258 flops are scan chain members (chain lengths in the *Tukums-ODUSAR
+floorplan*, section Scan). Release 1.3.1 (route-39) stays the base of the
+metal-only ECO rehearsals. Clock and power figures below are release 1.2's
+unless a later release is named.
 
 Outline
 -------
 
 The die is 2,540.58 x 2,040.00 um, 5.183 mm2, with its origin at the lower
-left corner. The core inside it is 2,520.34 x 2,018.24 um and starts at
-(10.12, 10.88) um. Standard cells filled 54.8% of the core that the macros and
+left corner, in releases 1.2 to 1.3.1. The core inside it is 2,520.34 x
+2,018.24 um and starts at (10.12, 10.88) um. Release 1.4's die is 2,542.88 x
+2,040.00 um (5.187 mm2) and its core 2,522.64 x 2,018.24 um, because the
+floorplan sizes the core from the cell area. Its pins keep release 1.2's
+coordinates, so the east-edge pins stand 2.30 um inside its die edge, and its
+bank 1 and assembly-buffer macros stand 2.30 um further east. Standard cells filled 54.8% of the core that the macros and
 their halos leave when placement started. All coordinates in these notes are
 in um from the die's origin.
 
