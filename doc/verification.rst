@@ -584,11 +584,20 @@ gate off waits 8 APB cycles and one with any gate on waits 7 (the
 design check rejects a bench that reaches inside the design, so the gates
 could not be watched directly.
 
-On the present bench (mutants-02, 680 s) the check catches
-29 of the 30 mutants drawn over all modules and 18 of the 20 in control
-logic, both above their bars. Four more of the draw over all modules were proved
-equivalent and three set aside as idle RAM pins or scan mode. One survives,
-and no bench can reach it:
+On the bench of release 1.4 (signoff-14, and CI on 0a3f7fb) the check
+catches all 30 mutants drawn over all modules and 18 of the 20 in control
+logic, both above their bars. Four more of the draw over all modules were
+proved equivalent and three set aside as idle RAM pins or scan mode. One of
+that draw, the resynchronizing path's compare in the depacketizer's read
+stop with one bit stuck, survived the first bench of release 1.4, whose
+held resynchronizations ran on paths 1, 3 and 5, with a hold of only 20
+cycles on path 1. The status_reads run now resynchronizes every path with a
+hold of 40 or 60 cycles and keeps the strict data check on the other running
+paths meanwhile, and it failed with the mutant applied by hand to each of the
+eight paths' compares.
+
+On the bench before release 1.4 (mutants-02, 680 s) one mutant over all
+modules survived, and no bench could reach it:
 
 * ``depacketizer``, path 5: the condition of the late branch stuck at 0 in
   the logic of ``fill_min``, so that a late packet's commit also stores its
@@ -620,7 +629,19 @@ is still empty (the *Tukums-ODUSAR transmit path*, section Cm and the slot's
 start and stop). Applied by hand, that fault resynchronized path 1 in the
 centre state, because the read point moved at half the far end's rate.
 
-Two survive in control logic, and neither can change a port or register:
+Two survive in control logic on the bench of release 1.4, and neither can
+change a port or register. The first, in the demapper, replaced an earlier
+one in ``line_rx`` whose code the row repair rewrote:
+
+* ``gmp_demapper``, path 5: ``first4_q`` without its reset. The register is a
+  stage of the data decisions with no enable, loaded from ``first3_q`` on every
+  edge of the path's clock, and it is read only through ``take_one``,
+  ``take_two`` and ``byte_lead``, where ``step4_q`` gates every use.
+  ``step4_q`` is cleared by the same reset and is loaded from ``step3_q``,
+  which the reset also clears, so it stays low for at least two edges after
+  the reset, and by then ``first4_q`` holds ``first3_q``'s value from after
+  the reset. The value that a missing reset leaves is never used, and every
+  port and register is unchanged.
 
 * ``packetizer``: ``lane_fields_q`` loaded in every cycle instead of only
   when the header item leaves the issue stage. The register is read only by
@@ -637,7 +658,7 @@ Two survive in control logic, and neither can change a port or register:
   completion until its last word issues. The record is therefore the same in
   both cycles, and a core reset clears the pipeline and the records
   together. Every header word on fab_tx is unchanged.
-* ``line_rx``: ``line_run`` stuck at 1 in the rx FIFO write enable. A word
+* ``line_rx`` (bench before release 1.4): ``line_run`` stuck at 1 in the rx FIFO write enable. A word
   that passes the other terms is then written into the storage while
   ``line_run`` is low. On every edge without ``line_run`` the write pointer
   and its Gray copy are cleared, and that branch comes before the write, so
