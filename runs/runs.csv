@@ -64,3 +64,6 @@ route-38,route,0.229,,0.016,19,,5182783
 route-39,route,0.108,0.000,0.011,11,0,5182783
 eco-a-39,eco,,,,,1256,5182783
 eco-b-39,eco,-0.084,-0.098,,,0,5182783
+route-40,route,,,,130,0,5187475
+route-41,route,-1.380,-24.940,0.077,8,0,5187475
+route-42,route,0.118,0.000,0.015,32,0,5187475
