@@ -296,8 +296,9 @@ plan's estimate of 80. They add about 19,700 um2, 2.0% of the cells after
 the scan swap, so the starting utilization rises from 55.0% to 56.1% while
 the outline, and the die of 5.183 mm2, stay as frozen. Release 1.4's
 repaired RTL has more cells, and since the core is sized from the cell area
-its die is 2,542.88 x 2,040.00 um (5.187 mm2), with 129 islands; its pins keep
-release 1.2's coordinates, 2.30 um inside the east edge. The spare check
+its die is 2,542.88 x 2,040.00 um (5.187 mm2), with 129 islands. Its pins
+keep release 1.2's coordinates, and the placement step moves the east-edge
+pins onto the new edge. The spare check
 (``make spare_check``) measures the reach from every logic cell, aim 150 um
 from cell centre to cell centre, the islands and free spares by region and
 unit, and the free met2 and met3 tracks around each island.

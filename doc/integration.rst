@@ -29,8 +29,8 @@ left corner, in releases 1.2 to 1.3.1. The core inside it is 2,520.34 x
 2,018.24 um and starts at (10.12, 10.88) um. Release 1.4's die is 2,542.88 x
 2,040.00 um (5.187 mm2) and its core 2,522.64 x 2,018.24 um, because the
 floorplan sizes the core from the cell area. Its pins keep release 1.2's
-coordinates, so the east-edge pins stand 2.30 um inside its die edge, and its
-bank 1 and assembly-buffer macros stand 2.30 um further east. Standard cells filled 54.8% of the core that the macros and
+coordinates, except that the east-edge pins move 2.30 um east onto the new
+edge, and its bank 1 and assembly-buffer macros stand 2.30 um further east. Standard cells filled 54.8% of the core that the macros and
 their halos leave when placement started. All coordinates in these notes are
 in um from the die's origin.
 

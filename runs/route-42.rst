@@ -94,6 +94,6 @@ free clock at idle; no layout of it was built.
 The floorplan sizes the core from the cell area, so the die is 2,542.88 x
 2,040.00 um (5.187 mm2), 2.30 um wider than release 1.3.1's, and bank 1 and
 the assembly buffer stand 2.30 um further east. The placement restores the
-pins at release 1.2's coordinates, so the pins of the east edge stand 2.30 um
-inside the new die edge. Nothing in this run checked that against a chip's
-view of the block.
+pins at release 1.2's coordinates, so the pins of the east edge stood 2.30 um
+inside the new die edge. No sign-off check read that, but the floorplan check
+in CI failed it (route-43).
