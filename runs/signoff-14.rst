@@ -14,7 +14,6 @@ GDS merge); the final DEF's sha256 begins ``ee8f38c5``. The record run wrote
          bench (18 of 18), power, coverage, electrical (19 of 19), parasitics, corners (12 of 12),
          slack (45 of 45), grid, routing, lvs (11 of 11), macros (11 of 11), ir, clocks (28 of 28),
          constrained, exceptions, sdc (25 of 25), rtl, gatesim (24 of 24), drc, mutants, goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    figures: setup_slack_ns=0.11835 hold_slack_ns=0.015401 clock_skew_ns=0.523
             clock_slew_ps=145.9 power_mw=349.31 ir_drop_pct=0.0425
