@@ -119,6 +119,20 @@ set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x0}]
 set die_height [expr {$core_height + 2 * $core_y0}]
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $core_x0}]
+  set core_height [expr {$die_height - 2 * $core_y0}]
+  set core_sites [expr {$core_width / $site_width}]
+  set core_rows [expr {$core_height / $row_height}]
+  if {abs($core_sites - round($core_sites)) > 1e-6 || abs($core_rows - round($core_rows)) > 1e-6} {
+    error "the frozen die $die_width x $die_height um leaves a core of [format %.2f $core_sites] sites by [format %.2f $core_rows] rows"
+  }
+  if {$core_width < $widest} {
+    error "the frozen die is narrower than the widest SRAM row ($widest um)"
+  }
+  puts "outline: frozen die"
+}
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area - $halo_area)}]
 puts [format "outline: arrangement %s, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2), width/height %.2f (aim %.2f), utilization %.1f%%" \
   $arrangement $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \

@@ -95,47 +95,6 @@ improve_placement
 check_placement
 global_connect
 
-# The frozen pins keep release 1.2's coordinates, but the floorplan sizes the
-# die from the cell area: release 1.4's die is 2.30 um wider, which left its
-# east pins inside the edge. Pins within 5 um of the east or north edge move
-# onto it after placement, so that the cells' places do not change
-set die [$block getDieArea]
-set edge_reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-set moved_pins 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set dx [expr {[$die xMax] - [$box xMax]}]
-      set dy [expr {[$die yMax] - [$box yMax]}]
-      if {$dx > 0 && $dx <= $edge_reach} {
-        set shift_x $dx
-      } else {
-        set shift_x 0
-      }
-      if {$dy > 0 && $dy <= $edge_reach} {
-        set shift_y $dy
-      } else {
-        set shift_y 0
-      }
-      if {$shift_x != 0 || $shift_y != 0} {
-        set layer [$box getTechLayer]
-        set x0 [expr {[$box xMin] + $shift_x}]
-        set y0 [expr {[$box yMin] + $shift_y}]
-        set x1 [expr {[$box xMax] + $shift_x}]
-        set y1 [expr {[$box yMax] + $shift_y}]
-        set status [$bpin getPlacementStatus]
-        odb::dbBPin_destroy $bpin
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-        $bpin setPlacementStatus $status
-        incr moved_pins
-        break
-      }
-    }
-  }
-}
-puts "pins moved onto the die edge: $moved_pins"
-
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
 write_verilog [file rootname $::env(OUT)].v

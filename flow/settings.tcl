@@ -21,6 +21,13 @@ set core_margin 10.0
 set target_utilization 0.55
 set target_aspect 1.25
 set die_area_limit 5.2e6
+# The outline as frozen at RTL freeze (release 1.2), die in um. The floorplan no
+# longer sizes the die from the cell area while this is set: release 1.4's
+# repairs added cells, the computed die came out 2.30 um wider, and the frozen
+# pins then stood inside its east edge (route-42). Utilization rises a little
+# instead. A study that asks for an aspect or utilization of its own computes
+# the outline as before
+set frozen_die {2540.58 2040.00}
 
 # Floorplan: SRAM arrangement. Rows from south to north, each an orientation and
 # its items west to east: J.BANK.LANE (jitter buffer), A.LANE (assembly buffer), a
@@ -71,9 +78,11 @@ foreach {key value} [dict get $arrangements $arrangement] {
 }
 if {[info exists ::env(ODUSAR_ASPECT)]} {
   set target_aspect $::env(ODUSAR_ASPECT)
+  set frozen_die {}
 }
 if {[info exists ::env(ODUSAR_UTILIZATION)]} {
   set target_utilization $::env(ODUSAR_UTILIZATION)
+  set frozen_die {}
 }
 
 # Global routing gcells are 6.9 um; SRAM top edges 0.8 um above a gcell line route best
