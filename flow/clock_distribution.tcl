@@ -251,7 +251,68 @@ proc sink_clusters {net} {
       lappend small $cluster
     }
   }
-  return [concat $large $small $spare_clusters]
+  set clusters [concat $large $small $spare_clusters]
+  if {!$::branch_gated} {
+    set clusters [merge_clusters $clusters]
+  }
+  return $clusters
+}
+
+# The ungated branch runs at idle, and its clusters, split unit by unit at the
+# median, left many taps of one to three sinks side by side: 51 of its 213 taps
+# on route-42 had one sink, three of them within 60 um, and the idle clock took
+# 26.5 mW. Pairs of clusters whose union still fits one tap (clock_tap_sinks
+# within clock_tap_extent um, or for spare flops alone clock_spare_tap_sinks
+# within clock_spare_tap_extent um) merge, the pair of smallest union first
+proc merge_clusters {clusters} {
+  set boxes {}
+  foreach cluster $clusters {
+    set xs [lmap member $cluster {lindex $member 0}]
+    set ys [lmap member $cluster {lindex $member 1}]
+    set spare_only 1
+    foreach member $cluster {
+      if {![is_spare_sink [lindex $member 2]]} {
+        set spare_only 0
+        break
+      }
+    }
+    lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] [llength $cluster] $spare_only]
+  }
+  set before [llength $clusters]
+  while 1 {
+    set best ""
+    set count [llength $boxes]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 an as
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $boxes $j] bx0 by0 bx1 by1 bn bs
+        set size [expr {(max($ax1, $bx1) - min($ax0, $bx0)) + (max($ay1, $by1) - min($ay0, $by0))}]
+        set sinks [expr {$an + $bn}]
+        if {$as && $bs} {
+          set fits [expr {$sinks <= $::clock_spare_tap_sinks && $size <= $::clock_spare_tap_extent}]
+        } else {
+          set fits [expr {$sinks <= $::clock_tap_sinks && $size <= $::clock_tap_extent}]
+        }
+        if {$fits && ($best eq "" || $size < [lindex $best 0])} {
+          set best [list $size $i $j]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best size i j
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 an as
+    lassign [lindex $boxes $j] bx0 by0 bx1 by1 bn bs
+    lset boxes $i [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] \
+      [expr {max($ay1, $by1)}] [expr {$an + $bn}] [expr {$as && $bs}]]
+    lset clusters $i [concat [lindex $clusters $i] [lindex $clusters $j]]
+    set boxes [lreplace $boxes $j $j]
+    set clusters [lreplace $clusters $j $j]
+  }
+  puts "ungated clusters: $before merged into [llength $clusters]"
+  return $clusters
 }
 
 # Spare islands' flops: their own clusters over a wider extent, since they load

@@ -81,7 +81,11 @@ set clock_spare_tap_sinks 12
 set clock_spare_tap_extent 450.0
 set clock_local_leads_held $clock_rework
 set clock_hold_rows 40
-set clock_hold_distance [expr {$clock_rework ? 25.0 : 0.0}]
+# Without the rework, only a planned cell that legalisation moves more than
+# 100 um is held: at the tree step of route-43 word gate 5's lead went 722 um
+# east of its gate, its net later took two slew buffers, and its sinks were the
+# latest at sign-off (5.562 ns at ss); a repeater went 715 um so in route-41
+set clock_hold_distance [expr {$clock_rework ? 25.0 : 100.0}]
 if {$clock_rework} {
   set clock_local_clearance 5.0
 }

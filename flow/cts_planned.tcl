@@ -406,8 +406,11 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer \
   -buf_list $clock_tree_cells -max_slew 0.17 \
   -max_skew 0.2 -no_gate_clones -no_tree_balance
 set_propagated_clock [all_clocks]
+set line_points [lmap inst $planned_cells {$inst getLocation}]
+set snapshot [placement_snapshot]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
+hold_moved_cells $planned_cells $line_points $snapshot
 estimate_parasitics -placement
 
 # Register and macro clock pins below a net, through the tree's buffers and local gates
@@ -627,8 +630,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
+set repair_points [lmap inst $planned_cells {$inst getLocation}]
+set snapshot [placement_snapshot]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
+hold_moved_cells $planned_cells $repair_points $snapshot
 check_placement -verbose
 global_connect
 
