@@ -186,6 +186,12 @@ set spare_island_rows {
 set spare_clock_neighbours 24
 set spare_line_clocks {otn_rx_clk otn_tx_clk}
 set spare_hub_clearance 100.0
+# A clock that no island takes by its neighbours (apb_clk, whose registers spread
+# among the status logic) gets an island of its own where its registers' unit
+# has the most cells within this radius, in um, over any other unit: the radius
+# by which the spare check gives each island its unit. On route-42 the APB clock
+# went to the island with most APB flops near it, which belonged to gmp_mapper
+set spare_unit_radius 75.0
 
 # Scan chains by clock port, at most this many flops each
 set scan_chains {

@@ -197,6 +197,82 @@ proc spare_clock_port {net} {
   return ""
 }
 
+# Site of an island of its own for clock NAME: at the register of that clock
+# where the registers' unit (the unit most of them belong to) has the most cells
+# within spare_unit_radius um over any other unit, the nearest block of island
+# rows. Empty where the unit leads nowhere
+proc domain_island_site {block flops name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {round($::spare_unit_radius * $dbu)}]
+  set points {}
+  set units {}
+  foreach flop $flops {
+    if {[spare_clock_port [[lindex $flop 2] getNet]] ne $name} {
+      continue
+    }
+    lappend points [lrange $flop 0 1]
+    if {[regexp {^(u_[A-Za-z0-9_]+)\.} [[[lindex $flop 2] getInst] getName] -> unit]} {
+      dict incr units $unit
+    }
+  }
+  if {[dict size $units] == 0} {
+    return ""
+  }
+  set own [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $radius}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $radius}]
+  set y0 [expr {[tcl::mathfunc::min {*}$ys] - $radius}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] + $radius}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp {^(u_[A-Za-z0-9_]+)\.} [$inst getName] -> unit]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend cells [list $x $y $unit]
+    }
+  }
+  set best ""
+  set best_lead 0
+  foreach point [lsort -unique $points] {
+    lassign $point px py
+    set counts {}
+    foreach cell $cells {
+      lassign $cell x y unit
+      if {abs($x - $px) + abs($y - $py) <= $radius} {
+        dict incr counts $unit
+      }
+    }
+    if {![dict exists $counts $own]} {
+      continue
+    }
+    set others 0
+    dict for {unit count} $counts {
+      if {$unit ne $own} {
+        set others [expr {max($others, $count)}]
+      }
+    }
+    set lead [expr {[dict get $counts $own] - $others}]
+    if {$lead > $best_lead} {
+      set best_lead $lead
+      set best $point
+    }
+  }
+  if {$best eq ""} {
+    puts "spare islands: no place where $own leads for $name"
+    return ""
+  }
+  set width [expr {round($::spare_island_width * $dbu)}]
+  set site [spare_site_near [spare_row_spans $block] $best $width [llength $::spare_island_rows] $radius]
+  if {$site ne ""} {
+    puts "spare islands: $own leads by $best_lead cells within $::spare_unit_radius um for $name"
+  }
+  return $site
+}
+
 # The islands on the kept sites. Spare flops take their island's clock on the
 # port's own net, so that a core_clk spare hangs on the ungated branch of the
 # planned distribution
@@ -284,6 +360,13 @@ proc build_spare_islands {} {
         set best_count $count
       }
       incr index
+    }
+    set site [domain_island_site $block $flops $name]
+    if {$site ne ""} {
+      lappend ::spare_sites $site
+      lappend ports $name
+      puts "spare islands: $name on an island of its own at [lmap v $site {format %.1f [expr {double($v) / $dbu}]}]"
+      continue
     }
     if {$best < 0} {
       error "no spare island lies near a flop of $name"
