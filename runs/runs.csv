@@ -68,3 +68,5 @@ route-40,route,,,,130,0,5187475
 route-41,route,-1.380,-24.940,0.077,8,0,5187475
 route-42,route,0.118,0.000,0.015,32,0,5187475
 route-43,route,0.160,0.000,0.044,3,0,5187475
+route-44,route,0.280,0.000,0.035,0,0,5182783
+route-45,route,0.438,0.000,0.017,0,0,5182783
