@@ -475,6 +475,40 @@ the target at 4.064 ns with derates; its reroutes made that branch the latest
 without balance cells, at 4.162 ns with derates, so the second trim edited
 nothing. The margin to 4.0 ns is 24 ps.
 
+Release 1.4's repaired RTL was laid out anew (route-40 to route-45), and the
+tree step changed in three places:
+
+* **Spare joins within 150 um.** At 250 um one ungated tap's net had spread
+  over 569 um of wire and its farthest spare flops' clock pins reached
+  185.7 ps at tt against 150 ps (route-41). The others still form taps of at
+  most 12 within 450 um.
+* **Shared taps on the ungated branch.** The ungated branch runs at idle, and
+  its clusters, split unit by unit at the median, had left 213 taps on
+  route-42, 51 of them with a single sink, some within 60 um of each other.
+  Its cells took 20.1 mW at tt on the tree step's estimates, and idle power
+  was 15.7% of full load against 15%. Pairs of the branch's clusters whose
+  union still fits one tap (``clock_tap_sinks`` within ``clock_tap_extent``,
+  or spare flops alone ``clock_spare_tap_sinks`` within
+  ``clock_spare_tap_extent``) now merge, the smallest union first. On
+  route-45, 165 clusters became 77, the branch has 104 taps, its cells take
+  13.5 mW on the same estimate, the clock takes 19.1 mW at idle against
+  26.5 mW, and idle power is 13.5%. The gated branches keep their taps.
+* **Cells held against far moves.** At route-43's tree step legalisation
+  put word gate 5's lead 722 um east of its gate; the route step's repair
+  then buffered the long net between them, and that gate's sinks were the
+  latest at sign-off (5.562 ns at ss). The hold of planned cells moved far,
+  written for the rework, now runs by default with ``clock_hold_distance``
+  of 100 um after every legalisation of the tree step, also after the line
+  clocks' trees and after the timing repairs. On route-44, three cells were
+  held in the first pass; on route-45, none moved that far.
+
+route-45's latest sink at ss is at 3.907 ns with 0.430 ns of skew. The
+natural latest branches, those without balance cells that set the trim's
+target, are the packetizer gate's taps on the east edge, some 1.35 mm east
+of the gates (on route-44 the same taps set a target of 4.203 ns with
+derates, and a status branch left 41 ps after it within the trim's tolerance
+came to 4.044 ns without derates).
+
 Two further steps were tried and are off by default. Register groups at
 placement (``REGISTER_GROUPS=1``, ``flow/register_clusters.tcl``) cut the
 taps from 1,106 to 788 and the tree step's latest sink from 3.91 to 3.64 ns,

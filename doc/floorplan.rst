@@ -106,7 +106,15 @@ macros and their halos leave. The outline is computed from the netlist's cell
 area with every flop already counted as its scan twin, so that standard cells
 fill 55% of that area at the start of placement. The core then gets the width
 over height of ``target_aspect``, and the centre region takes the width that
-the row's fixed items leave. For the netlist of route-09:
+the row's fixed items leave. Since RTL freeze the outline is frozen instead:
+``frozen_die`` in the flow settings gives the die of the table below, the
+floorplan derives the core from it with the 10 um margin, and it stops if
+that core is not a whole number of sites and rows or is narrower than the
+widest SRAM row. Release 1.4's repairs added cells, so that standard cells
+fill 55.1% of the core at the start of placement rather than 55.0%; sized
+from the cell area, its die would be 2.30 um wider and the frozen pins would
+stand inside its east edge. A study that sets an aspect or utilization of its
+own computes the outline as before. For the netlist of route-09:
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +302,15 @@ gates. The bands are 33 to 87 um tall, so a square grid of 150 um would leave
 band points out of reach, and the cover needs 128 islands rather than the
 plan's estimate of 80. They add about 19,700 um2, 2.0% of the cells after
 the scan swap, so the starting utilization rises from 55.0% to 56.1% while
-the outline, and the die of 5.183 mm2, stay as frozen. Release 1.4's
-repaired RTL has more cells, and since the core is sized from the cell area
-its die is 2,542.88 x 2,040.00 um (5.187 mm2), with 129 islands. Its pins
-keep release 1.2's coordinates, and the placement step moves the east-edge
-pins onto the new edge. The spare check
+the outline, and the die of 5.183 mm2, stay as frozen. Each clock has
+islands of its own: in the line strip the line clock of the nearest line
+flop, elsewhere apb_clk where a quarter of the 24 nearest flops have it, and
+core_clk otherwise. A clock that no island takes so (apb_clk, whose registers
+spread among the status and mapper logic) gets one more island, at the
+register of that clock where the registers' unit has the most cells within
+75 um over any other unit, the radius by which the spare check gives each
+island its unit. Release 1.4 has 129 islands, the last of them the APB
+island. The spare check
 (``make spare_check``) measures the reach from every logic cell, aim 150 um
 from cell centre to cell centre, the islands and free spares by region and
 unit, and the free met2 and met3 tracks around each island.
@@ -346,6 +358,9 @@ half in bands, so that both ends of a chain lie near the south edge.
    * - 15
      - ``apb_clk``
      - 126
+
+On route-45 (release 1.4) chains 0 to 12 hold 1,555 or 1,556 flops and the
+others the same counts, by the floorplan check on the placed design.
 
 A chain holds at most 2,000 flops. It never ends on the first stage of a
 synchronizer, found by name (``stage[0]`` of a ``sync_bits``, ``first`` of a

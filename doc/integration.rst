@@ -12,9 +12,10 @@ routing and the ECO differ. The
 ports and registers are specified in the *Tukums-ODUSAR interface*, and the
 design behind them in the *Tukums-ODUSAR specification*.
 
-Release 1.4 (route-42) carries the RTL repairs and was laid out anew.
-Sign-off's figures and the own checks are given in the README; idle power
-(15.7% of full load) misses its limit. Its netlist holds 129 spare islands
+Release 1.4 (route-45) carries the RTL repairs and was laid out anew in
+release 1.2's outline with its pins. Sign-off's figures and the own checks,
+all of which pass (signoff-15), are given in the README. Its netlist holds
+129 spare islands
 (``spare_NNN_*``, 1,935 cells): their combinational cells are tied and their
 258 flops are scan chain members (chain lengths in the *Tukums-ODUSAR
 floorplan*, section Scan). Release 1.3.1 (route-39) stays the base of the
@@ -25,13 +26,11 @@ Outline
 -------
 
 The die is 2,540.58 x 2,040.00 um, 5.183 mm2, with its origin at the lower
-left corner, in releases 1.2 to 1.3.1. The core inside it is 2,520.34 x
-2,018.24 um and starts at (10.12, 10.88) um. Release 1.4's die is 2,542.88 x
-2,040.00 um (5.187 mm2) and its core 2,522.64 x 2,018.24 um, because the
-floorplan sizes the core from the cell area. Its pins keep release 1.2's
-coordinates, except that the east-edge pins move 2.30 um east onto the new
-edge, and its bank 1 and assembly-buffer macros stand 2.30 um further east. Standard cells filled 54.8% of the core that the macros and
-their halos leave when placement started. All coordinates in these notes are
+left corner, in releases 1.2 to 1.4. The core inside it is 2,520.34 x
+2,018.24 um and starts at (10.12, 10.88) um. The outline, the macro places
+and the pins are those of release 1.2; in release 1.4 standard cells filled
+55.1% of the core that the macros and their halos leave when placement
+started. All coordinates in these notes are
 in um from the die's origin.
 
 Pins
