@@ -14,7 +14,7 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e?)df[a-z]*_\d+$")
 LATCH = re.compile(r"sky130_fd_sc_hd__dlx[a-z]*_\d+$")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)_\d+$")
 
 

@@ -869,4 +869,10 @@ at ss with 0.476 ns of skew, idle power 14.8% of full load, the worst clock
 pin 138.4 ps at tt, and no sink or gate clock pin is behind an odd count
 (run record *route-39*). Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
-routed repair put one on a scan hop there.
+routed repair put one on a scan hop there, and since route-45 ``bufinv``
+cells as inverters: on route-45 a hop from
+``u_jitter_buffer.lane_write_data[38]`` runs through a ``clkinv_4`` and a
+``bufinv_8``, and the trace without them stopped chain 8 after 1,241 of its
+1,555 flops (signoff-15). With them every chain traces to its plan and the
+flush passes; on a copy of route-45's netlist with that ``bufinv_8``'s output
+cut off the hop, the trace still fails on the same words.
