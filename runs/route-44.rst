@@ -1,5 +1,5 @@
 route-44: frozen outline, shared ungated taps, held clock cells
-==============================================================
+===============================================================
 
 .. image:: route-44.png
    :width: 400
