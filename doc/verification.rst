@@ -584,9 +584,13 @@ gate off waits 8 APB cycles and one with any gate on waits 7 (the
 design check rejects a bench that reaches inside the design, so the gates
 could not be watched directly.
 
-On the bench of release 1.4 (signoff-14, and CI on 0a3f7fb) the check
-catches all 30 mutants drawn over all modules and 18 of the 20 in control
-logic, both above their bars. Four more of the draw over all modules were
+On the bench of release 1.4 (signoff-14 and signoff-16, and CI on 0a3f7fb)
+the check catches all 30 mutants drawn over all modules and 18 of the 20 in
+control logic, both above their bars. In signoff-15, on the same RTL and
+bench, sign-off's own equivalence proof decided the first control survivor
+below equivalent and drew another mutant in its place, which the bench
+caught (19 of 20); in signoff-14 and signoff-16 it did not decide that
+mutant. Four more of the draw over all modules were
 proved equivalent and three set aside as idle RAM pins or scan mode. One of
 that draw, the resynchronizing path's compare in the depacketizer's read
 stop with one bit stuck, survived the first bench of release 1.4, whose
@@ -867,7 +871,16 @@ with the parasitics of signoff-13, every own check passes but
 ``route_overflow`` (11 and 27 short edges): core_clk insertion is 3.976 ns
 at ss with 0.476 ns of skew, idle power 14.8% of full load, the worst clock
 pin 138.4 ps at tt, and no sink or gate clock pin is behind an odd count
-(run record *route-39*). Since
+(run record *route-39*). On route-42, an earlier layout of release 1.4's
+RTL, with the parasitics of signoff-14, ``idle_power`` (15.7%),
+``route_overflow`` (32 and 128 short edges) and ``spare_check`` (the apb_clk
+spare flops on an island of ``gmp_mapper``) fail and the others pass. On
+route-45, the layout of release 1.4, with the parasitics of signoff-16,
+every own check passes: core_clk insertion is 3.907 ns at ss with 0.430 ns
+of skew, idle power 13.5% of full load, the worst clock pin 147.9 ps at tt,
+no global route has a short gcell edge, and the spare check finds 129
+islands within 148.4 um of every logic cell (run records *signoff-15* and
+*signoff-16*). Since
 route-06 the chain trace also takes ``bufbuf`` cells as buffers, because the
 routed repair put one on a scan hop there, and since route-45 ``bufinv``
 cells as inverters: on route-45 a hop from
