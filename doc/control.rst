@@ -598,8 +598,8 @@ measurement (checks-01). These gates
 are local: they take ``core_clk`` from a branch of their own off the trunk
 root, which is balanced with the others, and are not regional gates.
 
-``line_rx`` counts valid words from each frame pulse and flags word 0 of each
-row as overhead. After its own reset it writes nothing until the first frame
+``line_rx`` flags the first word after each FEC gap as overhead, word 0 of
+its row. After its own reset it writes nothing until the first frame
 pulse. The data enable from the core passes a two-stage synchronizer and is
 taken at each frame pulse, so a frame carries 0 or 238 payload words a row.
 Overhead words are always written.

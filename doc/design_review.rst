@@ -185,7 +185,7 @@ Later changes
      - the centre state, which measures the fill over 32 packets and centres
        the read point; 10 us is stated
      - ``test=delay_variation`` (exists); ``make model``, which passes 112
-       words of variation (exists)
+       words of variation with a mapper that has no read timing (exists)
    * - the centre state read the buffer and kept its fill between 0 and 128
        words, so a 10 us variation that starts at its lowest delay emptied it
        after 5.8 us of rise, and the path resynchronized before it had centred

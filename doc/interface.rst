@@ -245,8 +245,8 @@ bytes in order, bits 127:120 first. ``sop`` is high on the header word,
      - ``Cm`` in force for the multiframe in which the packet's first payload byte was received
    * - 73:64
      - cn
-     - ``Cn`` received together with that ``Cm``; where that ``Cn`` failed its
-       CRC-5, the slot's last good ``Cn``
+     - the last ``Cn`` with a good CRC-5 that the slot's JC bytes carried
+       before that multiframe
    * - 63:0
      - reserved
      - 0 on transmit, ignored on receive

@@ -98,18 +98,23 @@ settle what it leaves open.
     word after the header already waits in the port register, so for a gap of
     ``d`` packets it is low for at most 16 ``d`` cycles in the model. The
     block adds one cycle for the payload word still in stage A, which gives
-    the interface's 1 + 16 ``d`` (49 at most, within its 64).
+    the interface's 1 + 16 ``d`` (49 at most, within its 64). The block also
+    holds a ``sop`` that comes within two words after a header until that
+    header's decision has acted, so ``fab_rx_ready`` is low for up to two
+    cycles then, within the 1 + 16 ``d`` where that header has a gap. The
+    models leave this stop out, since the packet it cuts short is malformed.
 12. A packet that overtakes another in the fabric makes the overtaken one
     lost: the gap is filled with ODU-AIS and the late packet dropped, or, four
     or more ahead, the path resynchronizes. The tolerated delay variation is
     for a fabric that keeps each path's packets in order.
-13. With an in-order fabric, a delay variation of up to 112 words of fill
-    (11.5 us) passes without loss when its extremes occur in the centre
+13. With an in-order fabric, a delay variation of up to 104 words of fill
+    (10.7 us) passes without loss when its extremes occur in the centre
     state, wherever the centre state starts within it. The first header of
     the centre state finds about 48 words, 112 above the floor of -64, and
-    the move puts the header fill of the middle delay at 56, in the middle of
-    the run state's 0 to 112. The interface's 10 us keeps a margin of 15
-    words over that.
+    the move puts the header fill of the middle delay at 56. The run state
+    takes header fills from 3 to 112 words, so the 53 words below 56, less
+    half a word of rounding and a word of read phase, limit the variation.
+    The interface's 10 us (97 words) keeps a margin of 7 words.
 
 Models
 ------
@@ -350,9 +355,11 @@ fewer than the 97 words of a 10 us fall of the delay.
 The delay variation was run at 12 to 16 ticks of an in-order fabric with 8
 centre packets. Up to 14 ticks (11.5 us) passed, and 15 and 16 ticks failed
 with an underflow in the centre state at its floor. The model counts the
-fill in half packets, so its limit lies within a unit of the 112 words of
-rule 13. With 12 centre packets, 14 ticks pass with and without rule 7 in
-the same 6,354,774 states, so the rule never acts there. Without it 15 ticks
+fill in half packets, so its limit lies within a unit of 112 words. Its
+mapper reads a word as soon as the word is held, so its run state takes
+header fills from 0 to 112; the block's read timing takes the lowest 3, which
+gives rule 13's 104 words. With 12 centre packets, 14 ticks pass with and
+without rule 7 in the same 6,354,774 states, so the rule never acts there. Without it 15 ticks
 already fail, and with it 16 ticks pass (``messages_beyond_tolerance``).
 
 What the models leave out
